@@ -1,0 +1,3 @@
+# Slice ECO
+
+# No ECO is applied to this level.

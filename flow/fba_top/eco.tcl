@@ -1,0 +1,3 @@
+# Top ECO
+
+# No ECO is applied to this level.

@@ -1,0 +1,95 @@
+# Top floorplan
+
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# Size the die from the slice: four columns with their gaps between the side columns, and two
+# rows with the spine between them
+proc floorplan_outline {} {
+  global west_column east_column column_gap spine edge_margin site site_width row_height
+  global die_width die_height slice_width slice_height
+  lassign [macro_size fba_slice] slice_width slice_height
+  set die_width [expr {ceil(($west_column + 4 * $slice_width + 3 * $column_gap + $east_column) / $site_width) * $site_width}]
+  set die_height [expr {ceil((2 * $slice_height + $spine + 2 * $edge_margin) / (2 * $row_height)) * 2 * $row_height}]
+  puts [format "top die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+  initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+}
+
+# Slice k stands in column k mod 4 from the west, in the north row (MX) for k < 4 and the south
+# row (R0) for the rest, so every slice's pin edge faces the spine
+proc floorplan_macros {} {
+  global west_column column_gap spine edge_margin site_width row_height slice_width slice_height
+  global column_x north_y south_y
+  set block [ord::get_db_block]
+  set south_y [expr {ceil($edge_margin / (2 * $row_height)) * 2 * $row_height}]
+  set north_y [expr {ceil(($south_y + $slice_height + $spine) / (2 * $row_height)) * 2 * $row_height}]
+  set column_x {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [snap [expr {$west_column + $column * ($slice_width + $column_gap)}] $site_width]
+  }
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fba_slice"} {
+      continue
+    }
+    if {![regexp {^u_slice_([0-7])$} [$inst getName] -> index]} {
+      flow_fail "unexpected slice instance [$inst getName]"
+    }
+    set x [lindex $column_x [expr {$index % 4}]]
+    if {$index < 4} {
+      place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX -exact
+    } else {
+      place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+    incr found
+  }
+  if {$found != 8} {
+    flow_fail "found $found slices, not 8"
+  }
+
+  # Keep logic out of the column gaps, which carry only wires and repeaters
+  for {set column 1} {$column < 4} {incr column} {
+    set gap_low [expr {[lindex $column_x [expr {$column - 1}]] + $slice_width}]
+    set gap_high [lindex $column_x $column]
+    foreach y [list $south_y $north_y] {
+      set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $gap_low] [ord::microns_to_dbu $y] \
+        [ord::microns_to_dbu $gap_high] [ord::microns_to_dbu [expr {$y + $slice_height}]]]
+      $blockage setSoft
+    }
+  }
+}
+
+# Pins by interface and edge: writers north over the two middle columns, readers south at the
+# centre channel, sector returns south under the east column, fabric east, and the clock, resets,
+# AXI4-Lite and test ports south under the west column
+proc floorplan_pins {} {
+  global column_x slice_width column_gap die_width die_height
+  set centre [expr {[lindex $column_x 2] - $column_gap / 2}]
+  set east_start [expr {[lindex $column_x 3] + $slice_width}]
+  set west_end [lindex $column_x 0]
+  set groups [list \
+    {wr*} [format "top:%.3f-%.3f" [lindex $column_x 1] [expr {[lindex $column_x 2] + $slice_width}]] \
+    {rd*_req_* rd*_hdr*} [format "bottom:%.3f-%.3f" [expr {$centre - 25}] [expr {$centre + 25}]] \
+    {rd*_sec_*} [format "bottom:%.3f-%.3f" $east_start [expr {$die_width - 2}]] \
+    {m0_axi_* m1_axi_*} [format "right:2-%.3f" [expr {$die_height - 2}]] \
+    {cfg_* core_clk core_rst_n lite_rst_n lite_clk_out scan_* test_mode} [format "bottom:1-%.3f" $west_end]]
+  set total 0
+  foreach {patterns region} $groups {
+    set ports {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend ports [get_full_name $port]
+      }
+    }
+    incr total [llength $ports]
+    set_io_pin_constraint -pin_names $ports -region $region
+    puts [format "pins %-40s %4d at %s" $patterns [llength $ports] $region]
+  }
+  if {$total != [llength [get_ports *]]} {
+    flow_fail "pin groups hold $total of [llength [get_ports *]] ports"
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1
+}

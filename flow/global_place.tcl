@@ -1,0 +1,17 @@
+# Global placement stage
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 4_scan
+check_unconstrained $build/reports/5_global_place.unconstrained.rpt
+
+# Place for wire length and timing, leaving room for routes
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Buffer for slew, capacitance and fanout, which gives scan_en its tree
+estimate_parasitics -placement
+repair_design
+
+report_stage_timing 5_global_place
+write_verilog $build/5_global_place.v
+save_stage 5_global_place
