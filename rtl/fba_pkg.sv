@@ -18,8 +18,8 @@ package fba_pkg;
   // Slice sizing
   localparam int SLICES = 8;
   localparam int INGRESS_CREDITS = 4;
-  localparam int BURST_CREDITS = 4;
-  localparam int LOOKUP_QUEUE_DEPTH = 4;
+  localparam int BURST_CREDITS = 2;
+  localparam int LOOKUP_QUEUE_DEPTH = 6;
   localparam int COMMIT_QUEUE_DEPTH = 4;
 
   // AXI encodings

@@ -1,0 +1,87 @@
+// Clock and reset controller
+module fba_clock_ctrl (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       lite_rst_n,
+  input  logic       scan_en,
+  input  logic       test_mode,
+  input  logic [7:0] clear_done,
+  output logic       core_reset_n,
+  output logic       lite_clk,
+  output logic       lite_clk_out,
+  output logic       lite_reset_n,
+  output logic       lite_edge,
+  output logic       ready_enable
+);
+
+  logic lite_reset_core_n;
+  logic both_in_reset;
+  logic toggle;
+  logic gate_enable;
+  logic lite_reset_q;
+  logic [3:0] clear_wait;
+  logic clear_done_all;
+
+  // Synchronize both resets on the core clock
+  fba_reset_sync u_core_reset_sync (
+    .clk(core_clk),
+    .async_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(core_reset_n)
+  );
+
+  fba_reset_sync u_lite_reset_sync (
+    .clk(core_clk),
+    .async_rst_n(lite_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(lite_reset_core_n)
+  );
+
+  assign both_in_reset = !core_reset_n && !lite_reset_core_n;
+
+  // Divide by two, stopping only while both domains are in reset
+  always_ff @(posedge core_clk) begin
+    if (both_in_reset) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= !toggle;
+    end
+  end
+
+  // Open the gate fully while both resets are held, so the lite flops see their reset
+  assign gate_enable = toggle || both_in_reset;
+
+  fba_clock_gate u_lite_clock_gate (
+    .clk(core_clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(lite_clk)
+  );
+
+  assign lite_clk_out = lite_clk;
+
+  // Mark the core edges that are also lite edges
+  assign lite_edge = gate_enable;
+
+  // Register the lite reset once in its own domain
+  always_ff @(posedge lite_clk) begin
+    lite_reset_q <= lite_reset_core_n;
+  end
+
+  assign lite_reset_n = test_mode ? lite_rst_n : lite_reset_q;
+
+  // Hold the port readies low until every slice has cleared its headers
+  // The wait covers the slice's own reset register and output register, so a stale clear_done from before the reset is never taken.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      clear_wait <= 4'b0000;
+      clear_done_all <= 1'b0;
+      ready_enable <= 1'b0;
+    end else begin
+      clear_wait <= {clear_wait[2:0], 1'b1};
+      clear_done_all <= &clear_done;
+      ready_enable <= clear_wait[3] && clear_done_all;
+    end
+  end
+
+endmodule

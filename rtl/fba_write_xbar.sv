@@ -1,0 +1,100 @@
+// Write crossbar
+module fba_write_xbar (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  // No clock gate is left in the crossbar, so the test enable has no load
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [1:0]            in_valid,
+  output logic [1:0]            in_ready,
+  input  logic [1:0][2:0]       in_slice,
+  input  logic [1:0][9:0]       in_tile,
+  input  logic [1:0][1:0]       in_surface,
+  input  logic [1:0][4:0]       in_sector,
+  input  logic [1:0]            in_solid,
+  input  logic [1:0][23:0]      in_color,
+  input  logic [1:0]            in_last,
+  input  logic [1:0][255:0]     in_data,
+
+  output logic [7:0]            wb_valid,
+  output logic [7:0][255:0]     wb_data,
+  output logic [7:0][9:0]       wb_tile,
+  output logic [7:0][1:0]       wb_surface,
+  output logic [7:0][4:0]       wb_sector,
+  output logic [7:0]            wb_solid,
+  output logic [7:0]            wb_last,
+  output logic [7:0]            wb_writer,
+  output logic [7:0][23:0]      wb_color,
+  input  logic [7:0]            wb_credit
+);
+
+  // Feed every column from the writer port registers. The ports sit at the spine centre, at most two
+  // columns from any slice, and the slice registers its inputs, so a register per column would only add
+  // a skid buffer per writer and column against a stalled slice; the credit loop stays at the column.
+  logic [3:0][1:0]       taken;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]            column_valid;
+    logic [1:0][255:0]     column_data;
+    logic [1:0][9:0]       column_tile;
+    logic [1:0][1:0]       column_surface;
+    logic [1:0][4:0]       column_sector;
+    logic [1:0]            column_solid;
+    logic [1:0]            column_last;
+    logic [1:0]            column_writer;
+    logic [1:0][23:0]      column_color;
+
+    fba_write_xbar_stage #(
+      .COLUMN(c)
+    ) u_stage (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .in_valid(in_valid),
+      .in_slice(in_slice),
+      .in_tile(in_tile),
+      .in_surface(in_surface),
+      .in_sector(in_sector),
+      .in_solid(in_solid),
+      .in_color(in_color),
+      .in_last(in_last),
+      .in_data(in_data),
+      .in_taken(taken[c]),
+      .wb_valid(column_valid),
+      .wb_data(column_data),
+      .wb_tile(column_tile),
+      .wb_surface(column_surface),
+      .wb_sector(column_sector),
+      .wb_solid(column_solid),
+      .wb_last(column_last),
+      .wb_writer(column_writer),
+      .wb_color(column_color),
+      .wb_credit({wb_credit[c+4], wb_credit[c]})
+    );
+
+    // Map the rows to the north and south slices
+    assign wb_valid[c] = column_valid[0];
+    assign wb_valid[c+4] = column_valid[1];
+    assign wb_data[c] = column_data[0];
+    assign wb_data[c+4] = column_data[1];
+    assign wb_tile[c] = column_tile[0];
+    assign wb_tile[c+4] = column_tile[1];
+    assign wb_surface[c] = column_surface[0];
+    assign wb_surface[c+4] = column_surface[1];
+    assign wb_sector[c] = column_sector[0];
+    assign wb_sector[c+4] = column_sector[1];
+    assign wb_solid[c] = column_solid[0];
+    assign wb_solid[c+4] = column_solid[1];
+    assign wb_last[c] = column_last[0];
+    assign wb_last[c+4] = column_last[1];
+    assign wb_writer[c] = column_writer[0];
+    assign wb_writer[c+4] = column_writer[1];
+    assign wb_color[c] = column_color[0];
+    assign wb_color[c+4] = column_color[1];
+  end
+
+  // Release a writer head once its slice has taken it
+  assign in_ready = taken[0] | taken[1] | taken[2] | taken[3];
+
+endmodule

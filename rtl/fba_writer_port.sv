@@ -1,0 +1,162 @@
+// Writer port
+module fba_writer_port #(
+  parameter int WRITER = 0
+) (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             scan_en,
+  input  logic             ready_enable,
+
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [255:0]     wr_data,
+  input  logic [12:0]      wr_tile,
+  input  logic [1:0]       wr_surface,
+  input  logic [4:0]       wr_sector,
+  input  logic             wr_solid,
+  input  logic [23:0]      wr_color,
+  input  logic             wr_last,
+
+  output logic             beat_valid,
+  input  logic             beat_ready,
+  output logic [2:0]       beat_slice,
+  output logic [9:0]       beat_tile,
+  output logic [1:0]       beat_surface,
+  output logic [4:0]       beat_sector,
+  output logic             beat_solid,
+  output logic [23:0]      beat_color,
+  output logic             beat_last,
+  output logic [255:0]     beat_data,
+
+  input  logic [7:0][1:0]  slice_taken,
+  output logic             drained
+);
+
+  localparam int BEAT_BITS = 256 + 13 + 2 + 5 + 1 + 24 + 1;
+
+  logic [BEAT_BITS-1:0] pin_beat;
+  logic [BEAT_BITS-1:0] main_beat;
+  logic [BEAT_BITS-1:0] skid_beat;
+  logic                 main_valid;
+  logic                 skid_valid;
+  logic                 accept;
+  logic                 main_load;
+  logic                 skid_load;
+  logic                 skid_valid_next;
+  logic                 main_clk;
+  logic                 skid_clk;
+  logic [12:0]          main_tile;
+
+  // Pack the pins
+  assign pin_beat = {wr_data, wr_tile, wr_surface, wr_sector, wr_solid, wr_color, wr_last};
+
+  // Skid buffer below the pins
+  assign accept = wr_valid & wr_ready;
+  assign main_load = !main_valid | beat_ready;
+  assign skid_load = accept & main_valid & !beat_ready;
+  assign skid_valid_next = skid_valid ? !main_load : skid_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      wr_ready <= 1'b0;
+    end else begin
+      if (main_load) begin
+        main_valid <= skid_valid | accept;
+      end
+      skid_valid <= skid_valid_next;
+      wr_ready <= ready_enable & !skid_valid_next;
+    end
+  end
+
+  fba_clock_gate u_main_gate (
+    .clk(core_clk),
+    .enable(!core_rst_n | (main_load & (skid_valid | accept))),
+    .test_enable(scan_en),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (!core_rst_n) begin
+      main_beat <= '0;
+    end else if (skid_valid) begin
+      main_beat <= skid_beat;
+    end else begin
+      main_beat <= pin_beat;
+    end
+  end
+
+  fba_clock_gate u_skid_gate (
+    .clk(core_clk),
+    .enable(!core_rst_n | skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!core_rst_n) begin
+      skid_beat <= '0;
+    end else begin
+      skid_beat <= pin_beat;
+    end
+  end
+
+  // Decode the slice from the tile
+  assign {beat_data, main_tile, beat_surface, beat_sector, beat_solid, beat_color, beat_last} = main_beat;
+  assign beat_valid = main_valid;
+  assign beat_slice = main_tile[2:0];
+  assign beat_tile = main_tile[12:3];
+
+  // Count tiles between the port and the slice ingress
+  logic       tile_open;
+  logic       tile_start;
+  logic [7:0] taken;
+  logic [3:0] taken_count;
+  logic [6:0] pending;
+
+  assign tile_start = accept & !tile_open;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tile_open <= 1'b0;
+    end else if (accept) begin
+      tile_open <= !wr_last;
+    end
+  end
+
+  // Register the slice pulses, which come from across the die
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      taken <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        taken[k] <= slice_taken[k][WRITER];
+      end
+    end
+  end
+
+  always_comb begin
+    taken_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      taken_count = taken_count + {3'b000, taken[k]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + {6'b000000, tile_start} - {3'b000, taken_count};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= (pending == '0) & !tile_start;
+    end
+  end
+
+endmodule
