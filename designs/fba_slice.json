@@ -57,7 +57,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=ordering",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=core_reset",
+   "+test=lite_reset",
+   "+test=resumed_tile",
+   "+test=errors",
+   "+test=same_slice"
   ],
   "instance": "dut.u_slice_0"
  },

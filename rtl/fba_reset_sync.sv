@@ -23,7 +23,29 @@ module fba_reset_sync (
     delay <= {delay[0], meta[1]};
   end
 
-  // Let scan capture drive the reset from its port
-  assign sync_rst_n = test_mode ? async_rst_n : delay[1];
+  logic test_mode_n;
+  logic bypass;
+
+  // Let scan capture drive the reset from its port. The bypass is built from
+  // kit cells so that a constant test_mode cuts the port's path to the
+  // synchronous resets in functional timing; a mapped mux keeps a redundant
+  // term that no case analysis can cut.
+  INVx1_ASAP7_75t_L u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AND2x2_ASAP7_75t_L u_bypass_and (
+    .A(test_mode),
+    .B(async_rst_n),
+    .Y(bypass)
+  );
+
+  AO21x1_ASAP7_75t_L u_bypass_or (
+    .A1(test_mode_n),
+    .A2(delay[1]),
+    .B(bypass),
+    .Y(sync_rst_n)
+  );
 
 endmodule

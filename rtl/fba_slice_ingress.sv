@@ -254,11 +254,11 @@ module fba_slice_ingress
   assign head_slot = conf_base[head_surface] + {17'd0, head_tile, 3'd0};
   assign head_value = head_solid ? {6'd0, head_color} : head_slot;
 
-  // Classify the head beat
+  // Classify the head beat, checking the sector before the surface
   assign head_first = head_valid && state == TILE_IDLE;
   assign head_start = head_first && head_enabled && head_sector == 5'd0;
-  assign start_disabled = head_first && !head_enabled;
-  assign start_bad = head_first && head_enabled && head_sector != 5'd0;
+  assign start_disabled = head_first && !head_enabled && head_sector == 5'd0;
+  assign start_bad = head_first && head_sector != 5'd0;
   assign body_beat = head_valid && state == TILE_OPEN;
   assign body_good = body_beat && {1'b0, head_sector} == beat_count;
   assign body_bad = body_beat && {1'b0, head_sector} != beat_count;

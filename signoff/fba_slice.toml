@@ -20,3 +20,17 @@ sdc = ["constraints/fba_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fba_slice.shift.sdc"]
+
+# Slice port budgets: 60% of the cycle outside the slice, from the budget sheet in the plan
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement; in operation scan_en is low"

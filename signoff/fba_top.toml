@@ -20,3 +20,39 @@ sdc = ["constraints/fba_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fba_top.shift.sdc"]
+
+[[timing.clock]]
+name = "lite_clk*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "each reset pin clears only the first two flops of its synchronizer on core_clk, and two plain flops follow before any synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes both reset pins past their synchronizers for scan; the tester drives them on the shift clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement; in operation scan_en is low"
