@@ -10,16 +10,18 @@ Rows R1 to R12 come from the review of the first plan, and rows C1 to C6 from
 a second review of the plan with those fixes in. Every fix is now part of
 *grenadier-fba plan* and *grenadier-fba ports and registers*.
 
-A row stays open until the run that covers it has passed. The bench runs
-(``workload``, ``latency``, ``ordering``, ``random``, ``core_reset``,
-``lite_reset``, ``resumed_tile``, ``errors``, ``same_slice_reader``), the two
-Murphi models that ``make model`` runs (a message model and a slice pipeline
-model), the floorplan check in CI and the first top global route do not exist
-or have not run yet, so every row is open.
+A row stays open until every run that covers it has passed. Both Murphi
+models that ``make model`` runs (a message model and a slice pipeline model)
+pass, and with the original rules they show the C1 deadlock and the R4
+ownership fault (*Protocol models*, section Results). The first bench run on
+the RTL (2026-12-20) passed 11 of its 13 items, and its ``lite_reset`` and
+``resumed_tile`` runs failed. The floorplan check is a step of CI. The top
+has not been routed, and no clock tree, sign-off timing or IR drop run
+exists yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 28 22 8
+   :widths: 5 7 26 24 20 18
 
    * - id
      - severity
@@ -36,7 +38,8 @@ or have not run yet, so every row is open.
      - Every clock-gate enable includes the synchronous reset.
      - ``core_reset`` (write and look up the tiles that were in flight, read
        back every register), four-state simulation after reset
-     - open
+     - open: ``core_reset`` passed, the four-state simulation does not exist
+       yet
    * - R2
      - high
      - The entry lifetime loop crosses the top. For ``u_slice_0`` it adds 14
@@ -49,7 +52,8 @@ or have not run yet, so every row is open.
      - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
        responses, writers four slices apart), a run record of the measured
        loop per column
-     - open
+     - open: ``write_rate_pct`` 97 in ``workload``, and 100% for one-sector
+       tiles in the write path's smoke test. The run record is not written.
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -58,7 +62,7 @@ or have not run yet, so every row is open.
      - ``READ_LIST_DEPTH`` = 16.
      - ``workload`` (``lookup_rate_pct`` on clear, solid and one-sector
        tiles with 80-cycle reads)
-     - open
+     - passed (``lookup_rate_pct`` 100)
    * - R4
      - high
      - A lookup of X matches in its cycle 3 with nothing in flight, and a
@@ -70,15 +74,16 @@ or have not run yet, so every row is open.
        its header shows no body.
      - slice pipeline model with the window, ``ordering`` with the write
        0, 1, 2 and 3 cycles after the lookup
-     - open
+     - passed (the model fails on the original rule)
    * - R5
      - high
      - About 1,540 east-west wires cross a 45 um spine between two columns,
        which has 1,640 tracks on M4 and M6. At 93% use it will not route.
-     - The spine is sized from its track count. With 1,844 wires at the
-       worst cut it is 85.32 um at 59% use, and the die is 524.88 x 290.52 um.
+     - The spine is sized from its track count. The floorplan's spine is
+       70.2 um, where the 1,810 wires of the worst cut use 71% of the M4 and
+       M6 tracks, and the die is 481.1 x 260.8 um.
      - first top global route (overflow and congestion map in a run record)
-     - open
+     - open: the top has not been routed
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -89,7 +94,7 @@ or have not run yet, so every row is open.
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open
+     - open: not run
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -102,7 +107,10 @@ or have not run yet, so every row is open.
        beat with a sticky error.
      - ``core_reset`` and ``lite_reset`` (``lite_clk_out`` keeps toggling,
        an access in the first cycle after), ``resumed_tile``
-     - open
+     - open: ``core_reset`` passed. ``lite_reset`` failed (configuration
+       ready 14 cycles of ``lite_clk_out`` after the reset, target 4).
+       ``resumed_tile`` failed because the surface was checked before the
+       sector, and the RTL now checks the sector first.
    * - R8
      - medium
      - Master 0 returns SLVERR for a 12-sector tile. Committing the header as
@@ -112,16 +120,17 @@ or have not run yet, so every row is open.
        is flagged from the failing beat to the last, and the body ends with
        its read-done as usual.
      - ``errors``
-     - open
+     - passed
    * - R9
      - medium
      - With commits ahead of lookups, two commits in one slice hold the port
        for 4 cycles, and a lookup's header leaves at cycle 11.
      - Lookups go before a commit that has not started, and a commit waits at
-       most 2 cycles. The latency table counts that wait (9 cycles).
+       most 2 cycles. The latency table counts the wait behind commits
+       (10 cycles, the limit).
      - ``latency`` (``lookup_latency_cycles``), the latency check in
        ``workload`` with writes committing
-     - open
+     - passed (7 cycles without contention, 9 with commits)
    * - R10
      - medium
      - A first beat waiting at the slice ingress for an entry is invisible to
@@ -132,7 +141,7 @@ or have not run yet, so every row is open.
        window from the ports is given in cycles.
      - ``ordering`` with a full in-flight table and a lookup of the waiting
        tile
-     - open
+     - passed
    * - R11
      - medium
      - A reader that stays in one slice (tile stride a multiple of 8) while
@@ -142,16 +151,18 @@ or have not run yet, so every row is open.
        specification states that such a reader gets one lookup a cycle only
        while no write commits in that slice.
      - ``workload`` (``lookup_rate_pct`` in raster order with writes),
-       ``same_slice_reader`` without writes
-     - open
+       ``same_slice`` without writes
+     - passed (the reader port's limit of 6 lookups per slice was needed,
+       since 4 gave 66%)
    * - R12
      - medium
      - The gap between the slice rows could be taken for a channel and fail
        the 12 um limit at the first floorplan check.
      - The spine is a placement region of the top. The three column gaps are
-       the plain channels, 10.8 um wide, with wires and repeaters only.
+       the plain channels, 11.99 um wide, with no rows and no cells.
      - floorplan check in CI (gap widths and their contents)
-     - open
+     - passed since the third top placement run of 2026-12-20. The second
+       failed it (a 12.04 um gap and cells in the gaps).
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and
@@ -167,7 +178,7 @@ or have not run yet, so every row is open.
        waits for an entry or an earlier write of its tile still does.
      - message model (two slices, two readers, two writers), ``ordering``
        with this case
-     - open
+     - passed (the model deadlocks with the original rule)
    * - C2
      - high
      - Both masters return a B response for slice 2 in one cycle while its
@@ -179,7 +190,7 @@ or have not run yet, so every row is open.
        sees it.
      - slice pipeline model (two B a cycle, full queue), ``random`` with B
        responses bunched on both masters
-     - open
+     - passed (model, and ``random`` with seeds 1 and 2)
    * - C3
      - medium
      - The synchronizer's output asserts asynchronously but drives
@@ -190,7 +201,8 @@ or have not run yet, so every row is open.
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open
+     - open: ``core_reset`` passed, ``lite_reset`` failed (see R7),
+       sign-off timing not run
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -202,7 +214,7 @@ or have not run yet, so every row is open.
        sent so far has been taken by its slice.
      - ``ordering`` (lookups while the crossbar is held, and after
        ``STATUS`` shows the writer drained)
-     - open
+     - passed
    * - C5
      - medium
      - A hardened slice has no activity of its own at the top, so the top's
@@ -212,7 +224,7 @@ or have not run yet, so every row is open.
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - open
+     - open: not run
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
@@ -222,4 +234,7 @@ or have not run yet, so every row is open.
        and a size mix in the throughput run.
      - ``workload`` (``write_rate_pct`` with the size mix), a run record of
        the measured loop per column
-     - open
+     - open: ``write_rate_pct`` 97 in ``workload``. The write path's smoke
+       test with the real credit loop gave 89% to 91% with mixed sizes and a
+       worst lane wait of about 200 cycles for ``u_slice_0``, against the
+       budget of 32.

@@ -32,9 +32,9 @@ Slice partition
 the top decodes, so every slice is the same netlist. Its parameters are
 ``INFLIGHT_ENTRIES`` = 32 and ``READ_LIST_DEPTH`` = 16, and the top
 instantiates it with no override. Every port is registered inside the slice,
-and the budgets of each port group are in *grenadier-fba plan*, section Slice
-port budgets. All pins are on the slice's spine edge, in the order given in
-*grenadier-fba plan*, section Pins.
+beside its pin, and every port has the budget given in *grenadier-fba plan*,
+section Slice port budgets. All pins are on the slice's spine edge, in the
+order given in *grenadier-fba plan*, section Pins.
 
 .. list-table:: fba_slice ports (r is the reader, m the master, s the surface)
    :header-rows: 1
@@ -69,7 +69,8 @@ port budgets. All pins are on the slice's spine edge, in the order given in
    * - ``conf_base``
      - in
      - 4 x 30
-     - base[39:10] of surface s at [30 s +: 30] (static)
+     - base[39:10] of surface s plus the slice number k, at [30 s +: 30]
+       (static)
    * - ``wb_valid``
      - in
      - 1
@@ -156,8 +157,8 @@ port budgets. All pins are on the slice's spine edge, in the order given in
    * - ``bo_credit``
      - in
      - 1
-     - one pulse for each beat that the column stage has passed on (the
-       slice starts with 4 credits)
+     - one pulse per credit that the column stage gives (the slice starts
+       with 2 credits)
    * - ``bo_data``
      - out
      - 256
@@ -208,14 +209,22 @@ port budgets. All pins are on the slice's spine edge, in the order given in
      - 1
      - the header clear after reset has ended
 
-The reader port keeps at most 4 lookups outstanding per slice, counted from
+The slice forms a slot address as ``conf_base`` plus 8 times the local tile
+index, in 1 KiB units. The top therefore adds k to every base that it sends
+to slice k, so that the slot is base + 1024 x tile for the full tile index.
+
+The reader port keeps at most 6 lookups outstanding per slice, counted from
 issue until the header leaves the reader port's buffer for that slice. The
-slice's 4-deep lookup queue therefore never overflows, and ``hd_valid``
+slice's 6-deep lookup queue therefore never overflows, and ``hd_valid``
 needs no ready. ``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
-A burst leaves the slice as ``bo_len`` + 1 consecutive beats, one per credit.
-The column stage forwards it whole into a fabric lane.
+A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
+``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. The
+credit loop is 5 cycles from the column stage's credit flop to the beat at
+``bo_valid``. The column stage grants its two slices a whole burst at a time
+and inserts a burst into a fabric lane only when it is whole in its buffer or
+fully credited (*grenadier-fba plan*, section Fabric crossbar).
 
 Hand-off views
 ==============
@@ -223,5 +232,8 @@ Hand-off views
 The slice is handed to the top as its LEF abstract, its Liberty timing model
 and its GDS, and the top as its GDS, netlist, LEF, Liberty, SPEF and SDC. The
 slice's timing model carries its internal clock latency, which the top's
-clock tree balances against. None of these views exists yet, since no flow
-has run.
+clock tree balances against. The flow writes the slice's LEF abstract and
+its Liberty models (slow, typical and fast) from the placed slice, and the
+top is placed against them (flow runs of 2026-12-20). The views that need a
+routed database (GDS and SPEF) and the top's own hand-off views do not
+exist yet.

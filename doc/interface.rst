@@ -174,9 +174,11 @@ surface, solid and colour are used. A tile is sent as follows.
   unchanged, and the writer's sector error bit is set in ``ERROR``. Lookups
   that waited for the abandoned tile return the unchanged header.
 * A tile to a disabled surface is taken at the normal rate and dropped whole,
-  its header is unchanged, and ``ERROR`` bit 0 is set. The sector check
-  comes first, so a tile that breaks the sequence sets only its sector error
-  bit. Beats of a tile that is already being dropped are not checked.
+  its header is unchanged, and ``ERROR`` bit 0 is set.
+* The sector check comes before the surface check. A first beat whose
+  sector is not 0 is a sector error even on a disabled surface, and it sets
+  only the writer's sector error bit. Beats of a tile that is already being
+  dropped are not checked.
 
 A writer can send one beat a cycle. Both writers keep that rate for
 raster-order tiles of any size while they use different slices and write
@@ -601,6 +603,11 @@ These rules hold between the ports.
 5. A lookup of a tile whose write has been taken by the slice waits for that
    write's header and returns it (or a later one). No lookup of any other
    tile waits for that write.
+6. A lookup also waits while all 16 read list entries of its reader in that
+   slice are in use. An entry is held from a lookup's match until its body
+   has arrived, or until its header shows no body. Every held entry belongs
+   to an earlier request of the same reader, so the wait ends once the
+   reader takes its sectors (see `Reader condition`_).
 
 Stale-lookup window
 -------------------
@@ -612,8 +619,9 @@ write of the tile. It returns the old header if the first beat has not yet
 reached the slice, or waits there only for a body read of the tile (rule 3).
 
 From the ports, count cycles from the cycle in which the first beat is taken
-at ``wrN``. Let S be that beat's cycle of acceptance by its slice. A lookup is
-matched 3 cycles after it is taken at ``rdN_req`` when nothing holds it.
+at ``wrN`` (cycle 0). Let S be that beat's cycle of acceptance by its slice.
+A lookup is matched 3 cycles after it is taken at ``rdN_req`` when nothing
+holds it.
 
 .. list-table:: Lookup of tile T and a write of T (design targets)
    :header-rows: 1
@@ -626,15 +634,17 @@ matched 3 cycles after it is taken at ``rdN_req`` when nothing holds it.
    * - L < S - 3, including lookups taken before the write
      - the old or the new header (order free)
 
-Without back-pressure, S is 4 + c for a slice in column c (slice number
-modulo 4), because the write crossbar runs east from column 0 with a register
-stage per column. A lookup taken 1 + c cycles or more after the first beat
-therefore sees the write, and one taken earlier may not. Every cycle
-that the beat waits (for credits, for the other writer's tile, behind earlier
-beats, for an entry, for an earlier write of T or for a body read of T) adds
-one to S. While it waits at the ingress for an entry or an earlier write of
-T, lookups already see the write, so those cycles only widen the range in
-which the outcome is free. The ``ordering`` run measures S per slice.
+Without back-pressure, S is 2 in every column, because the column stages of
+the write crossbar take the beat straight from the writer port register into
+the slice's ingress. A lookup taken one cycle before the first beat, or in
+any later cycle, therefore sees the write, and one taken earlier may not.
+Every cycle that the beat waits (for credits, for the other writer's tile,
+behind earlier beats, for an entry, for an earlier write of T or for a body
+read of T) adds one to S. While it waits at the ingress for an entry or an
+earlier write of T, lookups already see the write, so those cycles only
+widen the range in which the outcome is free. The ``ordering`` run of the
+first bench run on the RTL (2026-12-20) found S at most 2 in slices 0, 3, 5
+and 7.
 
 To hand a surface from a writer to a reader, let writer N send the last beat
 of its last tile and then read ``STATUS`` until writer N drained is 1. Every
@@ -673,8 +683,9 @@ Where requests meet
      - the SRAM port serves one a cycle, alternating. Each reader keeps its
        own order, and the order between readers is free.
    * - a lookup and a commit on the SRAM port
-     - the lookup goes first, but a commit that has waited 2 cycles takes the
-       port (latency 9 cycles instead of 7)
+     - within a cycle the port serves a commit write first, then a commit that
+       has waited 2 cycles, then the lookup, then any other commit. A lookup
+       can wait up to 3 cycles (latency 10 cycles instead of 7)
    * - two commits to one header word (tiles t and t + 8)
      - both take effect (each changes only its lane), and the order is free
    * - two B responses for one slice in one cycle
@@ -769,43 +780,62 @@ tile in mid-body after a core reset has that tile dropped as a sector error
 (its first beat is not sector 0).
 
 After each reset ends, a port takes a transfer in the first cycle in which
-its ready is high. The ``core_reset``, ``lite_reset`` and ``resumed_tile`` runs check this
-with an access in that first cycle.
+its ready is high. The ``core_reset``, ``lite_reset`` and ``resumed_tile``
+runs check this with an access in that first cycle.
 
 Design targets
 ==============
 
-These figures need the RTL, so they are targets until the named bench run
-measures them. The bench prints each figure on a FIGURE line.
+The bench prints each figure on a FIGURE line. The measured column gives the
+first bench run on the RTL (2026-12-20), in which 11 of its 13 items passed.
+A target stays a target until its run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 34 20 22 24
 
    * - figure
      - target
-     - measured by
+     - run
+     - measured
    * - lookup latency, request port to header port, no contention
      - 7 cycles
-     - ``latency`` (``lookup_latency_cycles``)
-   * - lookup latency with a commit holding the port
-     - 9 cycles (limit 10)
+     - ``latency``
+     - 7 cycles
+   * - lookup latency with commits holding the port
+     - 10 cycles (the limit)
      - ``latency``, and ``workload`` with writes committing
+     - 9 cycles in both (``lookup_latency_cycles`` 9)
    * - write rate, one sector a cycle per writer
      - 100% (``write_rate_pct``)
      - ``workload``
+     - 97%
    * - lookup rate, one a cycle per reader
      - 100% (``lookup_rate_pct``)
      - ``workload``
+     - 100%
+   * - lookup rate of a reader that stays in one slice, no writes
+     - 99% or more
+     - ``same_slice``
+     - passed
    * - S, first beat at ``wrN`` to slice acceptance, no back-pressure
-     - 4 + c cycles in column c
+     - 2 cycles in every column
      - ``ordering``
+     - at most 2 cycles
    * - outputs low after a reset falls
      - third rising edge of their clock
      - ``core_reset``, ``lite_reset``
+     - ``core_reset`` passed
    * - ready after ``core_rst_n`` rises
      - about 270 cycles (256 of them the clear)
      - ``core_reset``
+     - passed
    * - configuration ready after ``lite_rst_n`` rises
      - within 4 cycles of ``lite_clk_out``
      - ``lite_reset``
+     - 14 cycles, failed
+   * - a resumed tile on a disabled surface sets only the sector error bit
+     - ``ERROR`` = 0x4
+     - ``resumed_tile``
+     - 0x1, failed (the surface was checked first). The sector check has
+       since been moved ahead of the surface check.

@@ -15,9 +15,10 @@ clocking. What you see at the ports and registers is specified in
 *grenadier-fba ports and registers*, and the slice's own ports in
 *grenadier-fba integration*.
 
-No synthesis, placement or bench run has been made yet. Every figure below
-is derived here from the requirements, the kit's LEF files and the stated
-assumptions, and is marked as an estimate where a run will replace it.
+Figures marked as estimates are derived here, and figures from a run name
+the run. Both levels have been synthesized and placed (flow runs of
+2026-12-20), and the first bench run on the RTL was made the same day. No
+clock tree, routing or sign-off run exists yet.
 
 Structure
 =========
@@ -30,7 +31,7 @@ select the slice, so a raster-order stream visits the slices in turn. Inside
 a slice the tile is named by bits [12:3], and its header sits in word
 [12:5] and lane [4:3] of the header SRAM.
 
-.. list-table:: Parameters
+.. list-table:: Parameters and depths
    :header-rows: 1
    :widths: 30 12 58
 
@@ -40,19 +41,26 @@ a slice the tile is named by bits [12:3], and its header sits in word
    * - ``INFLIGHT_ENTRIES``
      - 32
      - the entry lifetime loop with mixed tile sizes needs 31 (see
-       `Entry lifetime`_)
+       `Entry lifetime`_). 32 is the top of the accepted range of 16 to 32
+       and the value nearest the slice estimate of 24,000 cells (see
+       `Size`_).
    * - ``READ_LIST_DEPTH``
      - 16
      - covers 32-sector bodies at 80-cycle reads (see `Read list`_)
    * - lookup queue
-     - 4 per reader
-     - the reader port keeps at most 4 lookups outstanding per slice
+     - 6 per reader
+     - with 4, a reader that stays in one slice got 66% of one lookup a
+       cycle, and with 6 it got 99% (see `Port load`_)
    * - commit queue
      - 4
      - a commit waits at most 2 cycles for the SRAM port
    * - slice ingress
      - 4 beats
      - credit based, so the column stage needs no ready from the slice
+   * - burst credits
+     - 2 per slice
+     - the column stage of the fabric crossbar gives more to the slice whose
+       burst it has granted (see `Fabric crossbar`_)
 
 Slice
 -----
@@ -64,8 +72,8 @@ Slice
    * - unit
      - contents
    * - write ingress
-     - 4-beat FIFO, sector check, entry allocation on a first beat, sector
-       buffer write
+     - 4-beat FIFO whose slots are the port registers, sector check,
+       entry allocation on a first beat, sector buffer write
    * - in-flight table
      - ``INFLIGHT_ENTRIES`` entries (tile, surface, slot address, buffer
        position, count, header, state), tile match and stall decision in one
@@ -78,21 +86,45 @@ Slice
      - ``fba_sector_ram`` (four ``fakeregfile_64x64``), 64 sectors of 256
        bits, one write and one read a cycle, circular
    * - burst issue
-     - one burst per tile once its last beat is in, slot address from the
-       surface base taken when the first beat is accepted
+     - one burst per tile once its last beat is in, one beat a cycle while
+       a burst credit is left
    * - header store
      - ``fba_header_ram`` (one ``fakeram_256x128``), read-modify-write with
        a bypass for back-to-back updates of one word, 256-cycle clear after
        reset
    * - lookup queues
-     - one per reader, 4 deep, so a waiting lookup never blocks the other
+     - one per reader, 6 deep, so a waiting lookup never blocks the other
        reader
 
-The header SRAM port serves the clear first, then lookups, then commits. A
-commit is a read and a write (two port cycles), and a commit that has waited
-2 cycles takes the port. A completed header stays in its in-flight entry
+The slice forms a slot address as its surface base plus 8 times the local
+tile index, in 1 KiB units. The configuration therefore sends slice k each
+base plus k, which it adds in its distribution stage, so that the slot is
+base + 1024 x tile for the full tile index. The address is taken when the
+slice accepts the first beat.
+
+A solid tile takes an in-flight entry that is complete at once and commits
+through the commit queue, so its header keeps acceptance order with the
+other writes to that tile. A completed header stays in its in-flight entry
 until the commit queue takes it, and the entry is freed only then. A full
 commit queue therefore loses no header, and the tile match keeps seeing it.
+Two B responses in one cycle complete both entries in that cycle.
+
+A commit reads its header word in cycle n, registers the merged word in
+n + 1 and writes it in n + 2. The next commit may read in n + 1, and its
+merge then takes the word being written instead of its own read data. This
+bypass keeps the neighbouring lane of a shared word. A commit in its read or
+merge stage still counts for the tile match as a header not yet in the SRAM.
+
+The SRAM port serves, in this order within a cycle: the clear after reset, a
+commit write (it cannot be postponed once merged), a commit that has waited
+2 cycles, a lookup (alternating between the readers), and then a commit read.
+
+A lookup of tile T waits in its queue while T has an accepted write whose
+header is not yet in the SRAM, or while a first beat of T at the ingress head
+waits for an entry or for an earlier write of T. A first beat that waits
+only for a read list entry of T does not hold the lookup. A lookup also waits
+while its reader's read list in that slice is full. Every entry then belongs
+to an earlier request of the same reader, so that wait always ends.
 
 The lookup pipeline has four slice cycles: the input register, then the tile
 match with the read list entry, port arbitration and SRAM address, then the
@@ -108,24 +140,28 @@ Top
    * - unit
      - contents
    * - writer ports
-     - skid input registers at the west end of the spine, under the writer
-       pins, slice decode from tile[2:0]
+     - skid input registers at the spine centre, under the writer pins,
+       slice decode from tile[2:0]
    * - write crossbar
-     - both writer streams run east along the spine from column 0, with one
-       register stage per column. Beats for slice c (north) or c+4 (south)
-       leave at column c to that slice's ingress on credits, round robin
-       between the two writers a tile at a time.
+     - a stage per column takes both writer heads straight from the writer
+       port registers, with no column register. Beats for slice c (north) or
+       c+4 (south) leave at column c to that slice's ingress on credits (4 per
+       slice), round robin between the two writers a tile at a time. A beat
+       that waits holds its writer's stream.
    * - fabric crossbar
-     - two W lanes (lane m to master m) run east with one register stage per
-       column. A column stage inserts a whole burst of one of its slices into
-       either free lane at a burst boundary, with credits between stages.
+     - two W lanes (lane m to master m) run east with a register and a skid
+       register per lane at each column. Each column stage inserts whole
+       bursts of its two slices (see `Fabric crossbar`_).
    * - AXI masters
-     - AW, W, B, AR and R registers at the east edge. B is sent west with
-       one spine register, and each column decodes ID[7:5].
+     - AW, W, B, AR and R registers at the east edge. AW is split from the
+       first beat of a lane burst. B is sent west with one spine register,
+       and each column decodes ID[7:5].
    * - reader ports
-     - request skid register, per-slice outstanding counters (4), a
-       16-deep order FIFO of slice numbers, a 4-deep header buffer per slice,
-       in-order header select, header output register, AR issue on master r
+     - request skid register at the spine centre, per-slice outstanding
+       counters (at most 6), a 16-deep order FIFO of slice numbers, a 6-deep
+       header buffer per slice, in-order header select, header output
+       register, AR issue on master r, and a read-done queue sized for 128
+       outstanding bodies
    * - read return
      - R of master r to reader r's sector port through a skid buffer
    * - configuration
@@ -136,6 +172,56 @@ Top
 
 Every ready output at the ports comes from a flop, and no ready signal
 inside the top crosses more than one register stage.
+
+Fabric crossbar
+---------------
+
+A slice starts with 2 burst credits and sends one beat per credit. The
+column stage holds one six-beat buffer that its two slices share, and it
+grants one slice a whole burst at a time, in turn when both wait. Credits go
+first to the granted burst and then to the next first beat of each slice.
+The slice's credit loop is 5 cycles (the stage's credit flop, the slice input
+register, the credit counter, the sector buffer read and the output
+register), so a granted slice at full rate holds 5 credits, and the sixth
+entry keeps the other slice's next first beat.
+
+A burst starts on a lane only when it is whole in the buffer or fully
+credited, so a lane is not held in mid-burst by a slice's credit loop. The AW fields
+(address, length and ID) are loaded with the first beat only. Each lane
+chooses its source at a burst boundary. Through bursts from the west are
+favoured, and at column c a local burst takes the lane after c through
+bursts, since the through traffic there comes from 2c slices.
+
+Size
+----
+
+.. list-table:: Cell counts
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - level
+     - estimate
+     - synthesis
+   * - ``fba_slice``
+     - 24,000
+     - 14,515 (14,510 standard cells and 5 macros), 4,564 flops, SLVT
+       2.9% (first synthesis of the slice, flow run of 2026-12-20)
+   * - ``fba_top`` without the slices
+     - 17,000
+     - about 88,800 (first synthesis of the top, flow run of 2026-12-20)
+
+The slice is 40% under its estimate because its tables and buffers hold few
+flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
+256 of burst output), and the sector data lives in the macros.
+
+The top is far over its estimate, and this is an open item. The cells are
+in the fabric crossbar's per-column burst buffers and lane skid registers,
+in the write crossbar, and in the reader ports (header buffers and the
+read-done queue), and every flop has a synchronous reset. A later revision
+of the write path shares one six-beat buffer per column between its two
+slices, and the write path alone then has about 49,900 cells (unit synthesis
+of 2026-12-20). That is nearly all of the 51,000 cells that the size check
+allows, which is 1.5 times the top's planned 34,000.
 
 Floorplan
 =========
@@ -150,77 +236,67 @@ column holds the AXI masters and the read return.
 Slice outline
 -------------
 
-No synthesis has run yet, so the slice outline is derived from the
-estimate of 24,000 cells for the slice. The average cell area is assumed to
-be 0.15 um\ :sup:`2`, which takes a quarter of the cells as scan flops
-(SDFHx1, 0.365 um\ :sup:`2`) and the rest at about six contacted poly
-pitches (0.087 um\ :sup:`2`). Every macro keeps a 2 um halo on each side.
+The flow sizes the slice from its synthesized cell area with scan flops and
+taps at 54% utilization, plus the macros with their 2 um halos. The height
+is an even number of rows, so that a mirrored slice keeps its supply rails
+in line with the top's rows, and at least the header SRAM with its halo and
+4 um.
 
-.. list-table:: Slice area (estimate, replaced at the first synthesis)
+.. list-table:: Slice area (first synthesis of the slice, flow run of 2026-12-20)
    :header-rows: 1
    :widths: 55 25 20
 
    * - item
      - basis
      - um\ :sup:`2`
-   * - standard cells
-     - 24,000 x 0.15
-     - 3,600
-   * - cell area at 54% utilization
-     - 3,600 / 0.54
-     - 6,667
-   * - ``fakeram_256x128`` with halo
-     - 20.72 x 88.00
-     - 1,823
-   * - four ``fakeregfile_64x64`` with halos
-     - 4 x 12.36 x 32.00
-     - 1,582
-   * - total
+   * - outline 88.78 x 90.18 um
+     - 1,644 sites by 334 rows
+     - 8,006
+   * - ``fakeram_256x128`` with halo (in a corner, halo on two sides)
+     - 18.72 x 86.00
+     - 1,610
+   * - four ``fakeregfile_64x64`` with halos, in two pairs
+     - 2 x 20.72 x 32.00
+     - 1,326
+   * - left for standard cells
      -
-     - 10,072
-   * - outline 100.44 x 100.44 um
-     - 1,860 sites by 372 rows
-     - 10,088
+     - about 5,070
 
-The outline gives 53.9% utilization of the area outside macros and halos.
-Every 1,000 cells above the estimate adds about 2.2 points, so you should
-expect to resize the outline if the first synthesis lands outside roughly
-23,000 to 25,000 cells. The height is an even number of rows so that a
-mirrored slice keeps its supply rails in line with the top's rows.
+The flow reports 54.3% utilization of the rows at the floorplan. The flow
+sizes the outline again in every run, so a change of RTL moves it.
 
 All slice pins are on the slice's spine edge (its local north edge). The
-four buffer SRAMs stand in a row under that edge, in two pairs whose pin
-edges face each other across a column of logic (one MY, one R0 in each pair).
-The header SRAM stands against the local east edge, reaching in from the far
-edge, in R0 so that its pin edge faces the logic. Both macros have their
-pins on M4 on one long edge.
+four buffer SRAMs stand in two pairs under an 8.1 um pin band, at 30% and
+70% of the logic's width, with the pin edges of each pair facing away from
+each other into the logic (one R0, one MY). The header SRAM stands in the
+local south-east corner in R0, with its pin edge facing the logic.
 
 Spine
 -----
 
-The spine width is set by the east-west wires that cross it. The reader
-ports sit at the middle of the spine, where the header answers of all eight
-slices arrive on their own wires, so the worst cut is just east of the
-reader ports, where the AR requests of both readers also run east.
+The spine width is set by the east-west wires that cross it. The writer and
+reader ports sit at the spine centre, between columns 1 and 2, and the worst
+cut is just east of them, where both writer streams, both fabric lanes and
+the reads of both readers run east.
 
-.. list-table:: Wires across the spine east of the reader ports
+.. list-table:: Wires across the spine east of the centre (from the RTL)
    :header-rows: 1
    :widths: 70 30
 
    * - group
      - wires
-   * - two writer streams (303 bits a beat and one stall wire each)
-     - 608
-   * - two fabric lanes (312 bits a beat and one credit each)
-     - 626
-   * - AR requests of both readers (46 bits and one credit each)
-     - 94
+   * - two writer heads (303 bits each) and their taken pulses from
+       columns 2 and 3
+     - 610
+   * - two fabric lanes (301 bits, a valid and a ready each)
+     - 606
+   * - AR requests of both readers (35 bits, a valid and a ready each)
+     - 74
    * - last R beat notices to the reader ports
      - 2
-   * - lookups to the slices (16 bits per reader)
+   * - lookups to the slices in columns 2 and 3 (16 bits per reader)
      - 32
-   * - header answers of the four slices in columns 2 and 3 (38 bits per
-       slice and reader)
+   * - header answers of those four slices (38 bits per slice and reader)
      - 304
    * - read-done (8 bits per reader)
      - 16
@@ -228,24 +304,27 @@ reader ports, where the AR requests of both readers also run east.
      - 20
    * - configuration (four enables and four 30-bit bases)
      - 124
-   * - errors, clear done, taken pulses
-     - 11
+   * - errors, clear done, taken pulses to the writer ports
+     - 15
    * - scan chains, scan enable, test mode, reset
      - 7
    * - total
-     - 1,844
+     - 1,810
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
-36.5 tracks per um together. At 60% use, 1,844 wires need 84.3 um, so the
-spine is 85.32 um (316 rows), which puts use at 59%. M2 is left to the
-spine's own cells. The writer pins sit over column 0, where the write
-crossbar starts, so each writer bus crosses the spine once. Writer pins over
-the middle columns would add a feed of 606 wires back west to column 0 and
-need a spine of about 100 um. The first top global route judges the spine,
-and its overflow and congestion map go into a run record.
+36.5 tracks per um together. The floorplan's spine is 70.2 um, which gives
+2,560 tracks, so the worst cut uses 71% of them, above the 60% that was
+planned. M2 is left to the spine's own cells. The first top global route
+judges the spine, and its overflow and congestion map go into a run record.
+That route has not run yet.
 
 Die and regions
 ---------------
+
+The flow builds the die from the slice outline: a 30 um west column, four
+slice columns with 12 um gaps, a 60 um east column, two slice rows with a
+70 um spine between them, and 5 um margins. The coordinates below follow
+from the slice outline of the first synthesis (flow run of 2026-12-20).
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -255,49 +334,44 @@ Die and regions
      - extent
      - contents
    * - die
-     - 524.88 x 290.52 (9,720 sites by 1,076 rows), 1.81:1
+     - 481.1 x 260.8 (8,910 sites by 966 rows), 1.84:1
      -
    * - west column
-     - x 0 to 30.24, full height
+     - x 0 to 29.97, full height
      - clock controller, reset synchronizers, AXI4-Lite slave, configuration
        registers, clock trunk
    * - south row
-     - y 2.16 to 102.60
+     - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 102.60 to 187.92, x 30.24 to 464.40
+     - y 95.58 to 165.78, x 29.97 to 421.04
      - port registers, write and fabric crossbar stages, reader ports,
        configuration stages, clock H-tree
    * - north row
-     - y 187.92 to 288.36
+     - y 165.78 to 255.96
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
-     - three, 10.80 wide, between the slice columns
+     - three, 11.99 wide, between the slice columns
      - wires and repeaters only (limit 12 um)
    * - east column
-     - x 464.40 to 524.88, full height
+     - x 421.04 to 481.14, full height
      - AXI channel registers, read return skid buffers
-   * - north and south margins
-     - 2.16 each
-     - boundary pin access
 
-Slice column c starts at x = 30.24 + 111.24 c (30.24, 141.48, 252.72 and
-363.96). Slice k sits in column k % 4, in the north row for k < 4 and in the
-south row otherwise, so ``u_slice_0`` is the west-most slice of the north
-row and the farthest from the fabric pins. The MX orientation of the north
-row turns its spine edge south, so every slice faces the spine.
-
-The east column width comes from the sector pins under it. Its 520 pins at
-every second M5 track take 50 um, and the column is 60.48 um. The west column
-holds fewer than 2,000 cells, and its 30.24 um leave room for the clock
-trunk's buffers from the corner up to the spine.
+Slice column c starts at x = 29.97 + 100.764 c (29.97, 130.73, 231.50 and
+332.26). The column pitch is snapped down to the site grid as a whole, so no
+gap exceeds 12 um. Slice k sits in column k % 4, in the north row for k < 4
+and in the south row otherwise, so ``u_slice_0`` is the west-most slice of
+the north row and the farthest from the fabric pins. The MX orientation of
+the north row turns its spine edge south, so every slice faces the spine.
+The floorplan removes the rows and taps in the gaps and blocks them, so that
+no cell is placed there.
 
 Pins
 ----
 
 .. list-table:: Top pins by edge
    :header-rows: 1
-   :widths: 12 28 10 16 34
+   :widths: 12 30 10 14 34
 
    * - edge
      - ports
@@ -307,44 +381,39 @@ Pins
    * - north
      - ``wr0_*``, ``wr1_*``
      - 608
-     - M7
-     - over column 0, about 78 um at every second track. The wires reach
-       the writer port registers in the spine on M7 over ``u_slice_0``.
+     - M5, M7
+     - over columns 1 and 2, above the writer port registers at the spine
+       centre
    * - south
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
      - M5, M7
-     - at the middle channel, which carries them to the spine
+     - 50 um centred on the middle channel, which carries them to the spine
    * - south
      - ``rd0_sec_*``, ``rd1_sec_*``
      - 520
-     - M5
+     - M5, M7
      - under the east column
    * - east
-     - ``m0_axi_*`` (upper half), ``m1_axi_*`` (lower half)
+     - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
      - M4, M6
-     - centred on the spine, about 77 um at every second track of both
-       layers
-   * - west
+     - the full height of the edge
+   * - south
      - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
-       ``cfg_*``
-     - 110
-     - M4, M6
-     - at the south end of the edge
-   * - west
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 18
-     - M4
-     - above the clock and configuration pins
+       ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 128
+     - M5, M7
+     - under the west column, at the southwest corner
 
-The slice's 881 pins sit on its spine edge on M5 at every second track, which
-takes 85 um of the 100.44 um edge. From the local west end they run in this
-order: configuration, reset and test, the write beat with its credit and
-taken pulses, the clock pin at the middle of the edge, the burst output with
-its credit, and then B responses, read-done, lookups, header answers and
-error pulses near the header SRAM. The top crosses a slice only vertically,
-on M7.
+The slice's 881 pins sit on its spine edge on M3 and M5, 2 um clear of each
+corner, and each group takes a share of the edge in proportion to its pin
+count. From the local west end the groups are: configuration, the write
+beat with its credit and taken pulses, clock, reset and test, the burst
+output with its credit and the B responses, lookups with header answers and
+read-done, and last the error pulses and clear done. The top crosses a slice
+only vertically, on M7.
 
 Clocking
 ========
@@ -379,8 +448,8 @@ Insertion and skew
 ------------------
 
 The tree runs from the corner pin up the west column to the spine and then as
-an H-tree along the spine, with each slice's clock pin at the middle of its
-spine edge. The longest route, to ``u_slice_3``, is about 600 um.
+an H-tree along the spine, with each slice's clock pin near the middle of its
+spine edge. The longest route, to ``u_slice_3``, is about 530 um.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -397,7 +466,7 @@ spine edge. The longest route, to ``u_slice_3``, is about 600 um.
    * - margin to the limit of 600 ps
      - 60
 
-The top's share allows about 0.55 ps per um of route, which the first top
+The top's share allows about 0.62 ps per um of route, which the first top
 clock tree run must confirm. Skew across the top and all slices is at most
 100 ps, so the top's own flops are balanced against the slice's internal
 latency from its timing model. ``lite_clk_out`` is balanced as a sink of the
@@ -411,9 +480,11 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The AXI4-Lite port is timed against ``lite_clk_out`` at its pin.
+The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
+shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
+out.
 
-.. list-table:: I/O delays (the specification's limits)
+.. list-table:: I/O delays in mode func (the specification's limits)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -422,7 +493,7 @@ The AXI4-Lite port is timed against ``lite_clk_out`` at its pin.
      - register
    * - ``wr*``
      - 450 ps
-     - writer skid registers in the spine under the pins
+     - writer skid registers at the spine centre under the pins
    * - ``rd*``
      - 380 ps
      - reader registers in the spine (request, header) and east column
@@ -438,83 +509,35 @@ Slice port budgets
 ------------------
 
 One slice database must close in all eight placements, so every slice port
-group gets the budget of its farthest placement. The top's wires are the
-long ones (a lookup reaches ``u_slice_0`` about 210 um from the reader port),
-and every slice port is registered at the slice edge. The top therefore gets
-60% of the period on each crossing, and the slice keeps 40% for the path
-between its pin and its port register. The delays count from the mean clock
-arrival at the slice's port registers. The minimum delays are 0, so each slice
-closes hold against a neighbour with no wire.
+gets the budget of its farthest placement. The top's wires are the long
+ones, and every slice port is registered beside its pin. Every slice port
+therefore gives 60% of the period to the top, in and out, counted from the
+mean clock arrival at the slice's port registers, with a minimum delay of 0
+so that each slice closes hold against a neighbour with no wire.
 
-.. list-table:: Slice budget sheet, mode func (period 0.909 ns)
+.. list-table:: Slice budget sheet
    :header-rows: 1
-   :widths: 30 12 18 20 20
+   :widths: 22 18 30 30
 
-   * - ports
-     - direction
-     - external delay (max)
-     - share of period
+   * - mode
+     - period
+     - outside the slice (max, min)
      - slice keeps
-   * - ``wb_*`` (write beat)
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``wb_credit``, ``wb_taken``
-     - out
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``lk_*`` (lookups)
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``hd_*`` (header answers)
-     - out
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``rdone_*``
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``bo_*`` except ``bo_credit``
-     - out
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``bo_credit``
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``b_*``
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``err_*``, ``clear_done``
-     - out
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``conf_*``
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
-   * - ``core_rst_n``
-     - in
-     - 0.545 ns
-     - 60%
-     - 0.364 ns
+   * - func
+     - 909 ps
+     - 546 ps, 0
+     - 909 - 546 - 30 = 333 ps
+   * - shift
+     - 5,000 ps
+     - 3,000 ps, 0
+     - 1,970 ps
 
-The configuration inputs are static in use but are timed as single-cycle
-paths, so they need no exception. In mode func ``scan_en`` and ``test_mode``
-are held at 0. In mode shift (5.0 ns) ``scan_in`` and ``scan_out`` each get
-2.5 ns outside the slice.
+The 30 ps are the setup uncertainty. 333 ps suffice because each slice path
+from a pin ends at the register beside it, or starts there. The
+configuration inputs are static in use but are timed as single-cycle paths,
+so they need no exception. In mode func ``scan_en`` is held at 0 by case
+analysis, and ``test_mode``, which nothing in the slice reads, takes the
+plain input budget.
 
 Throughput sizing
 =================
@@ -527,10 +550,10 @@ cycles. An entry lives from the first beat's allocation to the cycle its
 completed header enters the commit queue. The loop below is counted for
 ``u_slice_0``, the slice farthest from the fabric ports. A one-sector burst
 can wait behind 32-beat bursts of other slices on both lanes, because a
-column stage inserts a burst only at a burst boundary, so the lane wait is
-budgeted at 32 cycles.
+lane takes a burst only at a burst boundary, so the lane wait is budgeted at
+32 cycles.
 
-.. list-table:: Entry lifetime loop
+.. list-table:: Entry lifetime loop (budget)
    :header-rows: 1
    :widths: 16 64 20
 
@@ -561,9 +584,31 @@ budgeted at 32 cycles.
 
 At one allocation every 4 cycles the loop needs 124 / 4 = 31 entries, so
 ``INFLIGHT_ENTRIES`` is 32. With one-sector tiles alone the lane wait is
-near zero and 24 entries would do, but mixed sizes are normal traffic. The
-workload run uses 80-cycle write responses and includes the size mix, and a
-run record gives the measured loop per column.
+near zero and 24 entries would do, but mixed sizes are normal traffic.
+
+.. list-table:: Measured write rate and lane wait
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - traffic
+     - result
+     - run
+   * - one-sector tiles, 80-cycle responses
+     - 100% writer rate
+     - write path smoke test with the real credit loop, 2026-12-20
+   * - mixed sizes, 80-cycle responses
+     - 89% to 91% writer rate
+     - the same
+   * - worst lane wait for ``u_slice_0``
+     - about 200 cycles
+     - the same
+   * - ``workload`` (one-sector, solid and mixed tiles)
+     - ``write_rate_pct`` 97
+     - first bench run on the RTL, 2026-12-20
+
+The lane wait of about 200 cycles against the budget of 32, and the mixed
+size rate under 100%, are open items. A run record of the measured loop per
+column is still to be written.
 
 Read list
 ---------
@@ -604,7 +649,9 @@ body.
 A reader in raster order gives each slice one lookup every 8 cycles, so a
 reader needs 12 entries a slice for one-sector bodies and 16 for 32-sector
 bodies. ``READ_LIST_DEPTH`` is therefore 16. With large bodies the sector
-port, at one beat a cycle, limits a reader before its read lists do.
+port, at one beat a cycle, limits a reader before its read lists do. The
+``workload`` run of the first bench run on the RTL (2026-12-20) measured
+``lookup_rate_pct`` 100 with 80-cycle reads.
 
 Header lookup latency
 ---------------------
@@ -638,20 +685,25 @@ Header lookup latency
      - header output register, driving the pin through the middle channel
      - reader port
 
-A lookup that meets no queue and no write in flight to its tile takes 7
-cycles. A commit that has waited 2 cycles takes the port ahead of it, which
-gives 9 cycles against the limit of 10. The latency run measures
-``lookup_latency_cycles``.
+A lookup takes 4 cycles in the slice and 7 cycles from port to port when it
+meets no queue and no write in flight to its tile. Commits holding the SRAM
+port can delay it by up to 3 more cycles (a commit write that cannot be
+postponed, then a commit that has waited 2 cycles), which gives 10 cycles,
+exactly the limit. The earlier count of 9 allowed one cycle less. The first
+bench run on the RTL (2026-12-20) measured 7 cycles without contention in
+the ``latency`` run, and 9 with commits in the same slices in both the
+``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9).
 
 Port load
 ---------
 
 At the full write rate with one-sector tiles and raster-order lookups on both
-readers, each slice's SRAM port expects two lookups and two commits (four
-cycles) every 8 cycles, plus slack for clustering. A reader that stays in one
-slice (a tile stride that is a multiple of 8) gets one lookup a cycle only
-while no write commits in that slice, since each commit takes two cycles of
-the single port.
+readers, each slice's SRAM port expects two lookups and two commits (six
+port cycles) every 8 cycles. A reader that stays in one slice (a tile stride
+that is a multiple of 8) gets one lookup a cycle only while no write commits
+in that slice, since each commit takes two cycles of the single port. Such a
+reader has at most 6 lookups outstanding in that slice. With a limit of 4
+it got 66% of one lookup a cycle without writes, and with 6 it gets 99%.
 
 Resets
 ======
@@ -665,22 +717,30 @@ Resets
      - clears
      - keeps
    * - ``core_rst_n``
-     - ``fba_reset_sync`` on ``core_clk`` (asynchronous assert, two flops
-       with asynchronous clear, then two plain flops), one register per
-       column stage to the slices, one more register inside each slice
+     - ``fba_reset_sync`` on ``core_clk``, one register per column stage to
+       the slices, one more register inside each slice
      - the core domain, every slice, the configuration registers, and the
        header store by its 256-cycle clear
      - the AXI4-Lite slave
    * - ``lite_rst_n``
-     - the same synchronizer on ``core_clk``, then one flop on ``lite_clk``
+     - ``fba_reset_sync`` on ``core_clk``, then one flop on ``lite_clk``
      - the AXI4-Lite slave
      - the configuration registers and all core traffic
 
-The two plain flops after each synchronizer keep the asynchronous assertion
-away from the synchronous-reset flops, so every functional flop sees its
-reset on a clock edge. The synchronizer flops are the only flops with an
-asynchronous reset and are kept off the scan chains. ``test_mode`` bypasses
-the synchronizers so that scan capture drives the resets from their ports.
+``fba_reset_sync`` asserts asynchronously through two flops with an
+asynchronous clear and then two plain flops on ``core_clk``. The two plain
+flops keep the asynchronous assertion away from the synchronous-reset flops,
+so every functional flop sees its reset on a clock edge. The synchronizer
+flops are the only flops with an asynchronous reset and are kept off the
+scan chains.
+
+Under ``test_mode`` the synchronizer is bypassed so that scan capture drives
+the reset from its port. The bypass is built from kit cells (an inverter, an
+AND2 and an AO21), so that a constant ``test_mode`` of 0 cuts the port's
+path to the synchronous resets in functional timing. A synthesized
+multiplexer had kept a redundant term that passed the port through to every
+synchronous reset.
+
 Every clock-gate enable includes the synchronous reset, so gated registers
 are cleared too. The slices leave reset up to four cycles apart, which no
 port shows because every ready waits for the clear to end in all slices.
@@ -694,9 +754,9 @@ top's segment k and then through the four chains of ``u_slice_k``. The top's
 flops go to the segment of the nearest slice. Clock gates are
 ``fba_clock_gate`` wrappers with SE on ``scan_en``, on the 256-bit pipeline
 registers, the in-flight entries, the header registers and the configuration
-registers.
+registers. The flow does not stitch the chains yet.
 
-.. list-table:: Scan chains (estimate, replaced at the first synthesis)
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 30 20 50
 
@@ -705,29 +765,33 @@ registers.
      - length
    * - ``fba_slice``
      - 4
-     - about 1,500 flops each (6,000 flops in the slice)
+     - about 1,140 flops each (4,564 flops, first synthesis of the slice,
+       flow run of 2026-12-20)
    * - ``fba_top``
      - 8
-     - about 6,000 slice flops plus one eighth of the top's flops
-
-The top's crossbar stages alone hold about 4,900 flops (two writer streams
-and two lanes over four columns), so the top may exceed its estimate of
-17,000 cells. At 200 MHz a top chain of about 7,500 flops loads in about
-38 us.
+     - the 4,564 flops of one slice plus one eighth of the top's flops
 
 Ordering models
 ===============
 
 The ordering rules in *grenadier-fba ports and registers* are model-checked
-in Murphi before the slice's ordering logic is written, and ``make model``
-runs both models outside CI. The message model covers two slices, two
-readers and two writers with one tile per slice, which is the smallest size
-at which the deadlock of a read list and a waiting write can form. The slice
-pipeline model follows one slice cycle by cycle with its in-flight table,
-commit queue, read lists and lookup queues, the windows of a lookup against a
-write arriving 0 to 3 cycles later, and two B responses in one cycle. Neither
-model has been run yet, and what they find will be added here with each
-counterexample as a bench case.
+in Murphi, and ``make model`` runs both models outside CI. The message model covers two slices, two
+readers and two writers, which is the smallest size at which the deadlock of
+a read list and a waiting write can form. The slice pipeline model follows
+one slice cycle by cycle with its in-flight table, commit queue, read list
+and lookup queue, the windows of a lookup against a write arriving 0 to 3
+cycles later, and two B responses in one cycle. What each model leaves out is
+listed in *Protocol models*.
+
+Both models pass. With the architecture's rule that any first beat at the
+ingress head holds a lookup, the message model deadlocks on the C1
+workload, and with the read list entered only when the header leaves, the
+pipeline model breaks slot ownership (R4). Without the commit bypass it loses
+the header of the neighbouring lane. The decisions that these runs forced
+are stated in `Slice`_ above. Each counterexample is a bench case in the
+``ordering`` run: the C1 workload across two slices, back-to-back commits of
+tiles t and t + 8, and a first beat that reaches the slice 0 to 3 cycles
+after a lookup of its tile.
 
 Power and IR drop
 =================
@@ -752,11 +816,11 @@ workload.
      - 5 mW each, the specification's rule
      - 25
    * - cells and clock
-     - 24,000 cells, about 6,000 of them flops
+     - 14,515 cells, 4,564 of them flops
      - about 10
    * - slice
      -
      - about 35
 
-The eight slices then draw about 400 mA at 0.7 V through the top's grid. The
-slice's power run replaces this estimate.
+The eight slices then draw about 400 mA at 0.7 V through the top's grid.
+The slice's power run replaces this estimate.
