@@ -1,0 +1,1806 @@
+// Allocator top-level testbench
+`timescale 1ns / 1ps
+
+module fba_tb;
+  import fba_tb_pkg::*;
+  import fba_ref_model_pkg::*;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic core_rst_n;
+  logic lite_rst_n;
+  logic lite_clk_out;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // Writer ports
+  logic         wr_valid[2];
+  logic [255:0] wr_data[2];
+  logic [12:0]  wr_tile[2];
+  logic [1:0]   wr_surface[2];
+  logic [4:0]   wr_sector[2];
+  logic         wr_solid[2];
+  logic [23:0]  wr_color[2];
+  logic         wr_last[2];
+  logic         wr_ready[2];
+
+  // Reader ports
+  logic         rd_req_valid[2];
+  logic [12:0]  rd_req_tile[2];
+  logic [1:0]   rd_req_surface[2];
+  logic         rd_req_ready[2];
+  logic         rd_hdr_valid[2];
+  logic [31:0]  rd_hdr[2];
+  logic         rd_hdr_error[2];
+  logic         rd_hdr_ready[2];
+  logic         rd_sec_valid[2];
+  logic [255:0] rd_sec_data[2];
+  logic         rd_sec_last[2];
+  logic         rd_sec_error[2];
+  logic         rd_sec_ready[2];
+
+  // AXI4 masters
+  logic         awvalid[2];
+  logic [39:0]  awaddr[2];
+  logic [7:0]   awlen[2];
+  logic [2:0]   awsize[2];
+  logic [1:0]   awburst[2];
+  logic [7:0]   awid[2];
+  logic         awready[2];
+  logic         wvalid[2];
+  logic [255:0] wdata[2];
+  logic [31:0]  wstrb[2];
+  logic         wlast[2];
+  logic         wready[2];
+  logic         bvalid[2];
+  logic [7:0]   bid[2];
+  logic [1:0]   bresp[2];
+  logic         bready[2];
+  logic         arvalid[2];
+  logic [39:0]  araddr[2];
+  logic [7:0]   arlen[2];
+  logic [2:0]   arsize[2];
+  logic [1:0]   arburst[2];
+  logic [7:0]   arid[2];
+  logic         arready[2];
+  logic         rvalid[2];
+  logic [255:0] rdata[2];
+  logic [1:0]   rresp[2];
+  logic         rlast[2];
+  logic [7:0]   rid[2];
+  logic         rready[2];
+
+  // AXI4-Lite port
+  logic        cfg_awvalid;
+  logic [11:0] cfg_awaddr;
+  logic        cfg_awready;
+  logic        cfg_wvalid;
+  logic [31:0] cfg_wdata;
+  logic [3:0]  cfg_wstrb;
+  logic        cfg_wready;
+  logic        cfg_bvalid;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_bready;
+  logic        cfg_arvalid;
+  logic [11:0] cfg_araddr;
+  logic        cfg_arready;
+  logic        cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_rready;
+
+  fba_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lite_rst_n      (lite_rst_n),
+    .lite_clk_out    (lite_clk_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .wr0_valid       (wr_valid[0]),
+    .wr0_data        (wr_data[0]),
+    .wr0_tile        (wr_tile[0]),
+    .wr0_surface     (wr_surface[0]),
+    .wr0_sector      (wr_sector[0]),
+    .wr0_solid       (wr_solid[0]),
+    .wr0_color       (wr_color[0]),
+    .wr0_last        (wr_last[0]),
+    .wr0_ready       (wr_ready[0]),
+    .wr1_valid       (wr_valid[1]),
+    .wr1_data        (wr_data[1]),
+    .wr1_tile        (wr_tile[1]),
+    .wr1_surface     (wr_surface[1]),
+    .wr1_sector      (wr_sector[1]),
+    .wr1_solid       (wr_solid[1]),
+    .wr1_color       (wr_color[1]),
+    .wr1_last        (wr_last[1]),
+    .wr1_ready       (wr_ready[1]),
+    .rd0_req_valid   (rd_req_valid[0]),
+    .rd0_req_tile    (rd_req_tile[0]),
+    .rd0_req_surface (rd_req_surface[0]),
+    .rd0_req_ready   (rd_req_ready[0]),
+    .rd0_hdr_valid   (rd_hdr_valid[0]),
+    .rd0_hdr         (rd_hdr[0]),
+    .rd0_hdr_error   (rd_hdr_error[0]),
+    .rd0_hdr_ready   (rd_hdr_ready[0]),
+    .rd0_sec_valid   (rd_sec_valid[0]),
+    .rd0_sec_data    (rd_sec_data[0]),
+    .rd0_sec_last    (rd_sec_last[0]),
+    .rd0_sec_error   (rd_sec_error[0]),
+    .rd0_sec_ready   (rd_sec_ready[0]),
+    .rd1_req_valid   (rd_req_valid[1]),
+    .rd1_req_tile    (rd_req_tile[1]),
+    .rd1_req_surface (rd_req_surface[1]),
+    .rd1_req_ready   (rd_req_ready[1]),
+    .rd1_hdr_valid   (rd_hdr_valid[1]),
+    .rd1_hdr         (rd_hdr[1]),
+    .rd1_hdr_error   (rd_hdr_error[1]),
+    .rd1_hdr_ready   (rd_hdr_ready[1]),
+    .rd1_sec_valid   (rd_sec_valid[1]),
+    .rd1_sec_data    (rd_sec_data[1]),
+    .rd1_sec_last    (rd_sec_last[1]),
+    .rd1_sec_error   (rd_sec_error[1]),
+    .rd1_sec_ready   (rd_sec_ready[1]),
+    .m0_axi_awvalid  (awvalid[0]),
+    .m0_axi_awaddr   (awaddr[0]),
+    .m0_axi_awlen    (awlen[0]),
+    .m0_axi_awsize   (awsize[0]),
+    .m0_axi_awburst  (awburst[0]),
+    .m0_axi_awid     (awid[0]),
+    .m0_axi_awready  (awready[0]),
+    .m0_axi_wvalid   (wvalid[0]),
+    .m0_axi_wdata    (wdata[0]),
+    .m0_axi_wstrb    (wstrb[0]),
+    .m0_axi_wlast    (wlast[0]),
+    .m0_axi_wready   (wready[0]),
+    .m0_axi_bvalid   (bvalid[0]),
+    .m0_axi_bid      (bid[0]),
+    .m0_axi_bresp    (bresp[0]),
+    .m0_axi_bready   (bready[0]),
+    .m0_axi_arvalid  (arvalid[0]),
+    .m0_axi_araddr   (araddr[0]),
+    .m0_axi_arlen    (arlen[0]),
+    .m0_axi_arsize   (arsize[0]),
+    .m0_axi_arburst  (arburst[0]),
+    .m0_axi_arid     (arid[0]),
+    .m0_axi_arready  (arready[0]),
+    .m0_axi_rvalid   (rvalid[0]),
+    .m0_axi_rdata    (rdata[0]),
+    .m0_axi_rresp    (rresp[0]),
+    .m0_axi_rlast    (rlast[0]),
+    .m0_axi_rid      (rid[0]),
+    .m0_axi_rready   (rready[0]),
+    .m1_axi_awvalid  (awvalid[1]),
+    .m1_axi_awaddr   (awaddr[1]),
+    .m1_axi_awlen    (awlen[1]),
+    .m1_axi_awsize   (awsize[1]),
+    .m1_axi_awburst  (awburst[1]),
+    .m1_axi_awid     (awid[1]),
+    .m1_axi_awready  (awready[1]),
+    .m1_axi_wvalid   (wvalid[1]),
+    .m1_axi_wdata    (wdata[1]),
+    .m1_axi_wstrb    (wstrb[1]),
+    .m1_axi_wlast    (wlast[1]),
+    .m1_axi_wready   (wready[1]),
+    .m1_axi_bvalid   (bvalid[1]),
+    .m1_axi_bid      (bid[1]),
+    .m1_axi_bresp    (bresp[1]),
+    .m1_axi_bready   (bready[1]),
+    .m1_axi_arvalid  (arvalid[1]),
+    .m1_axi_araddr   (araddr[1]),
+    .m1_axi_arlen    (arlen[1]),
+    .m1_axi_arsize   (arsize[1]),
+    .m1_axi_arburst  (arburst[1]),
+    .m1_axi_arid     (arid[1]),
+    .m1_axi_arready  (arready[1]),
+    .m1_axi_rvalid   (rvalid[1]),
+    .m1_axi_rdata    (rdata[1]),
+    .m1_axi_rresp    (rresp[1]),
+    .m1_axi_rlast    (rlast[1]),
+    .m1_axi_rid      (rid[1]),
+    .m1_axi_rready   (rready[1]),
+    .cfg_awvalid     (cfg_awvalid),
+    .cfg_awaddr      (cfg_awaddr),
+    .cfg_awready     (cfg_awready),
+    .cfg_wvalid      (cfg_wvalid),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_wstrb       (cfg_wstrb),
+    .cfg_wready      (cfg_wready),
+    .cfg_bvalid      (cfg_bvalid),
+    .cfg_bresp       (cfg_bresp),
+    .cfg_bready      (cfg_bready),
+    .cfg_arvalid     (cfg_arvalid),
+    .cfg_araddr      (cfg_araddr),
+    .cfg_arready     (cfg_arready),
+    .cfg_rvalid      (cfg_rvalid),
+    .cfg_rdata       (cfg_rdata),
+    .cfg_rresp       (cfg_rresp),
+    .cfg_rready      (cfg_rready)
+  );
+
+  // Drivers and fabric models
+  for (genvar n = 0; n < 2; n++) begin : port
+    fba_writer_driver writer (
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .writer  (n),
+      .valid   (wr_valid[n]),
+      .data    (wr_data[n]),
+      .tile    (wr_tile[n]),
+      .surface (wr_surface[n]),
+      .sector  (wr_sector[n]),
+      .solid   (wr_solid[n]),
+      .color   (wr_color[n]),
+      .last    (wr_last[n]),
+      .ready   (wr_ready[n])
+    );
+
+    fba_reader_driver reader (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .reader      (n),
+      .req_valid   (rd_req_valid[n]),
+      .req_tile    (rd_req_tile[n]),
+      .req_surface (rd_req_surface[n]),
+      .req_ready   (rd_req_ready[n]),
+      .hdr_valid   (rd_hdr_valid[n]),
+      .hdr         (rd_hdr[n]),
+      .hdr_error   (rd_hdr_error[n]),
+      .hdr_ready   (rd_hdr_ready[n]),
+      .sec_valid   (rd_sec_valid[n]),
+      .sec_data    (rd_sec_data[n]),
+      .sec_last    (rd_sec_last[n]),
+      .sec_error   (rd_sec_error[n]),
+      .sec_ready   (rd_sec_ready[n])
+    );
+
+    fba_fabric fabric (
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .master  (n),
+      .awvalid (awvalid[n]),
+      .awaddr  (awaddr[n]),
+      .awlen   (awlen[n]),
+      .awsize  (awsize[n]),
+      .awburst (awburst[n]),
+      .awid    (awid[n]),
+      .awready (awready[n]),
+      .wvalid  (wvalid[n]),
+      .wdata   (wdata[n]),
+      .wstrb   (wstrb[n]),
+      .wlast   (wlast[n]),
+      .wready  (wready[n]),
+      .bvalid  (bvalid[n]),
+      .bid     (bid[n]),
+      .bresp   (bresp[n]),
+      .bready  (bready[n]),
+      .arvalid (arvalid[n]),
+      .araddr  (araddr[n]),
+      .arlen   (arlen[n]),
+      .arsize  (arsize[n]),
+      .arburst (arburst[n]),
+      .arid    (arid[n]),
+      .arready (arready[n]),
+      .rvalid  (rvalid[n]),
+      .rdata   (rdata[n]),
+      .rresp   (rresp[n]),
+      .rlast   (rlast[n]),
+      .rid     (rid[n]),
+      .rready  (rready[n])
+    );
+  end
+
+  fba_lite_master lite (
+    .clk     (lite_clk_out),
+    .rst_n   (lite_rst_n),
+    .awvalid (cfg_awvalid),
+    .awaddr  (cfg_awaddr),
+    .awready (cfg_awready),
+    .wvalid  (cfg_wvalid),
+    .wdata   (cfg_wdata),
+    .wstrb   (cfg_wstrb),
+    .wready  (cfg_wready),
+    .bvalid  (cfg_bvalid),
+    .bresp   (cfg_bresp),
+    .bready  (cfg_bready),
+    .arvalid (cfg_arvalid),
+    .araddr  (cfg_araddr),
+    .arready (cfg_arready),
+    .rvalid  (cfg_rvalid),
+    .rdata   (cfg_rdata),
+    .rresp   (cfg_rresp),
+    .rready  (cfg_rready)
+  );
+
+  // Core clock from +period_ns
+  real period_ns = 0.909;
+  longint cycle_limit = 400000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Count cycles between rising edges, so every process sees one number per edge
+  always @(negedge core_clk) begin
+    cycle++;
+  end
+
+  // Watchdog
+  always @(posedge core_clk) begin
+    if (cycle > cycle_limit && cycle_limit > 0) begin
+      fail("watchdog", $sformatf("run did not finish within %0d cycles", cycle_limit));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // Reset bookkeeping
+  bit both_in_reset = 1'b1;
+  longint both_change_cycle = 0;
+
+  // Resets asserted from time 0 are the power-up reset, judged when it ends
+  always @(negedge core_rst_n) begin
+    core_in_reset = 1'b1;
+    if ($time > 0) begin
+      core_reset_fall = cycle;
+      lite_edges_after_core_fall = 0;
+    end
+    model.core_reset();
+    for (int i = 0; i < 256; i++) begin
+      aw_id_busy[i] = 1'b0;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    core_in_reset = 1'b0;
+    core_reset_rise = cycle;
+  end
+
+  longint lite_rise_edge = 0;
+
+  always @(negedge lite_rst_n) begin
+    lite_in_reset = 1'b1;
+    if ($time > 0) begin
+      lite_reset_fall = cycle;
+      lite_edges_after_lite_fall = 0;
+    end
+  end
+
+  always @(posedge lite_rst_n) begin
+    lite_in_reset = 1'b0;
+    lite_reset_rise = cycle;
+    lite_rise_edge = lite_edges;
+    lite_first_address_after_rise = -1;
+  end
+
+  // Forwarded AXI4-Lite clock: half the core rate unless both resets are asserted
+  int core_edges_since_lite = 0;
+
+  always @(negedge core_clk) begin
+    if (both_in_reset != (core_in_reset && lite_in_reset)) begin
+      both_in_reset = core_in_reset && lite_in_reset;
+      both_change_cycle = cycle;
+    end
+    core_edges_since_lite++;
+    if (cycle > both_change_cycle + 12 && core_edges_since_lite > 2) begin
+      fail("lite_clock_stopped", $sformatf("lite_clk_out has not risen for %0d core cycles", core_edges_since_lite));
+      core_edges_since_lite = 0;
+    end
+  end
+
+  always @(posedge lite_clk_out) begin
+    if (cycle > both_change_cycle + 12 && !both_in_reset && core_edges_since_lite != 2) begin
+      fail("lite_clock_rate", $sformatf("lite_clk_out rose %0d core cycles after its previous edge", core_edges_since_lite));
+    end
+    core_edges_since_lite = 0;
+  end
+
+  // Wait for core clock edges
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // One AXI4-Lite access through the master
+  task automatic lite_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, output logic [31:0] read_data, output bit aborted);
+    lite_request_t request;
+    lite_response_t response;
+    longint start;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.strobe = strobe;
+    lite_requests.push_back(request);
+    start = cycle;
+    while (lite_responses.size() == 0) begin
+      @(posedge core_clk);
+      if (cycle > start + 2000) begin
+        fail("lite_timeout", $sformatf("AXI4-Lite %s of 0x%03h not answered in 2000 cycles", write ? "write" : "read", addr));
+        read_data = '0;
+        aborted = 1'b1;
+        return;
+      end
+    end
+    response = lite_responses.pop_front();
+    read_data = response.data;
+    aborted = response.aborted;
+    if (!response.aborted && response.resp != 2'b00) begin
+      fail("lite_response", $sformatf("AXI4-Lite %s of 0x%03h answered with response %0d", write ? "write" : "read", addr, response.resp));
+    end
+  endtask
+
+  // Register value as the model holds it
+  function automatic logic [31:0] model_register(logic [11:0] addr);
+    int s;
+    s = int'((addr - 12'h100) >> 4);
+    if (addr == REG_ID) begin
+      return ID_VALUE;
+    end
+    if (addr == REG_ERROR) begin
+      return {26'd0, model.expected_error};
+    end
+    if (addr < 12'h100 || addr >= 12'h140) begin
+      return 32'd0;
+    end
+    case (addr[3:0])
+      4'h0: return {model.base[s][31:10], 10'd0};
+      4'h4: return {24'd0, model.base[s][39:32]};
+      4'h8: return {31'd0, model.enable[s]};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Register write with byte enables, mirrored in the model once answered
+  task automatic lite_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    logic [31:0] merged;
+    bit aborted;
+    lite_access(1'b1, addr, data, strobe, unused, aborted);
+    if (aborted) begin
+      return;
+    end
+    merged = model_register(addr);
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) begin
+        merged[8*b +: 8] = data[8*b +: 8];
+      end
+    end
+    if (addr >= 12'h100 && addr < 12'h140) begin
+      int s;
+      s = int'((addr - 12'h100) >> 4);
+      case (addr[3:0])
+        4'h0: model.set_base(s, {model.base[s][39:32], merged[31:10], 10'd0});
+        4'h4: model.set_base(s, {merged[7:0], model.base[s][31:0]});
+        4'h8: model.set_enable(s, merged[0]);
+        default: ;
+      endcase
+    end
+    if (addr == REG_ERROR && strobe[0]) begin
+      model.expected_error = model.expected_error & ~data[5:0];
+    end
+  endtask
+
+  task automatic lite_read(logic [11:0] addr, output logic [31:0] data);
+    bit aborted;
+    lite_access(1'b0, addr, '0, 4'h0, data, aborted);
+  endtask
+
+  // Read one register and compare it
+  task automatic expect_register(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    lite_read(addr, value);
+    if (value !== expected) begin
+      fail("register_value", $sformatf("%s at 0x%03h reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+    end
+  endtask
+
+  // Read back every register against the model
+  task automatic check_registers(string where, bit drained);
+    expect_register(REG_ID, ID_VALUE, {where, ": ID"});
+    expect_register(REG_STATUS, drained ? 32'h7 : 32'h1, {where, ": STATUS"});
+    expect_register(REG_ERROR, {26'd0, model.expected_error}, {where, ": ERROR"});
+    for (int s = 0; s < 4; s++) begin
+      logic [11:0] offset;
+      offset = 12'h100 + 12'(16 * s);
+      expect_register(offset, {model.base[s][31:10], 10'd0}, $sformatf("%s: SURFACE_BASE_LO(%0d)", where, s));
+      expect_register(offset + 12'h4, {24'd0, model.base[s][39:32]}, $sformatf("%s: SURFACE_BASE_HI(%0d)", where, s));
+      expect_register(offset + 12'h8, {31'd0, model.enable[s]}, $sformatf("%s: SURFACE_ENABLE(%0d)", where, s));
+    end
+    expect_register(12'h00C, 32'd0, {where, ": unmapped 0x00C"});
+    expect_register(12'h140, 32'd0, {where, ": unmapped 0x140"});
+    expect_register(12'hFFC, 32'd0, {where, ": unmapped 0xFFC"});
+  endtask
+
+  // Surface bases and enables
+  logic [39:0] run_base[4];
+
+  task automatic configure(bit [3:0] enables);
+    for (int s = 0; s < 4; s++) begin
+      lite_write(12'h100 + 12'(16 * s), run_base[s][31:0]);
+      lite_write(12'h104 + 12'(16 * s), {24'd0, run_base[s][39:32]});
+      lite_write(12'h108 + 12'(16 * s), {31'd0, enables[s]});
+    end
+  endtask
+
+  task automatic set_enable(int surface, bit value);
+    lite_write(12'h108 + 12'(16 * surface), {31'd0, value});
+  endtask
+
+  // Wait for the clear that follows a reset
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (status[0] !== 1'b1) begin
+      lite_read(REG_STATUS, status);
+      if (cycle > start + 4000) begin
+        fail("clear_done", "STATUS clear done not set 4000 cycles after reset");
+        return;
+      end
+    end
+    if (cycle < core_reset_rise + CLEAR_CYCLES) begin
+      fail("clear_done", $sformatf("STATUS clear done read %0d cycles after the reset ended, before a %0d-cycle clear", cycle - core_reset_rise, CLEAR_CYCLES));
+    end
+  endtask
+
+  // Reset pulses
+  task automatic pulse_core_reset(int length);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(length);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic pulse_lite_reset(int length);
+    @(posedge core_clk);
+    lite_rst_n <= 1'b0;
+    wait_cycles(length);
+    lite_rst_n <= 1'b1;
+  endtask
+
+  // Surface of a tile index: software gives each surface a quarter of the index range
+  function automatic int surface_of(int tile);
+    return (tile >> 10) & 3;
+  endfunction
+
+  // Queue work for the drivers
+  function automatic int plan_write(int writer, int tile, int count, bit solid, int gap = 0);
+    write_t w;
+    w = make_write(writer, tile, surface_of(tile), count, solid);
+    w.gap_before = gap;
+    write_plan[writer].push_back(w);
+    return w.serial;
+  endfunction
+
+  function automatic int plan_lookup(int reader, int tile, int gap = 0);
+    lookup_t l;
+    l = make_lookup(reader, tile, surface_of(tile));
+    l.gap_before = gap;
+    lookup_plan[reader].push_back(l);
+    return l.id;
+  endfunction
+
+  // Wait until every port and the fabric have been idle for a while
+  task automatic wait_quiet(string where, int limit = 40000);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge core_clk);
+      if (write_plan[0].size() == 0 && write_plan[1].size() == 0 && lookup_plan[0].size() == 0 && lookup_plan[1].size() == 0
+          && !writer_active[0] && !writer_active[1] && !reader_active[0] && !reader_active[1]
+          && reader_outstanding[0] == 0 && reader_outstanding[1] == 0 && cycle > progress_cycle + quiet_cycles) begin
+        break;
+      end
+      if (cycle > start + limit || cycle > progress_cycle + 4000) begin
+        fail("quiet_timeout", $sformatf("%s: traffic still open after %0d cycles, %0d of them without a transfer (writer plans %0d/%0d, reader plans %0d/%0d, headers owed %0d/%0d)",
+                                        where, cycle - start, cycle - progress_cycle, write_plan[0].size(), write_plan[1].size(), lookup_plan[0].size(), lookup_plan[1].size(),
+                                        reader_outstanding[0], reader_outstanding[1]));
+        break;
+      end
+    end
+    model.check_idle(where);
+  endtask
+
+  // Result of a lookup: serial of the version it returned, 0 for the reset value
+  function automatic int result_of(int id);
+    if (!model.lookups.exists(id)) begin
+      return -1;
+    end
+    return model.lookups[id].serial;
+  endfunction
+
+  task automatic expect_result(int id, int serial, string what);
+    if (result_of(id) != serial) begin
+      fail("lookup_expected", $sformatf("%s: lookup %0d returned write %0d, expected write %0d", what, id, result_of(id), serial));
+    end
+  endtask
+
+  // Look up tiles once all is quiet and expect their newest versions
+  task automatic check_tiles(int tiles[$], string where);
+    int ids[$];
+    foreach (tiles[i]) begin
+      ids.push_back(plan_lookup(i % 2, tiles[i]));
+    end
+    wait_quiet(where);
+    foreach (tiles[i]) begin
+      if (model.tile_writers[tiles[i]] == 2'b11) begin
+        expect_either(ids[i], tiles[i], $sformatf("%s tile %0d", where, tiles[i]));
+      end else begin
+        expect_result(ids[i], model.newest_serial(tiles[i]), $sformatf("%s tile %0d", where, tiles[i]));
+      end
+    end
+  endtask
+
+  // A tile of both writers ends with the last write of one of them
+  task automatic expect_either(int id, int tile, string what);
+    logic [31:0] allowed[2];
+    logic [31:0] header;
+    for (int w = 0; w < 2; w++) begin
+      allowed[w] = 32'd0;
+      for (int k = 0; k < model.versions[tile].size(); k++) begin
+        if (model.writes[model.versions[tile][k]].writer == w) begin
+          allowed[w] = model.writes[model.versions[tile][k]].header;
+        end
+      end
+    end
+    header = 32'hFFFF_FFFF;
+    if (model.lookups.exists(id)) begin
+      header = model.lookups[id].header;
+    end
+    if (header !== allowed[0] && header !== allowed[1]) begin
+      fail("lookup_expected", $sformatf("%s: lookup %0d returned header 0x%08h, expected the last write of writer 0 (0x%08h) or of writer 1 (0x%08h)",
+                                        what, id, header, allowed[0], allowed[1]));
+    end
+  endtask
+
+  // Default port and fabric behaviour
+  task automatic default_pacing();
+    for (int n = 0; n < 2; n++) begin
+      writer_valid_pct[n] = 100;
+      writer_hold_in_reset[n] = 0;
+      writer_pause[n] = 1'b0;
+      reader_valid_pct[n] = 100;
+      reader_hdr_ready_pct[n] = 100;
+      reader_sec_ready_pct[n] = 100;
+      reader_hold_in_reset[n] = 0;
+      aw_ready_pct[n] = 100;
+      w_ready_pct[n] = 100;
+      ar_ready_pct[n] = 100;
+      r_gap_pct[n] = 0;
+      b_latency_min[n] = 20;
+      b_latency_max[n] = 40;
+      r_latency_min[n] = 20;
+      r_latency_max[n] = 40;
+    end
+    b_error_pct = 0;
+    r_error_pct = 0;
+  endtask
+
+  // Every valid and ready output is low, and known, once a reset has acted
+  task automatic check_outputs_in_reset(string where);
+    logic [31:0] outputs;
+    outputs = {wr_ready[0], wr_ready[1], rd_req_ready[0], rd_req_ready[1], rd_hdr_valid[0], rd_hdr_valid[1], rd_sec_valid[0], rd_sec_valid[1],
+               awvalid[0], awvalid[1], wvalid[0], wvalid[1], bready[0], bready[1], arvalid[0], arvalid[1], rready[0], rready[1],
+               cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, 9'd0};
+    if (outputs !== 32'd0) begin
+      fail("outputs_in_reset", $sformatf("%s: valid and ready outputs 0x%08h, expected all low", where, outputs));
+    end
+  endtask
+
+  // Start from both resets, configure, and wait for the clear
+  task automatic start_up(bit [3:0] enables);
+    default_pacing();
+    for (int s = 0; s < 4; s++) begin
+      run_base[s] = {8'(8'h11 * (s + 1)), 22'($urandom), 10'd0};
+    end
+    wait_cycles(16);
+    check_outputs_in_reset("power-up reset");
+    core_rst_n <= 1'b1;
+    lite_rst_n <= 1'b1;
+    wait_clear_done();
+    expect_register(REG_ID, ID_VALUE, "after reset: ID");
+    configure(enables);
+    note($sformatf("configured, bases 0x%010h 0x%010h 0x%010h 0x%010h, enables %b", run_base[0], run_base[1], run_base[2], run_base[3], enables));
+  endtask
+
+  // Ports and fabric statistics of one measured phase
+  task automatic clear_statistics();
+    for (int n = 0; n < 2; n++) begin
+      writer_beats[n] = 0;
+      writer_tiles[n] = 0;
+      writer_first_accept[n] = 0;
+      writer_last_accept[n] = 0;
+      reader_lookups[n] = 0;
+      reader_first_accept[n] = 0;
+      reader_last_accept[n] = 0;
+    end
+  endtask
+
+  function automatic int rate_pct(longint count, longint first, longint last);
+    if (count == 0) begin
+      return 0;
+    end
+    return int'((100 * count) / (last - first + 1));
+  endfunction
+
+  // Wait until both writers have handed over every beat
+  task automatic wait_writers(string where, int limit = 100000);
+    longint start;
+    start = cycle;
+    while (write_plan[0].size() > 0 || write_plan[1].size() > 0 || writer_active[0] || writer_active[1]) begin
+      @(posedge core_clk);
+      if (cycle > start + limit) begin
+        fail("writer_stalled", $sformatf("%s: writers not done after %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_readers(string where, int limit = 100000);
+    longint start;
+    start = cycle;
+    while (lookup_plan[0].size() > 0 || lookup_plan[1].size() > 0 || reader_active[0] || reader_active[1]) begin
+      @(posedge core_clk);
+      if (cycle > start + limit) begin
+        fail("reader_stalled", $sformatf("%s: readers not done after %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Write rate of both writers over the phase just ended
+  function automatic int phase_write_rate(string phase);
+    int low;
+    low = 100;
+    for (int n = 0; n < 2; n++) begin
+      int pct;
+      pct = rate_pct(writer_beats[n], writer_first_accept[n], writer_last_accept[n]);
+      note($sformatf("%s: writer %0d took %0d beats of %0d tiles in %0d cycles (%0d%%)", phase, n, writer_beats[n], writer_tiles[n],
+                     writer_last_accept[n] - writer_first_accept[n] + 1, pct));
+      if (pct < low) begin
+        low = pct;
+      end
+    end
+    return low;
+  endfunction
+
+  function automatic int phase_lookup_rate(string phase);
+    int low;
+    low = 100;
+    for (int n = 0; n < 2; n++) begin
+      int pct;
+      pct = rate_pct(reader_lookups[n], reader_first_accept[n], reader_last_accept[n]);
+      note($sformatf("%s: reader %0d took %0d lookups in %0d cycles (%0d%%)", phase, n, reader_lookups[n],
+                     reader_last_accept[n] - reader_first_accept[n] + 1, pct));
+      if (pct < low) begin
+        low = pct;
+      end
+    end
+    return low;
+  endfunction
+
+  // Fabric latencies for every master
+  task automatic set_latencies(int b_min, int b_max, int r_min, int r_max);
+    for (int n = 0; n < 2; n++) begin
+      b_latency_min[n] = b_min;
+      b_latency_max[n] = b_max;
+      r_latency_min[n] = r_min;
+      r_latency_max[n] = r_max;
+    end
+  endtask
+
+  // Sustained writes and lookups at the full rate
+  task automatic test_workload();
+    int write_rate;
+    int lookup_rate;
+    int sizes[$];
+    int region_tiles;
+    int lookup_tiles;
+    cycle_limit = 60000;
+    start_up(4'b1111);
+    set_latencies(80, 80, 80, 80);
+    write_rate = 100;
+    lookup_rate = 100;
+    region_tiles = 1024;
+    lookup_tiles = 1536;
+
+    // Phase A: one-sector and solid tiles in raster order, writers four slices apart
+    note("phase A: one-sector and solid tiles, 80-cycle write responses");
+    clear_statistics();
+    for (int i = 0; i < region_tiles; i++) begin
+      void'(plan_write(0, i, 1, (i % 3) == 0));
+      void'(plan_write(1, 4100 + i, 1, (i % 3) == 0));
+    end
+    wait_writers("phase A");
+    write_rate = phase_write_rate("phase A");
+
+    // Phase B: one-sector tiles while both readers look up clear, solid and one-sector tiles
+    note("phase B: one-sector tiles with raster lookups on both readers, 80-cycle reads");
+    clear_statistics();
+    latency_max = 0;
+    latency_count = 0;
+    measure_latency = 1'b1;
+    for (int i = 0; i < lookup_tiles; i++) begin
+      void'(plan_write(0, 2048 + i, 1, 1'b0));
+      void'(plan_write(1, 6148 + i, 1, 1'b0));
+      void'(plan_lookup(0, i));
+      void'(plan_lookup(1, 4100 + i));
+    end
+    wait_writers("phase B");
+    wait_readers("phase B");
+    write_rate = min_int(write_rate, phase_write_rate("phase B"));
+    lookup_rate = min_int(lookup_rate, phase_lookup_rate("phase B"));
+    measure_latency = 1'b0;
+    note($sformatf("phase B: longest lookup latency %0d cycles over %0d lookups with writes committing", latency_max, latency_count));
+    if (latency_max > 10) begin
+      fail("lookup_latency", $sformatf("phase B: lookup latency %0d cycles with writes committing, limit 10", latency_max));
+    end
+
+    // Phase C: mixed sizes with 32-sector tiles among one-sector ones, lookups going on
+    note("phase C: mixed tile sizes with raster lookups");
+    clear_statistics();
+    for (int i = 0; i < 300; i++) begin
+      int draw;
+      draw = $urandom_range(99);
+      sizes.push_back(draw < 50 ? 1 : (draw < 70 ? 32 : $urandom_range(31, 2)));
+    end
+    for (int i = 0; i < 300; i++) begin
+      void'(plan_write(0, 3072 + i, sizes[i], 1'b0));
+      void'(plan_write(1, 7172 + i, sizes[i], 1'b0));
+    end
+    for (int i = 0; i < lookup_tiles; i++) begin
+      void'(plan_lookup(0, i));
+      void'(plan_lookup(1, 4100 + i));
+    end
+    wait_writers("phase C");
+    wait_readers("phase C");
+    write_rate = min_int(write_rate, phase_write_rate("phase C"));
+    lookup_rate = min_int(lookup_rate, phase_lookup_rate("phase C"));
+    wait_quiet("workload end");
+
+    // Read back a sample of the mixed tiles
+    begin
+      int tiles[$];
+      for (int i = 0; i < 48; i++) begin
+        tiles.push_back(3072 + i);
+        tiles.push_back(7172 + i);
+      end
+      check_tiles(tiles, "workload read-back");
+    end
+    check_registers("workload end", 1'b1);
+    $display("FIGURE write_rate_pct %0d", write_rate);
+    $display("FIGURE lookup_rate_pct %0d", lookup_rate);
+  endtask
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // Lookup latency without contention, then with commits in the same slices
+  task automatic test_latency();
+    int quiet_max;
+    int busy_max;
+    cycle_limit = 40000;
+    start_up(4'b1111);
+    for (int s = 0; s < 8; s++) begin
+      void'(plan_write(0, 16 + s, 2, 1'b0));
+      void'(plan_write(1, 24 + s, 1, 1'b1));
+    end
+    wait_quiet("latency set-up");
+
+    // One lookup at a time, each slice from each reader
+    latency_max = 0;
+    latency_count = 0;
+    measure_latency = 1'b1;
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < 16; k++) begin
+        void'(plan_lookup(r, 16 + k, 40));
+      end
+      wait_quiet($sformatf("latency reader %0d", r));
+    end
+    quiet_max = latency_max;
+    note($sformatf("without contention: longest lookup latency %0d cycles over %0d lookups", quiet_max, latency_count));
+
+    // Lookups of settled tiles while both writers commit one-sector tiles in every slice
+    latency_max = 0;
+    latency_count = 0;
+    for (int i = 0; i < 600; i++) begin
+      void'(plan_write(0, 256 + i, 1, (i % 4) == 0));
+      void'(plan_write(1, 1280 + i, 1, (i % 4) == 1));
+    end
+    for (int k = 0; k < 48; k++) begin
+      void'(plan_lookup(0, 16 + (k % 16), 11));
+      void'(plan_lookup(1, 16 + ((k + 4) % 16), 11));
+    end
+    wait_quiet("latency with commits");
+    measure_latency = 1'b0;
+    busy_max = latency_max;
+    note($sformatf("with commits in the same slices: longest lookup latency %0d cycles over %0d lookups", busy_max, latency_count));
+    if (quiet_max > 10 || busy_max > 10) begin
+      fail("lookup_latency", $sformatf("lookup latency %0d cycles without contention and %0d with commits, limit 10", quiet_max, busy_max));
+    end
+    $display("FIGURE lookup_latency_cycles %0d", (quiet_max > busy_max) ? quiet_max : busy_max);
+  endtask
+
+  // Wait until a write's burst has been seen at the fabric
+  task automatic wait_burst(int serial, string where, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!model.writes.exists(serial) || !model.writes[serial].burst_seen) begin
+      @(posedge core_clk);
+      if (cycle > start + limit) begin
+        fail("burst_missing", $sformatf("%s: no burst for write %0d after %0d cycles", where, serial, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Write shortly before or after a lookup of the same tile, in slices of every column
+  task automatic case_write_after_lookup();
+    int slices[4] = '{0, 5, 3, 7};
+    int k;
+    int check_id;
+    int check_serial;
+    set_latencies(10, 20, 60, 60);
+    quiet_cycles = 120;
+    k = 0;
+    check_id = 0;
+    check_serial = 0;
+    foreach (slices[j]) begin
+      int column;
+      column = slices[j] % 4;
+      for (int solid = 0; solid < 2; solid++) begin
+        string line;
+        int newest_delay;
+        if (solid == 1 && j != 0 && j != 3) begin
+          continue;
+        end
+        line = "";
+        newest_delay = -100;
+        for (int d = -(column + 2); d <= 3; d++) begin
+          int tile;
+          int old_serial;
+          int new_serial;
+          int id;
+          int result;
+          tile = 512 + slices[j] + 8 * k;
+          k++;
+
+          // Old body of two sectors, so a mixed-up body shows
+          old_serial = plan_write(0, tile, 2, 1'b0);
+          wait_quiet("window set-up");
+          if (check_id != 0) begin
+            expect_result(check_id, check_serial, "lookup after a window case");
+          end
+
+          // Lookup taken in cycle L, first beat in cycle L + d
+          id = plan_lookup(0, tile, (d < 0) ? -d : 0);
+          new_serial = plan_write(0, tile, 1, solid == 1, (d > 0) ? d : 0);
+          wait_quiet("window");
+          if (model.writes[new_serial].first_cycle - model.lookups[id].accept_cycle != d) begin
+            fail("window_setup", $sformatf("slice %0d: first beat taken %0d cycles after the lookup, wanted %0d",
+                                           slices[j], model.writes[new_serial].first_cycle - model.lookups[id].accept_cycle, d));
+          end
+          result = result_of(id);
+          line = {line, $sformatf(" %0d:%s", d, (result == new_serial) ? "new" : ((result == old_serial) ? "old" : "bad"))};
+          if (result == new_serial && d > newest_delay) begin
+            newest_delay = d;
+          end
+
+          // A lookup taken 1 + c cycles or more after the first beat sees the write
+          if (d <= -(1 + column) && result == old_serial) begin
+            fail("lookup_window", $sformatf("slice %0d (column %0d): lookup taken %0d cycles after the first beat of a %s write returned the old header",
+                                            slices[j], column, -d, solid ? "solid" : "compressed"));
+          end
+          check_id = plan_lookup(1, tile);
+          check_serial = new_serial;
+        end
+        note($sformatf("slice %0d, %s write, first beat d cycles after the lookup, header returned:%s", slices[j], (solid == 1) ? "solid" : "compressed", line));
+        note($sformatf("slice %0d: lookups matched 3 cycles after acceptance put S at most %0d cycles after the first beat (target %0d)", slices[j], 3 - newest_delay, 4 + column));
+      end
+    end
+    wait_quiet("window end");
+    expect_result(check_id, check_serial, "lookup after a window case");
+    quiet_cycles = 300;
+  endtask
+
+  // Lookup of the tile whose first beat waits for an in-flight entry
+  task automatic case_full_table();
+    int serials[$];
+    int tiles[$];
+    int taken;
+    int last_taken;
+    longint still_since;
+    int head_id;
+    int next_id;
+    logic [31:0] status;
+    set_latencies(10, 20, 20, 40);
+    for (int k = 0; k < 48; k++) begin
+      tiles.push_back(1024 + 2 + 8 * k);
+      b_hold_tile[1024 + 2 + 8 * k] = 1'b1;
+      serials.push_back(plan_write(0, 1024 + 2 + 8 * k, 1, 1'b0));
+    end
+
+    // Count the bursts that slice 2 issues until it runs out of entries
+    last_taken = -1;
+    still_since = cycle;
+    forever begin
+      @(posedge core_clk);
+      taken = 0;
+      foreach (serials[i]) begin
+        if (model.writes.exists(serials[i]) && model.writes[serials[i]].burst_seen) begin
+          taken++;
+        end
+      end
+      if (taken != last_taken) begin
+        last_taken = taken;
+        still_since = cycle;
+      end
+      if (cycle > still_since + 200) begin
+        break;
+      end
+    end
+    note($sformatf("slice 2 issued %0d bursts with their write responses held", taken));
+    if (taken < 16 || taken > 32 || taken >= 46) begin
+      fail("inflight_entries", $sformatf("slice 2 held %0d writes in flight, outside 16 to 32", taken));
+      foreach (tiles[i]) begin
+        b_hold_tile[tiles[i]] = 1'b0;
+      end
+      wait_quiet("full table");
+      return;
+    end
+    lite_read(REG_STATUS, status);
+    if (status[1] !== 1'b0) begin
+      fail("status_drained", $sformatf("STATUS 0x%08h says writer 0 drained while its tiles wait at slice 2", status));
+    end
+
+    // The head tile waits at the ingress for an entry, the next one behind it
+    head_id = plan_lookup(0, tiles[taken]);
+    next_id = plan_lookup(1, tiles[taken + 1]);
+    wait_cycles(100);
+    if (model.lookups.exists(head_id) && model.lookups[head_id].header_cycle >= 0) begin
+      fail("lookup_waiting_write", $sformatf("lookup of tile %0d answered while its first beat waits at the ingress for an entry", tiles[taken]));
+    end
+    foreach (tiles[i]) begin
+      b_hold_tile[tiles[i]] = 1'b0;
+    end
+    wait_quiet("full table");
+    expect_result(head_id, serials[taken], $sformatf("lookup of tile %0d waiting at the ingress head", tiles[taken]));
+    note($sformatf("lookup of tile %0d behind the ingress head returned %s", tiles[taken + 1],
+                   (result_of(next_id) == 0) ? "the old header" : "the new header"));
+    check_registers("full table", 1'b1);
+  endtask
+
+  // Both writers on one tile
+  task automatic case_same_tile();
+    int tile;
+    int a;
+    int b;
+    int ids[$];
+    int last;
+    set_latencies(5, 60, 20, 40);
+    tile = 1536 + 5;
+
+    // Two compressed bodies in the same cycle
+    a = plan_write(0, tile, 3, 1'b0);
+    b = plan_write(1, tile, 5, 1'b0);
+    void'(plan_lookup(0, tile, 2));
+    void'(plan_lookup(1, tile, 6));
+    wait_quiet("same tile");
+    last = (model.writes[a].aw_cycle > model.writes[b].aw_cycle) ? a : b;
+    if (model.writes[a].aw_cycle == model.writes[b].aw_cycle) begin
+      fail("same_tile_overlap", "both writes of one tile issued their bursts in the same cycle");
+    end
+    if ((last == a && model.writes[b].b_cycle >= model.writes[a].aw_cycle) || (last == b && model.writes[a].b_cycle >= model.writes[b].aw_cycle)) begin
+      fail("same_tile_overlap", "second write of one tile issued its burst before the first had its write response");
+    end
+    ids.push_back(plan_lookup(0, tile));
+    ids.push_back(plan_lookup(1, tile));
+    wait_quiet("same tile check");
+    foreach (ids[i]) begin
+      expect_result(ids[i], last, "same tile from both writers, the write whose burst went last");
+    end
+    note($sformatf("same tile from both writers: write %0d of writer %0d committed last", last, model.writes[last].writer));
+
+    // A solid and a compressed write in the same cycle, then the other way round
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      int second;
+      ids.delete();
+      first = plan_write(round, tile, 1, 1'b1);
+      second = plan_write(1 - round, tile, 4, 1'b0, round);
+      void'(plan_lookup(0, tile, 3));
+      wait_quiet("same tile solid");
+      ids.push_back(plan_lookup(0, tile));
+      ids.push_back(plan_lookup(1, tile));
+      wait_quiet("same tile solid check");
+      if (result_of(ids[0]) != result_of(ids[1]) || (result_of(ids[0]) != first && result_of(ids[0]) != second)) begin
+        fail("same_tile_result", $sformatf("tile %0d after a solid and a compressed write: lookups returned writes %0d and %0d, expected one of %0d and %0d",
+                                           tile, result_of(ids[0]), result_of(ids[1]), first, second));
+      end
+      note($sformatf("same tile, solid from writer %0d and compressed from writer %0d: %s committed last", round, 1 - round,
+                     (result_of(ids[0]) == first) ? "solid" : "compressed"));
+    end
+
+    // One writer twice on one tile, back to back
+    a = plan_write(0, tile, 2, 1'b0);
+    b = plan_write(0, tile, 1, 1'b1);
+    last = plan_write(0, tile, 7, 1'b0);
+    wait_quiet("same tile one writer");
+    ids.delete();
+    ids.push_back(plan_lookup(1, tile));
+    wait_quiet("same tile one writer check");
+    expect_result(ids[0], last, "three writes of one writer to one tile");
+  endtask
+
+  // Back-to-back commits to the four headers of one word
+  task automatic case_header_word();
+    int word_tiles[$];
+    set_latencies(30, 30, 20, 40);
+    for (int lane = 0; lane < 4; lane++) begin
+      word_tiles.push_back(2048 + 96 + 1 + 8 * lane);
+    end
+    word_tiles.push_back(2048 + 128 + 1);
+
+    // Solid tiles commit at once, one a cycle
+    foreach (word_tiles[i]) begin
+      void'(plan_write(0, word_tiles[i], 1, 1'b1));
+    end
+    wait_quiet("header word solid");
+    check_tiles(word_tiles, "header word solid");
+
+    // Both writers on the lanes of one word in the same cycles
+    for (int i = 0; i < 4; i++) begin
+      void'(plan_write(i % 2, word_tiles[i], 1, 1'b1));
+    end
+    wait_quiet("header word two writers");
+    check_tiles(word_tiles, "header word two writers");
+
+    // Equal response latency, so the commits of one word land on consecutive cycles
+    foreach (word_tiles[i]) begin
+      void'(plan_write(0, word_tiles[i], 1, 1'b0));
+    end
+    wait_quiet("header word compressed");
+    check_tiles(word_tiles, "header word compressed");
+
+    // Solid and compressed mixed on one word
+    for (int i = 0; i < 4; i++) begin
+      void'(plan_write(i % 2, word_tiles[i], 1 + i, (i % 2) == 1));
+    end
+    wait_quiet("header word mixed");
+    check_tiles(word_tiles, "header word mixed");
+  endtask
+
+  // Two readers and two writers crossing two slices must not deadlock
+  task automatic case_two_reader_deadlock();
+    int x_tile;
+    int a_tile;
+    int y_tile;
+    int b_tile;
+    int a_old;
+    int b_old;
+    int x_new;
+    int y_new;
+    int a_new;
+    int b_new;
+    int reader0_x;
+    int reader0_a;
+    int reader0_b;
+    int reader1_y;
+    int reader1_b;
+    int reader1_a;
+    set_latencies(10, 20, 30, 30);
+    x_tile = 2560;
+    a_tile = 2568;
+    y_tile = 2561;
+    b_tile = 2569;
+    a_old = plan_write(0, a_tile, 2, 1'b0);
+    b_old = plan_write(1, b_tile, 2, 1'b0);
+    void'(plan_write(0, x_tile, 1, 1'b0));
+    void'(plan_write(1, y_tile, 1, 1'b0));
+    wait_quiet("deadlock set-up");
+
+    // Writes in flight to X and Y hold the first lookup of each reader
+    b_hold_tile[x_tile] = 1'b1;
+    b_hold_tile[y_tile] = 1'b1;
+    x_new = plan_write(0, x_tile, 1, 1'b0);
+    y_new = plan_write(1, y_tile, 1, 1'b0);
+    wait_burst(x_new, "deadlock X");
+    wait_burst(y_new, "deadlock Y");
+    reader0_x = plan_lookup(0, x_tile);
+    reader0_a = plan_lookup(0, a_tile);
+    reader0_b = plan_lookup(0, b_tile);
+    reader1_y = plan_lookup(1, y_tile);
+    reader1_b = plan_lookup(1, b_tile);
+    reader1_a = plan_lookup(1, a_tile);
+    wait_cycles(40);
+    if (model.lookups[reader0_x].header_cycle >= 0 || model.lookups[reader1_y].header_cycle >= 0) begin
+      fail("lookup_waiting_write", "lookup of a tile with a write in flight answered before the write response");
+    end
+
+    // Writes to A and B now wait for the read list entries of the other reader
+    a_new = plan_write(0, a_tile, 1, 1'b0);
+    b_new = plan_write(1, b_tile, 1, 1'b0);
+    wait_cycles(40);
+    b_hold_tile[x_tile] = 1'b0;
+    b_hold_tile[y_tile] = 1'b0;
+    wait_quiet("two readers and two writers", 20000);
+    expect_result(reader0_x, x_new, "deadlock case, reader 0 tile X");
+    expect_result(reader0_a, a_old, "deadlock case, reader 0 tile A");
+    expect_result(reader0_b, b_old, "deadlock case, reader 0 tile B");
+    expect_result(reader1_y, y_new, "deadlock case, reader 1 tile Y");
+    expect_result(reader1_b, b_old, "deadlock case, reader 1 tile B");
+    expect_result(reader1_a, a_old, "deadlock case, reader 1 tile A");
+    begin
+      int tiles[$] = '{a_tile, b_tile, x_tile, y_tile};
+      check_tiles(tiles, "deadlock case end");
+    end
+    if (model.newest_serial(a_tile) != a_new || model.newest_serial(b_tile) != b_new) begin
+      fail("model", "deadlock case: writes to A and B not recorded");
+    end
+  endtask
+
+  task automatic test_ordering();
+    cycle_limit = 200000;
+    start_up(4'b1111);
+    note("case: write 3 cycles before to 3 cycles after a lookup of the same tile");
+    case_write_after_lookup();
+    note("case: full in-flight table and a lookup of the waiting tile");
+    case_full_table();
+    note("case: same tile from both writers");
+    case_same_tile();
+    note("case: back-to-back commits to one header word");
+    case_header_word();
+    note("case: two readers and two writers across two slices");
+    case_two_reader_deadlock();
+    check_registers("ordering end", 1'b1);
+  endtask
+
+  // Tile pools: each writer owns its tiles, so each tile has one order of versions
+  int pool[2][$];
+  int spare_tiles[$];
+  int disabled_tiles[$];
+
+  task automatic make_pools(int size = 24, bit shared = 1'b0);
+    for (int w = 0; w < 2; w++) begin
+      pool[w].delete();
+      for (int i = 0; i < size; i++) begin
+        pool[w].push_back(((i % 3) << 10) + (shared ? 0 : 512 * w) + 5 * i);
+      end
+    end
+    spare_tiles.delete();
+    disabled_tiles.delete();
+    for (int i = 0; i < 8; i++) begin
+      spare_tiles.push_back(((i % 3) << 10) + 1000 + i);
+      disabled_tiles.push_back(3072 + 8 * i + i);
+    end
+  endtask
+
+  // Random writes and lookups over the pools
+  task automatic plan_random(int writes, int lookups, bit faults, int disabled_pct);
+    for (int n = 0; n < writes; n++) begin
+      for (int w = 0; w < 2; w++) begin
+        write_t record;
+        int tile;
+        bit solid;
+        int count;
+        bit disabled;
+        disabled = ($urandom_range(99) < disabled_pct);
+        tile = disabled ? disabled_tiles[$urandom_range(disabled_tiles.size() - 1)] : pool[w][$urandom_range(pool[w].size() - 1)];
+        solid = ($urandom_range(99) < 15);
+        count = ($urandom_range(99) < 40) ? 1 : $urandom_range(32, 2);
+        record = make_write(w, tile, surface_of(tile), count, solid);
+        record.gap_before = ($urandom_range(99) < 20) ? $urandom_range(4, 1) : 0;
+        if (faults && !disabled && $urandom_range(99) < 3) begin
+          case ($urandom_range(2))
+            0: record.plan = PLAN_FIRST_NOT_ZERO;
+            1: begin
+              if (record.count > 1) begin
+                record.plan = PLAN_SECTOR_GAP;
+                record.fault_beat = $urandom_range(record.count - 1, 1);
+              end else begin
+                record.plan = PLAN_FIRST_NOT_ZERO;
+              end
+            end
+            default: begin
+              record.plan = PLAN_TOO_LONG;
+              record.solid = 1'b0;
+              record.count = 33;
+            end
+          endcase
+        end
+        write_plan[w].push_back(record);
+      end
+    end
+    for (int n = 0; n < lookups; n++) begin
+      for (int r = 0; r < 2; r++) begin
+        int draw;
+        int tile;
+        draw = $urandom_range(99);
+        if (draw < disabled_pct) begin
+          tile = disabled_tiles[$urandom_range(disabled_tiles.size() - 1)];
+        end else if (draw < 10) begin
+          tile = spare_tiles[$urandom_range(spare_tiles.size() - 1)];
+        end else begin
+          int w;
+          w = $urandom_range(1);
+          tile = pool[w][$urandom_range(pool[w].size() - 1)];
+        end
+        void'(plan_lookup(r, tile, ($urandom_range(99) < 25) ? $urandom_range(6, 1) : 0));
+      end
+    end
+  endtask
+
+  // Every pool tile once all is quiet
+  task automatic check_pools(string where);
+    int tiles[$];
+    bit listed[int];
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < pool[w].size(); i++) begin
+        if (!listed.exists(pool[w][i])) begin
+          listed[pool[w][i]] = 1'b1;
+          tiles.push_back(pool[w][i]);
+        end
+      end
+    end
+    foreach (spare_tiles[i]) begin
+      tiles.push_back(spare_tiles[i]);
+    end
+    check_tiles(tiles, where);
+  endtask
+
+  // Random traffic with backpressure on every ready and random fabric latencies
+  task automatic test_random(int seed);
+    bit shared;
+    shared = $test$plusargs("shared");
+    cycle_limit = 300000;
+    start_up(4'b0111);
+    for (int n = 0; n < 2; n++) begin
+      writer_valid_pct[n] = $urandom_range(100, 60);
+      reader_valid_pct[n] = $urandom_range(100, 50);
+      reader_hdr_ready_pct[n] = $urandom_range(90, 40);
+      reader_sec_ready_pct[n] = $urandom_range(90, 40);
+      aw_ready_pct[n] = $urandom_range(90, 30);
+      w_ready_pct[n] = $urandom_range(90, 30);
+      ar_ready_pct[n] = $urandom_range(90, 30);
+      r_gap_pct[n] = $urandom_range(30);
+      b_latency_min[n] = 1;
+      b_latency_max[n] = $urandom_range(150, 40);
+      r_latency_min[n] = 1;
+      r_latency_max[n] = $urandom_range(120, 20);
+    end
+    b_error_pct = 2;
+    r_error_pct = 2;
+    note($sformatf("seed %0d: writer valid %0d/%0d%%, header ready %0d/%0d%%, sector ready %0d/%0d%%, AW ready %0d/%0d%%, W ready %0d/%0d%%, B latency up to %0d/%0d",
+                   seed, writer_valid_pct[0], writer_valid_pct[1], reader_hdr_ready_pct[0], reader_hdr_ready_pct[1],
+                   reader_sec_ready_pct[0], reader_sec_ready_pct[1], aw_ready_pct[0], aw_ready_pct[1], w_ready_pct[0], w_ready_pct[1],
+                   b_latency_max[0], b_latency_max[1]));
+    // Shared pools put both writers on the same tiles, where only consistency is checked
+    make_pools(24, shared);
+    if (shared) begin
+      note("both writers share one pool of tiles");
+    end
+    plan_random(260, 420, 1'b1, 3);
+    wait_quiet("random traffic", 200000);
+    note($sformatf("random traffic done: %0d and %0d tiles written, %0d and %0d lookups", writer_tiles[0], writer_tiles[1], reader_lookups[0], reader_lookups[1]));
+    b_error_pct = 0;
+    r_error_pct = 0;
+    check_pools("random read-back");
+    check_registers("random end", 1'b1);
+    lite_write(REG_ERROR, 32'h3F);
+    expect_register(REG_ERROR, 32'd0, "ERROR after clearing every bit");
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int in_flight[$];
+    bit seen[int];
+    int fresh_write;
+    int fresh_lookup;
+    lite_response_t response;
+    longint start;
+    cycle_limit = 200000;
+    start_up(4'b1111);
+    set_latencies(100, 200, 40, 80);
+    make_pools(96);
+    plan_random(150, 200, 1'b0, 0);
+    wait_cycles(600);
+
+    // Tiles with writes in flight when the reset comes
+    foreach (model.writes[s]) begin
+      write_t w;
+      w = model.writes[s];
+      if (w.epoch == epoch && w.accepted && !w.dropped && !w.solid && !w.b_seen && !seen.exists(w.tile)) begin
+        seen[w.tile] = 1'b1;
+        in_flight.push_back(w.tile);
+      end
+    end
+    note($sformatf("core reset with %0d tiles in flight, %0d and %0d beats taken so far", in_flight.size(), writer_beats[0], writer_beats[1]));
+    if (in_flight.size() == 0) begin
+      fail("reset_setup", "no write in flight when the core reset came");
+    end
+
+    // Writers, readers and the fabric reset with the core
+    for (int n = 0; n < 2; n++) begin
+      write_plan[n].delete();
+      lookup_plan[n].delete();
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(3);
+
+    // Accesses already waiting in the first cycle after the reset ends
+    writer_hold_in_reset[0] = 1;
+    reader_hold_in_reset[0] = 1;
+    fresh_write = plan_write(0, pool[0][0], 2, 1'b0);
+    fresh_lookup = plan_lookup(0, pool[1][0]);
+    begin
+      lite_request_t request;
+      request.write = 1'b0;
+      request.addr = REG_STATUS;
+      request.data = '0;
+      lite_requests.push_back(request);
+    end
+    wait_cycles(17);
+    core_rst_n <= 1'b1;
+    start = cycle;
+    while (lite_responses.size() == 0 && cycle < start + 3000) begin
+      @(posedge core_clk);
+    end
+    if (lite_responses.size() == 0) begin
+      fail("lite_timeout", "STATUS read waiting through the core reset was never answered");
+    end else begin
+      response = lite_responses.pop_front();
+      note($sformatf("STATUS read presented through the reset answered %0d cycles after it ended: 0x%08h", cycle - core_reset_rise, response.data));
+      if (response.aborted || response.data[0] !== 1'b1) begin
+        fail("register_value", $sformatf("STATUS read waiting through the core reset returned 0x%08h (aborted %0d), clear done expected", response.data, response.aborted));
+      end
+    end
+    wait_quiet("after core reset");
+    writer_hold_in_reset[0] = 0;
+    reader_hold_in_reset[0] = 0;
+    if (!model.writes[fresh_write].accepted || !model.lookups.exists(fresh_lookup) || model.lookups[fresh_lookup].header_cycle < 0) begin
+      fail("reset_access", "access presented in the first cycle after the reset was never taken");
+    end else begin
+      note($sformatf("beat and lookup presented through the reset taken %0d and %0d cycles after it ended",
+                     model.writes[fresh_write].first_cycle - core_reset_rise, model.lookups[fresh_lookup].accept_cycle - core_reset_rise));
+    end
+
+    // Registers are back at their reset values
+    check_registers("after core reset", 1'b1);
+    lite_write(REG_ERROR, 32'h3F);
+    configure(4'b1111);
+
+    // Tiles that were in flight read as clear and take new writes
+    check_tiles(in_flight, "in-flight tiles after core reset");
+    foreach (in_flight[i]) begin
+      void'(plan_write(i % 2, in_flight[i], 3, 1'b0));
+    end
+    wait_quiet("rewrite after core reset");
+    check_tiles(in_flight, "in-flight tiles rewritten");
+    check_registers("core reset end", 1'b1);
+  endtask
+
+  // AXI4-Lite reset alone in mid-traffic
+  task automatic test_lite_reset();
+    longint beats_before;
+    longint beats_during;
+    longint start;
+    int answered;
+    cycle_limit = 200000;
+    start_up(4'b1111);
+    set_latencies(20, 60, 20, 60);
+    make_pools(96);
+    plan_random(150, 200, 1'b0, 0);
+    wait_cycles(400);
+
+    // Register reads in progress when the reset comes
+    for (int i = 0; i < 4; i++) begin
+      lite_request_t request;
+      request.write = 1'b0;
+      request.addr = REG_ID;
+      request.data = '0;
+      lite_requests.push_back(request);
+    end
+    wait_cycles(5);
+    @(posedge core_clk);
+    lite_rst_n <= 1'b0;
+    beats_before = writer_beats[0] + writer_beats[1];
+    wait_cycles(24);
+    beats_during = writer_beats[0] + writer_beats[1] - beats_before;
+    lite_rst_n <= 1'b1;
+
+    // Access presented in the first cycle after the reset ends
+    begin
+      lite_request_t request;
+      request.write = 1'b0;
+      request.addr = 12'h110;
+      request.data = '0;
+      lite_requests.push_back(request);
+    end
+    note($sformatf("AXI4-Lite reset for 24 cycles: writers took %0d beats meanwhile", beats_during));
+    if (beats_during == 0) begin
+      fail("core_traffic_in_lite_reset", "writers took no beat during the AXI4-Lite reset");
+    end
+    start = cycle;
+    answered = 0;
+    while (answered < 5 && cycle < start + 3000) begin
+      @(posedge core_clk);
+      while (lite_responses.size() > 0) begin
+        lite_response_t response;
+        response = lite_responses.pop_front();
+        answered++;
+        if (answered < 5 && !response.aborted && response.data !== ID_VALUE) begin
+          fail("register_value", $sformatf("ID read around the AXI4-Lite reset returned 0x%08h", response.data));
+        end
+        if (answered == 5 && (response.aborted || response.data !== {model.base[1][31:10], 10'd0})) begin
+          fail("register_value", $sformatf("SURFACE_BASE_LO(1) read in the first cycle after the AXI4-Lite reset returned 0x%08h (aborted %0d), expected 0x%08h",
+                                           response.data, response.aborted, {model.base[1][31:10], 10'd0}));
+        end
+
+      end
+    end
+    if (answered < 5) begin
+      fail("lite_timeout", $sformatf("%0d of 5 AXI4-Lite reads answered around the reset", answered));
+    end
+
+    // The read waiting from the first cycle after the reset is taken on the edge after ready rises
+    note($sformatf("read presented in the first cycle after the AXI4-Lite reset taken on edge %0d of lite_clk_out after it ended",
+                   lite_first_address_after_rise - lite_rise_edge));
+    if (lite_first_address_after_rise < 0 || lite_first_address_after_rise - lite_rise_edge - 1 > 4) begin
+      fail("lite_ready_after_reset", $sformatf("configuration ready rose %0d cycles of lite_clk_out after the AXI4-Lite reset, target within 4",
+                                               lite_first_address_after_rise - lite_rise_edge - 1));
+    end
+    wait_quiet("after AXI4-Lite reset");
+    check_pools("AXI4-Lite reset read-back");
+    check_registers("after AXI4-Lite reset", 1'b1);
+  endtask
+
+  // Writer that resumes a tile in mid-body after a core reset
+  task automatic test_resumed_tile();
+    int tile;
+    int next_tile;
+    int solid_tile;
+    int next_serial_2;
+    int solid_serial;
+    logic [31:0] error;
+    longint start;
+    cycle_limit = 100000;
+    start_up(4'b1111);
+    set_latencies(10, 30, 10, 30);
+
+    // Reset in mid-body, writer keeps going from the first cycle after it
+    tile = 200;
+    writer_valid_pct[0] = 50;
+    void'(plan_write(0, tile, 32, 1'b0));
+    start = cycle;
+    while (writer_beats[0] < 10 && cycle < start + 2000) begin
+      @(posedge core_clk);
+    end
+    writer_hold_in_reset[0] = 1;
+    pulse_core_reset(12);
+    wait_quiet("resume right after reset");
+    writer_hold_in_reset[0] = 0;
+    writer_valid_pct[0] = 100;
+    // The sector check comes before the surface check
+    lite_read(REG_ERROR, error);
+    note($sformatf("tile resumed in the first cycle after the reset: ERROR 0x%08h", error));
+    if (error !== 32'h4) begin
+      fail("register_value", $sformatf("ERROR 0x%08h after a tile resumed on a disabled surface, expected 0x00000004 (sector error only)", error));
+    end
+    lite_write(REG_ERROR, 32'h3F);
+    configure(4'b1111);
+    begin
+      int tiles[$] = '{tile};
+      check_tiles(tiles, "resumed tile before configuration");
+    end
+
+    // Reset in mid-body, writer resumes after the registers are set again
+    tile = 1024 + 201;
+    next_tile = 1024 + 202;
+    solid_tile = 1024 + 203;
+    void'(plan_write(1, tile, 20, 1'b0));
+    next_serial_2 = plan_write(1, next_tile, 4, 1'b0);
+    solid_serial = plan_write(1, solid_tile, 1, 1'b1);
+    start = cycle;
+    while (writer_beats[1] < 8 && cycle < start + 2000) begin
+      @(posedge core_clk);
+    end
+    writer_pause[1] = 1'b1;
+    writer_hold_in_reset[1] = 1;
+    wait_cycles(2);
+    pulse_core_reset(12);
+    wait_clear_done();
+    configure(4'b1111);
+    writer_pause[1] = 1'b0;
+    wait_quiet("resume after configuration");
+    writer_hold_in_reset[1] = 0;
+    begin
+      int tiles[$] = '{tile, next_tile, solid_tile};
+      check_tiles(tiles, "resumed tile and the tiles after it");
+    end
+    if (model.newest_serial(tile) != 0 || model.newest_serial(next_tile) != next_serial_2 || model.newest_serial(solid_tile) != solid_serial) begin
+      fail("model", "resumed tile case: unexpected versions in the model");
+    end
+    check_registers("resume end", 1'b1);
+  endtask
+
+  // Disabled surfaces, fabric error responses, sector sequence errors and register fields
+  task automatic test_errors();
+    int tile;
+    int first;
+    int tiles[$];
+    cycle_limit = 100000;
+    start_up(4'b1111);
+    set_latencies(10, 30, 10, 30);
+
+    // Register fields, read-only and unmapped offsets
+    lite_write(12'h100, 32'hFFFF_FFFF);
+    lite_write(12'h104, 32'hFFFF_FFFF);
+    lite_write(12'h108, 32'hFFFF_FFFF);
+    lite_write(12'h00C, 32'h1234_5678);
+    lite_write(REG_ID, 32'd0);
+    lite_write(REG_STATUS, 32'hFFFF_FFFF);
+    lite_write(12'h200, 32'hFFFF_FFFF);
+    check_registers("register fields", 1'b1);
+    configure(4'b1111);
+
+    // Write and lookup on a disabled surface
+    tile = 3072 + 17;
+    first = plan_write(0, tile, 2, 1'b0);
+    wait_quiet("disabled set-up");
+    set_enable(3, 1'b0);
+    void'(plan_write(0, tile, 3, 1'b0));
+    void'(plan_lookup(1, tile));
+    wait_quiet("disabled surface");
+    check_registers("disabled surface", 1'b1);
+    set_enable(3, 1'b1);
+    tiles = '{tile};
+    check_tiles(tiles, "tile of a disabled-surface write");
+    lite_write(REG_ERROR, 32'h3);
+    expect_register(REG_ERROR, 32'd0, "ERROR after clearing the disabled-surface bits");
+
+    // Write response error commits the tile as clear
+    tile = 1024 + 33;
+    void'(plan_write(1, tile, 2, 1'b0));
+    wait_quiet("write error set-up");
+    b_error_tile[tile] = 1'b1;
+    void'(plan_write(1, tile, 4, 1'b0));
+    wait_quiet("write error");
+    b_error_tile[tile] = 1'b0;
+    tiles = '{tile};
+    check_tiles(tiles, "tile after a write response error");
+    if (model.newest_header(tile) != 32'd0) begin
+      fail("model", "write response error not modelled as a clear header");
+    end
+    check_registers("write response error", 1'b1);
+
+    // Read response error on every beat, and the read list entry freed after it
+    tile = 1024 + 50;
+    void'(plan_write(0, tile, 3, 1'b0));
+    wait_quiet("read error set-up");
+    r_error_slot[longint'(model.slot_address(surface_of(tile), tile) >> 10)] = 1'b1;
+    void'(plan_lookup(0, tile));
+    wait_quiet("read error");
+    r_error_slot.delete();
+    check_registers("read response error", 1'b1);
+    void'(plan_write(0, tile, 2, 1'b0));
+    wait_quiet("write after a read error");
+    tiles = '{tile};
+    check_tiles(tiles, "tile written after a read error");
+    lite_write(REG_ERROR, 32'h30);
+
+    // Sector sequence errors: first beat not 0, a gap, and too many beats
+    begin
+      write_t record;
+      record = make_write(0, 2048 + 3, 2, 4, 1'b0);
+      record.plan = PLAN_FIRST_NOT_ZERO;
+      write_plan[0].push_back(record);
+      void'(plan_write(0, 2048 + 4, 2, 1'b0));
+      record = make_write(1, 2048 + 12, 2, 6, 1'b0);
+      record.plan = PLAN_SECTOR_GAP;
+      record.fault_beat = 3;
+      write_plan[1].push_back(record);
+      void'(plan_write(1, 2048 + 13, 1, 1'b1));
+      record = make_write(0, 2048 + 21, 2, 33, 1'b0);
+      record.plan = PLAN_TOO_LONG;
+      write_plan[0].push_back(record);
+      void'(plan_write(0, 2048 + 22, 5, 1'b0));
+    end
+    wait_quiet("sector errors");
+    tiles = '{2048 + 3, 2048 + 4, 2048 + 12, 2048 + 13, 2048 + 21, 2048 + 22};
+    check_tiles(tiles, "tiles after sector sequence errors");
+    check_registers("sector errors", 1'b1);
+    lite_write(REG_ERROR, 32'h4);
+    check_registers("writer 0 sector bit cleared alone", 1'b1);
+    lite_write(REG_ERROR, 32'h3F);
+    check_registers("errors end", 1'b1);
+  endtask
+
+  // A reader that stays in one slice, without writes
+  task automatic test_same_slice();
+    int rate;
+    cycle_limit = 60000;
+    start_up(4'b1111);
+    set_latencies(10, 20, 2, 4);
+    for (int k = 0; k < 512; k++) begin
+      if (k % 3 != 2) begin
+        void'(plan_write(0, 8 * k, 1, (k % 3) == 0));
+        void'(plan_write(1, 8 * k + 4, 1, (k % 3) == 0));
+      end
+    end
+    wait_quiet("same slice set-up");
+    clear_statistics();
+    for (int k = 0; k < 512; k++) begin
+      void'(plan_lookup(0, 8 * k));
+      void'(plan_lookup(1, 8 * k + 4));
+    end
+    wait_readers("same slice");
+    wait_quiet("same slice");
+    rate = phase_lookup_rate("one slice per reader");
+    if (rate < 99) begin
+      fail("same_slice_rate", $sformatf("a reader that stays in one slice got %0d%% of one lookup a cycle without writes", rate));
+    end
+  endtask
+
+  // Run the selected test
+  initial begin
+    string name;
+    int seed;
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_in_reset = 1'b1;
+    lite_in_reset = 1'b1;
+    core_reset_fall = 4;
+    lite_reset_fall = 4;
+    core_reset_rise = 0;
+    both_in_reset = 1'b1;
+    both_change_cycle = 0;
+    cycle_limit = 400000;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end else begin
+      seed = 0;
+    end
+    test_name = name;
+    $display("[0] run %s seed %0d period %0.3f ns", name, seed, period_ns);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "random": test_random(seed);
+      "core_reset": test_core_reset();
+      "lite_reset": test_lite_reset();
+      "resumed_tile": test_resumed_tile();
+      "errors": test_errors();
+      "same_slice": test_same_slice();
+      default: fail("test_name", $sformatf("unknown test %s", name));
+    endcase
+    if (failures == 0) begin
+      $display("[%0d] run %s finished at %0t", cycle, name, $time);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in run %s", failures, name);
+    end
+    $finish;
+  end
+
+endmodule
