@@ -62,6 +62,8 @@
    "+test=ordering",
    "+test=random +seed=1",
    "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=random +seed=4 +shared",
    "+test=core_reset",
    "+test=lite_reset",
    "+test=resumed_tile",

@@ -20,7 +20,8 @@ package fba_ref_model_pkg;
     // Writes by serial, and each tile's committed order in this epoch
     write_t writes[int];
     int versions[TILES][$];
-    bit [1:0] tile_writers[TILES];
+    bit contended[TILES];
+    bit sticky_contention;
     result_t results[TILES][$];
 
     // Lookups by id
@@ -40,6 +41,7 @@ package fba_ref_model_pkg;
     int id_serial[int];
 
     function new();
+      sticky_contention = 1'b0;
       reset_state();
     endfunction
 
@@ -52,7 +54,7 @@ package fba_ref_model_pkg;
       expected_error = '0;
       for (int t = 0; t < TILES; t++) begin
         versions[t].delete();
-        tile_writers[t] = '0;
+        contended[t] = 1'b0;
         results[t].delete();
       end
       lookups.delete();
@@ -105,13 +107,46 @@ package fba_ref_model_pkg;
         w.dropped = 1'b1;
         expected_error[ERR_SECTOR_0 + w.writer] = 1'b1;
       end else begin
+        note_contention(w);
         versions[w.tile].push_back(w.serial);
-        tile_writers[w.tile][w.writer] = 1'b1;
         if (w.solid) begin
           w.header = solid_header(w.color);
         end
       end
       writes[w.serial] = w;
+    endfunction
+
+    // A version settled at its slice: compressed ones have their write response, solid ones had 256 cycles
+    function bit settled(int serial);
+      write_t w;
+      w = writes[serial];
+      if (w.solid) begin
+        return (cycle - w.first_cycle >= CLEAR_CYCLES);
+      end
+      return w.b_seen;
+    endfunction
+
+    // Writes of both writers to one tile in flight together commit in a free order, so
+    // order checks on that tile stop until a write of it finds every earlier one settled
+    function void note_contention(write_t w);
+      bit open_other;
+      bit open_any;
+      open_other = 1'b0;
+      open_any = 1'b0;
+      for (int k = 0; k < versions[w.tile].size(); k++) begin
+        if (!settled(versions[w.tile][k])) begin
+          open_any = 1'b1;
+          if (writes[versions[w.tile][k]].writer != w.writer) begin
+            open_other = 1'b1;
+          end
+        end
+      end
+      if (open_other) begin
+        contended[w.tile] = 1'b1;
+      end else if (contended[w.tile] && !open_any && !sticky_contention) begin
+        contended[w.tile] = 1'b0;
+        results[w.tile].delete();
+      end
     endfunction
 
     // Last beat of a tile taken at its writer port
@@ -259,7 +294,7 @@ package fba_ref_model_pkg;
         if (!version_visible(l.tile, candidates[i], l.valid_cycle)) begin
           continue;
         end
-        if (tile_writers[l.tile] != 2'b11 && candidates[i] < fresh) begin
+        if (!contended[l.tile] && candidates[i] < fresh) begin
           continue;
         end
         feasible.push_back(candidates[i]);
@@ -282,7 +317,7 @@ package fba_ref_model_pkg;
       end
 
       // Check order against lookups of the same tile
-      if (tile_writers[l.tile] != 2'b11) begin
+      if (!contended[l.tile]) begin
         for (int i = 0; i < results[l.tile].size(); i++) begin
           result_t e;
           e = results[l.tile][i];

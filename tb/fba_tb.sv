@@ -441,8 +441,10 @@ module fba_tb;
   endtask
 
   // Register value as the model holds it
-  function automatic logic [31:0] model_register(logic [11:0] addr);
+  function automatic logic [31:0] model_register(logic [11:0] byte_addr);
+    logic [11:0] addr;
     int s;
+    addr = {byte_addr[11:2], 2'b00};
     s = int'((addr - 12'h100) >> 4);
     if (addr == REG_ID) begin
       return ID_VALUE;
@@ -462,11 +464,13 @@ module fba_tb;
   endfunction
 
   // Register write with byte enables, mirrored in the model once answered
-  task automatic lite_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+  task automatic lite_write(logic [11:0] byte_addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [11:0] addr;
     logic [31:0] unused;
     logic [31:0] merged;
     bit aborted;
-    lite_access(1'b1, addr, data, strobe, unused, aborted);
+    addr = {byte_addr[11:2], 2'b00};
+    lite_access(1'b1, byte_addr, data, strobe, unused, aborted);
     if (aborted) begin
       return;
     end
@@ -635,7 +639,7 @@ module fba_tb;
     end
     wait_quiet(where);
     foreach (tiles[i]) begin
-      if (model.tile_writers[tiles[i]] == 2'b11) begin
+      if (model.contended[tiles[i]]) begin
         expect_either(ids[i], tiles[i], $sformatf("%s tile %0d", where, tiles[i]));
       end else begin
         expect_result(ids[i], model.newest_serial(tiles[i]), $sformatf("%s tile %0d", where, tiles[i]));
@@ -1025,6 +1029,7 @@ module fba_tb;
     longint still_since;
     int head_id;
     int next_id;
+    int other_ids[$];
     logic [31:0] status;
     set_latencies(10, 20, 20, 40);
     for (int k = 0; k < 48; k++) begin
@@ -1066,12 +1071,21 @@ module fba_tb;
       fail("status_drained", $sformatf("STATUS 0x%08h says writer 0 drained while its tiles wait at slice 2", status));
     end
 
-    // The head tile waits at the ingress for an entry, the next one behind it
+    // The head tile waits at the ingress for an entry, and other tiles of the slice do not wait for it
     head_id = plan_lookup(0, tiles[taken]);
+    for (int k = 0; k < 3; k++) begin
+      other_ids.push_back(plan_lookup(1, 1024 + 2 + 8 * (60 + k)));
+    end
     next_id = plan_lookup(1, tiles[taken + 1]);
     wait_cycles(100);
     if (model.lookups.exists(head_id) && model.lookups[head_id].header_cycle >= 0) begin
       fail("lookup_waiting_write", $sformatf("lookup of tile %0d answered while its first beat waits at the ingress for an entry", tiles[taken]));
+    end
+    foreach (other_ids[i]) begin
+      if (!model.lookups.exists(other_ids[i]) || model.lookups[other_ids[i]].valid_cycle < 0
+          || model.lookups[other_ids[i]].valid_cycle - model.lookups[other_ids[i]].accept_cycle > 10) begin
+        fail("lookup_other_tile_waits", $sformatf("reader 1 lookup of an idle tile in slice 2 not answered within 10 cycles while reader 0 waits for tile %0d", tiles[taken]));
+      end
     end
     foreach (tiles[i]) begin
       b_hold_tile[tiles[i]] = 1'b0;
@@ -1391,6 +1405,7 @@ module fba_tb;
     make_pools(24, shared);
     if (shared) begin
       note("both writers share one pool of tiles");
+      model.sticky_contention = 1'b1;
     end
     plan_random(260, 420, 1'b1, 3);
     wait_quiet("random traffic", 200000);
@@ -1655,6 +1670,15 @@ module fba_tb;
     lite_write(REG_STATUS, 32'hFFFF_FFFF);
     lite_write(12'h200, 32'hFFFF_FFFF);
     check_registers("register fields", 1'b1);
+
+    // Byte enables and address bits [1:0]
+    lite_write(12'h110, 32'hA5C3_F000, 4'b0100);
+    lite_write(12'h113, 32'h5A00_0000, 4'b1000);
+    lite_write(12'h114, 32'h0000_0077, 4'b0010);
+    lite_write(12'h11A, 32'h0000_0001, 4'b0000);
+    expect_register(12'h111, model_register(12'h110), "SURFACE_BASE_LO(1) read at 0x111");
+    expect_register(12'h116, model_register(12'h114), "SURFACE_BASE_HI(1) read at 0x116");
+    check_registers("byte enables", 1'b1);
     configure(4'b1111);
 
     // Write and lookup on a disabled surface
