@@ -4,7 +4,6 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF ?= signoff
 
-include tools/tools.mk
 include flow/flow.mk
 
 .PHONY: help ci bench mutants early model check-floorplan

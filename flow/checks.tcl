@@ -36,19 +36,51 @@ proc check_constraint_matches {} {
   puts "check: every constraint query matches"
 }
 
-# Fail on endpoints that no constraint times
+# Fail on endpoints that no constraint times. Two kinds of port are let pass, each named in the log:
+# an output that carries a generated clock, which is a clock and not data, and, until the chains are
+# stitched, a scan output, which no flop drives yet.
 proc check_unconstrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
-  set lines {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string trim $line] ne ""} {
-      lappend lines $line
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
     }
   }
+  set faults {}
+  set excused {}
+  set section ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string is space [string index $line 0]]} {
+      set section $line
+      if {![string match "*unconstrained endpoints*" $line]} {
+        lappend faults $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {[string match "*unconstrained endpoints*" $section]} {
+      if {$name in $clock_ports} {
+        lappend excused "$name (clock output)"
+        continue
+      }
+      if {!$::scan_stitched && [string match scan_out* $name]} {
+        lappend excused "$name (scan output before stitching)"
+        continue
+      }
+    }
+    lappend faults "$section $name"
+  }
   close $file
-  if {[llength $lines] > 0} {
-    puts [join [lrange $lines 0 20] \n]
+  foreach name $excused {
+    puts "check: unconstrained endpoint let pass: $name"
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 20] \n]
     # Let an exploratory run go on when asked, with the list above in its log
     if {[info exists ::env(FLOW_UNCONSTRAINED)] && $::env(FLOW_UNCONSTRAINED) eq "warn"} {
       puts "FLOW WARNING: unconstrained endpoints or unclocked registers, see $report"

@@ -74,6 +74,11 @@ check_macros $macro_orientations
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Clear the level's plain channels, where it has any
+if {[llength [info procs floorplan_channels]] > 0} {
+  floorplan_channels
+}
+
 floorplan_pins
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -40,9 +40,15 @@ TOP_SOURCES ?= rtl/fba_pkg.sv rtl/fba_top.sv
 SLICE_SDC ?= $(firstword $(wildcard constraints/fba_slice.func.sdc) $(SLICE)/temporary/fba_slice.func.sdc)
 TOP_SDC ?= $(firstword $(wildcard constraints/fba_top.func.sdc) $(TOP)/temporary/fba_top.func.sdc)
 
-# Slice abstract for the top
+# Slice abstract for the top: the placed slice's LEF and a timing view for each corner. The top's
+# own flow reads the slow view; sign-off reads all three.
 SLICE_ABSTRACT_LEF := $(SLICE)/abstract/fba_slice.lef
-SLICE_ABSTRACT_LIB := $(SLICE)/abstract/fba_slice.lib
+SLICE_ABSTRACT_LIB := $(SLICE)/abstract/fba_slice.slow.lib
+ABSTRACT_CORNERS := slow typical fast
+kit_corner_slow := SS
+kit_corner_typical := TT
+kit_corner_fast := FF
+SLICE_ABSTRACT_LIBS := $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE)/abstract/fba_slice.$(corner).lib)
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(PNR_SETTINGS)
 STAGES := floorplan pdn scan global_place detail_place
@@ -51,16 +57,19 @@ STAGE_NUMBER_pdn := 3
 STAGE_NUMBER_scan := 4
 STAGE_NUMBER_global_place := 5
 STAGE_NUMBER_detail_place := 6
+STAGE_NUMBER_global_route := 7
 previous_floorplan := 1_synth
 previous_pdn := 2_floorplan
 previous_scan := 3_pdn
 previous_global_place := 4_scan
 previous_detail_place := 5_global_place
+previous_global_route := 6_detail_place
 stage_scripts_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl
 stage_scripts_pdn = flow/pdn.tcl flow/$(1)/pdn.tcl
 stage_scripts_scan = flow/scan_swap.tcl
 stage_scripts_global_place = flow/global_place.tcl
 stage_scripts_detail_place = flow/detail_place.tcl flow/write.tcl
+stage_scripts_global_route = flow/global_route.tcl
 
 # Rewrite a signature only when its content changes, so that a stage reruns only when its inputs do
 define sign
@@ -101,6 +110,9 @@ $(1)/1_synth.v: $(1)/sig/1_synth.sig
 	echo "synth $$$$((SECONDS - start)) s" | tee -a $(1)/reports/runtime.txt
 	@grep -E 'FLOW-040|PROOF-001' $(1)/logs/1_synth.log
 	@cp $(1)/1_synth/summary.txt $(1)/reports/synth_cells.txt
+	@{ echo "commit $$$$(git rev-parse --short HEAD 2>/dev/null || echo none)"; \
+	  echo "rtl_sha256 $$$$(cat $(2) | sha256sum | cut -c1-12)"; \
+	  echo "rtl_uncommitted $$$$(git status --porcelain -- rtl 2>/dev/null | wc -l)"; } > $(1)/reports/rtl_state.txt
 	@cat $(1)/reports/synth_cells.txt
 	@cp $(1)/1_synth/netlist.v $(1)/1_synth.v
 endef
@@ -120,25 +132,59 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(SLICE),$(stage),$(SLICE_SDC),)))
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(TOP),$(stage),$(TOP_SDC),$(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIB))))
 
-# Abstract of the placed slice
-$(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIB) &: $(SLICE)/6_detail_place.odb
-	@mkdir -p $(SLICE)/abstract
-	FLOW_LEVEL=fba_slice FLOW_BUILD=$(SLICE) FLOW_SDC=$(SLICE_SDC) \
-	$(PNR_RUN) $(PNR_LOG_OPTION) $(SLICE)/logs/7_abstract.log flow/abstract.tcl > $(SLICE)/logs/7_abstract.out 2>&1
+# A first global route, for the congestion and the timing on routed wires
+$(eval $(call stage_rule,$(SLICE),global_route,$(SLICE_SDC),))
+$(eval $(call stage_rule,$(TOP),global_route,$(TOP_SDC),$(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIB)))
+
+# Abstract of the placed slice, one corner per session; the slow session also writes the LEF
+define abstract_run
+	@mkdir -p $(SLICE)/abstract $(SLICE)/logs
+	@echo "== fba_slice abstract, $(1) corner"
+	@FLOW_LEVEL=fba_slice FLOW_BUILD=$(SLICE) FLOW_SDC=$(SLICE_SDC) FLOW_CORNER=$(1) TIMING_VIEW=1 \
+	FLOW_CELL_LIBS="$(call cell_libs,LVT,$(kit_corner_$(1))) $(call cell_libs,SLVT,$(kit_corner_$(1)))" \
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(SLICE)/logs/7_abstract_$(1).log flow/abstract.tcl > $(SLICE)/logs/7_abstract_$(1).out 2>&1 \
+	  || { tail -20 $(SLICE)/logs/7_abstract_$(1).out; exit 1; }
+	@grep -E '^abstract constraints' $(SLICE)/logs/7_abstract_$(1).out
+endef
+
+ABSTRACT_INPUTS := $(SLICE)/6_detail_place.odb $(SLICE_SDC) flow/abstract.tcl
+$(SLICE_ABSTRACT_LEF) $(SLICE)/abstract/fba_slice.slow.lib &: $(ABSTRACT_INPUTS)
+	$(call abstract_run,slow)
+
+$(SLICE)/abstract/fba_slice.typical.lib: $(ABSTRACT_INPUTS)
+	$(call abstract_run,typical)
+
+$(SLICE)/abstract/fba_slice.fast.lib: $(ABSTRACT_INPUTS)
+	$(call abstract_run,fast)
+
+# The top's synthesis reads the slice's timing view
+$(TOP)/sig/1_synth.sig: $(SLICE_ABSTRACT_LIB)
 
 # Pictures and checks of the placed levels, in OpenROAD itself
 OPENROAD ?= openroad
-doc/images/%_placed.png: $(BUILD)/%/6_detail_place.def
+doc/images/%_placed.png: $(BUILD)/%/6_detail_place.def flow/picture.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@grep '^saved' $(BUILD)/$*/logs/picture.log
+
+# Congestion map of the placed top from OpenROAD's own global route, outside CI (about ten minutes)
+$(TOP)/reports/congestion_map.png: $(TOP)/6_detail_place.def flow/congestion_map.tcl
+	@echo "== fba_top congestion map"
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=fba_top FLOW_BUILD=$(TOP) FLOW_IMAGE=$@ \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/congestion_map.tcl > $(TOP)/logs/congestion_map.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/congestion_map.log; exit 1; }
+	@grep '^saved' $(TOP)/logs/congestion_map.log
+
+top-congestion-map: $(TOP)/reports/congestion_map.png
 
 $(BUILD)/%/6_detail_place.def: $(BUILD)/%/6_detail_place.odb
 	@test -f $@
 
-# Equivalence of the last netlist of a run against the RTL
-$(SLICE)/equiv/pass: $(SLICE)/5_global_place.odb
-	$(EQUIV_JOB) fba_slice $(SLICE) "$(SLICE_SOURCES)" $(SLICE)/5_global_place.v
+# Equivalence of the last netlist of a run, after the repairs of detailed placement, against the RTL
+$(SLICE)/equiv/pass: $(SLICE)/6_detail_place.odb $(EQUIV_JOB)
+	$(EQUIV_JOB) fba_slice $(SLICE) "$(SLICE_SOURCES)" $(SLICE)/6_detail_place.v
 
 # Targets by level and stage
 slice-synth: $(SLICE)/1_synth.v
@@ -147,7 +193,8 @@ slice-pdn: $(SLICE)/3_pdn.odb
 slice-scan: $(SLICE)/4_scan.odb
 slice-global-place: $(SLICE)/5_global_place.odb
 slice-place: $(SLICE)/6_detail_place.odb
-slice-abstract: $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIB)
+slice-global-route: $(SLICE)/7_global_route.odb
+slice-abstract: $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIBS)
 slice-equiv: $(SLICE)/equiv/pass
 slice-image: doc/images/fba_slice_placed.png
 top-synth: $(TOP)/1_synth.v
@@ -156,11 +203,20 @@ top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
 top-global-place: $(TOP)/5_global_place.odb
 top-place: $(TOP)/6_detail_place.odb
+top-global-route: $(TOP)/7_global_route.odb
 top-image: doc/images/fba_top_placed.png
 
-# What CI runs of the flow: the slice through global placement, its proof, the placed DEF and the floorplan check
-flow-ci: slice-global-place slice-equiv slice-place slice-check
+# Early sign-off: the placed slice, and the top from its netlist
+SIGNOFF ?= signoff
+slice-early: $(SLICE)/6_detail_place.def
+	$(SIGNOFF) run signoff/fba_slice.toml --early $< --out $(BUILD)/signoff/slice_early
 
+top-early: $(TOP)/1_synth.v $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIBS)
+	$(SIGNOFF) run signoff/fba_top.toml --early $< --out $(BUILD)/signoff/top_early
+
+early: slice-early top-early
+
+# Floorplan and scan targets of the placed levels
 slice-check: $(SLICE)/6_detail_place.def
 	FLOW_LEVEL=fba_slice FLOW_BUILD=$(SLICE) FLOW_DEF=$< \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -169,6 +225,66 @@ top-check: $(TOP)/6_detail_place.def
 	FLOW_LEVEL=fba_top FLOW_BUILD=$(TOP) FLOW_DEF=$< \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+check-floorplan: slice-check
+
+# What CI runs of the flow: the slice through placement, the proof of its last netlist and the floorplan check
+flow-ci: slice-global-place slice-place slice-equiv slice-check
+
+# Run the flow's checks on bad inputs, each of which must fail for its own reason. The placed slice with
+# its committed constraints passes them first, so that a failure below is the input's.
+FAULTS := $(BUILD)/faults
+FAULT_CASES := unconstrained unmatched illegal_macro unconnected_supply slvt_share
+fault_input_unconstrained := FLOW_DEF=$(SLICE)/6_detail_place.def FLOW_SDC=tests/cases/flow_unconstrained/fba_slice.func.sdc FLOW_CHECKS="constraints unconstrained"
+fault_says_unconstrained := unconstrained endpoints
+fault_input_unmatched := FLOW_DEF=$(SLICE)/6_detail_place.def FLOW_SDC=tests/cases/flow_unmatched/fba_slice.func.sdc FLOW_CHECKS="constraints unconstrained"
+fault_says_unmatched := constraint queries match nothing
+fault_input_illegal_macro := FLOW_DEF=tests/cases/flow_illegal_macro/design.def FLOW_SDC= FLOW_CHECKS=macros
+fault_says_illegal_macro := illegal macro u_sector_ram.u_file_1: orientation R90
+fault_input_unconnected_supply := FLOW_DEF=tests/cases/flow_unconnected_supply/design.def FLOW_SDC= FLOW_CHECKS=supplies
+fault_says_unconnected_supply := unconnected supply: flop_0/VSS
+fault_input_slvt_share := FLOW_DEF=tests/cases/flow_slvt_share/design.def FLOW_SDC= FLOW_CHECKS=slvt
+fault_says_slvt_share := SLVT share 66.7% over 32%
+
+# Run one bad input through the checks; it passes only if they fail with the expected message
+fault-%: $(SLICE)/6_detail_place.def
+	@mkdir -p $(FAULTS)/$*/reports
+	@echo "== fault case $*: expect failure with '$(fault_says_$*)'"
+	@test -n '$(fault_says_$*)' || { echo "FAIL fault case $*: no such case"; exit 1; }
+	@status=0; \
+	FLOW_LEVEL=fba_slice FLOW_BUILD=$(FAULTS)/$* $(fault_input_$*) \
+	$(PNR_RUN) flow/check_layout.tcl > $(FAULTS)/$*/check.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL fault case $*: the checks passed"; exit 1; fi; \
+	if ! grep -qF '$(fault_says_$*)' $(FAULTS)/$*/check.log; then \
+	  echo "FAIL fault case $*: exit $$status without the expected message"; tail -20 $(FAULTS)/$*/check.log; exit 1; fi; \
+	grep -E '^(FLOW FAIL|unmatched constraint query|illegal macro|unconnected supply|cells check_layout)' $(FAULTS)/$*/check.log | head -4; \
+	echo "ok   fault case $* failed as expected (exit $$status)"
+
+# The placed slice with its committed constraints passes the same checks
+flow-ci-good: $(SLICE)/6_detail_place.def
+	@mkdir -p $(FAULTS)/good/reports
+	@echo "== placed slice with its committed constraints: expect every check to pass"
+	@FLOW_LEVEL=fba_slice FLOW_BUILD=$(FAULTS)/good FLOW_DEF=$< FLOW_SDC=$(SLICE_SDC) \
+	FLOW_CHECKS="constraints unconstrained macros supplies slvt" \
+	$(PNR_RUN) flow/check_layout.tcl > $(FAULTS)/good/check.log 2>&1 || { tail -20 $(FAULTS)/good/check.log; exit 1; }
+	@tail -1 $(FAULTS)/good/check.log
+
+flow-ci-faults: flow-ci-good $(addprefix fault-,$(FAULT_CASES)) check-floorplan-bad
+	@echo "flow-ci-faults: every bad input failed for its own reason"
+
+# The floorplan check on a bad placement must fail
+check-floorplan-bad:
+	@echo "== floorplan check on tests/cases/floorplan_bad: expect failure"
+	@mkdir -p $(FAULTS)/floorplan_bad
+	@status=0; \
+	FLOW_LEVEL=fba_slice FLOW_BUILD=tests/cases/floorplan_bad FLOW_DEF=tests/cases/floorplan_bad/6_detail_place.def \
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FAULTS)/floorplan_bad/check.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(FAULTS)/floorplan_bad/check.log || true; \
+	if [ $$status -eq 0 ]; then echo "FAIL the floorplan check passed a bad placement"; exit 1; fi; \
+	if ! grep -q '^FAIL' $(FAULTS)/floorplan_bad/check.log; then \
+	  echo "FAIL the floorplan check stopped without naming a fault"; tail -20 $(FAULTS)/floorplan_bad/check.log; exit 1; fi; \
+	echo "ok   the floorplan check failed the bad placement (exit $$status)"
+
 .PHONY: FORCE slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-abstract slice-equiv slice-image
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-image flow-ci slice-check top-check
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
+.PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good
 FORCE:

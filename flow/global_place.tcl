@@ -11,7 +11,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Buffer for slew, capacitance and fanout, which gives scan_en its tree
 estimate_parasitics -placement
 repair_design
+report_stage_timing 5_global_place_design
+
+# Repair setup with a margin kept for the clock tree and the routes still to come
+repair_timing -setup -setup_margin $setup_margin
 
 report_stage_timing 5_global_place
+report_cell_counts 5_global_place
 write_verilog $build/5_global_place.v
 save_stage 5_global_place

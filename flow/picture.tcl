@@ -9,6 +9,15 @@ if {$::env(FLOW_LEVEL) eq "fba_top"} {
 }
 read_def $::env(FLOW_BUILD)/6_detail_place.def
 
-# Show cells, macros and pins without the supply straps
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
-puts "saved $::env(FLOW_IMAGE)"
+# Show cells, macros and pins without the supply straps, small enough for the documents
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Draw the top's cells as a density map, since one by one they are too small to see at this size
+if {$::env(FLOW_LEVEL) eq "fba_top"} {
+  set width 560
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+} else {
+  set width 372
+}
+save_image -width $width {*}$options $::env(FLOW_IMAGE)
+puts "saved $::env(FLOW_IMAGE), $width pixels wide"

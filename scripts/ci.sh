@@ -28,12 +28,10 @@ step() {
 
 step bench make bench
 step mutants make mutants
-step slice-place make slice-place
-step slice-equiv make slice-equiv
+step flow make flow-ci
+step flow-faults make flow-ci-faults
 step slice-early make slice-early
 step top-early make top-early
-step floorplan-check make check-floorplan
-step floorplan-check-bad make check-floorplan-bad
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

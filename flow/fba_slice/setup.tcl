@@ -22,7 +22,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 
-# Placement
+# Placement; the setup margin is kept in hand for the clock tree and routes, in ps
+set setup_margin 20
 set place_density 0.62
 
 # Scan chains, stitched in a later step

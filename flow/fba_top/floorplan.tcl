@@ -25,9 +25,12 @@ proc floorplan_macros {} {
   set block [ord::get_db_block]
   set south_y [expr {ceil($edge_margin / (2 * $row_height)) * 2 * $row_height}]
   set north_y [expr {ceil(($south_y + $slice_height + $spine) / (2 * $row_height)) * 2 * $row_height}]
+  # Snap the column pitch down to the site grid, so that no gap grows past its width
+  set column_pitch [snap [expr {$slice_width + $column_gap}] $site_width]
+  set west_x [snap $west_column $site_width]
   set column_x {}
   for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [snap [expr {$west_column + $column * ($slice_width + $column_gap)}] $site_width]
+    lappend column_x [expr {$west_x + $column * $column_pitch}]
   }
   set found 0
   foreach inst [$block getInsts] {
@@ -50,16 +53,44 @@ proc floorplan_macros {} {
     flow_fail "found $found slices, not 8"
   }
 
-  # Keep logic out of the column gaps, which carry only wires and repeaters
+  # Note the column gaps, which are plain channels for wires
+  set ::column_gaps {}
   for {set column 1} {$column < 4} {incr column} {
     set gap_low [expr {[lindex $column_x [expr {$column - 1}]] + $slice_width}]
     set gap_high [lindex $column_x $column]
     foreach y [list $south_y $north_y] {
-      set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $gap_low] [ord::microns_to_dbu $y] \
-        [ord::microns_to_dbu $gap_high] [ord::microns_to_dbu [expr {$y + $slice_height}]]]
-      $blockage setSoft
+      lappend ::column_gaps [list $gap_low $y $gap_high [expr {$y + $slice_height}]]
     }
+    puts [format "column gap %d: %.3f um wide" $column [expr {$gap_high - $gap_low}]]
   }
+}
+
+# Keep every cell out of the column gaps. A soft blockage only steers global placement, and
+# legalization and repair then put cells there, so take the gaps' rows and their taps away and
+# block the gaps as well.
+proc floorplan_channels {} {
+  set block [ord::get_db_block]
+  set rows 0
+  set cells 0
+  foreach gap $::column_gaps {
+    lassign [lmap value $gap {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbRow_destroy $row
+        incr rows
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbInst_destroy $inst
+        incr cells
+      }
+    }
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
+  puts "column gaps: removed $rows row pieces and $cells taps, and blocked [llength $::column_gaps] gaps"
 }
 
 # Pins by interface and edge: writers north over the two middle columns, readers south at the

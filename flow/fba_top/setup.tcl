@@ -2,7 +2,7 @@
 
 set design fba_top
 set extra_lefs [list $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.lef]
-set extra_libs [list $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.lib]
+set extra_libs [list $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.slow.lib]
 set keep_use ICGx1_ASAP7_75t_L
 
 # Floorplan: the slice array with the spine between its rows, the clock controller and AXI4-Lite
@@ -25,7 +25,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 
-# Placement
+# Placement; the setup margin is kept in hand for the clock tree and routes, in ps
+set setup_margin 20
 set place_density 0.55
 
 # Scan chains, stitched in a later step

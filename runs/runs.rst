@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Timing is at the slow corner with ideal clocks, 5%
+OCV, the 30 ps setup uncertainty and 8 ps hold uncertainty, with scan flops and clock gates in, on
+wires estimated from the placement or from the global routes; a positive worst slack is given in
+brackets after a WNS of 0. Overflow is the global placer's final density overflow after placement,
+and the gcell edges over capacity after a global route. Cell area counts standard cells with taps,
+without macros. RTL names the commit and the first 12 digits of the SHA-256 of the level's RTL
+files, as ``reports/rtl_state.txt`` gives them; "+ 1 file" is one changed file in ``rtl/`` beside
+the commit. n.r. is a figure that the run did not record.
+
+===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
+Run  Level  Stage reached                               WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC         Cell area (um2)  RTL
+===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
+01   slice  detailed placement                          0 (+53.7)   0          n.r.       0.099     not routed  n.r.             working tree, no digest
+01   top    detailed placement                          -137.9      -37,030.2  n.r.       0.099     not routed  n.r.             working tree, no digest
+02   top    detailed placement, floorplan check failed  0 (+87.8)   0          +7.8       n.r.      not routed  17,470.6         working tree, no digest
+03   top    detailed placement                          -24.5       -41.6      +6.7       n.r.      not routed  18,263.6         working tree, no digest
+04   slice  detailed placement                          0 (+107.0)  0          +10.0      n.r.      not routed  n.r.             working tree, no digest
+04   top    detailed placement                          0 (+49.0)   0          +6.4       n.r.      not routed  n.r.             working tree, no digest
+05   slice  detailed placement                          0 (+98.0)   0          +11.2      0.0988    not routed  2,913.6          e5b27ae + 1 file, a79f42f10c93
+05   top    detailed placement                          0 (+63.6)   0          +7.5       0.0995    not routed  17,975.1         e5b27ae + 1 file, 510eb7417d23
+06   top    detailed placement, pins on M7 alone        0 (+4.7)    0          +6.1       n.r.      not routed  n.r.             8c8378a, 57450d1d69a3
+06   top    global route, pins on M7 alone              -141.0      -10,074.2  +6.1       0 edges   not routed  n.r.             8c8378a, 57450d1d69a3
+06   top    detailed placement                          0 (+18.6)   0          +5.6       0.0989    not routed  18,041.8         8c8378a, 57450d1d69a3
+06   top    global route                                -80.8       -3,126.0   +5.8       0 edges   not routed  18,041.8         8c8378a, 57450d1d69a3
+===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
+
+Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
+``04_repair_after_legalization.rst`` (runs 04 and 05) and ``06_top_pins_and_global_route.rst``.
+
+Cells, SLVT share and utilization of the rows after detailed placement:
+
+===  =====  ==============  ==========  ===========  ================
+Run  Level  Standard cells  SLVT share  Utilization  Note
+===  =====  ==============  ==========  ===========  ================
+02   top    104,881         9.5%        29.9%
+03   top    112,387         13.2%       34.3%
+04   slice  15,951          1.5%        56.8%
+04   top    112,076         12.0%       34.5%
+05   slice  15,843          1.1%        57.0%
+05   top    111,866         9.8%        33.7%
+06   top    109,351         6.2%        33.3%        pins on M7 alone
+06   top    113,195         6.3%        33.9%
+===  =====  ==============  ==========  ===========  ================
