@@ -21,7 +21,7 @@ bench:
 
 # Run the testbench with mutants
 mutants:
-	$(SIGNOFF) run signoff/fba_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/fba_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/mutants
 
 # Check the protocol models
 model:

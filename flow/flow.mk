@@ -288,3 +288,5 @@ check-floorplan-bad:
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
 .PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good
 FORCE:
+-include flow/scan.mk
+-include flow/backend.mk
