@@ -82,7 +82,8 @@
  "model": "tb/fba_ref_model.sv",
  "macros": [
   "fakeram_256x128",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "fba_slice"
  ],
  "platform": "asap7",
  "flow": {
