@@ -25,3 +25,11 @@ PNR_VERSION = $(shell $(PNR) -version)
 EQUIV_JOB := tools/equiv_job.sh
 EQUIV_BUDGET_S ?= 1200
 EQUIV_RUN = $(EQUIV) --config
+
+# Simulation: the command and the options that the project's scripts compose
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_FILES_OPTION := -f
+SIM_TOP_OPTION := --top
+SIM_DEFINE_OPTION := -D
+SIM_GATE_OPTIONS := -nospecify
+SIM_TIMESCALE_OPTIONS := --timescale 1ns/1ps
