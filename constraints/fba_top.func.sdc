@@ -68,6 +68,10 @@ set_input_delay {*}$core_outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# No receiver samples scan_out while scan_en is low: it only shows the last chain flop's functional
+# state, and the shift mode times the chains at 5 ns. The far slices' chain ends lie 500 um from
+# these pins, which the functional output budget cannot cover.
+set_false_path -to [get_ports scan_out*]
 
 # AXI4-Lite port, timed at the forwarded clock's pin
 set config_inputs [get_ports cfg_* -filter "direction == input"]

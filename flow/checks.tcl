@@ -57,13 +57,13 @@ proc check_unconstrained {report} {
     }
     if {![string is space [string index $line 0]]} {
       set section $line
-      if {![string match "*unconstrained endpoints*" $line]} {
+      if {![string match "*unconstrained endpoint*" $line]} {
         lappend faults $line
       }
       continue
     }
     set name [string trim $line]
-    if {[string match "*unconstrained endpoints*" $section]} {
+    if {[string match "*unconstrained endpoint*" $section]} {
       if {$name in $clock_ports} {
         lappend excused "$name (clock output)"
         continue

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/write.tcl
 
-load_stage 5_global_place
+load_stage 5_scan_stitch
 
 # Legalize, then flip cells for shorter wires
 detailed_placement

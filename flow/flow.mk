@@ -62,7 +62,7 @@ previous_floorplan := 1_synth
 previous_pdn := 2_floorplan
 previous_scan := 3_pdn
 previous_global_place := 4_scan
-previous_detail_place := 5_global_place
+previous_detail_place := 5_scan_stitch
 previous_global_route := 6_detail_place
 stage_scripts_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl
 stage_scripts_pdn = flow/pdn.tcl flow/$(1)/pdn.tcl
@@ -288,5 +288,5 @@ check-floorplan-bad:
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
 .PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good
 FORCE:
--include flow/scan.mk
+include flow/scan.mk
 -include flow/backend.mk

@@ -26,5 +26,8 @@ set top_routing_layer M6
 set setup_margin 20
 set place_density 0.62
 
-# Scan chains, stitched in a later step
-set scan_stitched 0
+# Scan chains, stitched after global placement; the stages up to it still see the placeholder loops
+set scan_stitched 1
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {floorplan pdn scan global_place}} {
+  set scan_stitched 0
+}
