@@ -158,15 +158,29 @@ module fba_fabric_lane_stage
   end
 
   // Choose a source per lane at burst boundaries
+  logic [1:0] idle;
+  logic       local_go;
+  logic       local_lane;
   logic [1:0] take_local;
   logic [1:0] take_through;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       open[m] = !busy[m] & can_load[m];
+      idle[m] = open[m] & !through_valid[m];
     end
-    take_local[0] = open[0] & start_ok & (!through_valid[0] | local_priority);
-    take_local[1] = open[1] & start_ok & !take_local[0] & (!through_valid[1] | local_priority);
+
+    // Put a local burst on a lane that through traffic leaves idle, so that no lane loses a cycle; take a
+    // lane from through traffic only on the local turn
+    if (idle[0] | idle[1]) begin
+      local_go = start_ok;
+      local_lane = !idle[0];
+    end else begin
+      local_go = start_ok & local_priority & (open[0] | open[1]);
+      local_lane = !open[0];
+    end
+    take_local[0] = local_go & !local_lane;
+    take_local[1] = local_go & local_lane;
     for (int m = 0; m < 2; m++) begin
       take_through[m] = open[m] & through_valid[m] & !take_local[m];
     end
@@ -275,18 +289,22 @@ module fba_fabric_lane_stage
     end
   end
 
-  // Give credits: the granted burst first, then one next first beat per slice, then a second
+  // Give credits: the granted burst first, then one next first beat per slice, then a second. The second
+  // waits while the other slice is granted, because a slice keeps its credits until it has a burst, and the
+  // granted burst needs every other entry to run at one beat a cycle.
   logic [1:0][1:0]       level;
+  logic [1:0]            other_granted;
   logic [COUNT_BITS:0]   free_slots;
   logic                  tie_row;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
+      other_granted[r] = grant_next_valid & (grant_next_row != r[0]);
       if (grant_next_valid & (grant_next_row == r[0]) & need[r] & (outstanding_now[r] < LOOP_CREDITS)) begin
         level[r] = 2'd3;
       end else if (!need[r] & (spare[r] == '0) & (queue_count[r] < COUNT_BITS'(2))) begin
         level[r] = 2'd2;
-      end else if (!need[r] & (spare[r] == COUNT_BITS'(1)) & !queued[r]) begin
+      end else if (!need[r] & (spare[r] == COUNT_BITS'(1)) & !queued[r] & !other_granted[r]) begin
         level[r] = 2'd1;
       end else begin
         level[r] = 2'd0;

@@ -30,6 +30,10 @@ step bench make bench
 step mutants make mutants
 step flow make flow-ci
 step flow-faults make flow-ci-faults
+step scan-shift make scan-shift-sim
+step scan-shift-bad make scan-shift-sim-bad
+step four-state make four-state-check
+step four-state-bad make four-state-check-bad
 step slice-early make slice-early
 step top-early make top-early
 
