@@ -31,14 +31,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 FLOW_KEEP_USE := ICGx1_ASAP7_75t_L
 
 # RTL of each level; the slice reads its own files, the top reads all and boxes the slice
-SLICE_RTL := $(filter-out rtl/fba_top%,$(wildcard rtl/*.sv))
+SLICE_RTL := rtl/fba_pkg.sv rtl/fba_clock_gate.sv rtl/fba_header_ram.sv rtl/fba_sector_ram.sv $(wildcard rtl/fba_slice*.sv)
 TOP_RTL := $(wildcard rtl/*.sv)
 SLICE_SOURCES ?= rtl/fba_pkg.sv rtl/fba_slice.sv
 TOP_SOURCES ?= rtl/fba_pkg.sv rtl/fba_top.sv
 
-# Constraints of the func mode, from constraints/ once they exist
-SLICE_SDC ?= $(firstword $(wildcard constraints/fba_slice.func.sdc) $(SLICE)/temporary/fba_slice.func.sdc)
-TOP_SDC ?= $(firstword $(wildcard constraints/fba_top.func.sdc) $(TOP)/temporary/fba_top.func.sdc)
+# Constraints of the func mode
+SLICE_SDC ?= constraints/fba_slice.func.sdc
+TOP_SDC ?= constraints/fba_top.func.sdc
 
 # Slice abstract for the top: the placed slice's LEF and a timing view for each corner. The top's
 # own flow reads the slow view; sign-off reads all three.

@@ -241,7 +241,22 @@ module fba_reader_port (
     end
   end
 
-  assign head_slice = order_slice[order_read];
+  // Keep the head's slice in a register, so that the header select starts from a flop. The entry being
+  // written becomes the head when the queue empties in the same cycle.
+  logic [3:0] order_read_next;
+
+  assign order_read_next = order_read + {3'd0, select};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      head_slice <= 3'd0;
+    end else if (issue && (order_write == order_read_next)) begin
+      head_slice <= main_slice;
+    end else begin
+      head_slice <= order_slice[order_read_next];
+    end
+  end
+
   assign head_tile = order_tile[order_read];
   assign head_surface = order_surface[order_read];
 

@@ -2,10 +2,7 @@
 module fba_write_xbar (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
-  // No clock gate is left in the crossbar, so the test enable has no load
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [1:0]            in_valid,
   output logic [1:0]            in_ready,
@@ -30,9 +27,12 @@ module fba_write_xbar (
   input  logic [7:0]            wb_credit
 );
 
-  // Feed every column from the writer port registers. The ports sit at the spine centre, at most two
-  // columns from any slice, and the slice registers its inputs, so a register per column would only add
-  // a skid buffer per writer and column against a stalled slice; the credit loop stays at the column.
+  // Feed every column from the writer port registers at the spine centre. The arbitration of a column
+  // decides on the writer heads in the same cycle, and the outer columns register the chosen beat beside
+  // the slices, which lie too far from the centre to reach in the cycle. Credits need no ready from a
+  // column register, so no writer head waits on it.
+  localparam logic [3:0] COLUMN_REGISTER = 4'b1001;
+
   logic [3:0][1:0]       taken;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
@@ -47,10 +47,12 @@ module fba_write_xbar (
     logic [1:0][23:0]      column_color;
 
     fba_write_xbar_stage #(
-      .COLUMN(c)
+      .COLUMN(c),
+      .REGISTERED(COLUMN_REGISTER[c])
     ) u_stage (
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
+      .scan_en(scan_en),
       .in_valid(in_valid),
       .in_slice(in_slice),
       .in_tile(in_tile),

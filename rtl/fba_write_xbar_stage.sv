@@ -1,9 +1,14 @@
 // Write crossbar column stage
 module fba_write_xbar_stage #(
-  parameter int COLUMN = 0
+  parameter int COLUMN = 0,
+  parameter bit REGISTERED = 1'b1
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  // Only a registered column gates a clock
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [1:0]            in_valid,
   input  logic [1:0][2:0]       in_slice,
@@ -62,6 +67,23 @@ module fba_write_xbar_stage #(
     end
   end
 
+  // Select the chosen writer head for each slice
+  localparam int BEAT_BITS = 256 + 10 + 2 + 5 + 1 + 24 + 1 + 1;
+
+  logic [1:0]                send;
+  logic [1:0]                send_last;
+  logic [1:0][BEAT_BITS-1:0] send_beat;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      send[r] = grant[0][r] | grant[1][r];
+      send_last[r] = in_last[pick[r]];
+      send_beat[r] = {in_data[pick[r]], in_tile[pick[r]], in_surface[pick[r]], in_sector[pick[r]],
+                      in_solid[pick[r]], in_color[pick[r]], in_last[pick[r]], pick[r]};
+    end
+  end
+
+  // Spend a credit per beat sent; the slice returns it when the beat leaves its ingress
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy <= '0;
@@ -70,30 +92,63 @@ module fba_write_xbar_stage #(
       credits <= {2{3'(fba_pkg::INGRESS_CREDITS)}};
     end else begin
       for (int r = 0; r < 2; r++) begin
-        if (wb_valid[r]) begin
-          busy[r] <= !wb_last[r];
+        if (send[r]) begin
+          busy[r] <= !send_last[r];
           owner[r] <= pick[r];
         end
-        if (wb_valid[r] & wb_last[r]) begin
+        if (send[r] & send_last[r]) begin
           turn[r] <= !pick[r];
         end
-        credits[r] <= credits[r] - {2'b00, wb_valid[r]} + {2'b00, wb_credit[r]};
+        credits[r] <= credits[r] - {2'b00, send[r]} + {2'b00, wb_credit[r]};
       end
     end
   end
 
-  // Drive the slice inputs from the chosen writer head
+  // Drive the slice inputs, through a register beside the column where the distance needs one. The
+  // register adds a cycle to the credit loop, which the 4 ingress credits still cover at one beat a cycle.
+  logic [1:0]                out_valid;
+  logic [1:0][BEAT_BITS-1:0] out_beat;
+
+  if (REGISTERED) begin : g_register
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        out_valid <= '0;
+      end else begin
+        out_valid <= send;
+      end
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      logic                 beat_clk;
+      logic [BEAT_BITS-1:0] beat_register;
+
+      fba_clock_gate u_beat_gate (
+        .clk(core_clk),
+        .enable(!core_rst_n | send[r]),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        if (!core_rst_n) begin
+          beat_register <= '0;
+        end else begin
+          beat_register <= send_beat[r];
+        end
+      end
+
+      assign out_beat[r] = beat_register;
+    end
+  end else begin : g_direct
+    assign out_valid = send;
+    assign out_beat = send_beat;
+  end
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      wb_valid[r] = grant[0][r] | grant[1][r];
-      wb_writer[r] = pick[r];
-      wb_data[r] = in_data[pick[r]];
-      wb_tile[r] = in_tile[pick[r]];
-      wb_surface[r] = in_surface[pick[r]];
-      wb_sector[r] = in_sector[pick[r]];
-      wb_solid[r] = in_solid[pick[r]];
-      wb_color[r] = in_color[pick[r]];
-      wb_last[r] = in_last[pick[r]];
+      wb_valid[r] = out_valid[r];
+      {wb_data[r], wb_tile[r], wb_surface[r], wb_sector[r], wb_solid[r], wb_color[r], wb_last[r],
+       wb_writer[r]} = out_beat[r];
     end
   end
 

@@ -25,10 +25,16 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 06   top    global route, pins on M7 alone              -141.0      -10,074.2  +6.1       0 edges   not routed  n.r.             8c8378a, 57450d1d69a3
 06   top    detailed placement                          0 (+18.6)   0          +5.6       0.0989    not routed  18,041.8         8c8378a, 57450d1d69a3
 06   top    global route                                -80.8       -3,126.0   +5.8       0 edges   not routed  18,041.8         8c8378a, 57450d1d69a3
+07   top    detailed placement, before                  0 (+46.4)   0          +7.6       0.0992    not routed  17,691.0         1093a7e, a1e471035698
+07   top    global route, before                        -73.2       -3,423.5   +7.9       0 edges   not routed  17,691.0         1093a7e, a1e471035698
+07   top    detailed placement                          0 (+39.2)   0          +7.8       0.0999    not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
+07   top    global route                                -70.7       -1,821.4   +7.9       0 edges   not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
 ===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
-``04_repair_after_legalization.rst`` (runs 04 and 05) and ``06_top_pins_and_global_route.rst``.
+``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst`` and
+``07_top_timing_rtl.rst``. Both runs 07 read a copy of the top's functional constraints, as that
+record explains.
 
 Cells, SLVT share and utilization of the rows after detailed placement:
 
@@ -43,4 +49,6 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 05   top    111,866         9.8%        33.7%
 06   top    109,351         6.2%        33.3%        pins on M7 alone
 06   top    113,195         6.3%        33.9%
+07   top    108,639         5.8%        33.2%        before
+07   top    106,769         4.8%        33.5%
 ===  =====  ==============  ==========  ===========  ================
