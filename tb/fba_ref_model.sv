@@ -205,6 +205,7 @@ package fba_ref_model_pkg;
         end
       end
       writes[serial].burst_seen = 1'b1;
+      writes[serial].burst_master = master;
       writes[serial].aw_cycle = aw_cycle;
       return serial;
     endfunction

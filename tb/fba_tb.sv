@@ -405,6 +405,15 @@ module fba_tb;
     core_edges_since_lite = 0;
   end
 
+  // Cycles in which both masters hand over a write response
+  longint paired_b_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (bvalid[0] === 1'b1 && bready[0] === 1'b1 && bvalid[1] === 1'b1 && bready[1] === 1'b1) begin
+      paired_b_cycles++;
+    end
+  end
+
   // Wait for core clock edges
   task automatic wait_cycles(int count);
     repeat (count) begin
@@ -1094,6 +1103,7 @@ module fba_tb;
     expect_result(head_id, serials[taken], $sformatf("lookup of tile %0d waiting at the ingress head", tiles[taken]));
     note($sformatf("lookup of tile %0d behind the ingress head returned %s", tiles[taken + 1],
                    (result_of(next_id) == 0) ? "the old header" : "the new header"));
+    check_tiles(tiles, "full table read-back");
     check_registers("full table", 1'b1);
   endtask
 
@@ -1266,6 +1276,337 @@ module fba_tb;
     end
   endtask
 
+  // Wait until every listed lookup has been taken at its reader port
+  task automatic wait_lookups_taken(string where, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (lookup_plan[0].size() > 0 || lookup_plan[1].size() > 0 || reader_active[0] || reader_active[1]) begin
+      @(posedge core_clk);
+      if (cycle > start + limit) begin
+        fail("reader_stalled", $sformatf("%s: lookups not taken after %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until no new write burst has appeared for a while, and count those seen
+  task automatic wait_bursts_settled(int serials[$], int still_cycles, output int seen);
+    int last_seen;
+    longint still_since;
+    last_seen = -1;
+    still_since = cycle;
+    forever begin
+      @(posedge core_clk);
+      seen = 0;
+      foreach (serials[i]) begin
+        if (model.writes.exists(serials[i]) && model.writes[serials[i]].burst_seen) begin
+          seen++;
+        end
+      end
+      if (seen != last_seen) begin
+        last_seen = seen;
+        still_since = cycle;
+      end
+      if (cycle > still_since + still_cycles) begin
+        break;
+      end
+    end
+  endtask
+
+  // Read lists of every slice filled to 16 with dropped entries among them, then writes to the tiles being read
+  task automatic case_read_lists();
+    int counts[int];
+    int compressed[2][$];
+    int dropped[2][$];
+    int tiles[$];
+    int ids[$];
+    set_latencies(10, 20, 300, 300);
+    quiet_cycles = 120;
+
+    // Bodies of two to five sectors, and solid or clear tiles whose lookups are dropped
+    for (int r = 0; r < 2; r++) begin
+      for (int j = 0; j < 20; j++) begin
+        for (int s = 0; s < 8; s++) begin
+          int tile;
+          tile = 4096 + 2048 * r + 8 * j + s;
+          if (j == 2 || j == 8 || j == 9) begin
+            if (s % 2 == 0) begin
+              void'(plan_write(r, tile, 1, 1'b1));
+            end
+            dropped[r].push_back(tile);
+          end else begin
+            counts[tile] = 2 + (j + s) % 4;
+            void'(plan_write(r, tile, counts[tile], 1'b0));
+            compressed[r].push_back(tile);
+          end
+        end
+      end
+    end
+    wait_quiet("read list set-up");
+    quiet_cycles = 400;
+
+    // Per slice and reader: a drop among the first bodies, two drops after seven bodies, then
+    // bodies until the 17th waits for a free entry
+    for (int n = 0; n < 2; n++) begin
+      ar_ready_pct[n] = 50;
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int j = 0; j < 20; j++) begin
+        for (int s = 0; s < 8; s++) begin
+          ids.push_back(plan_lookup(r, 4096 + 2048 * r + 8 * j + s));
+        end
+      end
+    end
+    wait_lookups_taken("read list lookups");
+    wait_cycles(20);
+
+    // Writes to the 7th and 15th bodies of reader 0 in every slice come first to their ingress heads and wait for the reads
+    for (int s = 0; s < 8; s++) begin
+      void'(plan_write(0, 4096 + 8 * 7 + s, 1, 1'b0));
+      void'(plan_write(0, 4096 + 8 * 17 + s, 1, 1'b0));
+    end
+    wait_cycles(40);
+
+    // Writes to the dropped tiles, then new bodies of one sector for the tiles being read
+    for (int r = 0; r < 2; r++) begin
+      foreach (dropped[r][i]) begin
+        void'(plan_write(r, dropped[r][i], 1, 1'b1));
+      end
+      foreach (compressed[r][i]) begin
+        if (r != 0 || (compressed[r][i] / 8 != 512 + 7 && compressed[r][i] / 8 != 512 + 17)) begin
+          void'(plan_write(r, compressed[r][i], 1, 1'b0));
+        end
+      end
+    end
+    wait_quiet("writes behind body reads", 20000);
+    for (int n = 0; n < 2; n++) begin
+      ar_ready_pct[n] = 100;
+    end
+    set_latencies(10, 20, 20, 40);
+    quiet_cycles = 120;
+    note($sformatf("read lists: %0d lookups, 17 bodies and 3 drops per slice and reader, then writes to the tiles being read and to the dropped tiles",
+                   ids.size()));
+    for (int r = 0; r < 2; r++) begin
+      foreach (compressed[r][i]) begin
+        tiles.push_back(compressed[r][i]);
+      end
+      foreach (dropped[r][i]) begin
+        tiles.push_back(dropped[r][i]);
+      end
+    end
+    check_tiles(tiles, "tiles rewritten behind body reads");
+    quiet_cycles = 300;
+  endtask
+
+  // Six lookups of one reader queued in one slice behind a lookup that waits for a write
+  task automatic case_lookup_queues();
+    int colours[2][8][6];
+    set_latencies(10, 20, 20, 40);
+    quiet_cycles = 120;
+
+    // Solid tiles behind the waiting lookup; a tile with local index bit 2 inverted holds another header
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int j = 1; j < 6; j++) begin
+          colours[r][s][j] = plan_write(r, 5120 + 512 * r + s + 8 * j, 1, 1'b1);
+        end
+      end
+    end
+    wait_quiet("lookup queue set-up");
+
+    // Two rounds one cycle apart, so the parity of the time spent in each slot differs
+    for (int round = 0; round < 2; round++) begin
+      for (int group = 0; group < 4; group++) begin
+        int slices[2][2];
+        int serial[2][2];
+        int ids[2][2][6];
+        slices[0] = '{2 * group, 2 * group + 1};
+        slices[1] = '{(2 * group + 4) % 8, (2 * group + 5) % 8};
+
+        // Writes in flight hold the first lookup of each slice
+        for (int r = 0; r < 2; r++) begin
+          for (int p = 0; p < 2; p++) begin
+            b_hold_tile[5120 + 512 * r + slices[r][p]] = 1'b1;
+            serial[r][p] = plan_write(r, 5120 + 512 * r + slices[r][p], 1, 1'b0);
+          end
+        end
+        for (int r = 0; r < 2; r++) begin
+          for (int p = 0; p < 2; p++) begin
+            wait_burst(serial[r][p], "lookup queue hold");
+          end
+        end
+        for (int r = 0; r < 2; r++) begin
+          for (int p = 0; p < 2; p++) begin
+            for (int j = 0; j < 6; j++) begin
+              ids[r][p][j] = plan_lookup(r, 5120 + 512 * r + slices[r][p] + 8 * j);
+            end
+          end
+        end
+        wait_lookups_taken("lookup queue fill");
+        wait_cycles(24 + round);
+        for (int r = 0; r < 2; r++) begin
+          for (int p = 0; p < 2; p++) begin
+            if (model.lookups.exists(ids[r][p][0]) && model.lookups[ids[r][p][0]].valid_cycle >= 0) begin
+              fail("lookup_waiting_write", $sformatf("reader %0d lookup of tile %0d answered while its write waits for its response",
+                                                     r, 5120 + 512 * r + slices[r][p]));
+            end
+            b_hold_tile[5120 + 512 * r + slices[r][p]] = 1'b0;
+          end
+        end
+        wait_quiet("full lookup queues");
+        for (int r = 0; r < 2; r++) begin
+          for (int p = 0; p < 2; p++) begin
+            expect_result(ids[r][p][0], serial[r][p], $sformatf("reader %0d slice %0d, lookup behind a write", r, slices[r][p]));
+            for (int j = 1; j < 6; j++) begin
+              expect_result(ids[r][p][j], colours[r][slices[r][p]][j], $sformatf("reader %0d slice %0d, lookup %0d of a full queue", r, slices[r][p], j + 1));
+            end
+          end
+        end
+      end
+    end
+    note("lookup queues: six lookups per reader queued in every slice, two rounds");
+    quiet_cycles = 300;
+  endtask
+
+  // Every slice's in-flight table full of two-sector bodies, bursts on master 0, then all responses at once
+  task automatic case_full_tables();
+    int serials[8][$];
+    int tiles[$];
+    int all_serials[$];
+    int head_ids[8];
+    int idle_ids[8];
+    int seen;
+    int per_master[2];
+    set_latencies(10, 20, 20, 40);
+    quiet_cycles = 120;
+
+    // Bursts queue on master 1 while its AW is held, so the rest go on master 0
+    aw_ready_pct[1] = 0;
+    for (int k = 0; k < 34; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        int tile;
+        tile = 6144 + 8 * k + s;
+        b_hold_tile[tile] = 1'b1;
+        serials[s].push_back(plan_write(s % 2, tile, 2, 1'b0));
+        all_serials.push_back(serials[s][k]);
+        tiles.push_back(tile);
+      end
+    end
+    wait_bursts_settled(all_serials, 200, seen);
+    aw_ready_pct[1] = 100;
+    wait_bursts_settled(all_serials, 100, seen);
+    per_master = '{0, 0};
+    for (int s = 0; s < 8; s++) begin
+      int count;
+      count = 0;
+      foreach (serials[s][k]) begin
+        if (model.writes[serials[s][k]].burst_seen) begin
+          count++;
+        end
+      end
+      if (count < 16 || count > 32) begin
+        fail("inflight_entries", $sformatf("slice %0d held %0d writes in flight, outside 16 to 32", s, count));
+      end
+      foreach (serials[s][k]) begin
+        if (model.writes[serials[s][k]].burst_seen) begin
+          per_master[model.writes[serials[s][k]].burst_master]++;
+        end
+      end
+    end
+    note($sformatf("full tables: %0d bursts in flight over 8 slices, %0d of them on master 0 and %0d on master 1", seen, per_master[0], per_master[1]));
+
+    // First beats wait for an entry and hold their lookups, other tiles are answered
+    for (int s = 0; s < 8; s++) begin
+      head_ids[s] = plan_lookup(0, tiles[8 * 32 + s]);
+      idle_ids[s] = plan_lookup(1, 6144 + 8 * 40 + s);
+    end
+    wait_cycles(100);
+    for (int s = 0; s < 8; s++) begin
+      if (model.lookups.exists(head_ids[s]) && model.lookups[head_ids[s]].valid_cycle >= 0) begin
+        fail("lookup_waiting_write", $sformatf("lookup of tile %0d answered while its first beat waits for an entry", tiles[8 * 32 + s]));
+      end
+      if (!model.lookups.exists(idle_ids[s]) || model.lookups[idle_ids[s]].valid_cycle < 0
+          || model.lookups[idle_ids[s]].valid_cycle - model.lookups[idle_ids[s]].accept_cycle > 10) begin
+        fail("lookup_other_tile_waits", $sformatf("lookup of an idle tile in slice %0d not answered within 10 cycles while its table is full", s));
+      end
+    end
+
+    // Release every response at once, two a cycle where both masters hold some
+    foreach (tiles[i]) begin
+      b_hold_tile[tiles[i]] = 1'b0;
+    end
+    wait_quiet("full tables", 20000);
+    for (int s = 0; s < 8; s++) begin
+      expect_result(head_ids[s], serials[s][32], $sformatf("lookup of the first beat that waited for an entry in slice %0d", s));
+    end
+    check_tiles(tiles, "full tables read-back");
+    quiet_cycles = 300;
+  endtask
+
+  // Eight one-sector writes on one slice, four on each master, their responses released together
+  task automatic case_two_responses();
+    int serials[$];
+    int tiles[$];
+    int ids[$];
+    int per_master[2];
+    int long_serial;
+    longint paired;
+    logic [39:0] long_slot;
+    longint start;
+    set_latencies(10, 20, 20, 40);
+    quiet_cycles = 120;
+    for (int k = 0; k < 8; k++) begin
+      tiles.push_back(6144 + 8 * (48 + k) + 3);
+      b_hold_tile[tiles[k]] = 1'b1;
+    end
+
+    // Four bursts from slice 3 while both lanes are free
+    for (int k = 0; k < 4; k++) begin
+      serials.push_back(plan_write(0, tiles[k], 1, 1'b0));
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_burst(serials[k], "two responses a cycle");
+    end
+
+    // Four more while a 32-sector burst of slice 0 passes column 3 on lane 0
+    long_serial = plan_write(1, 6144 + 8 * 60, 32, 1'b0);
+    long_slot = model.slot_address(surface_of(6144 + 8 * 60), 6144 + 8 * 60);
+    start = cycle;
+    while (!(awvalid[0] === 1'b1 && awaddr[0] === long_slot) && !(awvalid[1] === 1'b1 && awaddr[1] === long_slot) && cycle < start + 500) begin
+      @(posedge core_clk);
+    end
+    for (int k = 4; k < 8; k++) begin
+      serials.push_back(plan_write(0, tiles[k], 1, 1'b0));
+    end
+    for (int k = 4; k < 8; k++) begin
+      wait_burst(serials[k], "two responses a cycle");
+    end
+    per_master = '{0, 0};
+    foreach (serials[k]) begin
+      per_master[model.writes[serials[k]].burst_master]++;
+    end
+    note($sformatf("eight writes in slice 3: %0d bursts on master 0 and %0d on master 1", per_master[0], per_master[1]));
+
+    // Lookups taken before the responses must return the new headers
+    foreach (tiles[k]) begin
+      ids.push_back(plan_lookup(k % 2, tiles[k]));
+    end
+    wait_lookups_taken("two responses a cycle");
+    wait_cycles(10);
+    paired = paired_b_cycles;
+    foreach (tiles[k]) begin
+      b_hold_tile[tiles[k]] = 1'b0;
+    end
+    wait_cycles(20);
+    note($sformatf("responses released together: %0d cycles with a write response on both masters", paired_b_cycles - paired));
+    wait_quiet("two responses a cycle");
+    foreach (tiles[k]) begin
+      expect_result(ids[k], serials[k], $sformatf("tile %0d with responses two a cycle", tiles[k]));
+    end
+    check_tiles(tiles, "two responses a cycle read-back");
+    quiet_cycles = 300;
+  endtask
+
   task automatic test_ordering();
     cycle_limit = 200000;
     start_up(4'b1111);
@@ -1279,6 +1620,14 @@ module fba_tb;
     case_header_word();
     note("case: two readers and two writers across two slices");
     case_two_reader_deadlock();
+    note("case: read lists filled to 16 with drops among them, then writes to the tiles being read");
+    case_read_lists();
+    note("case: six lookups queued per reader and slice behind a waiting lookup");
+    case_lookup_queues();
+    note("case: full in-flight tables in every slice, then every response at once");
+    case_full_tables();
+    note("case: eight writes on one slice with their responses released together");
+    case_two_responses();
     check_registers("ordering end", 1'b1);
   endtask
 
@@ -1430,6 +1779,12 @@ module fba_tb;
     start_up(4'b1111);
     set_latencies(100, 200, 40, 80);
     make_pools(96);
+
+    // Slice 7 holds 24 entries when the reset comes, and the same entries are taken again afterwards
+    for (int k = 0; k < 24; k++) begin
+      b_hold_tile[5600 + 8 * k + 7] = 1'b1;
+      void'(plan_write(k % 2, 5600 + 8 * k + 7, 2, 1'b0));
+    end
     plan_random(150, 200, 1'b0, 0);
     wait_cycles(600);
 
@@ -1454,6 +1809,9 @@ module fba_tb;
     end
     @(posedge core_clk);
     core_rst_n <= 1'b0;
+    for (int k = 0; k < 24; k++) begin
+      b_hold_tile[5600 + 8 * k + 7] = 1'b0;
+    end
     wait_cycles(3);
 
     // Accesses already waiting in the first cycle after the reset ends
@@ -1652,6 +2010,80 @@ module fba_tb;
     check_registers("resume end", 1'b1);
   endtask
 
+  // Tiles abandoned for a sector gap in every slice while 28 other entries of the slice are in flight
+  task automatic case_abandon_live();
+    int live[8][$];
+    int gap_old[8];
+    int after[8][2];
+    int live_ids[8];
+    int gap_ids[8];
+    int tiles[$];
+    set_latencies(10, 20, 10, 30);
+    quiet_cycles = 120;
+    for (int s = 0; s < 8; s++) begin
+      gap_old[s] = plan_write(1, 5120 + 8 * 30 + s, 1, 1'b1);
+    end
+    wait_quiet("abandon set-up");
+
+    // Live entries whose responses are held
+    for (int k = 0; k < 28; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        b_hold_tile[5120 + 8 * k + s] = 1'b1;
+        live[s].push_back(plan_write(0, 5120 + 8 * k + s, 1, 1'b0));
+        tiles.push_back(5120 + 8 * k + s);
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      foreach (live[s][k]) begin
+        wait_burst(live[s][k], "abandon live entry");
+      end
+    end
+
+    // A gap after three sectors abandons each tile, and two normal tiles follow it
+    for (int s = 0; s < 8; s++) begin
+      write_t record;
+      record = make_write(1, 5120 + 8 * 30 + s, surface_of(5120 + 8 * 30 + s), 6, 1'b0);
+      record.plan = PLAN_SECTOR_GAP;
+      record.fault_beat = 3;
+      write_plan[1].push_back(record);
+      after[s][0] = plan_write(1, 5120 + 8 * 31 + s, 2, 1'b0);
+      after[s][1] = plan_write(1, 5120 + 8 * 32 + s, 1, 1'b0);
+    end
+    for (int s = 0; s < 8; s++) begin
+      live_ids[s] = plan_lookup(0, 5120 + 8 * 25 + s);
+    end
+    wait_writers("abandon");
+    for (int s = 0; s < 8; s++) begin
+      gap_ids[s] = plan_lookup(1, 5120 + 8 * 30 + s);
+    end
+    wait_cycles(60);
+    for (int s = 0; s < 8; s++) begin
+      if (model.lookups.exists(live_ids[s]) && model.lookups[live_ids[s]].valid_cycle >= 0) begin
+        fail("lookup_waiting_write", $sformatf("lookup of tile %0d answered while its write waits for its response, after a tile of slice %0d was abandoned",
+                                               5120 + 8 * 25 + s, s));
+      end
+    end
+    foreach (tiles[i]) begin
+      b_hold_tile[tiles[i]] = 1'b0;
+    end
+    wait_quiet("abandoned tiles");
+    for (int s = 0; s < 8; s++) begin
+      expect_result(live_ids[s], live[s][25], $sformatf("live entry of slice %0d beside an abandoned tile", s));
+      expect_result(gap_ids[s], gap_old[s], $sformatf("abandoned tile of slice %0d", s));
+    end
+
+    // The abandoned tiles take new writes
+    for (int s = 0; s < 8; s++) begin
+      void'(plan_write(s % 2, 5120 + 8 * 30 + s, 2, 1'b0));
+      tiles.push_back(5120 + 8 * 30 + s);
+      tiles.push_back(5120 + 8 * 31 + s);
+      tiles.push_back(5120 + 8 * 32 + s);
+    end
+    wait_quiet("abandoned tiles rewritten");
+    check_tiles(tiles, "abandoned tiles rewritten");
+    quiet_cycles = 300;
+  endtask
+
   // Disabled surfaces, fabric error responses, sector sequence errors and register fields
   task automatic test_errors();
     int tile;
@@ -1749,6 +2181,11 @@ module fba_tb;
     check_registers("sector errors", 1'b1);
     lite_write(REG_ERROR, 32'h4);
     check_registers("writer 0 sector bit cleared alone", 1'b1);
+
+    // Abandoned tiles beside live entries in every slice
+    note("case: a tile abandoned in every slice while other entries are in flight");
+    case_abandon_live();
+    check_registers("abandoned tiles", 1'b1);
     lite_write(REG_ERROR, 32'h3F);
     check_registers("errors end", 1'b1);
   endtask

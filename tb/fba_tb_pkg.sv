@@ -58,6 +58,7 @@ package fba_tb_pkg;
     bit accepted;
     bit dropped;
     bit burst_seen;
+    int burst_master;
     bit b_seen;
     bit b_error;
     logic [31:0] header;
