@@ -88,6 +88,7 @@ module fba_fabric_lane_stage
   logic                                        grant_last;
   logic                                        credit_turn;
   logic [1:0]                                  credit;
+  logic [1:0][CREDIT_LOOP-2:0]                 credit_age;
 
   // Local burst state
   logic                                        active_valid;
@@ -95,31 +96,38 @@ module fba_fabric_lane_stage
   logic                                        row_turn;
   logic [1:0]                                  through_count;
 
-  // Row heads
+  // Row heads. The head's entry index is kept in a register, so that the buffer read selects only from
+  // registers; a slice beat passes straight to the lane when its row holds nothing.
   logic [1:0][INDEX_BITS-1:0]                  head_index;
   logic [1:0][ENTRY_BITS-1:0]                  head_beat;
   logic [1:0]                                  head_valid;
   logic [1:0]                                  queued;
+  logic [1:0]                                  due;
+  logic [1:0]                                  has_whole;
+  logic [1:0]                                  has_pair;
+  logic [1:0]                                  credited;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       queued[r] = queue_count[r] != '0;
-      head_index[r] = queue_index[r][queue_head[r]];
       head_beat[r] = queued[r] ? entry_beat[head_index[r]] : bo_beat[r];
       head_valid[r] = queued[r] | bo_valid[r];
+      due[r] = credit_age[r][CREDIT_LOOP-2];
     end
   end
 
-  // Choose the next local burst: a whole burst in the buffer, or the granted one with two beats at hand
+  // Choose the next local burst: a whole burst in the buffer, or the granted or fully credited one with two
+  // beats at hand. A beat is counted at hand in the cycle that its credit was given for, so that the choice
+  // does not wait for the slice's valid. The tests on the counts are kept in registers, because the row
+  // chosen here selects the local beat.
   logic [1:0] insertable;
   logic       start_ok;
   logic       start_row;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      insertable[r] = queued[r] & ((queue_lasts[r] != '0)
-                    | (((grant_valid & (grant_row == r[0])) | (left[r] <= 5'(outstanding[r])))
-                       & ((queue_count[r] > COUNT_BITS'(1)) | bo_valid[r])));
+      insertable[r] = queued[r] & (has_whole[r]
+                    | (((grant_valid & (grant_row == r[0])) | credited[r]) & (has_pair[r] | due[r])));
     end
     start_ok = !active_valid & (insertable[0] | insertable[1]);
     start_row = (insertable[0] & insertable[1]) ? row_turn : insertable[1];
@@ -147,7 +155,6 @@ module fba_fabric_lane_stage
   // Lane state: busy between the first and last beat of a burst
   logic [1:0] busy;
   logic [1:0] source_local;
-  logic [1:0] open;
   logic       local_priority;
 
   // Weight local bursts by the slices each side serves: through traffic here comes from 2*COLUMN slices
@@ -157,48 +164,54 @@ module fba_fabric_lane_stage
     assign local_priority = through_count >= 2'(COLUMN);
   end
 
-  // Choose a source per lane at burst boundaries
-  logic [1:0] idle;
-  logic       local_go;
-  logic       local_lane;
-  logic [1:0] take_local;
-  logic [1:0] take_through;
+  // Choose a source per lane at burst boundaries. The through valid from the west arrives late over the
+  // column gap, so the choice is formed from registers for each of its four values and the valid only
+  // selects among them. The ready from the east only gates the move.
+  logic [1:0]      free;
+  logic [1:0]      quiet;
+  logic [3:0][1:0] take_case;
+  logic [1:0]      take_local;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      open[m] = !busy[m] & can_load[m];
-      idle[m] = open[m] & !through_valid[m];
+      free[m] = !busy[m];
+      quiet[m] = free[m] & !skid_valid[m];
     end
 
     // Put a local burst on a lane that through traffic leaves idle, so that no lane loses a cycle; take a
     // lane from through traffic only on the local turn
-    if (idle[0] | idle[1]) begin
-      local_go = start_ok;
-      local_lane = !idle[0];
-    end else begin
-      local_go = start_ok & local_priority & (open[0] | open[1]);
-      local_lane = !open[0];
+    for (int v = 0; v < 4; v++) begin
+      logic [1:0] idle;
+      logic       local_go;
+      logic       local_lane;
+      idle[0] = quiet[0] & !v[0];
+      idle[1] = quiet[1] & !v[1];
+      if (idle[0] | idle[1]) begin
+        local_go = start_ok;
+        local_lane = !idle[0];
+      end else begin
+        local_go = start_ok & local_priority & (free[0] | free[1]);
+        local_lane = !free[0];
+      end
+      take_case[v][0] = local_go & !local_lane;
+      take_case[v][1] = local_go & local_lane;
     end
-    take_local[0] = local_go & !local_lane;
-    take_local[1] = local_go & local_lane;
-    for (int m = 0; m < 2; m++) begin
-      take_through[m] = open[m] & through_valid[m] & !take_local[m];
-    end
+    take_local = take_case[in_valid];
   end
 
   // Move one beat per lane
-  logic                      start_local;
   logic                      pop_row;
   logic [LANE_BITS-1:0]      local_beat;
   logic [1:0]                select_local;
   logic [1:0]                move;
   logic [1:0][LANE_BITS-1:0] move_beat;
+  logic [1:0]                take_through;
+  logic                      start_local;
   logic                      local_pop;
   logic                      local_pop_last;
   logic                      bypass;
 
-  assign start_local = take_local[0] | take_local[1];
-  assign pop_row = start_local ? start_row : active_row;
+  assign pop_row = active_valid ? active_row : start_row;
   assign local_beat = {head_beat[pop_row], entry_side[head_index[pop_row]][SIDE_BITS-1:5], pop_row, HERE,
                        entry_side[head_index[pop_row]][4:0]};
 
@@ -209,37 +222,35 @@ module fba_fabric_lane_stage
         move[m] = can_load[m] & (source_local[m] ? head_valid[active_row] : through_valid[m]);
       end else begin
         select_local[m] = take_local[m];
-        move[m] = take_local[m] | take_through[m];
+        move[m] = can_load[m] & (take_local[m] | through_valid[m]);
       end
       move_beat[m] = select_local[m] ? local_beat : through_beat[m];
+      take_through[m] = move[m] & !busy[m] & !select_local[m];
     end
+    start_local = (move[0] & take_local[0]) | (move[1] & take_local[1]);
     local_pop = (move[0] & select_local[0]) | (move[1] & select_local[1]);
   end
 
-  assign local_pop_last = local_pop & local_beat[LAST_BIT];
+  assign local_pop_last = local_pop & head_beat[pop_row][0];
   assign bypass = local_pop & !queued[pop_row];
 
-  // Place arriving beats: straight to the lane, or into the lowest free entries
+  // Place arriving beats into free entries: row 0 into the lowest, row 1 into the highest. The credits
+  // leave two free entries whenever both rows send, so the two never meet.
   logic [1:0]                  write;
   logic [1:0][INDEX_BITS-1:0]  write_index;
   logic [DEPTH-1:0]            write_entry;
-  logic [DEPTH-1:0]            free_first;
 
   always_comb begin
     write[0] = bo_valid[0] & !(bypass & !pop_row);
     write[1] = bo_valid[1] & !(bypass & pop_row);
     write_index = '0;
-    free_first = ~entry_used;
     for (int e = DEPTH - 1; e >= 0; e--) begin
       if (!entry_used[e]) begin
         write_index[0] = INDEX_BITS'(e);
       end
     end
-    if (write[0]) begin
-      free_first[write_index[0]] = 1'b0;
-    end
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (free_first[e]) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (!entry_used[e]) begin
         write_index[1] = INDEX_BITS'(e);
       end
     end
@@ -251,24 +262,39 @@ module fba_fabric_lane_stage
     end
   end
 
-  // Count what each slice still owes and what its current burst still needs
-  logic [1:0][COUNT_BITS-1:0] outstanding_now;
+  // Count what each slice still owes and what its current burst still needs. A beat arrives only on a
+  // credit, and a beat after the first only while its burst has beats left, so a beat that is not a first
+  // one lowers both counts and leaves the need and the spare credits as they were. A first beat only
+  // compares its length with the registered count, so the slice outputs reach no adder here.
+  logic [1:0]                 first_arrival;
   logic [1:0][4:0]            left_now;
+  logic [1:0][4:0]            owed;
   logic [1:0]                 need;
-  logic [1:0][COUNT_BITS-1:0] spare;
+  logic [1:0]                 spare_none;
+  logic [1:0]                 spare_one;
+  logic [1:0]                 below_loop;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      outstanding_now[r] = outstanding[r] - COUNT_BITS'(bo_valid[r]);
-      if (bo_valid[r] & bo_first[r]) begin
+      first_arrival[r] = bo_valid[r] & bo_first[r];
+      if (first_arrival[r]) begin
         left_now[r] = bo_len[r];
       end else if (bo_valid[r]) begin
         left_now[r] = left[r] - 5'd1;
       end else begin
         left_now[r] = left[r];
       end
-      need[r] = left_now[r] > 5'(outstanding_now[r]);
-      spare[r] = outstanding_now[r] - COUNT_BITS'(left_now[r]);
+      owed[r] = 5'(outstanding[r]);
+      if (first_arrival[r]) begin
+        need[r] = bo_len[r] >= owed[r];
+        spare_none[r] = bo_len[r] == owed[r] - 5'd1;
+        spare_one[r] = (owed[r] >= 5'd2) & (bo_len[r] == owed[r] - 5'd2);
+      end else begin
+        need[r] = left[r] > owed[r];
+        spare_none[r] = left[r] == owed[r];
+        spare_one[r] = left[r] + 5'd1 == owed[r];
+      end
+      below_loop[r] = (outstanding[r] < LOOP_CREDITS) | (bo_valid[r] & (outstanding[r] == LOOP_CREDITS));
     end
   end
 
@@ -294,30 +320,66 @@ module fba_fabric_lane_stage
   // granted burst needs every other entry to run at one beat a cycle.
   logic [1:0][1:0]       level;
   logic [1:0]            other_granted;
-  logic [COUNT_BITS:0]   free_slots;
+  logic [COUNT_BITS-1:0] free_slots;
+  logic                  room_two;
+  logic                  room_one;
   logic                  tie_row;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       other_granted[r] = grant_next_valid & (grant_next_row != r[0]);
-      if (grant_next_valid & (grant_next_row == r[0]) & need[r] & (outstanding_now[r] < LOOP_CREDITS)) begin
+      if (grant_next_valid & (grant_next_row == r[0]) & need[r] & below_loop[r]) begin
         level[r] = 2'd3;
-      end else if (!need[r] & (spare[r] == '0) & (queue_count[r] < COUNT_BITS'(2))) begin
+      end else if (!need[r] & spare_none[r] & (queue_count[r] < COUNT_BITS'(2))) begin
         level[r] = 2'd2;
-      end else if (!need[r] & (spare[r] == COUNT_BITS'(1)) & !queued[r] & !other_granted[r]) begin
+      end else if (!need[r] & spare_one[r] & !queued[r] & !other_granted[r]) begin
         level[r] = 2'd1;
       end else begin
         level[r] = 2'd0;
       end
     end
-    free_slots = {1'b0, FULL} - {1'b0, reserved} + (COUNT_BITS+1)'(local_pop);
+    free_slots = FULL - reserved;
+    room_two = (free_slots >= COUNT_BITS'(2)) | (local_pop & (free_slots == COUNT_BITS'(1)));
+    room_one = local_pop ? (free_slots == '0) : (free_slots == COUNT_BITS'(1));
     tie_row = (level[0] == level[1]) ? credit_turn : (level[1] > level[0]);
     credit = '0;
-    if (free_slots >= (COUNT_BITS+1)'(2)) begin
+    if (room_two) begin
       credit[0] = level[0] != '0;
       credit[1] = level[1] != '0;
-    end else if (free_slots == (COUNT_BITS+1)'(1)) begin
+    end else if (room_one) begin
       credit[tie_row] = level[tie_row] != '0;
+    end
+  end
+
+  // Form the next counts from values that do not wait for the credits
+  logic [COUNT_BITS-1:0]      reserved_base;
+  logic [1:0][COUNT_BITS-1:0] outstanding_base;
+
+  always_comb begin
+    reserved_base = reserved - COUNT_BITS'(local_pop);
+    for (int r = 0; r < 2; r++) begin
+      outstanding_base[r] = outstanding[r] - COUNT_BITS'(bo_valid[r]);
+    end
+  end
+
+  // Form the next queue counts and the tests on them
+  logic [1:0]                 push;
+  logic [1:0]                 pull;
+  logic [1:0][COUNT_BITS-1:0] count_next;
+  logic [1:0][COUNT_BITS-1:0] lasts_next;
+  logic [1:0]                 credited_next;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      push[r] = write[r];
+      pull[r] = local_pop & !bypass & (pop_row == r[0]);
+      count_next[r] = queue_count[r] + COUNT_BITS'(push[r]) - COUNT_BITS'(pull[r]);
+      lasts_next[r] = queue_lasts[r] + COUNT_BITS'(push[r] & bo_last[r]) - COUNT_BITS'(pull[r] & local_pop_last);
+      if (credit[r]) begin
+        credited_next[r] = left_now[r] <= 5'(outstanding_base[r] + 1'b1);
+      end else begin
+        credited_next[r] = left_now[r] <= 5'(outstanding_base[r]);
+      end
     end
   end
 
@@ -330,6 +392,10 @@ module fba_fabric_lane_stage
       queue_tail <= '0;
       queue_count <= '0;
       queue_lasts <= '0;
+      has_whole <= '0;
+      has_pair <= '0;
+      credited <= '1;
+      head_index <= '0;
       outstanding <= {2{COUNT_BITS'(BURST_CREDITS)}};
       left <= '0;
       reserved <= COUNT_BITS'(2 * BURST_CREDITS);
@@ -338,23 +404,32 @@ module fba_fabric_lane_stage
       grant_last <= 1'b0;
       credit_turn <= 1'b0;
       bo_credit <= '0;
+      credit_age <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
-        logic push;
-        logic pull;
-        push = write[r];
-        pull = local_pop & !bypass & (pop_row == r[0]);
-        if (push) begin
+        logic [INDEX_BITS-1:0] head_next;
+        head_next = queue_head[r];
+        if (pull[r]) begin
+          head_next = (queue_head[r] == LAST_INDEX) ? '0 : queue_head[r] + 1'b1;
+        end
+        if (push[r] & (queue_tail[r] == head_next)) begin
+          head_index[r] <= write_index[r];
+        end else begin
+          head_index[r] <= queue_index[r][head_next];
+        end
+        if (push[r]) begin
           queue_index[r][queue_tail[r]] <= write_index[r];
           queue_tail[r] <= (queue_tail[r] == LAST_INDEX) ? '0 : queue_tail[r] + 1'b1;
         end
-        if (pull) begin
-          queue_head[r] <= (queue_head[r] == LAST_INDEX) ? '0 : queue_head[r] + 1'b1;
-        end
-        queue_count[r] <= queue_count[r] + COUNT_BITS'(push) - COUNT_BITS'(pull);
-        queue_lasts[r] <= queue_lasts[r] + COUNT_BITS'(push & bo_last[r]) - COUNT_BITS'(pull & local_pop_last);
-        outstanding[r] <= outstanding_now[r] + COUNT_BITS'(credit[r]);
+        queue_head[r] <= head_next;
+        queue_count[r] <= count_next[r];
+        queue_lasts[r] <= lasts_next[r];
+        has_whole[r] <= lasts_next[r] != '0;
+        has_pair[r] <= count_next[r] > COUNT_BITS'(1);
+        credited[r] <= credited_next[r];
+        outstanding[r] <= credit[r] ? outstanding_base[r] + 1'b1 : outstanding_base[r];
         left[r] <= left_now[r];
+        credit_age[r] <= {credit_age[r][CREDIT_LOOP-3:0], bo_credit[r]};
       end
       for (int e = 0; e < DEPTH; e++) begin
         if (write_entry[e]) begin
@@ -363,20 +438,25 @@ module fba_fabric_lane_stage
           entry_used[e] <= 1'b0;
         end
       end
-      reserved <= reserved - COUNT_BITS'(local_pop) + COUNT_BITS'(credit[0]) + COUNT_BITS'(credit[1]);
+      case (credit)
+        2'b00: reserved <= reserved_base;
+        2'b11: reserved <= reserved_base + COUNT_BITS'(2);
+        default: reserved <= reserved_base + 1'b1;
+      endcase
       bo_credit <= credit;
       grant_valid <= grant_next_valid;
       grant_row <= grant_next_row;
       if (grant_next_valid) begin
         grant_last <= grant_next_row;
       end
-      if ((free_slots == (COUNT_BITS+1)'(1)) & (level[0] == level[1]) & (level[0] != '0)) begin
+      if (!room_two & room_one & (level[0] == level[1]) & (level[0] != '0)) begin
         credit_turn <= !credit_turn;
       end
     end
   end
 
-  // Buffer entries behind clock gates; the side fields load on first beats only
+  // Buffer entries behind clock gates; the side fields load on first beats only. Row 1 writes only the
+  // highest free entry, so an entry takes row 0 exactly when row 0 arrives and it is the lowest free one.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                  beat_clk;
     logic                  side_clk;
@@ -384,7 +464,7 @@ module fba_fabric_lane_stage
     logic [ENTRY_BITS-1:0] beat_register;
     logic [SIDE_BITS-1:0]  side_register;
 
-    assign take_row = !(write[0] & (write_index[0] == INDEX_BITS'(e)));
+    assign take_row = !(bo_valid[0] & (write_index[0] == INDEX_BITS'(e)));
 
     fba_clock_gate u_beat_gate (
       .clk(core_clk),
