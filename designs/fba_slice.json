@@ -31,6 +31,7 @@
  "bench": {
   "top": "fba_tb",
   "files": [
+   "rtl/fba_reset_pipe.sv",
    "rtl/fba_writer_port.sv",
    "rtl/fba_write_xbar_stage.sv",
    "rtl/fba_write_xbar.sv",

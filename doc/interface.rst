@@ -743,8 +743,9 @@ Resets in mid-traffic
 Every writer, reader and configuration ready output stays low from a core
 reset until the header clear has ended in every slice, and the configuration
 readies also stay low during a lite reset. The valid and ready outputs on
-``core_clk`` are low from the third rising edge of ``core_clk`` after
-``core_rst_n`` falls. The ``cfg_*`` outputs are low from the third rising edge
+``core_clk`` are low from the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls, since the synchronized reset passes one distribution
+register beside each unit. The ``cfg_*`` outputs are low from the third rising edge
 of ``lite_clk_out`` after ``lite_rst_n`` falls, and the ``cfg_*`` readies
 also from the third rising edge of ``lite_clk_out`` after ``core_rst_n``
 falls.
@@ -823,7 +824,7 @@ A target stays a target until its run passes.
      - ``ordering``
      - at most 2 cycles
    * - outputs low after a reset falls
-     - third rising edge of their clock
+     - fourth rising edge of ``core_clk``, third of ``lite_clk_out``
      - ``core_reset``, ``lite_reset``
      - ``core_reset`` passed
    * - ready after ``core_rst_n`` rises

@@ -45,13 +45,22 @@ module fba_fabric_xbar (
   assign id[0] = '0;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
+    logic column_reset_n;
+
+    // Register the reset beside the column
+    fba_reset_pipe u_reset_pipe (
+      .clk(core_clk),
+      .rst_in_n(core_rst_n),
+      .rst_out_n(column_reset_n)
+    );
+
     logic [1:0] column_credit;
 
     fba_fabric_lane_stage #(
       .COLUMN(c)
     ) u_stage (
       .core_clk(core_clk),
-      .core_rst_n(core_rst_n),
+      .core_rst_n(column_reset_n),
       .scan_en(scan_en),
       .in_valid(valid[c]),
       .in_ready(ready[c]),

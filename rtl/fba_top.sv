@@ -256,9 +256,88 @@ module fba_top (
   );
 
   // Configuration registers
+  // Register the core reset beside each unit
+  logic config_reset_n;
+  logic writer_port_0_reset_n;
+  logic writer_port_1_reset_n;
+  logic axi_write_0_reset_n;
+  logic axi_write_1_reset_n;
+  logic reader_port_0_reset_n;
+  logic axi_read_0_reset_n;
+  logic read_return_0_reset_n;
+  logic reader_port_1_reset_n;
+  logic axi_read_1_reset_n;
+  logic read_return_1_reset_n;
+
+  fba_reset_pipe u_reset_pipe_config (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(config_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_writer_port_0 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(writer_port_0_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_writer_port_1 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(writer_port_1_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_axi_write_0 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(axi_write_0_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_axi_write_1 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(axi_write_1_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_reader_port_0 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(reader_port_0_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_axi_read_0 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(axi_read_0_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_read_return_0 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(read_return_0_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_reader_port_1 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(reader_port_1_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_axi_read_1 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(axi_read_1_reset_n)
+  );
+
+  fba_reset_pipe u_reset_pipe_read_return_1 (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(read_return_1_reset_n)
+  );
+
   fba_config u_config (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(config_reset_n),
     .lite_clk(lite_clk),
     .lite_reset_n(lite_reset_n),
     .lite_edge(lite_edge),
@@ -297,7 +376,7 @@ module fba_top (
     .WRITER(0)
   ) u_writer_port_0 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(writer_port_0_reset_n),
     .scan_en(scan_en),
     .ready_enable(ready_enable),
     .wr_valid(wr0_valid),
@@ -328,7 +407,7 @@ module fba_top (
     .WRITER(1)
   ) u_writer_port_1 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(writer_port_1_reset_n),
     .scan_en(scan_en),
     .ready_enable(ready_enable),
     .wr_valid(wr1_valid),
@@ -407,7 +486,7 @@ module fba_top (
   // Master 0 write channels
   fba_axi_write u_axi_write_0 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(axi_write_0_reset_n),
     .scan_en(scan_en),
     .lane_valid(lane_valid[0]),
     .lane_ready(lane_ready[0]),
@@ -442,7 +521,7 @@ module fba_top (
   // Master 1 write channels
   fba_axi_write u_axi_write_1 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(axi_write_1_reset_n),
     .scan_en(scan_en),
     .lane_valid(lane_valid[1]),
     .lane_ready(lane_ready[1]),
@@ -477,7 +556,7 @@ module fba_top (
   // Reader port 0
   fba_reader_port u_reader_port_0 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(reader_port_0_reset_n),
     .ready_enable(ready_enable),
     .req_valid(rd0_req_valid),
     .req_tile(rd0_req_tile),
@@ -507,7 +586,7 @@ module fba_top (
   // Master 0 read channels
   fba_axi_read u_axi_read_0 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(axi_read_0_reset_n),
     .ar_valid(ar_valid[0]),
     .ar_address(ar_address[0]),
     .ar_length(ar_length[0]),
@@ -537,7 +616,7 @@ module fba_top (
   // Read return 0
   fba_read_return u_read_return_0 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(read_return_0_reset_n),
     .r_valid(r_valid[0]),
     .r_data(r_data[0]),
     .r_error(r_error[0]),
@@ -553,7 +632,7 @@ module fba_top (
   // Reader port 1
   fba_reader_port u_reader_port_1 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(reader_port_1_reset_n),
     .ready_enable(ready_enable),
     .req_valid(rd1_req_valid),
     .req_tile(rd1_req_tile),
@@ -583,7 +662,7 @@ module fba_top (
   // Master 1 read channels
   fba_axi_read u_axi_read_1 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(axi_read_1_reset_n),
     .ar_valid(ar_valid[1]),
     .ar_address(ar_address[1]),
     .ar_length(ar_length[1]),
@@ -613,7 +692,7 @@ module fba_top (
   // Read return 1
   fba_read_return u_read_return_1 (
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(read_return_1_reset_n),
     .r_valid(r_valid[1]),
     .r_data(r_data[1]),
     .r_error(r_error[1]),

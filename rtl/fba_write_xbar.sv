@@ -36,6 +36,15 @@ module fba_write_xbar (
   logic [3:0][1:0]       taken;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
+    logic column_reset_n;
+
+    // Register the reset beside the column
+    fba_reset_pipe u_reset_pipe (
+      .clk(core_clk),
+      .rst_in_n(core_rst_n),
+      .rst_out_n(column_reset_n)
+    );
+
     logic [1:0]            column_valid;
     logic [1:0][255:0]     column_data;
     logic [1:0][9:0]       column_tile;
@@ -51,7 +60,7 @@ module fba_write_xbar (
       .REGISTERED(COLUMN_REGISTER[c])
     ) u_stage (
       .core_clk(core_clk),
-      .core_rst_n(core_rst_n),
+      .core_rst_n(column_reset_n),
       .scan_en(scan_en),
       .in_valid(in_valid),
       .in_slice(in_slice),

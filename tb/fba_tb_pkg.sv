@@ -6,7 +6,7 @@ package fba_tb_pkg;
   localparam int SLOT_BYTES = 1024;
   localparam int SECTOR_BYTES = 32;
   localparam int CLEAR_CYCLES = 256;
-  localparam int RESET_REACH_CYCLES = 4;
+  localparam int RESET_REACH_CYCLES = 5;
   localparam int MAX_FAILURES = 30;
 
   // Register offsets
