@@ -7,13 +7,22 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(FLOW_CORNER)
 puts "abstract of $design at the $corner corner"
 
+# Read the placed database, or the stage and folder that the caller names
+set stage 6_detail_place
+if {[info exists ::env(FLOW_ABSTRACT_STAGE)]} {
+  set stage $::env(FLOW_ABSTRACT_STAGE)
+}
+set views $build/abstract
+if {[info exists ::env(FLOW_ABSTRACT_DIR)]} {
+  set views $::env(FLOW_ABSTRACT_DIR)
+}
 read_libraries
-read_db $build/6_detail_place.odb
+read_db $build/$stage.odb
 
 # Copy the constraints without their driving cells. The timing model would count an input's driver
 # into every arc, and the top drives the pins with its own cells.
-file mkdir $build/abstract
-set view_sdc $build/abstract/$design.$corner.sdc
+file mkdir $views
+set view_sdc $views/$design.$corner.sdc
 set source [open $::env(FLOW_SDC)]
 set copy [open $view_sdc w]
 set dropped 0
@@ -31,16 +40,31 @@ if {$dropped == 0} {
 }
 puts "abstract constraints: $view_sdc, without $dropped set_driving_cell lines"
 
+# Time a routed stage on its extracted wires, and read the constraints after them, since the port
+# delays count from the register nearest the mean clock arrival on those wires
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set_wire_values
+if {$routed} {
+  set ::clock_tree_built 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 strict_queries on
 read_sdc $view_sdc
 strict_queries off
 check_constraint_matches
-set_wire_values
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # Block every layer that the level uses, once, and time it from its placed netlist
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-write_timing_model -library_name ${design}_${corner} $build/abstract/$design.$corner.lib
-puts "wrote the $corner abstract of $design from its placed database"
+write_timing_model -library_name ${design}_${corner} $views/$design.$corner.lib
+puts "wrote the $corner abstract of $design from $stage"

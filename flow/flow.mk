@@ -289,4 +289,4 @@ check-floorplan-bad:
 .PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good
 FORCE:
 include flow/scan.mk
--include flow/backend.mk
+include flow/backend.mk

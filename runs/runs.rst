@@ -29,14 +29,26 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 07   top    global route, before                        -73.2       -3,423.5   +7.9       0 edges   not routed  17,691.0         1093a7e, a1e471035698
 07   top    detailed placement                          0 (+39.2)   0          +7.8       0.0999    not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
 07   top    global route                                -70.7       -1,821.4   +7.9       0 edges   not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
+08   slice  clock tree                                  0 (+17.0)   0          +10.2      n.r.      not routed  3,275.7          058cbe7, 96794b2f6a17
+08   slice  detailed route                              0 (+44.0)   0          +9.9       0 edges   44          3,320.2          058cbe7, 96794b2f6a17
+08   slice  clock tree, scan stitched                   0 (+30.6)   0          +9.9       n.r.      not routed  3,438.3          9ac3773 + 1 file, f9cb07503671
+08   slice  detailed route, scan stitched               0 (+36.9)   0          +7.0       0 edges   44          3,489.8          9ac3773 + 1 file, f9cb07503671
+08   slice  detailed route, trial pins off the straps   0 (+61.9)   0          +8.3       0 edges   0           3,424.2          9ac3773, 730939a026dc
+09   top    detailed placement, before                  0 (+36.1)   0          +8.1       n.r.      not routed  18,673.5         f147274, a0580e1923c7
+09   top    global route, before                        -81.3       -2,454.2   +8.1       n.r.      not routed  18,673.5         f147274, a0580e1923c7
+09   top    detailed placement                          0 (+30.1)   0          +8.0       n.r.      not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
+09   top    global route                                -100.2      -374.9     +8.0       104       not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
 ===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
-``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst`` and
-``07_top_timing_rtl.rst``. Both runs 07 read a copy of the top's functional constraints, as that
-record explains.
+``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst``,
+``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst`` and ``09_fabric_timing.rst``.
+Runs 07 and 09 read a copy of the top's functional constraints, as the record of run 07 explains.
+Run 08 is timed on the built clock tree, with setup at the slow corner and hold the worse of the
+slow and fast corners, on estimated wires after the tree and extracted ones after routing; its DRC
+column counts the router's markers.
 
-Cells, SLVT share and utilization of the rows after detailed placement:
+Cells, SLVT share and utilization of the rows after detailed placement, or the stage named:
 
 ===  =====  ==============  ==========  ===========  ================
 Run  Level  Standard cells  SLVT share  Utilization  Note
@@ -51,4 +63,10 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 06   top    113,195         6.3%        33.9%
 07   top    108,639         5.8%        33.2%        before
 07   top    106,769         4.8%        33.5%
+08   slice  19,837          0.6%        64.1%        clock tree
+08   slice  20,252          0.5%        64.9%        detailed route
+08   slice  21,769          0.4%        67.2%        clock tree, scan stitched
+08   slice  22,231          0.7%        68.3%        detailed route, scan stitched
+09   top    111,239         5.4%        35.1%        before
+09   top    110,030         4.1%        34.3%
 ===  =====  ==============  ==========  ===========  ================

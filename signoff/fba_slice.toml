@@ -3,7 +3,8 @@ design = "designs/fba_slice.json"
 
 [files]
 synth = "build/fba_slice/1_synth.v"
-def = "build/fba_slice/6_detail_place.def"
+def = "build/fba_slice/9_finish.def"
+gds = "build/fba_slice/9_finish.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -34,3 +35,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement; in operation scan_en is low"
+
+[[allow]]
+what = "constant_output"
+names = ["bo_addr[0]", "bo_addr[1]", "bo_addr[2]", "bo_addr[3]", "bo_addr[4]", "bo_addr[5]", "bo_addr[6]", "bo_addr[7]", "bo_addr[8]", "bo_addr[9]"]
+reason = "a slot address is base plus tile index times 1 KiB, so its ten low bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing in the slice reads test_mode; the port is kept so that every slice has the top's test ports"

@@ -1,0 +1,40 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage 6_detail_place
+source $flow_dir/$level/clock.tcl
+
+# Buffer every port, so that no port meets logic directly. buffer_ports leaves out inputs under case
+# analysis, so scan_en gets its buffer by hand.
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+detailed_placement
+
+# Build the register tree without the SRAMs
+set held [clock_detach_macros]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_attach_macros $held $clock_macro_buffer
+
+# Read the constraints again on the built tree and its wires, so that the port delays count from the
+# register nearest the mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+report_corner_timing 7_cts_tree
+
+# Repair setup, then hold at both corners with a margin for the routes and the top's flat timing
+repair_timing -setup -setup_margin $setup_margin
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+file delete -force $build/reports/7_cts.placement.rpt
+check_placement -verbose -report_file_name $build/reports/7_cts.placement.rpt
+
+check_supplies $supply_nets
+estimate_parasitics -placement
+report_corner_timing 7_cts
+report_cell_counts 7_cts
+save_stage 7_cts

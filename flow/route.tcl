@@ -1,0 +1,65 @@
+# Routing stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+
+set ::clock_tree_built 1
+load_corner_stage 7_cts
+
+# Route globally on the level's layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
+
+# Read the constraints again on each new kind of wire, since the port delays count from the register
+# nearest the mean clock arrival on those wires
+estimate_parasitics -global_routing
+read_constraints
+report_corner_timing 8_route_global
+
+# Repair on the routes' wires and route the repairs again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_constraints
+report_corner_timing 8_route_repaired
+
+# Route in detail
+file delete -force $build/reports/8_route.drc.rpt
+detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+
+# Repair antennas, where the rules find any, and route the repairs
+set antennas [check_antennas -report_file $build/reports/8_route.antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $build/reports/8_route.drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $build/reports/8_route.antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+
+# Count what the router left
+set markers 0
+if {[file exists $build/reports/8_route.drc.rpt]} {
+  set report [open $build/reports/8_route.drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "route: $markers router violations left"
+
+# Save the routes before extraction, which drops the router's patches
+check_supplies $supply_nets
+report_cell_counts 8_route
+save_stage 8_route
+
+# Time on extracted wires; router markers that are left only warn here, and stand in the stage's report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints
+report_corner_timing 8_route
+
+# Mend what the extracted wires show
+source $flow_dir/$level/eco.tcl
