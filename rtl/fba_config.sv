@@ -42,6 +42,7 @@ module fba_config (
 );
 
   logic core_open;
+  logic core_discard;
   logic write_request;
   logic [9:0] write_address;
   logic [31:0] write_data;
@@ -53,6 +54,7 @@ module fba_config (
     .lite_clk(lite_clk),
     .lite_reset_n(lite_reset_n),
     .core_open(core_open),
+    .core_discard(core_discard),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awaddr(cfg_awaddr),
     .cfg_awready(cfg_awready),
@@ -86,6 +88,7 @@ module fba_config (
     .lite_reset_n(lite_reset_n),
     .ready_enable(ready_enable),
     .core_open(core_open),
+    .core_discard(core_discard),
     .write_request(write_request),
     .write_address(write_address),
     .write_data(write_data),

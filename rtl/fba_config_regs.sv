@@ -7,6 +7,7 @@ module fba_config_regs (
   input  logic                  lite_reset_n,
   input  logic                  ready_enable,
   output logic                  core_open,
+  output logic                  core_discard,
 
   // Access from the AXI4-Lite slave
   input  logic                  write_request,
@@ -67,6 +68,9 @@ module fba_config_regs (
 
   // Take a write on the lite edge where the slave retires it
   assign core_open = ready_enable && core_reset_n;
+
+  // Drop a transfer that the slave holds while the core is in reset
+  assign core_discard = !core_reset_n;
   assign write_apply = lite_edge && write_request && lite_reset_n && core_open;
 
   // Decode word addresses 0x40 to 0x4f as the surface block

@@ -3,6 +3,7 @@ module fba_lite_slave (
   input  logic        lite_clk,
   input  logic        lite_reset_n,
   input  logic        core_open,
+  input  logic        core_discard,
 
   // AXI4-Lite port, whose address bits [1:0] are ignored because every register is a whole word
   input  logic        cfg_awvalid,
@@ -58,10 +59,10 @@ module fba_lite_slave (
   assign b_fire = cfg_bvalid && cfg_bready;
   assign r_fire = cfg_rvalid && cfg_rready;
 
-  // Retire a transfer only on an edge where the core registers take it
+  // Retire a transfer only on an edge where the core registers take it, or drop it while the core is in reset
   // The core applies the write on this same edge from the same flops, so a lite reset drops a held write whole.
-  assign write_retire = aw_full && w_full && !cfg_bvalid && core_open;
-  assign read_retire = ar_full && !cfg_rvalid && core_open;
+  assign write_retire = aw_full && w_full && !cfg_bvalid && (core_open || core_discard);
+  assign read_retire = ar_full && !cfg_rvalid && (core_open || core_discard);
 
   assign write_request = aw_full && w_full && !cfg_bvalid;
 
