@@ -700,9 +700,12 @@ Where requests meet
    * - a surface register write during traffic
      - a write tile takes its base and enable when its first beat is taken
        by its slice. A lookup takes the enable in its match cycle and its
-       body address when its header is answered. Tiles and lookups that do
-       so after the register's B response use the new value, those before
-       the write use the old value, and those in between may use either.
+       body address when its header is answered. The new value reaches
+       the slices through one register per column and the slice's input
+       register, so it is in use everywhere 6 cycles of ``core_clk`` after
+       ``cfg_bvalid`` rises. Tiles and lookups that do so later use the new
+       value, those before the write use the old value, and those in
+       between may use either.
    * - an ``ERROR`` clear and a new error in one cycle
      - the bit stays set
    * - an AXI4-Lite write and read in one cycle

@@ -121,8 +121,8 @@ module fba_lite_master
         current = lite_requests.pop_front();
         busy = 1'b1;
         if (current.write) begin
-          // Address and data in either order
-          skew = $urandom_range(4) - 2;
+          // Address and data in either order, or the order that the run asks for
+          skew = current.fixed_skew ? current.skew : $urandom_range(4) - 2;
           awvalid <= (skew <= 0);
           awaddr <= current.addr;
           wvalid <= (skew >= 0);

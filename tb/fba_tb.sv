@@ -529,6 +529,7 @@ module fba_tb;
       expect_register(offset, {model.base[s][31:10], 10'd0}, $sformatf("%s: SURFACE_BASE_LO(%0d)", where, s));
       expect_register(offset + 12'h4, {24'd0, model.base[s][39:32]}, $sformatf("%s: SURFACE_BASE_HI(%0d)", where, s));
       expect_register(offset + 12'h8, {31'd0, model.enable[s]}, $sformatf("%s: SURFACE_ENABLE(%0d)", where, s));
+      expect_register(offset + 12'hC, 32'd0, $sformatf("%s: unmapped 0x%03h", where, offset + 12'hC));
     end
     expect_register(12'h00C, 32'd0, {where, ": unmapped 0x00C"});
     expect_register(12'h140, 32'd0, {where, ": unmapped 0x140"});
@@ -1864,6 +1865,90 @@ module fba_tb;
     wait_quiet("rewrite after core reset");
     check_tiles(in_flight, "in-flight tiles rewritten");
     check_registers("core reset end", 1'b1);
+    note("case: configuration writes in flight across a core reset");
+    case_lite_write_across_core_reset();
+  endtask
+
+  // A write that the slave has taken gets OKAY across a core reset, and the registers read their reset values after it
+  task automatic case_lite_write_across_core_reset();
+    string line;
+    line = "";
+    for (int offset = 0; offset < 8; offset++) begin
+      lite_request_t request;
+      lite_response_t response;
+      logic [31:0] value;
+      longint start;
+      request.write = 1'b1;
+      request.addr = 12'h128;
+      request.data = 32'd1;
+      request.strobe = 4'hF;
+      lite_requests.push_back(request);
+      wait_cycles(offset);
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      wait_cycles(8);
+      core_rst_n <= 1'b1;
+      start = cycle;
+      while (lite_responses.size() == 0 && cycle < start + 3000) begin
+        @(posedge core_clk);
+      end
+      if (lite_responses.size() == 0) begin
+        fail("lite_timeout", $sformatf("SURFACE_ENABLE(2) write issued %0d cycles before a core reset never answered", offset));
+        return;
+      end
+      response = lite_responses.pop_front();
+      if (response.aborted || response.resp !== 2'b00) begin
+        fail("lite_response", $sformatf("SURFACE_ENABLE(2) write issued %0d cycles before a core reset answered with response %0d (aborted %0d)",
+                                        offset, response.resp, response.aborted));
+      end
+      wait_clear_done();
+      lite_read(12'h128, value);
+      line = {line, $sformatf(" %0d:%0d", offset, value[0])};
+      if (value !== 32'd0) begin
+        fail("lite_write_across_core_reset", $sformatf("SURFACE_ENABLE(2) reads 0x%08h after a core reset; its write, issued %0d cycles before the reset, must be lost",
+                                                       value, offset));
+      end
+    end
+    note($sformatf("SURFACE_ENABLE(2) after a write issued n cycles before a core reset, n:value:%s", line));
+    check_registers("after writes across a core reset", 1'b1);
+    note("case: both resets together in mid-traffic");
+    case_both_resets();
+  endtask
+
+  // Both resets at once: lite_clk_out runs at the core rate while both are held, and each domain restarts as after its own reset
+  task automatic case_both_resets();
+    longint edges_before;
+    longint edges;
+    configure(4'b1111);
+    make_pools(24);
+    plan_random(60, 60, 1'b0, 0);
+    wait_cycles(300);
+    for (int n = 0; n < 2; n++) begin
+      write_plan[n].delete();
+      lookup_plan[n].delete();
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    lite_rst_n <= 1'b0;
+
+    // Count lite_clk_out edges once both synchronized resets have acted
+    wait_cycles(10);
+    edges_before = lite_edges;
+    wait_cycles(16);
+    edges = lite_edges - edges_before;
+    note($sformatf("both resets held: lite_clk_out rose %0d times in 16 core cycles", edges));
+    if (edges != 16) begin
+      fail("lite_clock_both_resets", $sformatf("lite_clk_out rose %0d times in 16 core cycles while both resets were held, expected the core rate", edges));
+    end
+    core_rst_n <= 1'b1;
+    lite_rst_n <= 1'b1;
+    wait_clear_done();
+    check_registers("after both resets", 1'b1);
+    configure(4'b1111);
+    plan_random(40, 40, 1'b0, 0);
+    wait_quiet("traffic after both resets");
+    check_pools("after both resets");
+    check_registers("both resets end", 1'b1);
   endtask
 
   // AXI4-Lite reset alone in mid-traffic
@@ -1939,6 +2024,94 @@ module fba_tb;
     wait_quiet("after AXI4-Lite reset");
     check_pools("AXI4-Lite reset read-back");
     check_registers("after AXI4-Lite reset", 1'b1);
+    note("case: AXI4-Lite reset under test_mode, which bypasses the synchronizer");
+    case_test_mode_reset();
+    note("case: register writes cut off by an AXI4-Lite reset");
+    case_lite_write_cut();
+  endtask
+
+  // A lite reset keeps a register write whose address and data the slave had both taken, and loses one with either missing
+  task automatic case_lite_write_cut();
+    string names[3] = '{"address only", "data only", "address and data"};
+    for (int variant = 0; variant < 3; variant++) begin
+      lite_request_t request;
+      logic [31:0] value;
+      logic [7:0] old_high;
+      logic [7:0] new_high;
+      longint start;
+      old_high = model.base[3][39:32];
+      new_high = 8'h5A + 8'(variant);
+      request.write = 1'b1;
+      request.addr = 12'h134;
+      request.data = {24'd0, new_high};
+      request.strobe = 4'hF;
+      request.fixed_skew = 1'b1;
+      request.skew = (variant == 0) ? -1000 : ((variant == 1) ? 1000 : 0);
+      lite_requests.push_back(request);
+
+      // Reset in the cycle after the slave takes the address, or the data, or both
+      start = cycle;
+      forever begin
+        @(posedge core_clk);
+        if ((variant != 1 && cfg_awvalid === 1'b1 && cfg_awready === 1'b1) || (variant == 1 && cfg_wvalid === 1'b1 && cfg_wready === 1'b1)) begin
+          break;
+        end
+        if (cycle > start + 200) begin
+          fail("lite_timeout", $sformatf("SURFACE_BASE_HI(3) write, %s, not taken", names[variant]));
+          break;
+        end
+      end
+      lite_rst_n <= 1'b0;
+      wait_cycles(10);
+      lite_rst_n <= 1'b1;
+      wait_cycles(10);
+      while (lite_responses.size() > 0) begin
+        void'(lite_responses.pop_front());
+      end
+      lite_read(12'h134, value);
+      note($sformatf("SURFACE_BASE_HI(3) write cut by a lite reset after the slave took the %s: reads 0x%02h (old 0x%02h, new 0x%02h)",
+                     names[variant], value[7:0], old_high, new_high));
+      if (variant == 2) begin
+        model.set_base(3, {new_high, model.base[3][31:0]});
+      end
+      if (value !== {24'd0, model.base[3][39:32]}) begin
+        fail("lite_write_cut", $sformatf("SURFACE_BASE_HI(3) reads 0x%08h after a lite reset cut a write once the slave had the %s, expected 0x%08h",
+                                         value, names[variant], {24'd0, model.base[3][39:32]}));
+      end
+    end
+    check_registers("after writes cut by a lite reset", 1'b1);
+  endtask
+
+  // Under test_mode a lite reset reaches the slave from its port, so the slave is reset at the next lite edge
+  task automatic case_test_mode_reset();
+    logic [4:0] outputs;
+    @(posedge core_clk);
+    test_mode <= 1'b1;
+    wait_cycles(6);
+    if ({cfg_awready, cfg_wready, cfg_arready} !== 3'b111) begin
+      fail("test_mode_idle", $sformatf("cfg awready %b wready %b arready %b after test_mode rose with both resets released", cfg_awready, cfg_wready, cfg_arready));
+    end
+
+    // Assert the lite reset and look just after the first lite edge that follows
+    @(posedge core_clk);
+    lite_rst_n <= 1'b0;
+    @(negedge core_clk);
+    @(posedge lite_clk_out);
+    #(period_ns / 4.0);
+    outputs = {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid};
+    note($sformatf("test_mode: cfg awready, wready, arready, bvalid, rvalid %b after the first lite edge of the reset", outputs));
+    if (outputs !== 5'b00000) begin
+      fail("test_mode_reset_bypass", $sformatf("cfg awready, wready, arready, bvalid, rvalid %b at the first lite edge after lite_rst_n fell under test_mode, expected all low",
+                                               outputs));
+    end
+    wait_cycles(8);
+    lite_rst_n <= 1'b1;
+    wait_cycles(8);
+    test_mode <= 1'b0;
+    wait_cycles(8);
+
+    // Registers survive, and the slave answers again
+    check_registers("after the test_mode lite reset", 1'b1);
   endtask
 
   // Writer that resumes a tile in mid-body after a core reset
@@ -2181,6 +2354,25 @@ module fba_tb;
     check_registers("sector errors", 1'b1);
     lite_write(REG_ERROR, 32'h4);
     check_registers("writer 0 sector bit cleared alone", 1'b1);
+
+    // Clear ERROR while disabled-surface lookups keep setting bit 1
+    note("case: ERROR clear racing new disabled-surface lookups");
+    set_enable(2, 1'b0);
+    for (int i = 0; i < 600; i++) begin
+      void'(plan_lookup(i % 2, 2048 + i));
+    end
+    wait_cycles(100);
+    lite_write(REG_ERROR, 32'h2);
+    if (lookup_plan[0].size() < 40 || lookup_plan[1].size() < 40) begin
+      fail("error_race_setup", "disabled-surface lookups ended before the ERROR clear");
+    end
+    wait_quiet("ERROR clear racing new errors");
+    if (model.expected_error[ERR_DISABLED_LOOKUP] !== 1'b1) begin
+      fail("model", "ERROR race case: disabled-surface lookups after the clear not recorded");
+    end
+    expect_register(REG_ERROR, {26'd0, model.expected_error}, "ERROR after a clear raced by new disabled-surface lookups");
+    set_enable(2, 1'b1);
+    lite_write(REG_ERROR, 32'h3F);
 
     // Abandoned tiles beside live entries in every slice
     note("case: a tile abandoned in every slice while other entries are in flight");

@@ -155,6 +155,8 @@ package fba_tb_pkg;
     logic [11:0] addr;
     logic [31:0] data;
     logic [3:0] strobe;
+    bit fixed_skew;
+    int skew;
   } lite_request_t;
 
   typedef struct {
