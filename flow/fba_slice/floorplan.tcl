@@ -60,7 +60,8 @@ proc floorplan_macros {} {
   foreach pair {0 1} share {0.30 0.70} {
     set middle [snap [expr {$logic_width * $share}] $site_width]
     place_macro -macro_name [lindex $files [expr {2 * $pair}]] \
-      -location [list [snap [expr {$middle - $file_width}] $site_width] $file_y] -orientation R0 -exact
+      -location [list [snap [expr {$middle - $file_width - $::macro_spacing}] $site_width] $file_y] \
+      -orientation R0 -exact
     place_macro -macro_name [lindex $files [expr {2 * $pair + 1}]] \
       -location [list $middle $file_y] -orientation MY -exact
   }
@@ -108,5 +109,25 @@ proc floorplan_pins {} {
     puts [format "pins %-14s %4d on the spine edge from %.1f to %.1f um" $name [llength $ports] $start $end]
     set start $end
   }
-  place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $corner
+  place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $corner {*}[strap_exclusions]
+}
+
+# Keep the spine-edge pins off the M5 strap pairs, which the grid runs up to that edge, and off
+# their via stacks to the edge rail. The pins are placed before the grid, so the pairs are found
+# from the grid's own settings across the die.
+proc strap_exclusions {} {
+  global strap_width strap_spacing strap_pitch strap_offset strap_clearance
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [ord::dbu_to_microns [$die dx]]
+  set pair_width [expr {2 * $strap_width + $strap_spacing}]
+  set exclusions {}
+  for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    set west [expr {$x - $strap_width / 2 - $strap_clearance}]
+    set east [expr {$x - $strap_width / 2 + $pair_width + $strap_clearance}]
+    set west [expr {max(0.0, $west)}]
+    set east [expr {min($die_width, $east)}]
+    lappend exclusions -exclude [format "top:%.3f-%.3f" $west $east]
+  }
+  puts "pins: [expr {[llength $exclusions] / 2}] M5 strap pairs kept clear on the spine edge"
+  return $exclusions
 }
