@@ -1,4 +1,4 @@
-# Clock tree, routing and views of the slice
+# Clock tree, routing and views of both levels
 
 # Fast-corner Liberty beside the slow one, for the repairs after the tree
 FLOW_FAST_CELL_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
@@ -50,6 +50,15 @@ $(SLICE_VIEWS)/fba_slice.fast.lib: $(VIEW_INPUTS)
 
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/fba_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_VIEWS)/fba_slice.$(corner).lib)
 
+# The top's backend reads the routed slice's slow and fast views
+TOP_SLICE_VIEWS := $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIB) $(SLICE_VIEWS)/fba_slice.fast.lib
+$(foreach stage,cts route finish,$(eval $(call stage_rule,$(TOP),$(stage),$(TOP_SDC),$(TOP_SLICE_VIEWS))))
+$(TOP)/7_cts.odb $(TOP)/8_route.odb $(TOP)/9_finish.odb: THREADS := 8
+
+TOP_FINAL := $(TOP)/9_finish
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).gds: $(TOP_FINAL).odb
+	@test -f $@
+
 # Targets
 slice-cts: $(SLICE)/7_cts.odb
 slice-route: $(SLICE)/8_route.odb
@@ -61,4 +70,9 @@ slice-routed: slice-finish slice-views
 slice-signoff: slice-routed
 	$(SIGNOFF) run signoff/fba_slice.toml -j 8 --out $(BUILD)/signoff/slice_full
 
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/8_route.odb
+top-finish: $(TOP_FINAL).odb
+
 .PHONY: slice-cts slice-route slice-finish slice-views slice-routed slice-signoff
+.PHONY: top-cts top-route top-finish

@@ -1,7 +1,8 @@
 # Slow and fast corners
 
 # Load a stage with the slow and the fast Liberty, so that repairs see setup and hold at both.
-# The macros have a typical view only, which serves both corners under the SDC's wider derate.
+# The SRAMs have a typical view only, which serves both corners under the SDC's wider derate; a
+# hardened block brings a view of each corner.
 proc load_corner_stage {name} {
   define_corners slow fast
   read_lef $::env(FLOW_TECH_LEF)
@@ -11,7 +12,11 @@ proc load_corner_stage {name} {
   foreach lib [concat $::env(FLOW_CELL_LIBS) $::env(FLOW_MACRO_LIBS) $::extra_libs] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FLOW_FAST_CELL_LIBS) $::env(FLOW_MACRO_LIBS) $::extra_libs] {
+  set fast_libs $::extra_libs
+  if {[info exists ::extra_fast_libs]} {
+    set fast_libs $::extra_fast_libs
+  }
+  foreach lib [concat $::env(FLOW_FAST_CELL_LIBS) $::env(FLOW_MACRO_LIBS) $fast_libs] {
     read_liberty -corner fast $lib
   }
   read_db $::build/$name.odb
@@ -42,4 +47,70 @@ proc report_corner_timing {name} {
   report_clock_skew -setup >> $::build/reports/$name.latency.rpt
   report_clock_skew -hold >> $::build/reports/$name.latency.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/$name.electrical.rpt
+}
+
+# Read a hardened block's internal clock latency, {min max} in ps, from its timing view of one corner
+proc clock_block_latency {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set result {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"\)} $kind]
+    if {![regexp $pattern $text -> values]} {
+      flow_fail "clock: no ${kind}_clock_tree_path in $lib_file"
+    }
+    # Take the entry at a 40 ps clock slew, the fifth point of the table
+    lappend result [lindex [split $values ,] 4]
+  }
+  return $result
+}
+
+# Report the clock arrival at the level's own registers and at each slice's clock pin, and the flat
+# spread that the slices' internal latency gives, at the corner of the slice view named
+proc clock_report_levels {name corner lib_file} {
+  lassign [clock_block_latency $lib_file] inside_min inside_max
+  set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin $property]
+    if {$arrival ne "" && $arrival < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set top_min [lindex $arrivals 0]
+  set top_max [lindex $arrivals end]
+  set report [open $::build/reports/$name.clock_levels.$corner.rpt w]
+  puts $report [format "corner %s, slice internal latency %.1f to %.1f ps from %s" $corner $inside_min $inside_max $lib_file]
+  puts $report [format "top registers %d: arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $count $top_min $top_max [expr {$sum / max(1, $count)}] [expr {$top_max - $top_min}]]
+  set flat_min $top_min
+  set flat_max $top_max
+  set pin_max 0
+  set slices {}
+  foreach cell [get_cells u_slice_*] {
+    lappend slices [get_full_name $cell]
+  }
+  foreach inst [lsort $slices] {
+    set arrival [get_property [get_pins $inst/core_clk] $property]
+    set pin_max [expr {max($pin_max, $arrival)}]
+    set flat_min [expr {min($flat_min, $arrival + $inside_min)}]
+    set flat_max [expr {max($flat_max, $arrival + $inside_max)}]
+    puts $report [format "%s/core_clk arrival %.1f ps, its registers %.1f to %.1f ps" $inst $arrival \
+      [expr {$arrival + $inside_min}] [expr {$arrival + $inside_max}]]
+  }
+  puts $report [format "slice pins: latest %.1f ps" $pin_max]
+  puts $report [format "flat estimate: arrival %.1f to %.1f ps, skew %.1f ps" $flat_min $flat_max [expr {$flat_max - $flat_min}]]
+  close $report
+  puts [format "clock %s, %s corner: top %.1f to %.1f ps, slice pins up to %.1f ps, flat %.1f to %.1f ps (skew %.1f ps)" \
+    $name $corner $top_min $top_max $pin_max $flat_min $flat_max [expr {$flat_max - $flat_min}]]
 }

@@ -12,11 +12,16 @@ buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
 detailed_placement
 
-# Build the register tree without the SRAMs
-set held [clock_detach_macros]
+# Build the register tree, without the SRAMs where the level takes them off it
+set held {}
+if {[llength [info procs clock_detach_macros]]} {
+  set held [clock_detach_macros]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
-clock_attach_macros $held $clock_macro_buffer
+if {[llength $held]} {
+  clock_attach_macros $held $clock_macro_buffer
+}
 
 # Read the constraints again on the built tree and its wires, so that the port delays count from the
 # register nearest the mean arrival
@@ -24,6 +29,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 report_corner_timing 7_cts_tree
+if {[llength $extra_libs]} {
+  clock_report_levels 7_cts_tree slow [lindex $extra_libs 0]
+}
 
 # Repair setup, then hold at both corners with a margin for the routes and the top's flat timing
 repair_timing -setup -setup_margin $setup_margin
@@ -36,5 +44,9 @@ check_placement -verbose -report_file_name $build/reports/7_cts.placement.rpt
 check_supplies $supply_nets
 estimate_parasitics -placement
 report_corner_timing 7_cts
+if {[llength $extra_libs]} {
+  clock_report_levels 7_cts slow [lindex $extra_libs 0]
+  clock_report_levels 7_cts fast [lindex $extra_fast_libs 0]
+}
 report_cell_counts 7_cts
 save_stage 7_cts

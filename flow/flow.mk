@@ -40,15 +40,17 @@ TOP_SOURCES ?= rtl/fba_pkg.sv rtl/fba_top.sv
 SLICE_SDC ?= constraints/fba_slice.func.sdc
 TOP_SDC ?= constraints/fba_top.func.sdc
 
-# Slice abstract for the top: the placed slice's LEF and a timing view for each corner. The top's
-# own flow reads the slow view; sign-off reads all three.
-SLICE_ABSTRACT_LEF := $(SLICE)/abstract/fba_slice.lef
-SLICE_ABSTRACT_LIB := $(SLICE)/abstract/fba_slice.slow.lib
+# Slice views for the top: the routed slice's LEF and a timing view for each corner, which
+# flow/backend.mk writes. The top's own flow reads the slow view, and the fast one after the clock
+# tree; sign-off reads all three. The placed slice's abstract is still made by slice-abstract.
+SLICE_ABSTRACT_LEF := $(SLICE)/views/fba_slice.lef
+SLICE_ABSTRACT_LIB := $(SLICE)/views/fba_slice.slow.lib
 ABSTRACT_CORNERS := slow typical fast
 kit_corner_slow := SS
 kit_corner_typical := TT
 kit_corner_fast := FF
-SLICE_ABSTRACT_LIBS := $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE)/abstract/fba_slice.$(corner).lib)
+SLICE_ABSTRACT_LIBS := $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE)/views/fba_slice.$(corner).lib)
+SLICE_PLACED_ABSTRACT := $(SLICE)/abstract/fba_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE)/abstract/fba_slice.$(corner).lib)
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(PNR_SETTINGS)
 STAGES := floorplan pdn scan global_place detail_place
@@ -148,7 +150,7 @@ define abstract_run
 endef
 
 ABSTRACT_INPUTS := $(SLICE)/6_detail_place.odb $(SLICE_SDC) flow/abstract.tcl
-$(SLICE_ABSTRACT_LEF) $(SLICE)/abstract/fba_slice.slow.lib &: $(ABSTRACT_INPUTS)
+$(SLICE)/abstract/fba_slice.lef $(SLICE)/abstract/fba_slice.slow.lib &: $(ABSTRACT_INPUTS)
 	$(call abstract_run,slow)
 
 $(SLICE)/abstract/fba_slice.typical.lib: $(ABSTRACT_INPUTS)
@@ -194,7 +196,7 @@ slice-scan: $(SLICE)/4_scan.odb
 slice-global-place: $(SLICE)/5_global_place.odb
 slice-place: $(SLICE)/6_detail_place.odb
 slice-global-route: $(SLICE)/7_global_route.odb
-slice-abstract: $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIBS)
+slice-abstract: $(SLICE_PLACED_ABSTRACT)
 slice-equiv: $(SLICE)/equiv/pass
 slice-image: doc/images/fba_slice_placed.png
 top-synth: $(TOP)/1_synth.v

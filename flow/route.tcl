@@ -15,10 +15,16 @@ global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verb
 estimate_parasitics -global_routing
 read_constraints
 report_corner_timing 8_route_global
+if {[llength $extra_libs]} {
+  clock_report_levels 8_route_global slow [lindex $extra_libs 0]
+  clock_report_levels 8_route_global fast [lindex $extra_fast_libs 0]
+}
 
 # Repair on the routes' wires and route the repairs again
 global_route -start_incremental
-repair_design
+if {![info exists route_repair_design] || $route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
@@ -27,6 +33,18 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 read_constraints
 report_corner_timing 8_route_repaired
+if {[llength $extra_libs]} {
+  clock_report_levels 8_route_repaired slow [lindex $extra_libs 0]
+}
+
+# Keep the repaired global routes, and stop there where the level bounds the slack they must reach
+if {[info exists route_least_slack]} {
+  save_stage 8_route_global
+  set slack [sta::worst_slack -max]
+  if {$slack < $route_least_slack} {
+    flow_fail [format "setup slack %.1f ps on global routes, under %.1f ps: not routed in detail" $slack $route_least_slack]
+  }
+}
 
 # Route in detail
 file delete -force $build/reports/8_route.drc.rpt
@@ -60,6 +78,10 @@ save_stage 8_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints
 report_corner_timing 8_route
+if {[llength $extra_libs]} {
+  clock_report_levels 8_route slow [lindex $extra_libs 0]
+  clock_report_levels 8_route fast [lindex $extra_fast_libs 0]
+}
 
 # Mend what the extracted wires show
 source $flow_dir/$level/eco.tcl

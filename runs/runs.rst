@@ -38,15 +38,31 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 09   top    global route, before                        -81.3       -2,454.2   +8.1       n.r.      not routed  18,673.5         f147274, a0580e1923c7
 09   top    detailed placement                          0 (+30.1)   0          +8.0       n.r.      not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
 09   top    global route                                -100.2      -374.9     +8.0       104       not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
+10   slice  detailed route, pins off the straps         0 (+57.6)   0          +8.8       0 edges   0           3,439.2          9ac3773 + 1 file, f9cb07503671
+10   slice  detailed route, logic straps every 2.7 um   0 (+68.1)   0          +8.1       0 edges   0           3,457.5          9ac3773 + 1 file, f9cb07503671
+11   top    clock tree, placement A                     -1.4        -1.4       +10.0      n.r.      not routed  19,589.9         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement A         -89.3       n.r.       n.r.       441 edges not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement B                     -92.4       -493.0     +10.0      n.r.      not routed  19,342.8         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement B         -137.9      -41,329.9  +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement C                     -38.7       -146.2     +10.0      n.r.      not routed  19,475.2         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement C         -42.6       -58.1      +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement D                     -37.8       -288.9     +7.6       n.r.      not routed  19,655.6         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement D         -9.9        -13.2      +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    detailed route trial, placement D           -39.8       -59.2      -0.7       0 edges   267         21,147.7         a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement E                     0 (+0.2)    0          +10.0      n.r.      not routed  19,297.7         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement E         0 (+3.2)    0          +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    detailed route trial, placement E           0 (+14.2)   0          +1.8       0 edges   419         20,749.5         a2de2c4, 8e15cbe7b965
 ===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
 ``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst``,
-``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst`` and ``09_fabric_timing.rst``.
-Runs 07 and 09 read a copy of the top's functional constraints, as the record of run 07 explains.
-Run 08 is timed on the built clock tree, with setup at the slow corner and hold the worse of the
-slow and fast corners, on estimated wires after the tree and extracted ones after routing; its DRC
-column counts the router's markers.
+``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst``, ``09_fabric_timing.rst``,
+``10_slice_pins_and_grid.rst`` and ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
+its detailed route trials read a copy of the slice LEF and are no flow runs).
+Runs 07 and 09 read a copy of the top's functional constraints, as
+the record of run 07 explains. Runs 08, 10 and 11 are timed on the built clock tree, with setup at the
+slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
+extracted ones after routing; their DRC column counts the router's markers.
 
 Cells, SLVT share and utilization of the rows after detailed placement, or the stage named:
 
@@ -69,4 +85,17 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 08   slice  22,231          0.7%        68.3%        detailed route, scan stitched
 09   top    111,239         5.4%        35.1%        before
 09   top    110,030         4.1%        34.3%
+10   slice  21,641          0.7%        67.3%        detailed route, pins off the straps
+10   slice  22,175          0.7%        67.7%        detailed route, logic straps every 2.7 um
+11   top    127,617         6.2%        36.8%        clock tree, A
+11   top    108,763         5.8%        34.9%        B
+11   top    126,227         5.0%        36.3%        clock tree, B
+11   top    108,363         5.8%        34.0%        C
+11   top    126,302         5.5%        36.6%        clock tree, C
+11   top    108,669         4.0%        34.2%        D
+11   top    130,097         5.3%        36.9%        clock tree, D
+11   top    139,798         7.5%        39.7%        detailed route trial, D
+11   top    109,505         5.5%        35.3%        E
+11   top    125,427         4.2%        36.2%        clock tree, E
+11   top    134,760         6.8%        38.9%        detailed route trial, E
 ===  =====  ==============  ==========  ===========  ================

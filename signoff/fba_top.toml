@@ -57,8 +57,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement; in operation scan_en is low"
 
-# The hardened slice, by the abstract of its placed database until it is routed
+# The hardened slice, by the views of its routed database
 [[macro]]
 name = "fba_slice"
-lef = "build/fba_slice/abstract/fba_slice.lef"
-lib = { slow = "build/fba_slice/abstract/fba_slice.slow.lib", typical = "build/fba_slice/abstract/fba_slice.typical.lib", fast = "build/fba_slice/abstract/fba_slice.fast.lib" }
+lef = "build/fba_slice/views/fba_slice.lef"
+lib = { slow = "build/fba_slice/views/fba_slice.slow.lib", typical = "build/fba_slice/views/fba_slice.typical.lib", fast = "build/fba_slice/views/fba_slice.fast.lib" }

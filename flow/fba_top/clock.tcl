@@ -3,8 +3,13 @@
 # Price clock wires on M5, where the trunks are routed, rather than at the platform's mean value
 set_wire_rc -clock -layer M5
 
-# Build from strong LVT buffers, and bound the skew so that the builder does not spend it on timing;
-# the level's share of the insertion budget is 330 ps
+# Build from strong LVT buffers. The slices stay on the tree as sinks, and the builder balances
+# the top's registers against each slice's internal latency from its timing model
+# (max_clock_tree_path), so the top's flops land near the slices' flops. Skew is bounded so that
+# the builder does not spend it on timing and the port registers stay within 30 ps of the mean.
+# The level's share of the insertion budget is 330 ps to a slice pin at the slow corner. Times
+# are in ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 0.030
+set clock_max_skew 30
+set clock_max_slew 50

@@ -25,9 +25,12 @@ proc floorplan_macros {} {
   set block [ord::get_db_block]
   set south_y [expr {ceil($edge_margin / (2 * $row_height)) * 2 * $row_height}]
   set north_y [expr {ceil(($south_y + $slice_height + $spine) / (2 * $row_height)) * 2 * $row_height}]
-  # Snap the column pitch down to the site grid, so that no gap grows past its width
-  set column_pitch [snap [expr {$slice_width + $column_gap}] $site_width]
-  set west_x [snap $west_column $site_width]
+  # Snap the columns down to 0.432 um, the common pitch of the sites and the M3 and M5 tracks, so
+  # that each slice's pins lie on the top's tracks and no gap grows past its width. On the site grid
+  # alone the pins stood half a track off, and the router found no access point for them.
+  set column_grid 0.432
+  set column_pitch [snap [expr {$slice_width + $column_gap}] $column_grid]
+  set west_x [snap $west_column $column_grid]
   set column_x {}
   for {set column 0} {$column < 4} {incr column} {
     lappend column_x [expr {$west_x + $column * $column_pitch}]
@@ -69,6 +72,7 @@ proc floorplan_macros {} {
 # legalization and repair then put cells there, so take the gaps' rows and their taps away and
 # block the gaps as well.
 proc floorplan_channels {} {
+  global column_x slice_width south_y north_y slice_height die_height
   set block [ord::get_db_block]
   set rows 0
   set cells 0
@@ -91,6 +95,19 @@ proc floorplan_channels {} {
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
   }
   puts "column gaps: removed $rows row pieces and $cells taps, and blocked [llength $::column_gaps] gaps"
+
+  # Keep global placement out of the rows between the slice rows and the north and south edges.
+  # Left open, they drew the writer and reader port registers toward their pins, away from the
+  # spine, and these 5 um strips overflowed at the global route once the clock tree and repairs
+  # were in. The blockage is soft, so the taps stay and the port buffers still find room there.
+  set x0 [ord::microns_to_dbu [lindex $column_x 0]]
+  set x1 [ord::microns_to_dbu [expr {[lindex $column_x 3] + $slice_width}]]
+  foreach strip [list [list 0 $south_y] [list [expr {$north_y + $slice_height}] $die_height]] {
+    lassign [lmap value $strip {ord::microns_to_dbu $value}] y0 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
+  puts "edge strips: rows above and below the slice array blocked for global placement"
 }
 
 # Pins by interface and edge: writers north over the two middle columns, readers south at the

@@ -1,9 +1,13 @@
 # Top settings
 
 set design fba_top
-set extra_lefs [list $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.lef]
-set extra_libs [list $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.slow.lib]
 set keep_use ICGx1_ASAP7_75t_L
+
+# Views of the routed slice: its LEF, and a timing view for each corner
+set slice_views $::env(FLOW_BUILD)/../fba_slice/views
+set extra_lefs [list $slice_views/fba_slice.lef]
+set extra_libs [list $slice_views/fba_slice.slow.lib]
+set extra_fast_libs [list $slice_views/fba_slice.fast.lib]
 
 # Floorplan: the slice array with the spine between its rows, the clock controller and AXI4-Lite
 # slave in the west column, the AXI masters and read return in the east column
@@ -24,6 +28,15 @@ set supply_nets {VDD VSS}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+
+# Route in detail only from global routes whose repaired setup slack reaches this, in ps; a worse
+# miss is mended at the placement or the RTL first
+set route_least_slack -30
+
+# Leave out the slew and length repair on global routes. On the top it took some 8,400 nets for
+# long wires and put 36,000 buffers on them, which cost 300 ps of setup slack that the timing repair
+# after it could not win back.
+set route_repair_design 0
 
 # Placement; the setup margin is kept in hand for the clock tree and routes, in ps
 set setup_margin 20
