@@ -43,6 +43,7 @@ module fba_writer_port #(
   logic                 main_load;
   logic                 skid_load;
   logic                 skid_valid_next;
+  logic                 skid_open;
   logic                 main_clk;
   logic                 skid_clk;
   logic [12:0]          main_tile;
@@ -55,6 +56,7 @@ module fba_writer_port #(
   assign main_load = !main_valid | beat_ready;
   assign skid_load = accept & main_valid & !beat_ready;
   assign skid_valid_next = skid_valid ? !main_load : skid_load;
+  assign skid_open = !skid_valid & main_valid & !beat_ready;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -70,9 +72,12 @@ module fba_writer_port #(
     end
   end
 
+  // Clock the registers whenever they may load, and let main_valid and skid_valid say what they
+  // hold. An enable from wr_valid reaches the gate too late, because the gate is clocked well ahead
+  // of the registers that it drives.
   fba_clock_gate u_main_gate (
     .clk(core_clk),
-    .enable(!core_rst_n | (main_load & (skid_valid | accept))),
+    .enable(!core_rst_n | main_load),
     .test_enable(scan_en),
     .gated_clk(main_clk)
   );
@@ -89,7 +94,7 @@ module fba_writer_port #(
 
   fba_clock_gate u_skid_gate (
     .clk(core_clk),
-    .enable(!core_rst_n | skid_load),
+    .enable(!core_rst_n | skid_open),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
