@@ -35,7 +35,7 @@ define view_run
 	FLOW_CELL_LIBS="$(call cell_libs,LVT,$(kit_corner_$(1))) $(call cell_libs,SLVT,$(kit_corner_$(1)))" \
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(SLICE)/logs/10_views_$(1).log flow/abstract.tcl > $(SLICE)/logs/10_views_$(1).out 2>&1 \
 	  || { tail -20 $(SLICE)/logs/10_views_$(1).out; exit 1; }
-	@grep -E '^abstract constraints|^wrote' $(SLICE)/logs/10_views_$(1).out
+	@grep -E '^abstract constraints|^obstruction|^wrote' $(SLICE)/logs/10_views_$(1).out
 endef
 
 VIEW_INPUTS := $(SLICE_FINAL).odb $(SLICE_SDC) flow/abstract.tcl

@@ -18,10 +18,13 @@ check_supplies $supply_nets
 save_stage 9_finish
 write_views 9_finish
 
-# Merge the cells' layouts into the GDS. The kit has no layout for either SRAM, so both stand as
-# empty black boxes under their LEF names.
+# Merge the cells' layouts, and the hardened partitions' own, into the GDS. The kit has no layout
+# for either SRAM, so both stand as empty black boxes under their LEF names.
 set lef_files [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS) $extra_lefs]
 set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+if {[info exists extra_gds]} {
+  lappend gds_files {*}$extra_gds
+}
 exec klayout -zz -r $flow_dir/merge_gds.py \
   -rd def_file=$build/9_finish.def -rd out_file=$build/9_finish.gds \
   -rd tech_file=$platform/KLayout/asap7.lyt -rd lef_files=$lef_files -rd gds_files=$gds_files \

@@ -52,15 +52,19 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 11   top    clock tree, placement E                     0 (+0.2)    0          +10.0      n.r.      not routed  19,297.7         a2de2c4, 8e15cbe7b965
 11   top    global route, repaired, placement E         0 (+3.2)    0          +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
 11   top    detailed route trial, placement E           0 (+14.2)   0          +1.8       0 edges   419         20,749.5         a2de2c4, 8e15cbe7b965
+12   top    detailed placement                          0 (+63.9)   0          +7.8       0.0992    not routed  19,115.8         42119f2 + 2 files, 4a1b4fa1dd44
+12   top    clock tree                                  0 (+14.0)   0          +10.0      n.r.      not routed  19,496.0         42119f2 + 2 files, 4a1b4fa1dd44
+12   top    global route, stopped (GRT-0116)            n.r.        n.r.       n.r.       244 edges not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
 ===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
 ``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst``,
 ``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst``, ``09_fabric_timing.rst``,
-``10_slice_pins_and_grid.rst`` and ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
-its detailed route trials read a copy of the slice LEF and are no flow runs).
+``10_slice_pins_and_grid.rst``, ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
+its detailed route trials read a copy of the slice LEF and are no flow runs) and
+``12_top_route.rst``.
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08, 10 and 11 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08, 10, 11 and 12 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 
@@ -98,4 +102,6 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 11   top    109,505         5.5%        35.3%        E
 11   top    125,427         4.2%        36.2%        clock tree, E
 11   top    134,760         6.8%        38.9%        detailed route trial, E
+12   top    110,715         6.9%        35.9%
+12   top    127,247         6.7%        36.6%        clock tree
 ===  =====  ==============  ==========  ===========  ================

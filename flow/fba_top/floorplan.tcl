@@ -139,5 +139,36 @@ proc floorplan_pins {} {
   if {$total != [llength [get_ports *]]} {
     flow_fail "pin groups hold $total of [llength [get_ports *]] ports"
   }
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1 {*}[strap_exclusions]
+}
+
+# Keep the pins off the strap pairs that the grid runs to the die edges, and off their via stacks:
+# M5 and M7 on the north and south edges, M6 on the east edge. The pins are placed before the
+# grid, so the pairs are found from the grid's own settings.
+proc strap_exclusions {} {
+  global straps strap_clearance die_width die_height
+  set exclusions {}
+  set tech [ord::get_db_tech]
+
+  # The exclusions bound the pins' centres, so widen them by half the widest pin
+  set pin_width 0
+  foreach layer {M4 M5 M6 M7} {
+    set pin_width [expr {max($pin_width, [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]])}]
+  }
+  set margin [expr {$strap_clearance + $pin_width / 2}]
+  foreach {layer edges length} [list M5 {top bottom} $die_width M7 {top bottom} $die_width M6 {right} $die_height] {
+    lassign [dict get $straps $layer] width spacing pitch offset
+    set pair_width [expr {2 * $width + $spacing}]
+    set pairs 0
+    for {set position $offset} {$position < $length} {set position [expr {$position + $pitch}]} {
+      set low [expr {max(0.0, $position - $width / 2 - $margin)}]
+      set high [expr {min($length, $position - $width / 2 + $pair_width + $margin)}]
+      foreach edge $edges {
+        lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+      }
+      incr pairs
+    }
+    puts "pins: $pairs $layer strap pairs kept clear on the [join $edges { and }] edges"
+  }
+  return $exclusions
 }

@@ -8,6 +8,7 @@ set slice_views $::env(FLOW_BUILD)/../fba_slice/views
 set extra_lefs [list $slice_views/fba_slice.lef]
 set extra_libs [list $slice_views/fba_slice.slow.lib]
 set extra_fast_libs [list $slice_views/fba_slice.fast.lib]
+set extra_gds [list $::env(FLOW_BUILD)/../fba_slice/9_finish.gds]
 
 # Floorplan: the slice array with the spine between its rows, the clock controller and AXI4-Lite
 # slave in the west column, the AXI masters and read return in the east column
@@ -18,6 +19,19 @@ set spine 70.0
 set edge_margin 5.0
 set macro_halo 1.0
 set macro_orientations {R0 MX}
+
+# Power grid, read by the grid and by the pin placement: width, spacing, pitch and offset of each
+# strap layer, in pairs of VSS then VDD, the first strap of each pair centred at the offset from the
+# die's west or south edge. M5 and M7 run north to south and reach the north and south edges, M6 runs
+# east to west and reaches the east edge.
+set straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.544 0.544 10.8 2.0}
+}
+
+# Pins keep this clearance from each strap pair and its via stacks
+set strap_clearance 0.15
 
 # Rows, taps and supplies
 set tap_cell TAPCELL_ASAP7_75t_L
