@@ -47,6 +47,8 @@ module fba_lite_slave (
   logic r_fire;
   logic write_retire;
   logic read_retire;
+  logic write_lost;
+  logic write_lost_next;
   logic aw_full_next;
   logic w_full_next;
   logic ar_full_next;
@@ -64,7 +66,10 @@ module fba_lite_slave (
   assign write_retire = aw_full && w_full && !cfg_bvalid && (core_open || core_discard);
   assign read_retire = ar_full && !cfg_rvalid && (core_open || core_discard);
 
-  assign write_request = aw_full && w_full && !cfg_bvalid;
+  // Answer a write without applying it once its address or data was held while the core was in reset.
+  // The other half may arrive only after the clear, and the write must not land in the fresh registers.
+  assign write_lost_next = (write_lost && !write_retire) || (core_discard && (aw_full_next || w_full_next));
+  assign write_request = aw_full && w_full && !cfg_bvalid && !write_lost;
 
   assign aw_full_next = aw_fire || (aw_full && !write_retire);
   assign w_full_next = w_fire || (w_full && !write_retire);
@@ -78,6 +83,7 @@ module fba_lite_slave (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
+      write_lost <= 1'b0;
       cfg_bvalid <= 1'b0;
       cfg_rvalid <= 1'b0;
       cfg_awready <= 1'b0;
@@ -86,6 +92,7 @@ module fba_lite_slave (
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
+      write_lost <= write_lost_next;
       ar_full <= ar_full_next;
       cfg_bvalid <= bvalid_next;
       cfg_rvalid <= rvalid_next;

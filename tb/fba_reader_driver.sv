@@ -75,8 +75,10 @@ module fba_reader_driver
     end
 
     if (rst_n || reader_hold_in_reset[reader]) begin
-      // Lookup taken at this edge
-      if (req_valid && req_ready === 1'b1) begin
+      // Lookup taken at this edge, lost with the reset if the port still took it after the fall
+      if (req_valid && req_ready === 1'b1 && !rst_n) begin
+        busy = 1'b0;
+      end else if (req_valid && req_ready === 1'b1) begin
         model.lookup_accept(current);
         pending.push_back(current.id);
         if (reader_lookups[reader] == 0) begin

@@ -1813,13 +1813,21 @@ module fba_tb;
     for (int k = 0; k < 24; k++) begin
       b_hold_tile[5600 + 8 * k + 7] = 1'b0;
     end
-    wait_cycles(3);
+    // Present the waiting accesses only once the readies are low, since a ready may stay high until the fourth edge
+    // after the fall, and a transfer taken then goes into logic under reset and is lost.
+    while (!core_port_blocked()) begin
+      @(posedge core_clk);
+    end
 
     // Accesses already waiting in the first cycle after the reset ends
     writer_hold_in_reset[0] = 1;
     reader_hold_in_reset[0] = 1;
     fresh_write = plan_write(0, pool[0][0], 2, 1'b0);
     fresh_lookup = plan_lookup(0, pool[1][0]);
+    // Queue the STATUS read once the configuration readies are low as well
+    while (lite_edges_after_core_fall < 3) begin
+      @(posedge core_clk);
+    end
     begin
       lite_request_t request;
       request.write = 1'b0;
@@ -1827,7 +1835,7 @@ module fba_tb;
       request.data = '0;
       lite_requests.push_back(request);
     end
-    wait_cycles(17);
+    wait_cycles(15);
     core_rst_n <= 1'b1;
     start = cycle;
     while (lite_responses.size() == 0 && cycle < start + 3000) begin

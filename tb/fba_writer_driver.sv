@@ -79,9 +79,9 @@ module fba_writer_driver
         fail("writer_unknown", $sformatf("writer %0d ready unknown", writer));
       end
 
-      // Beat taken at this edge
+      // Beat taken at this edge, lost with the reset if the port still took it after the fall
       if (valid && ready === 1'b1) begin
-        if (first_pending) begin
+        if (first_pending && rst_n) begin
           write_t record;
           record = current;
           if (resumed) begin
