@@ -10,40 +10,50 @@ crossbars, the AXI masters, the AXI4-Lite configuration port and the clock contr
 
 ![Placed top: eight slices in two rows around the spine](doc/images/fba_top_placed.png)
 
-The specification is in `doc/`: the plan (structure, floorplan, clocking, budgets),
-the ports and registers, the integration notes for the slice, and the design review table.
+The specification is in `doc/`: the plan (structure, floorplan, clocking, budgets), the ports and
+registers, the integration notes for the slice, and the design review table. `runs/` holds the
+table of flow runs and a record of each run that decided something.
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs named in the last column, on the
-commit given below the table.
+The design is not signed off. Each figure names the run that gave it (`runs/runs.rst` for flow
+runs, the testbench run for bench figures); the figures come from the commits of 2026-12-20 up to
+the one that last changed this file.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner (setup, placed, ideal clock) | 0.909 ns | slice +98 ps, top +18.6 ps | flow run 06 (`runs/runs.rst`) |
-| core clock on global-route wires, top | 0.909 ns | -80.8 ps, not repaired yet | flow run 06 |
-| hold, fast corner | 0 | not measured (no clock tree yet) | |
-| slice cells | about 24,000 (estimate) | 14,765 at synthesis | flow run 06 |
-| top cells | about 17,000 (estimate); size check 51,000 | 82,216 at synthesis | flow run 06 |
-| slice utilization | 54% | 54.3% at floorplan, 57.0% placed | flow run 06 |
-| column gaps | at most 12 um | 11.988 um | flow run 06, floorplan check |
-| SLVT share | at most 32% | slice 1.1%, top 6.3% | flow run 06 |
-| write rate, one sector a cycle per writer | 100% | 97% | bench `workload` |
+| slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | flow run 10 |
+| slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | flow run 10 |
+| top setup after the clock tree, slow corner | 0.909 ns | +14.0 ps | flow run 12 |
+| top hold after the clock tree, slow and fast corners | 0 | +18.8 ps, +10.0 ps | flow run 12 |
+| top on routed wires | 0.909 ns | not routed: first global route overflows on 244 edges | flow run 12 |
+| clock insertion | at most 600 ps | slice 175 ps inside (budget 210); top flops 506 to 524 ps; slice clock pins at most 315 ps | flow runs 10, 12 |
+| clock skew across top and slices | at most 100 ps | 79.8 ps estimated flat from the slice's timing view; not measured on a routed top | flow run 12 |
+| slice cells | about 24,000 (estimate) | 14,515 at first synthesis, 14,765 at run 06 | flow runs 01, 06 |
+| top cells | about 17,000 (estimate); size check 51,000 | 88,794 at first synthesis, 84,677 at run 09 | flow runs 01, 09 |
+| slice utilization | 54% | 54.35% at floorplan, 57.0% placed | flow run 10 |
+| column gaps | at most 12 um | 11.934 um | flow run 11 |
+| SLVT share | at most 32% | slice 1.1%, top 4.1% | flow runs 06, 09 |
+| static IR drop | 3% (slice 1%, top 2%) | slice 0.32% VDD, 0.46% VSS; top not measured | flow run 10 |
+| write rate, one sector a cycle per writer | 100% | 96% (100% with one-sector tiles, 96 to 97% with mixed sizes) | bench `workload` |
 | lookup rate, one a cycle per reader | 100% | 100% | bench `workload` |
-| lookup latency, no contention | at most 10 cycles | 7 (10 with commits in the same slice) | bench `latency`, `workload` |
-| clock insertion, skew | 600 ps, 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 3% | not measured | |
+| lookup latency | at most 10 cycles | 7 without contention, 9 in the workload, 10 at most with commits | bench `latency`, `workload` |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage check |
+| mutants caught | 85% overall, 70% in control logic | 28 of 30, 17 of 20 | sign-off mutants check |
 
 ## Status
 
-Closed: the RTL at full size (eight slices, 40 SRAM macros), the testbench with its reference
-model (twelve runs, all passing), the protocol models, the constraints by level and mode, and the
-flow through placement at both levels with the top placed on the slice's abstract.
+Closed: the RTL at full size (eight slices, 40 SRAM macros) with scan ports, the testbench with
+its reference model (twelve runs, all passing, also from random starts), the protocol models, the
+constraints by level and mode, scan stitching with a shift simulation through every chain, the
+four-state check, the slice from synthesis to GDS and its views by corner, and the top through its
+clock tree on the routed slice's views.
 
-Open: the top is far over its size estimate; the write rate is 97%; the top misses timing on
-global-route wires in the fabric crossbar and the write crossbar; clock trees, scan stitching,
-routing, GDS and the full sign-off runs are not done. `signoff/pending` lists each open item of
-the sign-off command with its figure.
+Open: the top is far over its size estimate; the write rate with mixed tile sizes is 96 to 97%;
+the top's global route overflows at the writer pins since the pins keep clear of the supply
+straps, so the top is not routed and has no GDS, flat timing or IR drop yet; the slice's whole
+sign-off last failed only its gate-level simulation of `core_reset` from one random start.
+`signoff/pending` lists each open item of the sign-off command with its figure.
 
 ## Building and testing
 
@@ -52,9 +62,10 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants, slice flow to placement with equivalence, the flow's checks on bad inputs, early sign-off of both levels |
-| `make bench` | the testbench on the RTL through the sign-off command |
+| `make ci` | the test command: bench and mutants, slice flow to placement with equivalence, the flow's checks on bad inputs, the scan shift simulation, the four-state check, early sign-off of both levels |
+| `make bench`, `make mutants` | the testbench on the RTL, and with mutants, through the sign-off command |
 | `make slice-place`, `make top-place` | each level through detailed placement |
+| `make slice-routed`, `make top-cts` | the slice to GDS and views, the top through its clock tree |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 
 Build output goes to `build/`, which can be a link to a cache folder.
