@@ -10,14 +10,16 @@ Rows R1 to R12 come from the review of the first plan, and rows C1 to C6 from
 a second review of the plan with those fixes in. Every fix is now part of
 *grenadier-fba plan* and *grenadier-fba ports and registers*.
 
-A row stays open until every run that covers it has passed. Both Murphi
-models that ``make model`` runs (a message model and a slice pipeline model)
-pass, and with the original rules they show the C1 deadlock and the R4
-ownership fault (*Protocol models*, section Results). The first bench run on
-the RTL (2026-12-20) passed 11 of its 13 items, and its ``lite_reset`` and
-``resumed_tile`` runs failed. The floorplan check is a step of CI. The top
-has not been routed, and no clock tree, sign-off timing or IR drop run
-exists yet.
+A row is closed only when every run that covers it has passed in full. Run
+numbers refer to *Runs*. Both Murphi models that ``make model`` runs pass,
+and with the original rules they show the C1 deadlock and the R4 ownership
+fault (*Protocol models*, section Results). The testbench's twelve runs all
+pass on the RTL in the sign-off command's bench check (run 12), with 100%
+line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
+mutation check catches 28 of 30 mutants overall and 17 of 20 in control
+logic, and the five survivors change nothing that a port can observe. The
+slice is routed and signed off except for one netlist simulation (run 10).
+The top has a clock tree but is not routed (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,13 @@ exists yet.
        the next write to that tile stalls for ever.
      - Every clock-gate enable includes the synchronous reset.
      - ``core_reset`` (write and look up the tiles that were in flight, read
-       back every register), four-state simulation after reset
-     - open: ``core_reset`` passed, the four-state simulation does not exist
-       yet
+       back every register), the four-state check after reset, and the
+       netlist simulation of ``core_reset``
+     - open: ``core_reset`` passes on the RTL (run 12) and the four-state
+       check finds every control output known 8 cycles after reset. The
+       routed slice's netlist fails ``core_reset`` from one random start
+       (``ERROR`` bit 0, run 10), which the RTL also shows from some random
+       starts, and the cause is under investigation.
    * - R2
      - high
      - The entry lifetime loop crosses the top. For ``u_slice_0`` it adds 14
@@ -52,8 +58,9 @@ exists yet.
      - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
        responses, writers four slices apart), a run record of the measured
        loop per column
-     - open: ``write_rate_pct`` 97 in ``workload``, and 100% for one-sector
-       tiles in the write path's smoke test. The run record is not written.
+     - open: ``write_rate_pct`` 96 (run 12). One-sector phases run at 100%,
+       and the entry loop is 95 to 99 cycles in every slice. No run record
+       of the loop per column is written.
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -62,7 +69,7 @@ exists yet.
      - ``READ_LIST_DEPTH`` = 16.
      - ``workload`` (``lookup_rate_pct`` on clear, solid and one-sector
        tiles with 80-cycle reads)
-     - passed (``lookup_rate_pct`` 100)
+     - closed: ``lookup_rate_pct`` 100 (run 12)
    * - R4
      - high
      - A lookup of X matches in its cycle 3 with nothing in flight, and a
@@ -74,16 +81,20 @@ exists yet.
        its header shows no body.
      - slice pipeline model with the window, ``ordering`` with the write
        0, 1, 2 and 3 cycles after the lookup
-     - passed (the model fails on the original rule)
+     - closed: the model fails on the original rule, and ``ordering``
+       passes (run 12)
    * - R5
      - high
      - About 1,540 east-west wires cross a 45 um spine between two columns,
        which has 1,640 tracks on M4 and M6. At 93% use it will not route.
      - The spine is sized from its track count. The floorplan's spine is
        70.2 um, where the 1,810 wires of the worst cut use 71% of the M4 and
-       M6 tracks, and the die is 481.1 x 260.8 um.
+       M6 tracks, and the die is 484.4 x 260.8 um (run 12).
      - first top global route (overflow and congestion map in a run record)
-     - open: the top has not been routed
+     - closed: the first top global route (run 06) had no gcell edge over
+       capacity, with the spine as its most crowded region. The overflow of
+       run 12 lies in the north edge strip at the writer pins, outside the
+       spine.
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -94,7 +105,11 @@ exists yet.
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open: not run
+     - open: the top is not routed, so its sign-off timing has not run.
+       After the tree its registers arrive within 506 to 524 ps, with setup
+       +14.0 ps and hold +18.8 and +10.0 ps (SS, FF) on placement wires
+       (run 12). The slice's port registers lie within 12.9 ps of their
+       mean (run 10).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -107,10 +122,9 @@ exists yet.
        beat with a sticky error.
      - ``core_reset`` and ``lite_reset`` (``lite_clk_out`` keeps toggling,
        an access in the first cycle after), ``resumed_tile``
-     - open: ``core_reset`` passed. ``lite_reset`` failed (configuration
-       ready 14 cycles of ``lite_clk_out`` after the reset, target 4).
-       ``resumed_tile`` failed because the surface was checked before the
-       sector, and the RTL now checks the sector first.
+     - open: ``core_reset``, ``lite_reset`` and ``resumed_tile`` pass on
+       the RTL (run 12), but ``core_reset`` fails on the routed slice's
+       netlist from one random start (see R1)
    * - R8
      - medium
      - Master 0 returns SLVERR for a 12-sector tile. Committing the header as
@@ -120,7 +134,7 @@ exists yet.
        is flagged from the failing beat to the last, and the body ends with
        its read-done as usual.
      - ``errors``
-     - passed
+     - closed (run 12)
    * - R9
      - medium
      - With commits ahead of lookups, two commits in one slice hold the port
@@ -130,7 +144,7 @@ exists yet.
        (10 cycles, the limit).
      - ``latency`` (``lookup_latency_cycles``), the latency check in
        ``workload`` with writes committing
-     - passed (7 cycles without contention, 9 with commits)
+     - closed: 7 cycles without contention, 9 with commits (run 12)
    * - R10
      - medium
      - A first beat waiting at the slice ingress for an entry is invisible to
@@ -141,7 +155,7 @@ exists yet.
        window from the ports is given in cycles.
      - ``ordering`` with a full in-flight table and a lookup of the waiting
        tile
-     - passed
+     - closed (run 12)
    * - R11
      - medium
      - A reader that stays in one slice (tile stride a multiple of 8) while
@@ -152,8 +166,8 @@ exists yet.
        while no write commits in that slice.
      - ``workload`` (``lookup_rate_pct`` in raster order with writes),
        ``same_slice`` without writes
-     - passed (the reader port's limit of 6 lookups per slice was needed,
-       since 4 gave 66%)
+     - closed (run 12). The reader port's limit of 6 lookups per slice was
+       needed, since 4 gave 66%.
    * - R12
      - medium
      - The gap between the slice rows could be taken for a channel and fail
@@ -161,8 +175,8 @@ exists yet.
      - The spine is a placement region of the top. The three column gaps are
        the plain channels, 11.99 um wide, with no rows and no cells.
      - floorplan check in CI (gap widths and their contents)
-     - passed since the third top placement run of 2026-12-20. The second
-       failed it (a 12.04 um gap and cells in the gaps).
+     - closed: the check passes since the third top placement, with gaps of
+       11.934 um since run 11
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and
@@ -178,7 +192,8 @@ exists yet.
        waits for an entry or an earlier write of its tile still does.
      - message model (two slices, two readers, two writers), ``ordering``
        with this case
-     - passed (the model deadlocks with the original rule)
+     - closed: the model deadlocks with the original rule, and ``ordering``
+       passes (run 12)
    * - C2
      - high
      - Both masters return a B response for slice 2 in one cycle while its
@@ -190,7 +205,7 @@ exists yet.
        sees it.
      - slice pipeline model (two B a cycle, full queue), ``random`` with B
        responses bunched on both masters
-     - passed (model, and ``random`` with seeds 1 and 2)
+     - closed: the model, and ``random`` with all four seeds (run 12)
    * - C3
      - medium
      - The synchronizer's output asserts asynchronously but drives
@@ -201,8 +216,10 @@ exists yet.
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open: ``core_reset`` passed, ``lite_reset`` failed (see R7),
-       sign-off timing not run
+     - open: both runs pass on the RTL (run 12), and the slice's sign-off
+       timing passes (run 10). The top's sign-off timing has not run, and
+       ``core_reset`` fails on the routed slice's netlist from one random
+       start (see R1).
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -214,7 +231,7 @@ exists yet.
        sent so far has been taken by its slice.
      - ``ordering`` (lookups while the crossbar is held, and after
        ``STATUS`` shows the writer drained)
-     - passed
+     - closed (run 12)
    * - C5
      - medium
      - A hardened slice has no activity of its own at the top, so the top's
@@ -224,7 +241,9 @@ exists yet.
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - open: not run
+     - open: the slice's sign-off gives 56.9 mW and a drop of 0.32% (VDD)
+       and 0.46% (VSS) against its 1% (run 10). The top's IR drop has not
+       run, because the top is not routed.
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
@@ -234,7 +253,6 @@ exists yet.
        and a size mix in the throughput run.
      - ``workload`` (``write_rate_pct`` with the size mix), a run record of
        the measured loop per column
-     - open: ``write_rate_pct`` 97 in ``workload``. The write path's smoke
-       test with the real credit loop gave 89% to 91% with mixed sizes and a
-       worst lane wait of about 200 cycles for ``u_slice_0``, against the
-       budget of 32.
+     - open: ``write_rate_pct`` 96 (run 12), with mixed sizes at 96% and
+       97% because a column streams one long burst at a time. No run record
+       of the loop per column is written.

@@ -21,6 +21,9 @@ Integrating the top
 * Keep ``rdN_sec_ready`` independent of headers that have not been offered
   yet (*grenadier-fba ports and registers*, section Reader condition).
 * After a core reset, write the surface registers before any tile is sent.
+  A configuration write that the AXI4-Lite slave holds while the core is in
+  reset gets its OKAY response but is dropped, so issue it again after the
+  reset.
 
 The port edges, pin layers and I/O delays are in *grenadier-fba plan*,
 sections Pins and Port timing.
@@ -60,8 +63,8 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - four scan chains (``scan_out`` is tied low in RTL and connected when
-       the chains are inserted)
+     - four scan chains of 1,154 flops, stitched by the flow (``scan_out``
+       is tied low in RTL and false-pathed in mode func)
    * - ``conf_enable``
      - in
      - 4
@@ -232,8 +235,9 @@ Hand-off views
 The slice is handed to the top as its LEF abstract, its Liberty timing model
 and its GDS, and the top as its GDS, netlist, LEF, Liberty, SPEF and SDC. The
 slice's timing model carries its internal clock latency, which the top's
-clock tree balances against. The flow writes the slice's LEF abstract and
-its Liberty models (slow, typical and fast) from the placed slice, and the
-top is placed against them (flow runs of 2026-12-20). The views that need a
-routed database (GDS and SPEF) and the top's own hand-off views do not
-exist yet.
+clock tree balances against (the ``max_clock_tree_path`` arc). The flow
+writes the slice's LEF and its slow, typical and fast Liberty from the
+routed slice, together with its GDS and SPEF (run 10). The LEF's
+obstruction on M3 to M6 ends below the pins, and the flow fails if it
+covers a signal pin on its own layer (run 12). The top's own hand-off views
+do not exist yet, because the top is not routed.

@@ -181,8 +181,9 @@ surface, solid and colour are used. A tile is sent as follows.
   dropped are not checked.
 
 A writer can send one beat a cycle. Both writers keep that rate for
-raster-order tiles of any size while they use different slices and write
-responses return within 80 cycles.
+raster-order one-sector and solid tiles while they use different slices and
+write responses return within 80 cycles. With mixed tile sizes they reach
+96% to 97% of it, because a column streams one long burst at a time.
 
 Reader ports
 ============
@@ -471,8 +472,8 @@ one cycle, the write goes first. A byte whose ``cfg_wstrb`` bit is 0 is left
 unchanged. Reads of unmapped addresses return 0, and writes to them are
 ignored.
 
-The B response of a write to a ``SURFACE_*`` register is given only after
-every slice and both reader ports use the new value.
+A write to a ``SURFACE_*`` register is in use at every slice 6 cycles of
+``core_clk`` after ``cfg_bvalid`` rises (see `Where requests meet`_).
 
 Registers
 ---------
@@ -634,17 +635,19 @@ holds it.
    * - L < S - 3, including lookups taken before the write
      - the old or the new header (order free)
 
-Without back-pressure, S is 2 in every column, because the column stages of
-the write crossbar take the beat straight from the writer port register into
-the slice's ingress. A lookup taken one cycle before the first beat, or in
-any later cycle, therefore sees the write, and one taken earlier may not.
+Without back-pressure, S is 2 in columns 1 and 2, whose column stages take
+the beat straight from the writer port register into the slice's ingress,
+and 3 in columns 0 and 3, which register the beat beside their slices. A
+lookup taken one cycle before the first beat (columns 1 and 2) or in the
+same cycle (columns 0 and 3), or in any later cycle, therefore sees the
+write, and one taken earlier may not.
 Every cycle that the beat waits (for credits, for the other writer's tile,
 behind earlier beats, for an entry, for an earlier write of T or for a body
 read of T) adds one to S. While it waits at the ingress for an entry or an
 earlier write of T, lookups already see the write, so those cycles only
-widen the range in which the outcome is free. The ``ordering`` run of the
-first bench run on the RTL (2026-12-20) found S at most 2 in slices 0, 3, 5
-and 7.
+widen the range in which the outcome is free. The ``ordering`` run of run
+12's bench check finds S at most 3 in slices 0, 3 and 7 and at most 2 in
+slice 5.
 
 To hand a surface from a writer to a reader, let writer N send the last beat
 of its last tile and then read ``STATUS`` until writer N drained is 1. Every
@@ -764,8 +767,8 @@ falls.
      - every tile in flight and every lookup, every header (all become
        clear), every register (surfaces disabled, ``ERROR`` 0), every AXI
        burst in progress
-     - the AXI4-Lite slave. A configuration transfer that it had taken gets
-       its OKAY response, but a write into the registers under reset is lost,
+     - the AXI4-Lite slave. A configuration transfer that it holds while
+       the core is in reset gets its OKAY response, but a write is dropped
        and a read returns the reset value. ``lite_clk_out`` keeps running at
        550 MHz.
    * - ``lite_rst_n`` alone
@@ -790,9 +793,9 @@ runs check this with an access in that first cycle.
 Design targets
 ==============
 
-The bench prints each figure on a FIGURE line. The measured column gives the
-first bench run on the RTL (2026-12-20), in which 11 of its 13 items passed.
-A target stays a target until its run passes.
+The bench prints each figure on a FIGURE line. The measured column gives
+the sign-off command's bench check of run 12, in which all twelve runs
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +816,8 @@ A target stays a target until its run passes.
    * - write rate, one sector a cycle per writer
      - 100% (``write_rate_pct``)
      - ``workload``
-     - 97%
+     - 96% (100% for one-sector and solid tiles, 96% and 97% for mixed
+       sizes)
    * - lookup rate, one a cycle per reader
      - 100% (``lookup_rate_pct``)
      - ``workload``
@@ -823,23 +827,26 @@ A target stays a target until its run passes.
      - ``same_slice``
      - passed
    * - S, first beat at ``wrN`` to slice acceptance, no back-pressure
-     - 2 cycles in every column
+     - 2 cycles in columns 1 and 2, 3 in columns 0 and 3
      - ``ordering``
-     - at most 2 cycles
+     - at most 2 in slice 5, at most 3 in slices 0, 3 and 7
    * - outputs low after a reset falls
      - fourth rising edge of ``core_clk``, third of ``lite_clk_out``
      - ``core_reset``, ``lite_reset``
-     - ``core_reset`` passed
+     - passed
    * - ready after ``core_rst_n`` rises
      - about 270 cycles (256 of them the clear)
      - ``core_reset``
-     - passed
+     - 264 cycles for a beat and a lookup, 271 for a ``STATUS`` read
    * - configuration ready after ``lite_rst_n`` rises
      - within 4 cycles of ``lite_clk_out``
      - ``lite_reset``
-     - 14 cycles, failed
+     - passed
+   * - a configuration write held by the slave while the core is in reset
+     - dropped, with an OKAY response
+     - ``core_reset`` (``lite_write_across_core_reset``)
+     - passed
    * - a resumed tile on a disabled surface sets only the sector error bit
      - ``ERROR`` = 0x4
      - ``resumed_tile``
-     - 0x1, failed (the surface was checked first). The sector check has
-       since been moved ahead of the surface check.
+     - 0x4

@@ -16,9 +16,9 @@ clocking. What you see at the ports and registers is specified in
 *grenadier-fba integration*.
 
 Figures marked as estimates are derived here, and figures from a run name
-the run. Both levels have been synthesized and placed (flow runs of
-2026-12-20), and the first bench run on the RTL was made the same day. No
-clock tree, routing or sign-off run exists yet.
+the run in *Runs*. The slice has been routed and signed off (runs 08 and
+10). The top has a clock tree but is not routed (runs 11 and 12), so it has
+no sign-off run yet.
 
 Structure
 =========
@@ -144,10 +144,12 @@ Top
        slice decode from tile[2:0]
    * - write crossbar
      - a stage per column takes both writer heads straight from the writer
-       port registers, with no column register. Beats for slice c (north) or
-       c+4 (south) leave at column c to that slice's ingress on credits (4 per
-       slice), round robin between the two writers a tile at a time. A beat
-       that waits holds its writer's stream.
+       port registers. Beats for slice c (north) or c+4 (south) leave at
+       column c to that slice's ingress on credits (4 per slice), round robin
+       between the two writers a tile at a time. Columns 0 and 3 register the
+       chosen beat beside their slices, and columns 1 and 2, next to the
+       writer ports, pass it directly. A beat that waits holds its writer's
+       stream.
    * - fabric crossbar
      - two W lanes (lane m to master m) run east with a register and a skid
        register per lane at each column. Each column stage inserts whole
@@ -186,11 +188,18 @@ register), so a granted slice at full rate holds 5 credits, and the sixth
 entry keeps the other slice's next first beat.
 
 A burst starts on a lane only when it is whole in the buffer or fully
-credited, so a lane is not held in mid-burst by a slice's credit loop. The AW fields
-(address, length and ID) are loaded with the first beat only. Each lane
-chooses its source at a burst boundary. Through bursts from the west are
-favoured, and at column c a local burst takes the lane after c through
-bursts, since the through traffic there comes from 2c slices.
+credited, so a lane is not held in mid-burst by a slice's credit loop. The
+AW fields (address, length and ID) are loaded with the first beat only. Each
+lane chooses its source at a burst boundary. Through bursts from the west
+are favoured, and at column c a local burst takes the lane after c through
+bursts, since the through traffic there comes from 2c slices. A local burst
+goes to the lane that through traffic leaves idle, and a slice that waits
+for the grant is given only one credit, so the granted burst keeps its full
+credit loop.
+
+The lane and row selects of every column stage come from registers. The
+choice is formed for each value of the two through valids, and the late
+valids only pick one (run 09).
 
 Size
 ----
@@ -204,24 +213,21 @@ Size
      - synthesis
    * - ``fba_slice``
      - 24,000
-     - 14,515 (14,510 standard cells and 5 macros), 4,564 flops, SLVT
-       2.9% (first synthesis of the slice, flow run of 2026-12-20)
+     - 14,765 (14,760 standard cells and 5 macros), 4,616 flops (run 10)
    * - ``fba_top`` without the slices
      - 17,000
-     - about 88,800 (first synthesis of the top, flow run of 2026-12-20)
+     - 83,831, 25,508 flops (run 12)
 
-The slice is 40% under its estimate because its tables and buffers hold few
+The slice is 38% under its estimate because its tables and buffers hold few
 flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
 256 of burst output), and the sector data lives in the macros.
 
 The top is far over its estimate, and this is an open item. The cells are
 in the fabric crossbar's per-column burst buffers and lane skid registers,
 in the write crossbar, and in the reader ports (header buffers and the
-read-done queue), and every flop has a synchronous reset. A later revision
-of the write path shares one six-beat buffer per column between its two
-slices, and the write path alone then has about 49,900 cells (unit synthesis
-of 2026-12-20). That is nearly all of the 51,000 cells that the size check
-allows, which is 1.5 times the top's planned 34,000.
+read-done queue), and every flop has a synchronous reset. The size check
+allows 51,000 cells, 1.5 times the top's planned 34,000, and the top is
+over that. The check has not been run on the top.
 
 Floorplan
 =========
@@ -242,16 +248,16 @@ is an even number of rows, so that a mirrored slice keeps its supply rails
 in line with the top's rows, and at least the header SRAM with its halo and
 4 um.
 
-.. list-table:: Slice area (first synthesis of the slice, flow run of 2026-12-20)
+.. list-table:: Slice area (run 10)
    :header-rows: 1
    :widths: 55 25 20
 
    * - item
      - basis
      - um\ :sup:`2`
-   * - outline 88.78 x 90.18 um
-     - 1,644 sites by 334 rows
-     - 8,006
+   * - outline 89.586 x 90.18 um
+     - 1,659 sites by 334 rows
+     - 8,079
    * - ``fakeram_256x128`` with halo (in a corner, halo on two sides)
      - 18.72 x 86.00
      - 1,610
@@ -260,9 +266,10 @@ in line with the top's rows, and at least the header SRAM with its halo and
      - 1,326
    * - left for standard cells
      -
-     - about 5,070
+     - about 5,140
 
-The flow reports 54.3% utilization of the rows at the floorplan. The flow
+The flow reports 54.35% utilization of the rows at the floorplan, and
+67.7% after routing (run 10). The flow
 sizes the outline again in every run, so a change of RTL moves it.
 
 All slice pins are on the slice's spine edge (its local north edge). The
@@ -315,16 +322,17 @@ Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
 36.5 tracks per um together. The floorplan's spine is 70.2 um, which gives
 2,560 tracks, so the worst cut uses 71% of them, above the 60% that was
 planned. M2 is left to the spine's own cells. The first top global route
-judges the spine, and its overflow and congestion map go into a run record.
-That route has not run yet.
+(run 06) left no gcell edge over capacity. The spine was its most crowded
+region, asking for up to 138% of the room that detailed routing can fill
+beside the first column gap.
 
 Die and regions
 ---------------
 
 The flow builds the die from the slice outline: a 30 um west column, four
 slice columns with 12 um gaps, a 60 um east column, two slice rows with a
-70 um spine between them, and 5 um margins. The coordinates below follow
-from the slice outline of the first synthesis (flow run of 2026-12-20).
+70 um spine between them, and 5 um margins. The coordinates below are
+those of run 12's floorplan.
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -334,32 +342,33 @@ from the slice outline of the first synthesis (flow run of 2026-12-20).
      - extent
      - contents
    * - die
-     - 481.1 x 260.8 (8,910 sites by 966 rows), 1.84:1
+     - 484.38 x 260.82 (8,970 sites by 966 rows), 1.86:1
      -
    * - west column
-     - x 0 to 29.97, full height
+     - x 0 to 29.81, full height
      - clock controller, reset synchronizers, AXI4-Lite slave, configuration
        registers, clock trunk
    * - south row
      - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 95.58 to 165.78, x 29.97 to 421.04
+     - y 95.58 to 165.78, x 29.81 to 423.95
      - port registers, write and fabric crossbar stages, reader ports,
        configuration stages, clock H-tree
    * - north row
      - y 165.78 to 255.96
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
-     - three, 11.99 wide, between the slice columns
+     - three, 11.934 wide, between the slice columns
      - wires and repeaters only (limit 12 um)
    * - east column
-     - x 421.04 to 481.14, full height
+     - x 423.95 to 484.38, full height
      - AXI channel registers, read return skid buffers
 
-Slice column c starts at x = 29.97 + 100.764 c (29.97, 130.73, 231.50 and
-332.26). The column pitch is snapped down to the site grid as a whole, so no
-gap exceeds 12 um. Slice k sits in column k % 4, in the north row for k < 4
+Slice column c starts at x = 29.808 + 101.52 c (29.808, 131.328, 232.848
+and 334.368). The column origins and pitch are snapped down to 0.432 um, the
+common pitch of the sites and the M3 and M5 tracks, so that the slice pins
+lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in column k % 4, in the north row for k < 4
 and in the south row otherwise, so ``u_slice_0`` is the west-most slice of
 the north row and the farthest from the fabric pins. The MX orientation of
 the north row turns its spine edge south, so every slice faces the spine.
@@ -407,9 +416,17 @@ Pins
      - M5, M7
      - under the west column, at the southwest corner
 
+Each top pin is kept 0.15 um plus half a pin width clear of every supply
+strap pair that reaches its edge (M5 and M7 on the north and south edges, M6
+on the east edge), and the grid stage fails if any pin is closer. These
+exclusions take about 29% of the north edge. The first global route with
+them (run 12) overflows on 244 gcell edges in the north edge strip at the
+west end of the writer pins, so the writer pin region is an open item.
+
 The slice's 881 pins sit on its spine edge on M3 and M5, 2 um clear of each
 corner, and each group takes a share of the edge in proportion to its pin
-count. From the local west end the groups are: configuration, the write
+count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
+10). From the local west end the groups are: configuration, the write
 beat with its credit and taken pulses, clock, reset and test, the burst
 output with its credit and the B responses, lookups with header answers and
 read-done, and last the error pulses and clear done. The top crosses a slice
@@ -447,29 +464,36 @@ second high phase of ``core_clk``, so it is high for 0.4545 ns of its
 Insertion and skew
 ------------------
 
-The tree runs from the corner pin up the west column to the spine and then as
-an H-tree along the spine, with each slice's clock pin near the middle of its
-spine edge. The longest route, to ``u_slice_3``, is about 530 um.
+The tree is built from the corner pin, with each slice's clock pin near the
+middle of its spine edge. The slices stay on the tree as sinks, and the tree
+builder balances the top's registers against the slice's internal latency
+(the ``max_clock_tree_path`` arc of its timing view). The longest route, to
+``u_slice_3``, is about 530 um.
 
-.. list-table:: Insertion budget at the slow corner
+.. list-table:: Insertion at the slow corner
    :header-rows: 1
-   :widths: 60 20
+   :widths: 46 18 36
 
    * - share
-     - ps
+     - budget (ps)
+     - built
    * - top, from the port to a slice clock pin
      - 330
+     - up to 314.7 (run 12)
    * - slice, from its clock pin to a flop or SRAM
      - 210
+     - 175.1 (run 10)
    * - total
      - 540
-   * - margin to the limit of 600 ps
-     - 60
+     -
+   * - top registers, from the port
+     - 600
+     - 506 to 524 (run 12)
 
-The top's share allows about 0.62 ps per um of route, which the first top
-clock tree run must confirm. Skew across the top and all slices is at most
-100 ps, so the top's own flops are balanced against the slice's internal
-latency from its timing model. ``lite_clk_out`` is balanced as a sink of the
+Skew across the top and all slices must be at most 100 ps. Run 12 estimates
+the flat skew at 79.8 ps (SS) and 48.8 ps (FF) from the slice's timing view,
+on placement wires after the tree. Flat timing has not been run. Inside the
+slice the skew is 26.2 ps and the clock slew 36 ps (run 10). ``lite_clk_out`` is balanced as a sink of the
 same tree, which keeps its edge at the pin within the skew of the
 ``lite_clk`` registers that talk to the AXI4-Lite master.
 
@@ -480,6 +504,9 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
+The slice's port registers lie within 12.9 ps of their mean (run 10), and
+the top's registers all lie within 18 ps of each other after the tree (run
+12).
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
 shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
 out.
@@ -539,6 +566,46 @@ so they need no exception. In mode func ``scan_en`` is held at 0 by case
 analysis, and ``test_mode``, which nothing in the slice reads, takes the
 plain input budget.
 
+Layout results
+==============
+
+The slice is routed and signed off from its scan-stitched placement (run
+10). The top is built on the routed slice's views through its clock tree
+and repair (run 12), and its first global route stops on the overflow at the
+writer pins, so the top is neither routed nor signed off.
+
+.. list-table:: Slice sign-off (run 10) and top after the tree (run 12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``fba_slice``
+     - ``fba_top``
+   * - setup slack, SS
+     - +67.5 ps
+     - +14.0 ps (placement wires)
+   * - hold slack
+     - +8.1 ps (FF)
+     - +18.8 ps (SS), +10.0 ps (FF)
+   * - router markers
+     - 0
+     - not routed
+   * - routing, LVS and DRC checks
+     - pass
+     - not run
+   * - static IR drop, VDD and VSS
+     - 0.32% and 0.46% (limit 1%)
+     - not run (limit 2%)
+   * - power
+     - 56.9 mW
+     - not run
+
+The top's placed setup slack is +63.9 ps (run 12). The slice's sign-off
+ends FAIL on one check alone, the netlist simulation of ``core_reset``
+from one random start, where ``ERROR`` bit 0 reads 0 after the core reset instead of 1.
+The RTL shows the same from some random starts, and the cause is under
+investigation.
+
 Throughput sizing
 =================
 
@@ -586,29 +653,24 @@ At one allocation every 4 cycles the loop needs 124 / 4 = 31 entries, so
 ``INFLIGHT_ENTRIES`` is 32. With one-sector tiles alone the lane wait is
 near zero and 24 entries would do, but mixed sizes are normal traffic.
 
-.. list-table:: Measured write rate and lane wait
+.. list-table:: Measured write rate (``workload``, run 12's bench check)
    :header-rows: 1
-   :widths: 46 20 34
+   :widths: 60 40
 
-   * - traffic
-     - result
-     - run
-   * - one-sector tiles, 80-cycle responses
-     - 100% writer rate
-     - write path smoke test with the real credit loop, 2026-12-20
-   * - mixed sizes, 80-cycle responses
-     - 89% to 91% writer rate
-     - the same
-   * - worst lane wait for ``u_slice_0``
-     - about 200 cycles
-     - the same
-   * - ``workload`` (one-sector, solid and mixed tiles)
-     - ``write_rate_pct`` 97
-     - first bench run on the RTL, 2026-12-20
+   * - traffic, 80-cycle responses
+     - writer rate
+   * - one-sector and solid tiles
+     - 100%, 100%
+   * - one-sector tiles with lookups on both readers
+     - 100%, 100%
+   * - mixed sizes
+     - 96%, 97%
 
-The lane wait of about 200 cycles against the budget of 32, and the mixed
-size rate under 100%, are open items. A run record of the measured loop per
-column is still to be written.
+Since the lane choice puts a local burst on the lane that through traffic
+leaves idle, the entry loop is 95 to 99 cycles in every slice, within the
+budget of 124 (``workload`` on the RTL of commit ``1093a7e``). Mixed sizes stay under 100% because a column
+streams one long burst at a time, and this is an open item. No run record
+of the loop per column has been written.
 
 Read list
 ---------
@@ -650,8 +712,8 @@ A reader in raster order gives each slice one lookup every 8 cycles, so a
 reader needs 12 entries a slice for one-sector bodies and 16 for 32-sector
 bodies. ``READ_LIST_DEPTH`` is therefore 16. With large bodies the sector
 port, at one beat a cycle, limits a reader before its read lists do. The
-``workload`` run of the first bench run on the RTL (2026-12-20) measured
-``lookup_rate_pct`` 100 with 80-cycle reads.
+``workload`` run measures ``lookup_rate_pct`` 100 with 80-cycle reads (run
+12's bench check).
 
 Header lookup latency
 ---------------------
@@ -689,10 +751,9 @@ A lookup takes 4 cycles in the slice and 7 cycles from port to port when it
 meets no queue and no write in flight to its tile. Commits holding the SRAM
 port can delay it by up to 3 more cycles (a commit write that cannot be
 postponed, then a commit that has waited 2 cycles), which gives 10 cycles,
-exactly the limit. The earlier count of 9 allowed one cycle less. The first
-bench run on the RTL (2026-12-20) measured 7 cycles without contention in
-the ``latency`` run, and 9 with commits in the same slices in both the
-``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9).
+exactly the limit. Run 12's bench check measures 7 cycles without
+contention in the ``latency`` run, and 9 with commits in the same slices in
+both the ``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9).
 
 Port load
 ---------
@@ -717,8 +778,9 @@ Resets
      - clears
      - keeps
    * - ``core_rst_n``
-     - ``fba_reset_sync`` on ``core_clk``, one register per column stage to
-       the slices, one more register inside each slice
+     - ``fba_reset_sync`` on ``core_clk``, then a distribution register
+       for each top unit and each crossbar column, and the slice's own input
+       register inside each slice
      - the core domain, every slice, the configuration registers, and the
        header store by its 256-cycle clear
      - the AXI4-Lite slave
@@ -741,8 +803,19 @@ path to the synchronous resets in functional timing. A synthesized
 multiplexer had kept a redundant term that passed the port through to every
 synchronous reset.
 
+The distribution registers stand beside their units. The synchronized reset
+had reached about 24,000 flops from the southwest corner in one cycle, which
+made it the top's worst path on global routes (-100.2 ps, run 09). Port
+outputs therefore fall on the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls. A configuration transfer that the AXI4-Lite slave
+holds while the core is in reset is dropped with an OKAY response, so that
+it does not land in the freshly cleared registers.
+
 Every clock-gate enable includes the synchronous reset, so gated registers
-are cleared too. The slices leave reset up to four cycles apart, which no
+are cleared too. The writer port's clock gates are enabled from the port's
+own load decision rather than from ``wr_valid``, because a gate driving 302
+registers is clocked well ahead of them and the pin's valid arrived too late
+(run 12). The slices leave reset up to four cycles apart, which no
 port shows because every ready waits for the clear to end in all slices.
 
 Test
@@ -754,7 +827,8 @@ top's segment k and then through the four chains of ``u_slice_k``. The top's
 flops go to the segment of the nearest slice. Clock gates are
 ``fba_clock_gate`` wrappers with SE on ``scan_en``, on the 256-bit pipeline
 registers, the in-flight entries, the header registers and the configuration
-registers. The flow does not stitch the chains yet.
+registers. The flow stitches the chains by location. Only the eight reset
+synchronizer flops stay off the chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -765,11 +839,16 @@ registers. The flow does not stitch the chains yet.
      - length
    * - ``fba_slice``
      - 4
-     - about 1,140 flops each (4,564 flops, first synthesis of the slice,
-       flow run of 2026-12-20)
+     - 1,154 flops each
    * - ``fba_top``
      - 8
-     - the 4,564 flops of one slice plus one eighth of the top's flops
+     - about 7,640 flops each, top segment k and then the four chains of
+       ``u_slice_k``
+
+The scan shift simulation passes through every chain at 5.0 ns at both
+levels and fails on a netlist with one broken link. The four-state check
+finds every control output known 8 cycles after reset. ``scan_out`` is
+false-pathed in mode func, where nothing samples it.
 
 Ordering models
 ===============
@@ -805,22 +884,13 @@ At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's
 workload.
 
-.. list-table:: Expected slice power at full rate (estimate)
-   :header-rows: 1
-   :widths: 50 30 20
+The slice's sign-off gives 56.9 mW (run 10), against an estimate of about
+35 mW (25 mW for the five SRAMs at the specification's 5 mW each, and about
+10 mW for cells and clock). The eight slices therefore draw about 650 mA at
+0.7 V through the top's grid.
 
-   * - part
-     - basis
-     - mW
-   * - five SRAM macros
-     - 5 mW each, the specification's rule
-     - 25
-   * - cells and clock
-     - 14,515 cells, 4,564 of them flops
-     - about 10
-   * - slice
-     -
-     - about 35
-
-The eight slices then draw about 400 mA at 0.7 V through the top's grid.
-The slice's power run replaces this estimate.
+Each SRAM in the slice has a grid of its own, with M5 straps 0.216 um wide
+in pairs every 1.62 um, and the logic straps are 2.7 um apart. The slice's
+static drop is 0.32% on VDD and 0.46% on VSS (run 10). These figures rest on
+the SRAMs' typical-only Liberty and the 5 mW rule, so they are estimates.
+The top's IR drop has not been run.
