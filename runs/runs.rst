@@ -10,61 +10,67 @@ without macros. RTL names the commit and the first 12 digits of the SHA-256 of t
 files, as ``reports/rtl_state.txt`` gives them; "+ 1 file" is one changed file in ``rtl/`` beside
 the commit. n.r. is a figure that the run did not record.
 
-===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
-Run  Level  Stage reached                               WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC         Cell area (um2)  RTL
-===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
-01   slice  detailed placement                          0 (+53.7)   0          n.r.       0.099     not routed  n.r.             working tree, no digest
-01   top    detailed placement                          -137.9      -37,030.2  n.r.       0.099     not routed  n.r.             working tree, no digest
-02   top    detailed placement, floorplan check failed  0 (+87.8)   0          +7.8       n.r.      not routed  17,470.6         working tree, no digest
-03   top    detailed placement                          -24.5       -41.6      +6.7       n.r.      not routed  18,263.6         working tree, no digest
-04   slice  detailed placement                          0 (+107.0)  0          +10.0      n.r.      not routed  n.r.             working tree, no digest
-04   top    detailed placement                          0 (+49.0)   0          +6.4       n.r.      not routed  n.r.             working tree, no digest
-05   slice  detailed placement                          0 (+98.0)   0          +11.2      0.0988    not routed  2,913.6          e5b27ae + 1 file, a79f42f10c93
-05   top    detailed placement                          0 (+63.6)   0          +7.5       0.0995    not routed  17,975.1         e5b27ae + 1 file, 510eb7417d23
-06   top    detailed placement, pins on M7 alone        0 (+4.7)    0          +6.1       n.r.      not routed  n.r.             8c8378a, 57450d1d69a3
-06   top    global route, pins on M7 alone              -141.0      -10,074.2  +6.1       0 edges   not routed  n.r.             8c8378a, 57450d1d69a3
-06   top    detailed placement                          0 (+18.6)   0          +5.6       0.0989    not routed  18,041.8         8c8378a, 57450d1d69a3
-06   top    global route                                -80.8       -3,126.0   +5.8       0 edges   not routed  18,041.8         8c8378a, 57450d1d69a3
-07   top    detailed placement, before                  0 (+46.4)   0          +7.6       0.0992    not routed  17,691.0         1093a7e, a1e471035698
-07   top    global route, before                        -73.2       -3,423.5   +7.9       0 edges   not routed  17,691.0         1093a7e, a1e471035698
-07   top    detailed placement                          0 (+39.2)   0          +7.8       0.0999    not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
-07   top    global route                                -70.7       -1,821.4   +7.9       0 edges   not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
-08   slice  clock tree                                  0 (+17.0)   0          +10.2      n.r.      not routed  3,275.7          058cbe7, 96794b2f6a17
-08   slice  detailed route                              0 (+44.0)   0          +9.9       0 edges   44          3,320.2          058cbe7, 96794b2f6a17
-08   slice  clock tree, scan stitched                   0 (+30.6)   0          +9.9       n.r.      not routed  3,438.3          9ac3773 + 1 file, f9cb07503671
-08   slice  detailed route, scan stitched               0 (+36.9)   0          +7.0       0 edges   44          3,489.8          9ac3773 + 1 file, f9cb07503671
-08   slice  detailed route, trial pins off the straps   0 (+61.9)   0          +8.3       0 edges   0           3,424.2          9ac3773, 730939a026dc
-09   top    detailed placement, before                  0 (+36.1)   0          +8.1       n.r.      not routed  18,673.5         f147274, a0580e1923c7
-09   top    global route, before                        -81.3       -2,454.2   +8.1       n.r.      not routed  18,673.5         f147274, a0580e1923c7
-09   top    detailed placement                          0 (+30.1)   0          +8.0       n.r.      not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
-09   top    global route                                -100.2      -374.9     +8.0       104       not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
-10   slice  detailed route, pins off the straps         0 (+57.6)   0          +8.8       0 edges   0           3,439.2          9ac3773 + 1 file, f9cb07503671
-10   slice  detailed route, logic straps every 2.7 um   0 (+68.1)   0          +8.1       0 edges   0           3,457.5          9ac3773 + 1 file, f9cb07503671
-11   top    clock tree, placement A                     -1.4        -1.4       +10.0      n.r.      not routed  19,589.9         a2de2c4, 8e15cbe7b965
-11   top    global route, repaired, placement A         -89.3       n.r.       n.r.       441 edges not routed  n.r.             a2de2c4, 8e15cbe7b965
-11   top    clock tree, placement B                     -92.4       -493.0     +10.0      n.r.      not routed  19,342.8         a2de2c4, 8e15cbe7b965
-11   top    global route, repaired, placement B         -137.9      -41,329.9  +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
-11   top    clock tree, placement C                     -38.7       -146.2     +10.0      n.r.      not routed  19,475.2         a2de2c4, 8e15cbe7b965
-11   top    global route, repaired, placement C         -42.6       -58.1      +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
-11   top    clock tree, placement D                     -37.8       -288.9     +7.6       n.r.      not routed  19,655.6         a2de2c4, 8e15cbe7b965
-11   top    global route, repaired, placement D         -9.9        -13.2      +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
-11   top    detailed route trial, placement D           -39.8       -59.2      -0.7       0 edges   267         21,147.7         a2de2c4, 8e15cbe7b965
-11   top    clock tree, placement E                     0 (+0.2)    0          +10.0      n.r.      not routed  19,297.7         a2de2c4, 8e15cbe7b965
-11   top    global route, repaired, placement E         0 (+3.2)    0          +10.0      0 edges   not routed  n.r.             a2de2c4, 8e15cbe7b965
-11   top    detailed route trial, placement E           0 (+14.2)   0          +1.8       0 edges   419         20,749.5         a2de2c4, 8e15cbe7b965
-12   top    detailed placement                          0 (+63.9)   0          +7.8       0.0992    not routed  19,115.8         42119f2 + 2 files, 4a1b4fa1dd44
-12   top    clock tree                                  0 (+14.0)   0          +10.0      n.r.      not routed  19,496.0         42119f2 + 2 files, 4a1b4fa1dd44
-12   top    global route, stopped (GRT-0116)            n.r.        n.r.       n.r.       244 edges not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
-===  =====  ==========================================  ==========  =========  =========  ========  ==========  ===============  ==============================
+===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
+Run  Level  Stage reached                               WNS (ps)    TNS (ps)   Hold (ps)  Overflow   DRC         Cell area (um2)  RTL
+===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
+01   slice  detailed placement                          0 (+53.7)   0          n.r.       0.099      not routed  n.r.             working tree, no digest
+01   top    detailed placement                          -137.9      -37,030.2  n.r.       0.099      not routed  n.r.             working tree, no digest
+02   top    detailed placement, floorplan check failed  0 (+87.8)   0          +7.8       n.r.       not routed  17,470.6         working tree, no digest
+03   top    detailed placement                          -24.5       -41.6      +6.7       n.r.       not routed  18,263.6         working tree, no digest
+04   slice  detailed placement                          0 (+107.0)  0          +10.0      n.r.       not routed  n.r.             working tree, no digest
+04   top    detailed placement                          0 (+49.0)   0          +6.4       n.r.       not routed  n.r.             working tree, no digest
+05   slice  detailed placement                          0 (+98.0)   0          +11.2      0.0988     not routed  2,913.6          e5b27ae + 1 file, a79f42f10c93
+05   top    detailed placement                          0 (+63.6)   0          +7.5       0.0995     not routed  17,975.1         e5b27ae + 1 file, 510eb7417d23
+06   top    detailed placement, pins on M7 alone        0 (+4.7)    0          +6.1       n.r.       not routed  n.r.             8c8378a, 57450d1d69a3
+06   top    global route, pins on M7 alone              -141.0      -10,074.2  +6.1       0 edges    not routed  n.r.             8c8378a, 57450d1d69a3
+06   top    detailed placement                          0 (+18.6)   0          +5.6       0.0989     not routed  18,041.8         8c8378a, 57450d1d69a3
+06   top    global route                                -80.8       -3,126.0   +5.8       0 edges    not routed  18,041.8         8c8378a, 57450d1d69a3
+07   top    detailed placement, before                  0 (+46.4)   0          +7.6       0.0992     not routed  17,691.0         1093a7e, a1e471035698
+07   top    global route, before                        -73.2       -3,423.5   +7.9       0 edges    not routed  17,691.0         1093a7e, a1e471035698
+07   top    detailed placement                          0 (+39.2)   0          +7.8       0.0999     not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
+07   top    global route                                -70.7       -1,821.4   +7.9       0 edges    not routed  17,864.8         1093a7e + 4 files, a22d138c01b6
+08   slice  clock tree                                  0 (+17.0)   0          +10.2      n.r.       not routed  3,275.7          058cbe7, 96794b2f6a17
+08   slice  detailed route                              0 (+44.0)   0          +9.9       0 edges    44          3,320.2          058cbe7, 96794b2f6a17
+08   slice  clock tree, scan stitched                   0 (+30.6)   0          +9.9       n.r.       not routed  3,438.3          9ac3773 + 1 file, f9cb07503671
+08   slice  detailed route, scan stitched               0 (+36.9)   0          +7.0       0 edges    44          3,489.8          9ac3773 + 1 file, f9cb07503671
+08   slice  detailed route, trial pins off the straps   0 (+61.9)   0          +8.3       0 edges    0           3,424.2          9ac3773, 730939a026dc
+09   top    detailed placement, before                  0 (+36.1)   0          +8.1       n.r.       not routed  18,673.5         f147274, a0580e1923c7
+09   top    global route, before                        -81.3       -2,454.2   +8.1       n.r.       not routed  18,673.5         f147274, a0580e1923c7
+09   top    detailed placement                          0 (+30.1)   0          +8.0       n.r.       not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
+09   top    global route                                -100.2      -374.9     +8.0       104        not routed  18,296.1         9ac3773 + 1 file, dc5ce4de8980
+10   slice  detailed route, pins off the straps         0 (+57.6)   0          +8.8       0 edges    0           3,439.2          9ac3773 + 1 file, f9cb07503671
+10   slice  detailed route, logic straps every 2.7 um   0 (+68.1)   0          +8.1       0 edges    0           3,457.5          9ac3773 + 1 file, f9cb07503671
+11   top    clock tree, placement A                     -1.4        -1.4       +10.0      n.r.       not routed  19,589.9         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement A         -89.3       n.r.       n.r.       441 edges  not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement B                     -92.4       -493.0     +10.0      n.r.       not routed  19,342.8         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement B         -137.9      -41,329.9  +10.0      0 edges    not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement C                     -38.7       -146.2     +10.0      n.r.       not routed  19,475.2         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement C         -42.6       -58.1      +10.0      0 edges    not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement D                     -37.8       -288.9     +7.6       n.r.       not routed  19,655.6         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement D         -9.9        -13.2      +10.0      0 edges    not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    detailed route trial, placement D           -39.8       -59.2      -0.7       0 edges    267         21,147.7         a2de2c4, 8e15cbe7b965
+11   top    clock tree, placement E                     0 (+0.2)    0          +10.0      n.r.       not routed  19,297.7         a2de2c4, 8e15cbe7b965
+11   top    global route, repaired, placement E         0 (+3.2)    0          +10.0      0 edges    not routed  n.r.             a2de2c4, 8e15cbe7b965
+11   top    detailed route trial, placement E           0 (+14.2)   0          +1.8       0 edges    419         20,749.5         a2de2c4, 8e15cbe7b965
+12   top    detailed placement                          0 (+63.9)   0          +7.8       0.0992     not routed  19,115.8         42119f2 + 2 files, 4a1b4fa1dd44
+12   top    clock tree                                  0 (+14.0)   0          +10.0      n.r.       not routed  19,496.0         42119f2 + 2 files, 4a1b4fa1dd44
+12   top    global route, stopped (GRT-0116)            n.r.        n.r.       n.r.       244 edges  not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+13   top    clock tree, M5 pins (A)                     0 (+3.7)    0          +9.9       n.r.       not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+13   top    global route, stopped (GRT-0116), A         n.r.        n.r.       n.r.       67 edges   not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+13   top    detailed placement, M5 pins, wide wr (B)    0 (+59.5)   0          +8.4       0.0991     not routed  18,935.8         42119f2 + 2 files, 4a1b4fa1dd44
+13   top    global route before the tree, B             -60.0       -787.5     +8.6       200 edges  not routed  18,935.8         42119f2 + 2 files, 4a1b4fa1dd44
+13   top    clock tree, B                               0 (+4.3)    0          +10.0      n.r.       not routed  19,601.0         42119f2 + 2 files, 4a1b4fa1dd44
+13   top    global route, stopped (GRT-0116), B         n.r.        n.r.       n.r.       65 edges   not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
 ``04_repair_after_legalization.rst`` (runs 04 and 05), ``06_top_pins_and_global_route.rst``,
 ``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst``, ``09_fabric_timing.rst``,
 ``10_slice_pins_and_grid.rst``, ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
-its detailed route trials read a copy of the slice LEF and are no flow runs) and
-``12_top_route.rst``.
+its detailed route trials read a copy of the slice LEF and are no flow runs), ``12_top_route.rst``
+and ``13_top_pins_on_m5.rst`` (pin variants A and B).
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08, 10, 11 and 12 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08 and 10 to 13 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 
@@ -104,4 +110,7 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 11   top    134,760         6.8%        38.9%        detailed route trial, E
 12   top    110,715         6.9%        35.9%
 12   top    127,247         6.7%        36.6%        clock tree
+13   top    125,085         4.1%        36.0%        clock tree, A
+13   top    109,882         6.6%        35.5%        B
+13   top    128,046         4.5%        36.8%        clock tree, B
 ===  =====  ==============  ==========  ===========  ================

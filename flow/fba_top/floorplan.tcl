@@ -110,16 +110,21 @@ proc floorplan_channels {} {
   puts "edge strips: rows above and below the slice array blocked for global placement"
 }
 
-# Pins by interface and edge: writers north over the two middle columns, readers south at the
-# centre channel, sector returns south under the east column, fabric east, and the clock, resets,
-# AXI4-Lite and test ports south under the west column
+# Pins by interface and edge: writers north from the middle of the west column to the middle of
+# the east one, readers south at the centre channel, sector returns south under the east column,
+# fabric east, and the clock, resets, AXI4-Lite and test ports south under the west column
 proc floorplan_pins {} {
-  global column_x slice_width column_gap die_width die_height
+  global column_x slice_width column_gap die_width die_height pin_hor_layers pin_ver_layers
   set centre [expr {[lindex $column_x 2] - $column_gap / 2}]
   set east_start [expr {[lindex $column_x 3] + $slice_width}]
   set west_end [lindex $column_x 0]
+
+  # Spread the writer pins over all four columns, so that the edge strip over the west end of
+  # column 1 carries fewer of their wires
+  set writer_west [expr {[lindex $column_x 0] + $slice_width / 2}]
+  set writer_east [expr {[lindex $column_x 3] + $slice_width / 2}]
   set groups [list \
-    {wr*} [format "top:%.3f-%.3f" [lindex $column_x 1] [expr {[lindex $column_x 2] + $slice_width}]] \
+    {wr*} [format "top:%.3f-%.3f" $writer_west $writer_east] \
     {rd*_req_* rd*_hdr*} [format "bottom:%.3f-%.3f" [expr {$centre - 25}] [expr {$centre + 25}]] \
     {rd*_sec_*} [format "bottom:%.3f-%.3f" $east_start [expr {$die_width - 2}]] \
     {m0_axi_* m1_axi_*} [format "right:2-%.3f" [expr {$die_height - 2}]] \
@@ -139,24 +144,30 @@ proc floorplan_pins {} {
   if {$total != [llength [get_ports *]]} {
     flow_fail "pin groups hold $total of [llength [get_ports *]] ports"
   }
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1 {*}[strap_exclusions]
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1 {*}[strap_exclusions]
 }
 
-# Keep the pins off the strap pairs that the grid runs to the die edges, and off their via stacks:
-# M5 and M7 on the north and south edges, M6 on the east edge. The pins are placed before the
-# grid, so the pairs are found from the grid's own settings.
+# Keep the pins off the strap pairs that the grid runs to the die edges, and off their via stacks,
+# on the edges' own pin layers: M5 and M7 on the north and south edges, M6 on the east edge. The
+# pins are placed before the grid, so the pairs are found from the grid's own settings.
 proc strap_exclusions {} {
-  global straps strap_clearance die_width die_height
+  global straps strap_clearance die_width die_height pin_hor_layers pin_ver_layers
   set exclusions {}
   set tech [ord::get_db_tech]
 
   # The exclusions bound the pins' centres, so widen them by half the widest pin
   set pin_width 0
-  foreach layer {M4 M5 M6 M7} {
+  foreach layer [concat $pin_hor_layers $pin_ver_layers] {
     set pin_width [expr {max($pin_width, [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]])}]
   }
   set margin [expr {$strap_clearance + $pin_width / 2}]
-  foreach {layer edges length} [list M5 {top bottom} $die_width M7 {top bottom} $die_width M6 {right} $die_height] {
+  foreach {layer edges length pin_layers} [list M5 {top bottom} $die_width $pin_ver_layers \
+    M7 {top bottom} $die_width $pin_ver_layers M6 {right} $die_height $pin_hor_layers] {
+    # Skip a strap layer that carries no pins on its edges
+    if {$layer ni $pin_layers} {
+      puts "pins: no $layer pins on the [join $edges { and }] edges, so no $layer exclusions"
+      continue
+    }
     lassign [dict get $straps $layer] width spacing pitch offset
     set pair_width [expr {2 * $width + $spacing}]
     set pairs 0

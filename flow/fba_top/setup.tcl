@@ -33,6 +33,13 @@ set straps {
 # Pins keep this clearance from each strap pair and its via stacks
 set strap_clearance 0.15
 
+# Pin layers of the north and south edges and of the east and west edges. A pin exclusion holds
+# for every layer of its edge, so each strap layer that an edge's pins use takes its pairs from the
+# whole edge. The north and south pins stand on M5 alone, which leaves the M5 pairs (about 12% of
+# the edge) where M5 and M7 together took about 29%.
+set pin_ver_layers {M5}
+set pin_hor_layers {M4 M6}
+
 # Rows, taps and supplies
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 20
