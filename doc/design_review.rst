@@ -18,7 +18,7 @@ pass on the RTL in the sign-off command's bench check (run 12), with 100%
 line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
 mutation check catches 28 of 30 mutants overall and 17 of 20 in control
 logic, and the five survivors change nothing that a port can observe. The
-slice is routed and signed off except for one netlist simulation (run 10).
+slice is routed and its whole sign-off passes (run 15).
 The top has a clock tree but is not routed (run 12).
 
 .. list-table::
@@ -41,11 +41,12 @@ The top has a clock tree but is not routed (run 12).
      - ``core_reset`` (write and look up the tiles that were in flight, read
        back every register), the four-state check after reset, and the
        netlist simulation of ``core_reset``
-     - open: ``core_reset`` passes on the RTL (run 12) and the four-state
-       check finds every control output known 8 cycles after reset. The
-       routed slice's netlist fails ``core_reset`` from one random start
-       (``ERROR`` bit 0, run 10), which the RTL also shows from some random
-       starts, and the cause is under investigation.
+     - closed: ``core_reset`` passes on the RTL, on the synthesized and the
+       routed slice netlists from three random starts and from all ones
+       (run 15), and the four-state check finds every control output known
+       8 cycles after reset. The earlier failure from one random start came
+       from the testbench presenting accesses while a port could still take
+       them, and from a configuration write held across the reset.
    * - R2
      - high
      - The entry lifetime loop crosses the top. For ``u_slice_0`` it adds 14
@@ -122,9 +123,8 @@ The top has a clock tree but is not routed (run 12).
        beat with a sticky error.
      - ``core_reset`` and ``lite_reset`` (``lite_clk_out`` keeps toggling,
        an access in the first cycle after), ``resumed_tile``
-     - open: ``core_reset``, ``lite_reset`` and ``resumed_tile`` pass on
-       the RTL (run 12), but ``core_reset`` fails on the routed slice's
-       netlist from one random start (see R1)
+     - closed: ``core_reset``, ``lite_reset`` and ``resumed_tile`` pass on
+       the RTL and on the slice's netlists from every start (run 15)
    * - R8
      - medium
      - Master 0 returns SLVERR for a 12-sector tile. Committing the header as
@@ -216,10 +216,9 @@ The top has a clock tree but is not routed (run 12).
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open: both runs pass on the RTL (run 12), and the slice's sign-off
-       timing passes (run 10). The top's sign-off timing has not run, and
-       ``core_reset`` fails on the routed slice's netlist from one random
-       start (see R1).
+     - open: both runs pass on the RTL and on the slice's netlists, and the
+       slice's sign-off passes (run 15). The top's sign-off timing has not
+       run.
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat

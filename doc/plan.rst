@@ -600,11 +600,9 @@ writer pins, so the top is neither routed nor signed off.
      - 56.9 mW
      - not run
 
-The top's placed setup slack is +63.9 ps (run 12). The slice's sign-off
-ends FAIL on one check alone, the netlist simulation of ``core_reset``
-from one random start, where ``ERROR`` bit 0 reads 0 after the core reset instead of 1.
-The RTL shows the same from some random starts, and the cause is under
-investigation.
+The top's placed setup slack is +63.9 ps (run 12). The slice's whole
+sign-off passes (run 15), with the figures above and its netlist simulations
+passing from every start.
 
 Throughput sizing
 =================

@@ -22,11 +22,11 @@ the one that last changed this file.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | flow run 10 |
-| slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | flow run 10 |
+| slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | flow runs 10, 15 |
+| slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | flow runs 10, 15 |
 | top setup after the clock tree, slow corner | 0.909 ns | +14.0 ps | flow run 12 |
 | top hold after the clock tree, slow and fast corners | 0 | +18.8 ps, +10.0 ps | flow run 12 |
-| top on routed wires | 0.909 ns | not routed: first global route overflows on 244 edges | flow run 12 |
+| top on routed wires | 0.909 ns | not routed: first global route after the tree is short on 65 edges | flow run 13 |
 | clock insertion | at most 600 ps | slice 175 ps inside (budget 210); top flops 506 to 524 ps; slice clock pins at most 315 ps | flow runs 10, 12 |
 | clock skew across top and slices | at most 100 ps | 79.8 ps estimated flat from the slice's timing view; not measured on a routed top | flow run 12 |
 | slice cells | about 24,000 (estimate) | 14,515 at first synthesis, 14,765 at run 06 | flow runs 01, 06 |
@@ -46,14 +46,15 @@ the one that last changed this file.
 Closed: the RTL at full size (eight slices, 40 SRAM macros) with scan ports, the testbench with
 its reference model (twelve runs, all passing, also from random starts), the protocol models, the
 constraints by level and mode, scan stitching with a shift simulation through every chain, the
-four-state check, the slice from synthesis to GDS and its views by corner, and the top through its
-clock tree on the routed slice's views.
+four-state check, and the top through its clock tree on the routed slice's views. The slice is
+signed off: its whole sign-off gives SIGNOFF PASS on the routed database (run 15, excerpt in
+`runs/15_slice_signoff.rst`).
 
 Open: the top is far over its size estimate; the write rate with mixed tile sizes is 96 to 97%;
 the top's global route overflows at the writer pins since the pins keep clear of the supply
-straps, so the top is not routed and has no GDS, flat timing or IR drop yet; the slice's whole
-sign-off last failed only its gate-level simulation of `core_reset` from one random start.
-`signoff/pending` lists each open item of the sign-off command with its figure.
+straps, so the top is not routed and has no GDS, flat timing or IR drop yet, and its whole
+sign-off has not been run. `signoff/pending` lists each open item of the sign-off command with its
+figure; it is empty, since the slice passes and the top has not been judged.
 
 ## Building and testing
 
