@@ -61,6 +61,10 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 13   top    global route before the tree, B             -60.0       -787.5     +8.6       200 edges  not routed  18,935.8         42119f2 + 2 files, 4a1b4fa1dd44
 13   top    clock tree, B                               0 (+4.3)    0          +10.0      n.r.       not routed  19,601.0         42119f2 + 2 files, 4a1b4fa1dd44
 13   top    global route, stopped (GRT-0116), B         n.r.        n.r.       n.r.       65 edges   not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+14   top    detailed placement, edge strips blocked     0 (+21.2)   0          +8.5       0.0995     not routed  18,016.1         42119f2 + 2 files, 4a1b4fa1dd44
+14   top    clock tree, edge strips blocked             -24.5       -211.4     +10.0      n.r.       not routed  19,511.1         42119f2 + 2 files, 4a1b4fa1dd44
+14   top    global route, repaired, edge strips         0 (+13.7)   0          +10.0      0 edges    not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
+14   top    detailed route, edge strips                 0 (+29.9)   0          +6.2       0 edges    48          21,208.6         42119f2 + 2 files, 4a1b4fa1dd44
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -68,9 +72,9 @@ Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_ch
 ``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst``, ``09_fabric_timing.rst``,
 ``10_slice_pins_and_grid.rst``, ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
 its detailed route trials read a copy of the slice LEF and are no flow runs), ``12_top_route.rst``
-and ``13_top_pins_on_m5.rst`` (pin variants A and B).
+``13_top_pins_on_m5.rst`` (pin variants A and B), ``14_top_edge_strips_blocked.rst`` and ``15_slice_signoff.rst``.
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08 and 10 to 13 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08 and 10 to 14 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 
@@ -113,4 +117,7 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 13   top    125,085         4.1%        36.0%        clock tree, A
 13   top    109,882         6.6%        35.5%        B
 13   top    128,046         4.5%        36.8%        clock tree, B
+14   top    108,535         3.8%        36.0%        edge strips blocked
+14   top    128,325         4.5%        39.0%        clock tree, edge strips blocked
+14   top    140,373         7.0%        42.4%        detailed route, edge strips blocked
 ===  =====  ==============  ==========  ===========  ================

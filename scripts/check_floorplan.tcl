@@ -256,12 +256,12 @@ if {$level eq "fba_slice"} {
 
   # Pins by interface and edge
   set columns [lsort -integer -index 0 $north]
-  set column_1 [um [lindex $columns 1 0]]
-  set column_2_end [um [lindex $columns 2 1]]
   set east_column [um [lindex $columns 3 1]]
   set west_column [um [lindex $columns 0 0]]
   set centre [expr {([um [lindex $columns 1 1]] + [um [lindex $columns 2 0]]) / 2}]
-  check_pins writers {wr*} north $column_1 $column_2_end
+  set column_0_middle [expr {([um [lindex $columns 0 0]] + [um [lindex $columns 0 1]]) / 2}]
+  set column_3_middle [expr {([um [lindex $columns 3 0]] + [um [lindex $columns 3 1]]) / 2}]
+  check_pins writers {wr*} north $column_0_middle $column_3_middle
   check_pins readers {rd*_req_* rd*_hdr*} south [expr {$centre - 30}] [expr {$centre + 30}]
   check_pins sectors {rd*_sec_*} south $east_column [um [$die xMax]]
   check_pins fabric {m0_axi_* m1_axi_*} east 0 [um [$die yMax]]

@@ -96,18 +96,81 @@ proc floorplan_channels {} {
   }
   puts "column gaps: removed $rows row pieces and $cells taps, and blocked [llength $::column_gaps] gaps"
 
-  # Keep global placement out of the rows between the slice rows and the north and south edges.
-  # Left open, they drew the writer and reader port registers toward their pins, away from the
-  # spine, and these 5 um strips overflowed at the global route once the clock tree and repairs
-  # were in. The blockage is soft, so the taps stay and the port buffers still find room there.
-  set x0 [ord::microns_to_dbu [lindex $column_x 0]]
-  set x1 [ord::microns_to_dbu [expr {[lindex $column_x 3] + $slice_width}]]
-  foreach strip [list [list 0 $south_y] [list [expr {$north_y + $slice_height}] $die_height]] {
-    lassign [lmap value $strip {ord::microns_to_dbu $value}] y0 y1
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
+  floorplan_edge_strips
+}
+
+# Keep every cell out of the strips between the slice rows and the north and south edges, so that
+# the writer and reader wires drop over the slices to the spine. A soft blockage there kept global
+# placement out, but repair and legalization still put buffers in the strips, whose wires then ran
+# along them and overflowed the north strip where it meets the column 1 gap. Find the strips from
+# the placed slices, cut their rows and taps away as in the column gaps, and block them.
+proc floorplan_edge_strips {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set x0 [$die xMax]
+  set x1 [$die xMin]
+  set north_top [$die yMin]
+  set south_bottom [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fba_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    if {[$box yMin] > $middle} {
+      set north_top [expr {max($north_top, [$box yMax])}]
+    } else {
+      set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    }
   }
-  puts "edge strips: rows above and below the slice array blocked for global placement"
+  set strips [list [list $x0 $north_top $x1 [$die yMax]] [list $x0 [$die yMin] $x1 $south_bottom]]
+  set removed 0
+  set cut 0
+  set cells 0
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $sy0 || [$box yMax] > $sy1 || [$box xMax] <= $sx0 || [$box xMin] >= $sx1} {
+        continue
+      }
+      # Keep the pieces of a row that reach past the strip, on whole sites
+      set site [$row getSite]
+      set pitch [$row getSpacing]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set direction [$row getDirection]
+      set west_sites [expr {($sx0 - [$box xMin]) / $pitch}]
+      set east_start [expr {[$box xMin] + (($sx1 - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+      set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
+      odb::dbRow_destroy $row
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient $direction $west_sites $pitch
+      }
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient $direction $east_sites $pitch
+      }
+      if {$west_sites > 0 || $east_sites > 0} {
+        incr cut
+      } else {
+        incr removed
+      }
+    }
+    # Remove the taps that reach into the strip, which are the only cells placed yet
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getName] eq $::tap_cell
+          && [$box xMax] > $sx0 && [$box xMin] < $sx1 && [$box yMax] > $sy0 && [$box yMin] < $sy1} {
+        odb::dbInst_destroy $inst
+        incr cells
+      }
+    }
+    odb::dbBlockage_create $block $sx0 $sy0 $sx1 $sy1
+  }
+  puts [format "edge strips: removed %d row pieces, cut %d rows and removed %d taps over x = %.3f to %.3f um, and blocked both strips" \
+    $removed $cut $cells [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
 }
 
 # Pins by interface and edge: writers north from the middle of the west column to the middle of
