@@ -26,9 +26,9 @@ the one that last changed this file.
 | slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | flow runs 10, 15 |
 | top setup after the clock tree, slow corner | 0.909 ns | +14.0 ps | flow run 12 |
 | top hold after the clock tree, slow and fast corners | 0 | +18.8 ps, +10.0 ps | flow run 12 |
-| top on routed wires | 0.909 ns | not routed: first global route after the tree is short on 65 edges | flow run 13 |
-| clock insertion | at most 600 ps | slice 175 ps inside (budget 210); top flops 506 to 524 ps; slice clock pins at most 315 ps | flow runs 10, 12 |
-| clock skew across top and slices | at most 100 ps | 79.8 ps estimated flat from the slice's timing view; not measured on a routed top | flow run 12 |
+| top setup and hold, routed and extracted (flow, not sign-off) | 0.909 ns, 0 | setup +29.9 ps; hold +13.1 ps slow, +6.2 ps fast; 48 router markers left | flow run 14 |
+| clock insertion | at most 600 ps | slice 175 ps inside (budget 210); routed top: top flops 483 to 515 ps, slice clock pins 295 ps | flow runs 10, 14 |
+| clock skew across top and slices | at most 100 ps | 101.6 ps estimated flat on the routed top from the slice's timing view (slow corner), 49.8 ps fast | flow run 14 |
 | slice cells | about 24,000 (estimate) | 14,515 at first synthesis, 14,765 at run 06 | flow runs 01, 06 |
 | top cells | about 17,000 (estimate); size check 51,000 | 88,794 at first synthesis, 84,677 at run 09 | flow runs 01, 09 |
 | slice utilization | 54% | 54.35% at floorplan, 57.0% placed | flow run 10 |
@@ -51,9 +51,8 @@ signed off: its whole sign-off gives SIGNOFF PASS on the routed database (run 15
 `runs/15_slice_signoff.rst`).
 
 Open: the top is far over its size estimate; the write rate with mixed tile sizes is 96 to 97%;
-the top's global route overflows at the writer pins since the pins keep clear of the supply
-straps, so the top is not routed and has no GDS, flat timing or IR drop yet, and its whole
-sign-off has not been run. `signoff/pending` lists each open item of the sign-off command with its
+the routed top still has 48 router markers and an estimated flat skew of 101.6 ps, and has no
+GDS, flat timing with extracted parasitics or IR drop yet; its whole sign-off has not been run. `signoff/pending` lists each open item of the sign-off command with its
 figure; it is empty, since the slice passes and the top has not been judged.
 
 ## Building and testing
