@@ -19,7 +19,7 @@ line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
 mutation check catches 28 of 30 mutants overall and 17 of 20 in control
 logic, and the five survivors change nothing that a port can observe. The
 slice is routed and its whole sign-off passes (run 15).
-The top has a clock tree but is not routed (run 12).
+The top is routed on the slice's views (run 14) but not finished or signed off.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,8 @@ The top has a clock tree but is not routed (run 12).
      - first top global route (overflow and congestion map in a run record)
      - closed: the first top global route (run 06) had no gcell edge over
        capacity, with the spine as its most crowded region. The overflow of
-       run 12 lies in the north edge strip at the writer pins, outside the
-       spine.
+       run 12 lay in the north edge strip at the writer pins, outside the
+       spine, and is gone since the strips hold no cell (run 14).
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -106,10 +106,9 @@ The top has a clock tree but is not routed (run 12).
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open: the top is not routed, so its sign-off timing has not run.
-       After the tree its registers arrive within 506 to 524 ps, with setup
-       +14.0 ps and hold +18.8 and +10.0 ps (SS, FF) on placement wires
-       (run 12). The slice's port registers lie within 12.9 ps of their
+     - open: the top's sign-off timing has not run. On the routed top its
+       registers arrive within 483 to 515 ps, with setup +29.9 ps and hold
+       +13.1 and +6.2 ps (SS, FF) on extracted wires (run 14). The slice's port registers lie within 12.9 ps of their
        mean (run 10).
    * - R7
      - medium

@@ -16,9 +16,9 @@ clocking. What you see at the ports and registers is specified in
 *grenadier-fba integration*.
 
 Figures marked as estimates are derived here, and figures from a run name
-the run in *Runs*. The slice has been routed and signed off (runs 08 and
-10). The top has a clock tree but is not routed (runs 11 and 12), so it has
-no sign-off run yet.
+the run in *Runs*. The slice has been routed and signed off (runs 08, 10
+and 15). The top is routed on the slice's views (run 14) but has no finished
+database or sign-off run yet.
 
 Structure
 =========
@@ -419,9 +419,13 @@ Pins
 Each top pin is kept 0.15 um plus half a pin width clear of every supply
 strap pair that reaches its edge (M5 and M7 on the north and south edges, M6
 on the east edge), and the grid stage fails if any pin is closer. These
-exclusions take about 29% of the north edge. The first global route with
-them (run 12) overflows on 244 gcell edges in the north edge strip at the
-west end of the writer pins, so the writer pin region is an open item.
+exclusions took about 29% of the north edge while the pins stood on M5 and
+M7 (run 12, 244 gcell edges short in the north edge strip). The north and
+south pins are now on M5 alone, the writer pins span the middle of the north
+edge from column 0 to column 3, and the edge strips between the die edge and
+the slice rows hold no cell, so writer nets drop over the slices on M7 to the
+spine; the first global route after the tree then has no edge short (runs 13
+and 14).
 
 The slice's 881 pins sit on its spine edge on M3 and M5, 2 um clear of each
 corner, and each group takes a share of the edge in proportion to its pin
@@ -569,12 +573,12 @@ plain input budget.
 Layout results
 ==============
 
-The slice is routed and signed off from its scan-stitched placement (run
-10). The top is built on the routed slice's views through its clock tree
-and repair (run 12), and its first global route stops on the overflow at the
-writer pins, so the top is neither routed nor signed off.
+The slice is routed and signed off from its scan-stitched placement (runs
+10 and 15). The top is built on the routed slice's views through its clock
+tree, repair and detailed routing (run 14); it is not finished or signed
+off.
 
-.. list-table:: Slice sign-off (run 10) and top after the tree (run 12)
+.. list-table:: Slice sign-off (run 15) and routed top (run 14, flow figures)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -583,13 +587,13 @@ writer pins, so the top is neither routed nor signed off.
      - ``fba_top``
    * - setup slack, SS
      - +67.5 ps
-     - +14.0 ps (placement wires)
+     - +29.9 ps (extracted wires)
    * - hold slack
      - +8.1 ps (FF)
-     - +18.8 ps (SS), +10.0 ps (FF)
+     - +13.1 ps (SS), +6.2 ps (FF)
    * - router markers
      - 0
-     - not routed
+     - 48
    * - routing, LVS and DRC checks
      - pass
      - not run
