@@ -19,8 +19,12 @@ save_stage 9_finish
 write_views 9_finish
 
 # Merge the cells' layouts, and the hardened partitions' own, into the GDS. The kit has no layout
-# for either SRAM, so both stand as empty black boxes under their LEF names.
-set lef_files [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS) $extra_lefs]
+# for either SRAM, so both stand as empty black boxes under their LEF names. Name each LEF by its
+# full path, since the DEF reader looks for a relative one beside the DEF.
+set lef_files {}
+foreach lef [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS) $extra_lefs] {
+  lappend lef_files [file normalize $lef]
+}
 set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 if {[info exists extra_gds]} {
   lappend gds_files {*}$extra_gds

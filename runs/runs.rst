@@ -65,6 +65,7 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 14   top    clock tree, edge strips blocked             -24.5       -211.4     +10.0      n.r.       not routed  19,511.1         42119f2 + 2 files, 4a1b4fa1dd44
 14   top    global route, repaired, edge strips         0 (+13.7)   0          +10.0      0 edges    not routed  n.r.             42119f2 + 2 files, 4a1b4fa1dd44
 14   top    detailed route, edge strips                 0 (+29.9)   0          +6.2       0 edges    48          21,208.6         42119f2 + 2 files, 4a1b4fa1dd44
+16   top    finish, fill and merged GDS                 0 (+29.9)   0          +6.2       0 edges    48          n.r.             42119f2 + 2 files, 4a1b4fa1dd44
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -72,9 +73,9 @@ Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_ch
 ``07_top_timing_rtl.rst``, ``08_slice_clock_tree_and_route.rst``, ``09_fabric_timing.rst``,
 ``10_slice_pins_and_grid.rst``, ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
 its detailed route trials read a copy of the slice LEF and are no flow runs), ``12_top_route.rst``
-``13_top_pins_on_m5.rst`` (pin variants A and B), ``14_top_edge_strips_blocked.rst`` and ``15_slice_signoff.rst``.
+``13_top_pins_on_m5.rst`` (pin variants A and B), ``14_top_edge_strips_blocked.rst``, ``15_slice_signoff.rst`` and ``16_top_finish.rst``.
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08 and 10 to 14 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08, 10 to 14 and 16 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 

@@ -3,7 +3,8 @@ design = "designs/fba_top.json"
 
 [files]
 synth = "build/fba_top/1_synth.v"
-def = "build/fba_top/6_detail_place.def"
+def = "build/fba_top/9_finish.def"
+gds = "build/fba_top/9_finish.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -61,4 +62,5 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 [[macro]]
 name = "fba_slice"
 lef = "build/fba_slice/views/fba_slice.lef"
+gds = "build/fba_slice/9_finish.gds"
 lib = { slow = "build/fba_slice/views/fba_slice.slow.lib", typical = "build/fba_slice/views/fba_slice.typical.lib", fast = "build/fba_slice/views/fba_slice.fast.lib" }
