@@ -270,7 +270,7 @@ flow-ci-good: $(SLICE)/6_detail_place.def
 	$(PNR_RUN) flow/check_layout.tcl > $(FAULTS)/good/check.log 2>&1 || { tail -20 $(FAULTS)/good/check.log; exit 1; }
 	@tail -1 $(FAULTS)/good/check.log
 
-flow-ci-faults: flow-ci-good $(addprefix fault-,$(FAULT_CASES)) check-floorplan-bad
+flow-ci-faults: flow-ci-good $(addprefix fault-,$(FAULT_CASES)) check-floorplan-bad merge-gds-bad
 	@echo "flow-ci-faults: every bad input failed for its own reason"
 
 # The floorplan check on a bad placement must fail
@@ -288,7 +288,24 @@ check-floorplan-bad:
 
 .PHONY: FORCE slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-abstract slice-equiv slice-image
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
-.PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good
+# The GDS merge of the placed slice without the header SRAM's LEF must stop
+merge-gds-bad: $(SLICE)/6_detail_place.def
+	@echo "== GDS merge with a placed macro in no LEF: expect failure"
+	@mkdir -p $(FAULTS)/merge_gds_bad
+	@status=0; \
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$(FAULTS)/merge_gds_bad/bad.gds \
+	  -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef" \
+	  -rd gds_files="$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd allow_empty="(fakeram|fakeregfile).*" -rd top=fba_slice > $(FAULTS)/merge_gds_bad/merge.log 2>&1 || status=$$?; \
+	grep '^merge_gds: placed cells in no LEF' $(FAULTS)/merge_gds_bad/merge.log || true; \
+	if [ $$status -eq 0 ]; then echo "FAIL the GDS merge passed a macro without its LEF"; exit 1; fi; \
+	if ! grep -q '^merge_gds: placed cells in no LEF: fakeram_256x128' $(FAULTS)/merge_gds_bad/merge.log; then \
+	  echo "FAIL the GDS merge stopped for another reason"; tail -20 $(FAULTS)/merge_gds_bad/merge.log; exit 1; fi; \
+	echo "ok   the GDS merge stopped on the macro without its LEF (exit $$status)"
+
+.PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good merge-gds-bad
 FORCE:
 include flow/scan.mk
 include flow/backend.mk
+include flow/flat.mk

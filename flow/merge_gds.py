@@ -28,6 +28,24 @@ if top_cell is None:
     print("merge_gds: no top cell " + top)
     sys.exit(1)
 
+# Stop where a placed cell is in no LEF: the DEF reader then makes a dummy macro without the cell's
+# size, and the merged cell would land on wrong places while the merge exits 0
+lef_macros = set()
+for lef_file in lef_files.split():
+    with open(lef_file) as lef:
+        for line in lef:
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                lef_macros.add(match.group(1))
+unknown = []
+for index in top_cell.called_cells():
+    name = layout.cell(index).name
+    if not name.startswith("VIA_") and name not in lef_macros:
+        unknown.append(name)
+if unknown:
+    print("merge_gds: placed cells in no LEF: " + ", ".join(sorted(unknown)[:10]))
+    sys.exit(1)
+
 # Empty the cells that the LEF drew, keeping the top's wiring and the vias, and fill them from the
 # cell libraries' layouts
 for cell in layout.each_cell():
