@@ -65,8 +65,13 @@ if {!$routed} {
 # The bloated obstruction of each layer runs past the pin edge and covers every pin, so the top's
 # router finds no access point for them. Rewrite the obstruction of the pin layers and the layers
 # next to them as a solid body up to a strip below the pins, and within the strip as the level's own
-# wires, vias and supply shapes found there. Wires of a pin's own net stop below that pin. The cells
-# have no shapes above M2, and the SRAMs stand below the strip.
+# wires, vias and supply shapes found there. The metal of a pin's own net that meets the pin on its
+# layer is written as part of the pin, so that a top wire ending on the pin's inner edge continues
+# into metal of its own net, as it does in the layout; so is such metal that ends within 0.05 um
+# below the pin, as a via's pad under the pin's wire. Cut in the obstruction at the pin's edge, it
+# gave the top's router an end of line against the obstruction at the north slices' M3 pins (run 14,
+# 22 markers; none in runs 21 and 23). Other metal of a pin's own net stops 0.05 um below that pin.
+# The cells have no shapes above M2, and the SRAMs stand below the strip.
 proc strip_box {layer box} {
   upvar 1 strip_boxes strip_boxes strip_bottom strip_bottom
   lassign $box x0 y0 x1 y1
@@ -87,6 +92,8 @@ proc open_pin_strip {lef_file} {
 
   # Collect the signal pins' shapes by layer
   set pins {}
+  set pin_names {}
+  set extensions {}
   set lowest [$die yMax]
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -97,6 +104,7 @@ proc open_pin_strip {lef_file} {
         set layer [[$box getTechLayer] getName]
         set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         dict lappend pins [$bterm getNet] [list $layer $rect]
+        dict set pin_names [$bterm getNet] [$bterm getName]
         set lowest [expr {min($lowest, [$box yMin])}]
       }
     }
@@ -110,6 +118,7 @@ proc open_pin_strip {lef_file} {
   }
 
   # Take the signal wires and their vias in the strip, and cut a pin's own net below that pin
+  set pin_gap [ord::microns_to_dbu 0.05]
   set itr [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   foreach net [$block getNets] {
@@ -138,11 +147,26 @@ proc open_pin_strip {lef_file} {
       }
       foreach layer $layers {
         set cut $box
+        set extended 0
         foreach pin $own_pins {
           lassign $pin pin_layer pin_rect
-          if {$pin_layer eq $layer && [lindex $cut 0] < [lindex $pin_rect 2] && [lindex $cut 2] > [lindex $pin_rect 0]} {
-            lset cut 3 [expr {min([lindex $cut 3], [lindex $pin_rect 1])}]
+          if {$pin_layer ne $layer || [lindex $cut 0] >= [lindex $pin_rect 2] || [lindex $cut 2] <= [lindex $pin_rect 0]} {
+            continue
           }
+          if {[lindex $box 3] >= [lindex $pin_rect 1] - $pin_gap} {
+            # Metal that meets the pin, or ends within the gap below it, becomes part of the pin
+            set piece [list [lindex $box 0] [expr {max([lindex $box 1], $strip_bottom)}] \
+              [lindex $box 2] [expr {min([lindex $box 3], [lindex $pin_rect 1])}]]
+            if {[lindex $piece 3] > [lindex $piece 1]} {
+              dict lappend extensions $net [list $layer $piece]
+            }
+            set extended 1
+          } else {
+            lset cut 3 [expr {min([lindex $cut 3], [lindex $pin_rect 1] - $pin_gap)}]
+          }
+        }
+        if {$extended} {
+          continue
         }
         if {[lindex $cut 3] > [lindex $cut 1]} {
           strip_box $layer $cut
@@ -175,7 +199,16 @@ proc open_pin_strip {lef_file} {
     }
   }
 
-  # Rewrite the obstruction of those layers in the LEF, keeping the others as written
+  # Pin extensions by pin name
+  set pin_extensions {}
+  set extension_count 0
+  dict for {net pieces} $extensions {
+    dict set pin_extensions [dict get $pin_names $net] $pieces
+    incr extension_count [llength $pieces]
+  }
+
+  # Rewrite the obstruction of those layers in the LEF, keeping the others as written, and add the
+  # extensions to their pins' ports
   set source [open $lef_file]
   set text [read $source]
   close $source
@@ -183,7 +216,27 @@ proc open_pin_strip {lef_file} {
   set layer {}
   set written {}
   set in_obstruction 0
+  set pin_name {}
+  set in_port 0
+  set added 0
   foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+      set in_port 0
+    } elseif {$pin_name ne "" && [regexp {^\s*PORT\s*$} $line]} {
+      set in_port 1
+    } elseif {$in_port && [regexp {^\s*END\s*$} $line]} {
+      set in_port 0
+      if {[dict exists $pin_extensions $pin_name]} {
+        foreach piece [dict get $pin_extensions $pin_name] {
+          lassign $piece piece_layer piece_box
+          lappend output "      LAYER $piece_layer ;"
+          lappend output [format "        RECT  %s ;" [lmap value $piece_box {ord::dbu_to_microns $value}]]
+          incr added
+        }
+      }
+    } elseif {$pin_name ne "" && [string trim $line] eq "END $pin_name"} {
+      set pin_name {}
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
@@ -206,6 +259,9 @@ proc open_pin_strip {lef_file} {
   set sink [open $lef_file w]
   puts $sink [join $output \n]
   close $sink
+  if {$added != $extension_count} {
+    flow_fail "wrote $added of $extension_count pin extensions into the LEF"
+  }
 
   # Check that no signal pin is covered on its own layer
   set covered 0
@@ -229,8 +285,8 @@ proc open_pin_strip {lef_file} {
   dict for {layer boxes} $strip_boxes {
     incr count [llength $boxes]
   }
-  puts [format "obstruction: body up to %.3f um on %s, and %d shapes of the strip above it" \
-    [ord::dbu_to_microns $strip_bottom] $strip_layers $count]
+  puts [format "obstruction: body up to %.3f um on %s, and %d shapes of the strip above it; %d pin extensions on %d pins" \
+    [ord::dbu_to_microns $strip_bottom] $strip_layers $count $extension_count [dict size $pin_extensions]]
   if {$covered > 0} {
     flow_fail "obstruction covers $covered signal pins on their own layers"
   }
