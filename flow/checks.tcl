@@ -55,6 +55,12 @@ proc check_unconstrained {report} {
     if {[string trim $line] eq ""} {
       continue
     }
+    # A timing model warns when two of its pins share a net, as where a scan chain leaves the top for
+    # a slice from a flop whose output also feeds that slice: a note, not an endpoint
+    if {[string match {\[WARNING STA-3792\]*} $line]} {
+      puts "check: note: $line"
+      continue
+    }
     if {![string is space [string index $line 0]]} {
       set section $line
       if {![string match "*unconstrained endpoint*" $line]} {

@@ -69,7 +69,7 @@ previous_global_route := 6_detail_place
 stage_scripts_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl
 stage_scripts_pdn = flow/pdn.tcl flow/$(1)/pdn.tcl
 stage_scripts_scan = flow/scan_swap.tcl
-stage_scripts_global_place = flow/global_place.tcl
+stage_scripts_global_place = flow/global_place.tcl flow/$(1)/place.tcl
 stage_scripts_detail_place = flow/detail_place.tcl flow/write.tcl
 stage_scripts_global_route = flow/global_route.tcl
 

@@ -8,6 +8,14 @@ check_unconstrained $build/reports/5_global_place.unconstrained.rpt
 # Place for wire length and timing, leaving room for routes
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Where the level guides some registers to their places, place the rest again around them
+source $flow_dir/$level/place.tcl
+if {[llength [info procs place_guide_columns]]} {
+  set guided [place_guide_columns]
+  global_placement -timing_driven -routability_driven -density $place_density
+  place_guide_release $guided
+}
+
 # Buffer for slew, capacitance and fanout, which gives scan_en its tree
 estimate_parasitics -placement
 repair_design

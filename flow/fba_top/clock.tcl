@@ -13,3 +13,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 50
+
+# Repair slew and capacitance on the test nets before the tree. The functional constraints hold
+# scan_en and test_mode by case analysis, and the repair leaves a constant net alone, so the routed
+# top of run 16 had 254 pins over the 200 ps slew bound: test_mode up to 1.47 ns at the slices and
+# 181 scan enable pins. Lift the case analysis for this repair only, with a margin for the routes,
+# and read the constraints again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
+read_constraints

@@ -1,3 +1,166 @@
-# Top ECO
+# Top ECO on the routed design
 
-# No ECO is applied to this level.
+# Read the router's markers as boxes in database units, grown by a margin
+proc marker_boxes {report_file margin} {
+  set boxes {}
+  if {![file exists $report_file]} {
+    return $boxes
+  }
+  set report [open $report_file]
+  set grow [ord::microns_to_dbu $margin]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $grow}] [expr {[ord::microns_to_dbu $y0] - $grow}] \
+        [expr {[ord::microns_to_dbu $x1] + $grow}] [expr {[ord::microns_to_dbu $y1] + $grow}]]
+    }
+  }
+  close $report
+  return $boxes
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0}]
+}
+
+# List the signal nets with a wire shape in a marker box. Nets whose pins lie more than 20 um from
+# every marker are passed over without reading their shapes.
+proc nets_at_markers {boxes} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 20]
+  set nets {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set term_box [$net getTermBBox]
+    set near 0
+    set grown [list [expr {[$term_box xMin] - $reach}] [expr {[$term_box yMin] - $reach}] \
+      [expr {[$term_box xMax] + $reach}] [expr {[$term_box yMax] + $reach}]]
+    foreach box $boxes {
+      if {[boxes_overlap $grown $box]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    $itr begin $wire
+    set hit 0
+    while {!$hit && [$itr next $shape]} {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach box $boxes {
+        if {[boxes_overlap $rect $box]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Count the pins and nets over their slew, capacitance and fanout limits at the loaded corners
+proc electrical_faults {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+# Repair slew and capacitance on the extracted wires, with the test nets' case analysis lifted as
+# before the tree, then place and route the repair cells alone. Run 23 ended its route with 12 pins
+# over the 200 ps slew bound: a clock gate's scan enable at 351 ps and repair buffers' inputs.
+set faults [electrical_faults]
+puts "eco: $faults pins or nets over their electrical limits"
+if {$faults > 0} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  read_constraints
+  detailed_placement
+  global_route -end_incremental
+  file delete -force $build/reports/8_route.drc.rpt
+  detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+  report_cell_counts 8_route
+  save_stage 8_route
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_constraints
+  report_corner_timing 8_route
+  puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
+}
+
+# Repair setup and hold where either misses at a corner on extracted wires, with a margin of 5 ps
+# for the sign-off's own extraction, then place and route the repair cells alone. Run 21 ended its
+# route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the fast one.
+set missed 0
+foreach corner {slow fast} {
+  if {[sta::worst_slack -min -corner $corner] < 0 || [sta::worst_slack -max -corner $corner] < 0} {
+    set missed 1
+  }
+}
+if {$missed} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental
+  file delete -force $build/reports/8_route.drc.rpt
+  detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+  report_cell_counts 8_route
+  save_stage 8_route
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_constraints
+  report_corner_timing 8_route
+} else {
+  puts "eco: setup and hold met at both corners on extracted wires, nothing to repair"
+}
+
+# Route again the nets at the router's markers, in up to two rounds: their wires are destroyed and
+# routed from new guides, while every other wire stays. The top's detailed route left 48 markers in
+# run 14, in clusters of repair and hold buffers in the spine and at the north slices' pins.
+set drc_report $build/reports/8_route.drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  set boxes [marker_boxes $drc_report 0.3]
+  if {[llength $boxes] == 0} {
+    puts "eco: no router markers left"
+    break
+  }
+  set nets [nets_at_markers $boxes]
+  puts "eco round $round: [llength $boxes] markers, [llength $nets] nets routed again"
+  if {[llength $nets] == 0} {
+    puts "eco: the markers touch no signal wire; nothing to route again"
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "eco round $round: $markers router violations left"
+  report_cell_counts 8_route
+  save_stage 8_route
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_constraints
+  report_corner_timing 8_route
+}
