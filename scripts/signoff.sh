@@ -40,6 +40,7 @@ step top-signoff "$signoff_command" run signoff/fba_top.toml -j 8 --out "$build/
 # skew across the hierarchy, SLVT share, floorplan and scan structure, the shift simulation of every
 # chain at both levels and flat, and the four-state check after reset
 step flat-timing make BUILD="$build" flat-timing
+step flat-timing-bad make BUILD="$build" flat-timing-bad
 step slice-check make BUILD="$build" slice-check
 step top-check make BUILD="$build" top-check
 step scan-shift-slice make BUILD="$build" scan-shift-sim
