@@ -55,53 +55,8 @@ for gds_file in gds_files.split():
     layout.read(gds_file)
     print("merge_gds: read " + gds_file)
 
-# Draw each black box, which has no layout, as the metal of its LEF pins, as a macro's abstract
-# stands for it in the router and in the slice's own design rule check. Left empty, the pads of the
-# grid's vias on the SRAM pins read as M4 width faults once the slice stands in the top (run 17).
-METAL_LAYERS = {"M%d" % number: number * 10 for number in range(2, 10)}
-METAL_LAYERS["M1"] = 19
-
-
-def lef_pin_boxes(lef_file, macro):
-    boxes = []
-    in_macro = in_pin = False
-    layer = None
-    with open(lef_file) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                in_macro = words[1] == macro
-            elif in_macro and words[0] == "PIN":
-                in_pin = True
-            elif in_macro and words[0] == "OBS":
-                in_pin = False
-            elif in_macro and in_pin and words[0] == "LAYER":
-                layer = words[1]
-            elif in_macro and in_pin and words[0] == "RECT" and layer in METAL_LAYERS:
-                x0, y0, x1, y1 = (float(value) for value in words[1:5])
-                boxes.append((layer, x0, y0, x1, y1))
-    return boxes
-
-
+# Every cell under the top now has a layout, except the black boxes, which stay empty
 black_box = re.compile(allow_empty)
-drawn = set()
-for index in top_cell.called_cells():
-    cell = layout.cell(index)
-    if not cell.is_empty() or not black_box.fullmatch(cell.name):
-        continue
-    for lef_file in lef_files.split():
-        if cell.name in lef_macros and "MACRO " + cell.name in open(lef_file).read():
-            boxes = lef_pin_boxes(lef_file, cell.name)
-            for layer, x0, y0, x1, y1 in boxes:
-                target = layout.layer(METAL_LAYERS[layer], 0)
-                cell.shapes(target).insert(pya.DBox(x0, y0, x1, y1))
-            print("merge_gds: black box %s drawn as its %d LEF pin shapes" % (cell.name, len(boxes)))
-            drawn.add(cell.name)
-            break
-
-# Every cell under the top now has a layout; a black box without LEF pins stays empty
 undrawn = []
 for index in top_cell.called_cells():
     cell = layout.cell(index)
