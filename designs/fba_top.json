@@ -5,6 +5,7 @@
   "rtl/fba_clock_gate.sv",
   "rtl/fba_reset_sync.sv",
   "rtl/fba_reset_pipe.sv",
+  "rtl/fba_scan_gate.sv",
   "rtl/fba_header_ram.sv",
   "rtl/fba_sector_ram.sv",
   "rtl/fba_slice_ingress.sv",

@@ -726,10 +726,22 @@ module fba_top (
     end
   end
 
+  // Hold each slice's first scan input low outside shift, so that the top's scan segment, which
+  // layout puts ahead of the gate, feeds the slice only in shift
+  logic [7:0] gated_scan_in;
+
+  for (genvar k = 0; k < 8; k++) begin : g_scan_gate
+    fba_scan_gate u_scan_gate (
+      .scan_en(scan_en),
+      .scan_in(scan_in[k]),
+      .gated_scan_in(gated_scan_in[k])
+    );
+  end
+
   // Chain each slice's four scan chains behind top chain k
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      slice_scan_in[k] = {slice_scan_out[k][2:0], scan_in[k]};
+      slice_scan_in[k] = {slice_scan_out[k][2:0], gated_scan_in[k]};
       scan_out[k] = slice_scan_out[k][3];
     end
   end
