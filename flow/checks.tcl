@@ -56,8 +56,10 @@ proc check_unconstrained {report} {
       continue
     }
     # A timing model warns when two of its pins share a net, as where a scan chain leaves the top for
-    # a slice from a flop whose output also feeds that slice: a note, not an endpoint
-    if {[string match {\[WARNING STA-3792\]*} $line]} {
+    # a slice from a flop whose output also feeds that slice, and when case analysis holds some of
+    # its pins constant, as scan_en holds the slices' first scan inputs through the scan gates: notes,
+    # not endpoints
+    if {[string match {\[WARNING STA-3792\]*} $line] || [string match {\[WARNING STA-3793\]*} $line]} {
       puts "check: note: $line"
       continue
     }

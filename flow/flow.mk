@@ -120,7 +120,7 @@ $(1)/1_synth.v: $(1)/sig/1_synth.sig
 endef
 
 $(eval $(call synth_rule,$(SLICE),$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SOURCES),,SYNTH_BLACKBOXES="" SYNTH_RESETS=core_rst_n SYNTH_PARAMETERS="" SYNTH_KEEP_MODULES=""))
-$(eval $(call synth_rule,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_SOURCES),$(SLICE_ABSTRACT_LIB),SYNTH_BLACKBOXES=fba_slice SYNTH_RESETS="core_rst_n lite_rst_n" SYNTH_PARAMETERS="" SYNTH_KEEP_MODULES=fba_reset_sync))
+$(eval $(call synth_rule,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_SOURCES),$(SLICE_ABSTRACT_LIB),SYNTH_BLACKBOXES=fba_slice SYNTH_RESETS="core_rst_n lite_rst_n" SYNTH_PARAMETERS="" SYNTH_KEEP_MODULES="fba_reset_sync fba_scan_gate"))
 
 # Layout stages of one level
 define stage_rule

@@ -135,6 +135,25 @@ proc remove_dead_cells {} {
 }
 
 # Find what a scan net reaches through buffers and inverters: scan inputs, ports or block pins
+# Return the slice scan input that a gate drives, or NULL. The top holds each slice's first scan
+# input low outside shift with an AND of scan_en, and the chain passes through that gate.
+proc scan_gate {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return NULL
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
+        return $load
+      }
+    }
+  }
+  return NULL
+}
+
 proc scan_loads {net} {
   set found {}
   set queue [list $net]
@@ -156,7 +175,7 @@ proc scan_loads {net} {
         lappend found [list flop $inst]
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
         lappend found [list pin "[$inst getName]/$pin"]
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] || [scan_gate $inst] ne "NULL"} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -295,11 +314,18 @@ if {$level eq "fba_slice"} {
   }
 }
 
-# Top: eight segments, segment k between scan_in[k] and slice k's first chain. The segments take
-# the flops of the top in four columns from west to east, the north half of a column for the north
-# slice and the south half for the south one.
+# Top: eight segments, segment k between scan_in[k] and the AND ahead of slice k's first chain,
+# which holds that input low outside shift. The segments take the flops of the top in four columns
+# from west to east, the north half of a column for the north slice and the south half for the
+# south one.
 if {$level eq "fba_top"} {
   set segments 8
+  set scan_gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_scan_gate\[([0-7])\]\.u_scan_gate\.u_gate_and$} [string map {\\ {}} [$inst getName]] -> index]} {
+      dict set scan_gates $index $inst
+    }
+  }
   set columns [split_even $scan_flops 1 4]
   for {set column 0} {$column < 4} {incr column} {
     lassign [split_even [lindex $columns $column] 2 2] south north
@@ -312,11 +338,13 @@ if {$level eq "fba_top"} {
     if {$input eq "NULL" || $slice eq "NULL"} {
       flow_fail "no scan input or slice for chain $chain"
     }
-    set slice_input [$slice findITerm "scan_in\[0\]"]
-    set start_net [$slice_input getNet]
-    if {$start_net eq "NULL"} {
-      flow_fail "u_slice_$chain/scan_in\[0\] is unconnected"
+    # The segment ends on the data input of the slice's scan gate, which holds the slice's first scan
+    # input low outside shift
+    set start_net [$input getNet]
+    if {![dict exists $scan_gates $chain]} {
+      flow_fail "no scan gate for slice $chain"
     }
+    set slice_input [[dict get $scan_gates $chain] findITerm A]
 
     # Pick the turn of the serpentine that keeps the two outside links short. The link from the port
     # counts twice, since the input delay of the port already takes part of its cycle.
@@ -342,7 +370,7 @@ if {$level eq "fba_top"} {
     set last [stitch_chain $chain $start_net $order]
     $slice_input connect $last
     puts $report "chain $chain scan_in\[$chain\] -> u_slice_$chain/scan_in\[0\] length [llength $order]"
-    puts "scan segment $chain: [llength $order] flops, scan_in\[$chain\] to u_slice_$chain/scan_in\[0\]"
+    puts "scan segment $chain: [llength $order] flops, scan_in\[$chain\] to u_slice_$chain/scan_in\[0\] through [[$slice_input getInst] getName]"
   }
 }
 close $chain_list

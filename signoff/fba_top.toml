@@ -55,9 +55,9 @@ reason = "test_mode routes both reset pins past their synchronizers for scan; th
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement, and each slice's first scan input is rewired from its top segment's last flop; in operation scan_en is low and the slices read their scan inputs only in shift"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement, each top segment ahead of the AND that holds its slice's first scan input low outside shift; in operation scan_en is low"
 
 # The hardened slice, by the views of its routed database
 [[macro]]
