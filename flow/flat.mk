@@ -1,4 +1,4 @@
-# Flat timing rules
+# Flat timing and the top's own layout checks
 
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(TOP)/9_finish.v $(TOP)/9_finish.spef $(SLICE)/9_finish.v $(SLICE)/9_finish.spef
@@ -68,3 +68,21 @@ flat-timing-bad:
 	@echo "flat-timing-bad: every bad input failed for its own reason"
 
 .PHONY: flat-timing flat-check flat-timing-bad
+
+# The top's rule check reads the slices' GDS without their SRAM black boxes' LEF pins, which the
+# slice's own check adds; every marker of the rule that this leaves must lie on a black box
+BLACK_BOX_RULE := M4.W.3
+BLACK_BOX_CHECK = scripts/check_black_box_markers --rule $(BLACK_BOX_RULE) --top-def $(TOP)/9_finish.def \
+  --block-def $(SLICE)/9_finish.def --lef $(SLICE_ABSTRACT_LEF) $(FLOW_MACRO_LEFS)
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/fba_top
+
+black-box-markers:
+	$(BLACK_BOX_CHECK) --violations $(TOP_SIGNOFF_OUT)/drc/violations.txt
+
+black-box-markers-bad:
+	@echo "== black box marker check on tests/cases/black_box_markers: expect failure"
+	@status=0; $(BLACK_BOX_CHECK) --violations tests/cases/black_box_markers/violations.txt || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL the black box marker check passed a marker in the spine"; exit 1; fi; \
+	echo "ok   the black box marker check failed the marker in the spine (exit $$status)"
+
+.PHONY: black-box-markers black-box-markers-bad

@@ -35,6 +35,8 @@ step power-sources make BUILD="$build" power-sources-check
 # The sign-off command, whole, on each level
 step slice-signoff "$signoff_command" run signoff/fba_slice.toml -j 8 --out "$build/signoff/fba_slice"
 step top-signoff "$signoff_command" run signoff/fba_top.toml -j 8 --out "$build/signoff/fba_top"
+step black-box-markers make BUILD="$build" black-box-markers
+step black-box-markers-bad make BUILD="$build" black-box-markers-bad
 
 # What the command does not measure: flat timing with each slice's parasitics, clock insertion and
 # skew across the hierarchy, SLVT share, floorplan and scan structure, the shift simulation of every
