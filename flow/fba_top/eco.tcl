@@ -100,12 +100,13 @@ if {$faults > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
-# Repair setup and hold where either misses at a corner on extracted wires, with a margin of 5 ps
-# for the sign-off's own extraction, then place and route the repair cells alone. Run 21 ended its
-# route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the fast one.
+# Repair setup and hold where either falls below a margin of 5 ps at a corner on extracted wires,
+# which the sign-off's own extraction may take, then place and route the repair cells alone. Run 21
+# ended its route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the fast one, and
+# run 27 at +0.8 ps of hold at the fast one.
 set missed 0
 foreach corner {slow fast} {
-  if {[sta::worst_slack -min -corner $corner] < 0 || [sta::worst_slack -max -corner $corner] < 0} {
+  if {[sta::worst_slack -min -corner $corner] < 5 || [sta::worst_slack -max -corner $corner] < 5} {
     set missed 1
   }
 }
