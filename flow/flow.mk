@@ -171,6 +171,17 @@ doc/images/%_placed.png: $(BUILD)/%/6_detail_place.def flow/picture.tcl
 	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@grep '^saved' $(BUILD)/$*/logs/picture.log
 
+# Pictures of the finished levels, with their wires
+doc/images/%_routed.png: $(BUILD)/%/9_finish.def flow/picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ FLOW_PICTURE_STAGE=9_finish \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/picture_routed.log; exit 1; }
+	@grep '^saved' $(BUILD)/$*/logs/picture_routed.log
+
+slice-routed-image: doc/images/fba_slice_routed.png
+top-routed-image: doc/images/fba_top_routed.png
+
 # Congestion map of the placed top from OpenROAD's own global route, outside CI (about ten minutes)
 $(TOP)/reports/congestion_map.png: $(TOP)/6_detail_place.def flow/congestion_map.tcl
 	@echo "== fba_top congestion map"
@@ -287,7 +298,7 @@ check-floorplan-bad:
 	echo "ok   the floorplan check failed the bad placement (exit $$status)"
 
 .PHONY: FORCE slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-abstract slice-equiv slice-image
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
+.PHONY: slice-routed-image top-routed-image top-synth top-floorplan top-pdn top-scan top-global-place top-place top-global-route slice-global-route top-image top-congestion-map flow-ci slice-check top-check
 # The GDS merge of the placed slice without the header SRAM's LEF must stop
 merge-gds-bad: $(SLICE)/6_detail_place.def
 	@echo "== GDS merge with a placed macro in no LEF: expect failure"

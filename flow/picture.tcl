@@ -1,13 +1,22 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 read_lef $::env(FLOW_TECH_LEF)
 foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] {
   read_lef $lef
 }
-if {$::env(FLOW_LEVEL) eq "fba_top"} {
-  read_lef $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.lef
+# The stage to draw, and for the top the slice's LEF that it was built on
+set stage 6_detail_place
+if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
+  set stage $::env(FLOW_PICTURE_STAGE)
 }
-read_def $::env(FLOW_BUILD)/6_detail_place.def
+if {$::env(FLOW_LEVEL) eq "fba_top"} {
+  set slice_lef $::env(FLOW_BUILD)/../fba_slice/abstract/fba_slice.lef
+  if {$stage ne "6_detail_place"} {
+    set slice_lef $::env(FLOW_BUILD)/../fba_slice/views/fba_slice.lef
+  }
+  read_lef $slice_lef
+}
+read_def $::env(FLOW_BUILD)/$stage.def
 
 # Show cells, macros and pins without the supply straps, small enough for the documents
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
