@@ -1,9 +1,9 @@
 Top routing: slew of the test nets, pin obstructions, crossbar placement and the spine
 ======================================================================================
 
-Runs 17 to 24 take the top from its synthesized netlist (RTL digest ``4a1b4fa1dd44``, 83,831
+Runs 17 to 27 take the top from its synthesized netlist (RTL digest ``4a1b4fa1dd44``, 83,831
 cells, the same netlist as runs 14 and 16) to its detailed route, each in a build folder of its
-own (``build/run17`` to ``build/run24``) beside the routed slice of run 15, whose finish stage was
+own (``build/run17`` to ``build/run27``) beside the routed slice of run 15, whose finish stage was
 held with ``make -o``. They answer the open items of run 16: 254 pins over the slew bound, 48
 router markers, and the route's convergence.
 
@@ -142,18 +142,60 @@ SLVT 4.2% top, 0.7% slice, 2.3% flat: 12 passed. The two worst setup paths end a
 (``m1_axi_araddr[10]`` +2.2 ps, ``m0_axi_arlen[0]`` +14.2 ps): flat, the mean clock arrival that the
 port budgets count from takes in the slices' flops and lies 424.8 ps from the source.
 
+Run 25: the marker places blocked
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second round of the marker ECO blocked each marker's place on its layer, 0.02 um around, while
+its nets were routed. The router still brought each wire to ``conf_base[39]`` through the block on
+M5: 12 markers (the 4, 4 more keepouts and 4 shorts with the blocks). The pin is reached only
+along that column, so the change was taken back.
+
+The first whole top sign-off, on run 16's layout, had failed equiv and rtl on the eight slices'
+first scan inputs, which the stitch joins to the last flop of the top's segment k (see
+``25_top_signoff.rst``).
+
+Run 26: the top segments after the slices
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With each top segment stitched from slice k's last scan output to ``scan_out[k]``, the slice's first
+scan input stays on ``scan_in[k]``, but that port then reaches the far slices with no register
+between: the clock tree stage ended at -133.6 ps and the repaired global route at -81.8 ps, on the
+paths from ``scan_in[3]``, ``scan_in[7]`` and ``scan_in[2]`` into the slices' timing models, and the
+route stopped at its -30 ps bound. The change was taken back.
+
+Run 27: the scan gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL now holds each slice's first scan input low outside shift with ``fba_scan_gate``, an AND of
+``scan_en`` from a kit cell, and the stitch ends each top segment on the gate's data input. The
+netlist has 83,866 cells (1.4% SLVT). Detailed placement -76.0 ps, clock tree -65.6 ps (TNS
+-73.1 ps), tree latency 265.0 to 485.0 ps and 58.0 mm of wire, global route repaired +10.8 ps
+setup. The detailed route reached 4 violations at its tenth iteration, the same four. The ECO
+repaired 12 electrical faults to 0, and the timing repair, which now starts below 5 ps of slack,
+took the fast corner's hold from +0.8 ps to +10.4 ps. Finished: setup +23.3 ps, hold +26.5 ps
+(slow) and +10.4 ps (fast), 0 electrical faults, 140,632 standard cells (4.8% SLVT, 34.8% of the
+rows), 4 markers. The whole flow ran in about 9 minutes on eight threads.
+
+Flat timing of run 27 with the slice of run 23 (``make flat-timing``, 12 passed): setup +16.8 ps
+(TNS 0), hold +12.2 ps (slow) and +8.1 ps (fast), clock insertion 494.1 ps, skew 82.9 ps (411.2 ps
+inside ``u_slice_4`` to 494.1 ps in the top), SLVT 4.8% top, 0.7% slice, 2.5% flat. The shift
+simulation of the flat design passes through every chain (7,803 or 7,804 flops a chain), and the
+floorplan and scan checks pass at both levels.
+
 Results
 -------
 
-==================================  ===============  ================  ===============
-Top                                 Run 16 (70 um)   Run 23 (90 um)    Run 24 (90 um)
-==================================  ===============  ================  ===============
-router markers                      48               4                 4
-setup, slow, extracted (flow)       +29.9 ps         +43.2 ps          +13.7 ps
-hold, slow and fast (flow)          +13.1, +6.2 ps   +7.3, +4.5 ps     +29.2, +10.3 ps
-pins over the slew bound            254              12                0
-standard cells                      140,373          135,444           142,137
-die                                 484.4 x 260.8    484.4 x 280.8     484.4 x 280.8
-==================================  ===============  ================  ===============
+==================================  ===============  ================  ===============  ===============
+Top                                 Run 16 (70 um)   Run 23 (90 um)    Run 24 (90 um)   Run 27 (90 um)
+==================================  ===============  ================  ===============  ===============
+router markers                      48               4                 4                4
+setup, slow, extracted (flow)       +29.9 ps         +43.2 ps          +13.7 ps         +23.3 ps
+hold, slow and fast (flow)          +13.1, +6.2 ps   +7.3, +4.5 ps     +29.2, +10.3 ps  +26.5, +10.4 ps
+pins over the slew bound            254              12                0                0
+standard cells                      140,373          135,444           142,137          140,632
+die                                 484.4 x 260.8    484.4 x 280.8     484.4 x 280.8    484.4 x 280.8
+==================================  ===============  ================  ===============  ===============
 
-Open: the four M5 markers at ``conf_base[39]`` of the north slices.
+Open: the four M5 markers at ``conf_base[39]`` of the north slices. The fix lies in the slice: a
+band that kept the slice's wires 0.06 um back from its pin edge between the pins, tried on M3 and
+M5 and on M5 alone, left the slice with 565 and 236 router markers, and was taken back.

@@ -69,15 +69,18 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 17   top    detailed placement                          0 (+15.3)   0          +8.4       n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
 17   top    clock tree                                  -29.9       -246.2     +10.0      n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
 17   top    detailed route, stopped at iteration 10     n.r.        n.r.       n.r.       n.r.       696         n.r.             e49b9e7, 4a1b4fa1dd44
-18   top    detailed placement, inclusive fences        -1,767.0    n.r.       +7.5       n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
-19   top    clock tree, four columns guided             -20.4       -22.0      +9.8       n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
-19   top    global route, stopped (GRT-0116)            n.r.        n.r.       n.r.       n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
-20   top    clock tree, columns 0 and 1 guided          -18.4       -61.6      +9.8       n.r.       not routed  n.r.             e49b9e7, 4a1b4fa1dd44
-20   top    detailed route, stopped at iteration 5      n.r.        n.r.       n.r.       n.r.       17,467      n.r.             e49b9e7, 4a1b4fa1dd44
-21   top    detailed route, 90 um spine                 -1.6        -1.6       -0.1       n.r.       4           19,406.5         e49b9e7, 4a1b4fa1dd44
-22   top    detailed route, guided, stopped             n.r.        n.r.       n.r.       n.r.       2,737       n.r.             e49b9e7, 4a1b4fa1dd44
-23   top    detailed route and ECO, 90 um spine         0 (+43.2)   0          +4.5       1 edge     4           20,583.9         e49b9e7, 4a1b4fa1dd44
-24   top    finish, electrical and timing ECO           0 (+13.7)   0          +10.3      1 edge     4           20,949.7         e49b9e7, 4a1b4fa1dd44
+18   top    detailed placement, inclusive fences        -1,767.0    n.r.       +7.5       n.r.       not routed  n.r.             ea05a30, 4a1b4fa1dd44
+19   top    clock tree, four columns guided             -20.4       -22.0      +9.8       n.r.       not routed  n.r.             ea05a30, 4a1b4fa1dd44
+19   top    global route, stopped (GRT-0116)            n.r.        n.r.       n.r.       n.r.       not routed  n.r.             ea05a30, 4a1b4fa1dd44
+20   top    clock tree, columns 0 and 1 guided          -18.4       -61.6      +9.8       n.r.       not routed  n.r.             ea05a30, 4a1b4fa1dd44
+20   top    detailed route, stopped at iteration 5      n.r.        n.r.       n.r.       n.r.       17,467      n.r.             ea05a30, 4a1b4fa1dd44
+21   top    detailed route, 90 um spine                 -1.6        -1.6       -0.1       n.r.       4           19,406.5         ea05a30, 4a1b4fa1dd44
+22   top    detailed route, guided, stopped             n.r.        n.r.       n.r.       n.r.       2,737       n.r.             ea05a30, 4a1b4fa1dd44
+23   top    detailed route and ECO, 90 um spine         0 (+43.2)   0          +4.5       1 edge     4           20,583.9         ea05a30, 4a1b4fa1dd44
+24   top    finish, electrical and timing ECO           0 (+13.7)   0          +10.3      1 edge     4           20,949.7         ea05a30, 4a1b4fa1dd44
+25   top    route ECO, marker places blocked            0 (+13.7)   0          +10.2      1 edge     12          n.r.             42a7a6e, 4a1b4fa1dd44
+26   top    global route, segments after the slices     -81.8       -178.8     +10.0      n.r.       not routed  n.r.             42a7a6e, 4a1b4fa1dd44
+27   top    finish, scan gates                          0 (+23.3)   0          +10.4      1 edge     4           20,753.1         cc2d3cb + 2 files, cd4c86b80a08
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -86,9 +89,9 @@ Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_ch
 ``10_slice_pins_and_grid.rst``, ``11_top_clock_tree_and_global_route.rst`` (placements A to E;
 its detailed route trials read a copy of the slice LEF and are no flow runs), ``12_top_route.rst``
 ``13_top_pins_on_m5.rst`` (pin variants A and B), ``14_top_edge_strips_blocked.rst``, ``15_slice_signoff.rst``,
-``16_top_finish.rst`` and ``17_top_route_convergence.rst`` (runs 17 to 24, each in a build folder of its own).
+``16_top_finish.rst`` and ``17_top_route_convergence.rst`` (runs 17 to 27, each in a build folder of its own).
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08, 10 to 14 and 16 to 24 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08, 10 to 14 and 16 to 27 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 
@@ -137,4 +140,5 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 21   top    124,104         4.1%        32.5%        detailed route, 90 um spine
 23   top    135,444         4.2%        34.5%        detailed route, 90 um spine
 24   top    142,137         4.2%        35.1%        finish, after the ECO
+27   top    140,632         4.8%        34.8%        finish, scan gates
 ===  =====  ==============  ==========  ===========  ================
