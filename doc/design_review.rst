@@ -18,8 +18,10 @@ pass on the RTL in the sign-off command's bench check (run 12), with 100%
 line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
 mutation check catches 28 of 30 mutants overall and 17 of 20 in control
 logic, and the five survivors change nothing that a port can observe. The
-slice is routed and its whole sign-off passes (run 15).
-The top is routed on the slice's views (run 14) but not finished or signed off.
+slice is routed and its whole sign-off passes (run 15, and again on the flow
+of run 27). The top is routed and finished on the slice's views (run 27) and
+has had its whole sign-off (record 25), whose failing items stand in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +61,11 @@ The top is routed on the slice's views (run 14) but not finished or signed off.
      - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
        responses, writers four slices apart), a run record of the measured
        loop per column
-     - open: ``write_rate_pct`` 96 (run 12). One-sector phases run at 100%,
-       and the entry loop is 95 to 99 cycles in every slice. No run record
-       of the loop per column is written.
+     - open: ``write_rate_pct`` 96 (run 12, and the sign-off benches of
+       record 25). One-sector phases run at 100%, and the entry loop is 95
+       to 99 cycles in every slice; with mixed sizes slice 0's bursts wait up
+       to about 170 cycles for a lane. No run record of the loop per column
+       is written. The goal stands in ``signoff/pending``.
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -88,14 +92,18 @@ The top is routed on the slice's views (run 14) but not finished or signed off.
      - high
      - About 1,540 east-west wires cross a 45 um spine between two columns,
        which has 1,640 tracks on M4 and M6. At 93% use it will not route.
-     - The spine is sized from its track count. The floorplan's spine is
-       70.2 um, where the 1,810 wires of the worst cut use 71% of the M4 and
-       M6 tracks, and the die is 484.4 x 260.8 um (run 12).
-     - first top global route (overflow and congestion map in a run record)
-     - closed: the first top global route (run 06) had no gcell edge over
-       capacity, with the spine as its most crowded region. The overflow of
-       run 12 lay in the north edge strip at the writer pins, outside the
-       spine, and is gone since the strips hold no cell (run 14).
+     - The spine is sized from its track count. It was first 70.2 um, where
+       the 1,810 wires of the worst cut use 71% of the M4 and M6 tracks. With
+       the top at 2.5 times its planned cells the detailed route did not
+       converge there (runs 17 and 20), so the spine is now 90.18 um and the
+       die 484.4 x 280.8 um (runs 21 to 27).
+     - top global and detailed routes (overflow, markers and congestion map in
+       a run record)
+     - closed for the spine: the global routes of runs 21 to 27 ask for no
+       more than the detailed route can fill, and the detailed route ends
+       with 4 markers, none in the spine (run 27, with the global route's
+       usage by layer in *Runs*, record 17). The 4 markers stand at one pin of each north
+       slice and are open under the routing check.
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -106,10 +114,13 @@ The top is routed on the slice's views (run 14) but not finished or signed off.
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open: the top's sign-off timing has not run. On the routed top its
-       registers arrive within 483 to 515 ps, with setup +29.9 ps and hold
-       +13.1 and +6.2 ps (SS, FF) on extracted wires (run 14). The slice's port registers lie within 12.9 ps of their
-       mean (run 10).
+     - open: the top's whole sign-off (record 25) times every port budget
+       from the mean arrival and passes setup (+21.0 ps) and hold (+25.1 ps
+       slow, +10.1 ps fast) in the functional mode; its clocks check, which
+       judges the port registers' spread, had not ended. Flat, the top's
+       registers arrive within 411.2 to 494.1 ps across top and slices (run
+       27). The slice's port registers lie within 12.9 ps of their mean
+       (slice sign-off).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -173,9 +184,10 @@ The top is routed on the slice's views (run 14) but not finished or signed off.
        the 12 um limit at the first floorplan check.
      - The spine is a placement region of the top. The three column gaps are
        the plain channels, 11.99 um wide, with no rows and no cells.
-     - floorplan check in CI (gap widths and their contents)
+     - floorplan check of the top (gap widths and their contents), in
+       ``make signoff``; CI runs it on the slice
      - closed: the check passes since the third top placement, with gaps of
-       11.934 um since run 11
+       11.934 um since run 11 (run 27: six gaps of 11.934 um, no cell)
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and

@@ -17,8 +17,9 @@ clocking. What you see at the ports and registers is specified in
 
 Figures marked as estimates are derived here, and figures from a run name
 the run in *Runs*. The slice has been routed and signed off (runs 08, 10
-and 15). The top is routed on the slice's views (run 14) but has no finished
-database or sign-off run yet.
+and 15, and its whole sign-off again on the flow of run 27). The top is
+routed and finished on the slice's views (run 27) and has had its whole
+sign-off, whose open items are listed in the layout results below.
 
 Structure
 =========
@@ -319,20 +320,24 @@ the reads of both readers run east.
      - 1,810
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
-36.5 tracks per um together. The floorplan's spine is 70.2 um, which gives
-2,560 tracks, so the worst cut uses 71% of them, above the 60% that was
-planned. M2 is left to the spine's own cells. The first top global route
-(run 06) left no gcell edge over capacity. The spine was its most crowded
-region, asking for up to 138% of the room that detailed routing can fill
-beside the first column gap.
+36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
+tracks, so the worst cut used 71% of them, above the 60% that was planned.
+M2 is left to the spine's own cells. The first top global route (run 06)
+left no gcell edge over capacity, with the spine as its most crowded region.
+The netlist holds 2.5 times the top's planned cells, nearly all in the spine,
+and on the 70 um spine the detailed route kept 48 markers (run 14) or did
+not converge (runs 17 and 20), with 130 to 140% of the routable tracks asked
+near the crossbar stages. The spine is now 90.18 um (3,290 tracks on M4 and
+M6), and the global route of the finished top asks for no more than the
+detailed route can fill (runs 21 to 27).
 
 Die and regions
 ---------------
 
 The flow builds the die from the slice outline: a 30 um west column, four
 slice columns with 12 um gaps, a 60 um east column, two slice rows with a
-70 um spine between them, and 5 um margins. The coordinates below are
-those of run 12's floorplan.
+90 um spine between them, and 5 um margins. The coordinates below are
+those of run 27's floorplan.
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -342,7 +347,7 @@ those of run 12's floorplan.
      - extent
      - contents
    * - die
-     - 484.38 x 260.82 (8,970 sites by 966 rows), 1.86:1
+     - 484.38 x 280.80 (8,970 sites by 1,040 rows), 1.73:1
      -
    * - west column
      - x 0 to 29.81, full height
@@ -352,11 +357,11 @@ those of run 12's floorplan.
      - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 95.58 to 165.78, x 29.81 to 423.95
+     - y 95.58 to 185.76, x 29.81 to 423.95
      - port registers, write and fabric crossbar stages, reader ports,
        configuration stages, clock H-tree
    * - north row
-     - y 165.78 to 255.96
+     - y 185.76 to 275.94
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
      - three, 11.934 wide, between the slice columns
@@ -573,40 +578,56 @@ plain input budget.
 Layout results
 ==============
 
-The slice is routed and signed off from its scan-stitched placement (runs
-10 and 15). The top is built on the routed slice's views through its clock
-tree, repair and detailed routing (run 14); it is not finished or signed
-off.
+Both levels are routed to GDS by the committed flow and have had their whole
+sign-off (record 25 in *Runs*). The slice passes it. The top, built on the
+routed slice's views (run 27), fails the items that ``signoff/pending`` lists.
 
-.. list-table:: Slice sign-off (run 15) and routed top (run 14, flow figures)
+.. list-table:: Slice and top sign-off (flow of run 27) and flat timing
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - ``fba_slice``
      - ``fba_top``
+   * - verdict
+     - SIGNOFF PASS
+     - fails on the items in ``signoff/pending``; routing, clocks and the
+       constraint audits had not ended at this commit
    * - setup slack, SS
      - +67.5 ps
-     - +29.9 ps (extracted wires)
+     - +21.0 ps (functional mode)
    * - hold slack
      - +8.1 ps (FF)
-     - +13.1 ps (SS), +6.2 ps (FF)
+     - +25.1 ps (SS), +10.1 ps (FF) in the functional mode; the shift
+       mode misses removal and hold on the reset pins' paths, by up to
+       74.9 ps (SS)
+   * - flat, top with each slice's parasitics
+     - (inside the flat run)
+     - setup +16.8 ps; hold +12.2 ps (SS), +8.1 ps (FF)
+   * - clock insertion and skew, flat (SS)
+     - 175 ps inside, skew 26.2 ps
+     - 494.1 ps, skew 82.9 ps
    * - router markers
      - 0
-     - 48
-   * - routing, LVS and DRC checks
+     - 4 (M5, one pin of each north slice)
+   * - LVS
      - pass
-     - not run
-   * - static IR drop, VDD and VSS
-     - 0.32% and 0.46% (limit 1%)
-     - not run (limit 2%)
+     - pass (the slices traced to their pins)
+   * - DRC
+     - pass
+     - 1,011 M4.W.3 markers, all on the slices' SRAM black boxes
+   * - static IR drop
+     - 0.46% (limit 1%)
+     - 3.17% (limit 2%)
    * - power
      - 56.9 mW
-     - not run
-
-The top's placed setup slack is +63.9 ps (run 12). The slice's whole
-sign-off passes (run 15), with the figures above and its netlist simulations
-passing from every start.
+     - 48.8 mW in the top's own cells, and each slice at its own 56.9 mW
+   * - cells
+     - 14,744 logic, 22,175 placed
+     - 83,250 logic, 140,632 placed
+   * - die
+     - 89.586 x 90.180 um
+     - 484.380 x 280.800 um
 
 Throughput sizing
 =================

@@ -174,7 +174,9 @@ setup. The detailed route reached 4 violations at its tenth iteration, the same 
 repaired 12 electrical faults to 0, and the timing repair, which now starts below 5 ps of slack,
 took the fast corner's hold from +0.8 ps to +10.4 ps. Finished: setup +23.3 ps, hold +26.5 ps
 (slow) and +10.4 ps (fast), 0 electrical faults, 140,632 standard cells (4.8% SLVT, 34.8% of the
-rows), 4 markers. The whole flow ran in about 9 minutes on eight threads.
+rows), 4 markers. The whole flow ran in about 9 minutes on eight threads. The global route's final
+report gives no gcell edge over capacity and uses M2 18.3%, M3 16.2%, M4 30.0%, M5 14.0%, M6 28.1%
+and M7 9.9% of the tracks; it warned of no crowded region.
 
 Flat timing of run 27 with the slice of run 23 (``make flat-timing``, 12 passed): setup +16.8 ps
 (TNS 0), hold +12.2 ps (slow) and +8.1 ps (fast), clock insertion 494.1 ps, skew 82.9 ps (411.2 ps

@@ -8,7 +8,7 @@ the used sectors. The top, `fba_top`, holds eight copies of the hardened slice p
 `fba_slice` (each with one 256x128 header SRAM and four 64x64 sector buffer register files), the
 crossbars, the AXI masters, the AXI4-Lite configuration port and the clock controller.
 
-![Placed top: eight slices in two rows around the spine](doc/images/fba_top_placed.png)
+![Finished top: eight slices in two rows around the spine, with the placement density](doc/images/fba_top_routed.png)
 
 The specification is in `doc/`: the plan (structure, floorplan, clocking, budgets), the ports and
 registers, the integration notes for the slice, and the design review table. `runs/` holds the
@@ -16,44 +16,64 @@ table of flow runs and a record of each run that decided something.
 
 ## Targets and results
 
-The design is not signed off. Each figure names the run that gave it (`runs/runs.rst` for flow
-runs, the testbench run for bench figures); the figures come from the commits of 2026-12-20 up to
-the one that last changed this file.
+The design is not signed off: the slice passes its whole sign-off, and the top's whole sign-off
+fails on the items that `signoff/pending` lists. Each figure names the run that gave it
+(`runs/runs.rst` for flow runs, the testbench run for bench figures); the figures come from the
+commits of 2026-12-20 up to the one that last changed this file.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | flow runs 10, 15 |
-| slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | flow runs 10, 15 |
-| top setup after the clock tree, slow corner | 0.909 ns | +14.0 ps | flow run 12 |
-| top hold after the clock tree, slow and fast corners | 0 | +18.8 ps, +10.0 ps | flow run 12 |
-| top setup and hold, routed and extracted (flow, not sign-off) | 0.909 ns, 0 | setup +29.9 ps; hold +13.1 ps slow, +6.2 ps fast; 48 router markers left | flow run 14 |
-| clock insertion | at most 600 ps | slice 175 ps inside (budget 210); routed top: top flops 483 to 515 ps, slice clock pins 295 ps | flow runs 10, 14 |
-| clock skew across top and slices | at most 100 ps | 101.6 ps estimated flat on the routed top from the slice's timing view (slow corner), 49.8 ps fast | flow run 14 |
-| slice cells | about 24,000 (estimate) | 14,515 at first synthesis, 14,765 at run 06 | flow runs 01, 06 |
-| top cells | about 17,000 (estimate); size check 51,000 | 88,794 at first synthesis, 84,677 at run 09 | flow runs 01, 09 |
-| slice utilization | 54% | 54.35% at floorplan, 57.0% placed | flow run 10 |
-| column gaps | at most 12 um | 11.934 um | flow run 11 |
-| SLVT share | at most 32% | slice 1.1%, top 4.1% | flow runs 06, 09 |
-| static IR drop | 3% (slice 1%, top 2%) | slice 0.32% VDD, 0.46% VSS; top not measured | flow run 10 |
+| slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | slice sign-off on the flow of run 27 |
+| slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | same |
+| top setup and hold, routed and extracted | 0.909 ns, 0 | functional: setup +21.0 ps (slow), hold +25.1 ps (slow), +10.1 ps (fast); shift: hold and removal miss on the reset pins, by up to 74.9 ps (slow) | top sign-off, run 27 |
+| flat setup and hold, top with each slice's parasitics | 0.909 ns, 0 | setup +16.8 ps (slow, TNS 0); hold +12.2 ps slow, +8.1 ps fast | `make flat-timing`, run 27 |
+| clock insertion, flat | at most 600 ps | 494.1 ps (slow); slice 175 ps inside (budget 210) | `make flat-timing`, run 27 |
+| clock skew across top and slices, flat | at most 100 ps | 82.9 ps (slow), 44.9 ps (fast) | `make flat-timing`, run 27 |
+| port registers around their mean arrival | within 30 ps | top not judged yet (the sign-off's clocks check had not ended at this commit); slice 12.9 ps | sign-off clocks check |
+| slice cells | about 24,000 (estimate) | 14,744 logic cells, 22,175 placed | slice sign-off |
+| top cells | about 17,000 (estimate); size check 51,000 | 83,250 (buffers and ties aside), 140,632 placed | top sign-off, run 27 |
+| slice utilization | 54% | 54.35% at floorplan, 57.0% placed | floorplan check |
+| column gaps | at most 12 um | 11.934 um | floorplan check, run 27 |
+| SLVT share | at most 32% | slice 0.7%, top 4.8%, flat 2.5% | `make flat-timing`, run 27 |
+| static IR drop | 3% (slice 1%, top 2%) | slice 0.46% (VSS); top 3.17% VDD, 3.11% VSS (fails its 2%) | sign-off ir check |
+| router markers | 0 | slice 0 (sign-off); top 4 | router report, run 27 |
 | write rate, one sector a cycle per writer | 100% | 96% (100% with one-sector tiles, 96 to 97% with mixed sizes) | bench `workload` |
 | lookup rate, one a cycle per reader | 100% | 100% | bench `workload` |
 | lookup latency | at most 10 cycles | 7 without contention, 9 in the workload, 10 at most with commits | bench `latency`, `workload` |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage check |
-| mutants caught | 85% overall, 70% in control logic | 28 of 30, 17 of 20 | sign-off mutants check |
+| coverage | 90% of lines and branches | top: 100% lines, 99.8% branches; slice 100% lines, 99.4% branches | sign-off coverage check |
+| mutants caught | 85% overall, 70% in control logic | top 28 of 30 (93%), 17 of 20 in control logic (85%); slice 87% and 75% | sign-off mutants check |
+
+The die is 484.38 x 280.80 um, and the slice 89.586 x 90.180 um (run 27).
 
 ## Status
 
-Closed: the RTL at full size (eight slices, 40 SRAM macros) with scan ports, the testbench with
-its reference model (twelve runs, all passing, also from random starts), the protocol models, the
-constraints by level and mode, scan stitching with a shift simulation through every chain, the
-four-state check, and the top through its clock tree on the routed slice's views. The slice is
-signed off: its whole sign-off gives SIGNOFF PASS on the routed database (run 15, excerpt in
-`runs/15_slice_signoff.rst`).
+RTL freeze: commit `f3af320` (2026-12-20), the scan gates ahead of the slices' first scan inputs.
+From it on, an RTL change needs a reason from a report, a review or a failing test. Two known
+reasons stand: the size check (the top holds 83,250 cells against 51,000) and the write-rate
+goal (96% against 100%).
 
-Open: the top is far over its size estimate; the write rate with mixed tile sizes is 96 to 97%;
-the routed top still has 48 router markers and an estimated flat skew of 101.6 ps, and has no
-GDS, flat timing with extracted parasitics or IR drop yet; its whole sign-off has not been run. `signoff/pending` lists each open item of the sign-off command with its
-figure; it is empty, since the slice passes and the top has not been judged.
+Closed: the RTL at full size (eight slices, 40 SRAM macros) with scan ports, the testbench with its
+reference model (twelve runs, all passing, also from random starts), coverage and mutants in CI,
+the protocol models, the constraints by level and mode, scan stitching with a shift simulation
+through every chain at both levels and flat, the four-state check, both levels routed to GDS with
+their views, flat timing with each slice's parasitics, and `make signoff` and `make handoff`. The
+slice's whole sign-off gives SIGNOFF PASS (`runs/15_slice_signoff.rst`, and again on the flow of
+run 27); the top's whole sign-off is in `runs/25_top_signoff.rst`.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- the top's size: 83,250 cells against the size check's 51,000;
+- the write rate with mixed tile sizes: 96% against 100%;
+- four router markers (M5 end-of-line keepout at `conf_base[39]` of each north slice, where a via
+  pad of another net in the slice ends 0.025 um inside the edge beside the pin);
+- five input ports whose buffers the timing repairs removed;
+- in the shift mode, removal and hold on the reset pins' paths (up to -74.9 ps), which the flow's
+  functional constraints do not time;
+- the top's static IR drop, 3.17% against its 2% share;
+- M4.W.3 markers on the slices' SRAM black boxes, a row starting with 'tool:': the top's rule check
+  reads the slices' GDS without the black boxes' LEF pins, which the slice's own check adds. The
+  project's own check `make black-box-markers` stands in: it finds all 1,011 markers on the black
+  boxes, and the slice's own rule check passes.
 
 ## Building and testing
 
@@ -62,10 +82,13 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench and mutants, slice flow to placement with equivalence, the flow's checks on bad inputs, the scan shift simulation, the four-state check, early sign-off of both levels |
+| `make ci` | the test command: bench, coverage and mutants, slice flow to placement with equivalence, the flow's checks on bad inputs, the scan shift simulation, the four-state check, early sign-off of both levels |
 | `make bench`, `make mutants` | the testbench on the RTL, and with mutants, through the sign-off command |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make slice-routed`, `make top-cts` | the slice to GDS and views, the top through its clock tree |
+| `make slice-routed`, `make top-finish` | the slice to GDS and views, the top to GDS |
+| `make flat-timing` | flat timing of the finished top with each slice's parasitics, and the insertion, skew and SLVT checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks (outside CI) |
+| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels under `build/handoff` |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 
 Build output goes to `build/`, which can be a link to a cache folder.
