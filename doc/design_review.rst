@@ -114,13 +114,12 @@ has had its whole sign-off (record 25), whose failing items stand in
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open: the top's whole sign-off (record 25) times every port budget
-       from the mean arrival and passes setup (+21.0 ps) and hold (+25.1 ps
-       slow, +10.1 ps fast) in the functional mode; its clocks check, which
-       judges the port registers' spread, had not ended. Flat, the top's
-       registers arrive within 411.2 to 494.1 ps across top and slices (run
-       27). The slice's port registers lie within 12.9 ps of their mean
-       (slice sign-off).
+     - closed: the top's whole sign-off (record 25) times every port budget
+       from the mean arrival, passes setup (+21.0 ps) and hold (+25.1 ps
+       slow, +10.1 ps fast) in the functional mode, and its clocks check,
+       which judges the port registers' spread around their mean, passes
+       (16 of 16 items). The slice's port registers lie within 12.9 ps of
+       their mean (slice sign-off).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core

@@ -591,8 +591,8 @@ routed slice's views (run 27), fails the items that ``signoff/pending`` lists.
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS
-     - fails on the items in ``signoff/pending``; routing, clocks and the
-       constraint audits had not ended at this commit
+     - fails on the items in ``signoff/pending``; its routing check had
+       not ended at this commit
    * - setup slack, SS
      - +67.5 ps
      - +21.0 ps (functional mode)

@@ -36,9 +36,9 @@ drawing was taken back (commit ``cc2d3cb``).
 Top: failing, not ended
 -----------------------
 
-At this commit the run had judged 20 checks and was in the constraint audit of its shift mode;
-routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not printed
-their lines. Its report lines so far:
+At this commit the run had judged 24 checks; routing (the router's checker, run tile by tile),
+levels, goals, faults and record had not printed their lines after 3 hours and 12 minutes. Its
+report lines so far:
 
 ::
 
@@ -64,6 +64,10 @@ their lines. Its report lines so far:
   FAIL  slack        41 of 45 items passed, 5466 s
   PASS  corners      11 of 11 items passed, 5466 s
   FAIL  ir           0 of 2 items passed, 5772 s
+  PASS  exceptions   3 of 3 items passed, 11150 s
+  PASS  constrained  19 of 19 items passed, 11152 s
+  PASS  clocks       16 of 16 items passed, 11152 s
+  PASS  sdc          20 of 20 items passed, 11155 s
 
 The power check's instance table sums to 48.8 mW in the top's own cells; each slice counts with the
 56.9 mW of its own run.

@@ -29,7 +29,7 @@ commits of 2026-12-20 up to the one that last changed this file.
 | flat setup and hold, top with each slice's parasitics | 0.909 ns, 0 | setup +16.8 ps (slow, TNS 0); hold +12.2 ps slow, +8.1 ps fast | `make flat-timing`, run 27 |
 | clock insertion, flat | at most 600 ps | 494.1 ps (slow); slice 175 ps inside (budget 210) | `make flat-timing`, run 27 |
 | clock skew across top and slices, flat | at most 100 ps | 82.9 ps (slow), 44.9 ps (fast) | `make flat-timing`, run 27 |
-| port registers around their mean arrival | within 30 ps | top not judged yet (the sign-off's clocks check had not ended at this commit); slice 12.9 ps | sign-off clocks check |
+| port registers around their mean arrival | within 30 ps | top: clocks check passes (16 of 16 items); slice 12.9 ps | sign-off clocks check |
 | slice cells | about 24,000 (estimate) | 14,744 logic cells, 22,175 placed | slice sign-off |
 | top cells | about 17,000 (estimate); size check 51,000 | 83,250 (buffers and ties aside), 140,632 placed | top sign-off, run 27 |
 | slice utilization | 54% | 54.35% at floorplan, 57.0% placed | floorplan check |
