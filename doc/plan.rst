@@ -903,6 +903,28 @@ their drops add: 1% (7 mV at 0.7 V) inside each slice from its M6 supply pins,
 and 2% (14 mV) in the top's grid on M8 and M9. The top is fed from a bump
 array on M9 that the power plan defines.
 
+The top's grid, from the bumps down:
+
+- Bumps: 138 for each supply, on every second M9 strap of their net, 21.6 um
+  apart across and in rows 43.2 um apart; the VSS rows lie 21.6 um from the
+  VDD rows, so the nearest bump of the other supply is about 21.8 um away.
+  Each pad is 16 um across and joins the strap under it along its length; the
+  IR-drop feed gives eleven points 1.6 um apart along the strap for each bump
+  (``signoff/fba_top.power.toml``, generated from the grid stage).
+- M9 (north to south) and M8 (east to west): 1.6 um straps, a VSS and VDD
+  pair every 10.8 um.
+- M7 (north to south, over the whole die): 1.088 um straps, a pair every
+  10.8 um. They cross each slice's M6 supply pins, which are 0.288 um wide
+  every 5.4 um, and join them with via arrays; through these crossings the
+  slices draw their current.
+- M5 and M6 straps and the M1 and M2 rails for the top's own rows, as in the
+  slice.
+
+The whole sign-off of run 27 read 3.17% at ``u_slice_2``, with M8 and M9 pairs
+every 21.6 um, M7 straps 0.544 um wide and each bump taken as one strap-wide
+point. The run record *Top: port buffers, reset delay and the grid over the slices*
+lists the variants and their estimated drops.
+
 At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's
 workload.
@@ -916,4 +938,3 @@ Each SRAM in the slice has a grid of its own, with M5 straps 0.216 um wide
 in pairs every 1.62 um, and the logic straps are 2.7 um apart. The slice's
 static drop is 0.32% on VDD and 0.46% on VSS (run 10). These figures rest on
 the SRAMs' typical-only Liberty and the 5 mW rule, so they are estimates.
-The top's IR drop has not been run.

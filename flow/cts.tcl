@@ -10,6 +10,33 @@ source $flow_dir/$level/clock.tcl
 # analysis, so scan_en gets its buffer by hand.
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+
+# Delay the reset pins' nets where the level asks for it, with buffers that the repairs keep
+if {[info exists reset_delay_ports]} {
+  set block [ord::get_db_block]
+  foreach port $reset_delay_ports {
+    set load [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+    set net [[[$load getInst] findITerm Y] getNet]
+    for {set stage 0} {$stage < $reset_delay_stages} {incr stage} {
+      insert_buffer -buffer_cell $reset_delay_cell -net [$net getName] -buffer_name ${port}_delay \
+        -net_name ${port}_delay
+    }
+  }
+  set delay_buffers {}
+  foreach inst [$block getInsts] {
+    foreach port $reset_delay_ports {
+      if {[string match ${port}_delay* [$inst getName]]} {
+        lappend delay_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $delay_buffers] != [llength $reset_delay_ports] * $reset_delay_stages} {
+    flow_fail "[llength $delay_buffers] reset delay buffers found after inserting $reset_delay_stages for each of $reset_delay_ports"
+  }
+  set_dont_touch [get_cells $delay_buffers]
+  puts "resets: $reset_delay_stages delay buffers after the buffer of each of $reset_delay_ports"
+}
+
 detailed_placement
 
 # Build the register tree, without the SRAMs where the level takes them off it

@@ -23,3 +23,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
 read_constraints
+
+# Delay the reset pins' nets behind their port buffers. In the shift mode the reset pins are timed as
+# inputs on the shift clock, and in the whole sign-off of run 27 their release reached the reset
+# synchronizers' clear pins 74.9 ps (slow), 62.1 ps (typical) and 53.5 ps (fast) before removal
+# allowed, and lite_rst_n reached u_clock_ctrl.lite_reset_q 6.6 ps short of hold at the fast corner.
+# The functional constraints drop the reset pins' hold checks, so the flow's hold repair does not see
+# these paths. Eight BUFx2 add about 160 ps at the slow corner and 70 ps at the fast one, well within
+# the reset pins' one-period bound.
+set reset_delay_ports {core_rst_n lite_rst_n}
+set reset_delay_stages 8
+set reset_delay_cell BUFx2_ASAP7_75t_L

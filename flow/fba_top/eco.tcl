@@ -77,13 +77,60 @@ proc electrical_faults {} {
     + [sta::max_fanout_violation_count]}]
 }
 
-# Repair slew and capacitance on the extracted wires, with the test nets' case analysis lifted as
-# before the tree, then place and route the repair cells alone. Run 23 ended its route with 12 pins
-# over the 200 ps slew bound: a clock gate's scan enable at 351 ps and repair buffers' inputs.
+# Name the signal ports that meet anything other than one buffer of their own. Clock sources are
+# left to the tree, an input that nothing reads meets nothing, and test_mode, which every mode holds
+# by case analysis, never switches.
+proc unbuffered_ports {} {
+  set clock_ports {test_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+        && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend names [$bterm getName]
+  }
+  return $names
+}
+
+# Give each signal port a buffer of its own again where a repair took it away, and repair slew and
+# capacitance on the extracted wires, with the test nets' case analysis lifted as before the tree;
+# then place and route the new cells alone. Run 23 ended its route with 12 pins over the 200 ps slew
+# bound: a clock gate's scan enable at 351 ps and repair buffers' inputs. The whole sign-off of run
+# 27 found cfg_araddr[2] to [5] and cfg_wdata[25] meeting logic directly; the new port buffers are
+# kept from the timing repair that follows.
 set faults [electrical_faults]
-puts "eco: $faults pins or nets over their electrical limits"
-if {$faults > 0} {
+set unbuffered [unbuffered_ports]
+puts "eco: $faults pins or nets over their electrical limits, [llength $unbuffered] signal ports without a buffer of their own"
+if {$faults > 0 || [llength $unbuffered] > 0} {
   global_route -start_incremental
+  foreach name $unbuffered {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_buffer
+  }
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+  }
+  puts "eco: [llength $unbuffered] ports given a buffer of their own: [lrange $unbuffered 0 9]"
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   read_constraints
@@ -165,3 +212,10 @@ for {set round 1} {$round <= 2} {incr round} {
   read_constraints
   report_corner_timing 8_route
 }
+
+# Fail where a signal port still meets logic directly
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered] > 0} {
+  flow_fail "[llength $unbuffered] signal ports without a buffer of their own after the ECO: [lrange $unbuffered 0 9]"
+}
+puts "eco: every signal port has a buffer of its own"

@@ -9,11 +9,14 @@ foreach layer {M5 M6} {
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# M7 straps over the whole die pick up the slices' M6 pins; M8 and M9 carry the current from the bumps
+# M7 straps over the whole die pick up the slices' M6 pins; M8 and M9 carry the current from the
+# bumps. The whole sign-off of run 27 read 3.17% of static drop on VDD at u_slice_2, against the top's
+# 2% share, with M7 straps 0.544 um wide, M8 and M9 pairs every 21.6 um and each bump taken as one
+# strap-wide point. The M7 straps are now 1.088 um wide, and the M8 and M9 pairs stand every 10.8 um.
 lassign [dict get $straps M7] width spacing pitch offset
 add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -28,32 +31,53 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells fba_slice \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Bump array on M9: one bump every 43.2 um along each M9 strap, so each supply has a feed point
-# about every 21.6 um across and 43.2 um along; the list is the feed for the IR-drop analysis
+# Bump array on M9. Bumps stand on every second M9 strap of their net, 21.6 um apart across, and
+# in rows 43.2 um apart, and the VSS rows lie half that step (21.6 um) from the VDD rows, so that a
+# bump's nearest neighbour of the other supply is about 21.8 um away. Each bump's pad, 16 um across,
+# joins the strap under it along its length: the list gives eleven feed points 1.6 um apart (one
+# strap width) along the strap for each bump, as the feed of the IR-drop analysis.
 proc report_feed {} {
   check_pin_clearance
   set block [ord::get_db_block]
   set pitch [ord::microns_to_dbu 43.2]
+  set pad_step [ord::microns_to_dbu 1.6]
   set feed [open $::build/reports/bumps.txt w]
   puts $feed "# net layer x_um y_um"
   set count 0
+  set die_bottom [[$block getDieArea] yMin]
+  set row_offset [dict create VDD [expr {$pitch / 2}] VSS 0]
   foreach net_name $::supply_nets {
     set net [$block findNet $net_name]
+    set straps {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} {
           continue
         }
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        for {set y [expr {[$box yMin] + $pitch / 2}]} {$y < [$box yMax]} {incr y $pitch} {
-          puts $feed [format "%s M9 %.3f %.3f" $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set index 0
+    foreach strap $straps {
+      lassign $strap x y_min y_max
+      if {$index % 2 == 0} {
+        for {set y [expr {$die_bottom + [dict get $row_offset $net_name]}]} {$y < $y_max} {incr y $pitch} {
+          if {$y <= $y_min} {
+            continue
+          }
+          for {set point -5} {$point <= 5} {incr point} {
+            set point_y [expr {$y + $point * $pad_step}]
+            puts $feed [format "%s M9 %.3f %.3f" $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $point_y]]
+          }
           incr count
         }
       }
+      incr index
     }
   }
   close $feed
-  puts "bump array: $count feed points on M9 in $::build/reports/bumps.txt"
+  puts "bump array: $count bumps, eleven feed points each, on M9 in $::build/reports/bumps.txt"
 }
 
 # Fail where a pin lies on a supply shape of its own layer or within the clearance of one. The pins
