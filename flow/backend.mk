@@ -38,14 +38,21 @@ define view_run
 	@grep -E '^abstract constraints|^obstruction|^wrote' $(SLICE)/logs/10_views_$(1).out
 endef
 
-VIEW_INPUTS := $(SLICE_FINAL).odb $(SLICE_SDC) flow/abstract.tcl
-$(SLICE_VIEWS)/fba_slice.lef $(SLICE_VIEWS)/fba_slice.slow.lib &: $(VIEW_INPUTS)
+# Each corner's views are written again when the content of their inputs changes, not their dates
+VIEW_INPUTS := $(SLICE_FINAL).odb $(SLICE_SDC) flow/abstract.tcl $(FLOW_COMMON) flow/fba_slice/setup.tcl
+define view_sig_rule
+$(SLICE)/sig/10_views_$(1).sig: $(VIEW_INPUTS) FORCE
+	$$(call sign,,$(VIEW_INPUTS),$(PNR_VERSION) $(1) $(call cell_libs,LVT,$(kit_corner_$(1))) $(call cell_libs,SLVT,$(kit_corner_$(1))))
+endef
+$(foreach corner,slow typical fast,$(eval $(call view_sig_rule,$(corner))))
+
+$(SLICE_VIEWS)/fba_slice.lef $(SLICE_VIEWS)/fba_slice.slow.lib &: $(SLICE)/sig/10_views_slow.sig
 	$(call view_run,slow)
 
-$(SLICE_VIEWS)/fba_slice.typical.lib: $(VIEW_INPUTS)
+$(SLICE_VIEWS)/fba_slice.typical.lib: $(SLICE)/sig/10_views_typical.sig
 	$(call view_run,typical)
 
-$(SLICE_VIEWS)/fba_slice.fast.lib: $(VIEW_INPUTS)
+$(SLICE_VIEWS)/fba_slice.fast.lib: $(SLICE)/sig/10_views_fast.sig
 	$(call view_run,fast)
 
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/fba_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_VIEWS)/fba_slice.$(corner).lib)
