@@ -70,8 +70,11 @@ if undrawn:
     print("merge_gds: no layout for " + ", ".join(sorted(undrawn)))
     sys.exit(1)
 
-# Write the top and the cells below it
+# Write the top and the cells below it, without the write time, so that an equal layout gives an
+# equal file: the top's sign-off finds a block's own run by its GDS, and a rebuilt slice with the
+# same layout but a new date in its GDS left the top's run without the slice's power
 save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top_cell.cell_index())
 layout.write(out_file, save_options)
 print("merge_gds: wrote " + out_file)
