@@ -96,6 +96,25 @@ Run 27's grid read 3.17% on VDD; run 32's reads 2.04%, VSS within the 2% share. 
 static analysis of record 28 read 1.65% for this grid and 1.38% for run 34's (pairs of 0.544 um
 M7 straps every 5.4 um), so it reads low against the sign-off by about a fifth here.
 
+Routing, on its own
+-------------------
+
+``signoff run signoff/fba_top.toml --only routing -j 4 --out build/signoff/top_routing``::
+
+  FAIL  routing      5 of 6 items passed, 1791 s
+          fail rules/Lef58EolKeepOut/M5: 20 in .../routing/violations.txt: _047254_ and
+          inst:u_slice_2 at 237.834 185.767 um, clknet_leaf_0_core_clk and inst:u_slice_6 at
+          276.816 95.412 um, ...
+  figures: wire_length_um=1.6209e+06
+
+Opens, shorts and pins outside the die pass. The 20 markers all lie where a top wire ends on a
+slice pin: two at each slice's clock pin (``clknet_leaf_0`` to ``7``, each under the tree's
+non-default rule ``CTS_NDR_0``; at ``u_slice_4`` the leaf's M5 wire ends at y = 95.556 um, on the
+pin at 73.776 to 73.800 um), and one at ``conf_base[39]`` of each north slice, where the top's wire
+reaches the pin through a via whose M5 pad stands 11 nm past the pin's side. The flow's router
+counted only the last four: the 16 at the clock pins are new to this check, which runs with the
+slices' fixed shapes included.
+
 Trial run 34
 ------------
 
@@ -106,3 +125,14 @@ between two flops with a whole cycle. Flow figures: setup +38.3 ps (slow), hold 
 4 router markers; flat timing: setup +38.3 ps, hold +9.5 ps (slow) and -2.3 ps (fast, from
 ``wr0_color[3]`` into ``u_writer_port_0.main_beat[4]``), insertion 525.3 ps, skew 69.6 ps. The
 path from ``scan_in[7]`` leaves the list of worst paths.
+
+Its power and IR drop were judged with a copy of ``signoff/fba_top.toml`` whose three ``[files]``
+point at ``build/run34`` (not committed)::
+
+  PASS  power        3 of 3 items passed, 979 s
+          note: each fba_slice counts with the 56.9 mW of its own run
+  PASS  ir           2 of 2 items passed, 1848 s
+  figures: power_mw=503.18
+
+with 1.49% on VDD and 1.55% on VSS. An earlier attempt at this run's ``slack`` and ``electrical``
+checks ended on the full disk and was not repeated.

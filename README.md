@@ -38,7 +38,7 @@ is that of run 32.
 | column gaps | at most 12 um | 11.934 um | floorplan check |
 | SLVT share | at most 32% | slice 0.7%, top 4.9%, flat 2.6% | `make flat-timing`, run 32 |
 | static IR drop | 3% (slice 1%, top 2%) | slice 0.46% (VSS); top 2.04% on VDD (fails its 2% by 0.3 mV), VSS within 2% | sign-off ir check, run 32 |
-| router markers | 0 | slice 0 (sign-off); top 4 | router report, run 32 |
+| router markers | 0 | slice 0 (sign-off); top 20 end-of-line markers at slice pins (the router itself counted 4) | top sign-off routing check, run 32 |
 | write rate, one sector a cycle per writer | 100% | 96% (100% with one-sector tiles, 96 to 97% with mixed sizes) | bench `workload` |
 | lookup rate, one a cycle per reader | 100% | 100% | bench `workload` |
 | lookup latency | at most 10 cycles | 7 without contention, 9 in the workload, 10 at most with commits | bench `latency`, `workload` |
@@ -71,8 +71,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - setup in the functional mode from `scan_in[7]` to its first flop, -13.4 ps at the slow corner;
 - the top's static IR drop on VDD, 2.04% against its 2% share;
 - 88 M7.W.2 markers: run 32's M7 supply straps, 1.088 um wide, break M7's 0.64 um width limit;
-- four router markers (M5 end-of-line keepout at `conf_base[39]` of each north slice, where a via
-  pad of another net in the slice ends 0.025 um inside the edge beside the pin);
+- 20 routing markers, M5 end-of-line keepout where top wires end on slice pins: two at each
+  slice's clock pin and one at `conf_base[39]` of each north slice;
 - M4.W.3 markers on the slices' SRAM black boxes, a row starting with 'tool:': the top's rule check
   reads the slices' GDS without the black boxes' LEF pins, which the slice's own check adds. The
   project's own check `make black-box-markers` stands in: it finds all 1,271 markers on the black
@@ -80,8 +80,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Two trials stand on branches of their own and are not signed off: `flow-run34` (M7 pairs of
 0.544 um every 5.4 um and each top scan segment led by the flop nearest its input: flow setup
-+38.3 ps, estimated drop 16% below run 32's, flat hold -2.3 ps at the fast corner on one writer
-input) and `rtl-size` (the top's data registers without reset and behind clock gates: 70,276 cells,
++38.3 ps; the sign-off's IR check passes it, 1.49% on VDD and 1.55% on VSS; flat hold -2.3 ps at the
+fast corner on one writer input) and `rtl-size` (the top's data registers without reset and behind clock gates: 70,276 cells,
 bench passing).
 
 ## Building and testing
