@@ -115,6 +115,22 @@ reaches the pin through a via whose M5 pad stands 11 nm past the pin's side. The
 counted only the last four: the 16 at the clock pins are new to this check, which runs with the
 slices' fixed shapes included.
 
+Timing and constraints, on their own
+------------------------------------
+
+``signoff run signoff/fba_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions,levels,goals,faults
+-j 8 --out build/signoff/top_rest``, with the stale pending rows gone::
+
+  PASS  electrical   13 of 13 items passed, 2729 s
+  OPEN  slack        44 of 45 items passed, 2732 s
+          fail setup/func/SS: -0.013419 ns (at least 0), scan_in[7] to
+          u_read_return_0.skid_data[162]$_SDFFE_PP0P_/SI; 1 of 54924 endpoints miss [open: ...]
+
+The run's ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``faults``
+lines wait on its audit sessions, and had not printed at 06:40, when this record was written; the
+whole run of run 27 passed ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, and ``goals`` is
+known to fail on the write rate.
+
 Trial run 34
 ------------
 
@@ -134,5 +150,13 @@ point at ``build/run34`` (not committed)::
   PASS  ir           2 of 2 items passed, 1848 s
   figures: power_mw=503.18
 
-with 1.49% on VDD and 1.55% on VSS. An earlier attempt at this run's ``slack`` and ``electrical``
-checks ended on the full disk and was not repeated.
+with 1.49% on VDD and 1.55% on VSS, and its timing, with the same copy (an attempt before the disk
+error ended on it)::
+
+  PASS  electrical   13 of 13 items passed, 2701 s
+  PASS  slack        45 of 45 items passed, 2704 s
+  figures: period_ns=0.909 setup_slack_ns=0.045751 hold_slack_ns=0.010041
+
+Setup +45.8 ps and hold +10.0 ps in every mode and corner at the top; its flat hold of -2.3 ps at
+the fast corner (``make flat-timing``) stays to be mended. Its drc, routing and the other checks
+were not run.

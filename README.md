@@ -80,8 +80,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Two trials stand on branches of their own and are not signed off: `flow-run34` (M7 pairs of
 0.544 um every 5.4 um and each top scan segment led by the flop nearest its input: flow setup
-+38.3 ps; the sign-off's IR check passes it, 1.49% on VDD and 1.55% on VSS; flat hold -2.3 ps at the
-fast corner on one writer input) and `rtl-size` (the top's data registers without reset and behind clock gates: 70,276 cells,
++38.3 ps; the sign-off's slack, electrical, power and IR checks pass it, with setup +45.8 ps, hold
++10.0 ps and 1.49% on VDD; flat hold -2.3 ps at the fast corner on one writer input) and `rtl-size` (the top's data registers without reset and behind clock gates: 70,276 cells,
 bench passing).
 
 ## Building and testing
