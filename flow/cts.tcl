@@ -49,6 +49,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 if {[llength $held]} {
   clock_attach_macros $held $clock_macro_buffer
 }
+# Let the level adjust the built tree's nets before the timing repair
+if {[llength [info procs clock_after_tree]]} {
+  clock_after_tree
+}
 
 # Read the constraints again on the built tree and its wires, so that the port delays count from the
 # register nearest the mean arrival

@@ -326,7 +326,37 @@ if {$level eq "fba_top"} {
       dict set scan_gates $index $inst
     }
   }
-  set columns [split_even $scan_flops 1 4]
+  # Each segment's first flop is the free flop nearest its scan input, so that the link from the
+  # port, which has only what the input delay leaves of the cycle, stays short; the link from that
+  # flop to the rest of the segment has a whole cycle. The test ports sit under the west column, and
+  # the east segments' flops lie up to 400 um from them (scan_in[7] missed setup by 13.4 ps in the
+  # functional mode of the whole sign-off of run 32, through 15 buffers).
+  set heads {}
+  set taken {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port_point [box_centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
+    set best ""
+    set best_distance ""
+    foreach item $scan_flops {
+      if {[dict exists $taken [lindex $item 0]]} {
+        continue
+      }
+      set d [distance $port_point [lrange $item 1 2]]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best $item
+        set best_distance $d
+      }
+    }
+    dict set heads $chain $best
+    dict set taken [lindex $best 0] 1
+  }
+  set rest {}
+  foreach item $scan_flops {
+    if {![dict exists $taken [lindex $item 0]]} {
+      lappend rest $item
+    }
+  }
+  set columns [split_even $rest 1 4]
   for {set column 0} {$column < 4} {incr column} {
     lassign [split_even [lindex $columns $column] 2 2] south north
     set members($column) $north
@@ -346,8 +376,8 @@ if {$level eq "fba_top"} {
     }
     set slice_input [[dict get $scan_gates $chain] findITerm A]
 
-    # Pick the turn of the serpentine that keeps the two outside links short. The link from the port
-    # counts twice, since the input delay of the port already takes part of its cycle.
+    # Pick the turn of the serpentine that keeps the two outside links short: from the head flop to the
+    # segment, and from the segment to the slice.
     lassign [$slice_input getAvgXY] found slice_x slice_y
     set port_point [box_centre [$input getBBox]]
     set slice_point [list $slice_x $slice_y]
@@ -357,7 +387,7 @@ if {$level eq "fba_top"} {
       foreach candidate [list $serpentine_order [lreverse $serpentine_order]] {
         set first [lrange [lindex $candidate 0] 1 2]
         set last [lrange [lindex $candidate end] 1 2]
-        set cost [expr {2 * [distance $port_point $first] + [distance $last $slice_point]}]
+        set cost [expr {[distance [lrange [dict get $heads $chain] 1 2] $first] + [distance $last $slice_point]}]
         if {$best_cost eq "" || $cost < $best_cost} {
           set best_cost $cost
           set order $candidate
@@ -365,7 +395,8 @@ if {$level eq "fba_top"} {
       }
     }
 
-    # Put the segment between the scan input and the slice
+    # Put the segment between the scan input and the slice, behind its head flop
+    set order [linsert $order 0 [dict get $heads $chain]]
     $slice_input disconnect
     set last [stitch_chain $chain $start_net $order]
     $slice_input connect $last

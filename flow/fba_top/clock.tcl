@@ -34,3 +34,28 @@ read_constraints
 set reset_delay_ports {core_rst_n lite_rst_n}
 set reset_delay_stages 8
 set reset_delay_cell BUFx2_ASAP7_75t_L
+
+# The tree builder gives its nets a non-default rule of wider width and spacing. Where such a wire ends
+# on a slice's clock pin, its wide end meets the slice's pin and obstruction, and the routing check of
+# the whole sign-off of run 32 found 16 M5 end-of-line keep-out markers (Lef58EolKeepOut) there, on
+# clknet_leaf_* nets at the slices' clock pins. Clear the rule on every net that reaches a slice pin.
+proc clock_after_tree {} {
+  set cleared {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+      }
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+  }
+  puts "clock: non-default rule cleared on [llength $cleared] nets at slice pins: $cleared"
+  if {[llength $cleared] == 0} {
+    flow_fail "no net at a slice pin carries the tree's non-default rule; check the tree's rules"
+  }
+}

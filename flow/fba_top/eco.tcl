@@ -147,20 +147,26 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
-# Repair setup and hold where either falls below a margin of 5 ps at a corner on extracted wires,
-# which the sign-off's own extraction may take, then place and route the repair cells alone. Run 21
-# ended its route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the fast one, and
-# run 27 at +0.8 ps of hold at the fast one.
+# Repair setup where it falls below a margin of 5 ps at a corner on extracted wires, which the
+# sign-off's own extraction may take, and hold below 15 ps, then place and route the repair cells
+# alone. Run 21 ended its route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the
+# fast one, and run 27 at +0.8 ps of hold at the fast one. The hold margin is wider since flat timing
+# counts the port delays from the register nearest the mean arrival of the whole die, a slice's
+# register 20 ps earlier than the top's: trial run 34 met hold at the top with +10.0 ps (fast) and
+# missed it flat by 2.3 ps, from wr0_color[3] to u_writer_port_0.main_beat[4].
+set eco_setup_margin 5
+set eco_hold_margin 15
 set missed 0
 foreach corner {slow fast} {
-  if {[sta::worst_slack -min -corner $corner] < 5 || [sta::worst_slack -max -corner $corner] < 5} {
+  if {[sta::worst_slack -min -corner $corner] < $eco_hold_margin
+      || [sta::worst_slack -max -corner $corner] < $eco_setup_margin} {
     set missed 1
   }
 }
 if {$missed} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental
   file delete -force $build/reports/8_route.drc.rpt

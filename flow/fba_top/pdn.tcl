@@ -12,7 +12,10 @@ foreach layer {M5 M6} {
 # M7 straps over the whole die pick up the slices' M6 pins; M8 and M9 carry the current from the
 # bumps. The whole sign-off of run 27 read 3.17% of static drop on VDD at u_slice_2, against the top's
 # 2% share, with M7 straps 0.544 um wide, M8 and M9 pairs every 21.6 um and each bump taken as one
-# strap-wide point. The M7 straps are now 1.088 um wide, and the M8 and M9 pairs stand every 10.8 um.
+# strap-wide point. Run 32 widened the M7 straps to 1.088 um, over the deck's 0.64 um limit on M7
+# (88 M7.W.2 markers) and the technology LEF's width table, which ends at 0.544 um. The M7 straps are
+# 0.544 um wide again and stand twice as dense, every 5.4 um, and the M8 and M9 pairs every 10.8 um:
+# trial run 34 read 1.49% on VDD and 1.55% on VSS against run 32's 2.04% and 1.96%.
 lassign [dict get $straps M7] width spacing pitch offset
 add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0

@@ -31,7 +31,7 @@ set macro_orientations {R0 MX}
 set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
-  M7 {1.088 0.544 10.8 2.0}
+  M7 {0.544 0.544 5.4 2.0}
 }
 
 # Pins keep this clearance from each strap pair and its via stacks
