@@ -19,9 +19,9 @@ line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
 mutation check catches 28 of 30 mutants overall and 17 of 20 in control
 logic, and the five survivors change nothing that a port can observe. The
 slice is routed and its whole sign-off passes (run 15, and again on the flow
-of run 27, twice). The top is routed and finished on the slice's views (run
-32) and has had its whole sign-off (record 29), whose failing items stand in
-``signoff/pending``.
+of run 27, twice, and on run 35). The top is routed and finished on the
+slice's views (run 35) and has had its whole sign-off (run record of run 35),
+which ends SIGNOFF OPEN: its failing items all stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

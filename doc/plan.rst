@@ -579,10 +579,12 @@ Layout results
 ==============
 
 Both levels are routed to GDS by the committed flow and have had their whole
-sign-off (record 25 in *Runs*). The slice passes it. The top, built on the
-routed slice's views (run 27), fails the items that ``signoff/pending`` lists.
+sign-off (run 35, in the run record *Run 35: the top's grid, scan heads,
+clock rules and hold margin, and its whole sign-off*). The slice passes it.
+The top, built on the routed slice's views, ends SIGNOFF OPEN: every check
+that fails is on the pending list (``signoff/pending``).
 
-.. list-table:: Slice and top sign-off (flow of run 27) and flat timing
+.. list-table:: Slice and top sign-off (flow of run 35) and flat timing
    :header-rows: 1
    :widths: 40 30 30
 
@@ -590,41 +592,36 @@ routed slice's views (run 27), fails the items that ``signoff/pending`` lists.
      - ``fba_slice``
      - ``fba_top``
    * - verdict
-     - SIGNOFF PASS
-     - fails on the items in ``signoff/pending``; its routing check had
-       not ended at this commit
+     - SIGNOFF PASS (27 checks)
+     - SIGNOFF OPEN (25 checks passed; open: size, routing, drc, goals)
    * - setup slack, SS
      - +67.5 ps
-     - +21.0 ps (functional mode)
+     - +54.4 ps (functional mode)
    * - hold slack
      - +8.1 ps (FF)
-     - +25.1 ps (SS), +10.1 ps (FF) in the functional mode; the shift
-       mode misses removal and hold on the reset pins' paths, by up to
-       74.9 ps (SS)
+     - +30.2 ps (SS), +14.0 ps (FF), in both modes
    * - flat, top with each slice's parasitics
      - (inside the flat run)
-     - setup +16.8 ps; hold +12.2 ps (SS), +8.1 ps (FF)
+     - setup +33.8 ps; hold +21.3 ps (SS), +5.5 ps (FF)
    * - clock insertion and skew, flat (SS)
      - 175 ps inside, skew 26.2 ps
-     - 494.1 ps, skew 82.9 ps
+     - 526.6 ps, skew 69.5 ps
    * - router markers
      - 0
-     - 4 (M5, one pin of each north slice)
-   * - LVS
-     - pass
-     - pass (the slices traced to their pins)
+     - 18 in the sign-off's routing check (M5 end-of-line keep-out at slice
+       pins); 4 in the router's own count
    * - DRC
      - pass
-     - 1,011 M4.W.3 markers, all on the slices' SRAM black boxes
+     - 1,740 M4.W.3 markers, all on the slices' SRAM black boxes
    * - static IR drop
      - 0.46% (limit 1%)
-     - 3.17% (limit 2%)
+     - 1.49% on VDD, 1.55% on VSS (limit 2%)
    * - power
      - 56.9 mW
-     - 48.8 mW in the top's own cells, and each slice at its own 56.9 mW
+     - 503.4 mW, of which 455.2 mW in the eight slices
    * - cells
      - 14,744 logic, 22,175 placed
-     - 83,250 logic, 140,632 placed
+     - 83,250 logic, 142,995 placed
    * - die
      - 89.586 x 90.180 um
      - 484.380 x 280.800 um
@@ -913,17 +910,19 @@ The top's grid, from the bumps down:
   (``signoff/fba_top.power.toml``, generated from the grid stage).
 - M9 (north to south) and M8 (east to west): 1.6 um straps, a VSS and VDD
   pair every 10.8 um.
-- M7 (north to south, over the whole die): 1.088 um straps, a pair every
-  10.8 um. They cross each slice's M6 supply pins, which are 0.288 um wide
+- M7 (north to south, over the whole die): 0.544 um straps, a pair every
+  5.4 um. They cross each slice's M6 supply pins, which are 0.288 um wide
   every 5.4 um, and join them with via arrays; through these crossings the
   slices draw their current.
 - M5 and M6 straps and the M1 and M2 rails for the top's own rows, as in the
   slice.
 
 The whole sign-off of run 27 read 3.17% at ``u_slice_2``, with M8 and M9 pairs
-every 21.6 um, M7 straps 0.544 um wide and each bump taken as one strap-wide
+every 21.6 um, M7 pairs every 10.8 um and each bump taken as one strap-wide
 point. The run record *Top: port buffers, reset delay and the grid over the slices*
-lists the variants and their estimated drops.
+lists the variants and their estimated drops. The grid above (run 35) reads
+1.49% on VDD and 1.55% on VSS in its whole sign-off. M7 straps wider than
+0.544 um break the deck's width limit on M7 (run 32).
 
 At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's

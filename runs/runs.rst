@@ -81,13 +81,14 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 25   top    route ECO, marker places blocked            0 (+13.7)   0          +10.2      1 edge     12          n.r.             42a7a6e, 4a1b4fa1dd44
 26   top    global route, segments after the slices     -81.8       -178.8     +10.0      n.r.       not routed  n.r.             42a7a6e, 4a1b4fa1dd44
 27   top    finish, scan gates                          0 (+23.3)   0          +10.4      1 edge     4           20,753.1         cc2d3cb + 2 files, cd4c86b80a08
-28   top    route ECO trial on run 27, stopped      n.r.        n.r.       n.r.       n.r.       n.r.        n.r.             086b8fe, cd4c86b80a08
+28   top    route ECO trial on run 27, stopped          n.r.        n.r.       n.r.       n.r.       n.r.        n.r.             086b8fe, cd4c86b80a08
 29   top    finish, reset delay, M8 and M9 at 10.8 um   0 (+5.6)    0          +9.4       3 edges    4           20,713.1         086b8fe, cd4c86b80a08
 30   top    global route, M7 pairs every 5.4 um         -32.0       -32.0      +10.0      1 edge     not routed  n.r.             086b8fe, cd4c86b80a08
 31   top    finish, M7 every 5.4 um, ports re-buffered  -27.3       -35.8      +10.4      1 edge     4           20,526.2         086b8fe, cd4c86b80a08
 32   top    finish, M7 1.088 um, ports re-buffered      0 (+3.3)    0          +9.8       1 edge     4           20,328.8         086b8fe, cd4c86b80a08
 33   top    finish, run 31 again, 16 um bump pads       -27.3       -35.8      +10.4      1 edge     4           20,526.2         086b8fe, cd4c86b80a08
 34   top    finish, trial: M7 pairs, scan heads         0 (+38.3)   0          +8.3       10 edges   4           20,366.2         f159936 + 2 files, cd4c86b80a08
+35   top    finish, M7 pairs, scan heads, hold 15 ps    0 (+42.7)   0          +15.0      7 edges    4           20,877.0         086b8fe, cd4c86b80a08
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -98,11 +99,12 @@ its detailed route trials read a copy of the slice LEF and are no flow runs), ``
 ``13_top_pins_on_m5.rst`` (pin variants A and B), ``14_top_edge_strips_blocked.rst``, ``15_slice_signoff.rst``,
 ``16_top_finish.rst``, ``17_top_route_convergence.rst`` (runs 17 to 27, each in a build folder of its own),
 ``25_top_signoff.rst`` (the whole sign-off of both levels), ``28_top_ports_resets_grid.rst`` (runs 28 to
-32; runs 31 and 32 give their second attempt) and ``29_top_signoff_run32.rst`` (the top's whole sign-off
-on run 32, and trial run 34 on the branch ``flow-run34``). Run 33 repeats run 31 with the bump pads of
+32; runs 31 and 32 give their second attempt), ``29_top_signoff_run32.rst`` (the top's whole sign-off
+on run 32, and trial run 34 on the branch ``flow-run34``) and ``35_top_signoff_run35.rst`` (run 35, whose
+flow takes in run 34's changes, and the whole sign-off of both levels on it). Run 33 repeats run 31 with the bump pads of
 run 32, which leave the database as it was: its figures equal run 31's.
 Runs 07 and 09 read a copy of the top's functional constraints, as
-the record of run 07 explains. Runs 08, 10 to 14 and 16 to 32 are timed on the built clock tree, with setup at the
+the record of run 07 explains. Runs 08, 10 to 14 and 16 to 35 are timed on the built clock tree, with setup at the
 slow corner and hold the worse of the slow and fast corners, on estimated wires after the tree and
 extracted ones after routing; their DRC column counts the router's markers.
 
@@ -156,4 +158,5 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 31   top    137,343         4.8%        34.4%        finish
 32   top    135,937         4.9%        34.0%        finish
 34   top    135,535         2.1%        34.1%        finish, trial
+35   top    142,995         2.2%        35.0%        finish
 ===  =====  ==============  ==========  ===========  ================

@@ -16,32 +16,33 @@ table of flow runs and a record of each run that decided something.
 
 ## Targets and results
 
-The design is not signed off: the slice passes its whole sign-off, and the top's whole sign-off
-fails on the items that `signoff/pending` lists. Each figure names the run that gave it
+The design is not signed off: the slice passes its whole sign-off (SIGNOFF PASS), and the top's
+whole sign-off ends SIGNOFF OPEN, failing only on the items that `signoff/pending` lists. Each figure names the run that gave it
 (`runs/runs.rst` for flow runs, the testbench run for bench figures); the figures come from the
 commits of 2026-12-20 and 2026-12-21 up to the one that last changed this file. The top's layout
-is that of run 32.
+is that of run 35.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice setup, slow corner, routed and extracted | 0.909 ns | +67.5 ps (sign-off) | slice sign-off, again on 2026-12-21 |
 | slice hold, fast corner, routed and extracted | 0 | +8.1 ps (sign-off) | same |
-| top setup, routed and extracted | 0.909 ns | functional: -13.4 ps (slow), on the path from `scan_in[7]` to its first flop; +89.3 ps typical, +142.4 ps fast; shift: met | top sign-off, run 32 |
-| top hold and removal, routed and extracted | 0 | functional: +29.9 ps (slow), +9.7 ps (fast); shift: +9.7 ps (fast), the reset pins' removal included | top sign-off, run 32 |
-| flat setup and hold, top with each slice's parasitics | 0.909 ns, 0 | setup +7.1 ps (slow, TNS 0); hold +21.3 ps slow, +8.1 ps fast | `make flat-timing`, run 32 |
-| clock insertion, flat | at most 600 ps | 473.4 ps (slow); slice 175 ps inside (budget 210) | `make flat-timing`, run 32 |
-| clock skew across top and slices, flat | at most 100 ps | 63.2 ps (slow), 41.4 ps (fast) | `make flat-timing`, run 32 |
-| port registers around their mean arrival | within 30 ps | top: clocks check passes (16 of 16 items, run 27); slice 12.9 ps | sign-off clocks check |
+| top setup, routed and extracted | 0.909 ns | functional: +54.4 ps (slow), +165.2 ps (typical), +223.8 ps (fast); shift: +2,056.8 ps (slow) | top sign-off, run 35 |
+| top hold and removal, routed and extracted | 0 | functional and shift: +30.2 ps (slow), +21.8 ps (typical), +14.0 ps (fast), the reset pins' removal included | top sign-off, run 35 |
+| flat setup and hold, top with each slice's parasitics | 0.909 ns, 0 | setup +33.8 ps (slow, TNS 0); hold +21.3 ps slow, +5.5 ps fast | `make flat-timing`, run 35 |
+| clock insertion, flat | at most 600 ps | 526.6 ps (slow); slice 175 ps inside (budget 210) | `make flat-timing`, run 35 |
+| clock skew across top and slices, flat | at most 100 ps | 69.5 ps (slow), 38.0 ps (fast) | `make flat-timing`, run 35 |
+| port registers around their mean arrival | within 30 ps | top 10.8 ps; slice 12.9 ps | sign-off clocks check, run 35 |
 | slice cells | about 24,000 (estimate) | 14,744 logic cells, 22,175 placed | slice sign-off |
-| top cells | about 17,000 (estimate); size check 51,000 | 83,250 (buffers and ties aside), 135,937 placed | top sign-off, run 32 |
+| top cells | about 17,000 (estimate); size check 51,000 | 83,250 (buffers and ties aside), 142,995 placed | top sign-off, run 35 |
 | slice utilization | 54% | 54.35% at floorplan, 57.0% placed | floorplan check |
 | column gaps | at most 12 um | 11.934 um | floorplan check |
-| SLVT share | at most 32% | slice 0.7%, top 4.9%, flat 2.6% | `make flat-timing`, run 32 |
-| static IR drop | 3% (slice 1%, top 2%) | slice 0.46% (VSS); top 2.04% on VDD (fails its 2% by 0.3 mV), VSS within 2% | sign-off ir check, run 32 |
-| router markers | 0 | slice 0 (sign-off); top 20 end-of-line markers at slice pins (the router itself counted 4) | top sign-off routing check, run 32 |
+| SLVT share | at most 32% | slice 0.7%, top 2.2%, flat 1.4% | `make flat-timing`, run 35 |
+| static IR drop | 3% (slice 1%, top 2%) | slice 0.46% (VSS); top 1.49% (VDD), 1.55% (VSS) | sign-off ir check, run 35 |
+| router markers | 0 | slice 0 (sign-off); top 18 end-of-line markers at slice pins (the router itself counted 4) | top sign-off routing check, run 35 |
 | write rate, one sector a cycle per writer | 100% | 96% (100% with one-sector tiles, 96 to 97% with mixed sizes) | bench `workload` |
 | lookup rate, one a cycle per reader | 100% | 100% | bench `workload` |
 | lookup latency | at most 10 cycles | 7 without contention, 9 in the workload, 10 at most with commits | bench `latency`, `workload` |
+| power, typical corner, bench activity | no limit; each SRAM taken at 5 mW | top 503.4 mW, of which 455.2 mW in the slices; slice 56.9 mW | sign-off power check, run 35 |
 | coverage | 90% of lines and branches | top: 100% lines, 99.8% branches; slice 100% lines, 99.4% branches | sign-off coverage check |
 | mutants caught | 85% overall, 70% in control logic | top 28 of 30 (93%), 17 of 20 in control logic (85%); slice 87% and 75% | sign-off mutants check |
 
@@ -59,30 +60,26 @@ reference model (twelve runs, all passing, also from random starts), coverage an
 the protocol models, the constraints by level and mode, scan stitching with a shift simulation
 through every chain at both levels and flat, the four-state check, both levels routed to GDS with
 their views, flat timing with each slice's parasitics, and `make signoff` and `make handoff`. The
-slice's whole sign-off gives SIGNOFF PASS (`runs/15_slice_signoff.rst`, and again on the flow of
-run 27). The top's whole sign-off of run 32 is in `runs/29_top_signoff_run32.rst`; since run 27 its
-port buffers, the shift mode's reset removal and hold, and most of its IR drop are mended
-(`runs/28_top_ports_resets_grid.rst`).
+slice's whole sign-off gives SIGNOFF PASS (`runs/15_slice_signoff.rst`, and again on run 35). The
+top's whole sign-off of run 35 ends SIGNOFF OPEN, with 25 checks passed and every failure on the
+pending list (`runs/35_top_signoff_run35.rst`): since run 32 its functional setup, its IR drop and
+the M7 width markers are mended.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's size: 83,250 cells against the size check's 51,000;
 - the write rate with mixed tile sizes: 96% against 100%;
-- setup in the functional mode from `scan_in[7]` to its first flop, -13.4 ps at the slow corner;
-- the top's static IR drop on VDD, 2.04% against its 2% share;
-- 88 M7.W.2 markers: run 32's M7 supply straps, 1.088 um wide, break M7's 0.64 um width limit;
-- 20 routing markers, M5 end-of-line keepout where top wires end on slice pins: two at each
-  slice's clock pin and one at `conf_base[39]` of each north slice;
+- 18 routing markers, M5 end-of-line keep-out where top wires meet slice pins: two at the clock
+  pin of each slice but `u_slice_4`, on the pin's own metal 0.168 um inside the slice, and one at
+  `conf_base[39]` of each north slice, where the top's via pad stands 11 nm past the slice's edge;
+  the router itself counts only the last four;
 - M4.W.3 markers on the slices' SRAM black boxes, a row starting with 'tool:': the top's rule check
   reads the slices' GDS without the black boxes' LEF pins, which the slice's own check adds. The
-  project's own check `make black-box-markers` stands in: it finds all 1,271 markers on the black
-  boxes, and the slice's own rule check passes.
+  project's own check `make black-box-markers` stands in: it finds all 1,740 markers of run 35's
+  whole sign-off on the black boxes, and the slice's own rule check passes.
 
-Two trials stand on branches of their own and are not signed off: `flow-run34` (M7 pairs of
-0.544 um every 5.4 um and each top scan segment led by the flop nearest its input: flow setup
-+38.3 ps; the sign-off's slack, electrical, power and IR checks pass it, with setup +45.8 ps, hold
-+10.0 ps and 1.49% on VDD; flat hold -2.3 ps at the fast corner on one writer input) and `rtl-size` (the top's data registers without reset and behind clock gates: 70,276 cells,
-bench passing).
+One trial stands on a branch of its own and is not signed off: `rtl-size` (the top's data registers
+without reset and behind clock gates: 70,276 cells, bench passing), still over the size check.
 
 ## Building and testing
 
