@@ -180,6 +180,35 @@ on the pin from M4 by a via at y = 185.772 um, whose M5 pad reaches 11 nm below 
 ``conf_base[39]`` has a via pad of the slice's own wire in its abstract (0.046 um wide, 0.1 um inside
 the edge); why the router does not enter that pin straight was not found.
 
+Trial run 36: no non-default rule on the slice's clock input
+-------------------------------------------------------------
+
+The slice's own route shows the cause of the clock-pin markers: the tree's non-default rule
+``CTS_NDR_0`` also lies on the slice's net ``core_clk`` from its input pin, so the slice's M5 wire
+from the pin tapers at 24 nm wide from y = 90.168 down to 90.012 um and runs at the rule's width
+below it (``build/fba_slice/9_finish.def``). The abstract writes the narrow part as the pin's own
+metal, down to 90.0 um, and the markers stand 12 nm from that end, where the wide wire begins. The
+neighbouring input ``conf_base[38]``, whose wire keeps one width, has none.
+
+Trial run 36 (branch ``flow-run36``, commit ``0167d1b``, in a build folder of its own, not on
+this branch) clears the rule on the net of each clock input port of the slice after the tree is
+built (``clock: non-default rule cleared on 1 clock input nets: core_clk``) and builds both levels
+again, the top unchanged. Flow figures: slice setup +65.9 ps, hold +21.5 ps (slow) and +9.2 ps
+(fast), 0 router markers; top setup +18.0 ps (slow), hold +35.1 ps (slow) and +15.0 ps (fast),
+0 router markers, the four at ``conf_base[39]`` gone as well. Flat timing passes its 12 items:
+setup +32.2 ps, hold +21.5 ps (slow) and +9.2 ps (fast), insertion 483.7 ps, skew 62.7 ps (slow).
+
+The top's routing check on it, ``signoff run signoff/fba_top.toml --only routing -j 8`` in the trial's
+worktree::
+
+  FAIL  routing      6 of 7 items passed, 1256 s
+          fail pending/rules/Lef58EolKeepOut/M5: nothing fails under the pending row
+          fba_top:routing:rules/Lef58EolKeepOut/M5: remove the row
+
+Every routing rule passes there; only the stale pending row fails. An ``--only`` run is no
+sign-off, and the trial's slice and top have had no whole run, so the flow on this branch stays
+that of run 35 and the row stays.
+
 Closing figures of the first full pass
 --------------------------------------
 

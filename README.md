@@ -72,13 +72,14 @@ Open, each in `signoff/pending` with its figure and cause:
 - 18 routing markers, M5 end-of-line keep-out where top wires meet slice pins: two at the clock
   pin of each slice but `u_slice_4`, on the pin's own metal 0.168 um inside the slice, and one at
   `conf_base[39]` of each north slice, where the top's via pad stands 11 nm past the slice's edge;
-  the router itself counts only the last four;
+  the router itself counts only the last four. Trial run 36 (branch `flow-run36`) routes the
+  slice's clock input without the tree's non-default rule, and the routing check then finds none;
 - M4.W.3 markers on the slices' SRAM black boxes, a row starting with 'tool:': the top's rule check
   reads the slices' GDS without the black boxes' LEF pins, which the slice's own check adds. The
   project's own check `make black-box-markers` stands in: it finds all 1,740 markers of run 35's
   whole sign-off on the black boxes, and the slice's own rule check passes.
 
-One trial stands on a branch of its own and is not signed off: `rtl-size` (the top's data registers
+Two trials stand on branches of their own and are not signed off: `flow-run36` (above) and `rtl-size` (the top's data registers
 without reset and behind clock gates: 70,276 cells, bench passing), still over the size check.
 
 ## Building and testing
