@@ -205,9 +205,14 @@ worktree::
           fail pending/rules/Lef58EolKeepOut/M5: nothing fails under the pending row
           fba_top:routing:rules/Lef58EolKeepOut/M5: remove the row
 
-Every routing rule passes there; only the stale pending row fails. An ``--only`` run is no
-sign-off, and the trial's slice and top have had no whole run, so the flow on this branch stays
-that of run 35 and the row stays.
+Every routing rule passes there; only the stale pending row fails. The trial's slice then passed
+its whole sign-off, ``signoff run signoff/fba_slice.toml -j 8`` in the same worktree::
+
+  SIGNOFF PASS fba_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +69.2 ps, hold +8.8 ps, 56.9 mW and its ``record`` check within 2% of
+``runs/signoff.csv``. The trial's top has had no whole run (one takes over three hours), and an
+``--only`` run is no sign-off, so the flow on this branch stays that of run 35 and the row stays.
 
 Closing figures of the first full pass
 --------------------------------------
