@@ -41,10 +41,8 @@ a slice the tile is named by bits [12:3], and its header sits in word
      - reason
    * - ``INFLIGHT_ENTRIES``
      - 32
-     - the entry lifetime loop with mixed tile sizes needs 31 (see
-       `Entry lifetime`_). 32 is the top of the accepted range of 16 to 32
-       and the value nearest the slice estimate of 24,000 cells (see
-       `Size`_).
+     - the entry lifetime loop with mixed tile sizes needs 32 (see
+       `Entry lifetime`_), the top of the accepted range of 16 to 32
    * - ``READ_LIST_DEPTH``
      - 16
      - covers 32-sector bodies at 80-cycle reads (see `Read list`_)
@@ -59,9 +57,25 @@ a slice the tile is named by bits [12:3], and its header sits in word
      - 4 beats
      - credit based, so the column stage needs no ready from the slice
    * - burst credits
-     - 2 per slice
-     - the column stage of the fabric crossbar gives more to the slice whose
-       burst it has granted (see `Fabric crossbar`_)
+     - 0 per slice at reset
+     - the lane scheduler gives one credit for each beat that it has placed
+       in a lane slot (see `Fabric crossbar`_)
+   * - burst queue
+     - 32 per slice
+     - lengths of the complete bodies that wait in a slice, one place per
+       in-flight entry, kept by the lane scheduler
+   * - W queue, AW queue
+     - 8 per master, behind the output register
+     - the credit loop of 9 cycles from the lane decision to the returned
+       credit (see `AXI write queues`_)
+   * - order FIFO
+     - 9 per reader
+     - a lookup holds its place for 6 cycles, and 9 when commits hold the
+       SRAM port (see `Reader port queues`_)
+   * - read-done queue
+     - 86 per reader
+     - one body a cycle for 85 cycles at 80-cycle reads (see
+       `Reader port queues`_)
 
 Slice
 -----
@@ -87,8 +101,9 @@ Slice
      - ``fba_sector_ram`` (four ``fakeregfile_64x64``), 64 sectors of 256
        bits, one write and one read a cycle, circular
    * - burst issue
-     - one burst per tile once its last beat is in, one beat a cycle while
-       a burst credit is left
+     - one burst per tile once its last beat is in, one beat per credit from
+       the lane scheduler, no credit at reset, and a pulse with the burst's
+       length to the scheduler for each complete body
    * - header store
      - ``fba_header_ram`` (one ``fakeram_256x128``), read-modify-write with
        a bypass for back-to-back updates of one word, 256-cycle clear after
@@ -141,8 +156,8 @@ Top
    * - unit
      - contents
    * - writer ports
-     - skid input registers at the spine centre, under the writer pins,
-       slice decode from tile[2:0]
+     - port register and one spare register at the spine centre, under the
+       writer pins, slice decode from tile[2:0]
    * - write crossbar
      - a stage per column takes both writer heads straight from the writer
        port registers. Beats for slice c (north) or c+4 (south) leave at
@@ -152,83 +167,446 @@ Top
        writer ports, pass it directly. A beat that waits holds its writer's
        stream.
    * - fabric crossbar
-     - two W lanes (lane m to master m) run east with a register and a skid
-       register per lane at each column. Each column stage inserts whole
-       bursts of its two slices (see `Fabric crossbar`_).
+     - the lane scheduler at the spine centre, which keeps the lengths of the
+       complete bodies of every slice and gives the burst credits, and two W
+       lanes (lane m to master m) with one lane register each at columns 1,
+       2 and 3. The lanes have no ready (see `Fabric crossbar`_).
    * - AXI masters
-     - AW, W, B, AR and R registers at the east edge. AW is split from the
-       first beat of a lane burst. B is sent west with one spine register,
-       and each column decodes ID[7:5].
+     - W and AW output registers at the east edge, each behind a queue of 8
+       that the lane scheduler credits. AW is taken from the first beat of a
+       lane burst. B register, and B is sent west with one spine register,
+       where each column decodes ID[7:5]. AR register with one spare, and R
+       register.
    * - reader ports
-     - request skid register at the spine centre, per-slice outstanding
-       counters (at most 6), a 16-deep order FIFO of slice numbers, a 6-deep
-       header buffer per slice, in-order header select, header output
-       register, AR issue on master r, and a read-done queue sized for 128
-       outstanding bodies
+     - request register and one spare at the spine centre, per-slice
+       outstanding counters (at most 6), a 9-entry order FIFO whose entries
+       also keep the header answers, a 6-deep FIFO of order positions per
+       slice, header output register and one spare, AR issue on master r,
+       and a read-done queue of 86 bodies (see `Reader port queues`_)
    * - read return
-     - R of master r to reader r's sector port through a skid buffer
+     - sector output register and one spare, behind the R register of master
+       r, with RREADY set from what the three hold (see `Flow control`_)
    * - configuration
      - AXI4-Lite slave on ``lite_clk``, registers on ``core_clk``, sent to
        the slices as static signals with one register stage per column
    * - clock controller
      - ``lite_clk`` gate, reset synchronizers, ``lite_clk_out``
 
-Every ready output at the ports comes from a flop, and no ready signal
-inside the top crosses more than one register stage.
+Registers
+---------
+
+The top keeps two kinds of register. Control state keeps its synchronous
+reset: valid bits, pointers, counters, credits, state machines and the
+configuration registers. Data registers have no reset: sector data,
+addresses, lengths, IDs, descriptors and headers in transit. A data register
+loads through an ``fba_clock_gate`` whose enable is its load condition, and
+never through a multiplexer that holds its value. It is read only where a
+valid bit, a count or a pointer says that it holds a beat, and a data field
+(a first or last flag, an ID) steers control only together with that valid
+bit.
+
+A clock gate is clocked well ahead of the registers it drives, so its enable
+must come from registers near the gate and not from a pin or a long wire
+(run 12). Where the load condition arrives late, the gate is enabled by the
+registered state that allows the load, and the register loads in every cycle
+in which it may be written. For example, the burst queue entry at the write
+pointer loads the slice's length in every cycle, and the slice's pulse only
+moves the pointer.
+
+Row R1 of the design review still holds for every gated control register:
+the enable of its clock gate includes the synchronous reset, so a reset in
+mid-traffic clears it. A data register needs no edge in reset, because every
+valid bit, count and pointer that qualifies it is reset. The four-state check
+therefore still passes: it watches every valid and ready output, and each of
+them comes from a reset flop. Data outputs such as ``m0_axi_wdata``,
+``m0_axi_awaddr`` or ``rd0_hdr`` may be unknown while their valid is low,
+which the AXI rules and the port rules of *grenadier-fba ports and
+registers* allow.
+
+Data registers stay on the scan chains, and their clock gates open under
+``scan_en``. Registers keep the polarity in which they are written, so the
+QN-only scan flops still need an inverter behind most registers (see
+`Size`_).
+
+Flow control
+------------
+
+Inside the top no 256-bit stage has a skid register. Each one is a single
+register that its source may fill only with a credit, so no ready crosses a
+stage. Every ready output at a port still comes from a flop. A valid/ready
+port whose ready is registered must take one more beat after it stops, and
+where the stage behind it can also stall, the port keeps one spare register.
+The table counts every 256-bit register on the way of a beat.
+
+.. list-table:: 256-bit registers per path
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - path
+     - registers
+     - reason
+   * - writer port
+     - 2
+     - ``wr_ready`` comes from a flop, and the port register can wait for
+       the other writer's tile or for an ingress credit, so a beat taken in
+       the cycle in which the head stops needs the spare
+   * - write crossbar, columns 0 and 3
+     - 1 per slice
+     - the slice's 4 ingress credits cover the loop through the register
+   * - fabric lanes
+     - 1 per lane and column, at columns 1 to 3
+     - every beat has its slot before it leaves the slice, so a lane never
+       stalls (see `Fabric crossbar`_)
+   * - W port
+     - 9 per master
+     - the output register and a queue of 8, one place for each credit of
+       the 9-cycle loop (see `AXI write queues`_)
+   * - R port to sector port
+     - 3 per reader
+     - the R register, the sector output register and one spare.
+       ``m*_axi_rready`` is set for the next cycle only while at most two of
+       the three hold a beat after this cycle, so a beat taken while the
+       sector port stalls always finds a register. With one beat a cycle and
+       no stall, one beat is in the R register and one in the sector
+       register, so RREADY stays high.
+
+The narrow ports follow the same rule. The request register (15 bits) and
+the header output register (33 bits) of each reader port keep one spare each,
+for the same reason as the writer port. The AR register at the east edge
+takes requests from the reader port's sector read queue on 2 credits. A
+request sent in cycle x is at the AR port in x + 1, and its credit is back in
+x + 2, so the AR register and one spare keep one request a cycle.
 
 Fabric crossbar
 ---------------
 
-A slice starts with 2 burst credits and sends one beat per credit. The
-column stage holds one six-beat buffer that its two slices share, and it
-grants one slice a whole burst at a time, in turn when both wait. Credits go
-first to the granted burst and then to the next first beat of each slice.
-The slice's credit loop is 5 cycles (the stage's credit flop, the slice input
-register, the credit counter, the sector buffer read and the output
-register), so a granted slice at full rate holds 5 credits, and the sixth
-entry keeps the other slice's next first beat.
+A complete body waits in its slice's sector buffer until the lane scheduler
+gives it lane slots. The scheduler sits at the spine centre. For each slice
+it keeps a queue of the lengths of the bodies that the slice has completed
+and that have no slot yet. Every cycle it decides which slice fills the next
+slot of each lane, and it then sends that slice one credit for each beat,
+timed so that the beat reaches its lane register in exactly the cycle of its
+slot. The lanes are pipelines without a ready, and no column holds a beat
+buffer.
 
-A burst starts on a lane only when it is whole in the buffer or fully
-credited, so a lane is not held in mid-burst by a slice's credit loop. The
-AW fields (address, length and ID) are loaded with the first beat only. Each
-lane chooses its source at a burst boundary. Through bursts from the west
-are favoured, and at column c a local burst takes the lane after c through
-bursts, since the through traffic there comes from 2c slices. A local burst
-goes to the lane that through traffic leaves idle, and a slice that waits
-for the grant is given only one credit, so the granted burst keeps its full
-credit loop.
+Lane m carries the W beats of master m. It has one register at each of
+columns 1, 2 and 3. Column 0 has none because nothing reaches it from the
+west, so slices 0 and 4 drive the lane registers of column 1, about 100 to
+170 um away, within the slice's output budget of 546 ps. Column 1's lane
+register selects one of slices 0, 4, 1 and 5, and the registers of columns 2
+and 3 select the beat from the west or one of their two slices. Each select
+comes from a register that delays the scheduler's decision, so it never waits
+for a valid. The slice number that the select names becomes ID[7:5] of the
+beat, and ``bo_entry`` becomes ID[4:0].
 
-The lane and row selects of every column stage come from registers. The
-choice is formed for each value of the two through valids, and the late
-valids only pick one (run 09).
+The scheduler's credit register drives ``bo_credit`` of the slices in columns
+0 and 1 directly. The credits of column 2 pass one more register and those of
+column 3 two, which stand along the spine, so every beat of a slot reaches
+column 3 in the same cycle.
+
+.. list-table:: One beat, from the lane decision in cycle S to the W port
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - event
+     - columns 0, 1
+     - column 2
+     - column 3
+   * - ``bo_credit`` high at the slice pin
+     - S+1
+     - S+2
+     - S+3
+   * - slice credit register and sector buffer read
+     - S+2
+     - S+3
+     - S+4
+   * - slice read register
+     - S+3
+     - S+4
+     - S+5
+   * - ``bo_valid`` at the slice pin, loaded by the lane register of its
+       column (column 1 for column 0)
+     - S+4
+     - S+5
+     - S+6
+   * - the lane register of column 3 (the slot)
+     - S+7
+     - S+7
+     - S+7
+   * - ``m*_axi_wvalid`` at the port, with an empty W queue
+     - S+8
+     - S+8
+     - S+8
+
+Slice port change
+~~~~~~~~~~~~~~~~~
+
+The crossbar needs two changes at the slice's burst port, so the slice is
+closed again:
+
+- The slice starts with no burst credit (``BURST_CREDITS`` = 0, was 2). With
+  2 credits a slice sends the first two beats of a body before any lane is
+  chosen, and no column has a register to keep them.
+- Two outputs join the burst output group. ``bo_queued`` is a one-cycle pulse
+  for every body whose last sector the slice has accepted, and
+  ``bo_queued_len`` is that burst's length minus one, which is the sector
+  number of the last beat. The scheduler must know a burst's length before it
+  gives the first slot, because the burst then owns its lane for exactly that
+  many slots. The first beat brings ``bo_len`` only 4 cycles after its
+  credit, too late for that.
+
+The ingress registers the pulse and the length when it accepts a body's last
+beat, which adds 6 flops and 6 pins (887 in all). The credit port keeps its
+meaning of one beat per credit, and the bursts still leave in the order in
+which their bodies completed, which is the order of the pulses. Nothing else
+in the slice changes, and its in-flight table, ingress and sector buffer
+keep their sizes.
+
+Lane decisions
+~~~~~~~~~~~~~~
+
+The scheduler's burst queue for a slice holds 32 lengths, one per in-flight
+entry, since a slice can hold at most 32 complete bodies. A pulse that the
+slice registers in cycle a is at its pin in a + 1 and in the queue at the end
+of that cycle, so the body can take a slot from the decision of cycle a + 2.
+
+In every cycle S the scheduler fills slot S + 7 of both lanes:
+
+- A lane whose burst has further beats gives the slot to that burst, if its
+  master has a W credit. Without one the slot stays empty, and the burst
+  keeps the lane and its slice.
+- A lane whose burst has had all its slots is free. It starts the head burst
+  of the next eligible slice in round-robin order, beginning after the slice
+  that started last, if its master has a W credit and an AW credit. Lane 0
+  chooses first, and lane 1 takes the next eligible slice after lane 0's
+  choice.
+- A slice is eligible while its burst queue is not empty and it owns no lane
+  for the slot.
+
+Any two slices can start in one cycle, one on each lane, including both
+slices of one column. One slice cannot start on both lanes, because its
+sector buffer has one read port and its burst port takes one beat a cycle.
+A lane therefore never idles while a slice holds a complete body, except for
+the 2 cycles before the scheduler sees the body, while that slice owns the
+other lane, and while the lane's master has no W credit or, for a start, no
+AW credit.
+
+The testbench checks these invariants by assertion: a lane register that
+selects a slice sees that slice's ``bo_valid`` in the same cycle and no beat
+from the west, a slice sends ``bo_valid`` only in the cycles of its slots,
+each lane carries the beats of one burst in order between a first and a last
+beat, and neither W nor AW queue is written while full.
+
+AXI write queues
+~~~~~~~~~~~~~~~~
+
+The lane scheduler keeps 9 W credits and 9 AW credits for each master. A W
+credit is spent on every slot that it fills and an AW credit on every burst
+that it starts. The loop sets the number.
+
+.. list-table:: W credit loop of master m
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - step
+   * - S
+     - the scheduler spends a W credit on slot S + 7 of lane m
+   * - S+7
+     - the beat is in the lane register of column 3, and the W path takes it
+       at the end of the cycle
+   * - S+8
+     - the beat is in the W output register, and WREADY takes it
+   * - S+9
+     - the registered credit pulse reaches the scheduler, which can spend it
+       in this cycle
+
+A credit comes back 9 cycles after it was spent, so one beat a cycle needs 9
+credits. The W path therefore holds 9 beats, the W output register and a
+queue of 8 behind it, which a beat passes by while the queue is empty. The AW
+fields (address, length, ID) ride with the first beat and enter the AW output
+register or its queue of 8 in the same cycle, so the AW loop is also 9
+cycles.
+
+While WREADY is low, the lanes do not stop. Every beat that already has a
+credit arrives in its slot and goes into the W queue, and the scheduler fills
+no further slot of that lane once its credits are spent. No more than 9 beats
+of one master are ever between a credit and its return, so the queue never
+overflows. The lane's running burst keeps its lane and its slice, and its
+slice waits for the next credit. The other lane and every other slice go on.
+While AWREADY is low, the scheduler starts no burst on that lane once its AW
+credits are spent, and bursts already started go on.
+
+The order on each master follows from the slots:
+
+- W beats leave in the order of lane m's slots. The beats of one burst fill
+  consecutive slots, apart from empty slots where a W credit was missing, and
+  no beat of another burst comes between them.
+- Bursts leave in the order in which the scheduler started them on lane m,
+  and AW requests leave in that same order.
+- AWVALID and WVALID depend neither on each other nor on AWREADY or WREADY.
+  The W beats of a burst may leave before its AW is taken, and AW requests
+  may run ahead of W. Each channel keeps the one order, so the slave sees a
+  legal AXI4 write stream, and since neither channel waits for the other, no
+  wait can close a loop.
+- A slice's bursts start in the order in which its bodies completed, on
+  either master. Two bursts of one slice can be in flight on the two masters
+  at once, and their B responses can return in any order.
+
+BREADY is driven high from a flop after reset. The B register at the port
+and one spine register carry the response west, where ``b_valid`` of slice
+ID[7:5] rises with ``b_entry`` = ID[4:0]. A slice takes one response from
+each master in a cycle.
 
 Size
 ----
 
-.. list-table:: Cell counts
+.. list-table:: Cell counts by level
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 26 20 54
 
    * - level
-     - estimate
-     - synthesis
+     - plan
+     - basis
    * - ``fba_slice``
-     - 24,000
-     - 14,765 (14,760 standard cells and 5 macros), 4,616 flops (run 10)
+     - 14,780
+     - 14,760 standard cells and 5 macros at ``INFLIGHT_ENTRIES`` 32 with its
+       function complete (run 10), and about 20 cells for the burst queue
+       outputs. This replaces the estimate of 24,000.
    * - ``fba_top`` without the slices
-     - 17,000
-     - 83,831, 25,508 flops (run 12)
+     - 46,700
+     - the estimate below. The current top synthesizes to 83,858 cells
+       (run 35's sign-off), with 25,508 flops (run 12).
 
-The slice is 38% under its estimate because its tables and buffers hold few
-flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
-256 of burst output), and the sector data lives in the macros.
+The slice is 38% under the requirements' estimate because its tables and
+buffers hold few flops (about 1,700 in the in-flight entries, 1,024 of
+ingress FIFO data and 256 of burst output), and the sector data lives in
+the macros. Its plan figure is the synthesized count and has no margin added.
 
-The top is far over its estimate, and this is an open item. The cells are
-in the fabric crossbar's per-column burst buffers and lane skid registers,
-in the write crossbar, and in the reader ports (header buffers and the
-read-done queue), and every flop has a synchronous reset. The size check
-allows 51,000 cells, 1.5 times the top's planned 34,000, and the top is
-over that. The check has not been run on the top.
+The current top has 16,361 AO32 cells in run 35's netlist, a synchronous
+reset and a hold multiplexer in front of nearly every flop, and 17,827 inverters behind the
+QN-only scan flops, which keep every register at its written polarity. Per
+flop it has 3.29 cells: the flop, 0.64 AO32, 0.70 inverter and 0.95 other
+cells. The estimate below keeps that ratio for control flops and drops the
+AO32 from data flops, which load through a clock gate, so a data flop counts
+2.65 cells. Where a register also has an input multiplexer, the AO32 may
+carry that multiplexer rather than the hold, and the saving there is
+smaller. The inverters stay, because this revision keeps the written
+polarity. Cells per unit before are the unit's share of 83,858 in proportion
+to its flops, since only the whole top has been synthesized. No figure after
+the change comes from a synthesis.
+
+.. list-table:: Top cells per unit (estimates from flop counts)
+   :header-rows: 1
+   :widths: 20 11 11 11 11 36
+
+   * - unit
+     - flops before
+     - cells before
+     - flops after
+     - cells after
+     - after, counted from
+   * - fabric crossbar
+     - 11,864
+     - 39,000
+     - 3,290
+     - 8,850
+     - lane registers 1,806, burst queues 1,280, scheduler and delays 205
+   * - AXI write, each
+     - 651
+     - 2,140
+     - 2,750
+     - 7,320
+     - W 9 x 257, AW 9 x 43, B and credits 50
+   * - reader port, each
+     - 3,403
+     - 11,190
+     - 1,720
+     - 4,660
+     - order and answers 9 x 55, positions 8 x 6 x 4, read-done 86 x 7,
+       AR queue 140, port registers 130, control 160
+   * - write crossbar
+     - 1,256
+     - 4,130
+     - 1,256
+     - 3,360
+     - unchanged, data without reset
+   * - writer port, each
+     - 624
+     - 2,050
+     - 624
+     - 1,670
+     - port register and spare
+   * - AXI read, each
+     - 594
+     - 1,950
+     - 335
+     - 890
+     - AR register and spare, R register
+   * - read return, each
+     - 519
+     - 1,710
+     - 520
+     - 1,380
+     - sector register and spare
+   * - configuration
+     - 783
+     - 2,570
+     - 783
+     - 2,580
+     - control, unchanged
+   * - clock controller
+     - 16
+     - 50
+     - 16
+     - 50
+     - unchanged
+   * - top
+     - 25,508
+     - 83,858
+     - 17,250
+     - 46,700
+     -
+
+The top's estimate of 46,700 cells is under the size check's 51,000 (1.5
+times the plan figure of 34,000 in the sign-off limits), by 8%, and 37% over
+the plan figure itself. The estimate is coarse, and the first synthesis of
+the new RTL replaces it. The largest new items are the W queues (2 x 2,313
+flops), which the credit loop fixes (see `AXI write queues`_), and the burst
+queues (1,280 flops). A register that only a multiplexer reads could be
+written in its flop's polarity to save its inverter, but this revision does
+not do that.
+
+.. list-table:: Design total against the requirements' 209,000 cells
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - count
+     - eight slices
+     - top
+     - design
+   * - synthesized standard cells, plan
+     - 118,240
+     - 46,700
+     - 164,940
+   * - placed cells, today (run 35)
+     - 177,400
+     - 142,995
+     - 320,395
+   * - placed cells, plan
+     - 177,400
+     - about 106,400
+     - about 283,800
+
+The synthesized counts hold the logic alone, and the 40 macros come on top.
+The placed counts are the sign-off's figures of run 35, which hold every
+placed instance except fill cells: the logic, the buffers and repeaters, the
+clock tree, hold cells and taps. A slice adds 7,431 cells in layout (22,175
+placed for 14,744 logic), and the top added 59,745 (142,995 for 83,250).
+The planned placed top assumes the same 59,745, since they follow the
+spine's wires and the die rather than the logic. By the synthesized count the
+design is 21% under the requirements' 209,000, and by the placed count 36%
+over it.
 
 Floorplan
 =========
@@ -285,9 +663,10 @@ Spine
 The spine width is set by the east-west wires that cross it. The writer and
 reader ports sit at the spine centre, between columns 1 and 2, and the worst
 cut is just east of them, where both writer streams, both fabric lanes and
-the reads of both readers run east.
+the reads of both readers run east. The lane scheduler stands at the centre,
+beside the reader ports.
 
-.. list-table:: Wires across the spine east of the centre (from the RTL)
+.. list-table:: Wires across the spine east of the centre (from the RTL, with the planned fabric crossbar)
    :header-rows: 1
    :widths: 70 30
 
@@ -296,8 +675,13 @@ the reads of both readers run east.
    * - two writer heads (303 bits each) and their taken pulses from
        columns 2 and 3
      - 610
-   * - two fabric lanes (301 bits, a valid and a ready each)
-     - 606
+   * - two fabric lanes (301 bits and a valid each, no ready)
+     - 604
+   * - burst queue pulses and lengths of the slices in columns 2 and 3
+       (6 bits each), and their burst credits
+     - 28
+   * - W and AW credits returned from the masters
+     - 4
    * - AR requests of both readers (35 bits, a valid and a ready each)
      - 74
    * - last R beat notices to the reader ports
@@ -317,11 +701,13 @@ the reads of both readers run east.
    * - scan chains, scan enable, test mode, reset
      - 7
    * - total
-     - 1,810
+     - 1,840
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
 36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
 tracks, so the worst cut used 71% of them, above the 60% that was planned.
+With the lane scheduler the cut holds 1,840 wires, 56% of the 3,290 tracks of
+today's spine.
 M2 is left to the spine's own cells. The first top global route (run 06)
 left no gcell edge over capacity, with the spine as its most crowded region.
 The netlist holds 2.5 times the top's planned cells, nearly all in the spine,
@@ -358,8 +744,8 @@ those of run 27's floorplan.
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
      - y 95.58 to 185.76, x 29.81 to 423.95
-     - port registers, write and fabric crossbar stages, reader ports,
-       configuration stages, clock H-tree
+     - port registers, write crossbar stages, lane scheduler and lane
+       registers, reader ports, configuration stages, clock H-tree
    * - north row
      - y 185.76 to 275.94
      - ``u_slice_0`` to ``u_slice_3``, MX
@@ -368,7 +754,7 @@ those of run 27's floorplan.
      - wires and repeaters only (limit 12 um)
    * - east column
      - x 423.95 to 484.38, full height
-     - AXI channel registers, read return skid buffers
+     - AXI channel registers, W and AW queues, read return registers
 
 Slice column c starts at x = 29.808 + 101.52 c (29.808, 131.328, 232.848
 and 334.368). The column origins and pitch are snapped down to 0.432 um, the
@@ -432,12 +818,13 @@ the slice rows hold no cell, so writer nets drop over the slices on M7 to the
 spine; the first global route after the tree then has no edge short (runs 13
 and 14).
 
-The slice's 881 pins sit on its spine edge on M3 and M5, 2 um clear of each
+The slice's 881 pins (887 with the burst queue outputs of section
+`Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
 corner, and each group takes a share of the edge in proportion to its pin
 count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
 10). From the local west end the groups are: configuration, the write
 beat with its credit and taken pulses, clock, reset and test, the burst
-output with its credit and the B responses, lookups with header answers and
+output with its credit, burst queue pulse and length and the B responses, lookups with header answers and
 read-done, and last the error pulses and clear done. The top crosses a slice
 only vertically, on M7.
 
@@ -529,7 +916,7 @@ out.
      - register
    * - ``wr*``
      - 450 ps
-     - writer skid registers at the spine centre under the pins
+     - writer port registers at the spine centre under the pins
    * - ``rd*``
      - 380 ps
      - reader registers in the spine (request, header) and east column
@@ -635,10 +1022,8 @@ Entry lifetime
 With one-sector tiles from both writers, a slice allocates an entry every 4
 cycles. An entry lives from the first beat's allocation to the cycle its
 completed header enters the commit queue. The loop below is counted for
-``u_slice_0``, the slice farthest from the fabric ports. A one-sector burst
-can wait behind 32-beat bursts of other slices on both lanes, because a
-lane takes a burst only at a burst boundary, so the lane wait is budgeted at
-32 cycles.
+``u_slice_0``, the slice farthest from the fabric ports, with 80-cycle write
+responses.
 
 .. list-table:: Entry lifetime loop (budget)
    :header-rows: 1
@@ -648,14 +1033,24 @@ lane takes a burst only at a burst boundary, so the lane wait is budgeted at
      - stages
      - cycles
    * - slice, out
-     - allocation and buffer write, buffer read, output register
-     - 3
+     - allocation of the one-sector tile, burst queue pulse register
+     - 1
+   * - top, queue
+     - burst queue in the lane scheduler
+     - 1
    * - top, wait
-     - waiting for a burst boundary in a lane
-     - 32
+     - waiting for a lane slot
+     - 34
+   * - top, grant
+     - lane decision, credit register
+     - 1
+   * - slice, burst
+     - credit register with the sector buffer read, read register, output
+       register
+     - 3
    * - top, out
-     - four column lane stages, AXI W register
-     - 5
+     - lane registers of columns 1, 2 and 3, AXI W register
+     - 4
    * - fabric
      - last W beat to B valid at the port
      - 80
@@ -667,13 +1062,52 @@ lane takes a burst only at a burst boundary, so the lane wait is budgeted at
      - 2
    * - total
      -
-     - 124
+     - 128
 
-At one allocation every 4 cycles the loop needs 124 / 4 = 31 entries, so
-``INFLIGHT_ENTRIES`` is 32. With one-sector tiles alone the lane wait is
-near zero and 24 entries would do, but mixed sizes are normal traffic.
+Without a lane wait the loop is 94 cycles, 2 more than with the former
+crossbar, because a burst now waits in the sector buffer until it has its
+slots. The lane wait of 34 cycles comes from the case of review row C6. The
+longest wait arises when both lanes start 32-beat bursts in one cycle. The
+bodies that complete in the next 31 cycles wait until those bursts end. The
+two writers then still deliver two beats a cycle, which is all that the two
+lanes carry, so this backlog of 31 slots does not drain while the writers run
+at full rate, and every later body waits about 31 slots as well. The round
+robin among the eight slices can put a body up to 3 slots behind the order of
+completion, since eight one-beat bursts take 4 cycles on two lanes. A long
+burst of a third slice cannot add to this, because each writer completes at
+most one 32-beat body in 32 cycles, and the two bursts that block the lanes
+are those bodies.
 
-.. list-table:: Measured write rate (``workload``, run 12's bench check)
+At one allocation every 4 cycles the loop needs 128 / 4 = 32 entries, so
+``INFLIGHT_ENTRIES`` = 32 has no entry to spare. One cycle more anywhere in
+the loop, or a lane wait above 34 cycles, takes the write rate below 100% in
+this case. While one writer sends long tiles, a slice gets one-sector tiles
+only from the other writer, at most one every 8 cycles, so those phases need
+fewer entries even with a longer lane wait.
+
+For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
+out, while the slice allocates only every 4n cycles, so one-sector tiles are
+the case that sets the entries.
+
+The short case of requirement 6 uses 16 entries and 50-cycle responses. The
+loop without a lane wait is then 94 - 30 = 64 cycles. With one-sector tiles
+from both writers, two bodies in two different slices become eligible in
+every cycle, and the two lanes start both in that cycle, so the lane wait is
+0 and 16 entries cover the loop exactly (64 / 4). This holds for tiles of one
+size at a time. The C6 case at 50 cycles needs (64 + 34) / 4 = 24.5 entries,
+so with 16 entries mixed sizes run below 100%. The design is built with 32
+entries, which cover both cases by this count.
+
+The testbench measures, in the ``workload`` run and for each slice, the
+entry loop (allocation to entry free, largest and mean) and the lane wait
+(from ``bo_queued`` to the first credit of that burst, largest and mean),
+together with ``write_rate_pct`` for each writer. It runs one-sector tiles
+from both writers, mixed sizes, the C6 case (both writers start 32-sector
+tiles together and then both send one-sector tiles), and the short case at
+16 entries with 50-cycle responses. A run record lists the figures per
+column.
+
+.. list-table:: Measured write rate of the former crossbar (``workload``, run 12's bench check)
    :header-rows: 1
    :widths: 60 40
 
@@ -686,11 +1120,12 @@ near zero and 24 entries would do, but mixed sizes are normal traffic.
    * - mixed sizes
      - 96%, 97%
 
-Since the lane choice puts a local burst on the lane that through traffic
-leaves idle, the entry loop is 95 to 99 cycles in every slice, within the
-budget of 124 (``workload`` on the RTL of commit ``1093a7e``). Mixed sizes stay under 100% because a column
-streams one long burst at a time, and this is an open item. No run record
-of the loop per column has been written.
+With the former crossbar the entry loop was 95 to 99 cycles in every slice
+(``workload`` on the RTL of commit ``1093a7e``). Mixed sizes stayed under
+100% because a column streamed one local burst at a time, and the bursts of
+``u_slice_0`` waited up to about 170 cycles for a lane. The lane scheduler
+replaces that crossbar, and these are the last measured figures until the
+bench runs on its RTL.
 
 Read list
 ---------
@@ -786,6 +1221,82 @@ in that slice, since each commit takes two cycles of the single port. Such a
 reader has at most 6 lookups outstanding in that slice. With a limit of 4
 it got 66% of one lookup a cycle without writes, and with 6 it gets 99%.
 
+Reader port queues
+------------------
+
+The reader port's queues are sized from the lookup loop. A lookup is issued
+from the request register in cycle 1 and follows the latency table above to
+its answer at ``hd_valid`` in cycle 5. The reader port stores the answer at
+the end of cycle 5, the in-order select takes it in cycle 6, and the
+registered count lets the next lookup to that slice issue in cycle 7.
+
+.. list-table:: Reader port sizes
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - queue
+     - size
+     - loop
+   * - outstanding lookups per slice
+     - 6
+     - from issue in cycle 1 to the issue that the freed count admits in
+       cycle 7, so a reader that stays in one slice needs 6 for one lookup a
+       cycle (see `Port load`_). 6 is also the depth of the slice's lookup
+       queue, which the limit keeps from overflowing.
+   * - order FIFO
+     - 9
+     - a place is held from issue to select, 6 cycles, and 9 when commits
+       hold the SRAM port for the 3 cycles of the latency table. 9 places
+       keep one lookup a cycle in raster order while the slices commit.
+   * - answer store
+     - 9 x 37 bits
+     - one header, error bit and read list index for each order place
+   * - order positions per slice
+     - 6 x 4 bits
+     - one for each outstanding lookup of that slice
+   * - read-done queue
+     - 86
+     - see the table below
+
+Per-slice header buffers would need 6 places each, 48 in all, while at most
+9 answers ever wait, one for each order place. Each answer is therefore kept
+in the order place of its lookup. A slice answers in the order of its
+lookups, so a FIFO of order positions per slice names the place of its next
+answer. A place takes its data from the slice named in its own registered
+slice field, so up to 8 answers can land in one cycle, each in its own
+place. Its clock gate is enabled, from registers, while the place waits for
+its answer and heads its slice's FIFO, because ``hd_valid`` arrives too late
+to enable a gate. An answered bit, set by ``hd_valid``, tells the in-order
+select that the place holds its header.
+
+.. list-table:: Read-done loop, one-sector bodies at 80-cycle reads
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - step
+   * - 0
+     - select of a compressed header, counted by the room flag
+   * - 1
+     - answer register, push into the read-done queue
+   * - 2
+     - sector read queue output
+   * - 3
+     - AXI AR register at the port
+   * - 83
+     - the R beat of a one-sector body at the port, 80 cycles after AR
+   * - 84
+     - arrival register, pop from the read-done queue
+   * - 85
+     - the select that the freed place admits
+
+A place is held for 85 cycles, so one body a cycle needs 85 places. The room
+flag is a register that also counts the select of the cycle before, whose
+push is still to come, so the queue has 86 places (7 bits each, slice and
+read list index). It used to have 128, as many as all read lists together.
+With reads longer than 80 cycles a reader that fetches one-sector bodies
+stalls at its header select when the queue is full, and no order changes.
+
 Resets
 ======
 
@@ -831,8 +1342,9 @@ outputs therefore fall on the fourth rising edge of ``core_clk`` after
 holds while the core is in reset is dropped with an OKAY response, so that
 it does not land in the freshly cleared registers.
 
-Every clock-gate enable includes the synchronous reset, so gated registers
-are cleared too. The writer port's clock gates are enabled from the port's
+Every clock-gate enable of a control register includes the synchronous
+reset, so gated control registers are cleared too. Data registers have no
+reset (see `Registers`_). The writer port's clock gates are enabled from the port's
 own load decision rather than from ``wr_valid``, because a gate driving 302
 registers is clocked well ahead of them and the pin's valid arrived too late
 (run 12). The slices leave reset up to four cycles apart, which no
@@ -891,6 +1403,20 @@ are stated in `Slice`_ above. Each counterexample is a bench case in the
 ``ordering`` run: the C1 workload across two slices, back-to-back commits of
 tiles t and t + 8, and a first beat that reaches the slice 0 to 3 cycles
 after a lookup of its tile.
+
+The message model reduces the write crossbar, the fabric lanes and the AW
+and W order to a shared pool from which any burst reaches the fabric at any
+time, with B responses in any order. The lane scheduler only delays bursts
+and fixes their order, so what it does stays inside what the model explores,
+and the results above still hold. The model holds neither the burst queue
+pulse nor the slice's burst credits, which carry no ordering rule. The slice
+pipeline model has no burst issue and is not affected. Neither model covers
+the lane scheduler itself: one owner for each slot, whole bursts on each
+lane, and the same AW and W order on each master. These rest on the
+assertions listed in `Lane decisions`_. A cycle model of the scheduler (two
+lanes, three slices, bursts of one and two beats, and W credits that the
+fabric may hold back) would check them before the RTL, and it has not been
+written.
 
 Power and IR drop
 =================
