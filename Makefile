@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 
-.PHONY: help ci bench mutants early model check-floorplan signoff handoff power-sources power-sources-check
+.PHONY: help ci bench bench-entries-16 mutants early model check-floorplan signoff handoff power-sources power-sources-check
 
 help:
 	@echo "make ci          what CI runs (bench, slice flow to global placement, equivalence, early sign-off, floorplan check)"
@@ -24,6 +24,12 @@ bench:
 # Run the testbench with coverage and mutants
 mutants:
 	$(SIGNOFF) run signoff/fba_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
+
+# Run the testbench with 16 in-flight entries per slice and 50-cycle write responses (outside CI)
+bench-entries-16:
+	SIM_RUN="$(SIM_RUN)" SIM_FILES_OPTION="$(SIM_FILES_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
+	SIM_TIMESCALE_OPTIONS="$(SIM_TIMESCALE_OPTIONS)" SIM_DEFINE_OPTION="$(SIM_DEFINE_OPTION)" \
+	scripts/bench_entries_16 --out $(BUILD)/entries_16 --seed 0
 
 # Check the protocol models
 model:

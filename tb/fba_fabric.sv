@@ -64,6 +64,8 @@ module fba_fabric
   address_t write_addresses[$];
   logic [255:0] write_beats[$];
   logic [255:0] bursts[$][$];
+  longint burst_w_cycles[$];
+  longint first_w_cycle = 0;
   response_t responses[$];
   read_t reads[$];
   int read_beat = 0;
@@ -102,14 +104,16 @@ module fba_fabric
     while (write_addresses.size() > 0 && bursts.size() > 0) begin
       address_t aw;
       logic [255:0] beats[$];
+      longint w_cycle;
       int serial;
       response_t response;
       aw = write_addresses.pop_front();
       beats = bursts.pop_front();
+      w_cycle = burst_w_cycles.pop_front();
       foreach (beats[i]) begin
         memory[longint'(aw.addr >> 5) + i] = beats[i];
       end
-      serial = model.write_burst(master, aw.id, aw.addr, aw.len, beats, aw.cycle);
+      serial = model.write_burst(master, aw.id, aw.addr, aw.len, beats, aw.cycle, w_cycle);
       response.id = aw.id;
       response.serial = serial;
       response.tile = (serial > 0) ? model.writes[serial].tile : 0;
@@ -133,6 +137,7 @@ module fba_fabric
       write_addresses.delete();
       write_beats.delete();
       bursts.delete();
+      burst_w_cycles.delete();
       responses.delete();
       reads.delete();
       read_beat = 0;
@@ -193,6 +198,9 @@ module fba_fabric
         if (wstrb != '1) begin
           fail("fabric_w_strobe", $sformatf("master %0d WSTRB 0x%08h not all ones", master, wstrb));
         end
+        if (write_beats.size() == 0) begin
+          first_w_cycle = cycle;
+        end
         write_beats.push_back(wdata);
         if (write_beats.size() > 32) begin
           fail("fabric_w_last", $sformatf("master %0d W burst of more than 32 beats without WLAST", master));
@@ -200,6 +208,7 @@ module fba_fabric
         end
         if (wlast) begin
           bursts.push_back(write_beats);
+          burst_w_cycles.push_back(first_w_cycle);
           write_beats.delete();
         end
         progress_cycle = cycle;

@@ -162,7 +162,7 @@ package fba_ref_model_pkg;
     endfunction
 
     // A whole write burst seen on master m; returns the serial or 0
-    function int write_burst(int master, logic [7:0] id, logic [39:0] addr, int len, logic [255:0] beats[$], longint aw_cycle);
+    function int write_burst(int master, logic [7:0] id, logic [39:0] addr, int len, logic [255:0] beats[$], longint aw_cycle, longint w_cycle);
       int serial;
       write_t w;
       serial = int'(beats[0][31:0]);
@@ -207,6 +207,7 @@ package fba_ref_model_pkg;
       writes[serial].burst_seen = 1'b1;
       writes[serial].burst_master = master;
       writes[serial].aw_cycle = aw_cycle;
+      writes[serial].w_cycle = w_cycle;
       return serial;
     endfunction
 

@@ -221,6 +221,20 @@ module fba_tb;
     .cfg_rready      (cfg_rready)
   );
 
+  // Slices at 16 in-flight entries for the entries_16 run. The top instantiates the slice
+  // without an override, so only a defparam reaches it. Verilator rejects a defparam path of
+  // more than one level, so this build runs only in the simulator.
+`ifdef FBA_ENTRIES_16
+  defparam dut.u_slice_0.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_1.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_2.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_3.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_4.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_5.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_6.INFLIGHT_ENTRIES = 16;
+  defparam dut.u_slice_7.INFLIGHT_ENTRIES = 16;
+`endif
+
   // Drivers and fabric models
   for (genvar n = 0; n < 2; n++) begin : port
     fba_writer_driver writer (
@@ -413,6 +427,58 @@ module fba_tb;
       paired_b_cycles++;
     end
   end
+
+  // First cycle after a reset in which each ready is high, and the cycle of the first transfer:
+  // writers 0 and 1, reader requests 0 and 1, then AXI4-Lite AW, W and AR
+  localparam int PORT_WRITER = 0;
+  localparam int PORT_READER = 2;
+  localparam int PORT_LITE_AW = 4;
+  localparam int PORT_LITE_W = 5;
+  localparam int PORT_LITE_AR = 6;
+  string port_names[7] = '{"wr0", "wr1", "rd0_req", "rd1_req", "cfg_aw", "cfg_w", "cfg_ar"};
+  longint ready_rise[7] = '{default: -1};
+  longint first_taken[7] = '{default: -1};
+
+  function automatic void note_ready(int port, bit in_reset, logic ready, logic valid);
+    if (in_reset) begin
+      ready_rise[port] = -1;
+      first_taken[port] = -1;
+      return;
+    end
+    if (ready_rise[port] < 0 && ready === 1'b1) begin
+      ready_rise[port] = cycle;
+    end
+    if (first_taken[port] < 0 && ready === 1'b1 && valid === 1'b1) begin
+      first_taken[port] = cycle;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      note_ready(PORT_WRITER + n, core_in_reset, wr_ready[n], wr_valid[n]);
+      note_ready(PORT_READER + n, core_in_reset, rd_req_ready[n], rd_req_valid[n]);
+    end
+  end
+
+  always @(posedge lite_clk_out) begin
+    note_ready(PORT_LITE_AW, core_in_reset || lite_in_reset, cfg_awready, cfg_awvalid);
+    note_ready(PORT_LITE_W, core_in_reset || lite_in_reset, cfg_wready, cfg_wvalid);
+    note_ready(PORT_LITE_AR, core_in_reset || lite_in_reset, cfg_arready, cfg_arvalid);
+  end
+
+  // An access waiting from the first cycle after a reset is taken in the first cycle its ready is high
+  task automatic expect_taken_at_ready(int port, string where);
+    if (ready_rise[port] < 0 || first_taken[port] < 0) begin
+      fail("reset_access", $sformatf("%s: %s took no transfer after the reset (ready first high in cycle %0d)", where, port_names[port], ready_rise[port]));
+      return;
+    end
+    if (first_taken[port] != ready_rise[port]) begin
+      fail("reset_access", $sformatf("%s: %s ready first high in cycle %0d, but the waiting access was taken in cycle %0d",
+                                     where, port_names[port], ready_rise[port], first_taken[port]));
+      return;
+    end
+    note($sformatf("%s: %s took the waiting access in cycle %0d, the first with its ready high", where, port_names[port], first_taken[port]));
+  endtask
 
   // Wait for core clock edges
   task automatic wait_cycles(int count);
@@ -815,30 +881,174 @@ module fba_tb;
     end
   endtask
 
+  // Cycles from the writer port to the slice's ingress without back-pressure
+  function automatic int ingress_cycles(int slice);
+    int column;
+    column = slice % 4;
+    if (column == 1 || column == 2) begin
+      return INGRESS_INNER_CYCLES;
+    end
+    return INGRESS_OUTER_CYCLES;
+  endfunction
+
+  // Worst entry loop and lane wait over the measured phases
+  int entry_loop_worst = 0;
+  int lane_wait_worst = 0;
+
+  // Entry loop and lane wait of every burst of one phase, per slice. The entry loop runs from the
+  // first beat taken at the writer port to the header's hand-over to the commit queue (write
+  // response at the port plus the fixed return), and the lane wait from the body's arrival in its
+  // slice (last beat taken at the port plus the ingress cycles) to its first W beat at a master.
+  function automatic void report_loops(string phase, int serials[$]);
+    int bursts[8];
+    longint entry_sum[8];
+    int entry_max[8];
+    int single_max[8];
+    longint lane_sum[8];
+    int lane_max[8];
+    int lane_min[8];
+    int phase_entry;
+    int phase_lane;
+    int phase_bursts;
+    longint phase_entry_sum;
+    longint phase_lane_sum;
+    for (int s = 0; s < 8; s++) begin
+      bursts[s] = 0;
+      entry_sum[s] = 0;
+      entry_max[s] = 0;
+      single_max[s] = 0;
+      lane_sum[s] = 0;
+      lane_max[s] = 0;
+      lane_min[s] = 0;
+    end
+
+    // Collect per slice
+    foreach (serials[i]) begin
+      write_t w;
+      int slice;
+      int entry_loop;
+      int lane_wait;
+      if (!model.writes.exists(serials[i])) begin
+        fail("loop_measure", $sformatf("%s: write %0d never had its first beat taken", phase, serials[i]));
+        continue;
+      end
+      w = model.writes[serials[i]];
+      if (w.solid || w.dropped) begin
+        continue;
+      end
+      if (!w.burst_seen || !w.b_seen || w.w_cycle < 0) begin
+        fail("loop_measure", $sformatf("%s: write %0d of tile %0d has no burst or no write response", phase, w.serial, w.tile));
+        continue;
+      end
+      slice = w.tile % 8;
+      entry_loop = int'(w.b_cycle + RESPONSE_TO_COMMIT_CYCLES - w.first_cycle);
+      lane_wait = int'(w.w_cycle - w.last_cycle - ingress_cycles(slice));
+      if (bursts[slice] == 0 || lane_wait < lane_min[slice]) begin
+        lane_min[slice] = lane_wait;
+      end
+      bursts[slice]++;
+      entry_sum[slice] += entry_loop;
+      lane_sum[slice] += lane_wait;
+      if (entry_loop > entry_max[slice]) begin
+        entry_max[slice] = entry_loop;
+      end
+      if (w.count == 1 && entry_loop > single_max[slice]) begin
+        single_max[slice] = entry_loop;
+      end
+      if (lane_wait > lane_max[slice]) begin
+        lane_max[slice] = lane_wait;
+      end
+    end
+
+    // Print per slice and for the phase
+    phase_entry = 0;
+    phase_lane = 0;
+    phase_bursts = 0;
+    phase_entry_sum = 0;
+    phase_lane_sum = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (bursts[s] == 0) begin
+        continue;
+      end
+      phase_bursts += bursts[s];
+      phase_entry_sum += entry_sum[s];
+      phase_lane_sum += lane_sum[s];
+      note($sformatf("%s: slice %0d, %0d bursts: entry loop worst %0d mean %0.1f cycles (one-sector worst %0d), lane wait worst %0d mean %0.1f least %0d cycles",
+                     phase, s, bursts[s], entry_max[s], real'(entry_sum[s]) / real'(bursts[s]), single_max[s],
+                     lane_max[s], real'(lane_sum[s]) / real'(bursts[s]), lane_min[s]));
+      phase_entry = (entry_max[s] > phase_entry) ? entry_max[s] : phase_entry;
+      phase_lane = (lane_max[s] > phase_lane) ? lane_max[s] : phase_lane;
+    end
+    if (phase_bursts == 0) begin
+      fail("loop_measure", $sformatf("%s: no burst to measure", phase));
+      return;
+    end
+    note($sformatf("%s: %0d bursts: entry loop worst %0d mean %0.1f cycles, lane wait worst %0d mean %0.1f cycles", phase, phase_bursts,
+                   phase_entry, real'(phase_entry_sum) / real'(phase_bursts), phase_lane, real'(phase_lane_sum) / real'(phase_bursts)));
+    entry_loop_worst = (phase_entry > entry_loop_worst) ? phase_entry : entry_loop_worst;
+    lane_wait_worst = (phase_lane > lane_wait_worst) ? phase_lane : lane_wait_worst;
+  endfunction
+
+  // Phase A: one-sector and solid tiles in raster order, writers four slices apart
+  task automatic phase_one_sector(int b_latency, ref int serials[$], output int write_rate);
+    note($sformatf("phase A: one-sector and solid tiles, %0d-cycle write responses", b_latency));
+    clear_statistics();
+    for (int i = 0; i < 1024; i++) begin
+      serials.push_back(plan_write(0, i, 1, (i % 3) == 0));
+      serials.push_back(plan_write(1, 4100 + i, 1, (i % 3) == 0));
+    end
+    wait_writers("phase A");
+    write_rate = phase_write_rate("phase A");
+  endtask
+
+  // Phase C: mixed sizes with 32-sector tiles among one-sector ones, lookups going on
+  task automatic phase_mixed(ref int serials[$], output int write_rate, output int lookup_rate);
+    int sizes[$];
+    note("phase C: mixed tile sizes with raster lookups");
+    clear_statistics();
+    for (int i = 0; i < 300; i++) begin
+      int draw;
+      draw = $urandom_range(99);
+      sizes.push_back(draw < 50 ? 1 : (draw < 70 ? 32 : $urandom_range(31, 2)));
+    end
+    for (int i = 0; i < 300; i++) begin
+      serials.push_back(plan_write(0, 3072 + i, sizes[i], 1'b0));
+      serials.push_back(plan_write(1, 7172 + i, sizes[i], 1'b0));
+    end
+    for (int i = 0; i < 1536; i++) begin
+      void'(plan_lookup(0, i));
+      void'(plan_lookup(1, 4100 + i));
+    end
+    wait_writers("phase C");
+    wait_readers("phase C");
+    write_rate = phase_write_rate("phase C");
+    lookup_rate = phase_lookup_rate("phase C");
+  endtask
+
+  // Read back a sample of the mixed tiles
+  task automatic check_mixed_sample(string where);
+    int tiles[$];
+    for (int i = 0; i < 48; i++) begin
+      tiles.push_back(3072 + i);
+      tiles.push_back(7172 + i);
+    end
+    check_tiles(tiles, where);
+  endtask
+
   // Sustained writes and lookups at the full rate
   task automatic test_workload();
     int write_rate;
     int lookup_rate;
-    int sizes[$];
-    int region_tiles;
-    int lookup_tiles;
+    int rate;
+    int lookups;
+    int serials_a[$];
+    int serials_b[$];
+    int serials_c[$];
     cycle_limit = 60000;
     start_up(4'b1111);
     set_latencies(80, 80, 80, 80);
-    write_rate = 100;
+    phase_one_sector(80, serials_a, write_rate);
     lookup_rate = 100;
-    region_tiles = 1024;
-    lookup_tiles = 1536;
-
-    // Phase A: one-sector and solid tiles in raster order, writers four slices apart
-    note("phase A: one-sector and solid tiles, 80-cycle write responses");
-    clear_statistics();
-    for (int i = 0; i < region_tiles; i++) begin
-      void'(plan_write(0, i, 1, (i % 3) == 0));
-      void'(plan_write(1, 4100 + i, 1, (i % 3) == 0));
-    end
-    wait_writers("phase A");
-    write_rate = phase_write_rate("phase A");
 
     // Phase B: one-sector tiles while both readers look up clear, solid and one-sector tiles
     note("phase B: one-sector tiles with raster lookups on both readers, 80-cycle reads");
@@ -846,9 +1056,9 @@ module fba_tb;
     latency_max = 0;
     latency_count = 0;
     measure_latency = 1'b1;
-    for (int i = 0; i < lookup_tiles; i++) begin
-      void'(plan_write(0, 2048 + i, 1, 1'b0));
-      void'(plan_write(1, 6148 + i, 1, 1'b0));
+    for (int i = 0; i < 1536; i++) begin
+      serials_b.push_back(plan_write(0, 2048 + i, 1, 1'b0));
+      serials_b.push_back(plan_write(1, 6148 + i, 1, 1'b0));
       void'(plan_lookup(0, i));
       void'(plan_lookup(1, 4100 + i));
     end
@@ -862,40 +1072,66 @@ module fba_tb;
       fail("lookup_latency", $sformatf("phase B: lookup latency %0d cycles with writes committing, limit 10", latency_max));
     end
 
-    // Phase C: mixed sizes with 32-sector tiles among one-sector ones, lookups going on
-    note("phase C: mixed tile sizes with raster lookups");
-    clear_statistics();
-    for (int i = 0; i < 300; i++) begin
-      int draw;
-      draw = $urandom_range(99);
-      sizes.push_back(draw < 50 ? 1 : (draw < 70 ? 32 : $urandom_range(31, 2)));
-    end
-    for (int i = 0; i < 300; i++) begin
-      void'(plan_write(0, 3072 + i, sizes[i], 1'b0));
-      void'(plan_write(1, 7172 + i, sizes[i], 1'b0));
-    end
-    for (int i = 0; i < lookup_tiles; i++) begin
-      void'(plan_lookup(0, i));
-      void'(plan_lookup(1, 4100 + i));
-    end
-    wait_writers("phase C");
-    wait_readers("phase C");
-    write_rate = min_int(write_rate, phase_write_rate("phase C"));
-    lookup_rate = min_int(lookup_rate, phase_lookup_rate("phase C"));
+    phase_mixed(serials_c, rate, lookups);
+    write_rate = min_int(write_rate, rate);
+    lookup_rate = min_int(lookup_rate, lookups);
     wait_quiet("workload end");
-
-    // Read back a sample of the mixed tiles
-    begin
-      int tiles[$];
-      for (int i = 0; i < 48; i++) begin
-        tiles.push_back(3072 + i);
-        tiles.push_back(7172 + i);
-      end
-      check_tiles(tiles, "workload read-back");
-    end
+    check_mixed_sample("workload read-back");
     check_registers("workload end", 1'b1);
+
+    // Entry loop and lane wait per slice
+    report_loops("phase A", serials_a);
+    report_loops("phase B", serials_b);
+    report_loops("phase C", serials_c);
     $display("FIGURE write_rate_pct %0d", write_rate);
     $display("FIGURE lookup_rate_pct %0d", lookup_rate);
+    $display("FIGURE entry_loop_cycles %0d", entry_loop_worst);
+    $display("FIGURE lane_wait_cycles %0d", lane_wait_worst);
+  endtask
+
+  // Short run at 16 in-flight entries with 50-cycle write responses, built with FBA_ENTRIES_16
+  task automatic test_entries_16();
+    int write_rate;
+    int rate;
+    int lookups;
+    int held[$];
+    int seen;
+    int serials_a[$];
+    int serials_c[$];
+    cycle_limit = 60000;
+    start_up(4'b1111);
+    set_latencies(50, 50, 80, 80);
+
+    // Slice 2 with its write responses held issues one burst per entry, which shows the override
+    for (int k = 0; k < 24; k++) begin
+      b_hold_tile[6144 + 8 * k + 2] = 1'b1;
+      held.push_back(plan_write(0, 6144 + 8 * k + 2, 1, 1'b0));
+    end
+    wait_bursts_settled(held, 200, seen);
+    note($sformatf("slice 2 issued %0d bursts with their write responses held", seen));
+    if (seen != 16) begin
+      fail("inflight_entries", $sformatf("slice 2 held %0d writes in flight, expected 16; the run must be built with FBA_ENTRIES_16", seen));
+    end
+    for (int k = 0; k < 24; k++) begin
+      b_hold_tile[6144 + 8 * k + 2] = 1'b0;
+    end
+    wait_quiet("entries set-up");
+
+    // Phases A and C of the workload
+    phase_one_sector(50, serials_a, write_rate);
+    phase_mixed(serials_c, rate, lookups);
+    write_rate = min_int(write_rate, rate);
+    wait_quiet("entries_16 end");
+    check_mixed_sample("entries_16 read-back");
+    check_registers("entries_16 end", 1'b1);
+    report_loops("phase A", serials_a);
+    report_loops("phase C", serials_c);
+    note($sformatf("16 entries, 50-cycle write responses: write rate %0d%% of one sector a cycle per writer", write_rate));
+    $display("FIGURE write_rate_entries_16_pct %0d", write_rate);
+    if (write_rate < 100) begin
+      fail("write_rate", $sformatf("write rate %0d%% at 16 entries with 50-cycle write responses; requirement 6 asks for one sector a cycle per writer (100%%)",
+                                   write_rate));
+    end
   endtask
 
   function automatic int min_int(int a, int b);
@@ -1772,8 +2008,8 @@ module fba_tb;
   task automatic test_core_reset();
     int in_flight[$];
     bit seen[int];
-    int fresh_write;
-    int fresh_lookup;
+    int fresh_write[2];
+    int fresh_lookup[2];
     lite_response_t response;
     longint start;
     cycle_limit = 200000;
@@ -1819,11 +2055,13 @@ module fba_tb;
       @(posedge core_clk);
     end
 
-    // Accesses already waiting in the first cycle after the reset ends
-    writer_hold_in_reset[0] = 1;
-    reader_hold_in_reset[0] = 1;
-    fresh_write = plan_write(0, pool[0][0], 2, 1'b0);
-    fresh_lookup = plan_lookup(0, pool[1][0]);
+    // Accesses already waiting in the first cycle after the reset ends, on both writers and both readers
+    for (int n = 0; n < 2; n++) begin
+      writer_hold_in_reset[n] = 1;
+      reader_hold_in_reset[n] = 1;
+      fresh_write[n] = plan_write(n, pool[n][n], 2, 1'b0);
+      fresh_lookup[n] = plan_lookup(n, pool[1 - n][n]);
+    end
     // Queue the STATUS read once the configuration readies are low as well
     while (lite_edges_after_core_fall < 3) begin
       @(posedge core_clk);
@@ -1851,14 +2089,19 @@ module fba_tb;
       end
     end
     wait_quiet("after core reset");
-    writer_hold_in_reset[0] = 0;
-    reader_hold_in_reset[0] = 0;
-    if (!model.writes[fresh_write].accepted || !model.lookups.exists(fresh_lookup) || model.lookups[fresh_lookup].header_cycle < 0) begin
-      fail("reset_access", "access presented in the first cycle after the reset was never taken");
-    end else begin
-      note($sformatf("beat and lookup presented through the reset taken %0d and %0d cycles after it ended",
-                     model.writes[fresh_write].first_cycle - core_reset_rise, model.lookups[fresh_lookup].accept_cycle - core_reset_rise));
+    for (int n = 0; n < 2; n++) begin
+      writer_hold_in_reset[n] = 0;
+      reader_hold_in_reset[n] = 0;
+      if (!model.writes.exists(fresh_write[n]) || !model.lookups.exists(fresh_lookup[n]) || model.lookups[fresh_lookup[n]].header_cycle < 0) begin
+        fail("reset_access", $sformatf("beat on writer %0d or lookup on reader %0d presented in the first cycle after the reset was never taken or answered", n, n));
+      end else begin
+        note($sformatf("beat on writer %0d and lookup on reader %0d presented through the reset taken %0d and %0d cycles after it ended", n, n,
+                       model.writes[fresh_write[n]].first_cycle - core_reset_rise, model.lookups[fresh_lookup[n]].accept_cycle - core_reset_rise));
+      end
+      expect_taken_at_ready(PORT_WRITER + n, "after core reset");
+      expect_taken_at_ready(PORT_READER + n, "after core reset");
     end
+    expect_taken_at_ready(PORT_LITE_AR, "after core reset");
 
     // Registers are back at their reset values
     check_registers("after core reset", 1'b1);
@@ -1873,8 +2116,64 @@ module fba_tb;
     wait_quiet("rewrite after core reset");
     check_tiles(in_flight, "in-flight tiles rewritten");
     check_registers("core reset end", 1'b1);
+    note("case: register write waiting from the first cycle after a core reset");
+    case_lite_write_after_core_reset();
     note("case: configuration writes in flight across a core reset");
     case_lite_write_across_core_reset();
+  endtask
+
+  // Register write queued once the configuration readies are low in a core reset, so that its
+  // address and data wait for the readies after the clear and then take effect
+  task automatic case_lite_write_after_core_reset();
+    lite_request_t request;
+    lite_response_t response;
+    logic [31:0] value;
+    longint start;
+    configure(4'b0111);
+    make_pools(24);
+    plan_random(40, 40, 1'b0, 0);
+    wait_cycles(300);
+    for (int n = 0; n < 2; n++) begin
+      write_plan[n].delete();
+      lookup_plan[n].delete();
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    @(posedge core_clk);
+    while (lite_edges_after_core_fall < 3) begin
+      @(posedge core_clk);
+    end
+    request.write = 1'b1;
+    request.addr = 12'h138;
+    request.data = 32'd1;
+    request.strobe = 4'hF;
+    request.fixed_skew = 1'b1;
+    request.skew = 0;
+    lite_requests.push_back(request);
+    wait_cycles(12);
+    core_rst_n <= 1'b1;
+    start = cycle;
+    while (lite_responses.size() == 0 && cycle < start + 3000) begin
+      @(posedge core_clk);
+    end
+    if (lite_responses.size() == 0) begin
+      fail("lite_timeout", "SURFACE_ENABLE(3) write waiting through a core reset was never answered");
+      return;
+    end
+    response = lite_responses.pop_front();
+    if (response.aborted || response.resp !== 2'b00) begin
+      fail("lite_response", $sformatf("SURFACE_ENABLE(3) write waiting through a core reset answered with response %0d (aborted %0d)", response.resp, response.aborted));
+    end
+    note($sformatf("SURFACE_ENABLE(3) write waiting through the core reset answered %0d cycles after it ended", cycle - core_reset_rise));
+    expect_taken_at_ready(PORT_LITE_AW, "after core reset, write");
+    expect_taken_at_ready(PORT_LITE_W, "after core reset, write");
+    model.set_enable(3, 1'b1);
+    lite_read(12'h138, value);
+    if (value !== 32'd1) begin
+      fail("register_value", $sformatf("SURFACE_ENABLE(3) reads 0x%08h after a write taken in the first cycle of its ready after a core reset, expected 1", value));
+    end
+    wait_quiet("write after core reset");
+    check_registers("write after core reset", 1'b1);
   endtask
 
   // A write that the slave has taken gets OKAY across a core reset, and the registers read their reset values after it
@@ -1963,6 +2262,8 @@ module fba_tb;
   task automatic test_lite_reset();
     longint beats_before;
     longint beats_during;
+    longint lookups_before;
+    longint lookups_during;
     longint start;
     int answered;
     cycle_limit = 200000;
@@ -1984,8 +2285,10 @@ module fba_tb;
     @(posedge core_clk);
     lite_rst_n <= 1'b0;
     beats_before = writer_beats[0] + writer_beats[1];
+    lookups_before = reader_lookups[0] + reader_lookups[1];
     wait_cycles(24);
     beats_during = writer_beats[0] + writer_beats[1] - beats_before;
+    lookups_during = reader_lookups[0] + reader_lookups[1] - lookups_before;
     lite_rst_n <= 1'b1;
 
     // Access presented in the first cycle after the reset ends
@@ -1996,9 +2299,10 @@ module fba_tb;
       request.data = '0;
       lite_requests.push_back(request);
     end
-    note($sformatf("AXI4-Lite reset for 24 cycles: writers took %0d beats meanwhile", beats_during));
-    if (beats_during == 0) begin
-      fail("core_traffic_in_lite_reset", "writers took no beat during the AXI4-Lite reset");
+    note($sformatf("AXI4-Lite reset for 24 cycles: writers took %0d beats and readers %0d lookups meanwhile", beats_during, lookups_during));
+    if (beats_during == 0 || lookups_during == 0) begin
+      fail("core_traffic_in_lite_reset", $sformatf("writers took %0d beats and readers %0d lookups during the AXI4-Lite reset, expected both to go on",
+                                                   beats_during, lookups_during));
     end
     start = cycle;
     answered = 0;
@@ -2029,13 +2333,70 @@ module fba_tb;
       fail("lite_ready_after_reset", $sformatf("configuration ready rose %0d cycles of lite_clk_out after the AXI4-Lite reset, target within 4",
                                                lite_first_address_after_rise - lite_rise_edge - 1));
     end
+    expect_taken_at_ready(PORT_LITE_AR, "after AXI4-Lite reset");
     wait_quiet("after AXI4-Lite reset");
     check_pools("AXI4-Lite reset read-back");
     check_registers("after AXI4-Lite reset", 1'b1);
+    note("case: register write waiting from the first cycle after an AXI4-Lite reset");
+    case_lite_write_after_reset();
     note("case: AXI4-Lite reset under test_mode, which bypasses the synchronizer");
     case_test_mode_reset();
     note("case: register writes cut off by an AXI4-Lite reset");
     case_lite_write_cut();
+  endtask
+
+  // Register write waiting through a lite reset. It is queued while the reset is held, so its
+  // address and data are offered from the first lite cycle after it. Surface 3 carries no
+  // traffic here, so its new base moves no slot in flight.
+  task automatic case_lite_write_after_reset();
+    lite_request_t request;
+    lite_response_t response;
+    logic [31:0] value;
+    logic [39:0] new_base;
+    longint start;
+    make_pools(24);
+    plan_random(40, 40, 1'b0, 0);
+    wait_cycles(200);
+    @(posedge core_clk);
+    lite_rst_n <= 1'b0;
+    wait_cycles(4);
+    new_base = {model.base[3][39:32], ~model.base[3][31:10], 10'd0};
+    request.write = 1'b1;
+    request.addr = 12'h130;
+    request.data = new_base[31:0];
+    request.strobe = 4'hF;
+    request.fixed_skew = 1'b1;
+    request.skew = 0;
+    lite_requests.push_back(request);
+    wait_cycles(12);
+    lite_rst_n <= 1'b1;
+    start = cycle;
+    while (lite_responses.size() == 0 && cycle < start + 200) begin
+      @(posedge core_clk);
+    end
+    if (lite_responses.size() == 0) begin
+      fail("lite_timeout", "SURFACE_BASE_LO(3) write waiting through an AXI4-Lite reset was never answered");
+      return;
+    end
+    response = lite_responses.pop_front();
+    if (response.aborted || response.resp !== 2'b00) begin
+      fail("lite_response", $sformatf("SURFACE_BASE_LO(3) write after an AXI4-Lite reset answered with response %0d (aborted %0d)", response.resp, response.aborted));
+    end
+    expect_taken_at_ready(PORT_LITE_AW, "after AXI4-Lite reset, write");
+    expect_taken_at_ready(PORT_LITE_W, "after AXI4-Lite reset, write");
+    if (lite_first_address_after_rise < 0 || lite_first_address_after_rise - lite_rise_edge - 1 > 4) begin
+      fail("lite_ready_after_reset", $sformatf("write address ready rose %0d cycles of lite_clk_out after the AXI4-Lite reset, target within 4",
+                                               lite_first_address_after_rise - lite_rise_edge - 1));
+    end
+    model.set_base(3, new_base);
+    lite_read(12'h130, value);
+    if (value !== {new_base[31:10], 10'd0}) begin
+      fail("register_value", $sformatf("SURFACE_BASE_LO(3) reads 0x%08h after a write taken in the first cycle after an AXI4-Lite reset, expected 0x%08h",
+                                       value, {new_base[31:10], 10'd0}));
+    end
+    wait_quiet("write after AXI4-Lite reset");
+    check_pools("write after AXI4-Lite reset read-back");
+    check_registers("write after AXI4-Lite reset", 1'b1);
   endtask
 
   // A lite reset keeps a register write whose address and data the slave had both taken, and loses one with either missing
@@ -2445,6 +2806,7 @@ module fba_tb;
     $display("[0] run %s seed %0d period %0.3f ns", name, seed, period_ns);
     case (name)
       "workload": test_workload();
+      "entries_16": test_entries_16();
       "latency": test_latency();
       "ordering": test_ordering();
       "random": test_random(seed);

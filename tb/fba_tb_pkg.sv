@@ -7,6 +7,12 @@ package fba_tb_pkg;
   localparam int SECTOR_BYTES = 32;
   localparam int CLEAR_CYCLES = 256;
   localparam int RESET_REACH_CYCLES = 5;
+
+  // Fixed parts of the entry loop: first beat from the writer port to its slice (columns 0 and 3,
+  // then columns 1 and 2), and a B response from the port to the commit queue (top 2, slice 2)
+  localparam int INGRESS_OUTER_CYCLES = 3;
+  localparam int INGRESS_INNER_CYCLES = 2;
+  localparam int RESPONSE_TO_COMMIT_CYCLES = 4;
   localparam int MAX_FAILURES = 30;
 
   // Register offsets
@@ -54,6 +60,7 @@ package fba_tb_pkg;
     longint first_cycle;
     longint last_cycle;
     longint aw_cycle;
+    longint w_cycle;
     longint b_cycle;
     bit accepted;
     bit dropped;
@@ -272,6 +279,7 @@ package fba_tb_pkg;
     w.first_cycle = -1;
     w.last_cycle = -1;
     w.aw_cycle = -1;
+    w.w_cycle = -1;
     w.b_cycle = -1;
     return w;
   endfunction
