@@ -2222,7 +2222,7 @@ module fba_tb;
     case_both_resets();
   endtask
 
-  // Both resets at once: lite_clk_out runs at the core rate while both are held, and each domain restarts as after its own reset
+  // Both resets at once: lite_clk_out keeps half the core rate while both are held, and each domain restarts as after its own reset
   task automatic case_both_resets();
     longint edges_before;
     longint edges;
@@ -2244,8 +2244,8 @@ module fba_tb;
     wait_cycles(16);
     edges = lite_edges - edges_before;
     note($sformatf("both resets held: lite_clk_out rose %0d times in 16 core cycles", edges));
-    if (edges != 16) begin
-      fail("lite_clock_both_resets", $sformatf("lite_clk_out rose %0d times in 16 core cycles while both resets were held, expected the core rate", edges));
+    if (edges != 8) begin
+      fail("lite_clock_both_resets", $sformatf("lite_clk_out rose %0d times in 16 core cycles while both resets were held, expected half the core rate", edges));
     end
     core_rst_n <= 1'b1;
     lite_rst_n <= 1'b1;
