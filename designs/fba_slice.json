@@ -35,6 +35,7 @@
    "rtl/fba_writer_port.sv",
    "rtl/fba_write_xbar_stage.sv",
    "rtl/fba_write_xbar.sv",
+   "rtl/fba_lane_scheduler.sv",
    "rtl/fba_fabric_lane_stage.sv",
    "rtl/fba_fabric_xbar.sv",
    "rtl/fba_axi_write.sv",

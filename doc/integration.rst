@@ -63,7 +63,7 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - four scan chains of 1,154 flops, stitched by the flow (``scan_out``
+     - four scan chains of 1,155 or 1,156 flops, stitched by the flow (``scan_out``
        is tied low in RTL and false-pathed in mode func)
    * - ``conf_enable``
      - in
@@ -156,12 +156,12 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``bo_valid``
      - out
      - 1
-     - burst beat to the column stage of the fabric crossbar
+     - burst beat to the lane register of the fabric crossbar
    * - ``bo_credit``
      - in
      - 1
-     - one pulse per credit that the column stage gives (the slice starts
-       with 2 credits)
+     - one pulse per beat that the lane scheduler has placed in a lane slot
+       (the slice starts with no credit)
    * - ``bo_data``
      - out
      - 256
@@ -183,6 +183,15 @@ order given in *grenadier-fba plan*, section Pins.
      - 5
      - in-flight entry, on the first beat (the top makes the ID
        {slice, entry})
+   * - ``bo_queued``
+     - out
+     - 1
+     - one-cycle pulse for each body whose last sector the slice has
+       accepted, in the order in which its bursts will leave
+   * - ``bo_queued_len``
+     - out
+     - 5
+     - that body's beats - 1, valid with ``bo_queued``
    * - ``b_valid``
      - in
      - 2
@@ -223,11 +232,12 @@ needs no ready. ``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
-``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. The
-credit loop is 5 cycles from the column stage's credit flop to the beat at
-``bo_valid``. The column stage grants its two slices a whole burst at a time
-and inserts a burst into a fabric lane only when it is whole in its buffer or
-fully credited (*grenadier-fba plan*, section Fabric crossbar).
+``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. A
+credit at the pin in cycle t gives the beat at ``bo_valid`` in cycle t + 3,
+and the slice sends no beat without a credit. The lane scheduler gives the
+credits of one burst only after that burst's ``bo_queued`` pulse, and it
+keeps the lengths of the pulses in order, so the slice's bursts leave in the
+order of their pulses (*grenadier-fba plan*, section Fabric crossbar).
 
 Hand-off views
 ==============

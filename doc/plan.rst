@@ -52,7 +52,9 @@ a slice the tile is named by bits [12:3], and its header sits in word
        cycle, and with 6 it got 99% (see `Port load`_)
    * - commit queue
      - 4
-     - a commit waits at most 2 cycles for the SRAM port
+     - two double B responses complete four headers in two cycles, and a
+       lookup can wait up to 6 port cycles behind them (see `Header lookup
+       latency`_)
    * - slice ingress
      - 4 beats
      - credit based, so the column stage needs no ready from the slice
@@ -69,9 +71,9 @@ a slice the tile is named by bits [12:3], and its header sits in word
      - the credit loop of 9 cycles from the lane decision to the returned
        credit (see `AXI write queues`_)
    * - order FIFO
-     - 9 per reader
-     - a lookup holds its place for 6 cycles, and 9 when commits hold the
-       SRAM port (see `Reader port queues`_)
+     - 16 per reader
+     - a lookup holds its place for 6 cycles, and up to 12 when commits
+       hold the SRAM port (see `Reader port queues`_)
    * - read-done queue
      - 86 per reader
      - one body a cycle for 85 cycles at 80-cycle reads (see
@@ -179,7 +181,7 @@ Top
        register.
    * - reader ports
      - request register and one spare at the spine centre, per-slice
-       outstanding counters (at most 6), a 9-entry order FIFO whose entries
+       outstanding counters (at most 6), a 16-entry order FIFO whose entries
        also keep the header answers, a 6-deep FIFO of order positions per
        slice, header output register and one spare, AR issue on master r,
        and a read-done queue of 86 bodies (see `Reader port queues`_)
@@ -205,13 +207,21 @@ valid bit, a count or a pointer says that it holds a beat, and a data field
 (a first or last flag, an ID) steers control only together with that valid
 bit.
 
+A register that a ready input can hold is the exception. The output
+registers at the ports (W, AW, AR, header and sector) and their spares keep
+their hold multiplexer. A full register must load in the cycle in which the
+ready takes its beat, and that ready comes from a pin too late to enable a
+clock gate, so with a gate alone such a port would move a beat only every
+other cycle.
+
 A clock gate is clocked well ahead of the registers it drives, so its enable
 must come from registers near the gate and not from a pin or a long wire
 (run 12). Where the load condition arrives late, the gate is enabled by the
 registered state that allows the load, and the register loads in every cycle
 in which it may be written. For example, the burst queue entry at the write
-pointer loads the slice's length in every cycle, and the slice's pulse only
-moves the pointer.
+pointer loads the slice's length in every cycle in which the queue is not
+full, and the slice's pulse only moves the pointer. A full queue's write
+pointer names its head, which must not be overwritten.
 
 Row R1 of the design review still holds for every gated control register:
 the enable of its clock gate includes the synchronous reset, so a reset in
@@ -268,7 +278,8 @@ The table counts every 256-bit register on the way of a beat.
        the three hold a beat after this cycle, so a beat taken while the
        sector port stalls always finds a register. With one beat a cycle and
        no stall, one beat is in the R register and one in the sector
-       register, so RREADY stays high.
+       register, so RREADY stays high. It stays low until every slice has
+       left reset (see `Resets`_).
 
 The narrow ports follow the same rule. The request register (15 bits) and
 the header output register (33 bits) of each reader port keep one spare each,
@@ -376,12 +387,17 @@ In every cycle S the scheduler fills slot S + 7 of both lanes:
   master has a W credit. Without one the slot stays empty, and the burst
   keeps the lane and its slice.
 - A lane whose burst has had all its slots is free. It starts the head burst
-  of the next eligible slice in round-robin order, beginning after the slice
-  that started last, if its master has a W credit and an AW credit. Lane 0
-  chooses first, and lane 1 takes the next eligible slice after lane 0's
-  choice.
+  of the eligible slice with the longest burst queue, that is, with the most
+  complete bodies waiting, if its master has a W credit and an AW credit.
+  Slices with equally long queues are taken in round-robin order, beginning
+  after the slice that started last. Lane 0 takes the first eligible slice in
+  this order, and lane 1 the next one after lane 0's choice. Among slices
+  whose queues are as long as lane 0's choice, that is the next one in round
+  robin after lane 0's choice.
 - A slice is eligible while its burst queue is not empty and it owns no lane
   for the slot.
+- The queue lengths are those at the start of the cycle. A body whose pulse
+  arrives in the cycle counts from the next one.
 
 Any two slices can start in one cycle, one on each lane, including both
 slices of one column. One slice cannot start on both lanes, because its
@@ -453,8 +469,10 @@ The order on each master follows from the slots:
   either master. Two bursts of one slice can be in flight on the two masters
   at once, and their B responses can return in any order.
 
-BREADY is driven high from a flop after reset. The B register at the port
-and one spine register carry the response west, where ``b_valid`` of slice
+BREADY is driven from a flop that is set only once every slice has left
+reset and cleared its headers, so no response can reach a slice that is
+still in reset. The B register at the port and one spine register carry the
+response west, where ``b_valid`` of slice
 ID[7:5] rises with ``b_entry`` = ID[4:0]. A slice takes one response from
 each master in a cycle.
 
@@ -474,7 +492,7 @@ Size
        function complete (run 10), and about 20 cells for the burst queue
        outputs. This replaces the estimate of 24,000.
    * - ``fba_top`` without the slices
-     - 46,700
+     - 48,740
      - the estimate below. The current top synthesizes to 83,858 cells
        (run 35's sign-off), with 25,508 flops (run 12).
 
@@ -521,9 +539,9 @@ the change comes from a synthesis.
    * - reader port, each
      - 3,403
      - 11,190
-     - 1,720
-     - 4,660
-     - order and answers 9 x 55, positions 8 x 6 x 4, read-done 86 x 7,
+     - 2,105
+     - 5,680
+     - order and answers 16 x 55, positions 8 x 6 x 4, read-done 86 x 7,
        AR queue 140, port registers 130, control 160
    * - write crossbar
      - 1,256
@@ -564,12 +582,12 @@ the change comes from a synthesis.
    * - top
      - 25,508
      - 83,858
-     - 17,250
-     - 46,700
+     - 18,020
+     - 48,740
      -
 
-The top's estimate of 46,700 cells is under the size check's 51,000 (1.5
-times the plan figure of 34,000 in the sign-off limits), by 8%, and 37% over
+The top's estimate of 48,740 cells is under the size check's 51,000 (1.5
+times the plan figure of 34,000 in the sign-off limits), by 4%, and 43% over
 the plan figure itself. The estimate is coarse, and the first synthesis of
 the new RTL replaces it. The largest new items are the W queues (2 x 2,313
 flops), which the credit loop fixes (see `AXI write queues`_), and the burst
@@ -587,26 +605,26 @@ not do that.
      - design
    * - synthesized standard cells, plan
      - 118,240
-     - 46,700
-     - 164,940
+     - 48,740
+     - 166,980
    * - placed cells, today (run 35)
      - 177,400
      - 142,995
      - 320,395
    * - placed cells, plan
      - 177,400
-     - about 106,400
-     - about 283,800
+     - about 107,900
+     - about 285,300
 
 The synthesized counts hold the logic alone, and the 40 macros come on top.
 The placed counts are the sign-off's figures of run 35, which hold every
 placed instance except fill cells: the logic, the buffers and repeaters, the
-clock tree, hold cells and taps. A slice adds 7,431 cells in layout (22,175
-placed for 14,744 logic), and the top added 59,745 (142,995 for 83,250).
-The planned placed top assumes the same 59,745, since they follow the
-spine's wires and the die rather than the logic. By the synthesized count the
-design is 21% under the requirements' 209,000, and by the placed count 36%
-over it.
+clock tree, hold cells and taps. A slice adds 7,415 cells in layout (22,175
+placed for 14,760 synthesized), and the top added 59,137 (142,995 placed for
+83,858 synthesized). The planned placed top assumes the same 59,137, since
+they follow the spine's wires and the die rather than the logic. By the
+synthesized count the design is 20% under the requirements' 209,000, and by
+the placed count 37% over it.
 
 Floorplan
 =========
@@ -614,7 +632,7 @@ Floorplan
 The die is a rectangle close to 2:1 with the slices in two rows of four.
 The rows face each other across the spine, which is a placement region of the
 top that holds the port registers and the crossbar stages. The three gaps
-between slice columns are plain channels with wires and repeaters only. A
+between slice columns are plain channels that hold wires only. A
 west column holds the clock controller and the AXI4-Lite slave, and an east
 column holds the AXI masters and the read return.
 
@@ -751,7 +769,7 @@ those of run 27's floorplan.
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
      - three, 11.934 wide, between the slice columns
-     - wires and repeaters only (limit 12 um)
+     - wires only, no cells (limit 12 um)
    * - east column
      - x 423.95 to 484.38, full height
      - AXI channel registers, W and AW queues, read return registers
@@ -781,9 +799,9 @@ Pins
    * - north
      - ``wr0_*``, ``wr1_*``
      - 608
-     - M5, M7
-     - over columns 1 and 2, above the writer port registers at the spine
-       centre
+     - M5
+     - x 128.27 to 283.50 um, over columns 1 and 2 and above the writer
+       port registers at the spine centre (run 35)
    * - south
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
@@ -812,8 +830,8 @@ strap pair that reaches its edge (M5 and M7 on the north and south edges, M6
 on the east edge), and the grid stage fails if any pin is closer. These
 exclusions took about 29% of the north edge while the pins stood on M5 and
 M7 (run 12, 244 gcell edges short in the north edge strip). The north and
-south pins are now on M5 alone, the writer pins span the middle of the north
-edge from column 0 to column 3, and the edge strips between the die edge and
+south pins are now on M5 alone, the writer pins span x 128.27 to 283.50 um
+of the north edge (run 35's DEF), and the edge strips between the die edge and
 the slice rows hold no cell, so writer nets drop over the slices on M7 to the
 spine; the first global route after the tree then has no edge short (runs 13
 and 14).
@@ -849,11 +867,11 @@ Clocking
      - 1.818 ns
      - ``lite_clk`` driven to its port
 
-The gate's enable is a toggle flop ORed with a term that is true while both
-synchronized resets are asserted, and its test enable is ``scan_en``. The
-toggle is held at 0 only while both resets are asserted, so ``lite_clk`` runs
-at 550 MHz through a reset of either domain alone and at the core rate while
-both are asserted or while ``scan_en`` is high. ``lite_clk`` passes every
+The gate's enable is a toggle flop, and its test enable is ``scan_en``. The
+toggle has no reset and keeps toggling through a reset of either domain or
+both, so ``lite_clk`` and ``lite_clk_out`` always run at 550 MHz, and only
+``scan_en`` opens the gate fully. The lite domain's flops see their reset on
+the ``lite_clk`` edges that come while it is held. ``lite_clk`` passes every
 second high phase of ``core_clk``, so it is high for 0.4545 ns of its
 1.818 ns period.
 
@@ -1007,8 +1025,8 @@ that fails is on the pending list (``signoff/pending``).
      - 56.9 mW
      - 503.4 mW, of which 455.2 mW in the eight slices
    * - cells
-     - 14,744 logic, 22,175 placed
-     - 83,250 logic, 142,995 placed
+     - 14,760 synthesized, 22,175 placed
+     - 83,858 synthesized, 142,995 placed
    * - die
      - 89.586 x 90.180 um
      - 484.380 x 280.800 um
@@ -1071,19 +1089,30 @@ longest wait arises when both lanes start 32-beat bursts in one cycle. The
 bodies that complete in the next 31 cycles wait until those bursts end. The
 two writers then still deliver two beats a cycle, which is all that the two
 lanes carry, so this backlog of 31 slots does not drain while the writers run
-at full rate, and every later body waits about 31 slots as well. The round
-robin among the eight slices can put a body up to 3 slots behind the order of
-completion, since eight one-beat bursts take 4 cycles on two lanes. A long
-burst of a third slice cannot add to this, because each writer completes at
-most one 32-beat body in 32 cycles, and the two bursts that block the lanes
-are those bodies.
+at full rate, and every later body waits about 31 slots as well. The choice
+among the slices adds a few slots to this. A slice whose 32-beat body heads
+its queue can take a lane before seven one-beat bodies that completed with
+it, and the last of those then starts 6 slots late rather than 3. The longest
+queue goes first, so a slice that falls behind gets the next free lane.
 
 At one allocation every 4 cycles the loop needs 128 / 4 = 32 entries, so
 ``INFLIGHT_ENTRIES`` = 32 has no entry to spare. One cycle more anywhere in
 the loop, or a lane wait above 34 cycles, takes the write rate below 100% in
-this case. While one writer sends long tiles, a slice gets one-sector tiles
-only from the other writer, at most one every 8 cycles, so those phases need
-fewer entries even with a longer lane wait.
+this case. A cycle count of the scheduler rules above, with the loop of the
+table, gives a lane wait of 33 cycles and 32 entries for the C6 case.
+
+Other legal sequences of mixed sizes need more. In case A, writer 0 sends
+tiles 0 and 1 of 32 sectors from cycle 0 and then one-sector tiles, and
+writer 1 sends tiles 7 and 8 of 32 sectors from cycle 6 and then one-sector
+tiles. In case B, writer 0 sends sizes 32, 32, 1, 1, 1, 1, 1, 32 and then
+ones, and writer 1 sends from tile 7 at cycle 20 the sizes 32, 32, 1, 16 and
+then ones. The same count gives a lane wait of 34 cycles and 32 entries for
+case A, with none to spare, and 43 cycles and 35 entries for case B. A plain
+round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
+choice of order alone keeps such sequences within 32 entries. For them
+requirement 6 is open: the write rate can fall below 100% at 32 entries. The
+testbench runs cases A and B as a test of their own, which reports the write
+rate and fails below 100%.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1094,9 +1123,11 @@ loop without a lane wait is then 94 - 30 = 64 cycles. With one-sector tiles
 from both writers, two bodies in two different slices become eligible in
 every cycle, and the two lanes start both in that cycle, so the lane wait is
 0 and 16 entries cover the loop exactly (64 / 4). This holds for tiles of one
-size at a time. The C6 case at 50 cycles needs (64 + 34) / 4 = 24.5 entries,
-so with 16 entries mixed sizes run below 100%. The design is built with 32
-entries, which cover both cases by this count.
+size at a time. With mixed sizes at 50 cycles the count gives 25 entries for
+the C6 case and 26 to 29 for other sequences, so with 16 entries mixed sizes
+run below 100%. The testbench's 16-entry run with 50-cycle responses reports
+its write rate, and a rate below 100% is a listed miss. The design is built
+with 32 entries.
 
 The testbench measures, in the ``workload`` run and for each slice, the
 entry loop (allocation to entry free, largest and mean) and the lane wait
@@ -1144,9 +1175,9 @@ body.
      - SRAM read, lane select and output register
      - 2
    * - top, out
-     - in-order select, header output register, AR issue, spine register,
-       AXI AR register
-     - 5
+     - in-order select, answer register, sector read queue output, AXI AR
+       register
+     - 4
    * - fabric
      - AR to the first R beat at the port
      - 80
@@ -1161,7 +1192,7 @@ body.
      - 2
    * - total
      -
-     - 91 + n
+     - 90 + n
 
 A reader in raster order gives each slice one lookup every 8 cycles, so a
 reader needs 12 entries a slice for one-sector bodies and 16 for 32-sector
@@ -1203,12 +1234,15 @@ Header lookup latency
      - reader port
 
 A lookup takes 4 cycles in the slice and 7 cycles from port to port when it
-meets no queue and no write in flight to its tile. Commits holding the SRAM
-port can delay it by up to 3 more cycles (a commit write that cannot be
-postponed, then a commit that has waited 2 cycles), which gives 10 cycles,
-exactly the limit. Run 12's bench check measures 7 cycles without
-contention in the ``latency`` run, and 9 with commits in the same slices in
-both the ``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9).
+meets no queue and no write in flight to its tile, which meets the
+requirement's limit of 10 cycles without contention. Commits to the same
+slice's header SRAM are contention, and the port's priorities stay as
+stated in `Slice`_. Two double B responses can queue four commits within two
+cycles, and each commit that has waited 2 cycles goes ahead of the lookup, so
+a lookup can wait up to 6 port cycles behind them and take 13 cycles. Run
+12's bench check measures 7 cycles without contention in the ``latency`` run,
+and 9 with commits in the same slices in both the ``latency`` and
+``workload`` runs (``lookup_latency_cycles`` 9).
 
 Port load
 ---------
@@ -1244,12 +1278,13 @@ registered count lets the next lookup to that slice issue in cycle 7.
        cycle (see `Port load`_). 6 is also the depth of the slice's lookup
        queue, which the limit keeps from overflowing.
    * - order FIFO
-     - 9
-     - a place is held from issue to select, 6 cycles, and 9 when commits
-       hold the SRAM port for the 3 cycles of the latency table. 9 places
-       keep one lookup a cycle in raster order while the slices commit.
+     - 16
+     - a place is held from issue to select, 6 cycles, and up to 12 when
+       commits hold the SRAM port for 6 cycles (see `Header lookup
+       latency`_). 16 places, as the reader port had before, keep one
+       lookup a cycle in raster order while the slices commit.
    * - answer store
-     - 9 x 37 bits
+     - 16 x 37 bits
      - one header, error bit and read list index for each order place
    * - order positions per slice
      - 6 x 4 bits
@@ -1259,7 +1294,7 @@ registered count lets the next lookup to that slice issue in cycle 7.
      - see the table below
 
 Per-slice header buffers would need 6 places each, 48 in all, while at most
-9 answers ever wait, one for each order place. Each answer is therefore kept
+16 answers ever wait, one for each order place. Each answer is therefore kept
 in the order place of its lookup. A slice answers in the order of its
 lookups, so a FIFO of order positions per slice names the place of its next
 answer. A place takes its data from the slice named in its own registered
@@ -1338,9 +1373,24 @@ The distribution registers stand beside their units. The synchronized reset
 had reached about 24,000 flops from the southwest corner in one cycle, which
 made it the top's worst path on global routes (-100.2 ps, run 09). Port
 outputs therefore fall on the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls. A configuration transfer that the AXI4-Lite slave
-holds while the core is in reset is dropped with an OKAY response, so that
-it does not land in the freshly cleared registers.
+``core_rst_n`` falls. A port can still accept a transfer on the three
+``core_clk`` edges before that, and such a transfer is discarded, since the
+logic behind the port is cleared on the next edges. Every party of the port
+is reset together, so no party waits for it.
+
+The AXI4-Lite slave keeps ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` low while the core domain is in reset and until the header
+clear has ended, because the configuration registers behind it are then in
+reset. The core reset reaches the lite side through its synchronizer, so the
+readies fall from the third rising edge of ``lite_clk_out`` after
+``core_rst_n`` falls.
+
+The fabric's AXI interconnect must be reset with ``core_rst_n``. A core reset
+cuts every burst in progress, and the interconnect must drop them together
+with any B or R response still owed, because the allocator keeps no record of
+them. BREADY and RREADY come from flops that are set only once every slice
+has left reset and cleared its headers, so no response is taken before the
+slices can use it.
 
 Every clock-gate enable of a control register includes the synchronous
 reset, so gated control registers are cleared too. Data registers have no
@@ -1357,9 +1407,9 @@ Full scan uses ASAP7's SDFH flops, and the chains invert because those flops
 have only QN. Each slice has four chains, and top chain k runs through the
 top's segment k and then through the four chains of ``u_slice_k``. The top's
 flops go to the segment of the nearest slice. Clock gates are
-``fba_clock_gate`` wrappers with SE on ``scan_en``, on the 256-bit pipeline
-registers, the in-flight entries, the header registers and the configuration
-registers. The flow stitches the chains by location. Only the eight reset
+``fba_clock_gate`` wrappers with SE on ``scan_en``, on every data register
+of the top (see `Registers`_), on the slice's 256-bit registers, in-flight
+entries and header registers, and on the configuration registers. The flow stitches the chains by location. Only the eight reset
 synchronizer flops stay off the chains.
 
 .. list-table:: Scan chains
@@ -1371,11 +1421,11 @@ synchronizer flops stay off the chains.
      - length
    * - ``fba_slice``
      - 4
-     - 1,154 flops each
+     - 1,155 or 1,156 flops each (4,622 with the burst queue outputs)
    * - ``fba_top``
      - 8
-     - about 7,640 flops each, top segment k and then the four chains of
-       ``u_slice_k``
+     - about 6,880 flops each, top segment k (about 2,250 of the planned
+       18,020 top flops) and then the four chains of ``u_slice_k``
 
 The scan shift simulation passes through every chain at 5.0 ns at both
 levels and fails on a netlist with one broken link. The four-state check

@@ -3,15 +3,21 @@ module fba_axi_write (
   input  logic           core_clk,
   input  logic           core_rst_n,
   input  logic           scan_en,
+  input  logic           ready_enable,
 
+  // Lane beats, each with a credit
   input  logic           lane_valid,
-  output logic           lane_ready,
   input  logic [255:0]   lane_data,
   input  logic           lane_first,
   input  logic           lane_last,
+  // Slot addresses are 1 KiB aligned
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]    lane_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]     lane_len,
   input  logic [7:0]     lane_id,
+  output logic           w_credit,
+  output logic           aw_credit,
 
   output logic           axi_awvalid,
   input  logic           axi_awready,
@@ -40,122 +46,162 @@ module fba_axi_write (
 
   import fba_pkg::*;
 
-  localparam int AW_BITS = 40 + 5 + 8;
+  localparam int QUEUE_DEPTH = WRITE_CREDITS - 1;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int W_BITS = 256 + 1;
+  localparam int AW_BITS = 30 + 5 + 8;
 
-  logic               accept;
-  logic               aw_accept;
+  // W queue: output register, and a queue that a beat passes by while it is empty
+  logic [W_BITS-1:0]                    w_in;
+  logic [QUEUE_DEPTH-1:0][W_BITS-1:0]   w_queue;
+  logic [POINTER_BITS-1:0]              w_write_pointer;
+  logic [POINTER_BITS-1:0]              w_read_pointer;
+  logic [COUNT_BITS-1:0]                w_count;
+  logic                                 w_open;
+  logic                                 w_waiting;
+  logic                                 w_push;
+  logic                                 w_pop;
+  logic [W_BITS-1:0]                    w_next;
+  logic [W_BITS-1:0]                    w_out;
 
-  // Address channel skid buffer
-  logic [AW_BITS-1:0] aw_in;
-  logic [AW_BITS-1:0] aw_main;
-  logic [AW_BITS-1:0] aw_skid;
-  logic               aw_skid_valid;
-  logic               aw_main_load;
-  logic               aw_skid_load;
-  logic               aw_skid_next;
-  logic [4:0]         aw_len;
+  assign w_in = {lane_data, lane_last};
+  assign w_open = !axi_wvalid || axi_wready;
+  assign w_waiting = w_count != '0;
+  assign w_push = lane_valid && (w_waiting || !w_open);
+  assign w_pop = w_open && w_waiting;
 
-  assign accept = lane_valid & lane_ready;
-  assign aw_accept = accept & lane_first;
-  assign aw_in = {lane_addr, lane_len, lane_id};
-  assign aw_main_load = !axi_awvalid | axi_awready;
-  assign aw_skid_load = aw_accept & axi_awvalid & !axi_awready;
-  assign aw_skid_next = aw_skid_valid ? !aw_main_load : aw_skid_load;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_w_entry
+    logic              entry_clk;
+    logic [W_BITS-1:0] entry;
+
+    fba_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(lane_valid && w_write_pointer == POINTER_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= w_in;
+    end
+
+    assign w_queue[i] = entry;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      axi_awvalid <= 1'b0;
-      aw_skid_valid <= 1'b0;
-      aw_main <= '0;
-      aw_skid <= '0;
+      w_write_pointer <= '0;
+      w_read_pointer <= '0;
+      w_count <= '0;
+      axi_wvalid <= 1'b0;
+      w_credit <= 1'b0;
     end else begin
-      if (aw_main_load) begin
-        axi_awvalid <= aw_skid_valid | aw_accept;
+      if (w_push) begin
+        w_write_pointer <= (w_write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : w_write_pointer + 1'b1;
       end
-      if (aw_main_load & aw_skid_valid) begin
-        aw_main <= aw_skid;
-      end else if (aw_main_load & aw_accept) begin
-        aw_main <= aw_in;
+      if (w_pop) begin
+        w_read_pointer <= (w_read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : w_read_pointer + 1'b1;
       end
-      if (aw_skid_load) begin
-        aw_skid <= aw_in;
+      w_count <= w_count + COUNT_BITS'(w_push) - COUNT_BITS'(w_pop);
+      if (w_open) begin
+        axi_wvalid <= w_waiting || lane_valid;
       end
-      aw_skid_valid <= aw_skid_next;
+      w_credit <= axi_wvalid && axi_wready;
     end
   end
 
-  assign {axi_awaddr, aw_len, axi_awid} = aw_main;
+  // The output register keeps its hold multiplexer, because WREADY is too late to enable a clock gate. The
+  // next beat is chosen from registers, so WREADY drives only the hold select.
+  assign w_next = w_waiting ? w_queue[w_read_pointer] : w_in;
+
+  always_ff @(posedge core_clk) begin
+    if (w_open) begin
+      w_out <= w_next;
+    end
+  end
+
+  assign {axi_wdata, axi_wlast} = w_out;
+  assign axi_wstrb = '1;
+
+  // AW queue, written with the first beat of a burst
+  logic [AW_BITS-1:0]                   aw_in;
+  logic [QUEUE_DEPTH-1:0][AW_BITS-1:0]  aw_queue;
+  logic [POINTER_BITS-1:0]              aw_write_pointer;
+  logic [POINTER_BITS-1:0]              aw_read_pointer;
+  logic [COUNT_BITS-1:0]                aw_count;
+  logic                                 aw_arrive;
+  logic                                 aw_open;
+  logic                                 aw_waiting;
+  logic                                 aw_push;
+  logic                                 aw_pop;
+  logic [AW_BITS-1:0]                   aw_next;
+  logic [AW_BITS-1:0]                   aw_out;
+  logic [4:0]                           aw_len;
+
+  assign aw_in = {lane_addr[39:10], lane_len, lane_id};
+  assign aw_arrive = lane_valid && lane_first;
+  assign aw_open = !axi_awvalid || axi_awready;
+  assign aw_waiting = aw_count != '0;
+  assign aw_push = aw_arrive && (aw_waiting || !aw_open);
+  assign aw_pop = aw_open && aw_waiting;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_aw_entry
+    logic               entry_clk;
+    logic [AW_BITS-1:0] entry;
+
+    fba_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(aw_arrive && aw_write_pointer == POINTER_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= aw_in;
+    end
+
+    assign aw_queue[i] = entry;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      aw_write_pointer <= '0;
+      aw_read_pointer <= '0;
+      aw_count <= '0;
+      axi_awvalid <= 1'b0;
+      aw_credit <= 1'b0;
+    end else begin
+      if (aw_push) begin
+        aw_write_pointer <= (aw_write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : aw_write_pointer + 1'b1;
+      end
+      if (aw_pop) begin
+        aw_read_pointer <= (aw_read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : aw_read_pointer + 1'b1;
+      end
+      aw_count <= aw_count + COUNT_BITS'(aw_push) - COUNT_BITS'(aw_pop);
+      if (aw_open) begin
+        axi_awvalid <= aw_waiting || aw_arrive;
+      end
+      aw_credit <= axi_awvalid && axi_awready;
+    end
+  end
+
+  assign aw_next = aw_waiting ? aw_queue[aw_read_pointer] : aw_in;
+
+  always_ff @(posedge core_clk) begin
+    if (aw_open) begin
+      aw_out <= aw_next;
+    end
+  end
+
+  assign axi_awaddr = {aw_out[AW_BITS-1 -: 30], 10'd0};
+  assign aw_len = aw_out[12:8];
+  assign axi_awid = aw_out[7:0];
   assign axi_awlen = {3'b000, aw_len};
   assign axi_awsize = AXI_SIZE_32B;
   assign axi_awburst = AXI_BURST_INCR;
 
-  // Data channel skid buffer
-  logic [W_BITS-1:0]  w_in;
-  logic [W_BITS-1:0]  w_main;
-  logic [W_BITS-1:0]  w_skid;
-  logic               w_skid_valid;
-  logic               w_main_load;
-  logic               w_skid_load;
-  logic               w_skid_next;
-  logic               w_main_clk;
-  logic               w_skid_clk;
-
-  assign w_in = {lane_data, lane_last};
-  assign w_main_load = !axi_wvalid | axi_wready;
-  assign w_skid_load = accept & axi_wvalid & !axi_wready;
-  assign w_skid_next = w_skid_valid ? !w_main_load : w_skid_load;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      axi_wvalid <= 1'b0;
-      w_skid_valid <= 1'b0;
-      lane_ready <= 1'b0;
-    end else begin
-      if (w_main_load) begin
-        axi_wvalid <= w_skid_valid | accept;
-      end
-      w_skid_valid <= w_skid_next;
-      lane_ready <= !w_skid_next & !aw_skid_next;
-    end
-  end
-
-  fba_clock_gate u_w_main_gate (
-    .clk(core_clk),
-    .enable(!core_rst_n | (w_main_load & (w_skid_valid | accept))),
-    .test_enable(scan_en),
-    .gated_clk(w_main_clk)
-  );
-
-  always_ff @(posedge w_main_clk) begin
-    if (!core_rst_n) begin
-      w_main <= '0;
-    end else if (w_skid_valid) begin
-      w_main <= w_skid;
-    end else begin
-      w_main <= w_in;
-    end
-  end
-
-  fba_clock_gate u_w_skid_gate (
-    .clk(core_clk),
-    .enable(!core_rst_n | w_skid_load),
-    .test_enable(scan_en),
-    .gated_clk(w_skid_clk)
-  );
-
-  always_ff @(posedge w_skid_clk) begin
-    if (!core_rst_n) begin
-      w_skid <= '0;
-    end else begin
-      w_skid <= w_in;
-    end
-  end
-
-  assign {axi_wdata, axi_wlast} = w_main;
-  assign axi_wstrb = '1;
-
-  // Response register at the port
+  // Response register at the port. BREADY waits until every slice has left reset and cleared its headers.
   logic       port_b_valid;
   logic [7:0] port_b_id;
   logic       port_b_error;
@@ -164,31 +210,33 @@ module fba_axi_write (
     if (!core_rst_n) begin
       axi_bready <= 1'b0;
       port_b_valid <= 1'b0;
-      port_b_id <= '0;
-      port_b_error <= 1'b0;
     end else begin
-      axi_bready <= 1'b1;
-      port_b_valid <= axi_bvalid & axi_bready;
-      port_b_id <= axi_bid;
-      port_b_error <= axi_bresp != AXI_RESP_OKAY;
+      axi_bready <= ready_enable;
+      port_b_valid <= axi_bvalid && axi_bready;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    port_b_id <= axi_bid;
+    port_b_error <= axi_bresp != AXI_RESP_OKAY;
   end
 
   // Spine register, decoded to the slices
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       b_valid <= '0;
-      b_entry <= '0;
-      b_error <= 1'b0;
       b_error_pulse <= 1'b0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        b_valid[k] <= port_b_valid & (port_b_id[7:5] == 3'(k));
+        b_valid[k] <= port_b_valid && port_b_id[7:5] == 3'(k);
       end
-      b_entry <= port_b_id[4:0];
-      b_error <= port_b_error;
-      b_error_pulse <= port_b_valid & port_b_error;
+      b_error_pulse <= port_b_valid && port_b_error;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    b_entry <= port_b_id[4:0];
+    b_error <= port_b_error;
   end
 
 endmodule

@@ -18,9 +18,13 @@ package fba_pkg;
   // Slice sizing
   localparam int SLICES = 8;
   localparam int INGRESS_CREDITS = 4;
-  localparam int BURST_CREDITS = 2;
+  localparam int BURST_CREDITS = 0;
   localparam int LOOKUP_QUEUE_DEPTH = 6;
   localparam int COMMIT_QUEUE_DEPTH = 4;
+
+  // Fabric write sizing
+  localparam int BURST_QUEUE_DEPTH = 32;
+  localparam int WRITE_CREDITS = 9;
 
   // AXI encodings
   localparam logic [2:0] AXI_SIZE_32B = 3'd5;

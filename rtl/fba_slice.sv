@@ -52,6 +52,8 @@ module fba_slice
   output logic [39:0]  bo_addr,
   output logic [4:0]   bo_len,
   output logic [4:0]   bo_entry,
+  output logic         bo_queued,
+  output logic [4:0]   bo_queued_len,
   input  logic [1:0]   b_valid,
   input  logic [9:0]   b_entry,
   input  logic [1:0]   b_error,
@@ -192,6 +194,8 @@ module fba_slice
     .buffer_data(buffer_write_data),
     .burst_push(burst_push),
     .burst_entry(burst_push_entry),
+    .bo_queued(bo_queued),
+    .bo_queued_len(bo_queued_len),
     .err_disabled_write(err_disabled_write),
     .err_sector(err_sector)
   );

@@ -56,6 +56,8 @@ module fba_slice_ingress
   // Completed bodies
   output logic                  burst_push,
   output logic [ENTRY_BITS-1:0] burst_entry,
+  output logic                  bo_queued,
+  output logic [4:0]            bo_queued_len,
 
   // Error pulses
   output logic                  err_disabled_write,
@@ -363,12 +365,18 @@ module fba_slice_ingress
     if (!rst_n) begin
       wb_credit <= 1'b0;
       wb_taken <= '0;
+      bo_queued <= 1'b0;
+      bo_queued_len <= '0;
       err_disabled_write <= 1'b0;
       err_sector <= '0;
     end else begin
       wb_credit <= pop;
       wb_taken[0] <= taken && !head_writer;
       wb_taken[1] <= taken && head_writer;
+      bo_queued <= write_beat && head_last;
+      if (write_beat && head_last) begin
+        bo_queued_len <= head_sector;
+      end
       err_disabled_write <= start_disabled;
       err_sector[0] <= (start_bad || body_bad) && !head_writer;
       err_sector[1] <= (start_bad || body_bad) && head_writer;

@@ -179,6 +179,8 @@ module fba_top (
   logic [7:0][39:0] slice_bo_addr;
   logic [7:0][4:0] slice_bo_len;
   logic [7:0][4:0] slice_bo_entry;
+  logic [7:0] slice_bo_queued;
+  logic [7:0][4:0] slice_bo_queued_len;
   logic [7:0][1:0] slice_b_valid;
   logic [7:0] slice_err_disabled_write;
   logic [7:0] slice_err_disabled_lookup;
@@ -200,13 +202,14 @@ module fba_top (
 
   // Fabric lanes and write responses
   logic [1:0] lane_valid;
-  logic [1:0] lane_ready;
   logic [1:0][255:0] lane_data;
   logic [1:0] lane_first;
   logic [1:0] lane_last;
   logic [1:0][39:0] lane_addr;
   logic [1:0][4:0] lane_len;
   logic [1:0][7:0] lane_id;
+  logic [1:0] w_credit;
+  logic [1:0] aw_credit;
   logic [1:0][7:0] master_b_valid;
   logic [1:0][4:0] b_entry;
   logic [1:0] b_error;
@@ -473,8 +476,11 @@ module fba_top (
     .bo_addr(slice_bo_addr),
     .bo_len(slice_bo_len),
     .bo_entry(slice_bo_entry),
+    .bo_queued(slice_bo_queued),
+    .bo_queued_len(slice_bo_queued_len),
+    .w_credit(w_credit),
+    .aw_credit(aw_credit),
     .lane_valid(lane_valid),
-    .lane_ready(lane_ready),
     .lane_data(lane_data),
     .lane_first(lane_first),
     .lane_last(lane_last),
@@ -488,14 +494,16 @@ module fba_top (
     .core_clk(core_clk),
     .core_rst_n(axi_write_0_reset_n),
     .scan_en(scan_en),
+    .ready_enable(ready_enable),
     .lane_valid(lane_valid[0]),
-    .lane_ready(lane_ready[0]),
     .lane_data(lane_data[0]),
     .lane_first(lane_first[0]),
     .lane_last(lane_last[0]),
     .lane_addr(lane_addr[0]),
     .lane_len(lane_len[0]),
     .lane_id(lane_id[0]),
+    .w_credit(w_credit[0]),
+    .aw_credit(aw_credit[0]),
     .axi_awvalid(m0_axi_awvalid),
     .axi_awaddr(m0_axi_awaddr),
     .axi_awlen(m0_axi_awlen),
@@ -523,14 +531,16 @@ module fba_top (
     .core_clk(core_clk),
     .core_rst_n(axi_write_1_reset_n),
     .scan_en(scan_en),
+    .ready_enable(ready_enable),
     .lane_valid(lane_valid[1]),
-    .lane_ready(lane_ready[1]),
     .lane_data(lane_data[1]),
     .lane_first(lane_first[1]),
     .lane_last(lane_last[1]),
     .lane_addr(lane_addr[1]),
     .lane_len(lane_len[1]),
     .lane_id(lane_id[1]),
+    .w_credit(w_credit[1]),
+    .aw_credit(aw_credit[1]),
     .axi_awvalid(m1_axi_awvalid),
     .axi_awaddr(m1_axi_awaddr),
     .axi_awlen(m1_axi_awlen),
@@ -784,6 +794,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[0]),
     .bo_len(slice_bo_len[0]),
     .bo_entry(slice_bo_entry[0]),
+    .bo_queued(slice_bo_queued[0]),
+    .bo_queued_len(slice_bo_queued_len[0]),
     .b_valid(slice_b_valid[0]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -831,6 +843,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[1]),
     .bo_len(slice_bo_len[1]),
     .bo_entry(slice_bo_entry[1]),
+    .bo_queued(slice_bo_queued[1]),
+    .bo_queued_len(slice_bo_queued_len[1]),
     .b_valid(slice_b_valid[1]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -878,6 +892,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[2]),
     .bo_len(slice_bo_len[2]),
     .bo_entry(slice_bo_entry[2]),
+    .bo_queued(slice_bo_queued[2]),
+    .bo_queued_len(slice_bo_queued_len[2]),
     .b_valid(slice_b_valid[2]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -925,6 +941,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[3]),
     .bo_len(slice_bo_len[3]),
     .bo_entry(slice_bo_entry[3]),
+    .bo_queued(slice_bo_queued[3]),
+    .bo_queued_len(slice_bo_queued_len[3]),
     .b_valid(slice_b_valid[3]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -972,6 +990,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[4]),
     .bo_len(slice_bo_len[4]),
     .bo_entry(slice_bo_entry[4]),
+    .bo_queued(slice_bo_queued[4]),
+    .bo_queued_len(slice_bo_queued_len[4]),
     .b_valid(slice_b_valid[4]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -1019,6 +1039,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[5]),
     .bo_len(slice_bo_len[5]),
     .bo_entry(slice_bo_entry[5]),
+    .bo_queued(slice_bo_queued[5]),
+    .bo_queued_len(slice_bo_queued_len[5]),
     .b_valid(slice_b_valid[5]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -1066,6 +1088,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[6]),
     .bo_len(slice_bo_len[6]),
     .bo_entry(slice_bo_entry[6]),
+    .bo_queued(slice_bo_queued[6]),
+    .bo_queued_len(slice_bo_queued_len[6]),
     .b_valid(slice_b_valid[6]),
     .b_entry(b_entry),
     .b_error(b_error),
@@ -1113,6 +1137,8 @@ module fba_top (
     .bo_addr(slice_bo_addr[7]),
     .bo_len(slice_bo_len[7]),
     .bo_entry(slice_bo_entry[7]),
+    .bo_queued(slice_bo_queued[7]),
+    .bo_queued_len(slice_bo_queued_len[7]),
     .b_valid(slice_b_valid[7]),
     .b_entry(b_entry),
     .b_error(b_error),
