@@ -14,16 +14,17 @@ Integrating the top
 * Drive ``core_clk`` at 1.1 GHz into the southwest corner pin. It must run
   while either reset is asserted.
 * Clock the AXI4-Lite master from ``lite_clk_out`` (rising edges only, 25%
-  duty) and reset it with ``lite_rst_n``.
+  duty) and reset it with ``lite_rst_n``. The clock runs at 550 MHz through
+  every reset.
 * Reset the render back-ends, the display engine and the fabric with
   ``core_rst_n``.
 * Hold ``scan_en`` and ``test_mode`` at 0 in functional use.
 * Keep ``rdN_sec_ready`` independent of headers that have not been offered
   yet (*grenadier-fba ports and registers*, section Reader condition).
 * After a core reset, write the surface registers before any tile is sent.
-  A configuration write that the AXI4-Lite slave holds while the core is in
-  reset gets its OKAY response but is dropped, so issue it again after the
-  reset.
+  The AXI4-Lite slave takes no transfer while the core is in reset or the
+  header clear runs. A write that it took just before the reset gets its
+  OKAY response but is dropped, so issue it again after the reset.
 
 The port edges, pin layers and I/O delays are in *grenadier-fba plan*,
 sections Pins and Port timing.

@@ -95,10 +95,10 @@ Clocks and resets
 
 ``lite_clk_out`` rises with every second rising edge of ``core_clk`` and is
 high for half a core period (25% duty, 550 MHz). Every ``cfg_*`` signal is
-sampled and launched on its rising edge. While ``core_rst_n`` and
-``lite_rst_n`` are both asserted, and while ``scan_en`` is high,
-``lite_clk_out`` runs at the core rate instead. Through a reset of either
-domain alone it keeps running at 550 MHz.
+sampled and launched on its rising edge. It keeps this rate through every
+reset, of either domain alone or of both at once, and runs at the core rate
+only while ``scan_en`` is high. Which core edges it rises with after
+power-up is not defined.
 
 ``core_clk`` must run while either reset is asserted, and each reset must be
 held low for at least 4 cycles of ``core_clk``. A reset may be asserted in any
@@ -756,6 +756,15 @@ of ``lite_clk_out`` after ``lite_rst_n`` falls, and the ``cfg_*`` readies
 also from the third rising edge of ``lite_clk_out`` after ``core_rst_n``
 falls.
 
+The configuration registers enter reset on the sixth rising edge of
+``core_clk`` after ``core_rst_n`` falls, two edges after the other core
+registers. The ``cfg_*`` readies fall on a rising edge of ``lite_clk_out``
+at or before that edge, so the slave never takes a transfer while the
+registers behind it are in reset. A write that the slave took before its
+readies fell but has not yet applied is answered with OKAY and dropped. A
+read that it still holds returns the register's value from before the
+reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -767,9 +776,9 @@ falls.
      - every tile in flight and every lookup, every header (all become
        clear), every register (surfaces disabled, ``ERROR`` 0), every AXI
        burst in progress
-     - the AXI4-Lite slave. A configuration transfer that it holds while
-       the core is in reset gets its OKAY response, but a write is dropped
-       and a read returns the reset value. ``lite_clk_out`` keeps running at
+     - the AXI4-Lite slave, which takes no transfer until the header clear
+       has ended. A transfer that it took before the reset gets its OKAY
+       response, but a write is dropped. ``lite_clk_out`` keeps running at
        550 MHz.
    * - ``lite_rst_n`` alone
      - the AXI4-Lite transfer in progress. A register write takes effect if
@@ -779,7 +788,7 @@ falls.
        ``lite_clk_out`` keeps running at 550 MHz.
    * - both at once
      - as for each alone
-     - ``lite_clk_out`` runs at the core rate while both are asserted
+     - ``lite_clk_out`` keeps running at 550 MHz
 
 After a core reset every surface is disabled, so software must write the
 surface registers again before tiles are stored. A writer that resumes a

@@ -29,7 +29,7 @@ module fba_axi_read (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         axi_rready,
 
-  // Sector beats to the read return
+  // Sector beats to the read return, which holds the R register
   output logic         r_valid,
   output logic [255:0] r_data,
   output logic         r_error,
@@ -45,55 +45,55 @@ module fba_axi_read (
 
   logic ar_fire;
   logic ar_out_fire;
-  logic ar_skid_valid;
-  logic [29:0] ar_skid_address;
-  logic [4:0] ar_skid_length;
-  logic ar_skid_valid_next;
+  logic ar_out_free;
+  logic ar_spare_valid;
+  logic ar_spare_valid_next;
+  logic ar_spare_load;
+  logic [29:0] ar_spare_address;
+  logic [4:0] ar_spare_length;
   logic [29:0] ar_out_address;
   logic [4:0] ar_out_length;
   logic r_in_fire;
-  logic r_out_fire;
   logic r_in_error;
-  logic r_skid_valid;
-  logic [255:0] r_skid_data;
-  logic r_skid_error;
-  logic r_skid_last;
-  logic r_skid_valid_next;
 
-  // Register AR with a skid entry
+  // Register AR with a spare, behind a ready from a flop
   assign ar_fire = ar_valid && ar_ready;
   assign ar_out_fire = axi_arvalid && axi_arready;
-  assign ar_skid_valid_next = ar_skid_valid ? !ar_out_fire : (ar_fire && axi_arvalid && !ar_out_fire);
+  assign ar_out_free = !axi_arvalid || ar_out_fire;
+  assign ar_spare_load = ar_fire && !ar_out_free;
+  assign ar_spare_valid_next = ar_spare_valid ? !ar_out_free : ar_spare_load;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       axi_arvalid <= 1'b0;
-      ar_out_address <= 30'd0;
-      ar_out_length <= 5'd0;
-      ar_skid_valid <= 1'b0;
-      ar_skid_address <= 30'd0;
-      ar_skid_length <= 5'd0;
+      ar_spare_valid <= 1'b0;
       ar_ready <= 1'b0;
     end else begin
-      if (!axi_arvalid || ar_out_fire) begin
-        if (ar_skid_valid) begin
-          axi_arvalid <= 1'b1;
-          ar_out_address <= ar_skid_address;
-          ar_out_length <= ar_skid_length;
-        end else begin
-          axi_arvalid <= ar_fire;
-          if (ar_fire) begin
-            ar_out_address <= ar_address;
-            ar_out_length <= ar_length;
-          end
-        end
+      if (ar_out_free) begin
+        axi_arvalid <= ar_spare_valid || ar_fire;
       end
-      if (ar_fire && axi_arvalid && !ar_out_fire) begin
-        ar_skid_address <= ar_address;
-        ar_skid_length <= ar_length;
+      ar_spare_valid <= ar_spare_valid_next;
+      ar_ready <= !ar_spare_valid_next;
+    end
+  end
+
+  // Hold the request while AR stalls
+  always_ff @(posedge core_clk) begin
+    if (ar_out_free) begin
+      if (ar_spare_valid) begin
+        ar_out_address <= ar_spare_address;
+        ar_out_length <= ar_spare_length;
+      end else begin
+        ar_out_address <= ar_address;
+        ar_out_length <= ar_length;
       end
-      ar_skid_valid <= ar_skid_valid_next;
-      ar_ready <= !ar_skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ar_spare_load) begin
+      ar_spare_address <= ar_address;
+      ar_spare_length <= ar_length;
     end
   end
 
@@ -104,50 +104,16 @@ module fba_axi_read (
   assign axi_arburst = AXI_BURST_INCR;
   assign axi_arid = 8'h00;
 
-  // Register R with a skid entry
-  assign r_in_fire = axi_rvalid && axi_rready;
-  assign r_out_fire = r_valid && r_ready;
+  // Pass R to the read return, whose RREADY flop also drives the port
+  assign r_in_fire = axi_rvalid && r_ready;
   assign r_in_error = axi_rresp != AXI_RESP_OKAY;
-  assign r_skid_valid_next = r_skid_valid ? !r_out_fire : (r_in_fire && r_valid && !r_out_fire);
+  assign r_valid = axi_rvalid;
+  assign r_data = axi_rdata;
+  assign r_error = r_in_error;
+  assign r_last = axi_rlast;
+  assign axi_rready = r_ready;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      r_valid <= 1'b0;
-      r_data <= 256'd0;
-      r_error <= 1'b0;
-      r_last <= 1'b0;
-      r_skid_valid <= 1'b0;
-      r_skid_data <= 256'd0;
-      r_skid_error <= 1'b0;
-      r_skid_last <= 1'b0;
-      axi_rready <= 1'b0;
-    end else begin
-      if (!r_valid || r_out_fire) begin
-        if (r_skid_valid) begin
-          r_valid <= 1'b1;
-          r_data <= r_skid_data;
-          r_error <= r_skid_error;
-          r_last <= r_skid_last;
-        end else begin
-          r_valid <= r_in_fire;
-          if (r_in_fire) begin
-            r_data <= axi_rdata;
-            r_error <= r_in_error;
-            r_last <= axi_rlast;
-          end
-        end
-      end
-      if (r_in_fire && r_valid && !r_out_fire) begin
-        r_skid_data <= axi_rdata;
-        r_skid_error <= r_in_error;
-        r_skid_last <= axi_rlast;
-      end
-      r_skid_valid <= r_skid_valid_next;
-      axi_rready <= !r_skid_valid_next;
-    end
-  end
-
-  // Report arrivals from the fabric side of the register
+  // Report arrivals at the port
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       last_arrived <= 1'b0;

@@ -15,9 +15,7 @@ module fba_clock_ctrl (
 );
 
   logic lite_reset_core_n;
-  logic both_in_reset;
   logic toggle;
-  logic gate_enable;
   logic lite_reset_q;
   logic [3:0] clear_wait;
   logic clear_done_all;
@@ -37,23 +35,21 @@ module fba_clock_ctrl (
     .sync_rst_n(lite_reset_core_n)
   );
 
-  assign both_in_reset = !core_reset_n && !lite_reset_core_n;
-
-  // Divide by two, stopping only while both domains are in reset
+  // Divide by two in every state of the resets, so lite_clk_out never leaves 550 MHz
+  // The divider has no reset because either phase serves. A simulator starts it unknown, and the
+  // if statement, which takes its else branch on an unknown value, then picks a phase as the flop
+  // does at power-up.
   always_ff @(posedge core_clk) begin
-    if (both_in_reset) begin
+    if (toggle) begin
       toggle <= 1'b0;
     end else begin
-      toggle <= !toggle;
+      toggle <= 1'b1;
     end
   end
 
-  // Open the gate fully while both resets are held, so the lite flops see their reset
-  assign gate_enable = toggle || both_in_reset;
-
   fba_clock_gate u_lite_clock_gate (
     .clk(core_clk),
-    .enable(gate_enable),
+    .enable(toggle),
     .test_enable(scan_en),
     .gated_clk(lite_clk)
   );
@@ -61,7 +57,7 @@ module fba_clock_ctrl (
   assign lite_clk_out = lite_clk;
 
   // Mark the core edges that are also lite edges
-  assign lite_edge = gate_enable;
+  assign lite_edge = toggle;
 
   // Register the lite reset once in its own domain
   always_ff @(posedge lite_clk) begin

@@ -53,6 +53,7 @@ module fba_config (
   fba_lite_slave u_lite_slave (
     .lite_clk(lite_clk),
     .lite_reset_n(lite_reset_n),
+    .scan_en(scan_en),
     .core_open(core_open),
     .core_discard(core_discard),
     .cfg_awvalid(cfg_awvalid),

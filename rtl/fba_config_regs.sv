@@ -66,6 +66,20 @@ module fba_config_regs (
   logic [119:0] stage_base_3;
   logic [31:0] read_word;
 
+  // Reset the registers two core edges after the rest of the core domain
+  // The slave registers its readies on lite_clk from core_open, so a ready can stay high for up to
+  // two core edges after core_open falls. The delay keeps a transfer taken in that window out of
+  // registers under reset. The slave then drops it with OKAY, as it drops any transfer that it
+  // holds while the core is in reset.
+  logic [1:0] register_reset_delay_n;
+  logic register_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    register_reset_delay_n <= {register_reset_delay_n[0], core_reset_n};
+  end
+
+  assign register_reset_n = register_reset_delay_n[1];
+
   // Take a write on the lite edge where the slave retires it
   assign core_open = ready_enable && core_reset_n;
 
@@ -80,7 +94,7 @@ module fba_config_regs (
   assign error_write = write_apply && (write_address == 10'h002);
 
   // Clock the surface registers only on a write or in reset
-  assign surface_clock_enable = surface_write || !core_reset_n;
+  assign surface_clock_enable = surface_write || !register_reset_n;
 
   fba_clock_gate u_surface_clock_gate (
     .clk(core_clk),
@@ -91,7 +105,7 @@ module fba_config_regs (
 
   // Write the surface registers byte by byte
   always_ff @(posedge surface_clk) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       base <= '0;
       enable <= 4'd0;
     end else begin
@@ -136,7 +150,7 @@ module fba_config_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       column_error <= '0;
     end else begin
       column_error[3] <= column_source[3];
@@ -151,7 +165,7 @@ module fba_config_regs (
   assign error_clear = (error_write && write_strobe[0]) ? write_data[5:0] : 6'd0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       error <= 6'd0;
     end else begin
       error <= (error & ~error_clear) | error_set;
@@ -181,23 +195,19 @@ module fba_config_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      read_data <= 32'd0;
-    end else begin
-      read_data <= read_word;
-    end
+    read_data <= read_word;
   end
 
   // Distribute the settings through one register per column, west to east
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       column_update <= 4'd0;
     end else begin
       column_update <= {column_update[2:0], surface_write};
     end
   end
 
-  assign column_clock_enable = column_update | {4{!core_reset_n}};
+  assign column_clock_enable = column_update | {4{!register_reset_n}};
 
   fba_clock_gate u_column_clock_gate_0 (
     .clk(core_clk),
@@ -228,7 +238,7 @@ module fba_config_regs (
   );
 
   always_ff @(posedge column_clk[0]) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       stage_enable_0 <= 4'd0;
       stage_base_0 <= '0;
     end else begin
@@ -238,7 +248,7 @@ module fba_config_regs (
   end
 
   always_ff @(posedge column_clk[1]) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       stage_enable_1 <= 4'd0;
       stage_base_1 <= '0;
     end else begin
@@ -248,7 +258,7 @@ module fba_config_regs (
   end
 
   always_ff @(posedge column_clk[2]) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       stage_enable_2 <= 4'd0;
       stage_base_2 <= '0;
     end else begin
@@ -258,7 +268,7 @@ module fba_config_regs (
   end
 
   always_ff @(posedge column_clk[3]) begin
-    if (!core_reset_n) begin
+    if (!register_reset_n) begin
       stage_enable_3 <= 4'd0;
       stage_base_3 <= '0;
     end else begin

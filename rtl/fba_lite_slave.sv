@@ -2,6 +2,7 @@
 module fba_lite_slave (
   input  logic        lite_clk,
   input  logic        lite_reset_n,
+  input  logic        scan_en,
   input  logic        core_open,
   input  logic        core_discard,
 
@@ -103,39 +104,57 @@ module fba_lite_slave (
   end
 
   // Capture the write address and data
-  always_ff @(posedge lite_clk) begin
-    if (!lite_reset_n) begin
-      write_address <= 10'd0;
-    end else if (aw_fire) begin
-      write_address <= cfg_awaddr[11:2];
-    end
+  // Each gate opens while its ready is high, since the valid pin arrives too late for a gate, and
+  // aw_full, w_full and ar_full say what the registers hold.
+  logic address_clk;
+  logic data_clk;
+  logic read_address_clk;
+  logic read_data_clk;
+
+  fba_clock_gate u_address_gate (
+    .clk(lite_clk),
+    .enable(cfg_awready),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_address <= cfg_awaddr[11:2];
   end
 
-  always_ff @(posedge lite_clk) begin
-    if (!lite_reset_n) begin
-      write_data <= 32'd0;
-      write_strobe <= 4'd0;
-    end else if (w_fire) begin
-      write_data <= cfg_wdata;
-      write_strobe <= cfg_wstrb;
-    end
+  fba_clock_gate u_data_gate (
+    .clk(lite_clk),
+    .enable(cfg_wready),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    write_data <= cfg_wdata;
+    write_strobe <= cfg_wstrb;
   end
 
   // Capture the read address and the read word
-  always_ff @(posedge lite_clk) begin
-    if (!lite_reset_n) begin
-      read_address <= 10'd0;
-    end else if (ar_fire) begin
-      read_address <= cfg_araddr[11:2];
-    end
+  fba_clock_gate u_read_address_gate (
+    .clk(lite_clk),
+    .enable(cfg_arready),
+    .test_enable(scan_en),
+    .gated_clk(read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_address <= cfg_araddr[11:2];
   end
 
-  always_ff @(posedge lite_clk) begin
-    if (!lite_reset_n) begin
-      cfg_rdata <= 32'd0;
-    end else if (read_retire) begin
-      cfg_rdata <= read_data;
-    end
+  fba_clock_gate u_read_data_gate (
+    .clk(lite_clk),
+    .enable(read_retire),
+    .test_enable(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    cfg_rdata <= read_data;
   end
 
   // Answer every access with OKAY

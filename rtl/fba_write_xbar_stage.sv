@@ -122,19 +122,18 @@ module fba_write_xbar_stage #(
       logic                 beat_clk;
       logic [BEAT_BITS-1:0] beat_register;
 
+      // Clock the register in every cycle in which the slice has a credit. The grant comes from the
+      // writer heads at the spine centre, too late for a gate beside the slice, and out_valid marks
+      // the cycles in which the register holds a beat.
       fba_clock_gate u_beat_gate (
         .clk(core_clk),
-        .enable(!core_rst_n | send[r]),
+        .enable(credits[r] != '0),
         .test_enable(scan_en),
         .gated_clk(beat_clk)
       );
 
       always_ff @(posedge beat_clk) begin
-        if (!core_rst_n) begin
-          beat_register <= '0;
-        end else begin
-          beat_register <= send_beat[r];
-        end
+        beat_register <= send_beat[r];
       end
 
       assign out_beat[r] = beat_register;

@@ -77,15 +77,13 @@ module fba_writer_port #(
   // of the registers that it drives.
   fba_clock_gate u_main_gate (
     .clk(core_clk),
-    .enable(!core_rst_n | main_load),
+    .enable(main_load),
     .test_enable(scan_en),
     .gated_clk(main_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    if (!core_rst_n) begin
-      main_beat <= '0;
-    end else if (skid_valid) begin
+    if (skid_valid) begin
       main_beat <= skid_beat;
     end else begin
       main_beat <= pin_beat;
@@ -94,17 +92,13 @@ module fba_writer_port #(
 
   fba_clock_gate u_skid_gate (
     .clk(core_clk),
-    .enable(!core_rst_n | skid_open),
+    .enable(skid_open),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (!core_rst_n) begin
-      skid_beat <= '0;
-    end else begin
-      skid_beat <= pin_beat;
-    end
+    skid_beat <= pin_beat;
   end
 
   // Decode the slice from the tile
