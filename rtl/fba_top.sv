@@ -567,6 +567,7 @@ module fba_top (
   fba_reader_port u_reader_port_0 (
     .core_clk(core_clk),
     .core_reset_n(reader_port_0_reset_n),
+    .scan_en(scan_en),
     .ready_enable(ready_enable),
     .req_valid(rd0_req_valid),
     .req_tile(rd0_req_tile),
@@ -627,6 +628,8 @@ module fba_top (
   fba_read_return u_read_return_0 (
     .core_clk(core_clk),
     .core_reset_n(read_return_0_reset_n),
+    .scan_en(scan_en),
+    .ready_enable(ready_enable),
     .r_valid(r_valid[0]),
     .r_data(r_data[0]),
     .r_error(r_error[0]),
@@ -643,6 +646,7 @@ module fba_top (
   fba_reader_port u_reader_port_1 (
     .core_clk(core_clk),
     .core_reset_n(reader_port_1_reset_n),
+    .scan_en(scan_en),
     .ready_enable(ready_enable),
     .req_valid(rd1_req_valid),
     .req_tile(rd1_req_tile),
@@ -703,6 +707,8 @@ module fba_top (
   fba_read_return u_read_return_1 (
     .core_clk(core_clk),
     .core_reset_n(read_return_1_reset_n),
+    .scan_en(scan_en),
+    .ready_enable(ready_enable),
     .r_valid(r_valid[1]),
     .r_data(r_data[1]),
     .r_error(r_error[1]),
