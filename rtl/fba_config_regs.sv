@@ -280,13 +280,11 @@ module fba_config_regs (
   assign column_enable = {stage_enable_3, stage_enable_2, stage_enable_1, stage_enable_0};
   assign column_base = {stage_base_3, stage_base_2, stage_base_1, stage_base_0};
 
-  // Offset the bases of slice k by k, because a slice forms its slot address as base plus eight times its local tile
+  // Give both slices of a column its copy, since each slice adds its own number to the tile
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       slice_enable[k] = column_enable[k % 4];
-      for (int s = 0; s < 4; s++) begin
-        slice_base[k][30 * s +: 30] = column_base[k % 4][30 * s +: 30] + 30'(k);
-      end
+      slice_base[k] = column_base[k % 4];
     end
   end
 

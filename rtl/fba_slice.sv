@@ -18,6 +18,7 @@ module fba_slice
   // Configuration
   input  logic [3:0]   conf_enable,
   input  logic [119:0] conf_base,
+  input  logic [2:0]   conf_slice,
 
   // Write beats
   input  logic         wb_valid,
@@ -127,6 +128,7 @@ module fba_slice
   logic                       commit_aged;
   logic                       commit_pop;
 
+  logic [2:0]                 slice_number;
   logic [1:0][31:0]           header_answer;
   logic [1:0][INDEX_BITS-1:0] index_answer;
 
@@ -139,11 +141,13 @@ module fba_slice
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable <= '0;
+      slice_number <= '0;
       for (int s = 0; s < SURFACES; s++) begin
         base[s] <= '0;
       end
     end else begin
       enable <= conf_enable;
+      slice_number <= conf_slice;
       for (int s = 0; s < SURFACES; s++) begin
         base[s] <= conf_base[BASE_BITS*s +: BASE_BITS];
       end
@@ -172,6 +176,7 @@ module fba_slice
     .wb_taken(wb_taken),
     .conf_enable(enable),
     .conf_base(base),
+    .conf_slice(slice_number),
     .table_hit(table_head_hit),
     .commit_hit(commit_head_hit),
     .read_list_hit(|read_list_head_hit),

@@ -24,6 +24,7 @@ module fba_slice_ingress
   // Configuration
   input  logic [3:0]            conf_enable,
   input  logic [29:0]           conf_base [SURFACES],
+  input  logic [2:0]            conf_slice,
 
   // Ordering and resources for the head
   input  logic                  table_hit,
@@ -253,7 +254,8 @@ module fba_slice_ingress
   assign head_enabled = conf_enable[head_surface];
 
   // Compute the slot address at acceptance
-  assign head_slot = conf_base[head_surface] + {17'd0, head_tile, 3'd0};
+  // The slot of tile 8 x head_tile + slice number
+  assign head_slot = conf_base[head_surface] + {17'd0, head_tile, conf_slice};
   assign head_value = head_solid ? {6'd0, head_color} : head_slot;
 
   // Classify the head beat, checking the sector before the surface

@@ -162,7 +162,6 @@ module fba_top (
   logic [7:0] slice_wb_solid;
   logic [7:0] slice_wb_last;
   logic [7:0] slice_wb_writer;
-  logic [7:0][23:0] slice_wb_color;
   logic [7:0] slice_wb_credit;
   logic [7:0][1:0] slice_wb_taken;
   logic [7:0][1:0] slice_lk_valid;
@@ -195,7 +194,6 @@ module fba_top (
   logic [1:0][1:0] beat_surface;
   logic [1:0][4:0] beat_sector;
   logic [1:0] beat_solid;
-  logic [1:0][23:0] beat_color;
   logic [1:0] beat_last;
   logic [1:0][255:0] beat_data;
   logic [1:0] writer_drained;
@@ -398,7 +396,6 @@ module fba_top (
     .beat_surface(beat_surface[0]),
     .beat_sector(beat_sector[0]),
     .beat_solid(beat_solid[0]),
-    .beat_color(beat_color[0]),
     .beat_last(beat_last[0]),
     .beat_data(beat_data[0]),
     .slice_taken(slice_wb_taken),
@@ -429,7 +426,6 @@ module fba_top (
     .beat_surface(beat_surface[1]),
     .beat_sector(beat_sector[1]),
     .beat_solid(beat_solid[1]),
-    .beat_color(beat_color[1]),
     .beat_last(beat_last[1]),
     .beat_data(beat_data[1]),
     .slice_taken(slice_wb_taken),
@@ -449,7 +445,6 @@ module fba_top (
     .in_sector(beat_sector),
     .in_solid(beat_solid),
     .in_last(beat_last),
-    .in_color(beat_color),
     .in_data(beat_data),
     .wb_valid(slice_wb_valid),
     .wb_data(slice_wb_data),
@@ -459,7 +454,6 @@ module fba_top (
     .wb_solid(slice_wb_solid),
     .wb_last(slice_wb_last),
     .wb_writer(slice_wb_writer),
-    .wb_color(slice_wb_color),
     .wb_credit(slice_wb_credit)
   );
 
@@ -772,6 +766,7 @@ module fba_top (
     .scan_out(slice_scan_out[0]),
     .conf_enable(slice_enable[0]),
     .conf_base(slice_base[0]),
+    .conf_slice(3'd0),
     .wb_valid(slice_wb_valid[0]),
     .wb_data(slice_wb_data[0]),
     .wb_tile(slice_wb_tile[0]),
@@ -780,7 +775,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[0]),
     .wb_last(slice_wb_last[0]),
     .wb_writer(slice_wb_writer[0]),
-    .wb_color(slice_wb_color[0]),
+    .wb_color(slice_wb_data[0][23:0]),
     .wb_credit(slice_wb_credit[0]),
     .wb_taken(slice_wb_taken[0]),
     .lk_valid(slice_lk_valid[0]),
@@ -821,6 +816,7 @@ module fba_top (
     .scan_out(slice_scan_out[1]),
     .conf_enable(slice_enable[1]),
     .conf_base(slice_base[1]),
+    .conf_slice(3'd1),
     .wb_valid(slice_wb_valid[1]),
     .wb_data(slice_wb_data[1]),
     .wb_tile(slice_wb_tile[1]),
@@ -829,7 +825,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[1]),
     .wb_last(slice_wb_last[1]),
     .wb_writer(slice_wb_writer[1]),
-    .wb_color(slice_wb_color[1]),
+    .wb_color(slice_wb_data[1][23:0]),
     .wb_credit(slice_wb_credit[1]),
     .wb_taken(slice_wb_taken[1]),
     .lk_valid(slice_lk_valid[1]),
@@ -870,6 +866,7 @@ module fba_top (
     .scan_out(slice_scan_out[2]),
     .conf_enable(slice_enable[2]),
     .conf_base(slice_base[2]),
+    .conf_slice(3'd2),
     .wb_valid(slice_wb_valid[2]),
     .wb_data(slice_wb_data[2]),
     .wb_tile(slice_wb_tile[2]),
@@ -878,7 +875,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[2]),
     .wb_last(slice_wb_last[2]),
     .wb_writer(slice_wb_writer[2]),
-    .wb_color(slice_wb_color[2]),
+    .wb_color(slice_wb_data[2][23:0]),
     .wb_credit(slice_wb_credit[2]),
     .wb_taken(slice_wb_taken[2]),
     .lk_valid(slice_lk_valid[2]),
@@ -919,6 +916,7 @@ module fba_top (
     .scan_out(slice_scan_out[3]),
     .conf_enable(slice_enable[3]),
     .conf_base(slice_base[3]),
+    .conf_slice(3'd3),
     .wb_valid(slice_wb_valid[3]),
     .wb_data(slice_wb_data[3]),
     .wb_tile(slice_wb_tile[3]),
@@ -927,7 +925,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[3]),
     .wb_last(slice_wb_last[3]),
     .wb_writer(slice_wb_writer[3]),
-    .wb_color(slice_wb_color[3]),
+    .wb_color(slice_wb_data[3][23:0]),
     .wb_credit(slice_wb_credit[3]),
     .wb_taken(slice_wb_taken[3]),
     .lk_valid(slice_lk_valid[3]),
@@ -968,6 +966,7 @@ module fba_top (
     .scan_out(slice_scan_out[4]),
     .conf_enable(slice_enable[4]),
     .conf_base(slice_base[4]),
+    .conf_slice(3'd4),
     .wb_valid(slice_wb_valid[4]),
     .wb_data(slice_wb_data[4]),
     .wb_tile(slice_wb_tile[4]),
@@ -976,7 +975,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[4]),
     .wb_last(slice_wb_last[4]),
     .wb_writer(slice_wb_writer[4]),
-    .wb_color(slice_wb_color[4]),
+    .wb_color(slice_wb_data[4][23:0]),
     .wb_credit(slice_wb_credit[4]),
     .wb_taken(slice_wb_taken[4]),
     .lk_valid(slice_lk_valid[4]),
@@ -1017,6 +1016,7 @@ module fba_top (
     .scan_out(slice_scan_out[5]),
     .conf_enable(slice_enable[5]),
     .conf_base(slice_base[5]),
+    .conf_slice(3'd5),
     .wb_valid(slice_wb_valid[5]),
     .wb_data(slice_wb_data[5]),
     .wb_tile(slice_wb_tile[5]),
@@ -1025,7 +1025,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[5]),
     .wb_last(slice_wb_last[5]),
     .wb_writer(slice_wb_writer[5]),
-    .wb_color(slice_wb_color[5]),
+    .wb_color(slice_wb_data[5][23:0]),
     .wb_credit(slice_wb_credit[5]),
     .wb_taken(slice_wb_taken[5]),
     .lk_valid(slice_lk_valid[5]),
@@ -1066,6 +1066,7 @@ module fba_top (
     .scan_out(slice_scan_out[6]),
     .conf_enable(slice_enable[6]),
     .conf_base(slice_base[6]),
+    .conf_slice(3'd6),
     .wb_valid(slice_wb_valid[6]),
     .wb_data(slice_wb_data[6]),
     .wb_tile(slice_wb_tile[6]),
@@ -1074,7 +1075,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[6]),
     .wb_last(slice_wb_last[6]),
     .wb_writer(slice_wb_writer[6]),
-    .wb_color(slice_wb_color[6]),
+    .wb_color(slice_wb_data[6][23:0]),
     .wb_credit(slice_wb_credit[6]),
     .wb_taken(slice_wb_taken[6]),
     .lk_valid(slice_lk_valid[6]),
@@ -1115,6 +1116,7 @@ module fba_top (
     .scan_out(slice_scan_out[7]),
     .conf_enable(slice_enable[7]),
     .conf_base(slice_base[7]),
+    .conf_slice(3'd7),
     .wb_valid(slice_wb_valid[7]),
     .wb_data(slice_wb_data[7]),
     .wb_tile(slice_wb_tile[7]),
@@ -1123,7 +1125,7 @@ module fba_top (
     .wb_solid(slice_wb_solid[7]),
     .wb_last(slice_wb_last[7]),
     .wb_writer(slice_wb_writer[7]),
-    .wb_color(slice_wb_color[7]),
+    .wb_color(slice_wb_data[7][23:0]),
     .wb_credit(slice_wb_credit[7]),
     .wb_taken(slice_wb_taken[7]),
     .lk_valid(slice_lk_valid[7]),

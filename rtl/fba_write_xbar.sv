@@ -11,7 +11,6 @@ module fba_write_xbar (
   input  logic [1:0][1:0]       in_surface,
   input  logic [1:0][4:0]       in_sector,
   input  logic [1:0]            in_solid,
-  input  logic [1:0][23:0]      in_color,
   input  logic [1:0]            in_last,
   input  logic [1:0][255:0]     in_data,
 
@@ -23,7 +22,6 @@ module fba_write_xbar (
   output logic [7:0]            wb_solid,
   output logic [7:0]            wb_last,
   output logic [7:0]            wb_writer,
-  output logic [7:0][23:0]      wb_color,
   input  logic [7:0]            wb_credit
 );
 
@@ -53,7 +51,6 @@ module fba_write_xbar (
     logic [1:0]            column_solid;
     logic [1:0]            column_last;
     logic [1:0]            column_writer;
-    logic [1:0][23:0]      column_color;
 
     fba_write_xbar_stage #(
       .COLUMN(c),
@@ -68,7 +65,6 @@ module fba_write_xbar (
       .in_surface(in_surface),
       .in_sector(in_sector),
       .in_solid(in_solid),
-      .in_color(in_color),
       .in_last(in_last),
       .in_data(in_data),
       .in_taken(taken[c]),
@@ -80,7 +76,6 @@ module fba_write_xbar (
       .wb_solid(column_solid),
       .wb_last(column_last),
       .wb_writer(column_writer),
-      .wb_color(column_color),
       .wb_credit({wb_credit[c+4], wb_credit[c]})
     );
 
@@ -101,8 +96,6 @@ module fba_write_xbar (
     assign wb_last[c+4] = column_last[1];
     assign wb_writer[c] = column_writer[0];
     assign wb_writer[c+4] = column_writer[1];
-    assign wb_color[c] = column_color[0];
-    assign wb_color[c+4] = column_color[1];
   end
 
   // Release a writer head once its slice has taken it

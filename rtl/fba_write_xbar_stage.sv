@@ -16,7 +16,6 @@ module fba_write_xbar_stage #(
   input  logic [1:0][1:0]       in_surface,
   input  logic [1:0][4:0]       in_sector,
   input  logic [1:0]            in_solid,
-  input  logic [1:0][23:0]      in_color,
   input  logic [1:0]            in_last,
   input  logic [1:0][255:0]     in_data,
   output logic [1:0]            in_taken,
@@ -29,7 +28,6 @@ module fba_write_xbar_stage #(
   output logic [1:0]            wb_solid,
   output logic [1:0]            wb_last,
   output logic [1:0]            wb_writer,
-  output logic [1:0][23:0]      wb_color,
   input  logic [1:0]            wb_credit
 );
 
@@ -68,7 +66,7 @@ module fba_write_xbar_stage #(
   end
 
   // Select the chosen writer head for each slice
-  localparam int BEAT_BITS = 256 + 10 + 2 + 5 + 1 + 24 + 1 + 1;
+  localparam int BEAT_BITS = 256 + 10 + 2 + 5 + 1 + 1 + 1;
 
   logic [1:0]                send;
   logic [1:0]                send_last;
@@ -79,7 +77,7 @@ module fba_write_xbar_stage #(
       send[r] = grant[0][r] | grant[1][r];
       send_last[r] = in_last[pick[r]];
       send_beat[r] = {in_data[pick[r]], in_tile[pick[r]], in_surface[pick[r]], in_sector[pick[r]],
-                      in_solid[pick[r]], in_color[pick[r]], in_last[pick[r]], pick[r]};
+                      in_solid[pick[r]], in_last[pick[r]], pick[r]};
     end
   end
 
@@ -146,7 +144,7 @@ module fba_write_xbar_stage #(
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       wb_valid[r] = out_valid[r];
-      {wb_data[r], wb_tile[r], wb_surface[r], wb_sector[r], wb_solid[r], wb_color[r], wb_last[r],
+      {wb_data[r], wb_tile[r], wb_surface[r], wb_sector[r], wb_solid[r], wb_last[r],
        wb_writer[r]} = out_beat[r];
     end
   end

@@ -24,7 +24,6 @@ module fba_writer_port #(
   output logic [1:0]       beat_surface,
   output logic [4:0]       beat_sector,
   output logic             beat_solid,
-  output logic [23:0]      beat_color,
   output logic             beat_last,
   output logic [255:0]     beat_data,
 
@@ -32,7 +31,7 @@ module fba_writer_port #(
   output logic             drained
 );
 
-  localparam int BEAT_BITS = 256 + 13 + 2 + 5 + 1 + 24 + 1;
+  localparam int BEAT_BITS = 256 + 13 + 2 + 5 + 1 + 1;
 
   logic [BEAT_BITS-1:0] pin_beat;
   logic [BEAT_BITS-1:0] main_beat;
@@ -47,9 +46,15 @@ module fba_writer_port #(
   logic                 main_clk;
   logic                 skid_clk;
   logic [12:0]          main_tile;
+  logic                 tile_open;
 
   // Pack the pins
-  assign pin_beat = {wr_data, wr_tile, wr_surface, wr_sector, wr_solid, wr_color, wr_last};
+  // Carry a solid tile's colour in the low data bits, since a solid tile has no body and a later
+  // beat's solid flag is ignored
+  logic [255:0] pin_data;
+
+  assign pin_data = {wr_data[255:24], (wr_solid && !tile_open) ? wr_color : wr_data[23:0]};
+  assign pin_beat = {pin_data, wr_tile, wr_surface, wr_sector, wr_solid, wr_last};
 
   // Skid buffer below the pins
   assign accept = wr_valid & wr_ready;
@@ -102,13 +107,12 @@ module fba_writer_port #(
   end
 
   // Decode the slice from the tile
-  assign {beat_data, main_tile, beat_surface, beat_sector, beat_solid, beat_color, beat_last} = main_beat;
+  assign {beat_data, main_tile, beat_surface, beat_sector, beat_solid, beat_last} = main_beat;
   assign beat_valid = main_valid;
   assign beat_slice = main_tile[2:0];
   assign beat_tile = main_tile[12:3];
 
   // Count tiles between the port and the slice ingress
-  logic       tile_open;
   logic       tile_start;
   logic [7:0] taken;
   logic [3:0] taken_count;
