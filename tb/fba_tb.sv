@@ -895,6 +895,13 @@ module fba_tb;
   int entry_loop_worst = 0;
   int lane_wait_worst = 0;
 
+  // Entry loop and lane wait per slice of the phase measured last
+  int slice_bursts[8];
+  int slice_entry_max[8];
+  real slice_entry_mean[8];
+  int slice_lane_max[8];
+  real slice_lane_mean[8];
+
   // Entry loop and lane wait of every burst of one phase, per slice. The entry loop runs from the
   // first beat taken at the writer port to the header's hand-over to the commit queue (write
   // response at the port plus the fixed return), and the lane wait from the body's arrival in its
@@ -967,9 +974,16 @@ module fba_tb;
     phase_entry_sum = 0;
     phase_lane_sum = 0;
     for (int s = 0; s < 8; s++) begin
+      slice_bursts[s] = bursts[s];
+      slice_entry_max[s] = entry_max[s];
+      slice_entry_mean[s] = 0.0;
+      slice_lane_max[s] = lane_max[s];
+      slice_lane_mean[s] = 0.0;
       if (bursts[s] == 0) begin
         continue;
       end
+      slice_entry_mean[s] = real'(entry_sum[s]) / real'(bursts[s]);
+      slice_lane_mean[s] = real'(lane_sum[s]) / real'(bursts[s]);
       phase_bursts += bursts[s];
       phase_entry_sum += entry_sum[s];
       phase_lane_sum += lane_sum[s];
@@ -1131,6 +1145,178 @@ module fba_tb;
     if (write_rate < 100) begin
       fail("write_rate", $sformatf("write rate %0d%% at 16 entries with 50-cycle write responses; requirement 6 asks for one sector a cycle per writer (100%%)",
                                    write_rate));
+    end
+  endtask
+
+  // Tiles of one writer in one mixed case: the listed sizes, then one-sector tiles
+  function automatic void plan_case_writer(int writer, int first_tile, int sizes[$], int tiles, int start, ref int serials[$]);
+    for (int i = 0; i < tiles; i++) begin
+      int count;
+      count = (i < sizes.size()) ? sizes[i] : 1;
+      serials.push_back(plan_write(writer, first_tile + i, count, 1'b0, (i == 0) ? start : 0));
+    end
+  endfunction
+
+  // Write rate of a writer from the first beat of one of its tiles to the last beat of its last tile
+  function automatic int tail_rate(int serials[$], int from);
+    longint beats;
+    longint first;
+    longint last;
+    beats = 0;
+    for (int i = from; i < serials.size(); i++) begin
+      beats += model.writes[serials[i]].count;
+    end
+    first = model.writes[serials[from]].first_cycle;
+    last = model.writes[serials[serials.size() - 1]].last_cycle;
+    return rate_pct(beats, first, last);
+  endfunction
+
+  // Cycles that a writer lost, listed by tile: before its first beat and between its beats
+  function automatic string lost_cycles(int serials[$]);
+    string text;
+    int listed;
+    text = "";
+    listed = 0;
+    foreach (serials[i]) begin
+      write_t w;
+      longint waited;
+      longint held;
+      w = model.writes[serials[i]];
+      waited = (i == 0) ? 0 : w.first_cycle - model.writes[serials[i - 1]].last_cycle - 1;
+      held = w.last_cycle - w.first_cycle + 1 - w.count;
+      if ((waited > 0 || held > 0) && listed < 8) begin
+        text = {text, $sformatf(" tile %0d (size %0d, cycle %0d): %0d before, %0d held;", w.tile, w.count, w.first_cycle, waited, held)};
+        listed++;
+      end
+    end
+    return (listed == 0) ? " none" : text;
+  endfunction
+
+  // Tile sizes as text
+  function automatic string size_list(int sizes[$]);
+    string text;
+    text = "";
+    foreach (sizes[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", sizes[i])};
+    end
+    return text;
+  endfunction
+
+  // One mixed case: both writers from their first tiles, writer 1 starting a given number of cycles later
+  task automatic run_mixed_case(string label, int first_tile[2], int sizes_0[$], int sizes_1[$], int start_1, int tiles,
+                                output int rate[2]);
+    int serials_0[$];
+    int serials_1[$];
+    int all[$];
+    int sample[$];
+    longint offset;
+    note($sformatf("%s: writer 0 sizes %s from tile %0d, writer 1 sizes %s from tile %0d %0d cycles later, then one-sector tiles, %0d tiles each",
+                   label, size_list(sizes_0), first_tile[0], size_list(sizes_1), first_tile[1], start_1, tiles));
+    clear_statistics();
+    for (int s = 0; s < 8; s++) begin
+      slice_bursts[s] = 0;
+    end
+    plan_case_writer(0, first_tile[0], sizes_0, tiles, 0, serials_0);
+    plan_case_writer(1, first_tile[1], sizes_1, tiles, start_1, serials_1);
+    wait_writers(label);
+    if (!model.writes.exists(serials_0[tiles - 1]) || !model.writes.exists(serials_1[tiles - 1])) begin
+      fail("case_incomplete", $sformatf("%s: the writers did not hand over every tile", label));
+      rate = '{0, 0};
+      return;
+    end
+
+    // Check that the writers started as the case has them
+    offset = model.writes[serials_1[0]].first_cycle - model.writes[serials_0[0]].first_cycle;
+    note($sformatf("%s: writer 1 started %0d cycles after writer 0", label, offset));
+    if (offset != start_1) begin
+      fail("case_start", $sformatf("%s: writer 1 started %0d cycles after writer 0, the case needs %0d", label, offset, start_1));
+    end
+
+    // Measure each writer over the whole case and over its second half
+    for (int n = 0; n < 2; n++) begin
+      int tail;
+      rate[n] = rate_pct(writer_beats[n], writer_first_accept[n], writer_last_accept[n]);
+      if (n == 0) begin
+        tail = tail_rate(serials_0, tiles / 2);
+      end else begin
+        tail = tail_rate(serials_1, tiles / 2);
+      end
+      note($sformatf("%s: writer %0d took %0d beats of %0d tiles in %0d cycles (%0d%%), second half of its tiles at %0d%%",
+                     label, n, writer_beats[n], writer_tiles[n], writer_last_accept[n] - writer_first_accept[n] + 1, rate[n], tail));
+    end
+    note($sformatf("%s: writer 0 lost cycles at%s", label, lost_cycles(serials_0)));
+    note($sformatf("%s: writer 1 lost cycles at%s", label, lost_cycles(serials_1)));
+
+    // Read back the listed sizes and a spread of the one-sector tiles
+    wait_quiet({label, " end"});
+    for (int i = 0; i < tiles; i++) begin
+      if (i < 16 || i % 64 == 0 || i == tiles - 1) begin
+        sample.push_back(first_tile[0] + i);
+        sample.push_back(first_tile[1] + i);
+      end
+    end
+    check_tiles(sample, {label, " read-back"});
+
+    // Entry loop and lane wait per slice
+    all = serials_0;
+    foreach (serials_1[i]) begin
+      all.push_back(serials_1[i]);
+    end
+    report_loops(label, all);
+  endtask
+
+  // Figures of one mixed case
+  function automatic void print_case_figures(string key, int rate[2]);
+    $display("FIGURE write_rate_%s_writer_0_pct %0d", key, rate[0]);
+    $display("FIGURE write_rate_%s_writer_1_pct %0d", key, rate[1]);
+    $display("FIGURE write_rate_%s_pct %0d", key, min_int(rate[0], rate[1]));
+    for (int s = 0; s < 8; s++) begin
+      if (slice_bursts[s] == 0) begin
+        continue;
+      end
+      $display("FIGURE entry_loop_%s_slice_%0d_max_cycles %0d", key, s, slice_entry_max[s]);
+      $display("FIGURE entry_loop_%s_slice_%0d_mean_cycles %0.1f", key, s, slice_entry_mean[s]);
+      $display("FIGURE lane_wait_%s_slice_%0d_max_cycles %0d", key, s, slice_lane_max[s]);
+      $display("FIGURE lane_wait_%s_slice_%0d_mean_cycles %0.1f", key, s, slice_lane_mean[s]);
+    end
+  endfunction
+
+  // Cases A and B of mixed sizes at 80-cycle write responses, with the built number of entries.
+  // Writer 1 takes the listed tile numbers plus 4096, which keeps their slices and gives it tiles
+  // of its own, so that no first beat waits for the other writer's write of the same tile.
+  task automatic test_mixed_cases();
+    int first_tile[2];
+    int rate_a[2];
+    int rate_b[2];
+    int sizes_0[$];
+    int sizes_1[$];
+    cycle_limit = 60000;
+    start_up(4'b1111);
+    set_latencies(80, 80, 80, 80);
+
+    // Run case A
+    first_tile = '{0, 4096 + 7};
+    sizes_0 = {32, 32};
+    sizes_1 = {32, 32};
+    run_mixed_case("case A", first_tile, sizes_0, sizes_1, 6, 800, rate_a);
+    print_case_figures("case_a", rate_a);
+
+    // Run case B
+    first_tile = '{1024, 5120 + 7};
+    sizes_0 = {32, 32, 1, 1, 1, 1, 1, 32};
+    sizes_1 = {32, 32, 1, 16};
+    run_mixed_case("case B", first_tile, sizes_0, sizes_1, 20, 800, rate_b);
+    print_case_figures("case_b", rate_b);
+    check_registers("mixed cases end", 1'b1);
+
+    // Judge the rates
+    if (rate_a[0] < 100 || rate_a[1] < 100) begin
+      fail("write_rate", $sformatf("case A: writer rates %0d%% and %0d%%; requirement 6 asks for one sector a cycle per writer (100%%)",
+                                   rate_a[0], rate_a[1]));
+    end
+    if (rate_b[0] < 100 || rate_b[1] < 100) begin
+      fail("write_rate", $sformatf("case B: writer rates %0d%% and %0d%%; requirement 6 asks for one sector a cycle per writer (100%%)",
+                                   rate_b[0], rate_b[1]));
     end
   endtask
 
@@ -2807,6 +2993,7 @@ module fba_tb;
     case (name)
       "workload": test_workload();
       "entries_16": test_entries_16();
+      "mixed_cases": test_mixed_cases();
       "latency": test_latency();
       "ordering": test_ordering();
       "random": test_random(seed);
