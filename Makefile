@@ -6,12 +6,13 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 
-.PHONY: help ci bench bench-entries-16 mutants early model check-floorplan signoff handoff power-sources power-sources-check
+.PHONY: help ci bench bench-entries-16 bench-mixed-cases mutants early model check-floorplan signoff handoff power-sources power-sources-check
 
 help:
 	@echo "make ci          what CI runs (bench, slice flow to global placement, equivalence, early sign-off, floorplan check)"
 	@echo "make bench       testbench on the RTL through the sign-off command"
 	@echo "make mutants     bench, coverage and mutants through the sign-off command"
+	@echo "make bench-mixed-cases  write rate of the mixed-size cases A and B at 80-cycle responses (outside CI)"
 	@echo "make signoff     both levels to GDS, the sign-off command on each, and the project's own checks (hours)"
 	@echo "make handoff     the hand-off views of both levels under build/handoff"
 	@echo "make early       early sign-off of both levels"
@@ -30,6 +31,12 @@ bench-entries-16:
 	SIM_RUN="$(SIM_RUN)" SIM_FILES_OPTION="$(SIM_FILES_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
 	SIM_TIMESCALE_OPTIONS="$(SIM_TIMESCALE_OPTIONS)" SIM_DEFINE_OPTION="$(SIM_DEFINE_OPTION)" \
 	scripts/bench_entries_16 --out $(BUILD)/entries_16 --seed 0
+
+# Run mixed-size cases A and B with the built entries and 80-cycle write responses (outside CI)
+bench-mixed-cases:
+	SIM_RUN="$(SIM_RUN)" SIM_FILES_OPTION="$(SIM_FILES_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
+	SIM_TIMESCALE_OPTIONS="$(SIM_TIMESCALE_OPTIONS)" \
+	scripts/bench_mixed_cases --out $(BUILD)/mixed_cases --seed 0
 
 # Check the protocol models
 model:
