@@ -97,8 +97,12 @@ proc clock_report_levels {name corner lib_file} {
   set flat_max $top_max
   set pin_max 0
   set slices {}
-  foreach cell [get_cells u_slice_*] {
+  # Take the slices by their master, since repair names some buffers after the slice they drive
+  foreach cell [get_cells -filter "ref_name == fba_slice" u_slice_*] {
     lappend slices [get_full_name $cell]
+  }
+  if {[llength $slices] != 8} {
+    flow_fail "found [llength $slices] slices, not 8"
   }
   foreach inst [lsort $slices] {
     set arrival [get_property [get_pins $inst/core_clk] $property]

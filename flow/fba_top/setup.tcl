@@ -13,13 +13,12 @@ set extra_gds [list $::env(FLOW_BUILD)/../fba_slice/9_finish.gds]
 # Floorplan: the slice array with the spine between its rows, the clock controller and AXI4-Lite
 # slave in the west column, the AXI masters and read return in the east column
 set west_column 30.0
-set east_column 60.0
+set east_column 95.0
 set column_gap 12.0
-# The spine is 90 um. At 70 um (sized for the first netlist's 1,810 wires at its worst cut) the routed
-# top of run 14 kept 48 router markers in the spine, and in runs 17 and 20 the global route asked
-# up to 130 to 140% of the routable tracks there and the detailed route did not converge: the top
-# holds 2.5 times its planned cells, and all its crossbar, port and reader logic stands in the spine.
-set spine 90.0
+# The spine is 70 um, from its track count: about 1,540 east-west wires cross it between columns 0
+# and 1, which at 60% use of M4 and M6 need about 70 um. The east column takes the rest of a die of
+# about 2:1 within the die-area goal, and holds the AXI write queues.
+set spine 70.0
 set edge_margin 5.0
 set macro_halo 1.0
 set macro_orientations {R0 MX}
