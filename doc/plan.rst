@@ -74,9 +74,13 @@ a slice the tile is named by bits [12:3], and its header sits in word
      - 16 per reader
      - a lookup holds its place for 6 cycles, and up to 12 when commits
        hold the SRAM port (see `Reader port queues`_)
+   * - sector read queue
+     - 4 per reader
+     - holds the answer register's read while the spine register waits
+       for the AR register (see `Reader port queues`_)
    * - read-done queue
-     - 86 per reader
-     - one body a cycle for 85 cycles at 80-cycle reads (see
+     - 87 per reader
+     - one body a cycle for 86 cycles at 80-cycle reads (see
        `Reader port queues`_)
 
 Slice
@@ -176,18 +180,22 @@ Top
    * - AXI masters
      - W and AW output registers at the east edge, each behind a queue of 8
        that the lane scheduler credits. AW is taken from the first beat of a
-       lane burst. B register, and B is sent west with one spine register,
-       where each column decodes ID[7:5]. AR register with one spare, and R
-       register.
+       lane burst. B register, then one spine register that carries the
+       response west already decoded to the slice that ID[7:5] names. AR
+       register with one spare, whose ready to the reader port comes from a
+       flop.
    * - reader ports
      - request register and one spare at the spine centre, per-slice
        outstanding counters (at most 6), a 16-entry order FIFO whose entries
        also keep the header answers, a 6-deep FIFO of order positions per
-       slice, header output register and one spare, AR issue on master r,
-       and a read-done queue of 86 bodies (see `Reader port queues`_)
+       slice, header output register and one spare, an answer register, a
+       sector read queue of 4 and a spine register towards the AR register
+       of master r, and a read-done queue of 87 bodies (see `Reader port
+       queues`_)
    * - read return
-     - sector output register and one spare, behind the R register of master
-       r, with RREADY set from what the three hold (see `Flow control`_)
+     - the R register of master r and two sector registers that drive the
+       sector pins in turn, with RREADY set from what the three hold (see
+       `Flow control`_)
    * - configuration
      - AXI4-Lite slave on ``lite_clk``, registers on ``core_clk``, sent to
        the slices as static signals with one register stage per column
@@ -273,20 +281,21 @@ The table counts every 256-bit register on the way of a beat.
        the 9-cycle loop (see `AXI write queues`_)
    * - R port to sector port
      - 3 per reader
-     - the R register, the sector output register and one spare.
-       ``m*_axi_rready`` is set for the next cycle only while at most two of
-       the three hold a beat after this cycle, so a beat taken while the
-       sector port stalls always finds a register. With one beat a cycle and
-       no stall, one beat is in the R register and one in the sector
-       register, so RREADY stays high. It stays low until every slice has
-       left reset (see `Resets`_).
+     - the R register and two sector registers, which the sector pins take
+       in turn through a read pointer. ``m*_axi_rready`` is set for the next
+       cycle only while at most two of the three hold a beat after this
+       cycle, so a beat taken while the sector port stalls always finds a
+       register. With one beat a cycle and no stall, one beat is in the R
+       register and one in a sector register, so RREADY stays high. It
+       stays low until every slice has left reset (see `Resets`_).
 
 The narrow ports follow the same rule. The request register (15 bits) and
 the header output register (33 bits) of each reader port keep one spare each,
-for the same reason as the writer port. The AR register at the east edge
-takes requests from the reader port's sector read queue on 2 credits. A
-request sent in cycle x is at the AR port in x + 1, and its credit is back in
-x + 2, so the AR register and one spare keep one request a cycle.
+for the same reason as the writer port. The reader port's spine register
+offers the head of its sector read queue to the AR register at the east edge,
+and holds it while the AR unit's ready is low. That ready comes from a flop
+and falls only once the AR spare is full, so the AR register and its spare
+keep one request a cycle through a stall of ARREADY.
 
 Fabric crossbar
 ---------------
@@ -1175,9 +1184,9 @@ body.
      - SRAM read, lane select and output register
      - 2
    * - top, out
-     - in-order select, answer register, sector read queue output, AXI AR
-       register
-     - 4
+     - in-order select, answer register, sector read queue head, spine
+       register, AXI AR register
+     - 5
    * - fabric
      - AR to the first R beat at the port
      - 80
@@ -1185,8 +1194,8 @@ body.
      - the further R beats of an n-sector body
      - n - 1
    * - top, back
-     - R register, read-done register, spine register
-     - 3
+     - arrival register at the port, read-done register
+     - 2
    * - slice, back
      - input register, entry free
      - 2
@@ -1289,8 +1298,14 @@ registered count lets the next lookup to that slice issue in cycle 7.
    * - order positions per slice
      - 6 x 4 bits
      - one for each outstanding lookup of that slice
+   * - sector read queue
+     - 4 x 35 bits
+     - address and length of each compressed body between the answer
+       register and the spine register. A select needs room for its own read
+       and for the one still in the answer register, so the queue never
+       overflows while the AR register stalls.
    * - read-done queue
-     - 86
+     - 87
      - see the table below
 
 Per-slice header buffers would need 6 places each, 48 in all, while at most
@@ -1313,22 +1328,26 @@ select that the place holds its header.
    * - 0
      - select of a compressed header, counted by the room flag
    * - 1
-     - answer register, push into the read-done queue
+     - answer register, push into the read-done queue and the sector read
+       queue
    * - 2
-     - sector read queue output
+     - sector read queue head
    * - 3
+     - spine register of the reader port
+   * - 4
      - AXI AR register at the port
-   * - 83
-     - the R beat of a one-sector body at the port, 80 cycles after AR
    * - 84
-     - arrival register, pop from the read-done queue
+     - the R beat of a one-sector body at the port, 80 cycles after AR
    * - 85
+     - arrival register, pop from the read-done queue
+   * - 86
      - the select that the freed place admits
 
-A place is held for 85 cycles, so one body a cycle needs 85 places. The room
+A place is held for 86 cycles, so one body a cycle needs 86 places. The room
 flag is a register that also counts the select of the cycle before, whose
-push is still to come, so the queue has 86 places (7 bits each, slice and
+push is still to come, so the queue has 87 places (7 bits each, slice and
 read list index). It used to have 128, as many as all read lists together.
+The queue also bounds a reader's reads in flight on its master to 87.
 With reads longer than 80 cycles a reader that fetches one-sector bodies
 stalls at its header select when the queue is full, and no order changes.
 
