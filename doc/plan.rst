@@ -209,18 +209,26 @@ The top keeps two kinds of register. Control state keeps its synchronous
 reset: valid bits, pointers, counters, credits, state machines and the
 configuration registers. Data registers have no reset: sector data,
 addresses, lengths, IDs, descriptors and headers in transit. A data register
-loads through an ``fba_clock_gate`` whose enable is its load condition, and
+loads through an ``fba_clock_gate`` whose enable is its load condition, or in
+every cycle where it follows a pipeline (the B response registers), and
 never through a multiplexer that holds its value. It is read only where a
 valid bit, a count or a pointer says that it holds a beat, and a data field
 (a first or last flag, an ID) steers control only together with that valid
 bit.
 
-A register that a ready input can hold is the exception. The output
-registers at the ports (W, AW, AR, header and sector) and their spares keep
-their hold multiplexer. A full register must load in the cycle in which the
-ready takes its beat, and that ready comes from a pin too late to enable a
-clock gate, so with a gate alone such a port would move a beat only every
-other cycle.
+A register that a ready input can hold is the exception (a ready-held
+register). It keeps its hold multiplexer, because a full register must load
+in the cycle in which the ready takes its beat, and that ready comes from a
+pin or a long wire too late to enable a clock gate. With a gate alone such a
+port would move a beat only every other cycle. The ready-held registers are
+the W and AW output registers, the AR register and its spare, the header
+output register, and the reader port's spine register in front of the AR
+register. Their next value is chosen from registers, so the ready drives
+only the hold select. The spares of the writer port, the request register
+and the header output register load through gates that are open while the
+spare is empty. The sector port has no ready-held register: its two sector
+registers load through gates while they are empty, and ``rdN_sec_ready``
+moves only the read pointer that selects one of them for the pins.
 
 A clock gate is clocked well ahead of the registers it drives, so its enable
 must come from registers near the gate and not from a pin or a long wire
@@ -1426,10 +1434,12 @@ Full scan uses ASAP7's SDFH flops, and the chains invert because those flops
 have only QN. Each slice has four chains, and top chain k runs through the
 top's segment k and then through the four chains of ``u_slice_k``. The top's
 flops go to the segment of the nearest slice. Clock gates are
-``fba_clock_gate`` wrappers with SE on ``scan_en``, on every data register
-of the top (see `Registers`_), on the slice's 256-bit registers, in-flight
-entries and header registers, and on the configuration registers. The flow stitches the chains by location. Only the eight reset
-synchronizer flops stay off the chains.
+``fba_clock_gate`` wrappers with SE on ``scan_en``, on the top's data
+registers other than the ready-held ones and those that load in every cycle
+(see `Registers`_), on the slice's 256-bit registers, in-flight entries and
+header registers, and on the configuration registers. The flow stitches the
+chains by location. Only the eight reset synchronizer flops stay off the
+chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
