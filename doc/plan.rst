@@ -407,10 +407,12 @@ In every cycle S the scheduler fills slot S + 7 of both lanes:
   of the eligible slice with the longest burst queue, that is, with the most
   complete bodies waiting, if its master has a W credit and an AW credit.
   Slices with equally long queues are taken in round-robin order, beginning
-  after the slice that started last. Lane 0 takes the first eligible slice in
-  this order, and lane 1 the next one after lane 0's choice. Among slices
-  whose queues are as long as lane 0's choice, that is the next one in round
-  robin after lane 0's choice.
+  after the slice that started last (lane 1's choice when both lanes start
+  in one cycle). Lane 0 takes the first eligible slice in this order, and
+  lane 1 the next one after lane 0's choice. Among slices whose queues are
+  as long as lane 0's choice, that is the next one in round robin after lane
+  0's choice. When lane 0 starts no burst, because it is busy or lacks a
+  credit, lane 1 takes the first slice in the order.
 - A slice is eligible while its burst queue is not empty and it owns no lane
   for the slot.
 - The queue lengths are those at the start of the cycle. A body whose pulse
@@ -424,11 +426,15 @@ the 2 cycles before the scheduler sees the body, while that slice owns the
 other lane, and while the lane's master has no W credit or, for a start, no
 AW credit.
 
-The testbench checks these invariants by assertion: a lane register that
-selects a slice sees that slice's ``bo_valid`` in the same cycle and no beat
-from the west, a slice sends ``bo_valid`` only in the cycles of its slots,
-each lane carries the beats of one burst in order between a first and a last
-beat, and neither W nor AW queue is written while full.
+The scheduler relies on these invariants: a lane register that selects a
+slice sees that slice's ``bo_valid`` in the same cycle and no beat from the
+west, a slice sends ``bo_valid`` only in the cycles of its slots, each lane
+carries the beats of one burst in order between a first and a last beat, and
+neither W nor AW queue is written while full. No testbench assertion checks
+them inside the top yet. The testbench sees a broken one only at the masters,
+where its fabric model pairs every W burst with its AW in order and the
+reference model checks that each burst carries the tagged sectors of one
+write, in order and with as many beats as its AWLEN gives.
 
 AXI write queues
 ~~~~~~~~~~~~~~~~
@@ -1127,9 +1133,10 @@ then ones. The same count gives a lane wait of 34 cycles and 32 entries for
 case A, with none to spare, and 43 cycles and 35 entries for case B. A plain
 round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
-requirement 6 is open: the write rate can fall below 100% at 32 entries. The
-testbench runs cases A and B as a test of their own, which reports the write
-rate and fails below 100%.
+requirement 6 is open: the write rate can fall below 100% at 32 entries. A
+testbench target of their own, ``make bench-mixed-cases``, runs cases A and
+B and reports the write rate, and a rate below 100% is a listed miss. The
+target is not yet in the Makefile, and the cases have not been run.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1142,18 +1149,26 @@ every cycle, and the two lanes start both in that cycle, so the lane wait is
 0 and 16 entries cover the loop exactly (64 / 4). This holds for tiles of one
 size at a time. With mixed sizes at 50 cycles the count gives 25 entries for
 the C6 case and 26 to 29 for other sequences, so with 16 entries mixed sizes
-run below 100%. The testbench's 16-entry run with 50-cycle responses reports
-its write rate, and a rate below 100% is a listed miss. The design is built
-with 32 entries.
+run below 100%. The testbench's 16-entry run with 50-cycle responses
+(``make bench-entries-16``) reports its write rate, and a rate below 100% is
+a listed miss. The design is built with 32 entries.
 
-The testbench measures, in the ``workload`` run and for each slice, the
-entry loop (allocation to entry free, largest and mean) and the lane wait
-(from ``bo_queued`` to the first credit of that burst, largest and mean),
-together with ``write_rate_pct`` for each writer. It runs one-sector tiles
-from both writers, mixed sizes, the C6 case (both writers start 32-sector
-tiles together and then both send one-sector tiles), and the short case at
-16 entries with 50-cycle responses. A run record lists the figures per
-column.
+The testbench measures both from the ports, for each slice, largest and
+mean. Its entry loop runs from the first beat taken at the writer port to the
+write response at the master port plus the 4 cycles of the return to the
+commit queue. Its lane wait runs from the body's arrival in the slice (the
+last beat taken at the port plus the 2 or 3 cycles to the slice) to the
+first W beat at a master, so it includes the 10 fixed cycles from the
+slice's acceptance of a one-sector body to its W beat at the port. The
+``workload`` run prints both (``entry_loop_cycles``, ``lane_wait_cycles``)
+with ``write_rate_pct`` for one-sector and solid tiles, for one-sector tiles
+with lookups, and for mixed sizes. The mixed phase draws half of the tiles
+with one sector, a fifth with 32 and the rest with 2 to 31, and both writers
+send the same size sequence, so their long tiles start close together as in
+the C6 case. ``make bench-entries-16`` runs the one-sector and mixed phases
+at 16 entries with 50-cycle responses. No run of either on the RTL of the
+lane scheduler has been recorded yet, and a run record will list the figures
+per column.
 
 .. list-table:: Measured write rate of the former crossbar (``workload``, run 12's bench check)
    :header-rows: 1
@@ -1492,7 +1507,8 @@ pulse nor the slice's burst credits, which carry no ordering rule. The slice
 pipeline model has no burst issue and is not affected. Neither model covers
 the lane scheduler itself: one owner for each slot, whole bursts on each
 lane, and the same AW and W order on each master. These rest on the
-assertions listed in `Lane decisions`_. A cycle model of the scheduler (two
+invariants listed in `Lane decisions`_, which no assertion checks yet. A
+cycle model of the scheduler (two
 lanes, three slices, bursts of one and two beats, and W credits that the
 fabric may hold back) would check them before the RTL, and it has not been
 written.
