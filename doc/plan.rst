@@ -20,6 +20,11 @@ the run in *Runs*. The slice has been routed and signed off (runs 08, 10
 and 15, and its whole sign-off again on the flow of run 27). The top is
 routed and finished on the slice's views (run 27) and has had its whole
 sign-off, whose open items are listed in the layout results below.
+These runs were made on the former top, before the top architecture
+described here (data registers without reset, credits, the lane scheduler
+and the reader queues). The revised RTL has not yet been through the bench
+check, synthesis or layout, so the figures of those runs are still to come,
+and the sections on size and layout keep the former figures until then.
 
 Structure
 =========
@@ -1387,8 +1392,9 @@ Resets
      - keeps
    * - ``core_rst_n``
      - ``fba_reset_sync`` on ``core_clk``, then a distribution register
-       for each top unit and each crossbar column, and the slice's own input
-       register inside each slice
+       for each top unit, each crossbar column and the lane scheduler, the
+       slice's own input register inside each slice, and two more registers
+       in front of the configuration registers
      - the core domain, every slice, the configuration registers, and the
        header store by its 256-cycle clear
      - the AXI4-Lite slave
@@ -1415,17 +1421,30 @@ The distribution registers stand beside their units. The synchronized reset
 had reached about 24,000 flops from the southwest corner in one cycle, which
 made it the top's worst path on global routes (-100.2 ps, run 09). Port
 outputs therefore fall on the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls. A port can still accept a transfer on the three
-``core_clk`` edges before that, and such a transfer is discarded, since the
-logic behind the port is cleared on the next edges. Every party of the port
-is reset together, so no party waits for it.
+``core_rst_n`` falls, and the registers behind the ports and in the slices
+take their reset on that same edge. A ready that was high before the reset
+stays high until that edge, so a port can complete a transfer on each of the
+first four edges, the fourth included. Every such transfer is discarded: the
+first three land in logic that the fourth edge clears, and the fourth meets
+logic that takes its reset on that edge. Every party of the port is reset
+with ``core_rst_n``, so no party waits for it.
+
+The configuration registers take their reset two edges later, on the sixth
+edge, behind two more registers. The AXI4-Lite slave registers its readies
+on ``lite_clk`` and can still take a transfer on the first ``lite_clk`` edge
+after the core reset reaches it. The two edges keep such a transfer out of
+registers that are in reset.
 
 The AXI4-Lite slave keeps ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` low while the core domain is in reset and until the header
 clear has ended, because the configuration registers behind it are then in
-reset. The core reset reaches the lite side through its synchronizer, so the
-readies fall from the third rising edge of ``lite_clk_out`` after
-``core_rst_n`` falls.
+reset. The core reset reaches the lite side through the synchronizer and
+the configuration's distribution register, so the readies fall on the fourth
+or fifth rising edge of ``core_clk`` after ``core_rst_n`` falls, which is
+the second or third rising edge of ``lite_clk_out`` depending on its phase,
+and always before the configuration registers' reset. A write that the slave
+has taken but not applied when the core reset reaches it is answered with
+OKAY and dropped.
 
 The fabric's AXI interconnect must be reset with ``core_rst_n``. A core reset
 cuts every burst in progress, and the interconnect must drop them together
@@ -1439,8 +1458,14 @@ reset, so gated control registers are cleared too. Data registers have no
 reset (see `Registers`_). The writer port's clock gates are enabled from the port's
 own load decision rather than from ``wr_valid``, because a gate driving 302
 registers is clocked well ahead of them and the pin's valid arrived too late
-(run 12). The slices leave reset up to four cycles apart, which no
-port shows because every ready waits for the clear to end in all slices.
+(run 12). Every slice takes the synchronized reset straight from the
+synchronizer and registers it once inside, so the slices and the top's units
+enter and leave reset on the same edge, apart from the configuration
+registers (two edges later) and the readiness logic of the clock controller
+(one edge earlier). Every ready still waits for the clear to end in all
+slices, and the readiness flop waits 4 cycles after the reset before it
+reads the slices' ``clear_done``, so a value from before the reset is never
+taken.
 
 Test
 ====
