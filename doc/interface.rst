@@ -182,8 +182,9 @@ surface, solid and colour are used. A tile is sent as follows.
 
 A writer can send one beat a cycle. Both writers keep that rate for
 raster-order one-sector and solid tiles while they use different slices and
-write responses return within 80 cycles. With mixed tile sizes they reach
-96% to 97% of it, because a column streams one long burst at a time.
+write responses return within 80 cycles. With mixed tile sizes some
+sequences of both writers can take the rate below one beat a cycle (two are
+given in *grenadier-fba plan*, section Entry lifetime).
 
 Reader ports
 ============
@@ -389,13 +390,22 @@ signals it would drive as constants (cache, prot, qos, lock) are absent.
 Every burst is one tile's body, so it starts on a 1 KiB boundary and never
 crosses a 4 KiB boundary. Write bursts of any slice may use either master,
 and which one carries a given burst is free. Each master's W beats follow its
-AW order in whole bursts, never interleaved. B responses may return in any
-order, because the ID names the slice and the in-flight entry. One master can
-have all 256 write IDs outstanding.
+AW order in whole bursts, never interleaved. ``mM_axi_wvalid`` waits neither
+for ``mM_axi_awvalid`` nor for ``mM_axi_awready``, so the W beats of a burst
+can reach the port before its AW is taken, and AW requests can also run
+ahead of their W beats. B responses may return in any order, because the ID
+names the slice and the in-flight entry. One master can have all 256 write
+IDs outstanding.
 
 Reader r issues its reads on master r only, in request order, all with ARID
-0, so its R data returns in order. A master has at most 128 reads
-outstanding (16 per slice). Master M carries ``rdM`` reads only.
+0, so its R data returns in order. A master has at most 87 reads
+outstanding, the depth of the reader's read-done queue. Master M carries
+``rdM`` reads only.
+
+``mM_axi_bready`` and ``mM_axi_rready`` are low from a core reset until the
+header clear has ended in every slice (see `Resets in mid-traffic`_). After
+that ``mM_axi_bready`` stays high, and ``mM_axi_rready`` falls only while the
+sector port stalls.
 
 The allocator expects every B and R response to answer a request that it
 issued since the last core reset, with ``rid`` 0 and ``rlast`` on the beat
@@ -687,8 +697,9 @@ Where requests meet
        own order, and the order between readers is free.
    * - a lookup and a commit on the SRAM port
      - within a cycle the port serves a commit write first, then a commit that
-       has waited 2 cycles, then the lookup, then any other commit. A lookup
-       can wait up to 3 cycles (latency 10 cycles instead of 7)
+       has waited 2 cycles, then the lookup, then any other commit. Behind
+       four commits that two double B responses queue in two cycles, a
+       lookup can wait up to 6 cycles (latency 13 cycles instead of 7)
    * - two commits to one header word (tiles t and t + 8)
      - both take effect (each changes only its lane), and the order is free
    * - two B responses for one slice in one cycle
@@ -700,6 +711,10 @@ Where requests meet
    * - write bursts of several slices
      - each master carries whole bursts in AW order. Which master and which
        burst goes first are free.
+   * - two write bursts of one slice
+     - they start in the order in which the slice completed their bodies,
+       on either master, and both can be in flight at once. Their B
+       responses may return in any order.
    * - a surface register write during traffic
      - a write tile takes its base and enable when its first beat is taken
        by its slice. A lookup takes the enable in its match cycle and its
@@ -746,15 +761,24 @@ Errors
 Resets in mid-traffic
 =====================
 
-Every writer, reader and configuration ready output stays low from a core
-reset until the header clear has ended in every slice, and the configuration
-readies also stay low during a lite reset. The valid and ready outputs on
-``core_clk`` are low from the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls, since the synchronized reset passes one distribution
-register beside each unit. The ``cfg_*`` outputs are low from the third rising edge
-of ``lite_clk_out`` after ``lite_rst_n`` falls, and the ``cfg_*`` readies
-also from the third rising edge of ``lite_clk_out`` after ``core_rst_n``
-falls.
+Every writer, reader and configuration ready output, ``mM_axi_bready`` and
+``mM_axi_rready`` stay low from a core reset until the header clear has
+ended in every slice, and the configuration readies also stay low during a
+lite reset. The valid and ready outputs on ``core_clk`` are low from the
+fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, since the
+synchronized reset passes one distribution register beside each unit. The
+``cfg_*`` outputs are low from the third rising edge of ``lite_clk_out`` after
+``lite_rst_n`` falls, and the ``cfg_*`` readies are low from the second or
+third rising edge of ``lite_clk_out`` after ``core_rst_n`` falls (the fourth
+or fifth of ``core_clk``), depending on the phase of ``lite_clk_out``.
+
+A ready that was high when ``core_rst_n`` falls stays high until the fourth
+rising edge of ``core_clk``, so a writer, reader or fabric port can complete
+a transfer on each of the first four edges, the fourth included. Every such
+transfer is lost with the reset: a beat or lookup taken then is never
+written or answered, and a B response taken then completes no tile. An R
+beat taken on the first or second edge can still be offered at the sector
+port before the fourth edge, and any later one is dropped.
 
 The configuration registers enter reset on the sixth rising edge of
 ``core_clk`` after ``core_rst_n`` falls, two edges after the other core
@@ -804,7 +828,9 @@ Design targets
 
 The bench prints each figure on a FIGURE line. The measured column gives
 the sign-off command's bench check of run 12, in which all twelve runs
-passed.
+passed. Run 12 was made on the former top, before the lane scheduler, the
+credits and the revised reader queues, so every figure of the revised RTL
+is still to come. Rows that run 12 could not measure say so.
 
 .. list-table::
    :header-rows: 1
@@ -819,14 +845,27 @@ passed.
      - ``latency``
      - 7 cycles
    * - lookup latency with commits holding the port
-     - 10 cycles (the limit)
-     - ``latency``, and ``workload`` with writes committing
+     - at most 13 cycles (the limit of 10 holds without contention)
+     - ``latency``, and ``workload`` with writes committing; both fail
+       above 10 cycles
      - 9 cycles in both (``lookup_latency_cycles`` 9)
    * - write rate, one sector a cycle per writer
      - 100% (``write_rate_pct``)
      - ``workload``
      - 96% (100% for one-sector and solid tiles, 96% and 97% for mixed
        sizes)
+   * - write rate of the mixed-size cases A and B of the plan
+     - 100%, a listed miss below it
+     - ``make bench-mixed-cases``
+     - not run, the target is not yet written
+   * - write rate at 16 entries with 50-cycle write responses
+     - 100%, a listed miss below it (``write_rate_entries_16_pct``)
+     - ``make bench-entries-16``
+     - not in run 12
+   * - entry loop and lane wait, worst over the slices
+     - reported (``entry_loop_cycles``, ``lane_wait_cycles``)
+     - ``workload``
+     - not in run 12
    * - lookup rate, one a cycle per reader
      - 100% (``lookup_rate_pct``)
      - ``workload``
@@ -851,10 +890,14 @@ passed.
      - within 4 cycles of ``lite_clk_out``
      - ``lite_reset``
      - passed
-   * - a configuration write held by the slave while the core is in reset
+   * - a configuration write that the slave took just before a core reset
      - dropped, with an OKAY response
      - ``core_reset`` (``lite_write_across_core_reset``)
      - passed
+   * - ``lite_clk_out`` while both resets are held
+     - 550 MHz (8 rising edges in 16 cycles of ``core_clk``)
+     - ``core_reset`` (both resets at once)
+     - not in run 12, whose top ran the pin at the core rate then
    * - a resumed tile on a disabled surface sets only the sector error bit
      - ``ERROR`` = 0x4
      - ``resumed_tile``
