@@ -829,8 +829,9 @@ Design targets
 The bench prints each figure on a FIGURE line. The measured column gives
 the sign-off command's bench check of run 12, in which all twelve runs
 passed. Run 12 was made on the former top, before the lane scheduler, the
-credits and the revised reader queues, so every figure of the revised RTL
-is still to come. Rows that run 12 could not measure say so.
+credits and the revised reader queues. No run of the revised RTL is
+recorded yet, so its figures are still to come. Rows that run 12 could not
+measure say so.
 
 .. list-table::
    :header-rows: 1

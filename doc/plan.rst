@@ -22,9 +22,9 @@ routed and finished on the slice's views (run 27) and has had its whole
 sign-off, whose open items are listed in the layout results below.
 These runs were made on the former top, before the top architecture
 described here (data registers without reset, credits, the lane scheduler
-and the reader queues). The revised RTL has not yet been through the bench
-check, synthesis or layout, so the figures of those runs are still to come,
-and the sections on size and layout keep the former figures until then.
+and the reader queues). No run of the revised RTL is recorded yet: its bench
+check, synthesis, layout and sign-off are still to come, and the sections on
+size and layout keep the former figures until then.
 
 Structure
 =========
