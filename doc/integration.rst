@@ -40,7 +40,7 @@ beside its pin, and every port has the budget given in *grenadier-fba plan*,
 section Slice port budgets. All pins are on the slice's spine edge, in the
 order given in *grenadier-fba plan*, section Pins.
 
-.. list-table:: fba_slice ports (r is the reader, m the master, s the surface)
+.. list-table:: fba_slice ports, in the order of the RTL (r is the reader, m the master, s the surface)
    :header-rows: 1
    :widths: 20 7 12 61
 
@@ -57,15 +57,23 @@ order given in *grenadier-fba plan*, section Pins.
      - 1
      - synchronous reset from the top's synchronizer, registered again
        inside
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - scan shift enable, the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - read by nothing in the slice
+   * - ``scan_in``
+     - in
      - 4
-     - four scan chains of 1,155 or 1,156 flops, stitched by the flow (``scan_out``
-       is tied low in RTL and false-pathed in mode func)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - four scan chains of 1,155 or 1,156 flops, stitched by the flow (tied
+       low in RTL and false-pathed in mode func)
    * - ``conf_enable``
      - in
      - 4
@@ -95,10 +103,14 @@ order given in *grenadier-fba plan*, section Pins.
      - in
      - 5
      - sector number
-   * - ``wb_solid``, ``wb_last``
+   * - ``wb_solid``
      - in
      - 1
-     - solid tile, last beat
+     - solid tile
+   * - ``wb_last``
+     - in
+     - 1
+     - last beat of the tile
    * - ``wb_writer``
      - in
      - 1
@@ -167,14 +179,18 @@ order given in *grenadier-fba plan*, section Pins.
      - out
      - 256
      - sector data
-   * - ``bo_first``, ``bo_last``
+   * - ``bo_first``
      - out
      - 1
-     - first and last beat of a burst
+     - first beat of a burst
+   * - ``bo_last``
+     - out
+     - 1
+     - last beat of a burst
    * - ``bo_addr``
      - out
      - 40
-     - slot address, on the first beat
+     - slot address, on the first beat (bits [9:0] are 0)
    * - ``bo_len``
      - out
      - 5
@@ -182,8 +198,8 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``bo_entry``
      - out
      - 5
-     - in-flight entry, on the first beat (the top makes the ID
-       {slice, entry})
+     - in-flight entry, on the first beat (the top makes the ID {slice,
+       entry})
    * - ``bo_queued``
      - out
      - 1
@@ -222,14 +238,15 @@ order given in *grenadier-fba plan*, section Pins.
      - 1
      - the header clear after reset has ended
 
+The 45 ports have 887 pins in all.
+
 The slice forms a slot address as ``conf_base`` plus 8 times the local tile
 index, in 1 KiB units. The top therefore adds k to every base that it sends
 to slice k, so that the slot is base + 1024 x tile for the full tile index.
 
 The reader port keeps at most 6 lookups outstanding per slice, counted from
-issue until the header leaves the reader port's buffer for that slice. The
-slice's 6-deep lookup queue therefore never overflows, and ``hd_valid``
-needs no ready. ``hd_valid`` answers for one reader come in that reader's
+issue until its in-order select takes the header. The slice's 6-deep lookup
+queue therefore never overflows, and ``hd_valid`` needs no ready. ``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
@@ -250,5 +267,7 @@ clock tree balances against (the ``max_clock_tree_path`` arc). The flow
 writes the slice's LEF and its slow, typical and fast Liberty from the
 routed slice, together with its GDS and SPEF (run 10). The LEF's
 obstruction on M3 to M6 ends below the pins, and the flow fails if it
-covers a signal pin on its own layer (run 12). The top's own hand-off views
-do not exist yet, because the top is not routed.
+covers a signal pin on its own layer (run 12). The top was routed and
+finished on the former top architecture (run 35). The revised RTL has not
+been through layout, so neither level has hand-off views of it yet, and the
+slice must be closed again for its six new pins.
