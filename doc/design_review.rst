@@ -7,21 +7,36 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own ordering hazards. Only faults shown by a failing case are kept.
 Rows R1 to R12 come from the review of the first plan, and rows C1 to C6 from
-a second review of the plan with those fixes in. Every fix is now part of
-*grenadier-fba plan* and *grenadier-fba ports and registers*.
+a second review of the plan with those fixes in. Rows A1 to A14 come from a
+third review, of the revised top architecture: data registers without reset
+behind clock gates, credits in place of skid buffers, the lane scheduler of
+the fabric crossbar, the AXI write queues and the reader queues. It worked
+mixed tile sizes on both lanes through the scheduler, a column feeding both
+lanes at once, the W beat order on each master, the routing of B responses
+to their slices, the credits across a core reset, the entry loop with its
+lane wait, and the lookup latency through the reader port. Every fix is now
+part of *grenadier-fba plan* and *grenadier-fba ports and registers*.
 
 A row is closed only when every run that covers it has passed in full. Run
-numbers refer to *Runs*. Both Murphi models that ``make model`` runs pass,
-and with the original rules they show the C1 deadlock and the R4 ownership
-fault (*Protocol models*, section Results). The testbench's twelve runs all
-pass on the RTL in the sign-off command's bench check (run 12), with 100%
-line coverage (1,435 lines) and 99.8% branch coverage (508 of 509). The
-mutation check catches 28 of 30 mutants overall and 17 of 20 in control
-logic, and the five survivors change nothing that a port can observe. The
-slice is routed and its whole sign-off passes (run 15, and again on the flow
-of run 27, twice, and on run 35). The top is routed and finished on the
-slice's views (run 35) and has had its whole sign-off (run record of run 35),
-which ends SIGNOFF OPEN: its failing items all stand in ``signoff/pending``.
+numbers refer to *Runs*. The runs named in rows R and C were made on the
+former top. Its testbench passed all twelve runs in the sign-off command's
+bench check (run 12), with 100% line coverage (1,435 lines) and 99.8% branch
+coverage (508 of 509). The mutation check caught 28 of 30 mutants overall
+and 17 of 20 in control logic, and the five survivors change nothing that a
+port can observe. The slice is routed and its whole sign-off
+passes (run 15, and again on the flow of run 27, twice, and on run 35). The
+former top is routed and finished on the slice's views (run 35) and has had
+its whole sign-off, which ends SIGNOFF OPEN with its failing items in
+``signoff/pending``.
+
+No run of the revised RTL is recorded yet. Its bench check, coverage and
+mutants, the runs of ``make bench-entries-16`` and ``make
+bench-mixed-cases``, its synthesis, and the layout and whole sign-off of
+both levels are still to come, so every row A is open. Both Murphi models
+that ``make model`` runs pass, and with the original rules they show the C1
+deadlock and the R4 ownership fault (*Protocol models*, section Results).
+The lane scheduler leaves what they state unchanged (*grenadier-fba plan*,
+section Ordering models).
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +148,8 @@ which ends SIGNOFF OPEN: its failing items all stand in ``signoff/pending``.
      - ``core_reset`` and ``lite_reset`` (``lite_clk_out`` keeps toggling,
        an access in the first cycle after), ``resumed_tile``
      - closed: ``core_reset``, ``lite_reset`` and ``resumed_tile`` pass on
-       the RTL and on the slice's netlists from every start (run 15)
+       the RTL and on the slice's netlists from every start (run 15). Row A7
+       replaces the divider's reset with a free-running divider.
    * - R8
      - medium
      - Master 0 returns SLVERR for a 12-sector tile. Committing the header as
@@ -153,7 +169,8 @@ which ends SIGNOFF OPEN: its failing items all stand in ``signoff/pending``.
        (10 cycles, the limit).
      - ``latency`` (``lookup_latency_cycles``), the latency check in
        ``workload`` with writes committing
-     - closed: 7 cycles without contention, 9 with commits (run 12)
+     - closed: 7 cycles without contention, 9 with commits (run 12). Row A2
+       revises the bound behind commits to 13 cycles.
    * - R10
      - medium
      - A first beat waiting at the slice ingress for an entry is invisible to
@@ -265,3 +282,202 @@ which ends SIGNOFF OPEN: its failing items all stand in ``signoff/pending``.
      - open: ``write_rate_pct`` 96 (run 12), with mixed sizes at 96% and
        97% because a column streams one long burst at a time. No run record
        of the loop per column is written.
+   * - A1
+     - high
+     - Case B of the plan's entry-loop section: writer 0 sends tiles of 32,
+       32, 1, 1, 1, 1, 1 and 32 sectors and then one-sector tiles, and writer
+       1 sends from tile 7 at cycle 20 tiles of 32, 32, 1 and 16 sectors and
+       then one-sector tiles. With lanes started in plain round robin among
+       the slices, the one-sector bodies of a slice that falls behind wait
+       until every other slice has had a lane, and by cycle count the entry
+       loop needs 37 entries against 32 (case A needs 34).
+     - A free lane starts the slice with the longest burst queue, and slices
+       with equal queues take turns in round robin. By the same count case A
+       then needs 32 entries with none to spare and case B 35, and oldest
+       first would need 34 and 35, so no order alone fits such sequences into
+       32 entries. Requirement 6 stays open for them, as a listed miss.
+     - ``make bench-mixed-cases`` (cases A and B, write rate)
+     - open: the target is not yet written, and the cases have not run
+   * - A2
+     - medium
+     - Both masters return a B response for slice 2 in each of two
+       consecutive cycles while a lookup of another tile waits in slice 2's
+       queue. Each of the four commits goes ahead of the lookup once it has
+       waited 2 cycles, so the lookup waits 6 port cycles and reaches its
+       header port in cycle 13, where the revised plan counted 10. The
+       9-place order FIFO, sized for 10 cycles, then fills, and a reader in
+       raster order loses lookups while the slices commit.
+     - The plan states up to 13 cycles behind commits to the same slice and 7
+       without contention, within the limit of 10 that applies without
+       contention. The port priorities stay. The order FIFO has 16 places,
+       each with its answer, for a place that is held up to 12 cycles.
+     - ``latency`` and ``workload`` (lookup latency with commits in the same
+       slices, ``lookup_rate_pct``)
+     - open: neither run builds four commits in two cycles ahead of a lookup,
+       so the 13-cycle case has no test, and both still fail above 10 cycles
+       with commits, which is stricter than the plan
+   * - A3
+     - high
+     - WREADY of master 0 is low for one cycle while its W output register
+       holds a beat and the queue behind it holds more. A clock gate's enable
+       must come from registers, so a W output register behind a gate alone
+       cannot load in the cycle in which WREADY takes its beat, and the port
+       moves a beat only every other cycle.
+     - Registers that hold their value while a ready is low keep a hold
+       multiplexer (ready-held registers: the W, AW and AR output registers,
+       the AR spare, the header output register and the reader port's spine
+       register), and their next value is chosen from registers. Every other
+       data register has no reset and loads through a clock gate, or in every
+       cycle.
+     - ``random`` (AW, W, AR, header and sector readies at random, each
+       payload checked to hold until it is taken), ``workload`` (rates with
+       every ready high)
+     - open: no run measures a rate while a ready toggles, and no run of the
+       revised RTL is recorded
+   * - A4
+     - high
+     - A core reset cuts bursts whose B responses are still owed. If the
+       fabric keeps them, the B for ID 0x45 comes after the reset and
+       completes the new tile in entry 5 of slice 2 before that tile's own
+       burst has its response, so its header is visible before its body is
+       written. A BREADY set from a flop right after the top's reset also
+       takes responses while the slices are still in reset, and they are
+       lost.
+     - The fabric's interconnect must be reset with ``core_rst_n`` and drop
+       every burst and owed response. BREADY and RREADY come from flops that
+       are set only once every slice has left reset and ended its header
+       clear.
+     - ``core_reset`` (the fabric model resets with the core, and BREADY and
+       RREADY are checked low from the fifth cycle after the fall until the
+       reset ends; the tiles in flight are read back and written again)
+     - open: no check holds BREADY and RREADY low through the header clear,
+       and no run of the revised RTL is recorded
+   * - A5
+     - medium
+     - A writer offers a beat in the cycle in which ``core_rst_n`` falls.
+       ``wr0_ready``, a flop behind the reset's distribution register, stays
+       high until the fourth edge, so beats are taken on each of the first
+       four edges, and they go into logic that the fourth edge clears. The
+       plan did not say what becomes of them.
+     - The specification states that a transfer completed on the first four
+       edges after the fall, the fourth included, is discarded, and that
+       every party of a port is reset with ``core_rst_n``, so none waits for
+       it. A transfer on the fourth edge meets registers that take their
+       reset on that same edge, and whether that meets the requirement that
+       no port accepts a transfer while the logic behind it is in reset is
+       not settled.
+     - ``core_reset`` (every valid and ready output low from the fifth cycle
+       after the fall)
+     - open: the testbench presents its accesses only once the readies are
+       low, so no test takes a transfer in the window
+   * - A6
+     - medium
+     - The AXI4-Lite slave registers its readies on ``lite_clk``, so
+       ``cfg_awready`` and ``cfg_wready`` can stay high for one ``lite_clk``
+       edge after the core reset reaches the configuration. A
+       ``SURFACE_ENABLE(2)`` write taken on that edge lands in registers that
+       are in reset, or is applied to the fresh registers after it, and
+       surface 2 may be enabled after a reset that must disable it.
+     - The configuration registers enter reset on the sixth edge after the
+       fall, two edges after the other core registers, and the readies fall
+       on the fourth or fifth. A write that the slave took before its readies
+       fell and has not applied is answered OKAY and dropped.
+     - ``core_reset`` (``lite_write_across_core_reset``: a
+       ``SURFACE_ENABLE(2)`` write issued 0 to 7 cycles before the reset gets
+       OKAY and reads 0 after it; ``lite_write_after_core_reset``: a write
+       waiting through the reset is taken in the first cycle of its ready and
+       takes effect)
+     - open: no run of the revised RTL is recorded
+   * - A7
+     - medium
+     - Both resets are held at power-up, and the clock controller ran
+       ``lite_clk_out`` at the core rate while both were asserted. An
+       AXI4-Lite master clocked from the pin and timed for 550 MHz saw edges
+       at 1.1 GHz.
+     - A free-running divider without reset enables the ``lite_clk`` gate, so
+       ``lite_clk_out`` keeps half the core rate through every reset, and
+       only ``scan_en`` opens the gate fully.
+     - ``core_reset`` (both resets at once: 8 edges of ``lite_clk_out`` in 16
+       core cycles), and the testbench's rate check of ``lite_clk_out`` in
+       every run outside that case
+     - open: no run of the revised RTL is recorded
+   * - A8
+     - high
+     - Both masters hold WREADY low while slice 0 completes 32 bodies, so its
+       burst queue in the lane scheduler is full and the write pointer names
+       the head. The entry at the write pointer loaded the slice's length in
+       every cycle, so the head's length is overwritten, and the burst that
+       next takes a lane gets the wrong number of slots, which mixes the
+       beats of two bursts on one master.
+     - The entry at the write pointer loads only while the queue is not full.
+     - open
+     - open: no test fills a burst queue to 32 lengths, and no assertion
+       watches the queue
+   * - A9
+     - medium
+     - With 16 entries and 50-cycle write responses, the C6 sequence needs 25
+       entries by cycle count and other mixed sequences 26 to 29, so the
+       short case of requirement 6 misses 100% with mixed sizes. One-sector
+       tiles need exactly 16.
+     - None in hardware at 16 entries. The design is built with 32, and the
+       plan lists 16 entries with mixed sizes as a miss of requirement 6.
+     - ``make bench-entries-16`` (``entries_16``: one-sector and mixed phases
+       at 16 entries with 50-cycle responses)
+     - open, a listed miss: the run's mixed phase draws random sizes and does
+       not build the C6 sequence, so it need not show the miss, and no run of
+       it on the revised RTL is recorded
+   * - A10
+     - low
+     - The revised plan counted the read list loop through the header output
+       register and an AR issue stage (91 + n cycles), a path that the sector
+       read does not take.
+     - The loop follows the read from the in-order select through the answer
+       register, the sector read queue, the spine register and the AXI AR
+       register, and the read-done back through the arrival and read-done
+       registers: 90 + n cycles, so 16 entries still cover 32-sector bodies
+       at one lookup every 8 cycles.
+     - ``workload`` (``lookup_rate_pct`` with 80-cycle reads)
+     - open: no run of the revised RTL is recorded
+   * - A11
+     - low
+     - The revised plan called the three column gaps channels with wires and
+       repeaters, while the floorplan removes their rows and blocks them. A
+       wire across a gap that is planned with a repeater in it finds no site.
+     - The channels hold wires only and no cells.
+     - ``make top-check`` (gap widths and their contents)
+     - open: the check passed on run 27's floorplan (row R12), and the
+       revised top has not been placed
+   * - A12
+     - low
+     - The revised plan's pin table put the writer pins on M5 and M7 over
+       columns 1 and 2, while its text put them on M5 alone from column 0 to
+       column 3, so a pin check written from either section fails on the
+       other.
+     - Both sections give run 35's placement: M5, x 128.27 to 283.50 um of
+       the north edge.
+     - ``make top-check`` (writer pins on the north edge between the middles
+       of columns 0 and 3, no pin above the top's routing layer)
+     - open: the revised top has not been placed
+   * - A13
+     - low
+     - The revised plan gave the slice as 14,744 logic cells in its layout
+       results and 14,760 in its size table, and the top as 83,250 and
+       83,858, so the cells added in layout and the margin to the
+       requirements' 209,000 came out differently in two sections.
+     - Every section takes the synthesized counts of run 35's sign-off (slice
+       14,760, top 83,858) and derives the cells added in layout from them
+       (7,415 and 59,137).
+     - open
+     - open: the first synthesis of the revised RTL replaces these figures
+   * - A14
+     - low
+     - The revised plan adds six flops to the slice for ``bo_queued`` and its
+       length but kept its scan chains at 1,154 flops each, and kept the
+       top's chains at about 7,640 flops, a figure from the former top's
+       25,508 flops. Both lengths contradicted the plan's own flop counts.
+     - The slice's chains are 1,155 or 1,156 flops (4,622 in all), and the
+       top's about 6,880 (a top segment of about 2,250 of the planned 18,020
+       top flops, then the four chains of its slice).
+     - ``make scan-shift-sim``, ``make scan-shift-sim-top`` (shift through
+       every chain of the stitched netlists)
+     - open: the revised RTL has not been synthesized or stitched
