@@ -475,11 +475,15 @@ byte addresses and 32-bit data.
      - always OKAY
 
 The slave takes the write address and the write data in either order and
-writes the register once it has both. It takes no new write until the B
-response of the last one has been taken, and no new read until its R
-response has been taken. When a write and a read are both ready to start in
-one cycle, the write goes first. A byte whose ``cfg_wstrb`` bit is 0 is left
-unchanged. Reads of unmapped addresses return 0, and writes to them are
+writes the register on the next rising edge of ``lite_clk_out`` after it has
+both, the edge on which ``cfg_bvalid`` rises. It can take the address and
+data of the next write while that B response waits, but writes the register
+only once the B response has been taken. It takes no new read until the R
+response of the last one has been taken. A read returns the register with
+every write whose ``cfg_bvalid`` rose on or before the edge that took the
+read address, and without any write answered later, so a read taken in the
+same cycle as a write returns the value from before that write. A byte whose
+``cfg_wstrb`` bit is 0 is left unchanged. Reads of unmapped addresses return 0, and writes to them are
 ignored.
 
 A write to a ``SURFACE_*`` register is in use at every slice 6 cycles of
@@ -727,7 +731,8 @@ Where requests meet
    * - an ``ERROR`` clear and a new error in one cycle
      - the bit stays set
    * - an AXI4-Lite write and read in one cycle
-     - the write goes first
+     - the read returns the value from before the write (see
+       `Configuration port`_)
 
 Errors
 ======
