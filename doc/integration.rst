@@ -17,7 +17,9 @@ Integrating the top
   duty) and reset it with ``lite_rst_n``. The clock runs at 550 MHz through
   every reset.
 * Reset the render back-ends, the display engine and the fabric with
-  ``core_rst_n``.
+  ``core_rst_n``. The fabric's interconnect must drop every burst in
+  progress and every B or R response still owed, because the allocator
+  keeps no record of them across the reset.
 * Hold ``scan_en`` and ``test_mode`` at 0 in functional use.
 * Keep ``rdN_sec_ready`` independent of headers that have not been offered
   yet (*grenadier-fba ports and registers*, section Reader condition).
