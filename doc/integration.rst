@@ -248,7 +248,8 @@ to slice k, so that the slot is base + 1024 x tile for the full tile index.
 
 The reader port keeps at most 6 lookups outstanding per slice, counted from
 issue until its in-order select takes the header. The slice's 6-deep lookup
-queue therefore never overflows, and ``hd_valid`` needs no ready. ``hd_valid`` answers for one reader come in that reader's
+queue therefore never overflows, and ``hd_valid`` needs no ready.
+``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with

@@ -483,7 +483,8 @@ response of the last one has been taken. A read returns the register with
 every write whose ``cfg_bvalid`` rose on or before the edge that took the
 read address, and without any write answered later, so a read taken in the
 same cycle as a write returns the value from before that write. A byte whose
-``cfg_wstrb`` bit is 0 is left unchanged. Reads of unmapped addresses return 0, and writes to them are
+``cfg_wstrb`` bit is 0 is left unchanged. Reads of unmapped addresses
+return 0, and writes to them are
 ignored.
 
 A write to a ``SURFACE_*`` register is in use at every slice 6 cycles of
