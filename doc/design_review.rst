@@ -475,7 +475,8 @@ section Ordering models).
        length but kept its scan chains at 1,154 flops each, and kept the
        top's chains at about 7,640 flops, a figure from the former top's
        25,508 flops. Both lengths contradicted the plan's own flop counts.
-     - The slice's chains are 1,155 or 1,156 flops (4,622 in all), and the
+     - The slice's chains are 1,155 or 1,156 flops (4,622 in all, and 4,625
+       with the slice-number input added since), and the
        top's about 6,880 (a top segment of about 2,250 of the planned 18,020
        top flops, then the four chains of its slice).
      - ``make scan-shift-sim``, ``make scan-shift-sim-top`` (shift through

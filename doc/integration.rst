@@ -74,7 +74,7 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,155 or 1,156 flops, stitched by the flow (tied
+     - four scan chains of 1,156 or 1,157 flops, stitched by the flow (tied
        low in RTL and false-pathed in mode func)
    * - ``conf_enable``
      - in
@@ -83,8 +83,12 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``conf_base``
      - in
      - 4 x 30
-     - base[39:10] of surface s plus the slice number k, at [30 s +: 30]
+     - base[39:10] of surface s at [30 s +: 30], the same for every slice
        (static)
+   * - ``conf_slice``
+     - in
+     - 3
+     - slice number k, tied to a constant by the top (static)
    * - ``wb_valid``
      - in
      - 1
@@ -120,7 +124,8 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``wb_color``
      - in
      - 24
-     - solid colour
+     - solid colour, used on a solid first beat (the top connects
+       ``wb_data[23:0]``, where the writer port places the colour)
    * - ``wb_credit``
      - out
      - 1
@@ -240,11 +245,12 @@ order given in *grenadier-fba plan*, section Pins.
      - 1
      - the header clear after reset has ended
 
-The 45 ports have 887 pins in all.
+The 46 ports have 890 pins in all.
 
 The slice forms a slot address as ``conf_base`` plus 8 times the local tile
-index, in 1 KiB units. The top therefore adds k to every base that it sends
-to slice k, so that the slot is base + 1024 x tile for the full tile index.
+index plus ``conf_slice``, in 1 KiB units, so that the slot is base + 1024 x
+tile for the full tile index. The top ties ``conf_slice`` of ``u_slice_k`` to
+k and sends both slices of a column the same bases.
 
 The reader port keeps at most 6 lookups outstanding per slice, counted from
 issue until its in-order select takes the header. The slice's 6-deep lookup
@@ -273,4 +279,4 @@ obstruction on M3 to M6 ends below the pins, and the flow fails if it
 covers a signal pin on its own layer (run 12). The top was routed and
 finished on the former top architecture (run 35). The revised RTL has not
 been through layout, so neither level has hand-off views of it yet, and the
-slice must be closed again for its six new pins.
+slice must be closed again for its nine new pins.

@@ -124,9 +124,10 @@ Slice
        reader
 
 The slice forms a slot address as its surface base plus 8 times the local
-tile index, in 1 KiB units. The configuration therefore sends slice k each
-base plus k, which it adds in its distribution stage, so that the slot is
-base + 1024 x tile for the full tile index. The address is taken when the
+tile index plus its own number, in 1 KiB units, so that the slot is base +
+1024 x tile for the full tile index. The number comes from the ``conf_slice``
+pins, which the top ties to k for ``u_slice_k``, and fills the low 3 bits of
+the sum's tile term, so it costs no adder. The address is taken when the
 slice accepts the first beat.
 
 A solid tile takes an in-flight entry that is complete at once and commits
@@ -168,7 +169,9 @@ Top
      - contents
    * - writer ports
      - port register and one spare register at the spine centre, under the
-       writer pins, slice decode from tile[2:0]
+       writer pins, slice decode from tile[2:0]. A solid first beat carries
+       its colour in data bits [23:0], whose sector data it does not use, so
+       no colour field runs beside the data to the slices.
    * - write crossbar
      - a stage per column takes both writer heads straight from the writer
        port registers. Beats for slice c (north) or c+4 (south) leave at
@@ -389,11 +392,15 @@ closed again:
   credit, too late for that.
 
 The ingress registers the pulse and the length when it accepts a body's last
-beat, which adds 6 flops and 6 pins (887 in all). The credit port keeps its
-meaning of one beat per credit, and the bursts still leave in the order in
-which their bodies completed, which is the order of the pulses. Nothing else
-in the slice changes, and its in-flight table, ingress and sector buffer
-keep their sizes.
+beat, which adds 6 flops and 6 pins. The credit port keeps its meaning of
+one beat per credit, and the bursts still leave in the order in which their
+bodies completed, which is the order of the pulses.
+
+A third change serves the top's size. The slice takes its own number on
+``conf_slice`` (3 pins and 3 flops), so the configuration sends both slices
+of a column the same bases and needs none of the 28 base-plus-slice adders
+that it had. The slice then has 890 pins. Nothing else in the slice changes,
+and its in-flight table, ingress and sector buffer keep their sizes.
 
 Lane decisions
 ~~~~~~~~~~~~~~
@@ -712,15 +719,15 @@ cut is just east of them, where both writer streams, both fabric lanes and
 the reads of both readers run east. The lane scheduler stands at the centre,
 beside the reader ports.
 
-.. list-table:: Wires across the spine east of the centre (from the RTL, with the planned fabric crossbar)
+.. list-table:: Wires across the spine east of the centre (from the RTL)
    :header-rows: 1
    :widths: 70 30
 
    * - group
      - wires
-   * - two writer heads (303 bits each) and their taken pulses from
+   * - two writer heads (279 bits each) and their taken pulses from
        columns 2 and 3
-     - 610
+     - 562
    * - two fabric lanes (301 bits and a valid each, no ready)
      - 604
    * - burst queue pulses and lengths of the slices in columns 2 and 3
@@ -747,12 +754,12 @@ beside the reader ports.
    * - scan chains, scan enable, test mode, reset
      - 7
    * - total
-     - 1,840
+     - 1,792
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
 36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
 tracks, so the worst cut used 71% of them, above the 60% that was planned.
-With the lane scheduler the cut holds 1,840 wires, 56% of the 3,290 tracks of
+With the lane scheduler the cut holds 1,792 wires, 54% of the 3,290 tracks of
 today's spine.
 M2 is left to the spine's own cells. The first top global route (run 06)
 left no gcell edge over capacity, with the spine as its most crowded region.
@@ -864,8 +871,8 @@ the slice rows hold no cell, so writer nets drop over the slices on M7 to the
 spine; the first global route after the tree then has no edge short (runs 13
 and 14).
 
-The slice's 881 pins (887 with the burst queue outputs of section
-`Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
+The slice's 890 pins (881 before the burst queue outputs and the slice
+number of section `Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
 corner, and each group takes a share of the edge in proportion to its pin
 count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
 10). From the local west end the groups are: configuration, the write
@@ -1490,7 +1497,8 @@ chains.
      - length
    * - ``fba_slice``
      - 4
-     - 1,155 or 1,156 flops each (4,622 with the burst queue outputs)
+     - 1,156 or 1,157 flops each (4,625 with the burst queue outputs and
+       the slice number)
    * - ``fba_top``
      - 8
      - about 6,880 flops each, top segment k (about 2,250 of the planned
