@@ -297,7 +297,8 @@ section Ordering models).
        first would need 34 and 35, so no order alone fits such sequences into
        32 entries. Requirement 6 stays open for them, as a listed miss.
      - ``make bench-mixed-cases`` (cases A and B, write rate)
-     - open: the target is not yet written, and the cases have not run
+     - open, a listed miss by the count: no run of the target is recorded
+       yet
    * - A2
      - medium
      - Both masters return a B response for slice 2 in each of two

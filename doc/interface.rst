@@ -864,7 +864,7 @@ measure say so.
    * - write rate of the mixed-size cases A and B of the plan
      - 100%, a listed miss below it
      - ``make bench-mixed-cases``
-     - not run, the target is not yet written
+     - not in run 12, and no run of it is recorded yet
    * - write rate at 16 entries with 50-cycle write responses
      - 100%, a listed miss below it (``write_rate_entries_16_pct``)
      - ``make bench-entries-16``

@@ -1147,8 +1147,8 @@ round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
 requirement 6 is open: the write rate can fall below 100% at 32 entries. A
 testbench target of their own, ``make bench-mixed-cases``, runs cases A and
-B and reports the write rate, and a rate below 100% is a listed miss. The
-target is not yet in the Makefile, and the cases have not been run.
+B and reports the write rate, and a rate below 100% is a listed miss. No
+run of it is recorded yet.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
