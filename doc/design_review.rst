@@ -296,7 +296,8 @@ section Ordering models).
        then needs 32 entries with none to spare and case B 35, and oldest
        first would need 34 and 35, so no order alone fits such sequences into
        32 entries. Requirement 6 stays open for them, as a listed miss.
-     - ``make bench-mixed-cases`` (cases A and B, write rate)
+     - ``make bench-mixed-cases`` (run ``mixed_cases``: cases A and B at
+       80-cycle responses, write rate per writer, fails below 100%)
      - open, a listed miss by the count: no run of the target is recorded
        yet
    * - A2
