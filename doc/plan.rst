@@ -20,6 +20,11 @@ the run in *Runs*. The slice has been routed and signed off (runs 08, 10
 and 15, and its whole sign-off again on the flow of run 27). The top is
 routed and finished on the slice's views (run 27) and has had its whole
 sign-off, whose open items are listed in the layout results below.
+These runs were made on the former top, before the top architecture
+described here (data registers without reset, credits, the lane scheduler
+and the reader queues). No run of the revised RTL is recorded yet: its bench
+check, synthesis, layout and sign-off are still to come, and the sections on
+size and layout keep the former figures until then.
 
 Structure
 =========
@@ -74,9 +79,13 @@ a slice the tile is named by bits [12:3], and its header sits in word
      - 16 per reader
      - a lookup holds its place for 6 cycles, and up to 12 when commits
        hold the SRAM port (see `Reader port queues`_)
+   * - sector read queue
+     - 4 per reader
+     - holds the answer register's read while the spine register waits
+       for the AR register (see `Reader port queues`_)
    * - read-done queue
-     - 86 per reader
-     - one body a cycle for 85 cycles at 80-cycle reads (see
+     - 87 per reader
+     - one body a cycle for 86 cycles at 80-cycle reads (see
        `Reader port queues`_)
 
 Slice
@@ -115,9 +124,10 @@ Slice
        reader
 
 The slice forms a slot address as its surface base plus 8 times the local
-tile index, in 1 KiB units. The configuration therefore sends slice k each
-base plus k, which it adds in its distribution stage, so that the slot is
-base + 1024 x tile for the full tile index. The address is taken when the
+tile index plus its own number, in 1 KiB units, so that the slot is base +
+1024 x tile for the full tile index. The number comes from the ``conf_slice``
+pins, which the top ties to k for ``u_slice_k``, and fills the low 3 bits of
+the sum's tile term, so it costs no adder. The address is taken when the
 slice accepts the first beat.
 
 A solid tile takes an in-flight entry that is complete at once and commits
@@ -159,7 +169,9 @@ Top
      - contents
    * - writer ports
      - port register and one spare register at the spine centre, under the
-       writer pins, slice decode from tile[2:0]
+       writer pins, slice decode from tile[2:0]. A solid first beat carries
+       its colour in data bits [23:0], whose sector data it does not use, so
+       no colour field runs beside the data to the slices.
    * - write crossbar
      - a stage per column takes both writer heads straight from the writer
        port registers. Beats for slice c (north) or c+4 (south) leave at
@@ -176,18 +188,22 @@ Top
    * - AXI masters
      - W and AW output registers at the east edge, each behind a queue of 8
        that the lane scheduler credits. AW is taken from the first beat of a
-       lane burst. B register, and B is sent west with one spine register,
-       where each column decodes ID[7:5]. AR register with one spare, and R
-       register.
+       lane burst. B register, then one spine register that carries the
+       response west already decoded to the slice that ID[7:5] names. AR
+       register with one spare, whose ready to the reader port comes from a
+       flop.
    * - reader ports
      - request register and one spare at the spine centre, per-slice
        outstanding counters (at most 6), a 16-entry order FIFO whose entries
        also keep the header answers, a 6-deep FIFO of order positions per
-       slice, header output register and one spare, AR issue on master r,
-       and a read-done queue of 86 bodies (see `Reader port queues`_)
+       slice, header output register and one spare, an answer register, a
+       sector read queue of 4 and a spine register towards the AR register
+       of master r, and a read-done queue of 87 bodies (see `Reader port
+       queues`_)
    * - read return
-     - sector output register and one spare, behind the R register of master
-       r, with RREADY set from what the three hold (see `Flow control`_)
+     - the R register of master r and two sector registers that drive the
+       sector pins in turn, with RREADY set from what the three hold (see
+       `Flow control`_)
    * - configuration
      - AXI4-Lite slave on ``lite_clk``, registers on ``core_clk``, sent to
        the slices as static signals with one register stage per column
@@ -201,18 +217,26 @@ The top keeps two kinds of register. Control state keeps its synchronous
 reset: valid bits, pointers, counters, credits, state machines and the
 configuration registers. Data registers have no reset: sector data,
 addresses, lengths, IDs, descriptors and headers in transit. A data register
-loads through an ``fba_clock_gate`` whose enable is its load condition, and
+loads through an ``fba_clock_gate`` whose enable is its load condition, or in
+every cycle where it follows a pipeline (the B response registers), and
 never through a multiplexer that holds its value. It is read only where a
 valid bit, a count or a pointer says that it holds a beat, and a data field
 (a first or last flag, an ID) steers control only together with that valid
 bit.
 
-A register that a ready input can hold is the exception. The output
-registers at the ports (W, AW, AR, header and sector) and their spares keep
-their hold multiplexer. A full register must load in the cycle in which the
-ready takes its beat, and that ready comes from a pin too late to enable a
-clock gate, so with a gate alone such a port would move a beat only every
-other cycle.
+A register that a ready input can hold is the exception (a ready-held
+register). It keeps its hold multiplexer, because a full register must load
+in the cycle in which the ready takes its beat, and that ready comes from a
+pin or a long wire too late to enable a clock gate. With a gate alone such a
+port would move a beat only every other cycle. The ready-held registers are
+the W and AW output registers, the AR register and its spare, the header
+output register, and the reader port's spine register in front of the AR
+register. Their next value is chosen from registers, so the ready drives
+only the hold select. The spares of the writer port, the request register
+and the header output register load through gates that are open while the
+spare is empty. The sector port has no ready-held register: its two sector
+registers load through gates while they are empty, and ``rdN_sec_ready``
+moves only the read pointer that selects one of them for the pins.
 
 A clock gate is clocked well ahead of the registers it drives, so its enable
 must come from registers near the gate and not from a pin or a long wire
@@ -273,20 +297,21 @@ The table counts every 256-bit register on the way of a beat.
        the 9-cycle loop (see `AXI write queues`_)
    * - R port to sector port
      - 3 per reader
-     - the R register, the sector output register and one spare.
-       ``m*_axi_rready`` is set for the next cycle only while at most two of
-       the three hold a beat after this cycle, so a beat taken while the
-       sector port stalls always finds a register. With one beat a cycle and
-       no stall, one beat is in the R register and one in the sector
-       register, so RREADY stays high. It stays low until every slice has
-       left reset (see `Resets`_).
+     - the R register and two sector registers, which the sector pins take
+       in turn through a read pointer. ``m*_axi_rready`` is set for the next
+       cycle only while at most two of the three hold a beat after this
+       cycle, so a beat taken while the sector port stalls always finds a
+       register. With one beat a cycle and no stall, one beat is in the R
+       register and one in a sector register, so RREADY stays high. It
+       stays low until every slice has left reset (see `Resets`_).
 
 The narrow ports follow the same rule. The request register (15 bits) and
 the header output register (33 bits) of each reader port keep one spare each,
-for the same reason as the writer port. The AR register at the east edge
-takes requests from the reader port's sector read queue on 2 credits. A
-request sent in cycle x is at the AR port in x + 1, and its credit is back in
-x + 2, so the AR register and one spare keep one request a cycle.
+for the same reason as the writer port. The reader port's spine register
+offers the head of its sector read queue to the AR register at the east edge,
+and holds it while the AR unit's ready is low. That ready comes from a flop
+and falls only once the AR spare is full, so the AR register and its spare
+keep one request a cycle through a stall of ARREADY.
 
 Fabric crossbar
 ---------------
@@ -367,11 +392,15 @@ closed again:
   credit, too late for that.
 
 The ingress registers the pulse and the length when it accepts a body's last
-beat, which adds 6 flops and 6 pins (887 in all). The credit port keeps its
-meaning of one beat per credit, and the bursts still leave in the order in
-which their bodies completed, which is the order of the pulses. Nothing else
-in the slice changes, and its in-flight table, ingress and sector buffer
-keep their sizes.
+beat, which adds 6 flops and 6 pins. The credit port keeps its meaning of
+one beat per credit, and the bursts still leave in the order in which their
+bodies completed, which is the order of the pulses.
+
+A third change serves the top's size. The slice takes its own number on
+``conf_slice`` (3 pins and 3 flops), so the configuration sends both slices
+of a column the same bases and needs none of the 28 base-plus-slice adders
+that it had. The slice then has 890 pins. Nothing else in the slice changes,
+and its in-flight table, ingress and sector buffer keep their sizes.
 
 Lane decisions
 ~~~~~~~~~~~~~~
@@ -390,10 +419,12 @@ In every cycle S the scheduler fills slot S + 7 of both lanes:
   of the eligible slice with the longest burst queue, that is, with the most
   complete bodies waiting, if its master has a W credit and an AW credit.
   Slices with equally long queues are taken in round-robin order, beginning
-  after the slice that started last. Lane 0 takes the first eligible slice in
-  this order, and lane 1 the next one after lane 0's choice. Among slices
-  whose queues are as long as lane 0's choice, that is the next one in round
-  robin after lane 0's choice.
+  after the slice that started last (lane 1's choice when both lanes start
+  in one cycle). Lane 0 takes the first eligible slice in this order, and
+  lane 1 the next one after lane 0's choice. Among slices whose queues are
+  as long as lane 0's choice, that is the next one in round robin after lane
+  0's choice. When lane 0 starts no burst, because it is busy or lacks a
+  credit, lane 1 takes the first slice in the order.
 - A slice is eligible while its burst queue is not empty and it owns no lane
   for the slot.
 - The queue lengths are those at the start of the cycle. A body whose pulse
@@ -407,11 +438,15 @@ the 2 cycles before the scheduler sees the body, while that slice owns the
 other lane, and while the lane's master has no W credit or, for a start, no
 AW credit.
 
-The testbench checks these invariants by assertion: a lane register that
-selects a slice sees that slice's ``bo_valid`` in the same cycle and no beat
-from the west, a slice sends ``bo_valid`` only in the cycles of its slots,
-each lane carries the beats of one burst in order between a first and a last
-beat, and neither W nor AW queue is written while full.
+The scheduler relies on these invariants: a lane register that selects a
+slice sees that slice's ``bo_valid`` in the same cycle and no beat from the
+west, a slice sends ``bo_valid`` only in the cycles of its slots, each lane
+carries the beats of one burst in order between a first and a last beat, and
+neither W nor AW queue is written while full. No testbench assertion checks
+them inside the top yet. The testbench sees a broken one only at the masters,
+where its fabric model pairs every W burst with its AW in order and the
+reference model checks that each burst carries the tagged sectors of one
+write, in order and with as many beats as its AWLEN gives.
 
 AXI write queues
 ~~~~~~~~~~~~~~~~
@@ -684,15 +719,15 @@ cut is just east of them, where both writer streams, both fabric lanes and
 the reads of both readers run east. The lane scheduler stands at the centre,
 beside the reader ports.
 
-.. list-table:: Wires across the spine east of the centre (from the RTL, with the planned fabric crossbar)
+.. list-table:: Wires across the spine east of the centre (from the RTL)
    :header-rows: 1
    :widths: 70 30
 
    * - group
      - wires
-   * - two writer heads (303 bits each) and their taken pulses from
+   * - two writer heads (279 bits each) and their taken pulses from
        columns 2 and 3
-     - 610
+     - 562
    * - two fabric lanes (301 bits and a valid each, no ready)
      - 604
    * - burst queue pulses and lengths of the slices in columns 2 and 3
@@ -719,12 +754,12 @@ beside the reader ports.
    * - scan chains, scan enable, test mode, reset
      - 7
    * - total
-     - 1,840
+     - 1,792
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
 36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
 tracks, so the worst cut used 71% of them, above the 60% that was planned.
-With the lane scheduler the cut holds 1,840 wires, 56% of the 3,290 tracks of
+With the lane scheduler the cut holds 1,792 wires, 54% of the 3,290 tracks of
 today's spine.
 M2 is left to the spine's own cells. The first top global route (run 06)
 left no gcell edge over capacity, with the spine as its most crowded region.
@@ -836,8 +871,8 @@ the slice rows hold no cell, so writer nets drop over the slices on M7 to the
 spine; the first global route after the tree then has no edge short (runs 13
 and 14).
 
-The slice's 881 pins (887 with the burst queue outputs of section
-`Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
+The slice's 890 pins (881 before the burst queue outputs and the slice
+number of section `Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
 corner, and each group takes a share of the edge in proportion to its pin
 count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
 10). From the local west end the groups are: configuration, the write
@@ -1110,9 +1145,10 @@ then ones. The same count gives a lane wait of 34 cycles and 32 entries for
 case A, with none to spare, and 43 cycles and 35 entries for case B. A plain
 round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
-requirement 6 is open: the write rate can fall below 100% at 32 entries. The
-testbench runs cases A and B as a test of their own, which reports the write
-rate and fails below 100%.
+requirement 6 is open: the write rate can fall below 100% at 32 entries. A
+testbench target of their own, ``make bench-mixed-cases``, runs cases A and
+B and reports the write rate, and a rate below 100% is a listed miss. No
+run of it is recorded yet.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1125,18 +1161,26 @@ every cycle, and the two lanes start both in that cycle, so the lane wait is
 0 and 16 entries cover the loop exactly (64 / 4). This holds for tiles of one
 size at a time. With mixed sizes at 50 cycles the count gives 25 entries for
 the C6 case and 26 to 29 for other sequences, so with 16 entries mixed sizes
-run below 100%. The testbench's 16-entry run with 50-cycle responses reports
-its write rate, and a rate below 100% is a listed miss. The design is built
-with 32 entries.
+run below 100%. The testbench's 16-entry run with 50-cycle responses
+(``make bench-entries-16``) reports its write rate, and a rate below 100% is
+a listed miss. The design is built with 32 entries.
 
-The testbench measures, in the ``workload`` run and for each slice, the
-entry loop (allocation to entry free, largest and mean) and the lane wait
-(from ``bo_queued`` to the first credit of that burst, largest and mean),
-together with ``write_rate_pct`` for each writer. It runs one-sector tiles
-from both writers, mixed sizes, the C6 case (both writers start 32-sector
-tiles together and then both send one-sector tiles), and the short case at
-16 entries with 50-cycle responses. A run record lists the figures per
-column.
+The testbench measures both from the ports, for each slice, largest and
+mean. Its entry loop runs from the first beat taken at the writer port to the
+write response at the master port plus the 4 cycles of the return to the
+commit queue. Its lane wait runs from the body's arrival in the slice (the
+last beat taken at the port plus the 2 or 3 cycles to the slice) to the
+first W beat at a master, so it includes the 10 fixed cycles from the
+slice's acceptance of a one-sector body to its W beat at the port. The
+``workload`` run prints both (``entry_loop_cycles``, ``lane_wait_cycles``)
+with ``write_rate_pct`` for one-sector and solid tiles, for one-sector tiles
+with lookups, and for mixed sizes. The mixed phase draws half of the tiles
+with one sector, a fifth with 32 and the rest with 2 to 31, and both writers
+send the same size sequence, so their long tiles start close together as in
+the C6 case. ``make bench-entries-16`` runs the one-sector and mixed phases
+at 16 entries with 50-cycle responses. No run of either on the RTL of the
+lane scheduler has been recorded yet, and a run record will list the figures
+per column.
 
 .. list-table:: Measured write rate of the former crossbar (``workload``, run 12's bench check)
    :header-rows: 1
@@ -1175,9 +1219,9 @@ body.
      - SRAM read, lane select and output register
      - 2
    * - top, out
-     - in-order select, answer register, sector read queue output, AXI AR
-       register
-     - 4
+     - in-order select, answer register, sector read queue head, spine
+       register, AXI AR register
+     - 5
    * - fabric
      - AR to the first R beat at the port
      - 80
@@ -1185,8 +1229,8 @@ body.
      - the further R beats of an n-sector body
      - n - 1
    * - top, back
-     - R register, read-done register, spine register
-     - 3
+     - arrival register at the port, read-done register
+     - 2
    * - slice, back
      - input register, entry free
      - 2
@@ -1289,8 +1333,14 @@ registered count lets the next lookup to that slice issue in cycle 7.
    * - order positions per slice
      - 6 x 4 bits
      - one for each outstanding lookup of that slice
+   * - sector read queue
+     - 4 x 35 bits
+     - address and length of each compressed body between the answer
+       register and the spine register. A select needs room for its own read
+       and for the one still in the answer register, so the queue never
+       overflows while the AR register stalls.
    * - read-done queue
-     - 86
+     - 87
      - see the table below
 
 Per-slice header buffers would need 6 places each, 48 in all, while at most
@@ -1313,22 +1363,26 @@ select that the place holds its header.
    * - 0
      - select of a compressed header, counted by the room flag
    * - 1
-     - answer register, push into the read-done queue
+     - answer register, push into the read-done queue and the sector read
+       queue
    * - 2
-     - sector read queue output
+     - sector read queue head
    * - 3
+     - spine register of the reader port
+   * - 4
      - AXI AR register at the port
-   * - 83
-     - the R beat of a one-sector body at the port, 80 cycles after AR
    * - 84
-     - arrival register, pop from the read-done queue
+     - the R beat of a one-sector body at the port, 80 cycles after AR
    * - 85
+     - arrival register, pop from the read-done queue
+   * - 86
      - the select that the freed place admits
 
-A place is held for 85 cycles, so one body a cycle needs 85 places. The room
+A place is held for 86 cycles, so one body a cycle needs 86 places. The room
 flag is a register that also counts the select of the cycle before, whose
-push is still to come, so the queue has 86 places (7 bits each, slice and
+push is still to come, so the queue has 87 places (7 bits each, slice and
 read list index). It used to have 128, as many as all read lists together.
+The queue also bounds a reader's reads in flight on its master to 87.
 With reads longer than 80 cycles a reader that fetches one-sector bodies
 stalls at its header select when the queue is full, and no order changes.
 
@@ -1345,8 +1399,9 @@ Resets
      - keeps
    * - ``core_rst_n``
      - ``fba_reset_sync`` on ``core_clk``, then a distribution register
-       for each top unit and each crossbar column, and the slice's own input
-       register inside each slice
+       for each top unit, each crossbar column and the lane scheduler, the
+       slice's own input register inside each slice, and two more registers
+       in front of the configuration registers
      - the core domain, every slice, the configuration registers, and the
        header store by its 256-cycle clear
      - the AXI4-Lite slave
@@ -1373,17 +1428,30 @@ The distribution registers stand beside their units. The synchronized reset
 had reached about 24,000 flops from the southwest corner in one cycle, which
 made it the top's worst path on global routes (-100.2 ps, run 09). Port
 outputs therefore fall on the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls. A port can still accept a transfer on the three
-``core_clk`` edges before that, and such a transfer is discarded, since the
-logic behind the port is cleared on the next edges. Every party of the port
-is reset together, so no party waits for it.
+``core_rst_n`` falls, and the registers behind the ports and in the slices
+take their reset on that same edge. A ready that was high before the reset
+stays high until that edge, so a port can complete a transfer on each of the
+first four edges, the fourth included. Every such transfer is discarded: the
+first three land in logic that the fourth edge clears, and the fourth meets
+logic that takes its reset on that edge. Every party of the port is reset
+with ``core_rst_n``, so no party waits for it.
+
+The configuration registers take their reset two edges later, on the sixth
+edge, behind two more registers. The AXI4-Lite slave registers its readies
+on ``lite_clk`` and can still take a transfer on the first ``lite_clk`` edge
+after the core reset reaches it. The two edges keep such a transfer out of
+registers that are in reset.
 
 The AXI4-Lite slave keeps ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` low while the core domain is in reset and until the header
 clear has ended, because the configuration registers behind it are then in
-reset. The core reset reaches the lite side through its synchronizer, so the
-readies fall from the third rising edge of ``lite_clk_out`` after
-``core_rst_n`` falls.
+reset. The core reset reaches the lite side through the synchronizer and
+the configuration's distribution register, so the readies fall on the fourth
+or fifth rising edge of ``core_clk`` after ``core_rst_n`` falls, which is
+the second or third rising edge of ``lite_clk_out`` depending on its phase,
+and always before the configuration registers' reset. A write that the slave
+has taken but not applied when the core reset reaches it is answered with
+OKAY and dropped.
 
 The fabric's AXI interconnect must be reset with ``core_rst_n``. A core reset
 cuts every burst in progress, and the interconnect must drop them together
@@ -1397,8 +1465,14 @@ reset, so gated control registers are cleared too. Data registers have no
 reset (see `Registers`_). The writer port's clock gates are enabled from the port's
 own load decision rather than from ``wr_valid``, because a gate driving 302
 registers is clocked well ahead of them and the pin's valid arrived too late
-(run 12). The slices leave reset up to four cycles apart, which no
-port shows because every ready waits for the clear to end in all slices.
+(run 12). Every slice takes the synchronized reset straight from the
+synchronizer and registers it once inside, so the slices and the top's units
+enter and leave reset on the same edge, apart from the configuration
+registers (two edges later) and the readiness logic of the clock controller
+(one edge earlier). Every ready still waits for the clear to end in all
+slices, and the readiness flop waits 4 cycles after the reset before it
+reads the slices' ``clear_done``, so a value from before the reset is never
+taken.
 
 Test
 ====
@@ -1407,10 +1481,12 @@ Full scan uses ASAP7's SDFH flops, and the chains invert because those flops
 have only QN. Each slice has four chains, and top chain k runs through the
 top's segment k and then through the four chains of ``u_slice_k``. The top's
 flops go to the segment of the nearest slice. Clock gates are
-``fba_clock_gate`` wrappers with SE on ``scan_en``, on every data register
-of the top (see `Registers`_), on the slice's 256-bit registers, in-flight
-entries and header registers, and on the configuration registers. The flow stitches the chains by location. Only the eight reset
-synchronizer flops stay off the chains.
+``fba_clock_gate`` wrappers with SE on ``scan_en``, on the top's data
+registers other than the ready-held ones and those that load in every cycle
+(see `Registers`_), on the slice's 256-bit registers, in-flight entries and
+header registers, and on the configuration registers. The flow stitches the
+chains by location. Only the eight reset synchronizer flops stay off the
+chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1421,7 +1497,8 @@ synchronizer flops stay off the chains.
      - length
    * - ``fba_slice``
      - 4
-     - 1,155 or 1,156 flops each (4,622 with the burst queue outputs)
+     - 1,156 or 1,157 flops each (4,625 with the burst queue outputs and
+       the slice number)
    * - ``fba_top``
      - 8
      - about 6,880 flops each, top segment k (about 2,250 of the planned
@@ -1463,7 +1540,8 @@ pulse nor the slice's burst credits, which carry no ordering rule. The slice
 pipeline model has no burst issue and is not affected. Neither model covers
 the lane scheduler itself: one owner for each slot, whole bursts on each
 lane, and the same AW and W order on each master. These rest on the
-assertions listed in `Lane decisions`_. A cycle model of the scheduler (two
+invariants listed in `Lane decisions`_, which no assertion checks yet. A
+cycle model of the scheduler (two
 lanes, three slices, bursts of one and two beats, and W credits that the
 fabric may hold back) would check them before the RTL, and it has not been
 written.
