@@ -47,16 +47,77 @@ power-sources-check: $(TOP)/3_pdn.odb
 	@cmp signoff/fba_top.power.toml $(BUILD)/power_sources/fba_top.power.toml \
 	  && echo "ok   signoff/fba_top.power.toml matches the bump array of $(TOP)/3_pdn.odb"
 
-# Collect the views that a chip integrator takes: GDS, LEF, Liberty by corner, netlists, SPEF and
-# constraints, with a list of their digests
+# Collect the views that a chip integrator takes: both levels' GDS, netlists, SPEF and constraints, the
+# slice's abstract and timing models, the budget sheet and the flat timing reports, with their digests
 HANDOFF := $(BUILD)/handoff
+HANDOFF_INPUTS = $(foreach suffix,gds v def spef,$(SLICE_FINAL).$(suffix) $(TOP_FINAL).$(suffix)) \
+  $(SLICE_VIEW_FILES) $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_VIEWS)/fba_slice.$(corner).sdc) \
+  $(wildcard constraints/fba_slice.*.sdc constraints/fba_top.*.sdc) doc/plan.rst
+HANDOFF_FLAT_REPORTS = $(foreach corner,$(ABSTRACT_CORNERS),$(foreach report,summary setup hold,$(FLAT)/$(corner)/$(report).rpt))
 handoff: slice-routed top-finish
+	@echo "== hand-off views in $(HANDOFF)"
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "FAIL hand-off: $$file is missing or empty"; exit 1; }; \
+	done
+	@test $$(ls constraints/fba_slice.*.sdc constraints/fba_top.*.sdc | wc -l) -eq 4 \
+	  || { echo "FAIL hand-off: constraints/ must hold the func and shift constraints of both levels"; exit 1; }
+
+	@# Flat timing must have run on the finished levels as they are now
+	@for report in $(HANDOFF_FLAT_REPORTS); do \
+	  test -s $$report || { echo "FAIL hand-off: $$report is missing; run make flat-timing first"; exit 1; }; \
+	  for level in $(FLAT_INPUTS); do \
+	    test $$report -nt $$level || { echo "FAIL hand-off: $$report is older than $$level; run make flat-timing again"; exit 1; }; \
+	  done; \
+	done
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  test "$$(tail -1 $(FLAT)/$$corner/summary.rpt)" = end \
+	    || { echo "FAIL hand-off: $(FLAT)/$$corner/summary.rpt is incomplete"; exit 1; }; \
+	done
+
+	@# Each timing model must come from constraints without a driving cell
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  if grep -n 'set_driving_cell' $(SLICE_VIEWS)/fba_slice.$$corner.sdc; then \
+	    echo "FAIL hand-off: $(SLICE_VIEWS)/fba_slice.$$corner.sdc sets a driving cell"; exit 1; \
+	  fi; \
+	done
+	@echo "ok   the timing models' constraints set no driving cell"
+
+	@# Copy the levels. One extraction with the kit's single set of RC rules serves every corner.
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/fba_slice $(HANDOFF)/fba_top
-	cp $(SLICE)/9_finish.gds $(SLICE)/9_finish.v $(SLICE)/9_finish.spef $(SLICE)/9_finish.def $(HANDOFF)/fba_slice/
-	cp $(SLICE_VIEWS)/fba_slice.lef $(SLICE_VIEWS)/fba_slice.*.lib $(HANDOFF)/fba_slice/
-	cp constraints/fba_slice.*.sdc $(HANDOFF)/fba_slice/
-	cp $(TOP)/9_finish.gds $(TOP)/9_finish.v $(TOP)/9_finish.spef $(TOP)/9_finish.def $(HANDOFF)/fba_top/
-	cp constraints/fba_top.*.sdc $(HANDOFF)/fba_top/
-	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@mkdir -p $(HANDOFF)/fba_slice/abstract $(HANDOFF)/fba_top $(addprefix $(HANDOFF)/flat/,$(ABSTRACT_CORNERS))
+	@for suffix in gds v def; do \
+	  cp $(SLICE_FINAL).$$suffix $(HANDOFF)/fba_slice/fba_slice.$$suffix; \
+	  cp $(TOP_FINAL).$$suffix $(HANDOFF)/fba_top/fba_top.$$suffix; \
+	done
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  cp $(SLICE_FINAL).spef $(HANDOFF)/fba_slice/fba_slice.$$corner.spef; \
+	  cp $(TOP_FINAL).spef $(HANDOFF)/fba_top/fba_top.$$corner.spef; \
+	  cp $(SLICE_VIEWS)/fba_slice.$$corner.lib $(SLICE_VIEWS)/fba_slice.$$corner.sdc $(HANDOFF)/fba_slice/abstract/; \
+	done
+	@cp $(SLICE_VIEWS)/fba_slice.lef $(HANDOFF)/fba_slice/abstract/
+	@cp constraints/fba_slice.*.sdc $(HANDOFF)/fba_slice/
+	@cp constraints/fba_top.*.sdc $(HANDOFF)/fba_top/
+
+	@# Write the netlist that flat timing links: the slice's module, then the top that instantiates it
+	@cat $(SLICE_FINAL).v $(TOP_FINAL).v > $(HANDOFF)/fba_top/fba_top.full.v
+	@test $$(grep -c '^module ' $(HANDOFF)/fba_top/fba_top.full.v) -eq 2 \
+	  || { echo "FAIL hand-off: fba_top.full.v holds other than the two modules fba_slice and fba_top"; exit 1; }
+
+	@# Copy the flat timing reports and write the budget sheet
+	@for report in $(HANDOFF_FLAT_REPORTS); do \
+	  cp $$report $(HANDOFF)/flat/$$(basename $$(dirname $$report))/; \
+	done
+	scripts/budget_sheet --lef $(SLICE_VIEWS)/fba_slice.lef --sdc constraints/fba_slice.func.sdc \
+	  --sdc constraints/fba_slice.shift.sdc --plan doc/plan.rst --out $(HANDOFF)/budget_sheet.rst
+
+	@# List every file with its digest and size
+	@{ echo "# grenadier-fba hand-off views, one line a file with its sha256, its size in bytes and its path"; \
+	  echo "# fba_top.gds holds the layout of each slice, merged at the top's finish. The kit has no layout of either SRAM, so both stand as empty black boxes."; \
+	  echo "# Each level's SPEF comes from one extraction with the kit's only set of RC rules. Its slow, typical and fast files are copies of that extraction."; \
+	  echo "# fba_top.full.v is the slice's netlist followed by the top's, which instantiates the slice eight times. It keeps the hierarchy, and flat timing links it."; \
+	  echo "# The SDC files beside the slice's abstract are its func constraints without set_driving_cell, from which each corner's timing model was written."; \
+	  cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | while read -r file; do \
+	    echo "$$(sha256sum $$file | cut -d' ' -f1)  $$(stat -c %s $$file)  $${file#./}"; \
+	  done; } > $(HANDOFF)/MANIFEST.new
+	@mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
 	@echo "hand-off views in $(HANDOFF):"; cat $(HANDOFF)/MANIFEST

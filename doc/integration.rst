@@ -2,31 +2,505 @@
 grenadier-fba integration
 =========================
 
-grenadier-fba is delivered as the top ``fba_top`` with eight placements of
-one hardened slice, ``fba_slice``. You integrate ``fba_top`` as a block with
-the ports and behaviour given in *grenadier-fba ports and registers*. This
-document covers what the top expects of its surroundings and the slice's own
-ports, which the top and its timing model use.
+grenadier-fba is delivered as the top ``fba_top``, a hard block of
+484.38 x 280.80 um in ASAP7 that holds eight placements of one hardened
+slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
+behaviour given in *grenadier-fba ports and registers*. This document gives
+what the block expects of its surroundings at its edges, clock, resets,
+supplies and scan chains, and then the slice's own ports, which the top and
+the slice's timing model use.
+
+The design is not signed off. The slice passes its whole sign-off, and the
+top's whole sign-off of run 35 ends open on four items, which are listed
+under `Open items`_. Every figure below names the run that gave it. Figures
+marked as estimates rest on the kit's SRAM models, which have a typical
+Liberty view only and no layout.
 
 Integrating the top
 ===================
 
-* Drive ``core_clk`` at 1.1 GHz into the southwest corner pin. It must run
-  while either reset is asserted.
-* Clock the AXI4-Lite master from ``lite_clk_out`` (rising edges only, 25%
-  duty) and reset it with ``lite_rst_n``.
-* Reset the render back-ends, the display engine and the fabric with
-  ``core_rst_n``.
-* Hold ``scan_en`` and ``test_mode`` at 0 in functional use.
-* Keep ``rdN_sec_ready`` independent of headers that have not been offered
-  yet (*grenadier-fba ports and registers*, section Reader condition).
-* After a core reset, write the surface registers before any tile is sent.
-  A configuration write that the AXI4-Lite slave holds while the core is in
-  reset gets its OKAY response but is dropped, so issue it again after the
-  reset.
+Outline and layers
+------------------
 
-The port edges, pin layers and I/O delays are in *grenadier-fba plan*,
-sections Pins and Port timing.
+The origin is the die's southwest corner. The slices stand in two rows of
+four around a 90 um spine, with a 30 um west column that holds the clock
+controller and the AXI4-Lite slave, and a 60 um east column that holds the
+AXI masters (*grenadier-fba plan*, section Die and regions). The block routes
+its signals on M1 to M7 and carries its power grid on M8 and M9, so it has
+room for no wires of yours across it.
+
+Pins
+----
+
+Every signal pin lies on the die's edge. The table gives the pins of the
+finished top of run 35, as its DEF places them. The hand-off DEF holds the
+exact shape of each pin.
+
+.. list-table:: Top pins by interface (run 35)
+   :header-rows: 1
+   :widths: 22 34 8 10 8 18
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - layer
+     - extent (um)
+   * - writers (render back-ends)
+     - ``wr0_*``, ``wr1_*``
+     - 608
+     - north
+     - M5
+     - x 128.27 to 283.50
+   * - reader requests and headers (display engine)
+     - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
+     - 104
+     - south
+     - M5
+     - x 201.90 to 251.82
+   * - reader sectors (display engine)
+     - ``rd0_sec_*``, ``rd1_sec_*``
+     - 520
+     - south
+     - M5
+     - x 425.29 to 482.32
+   * - fabric masters
+     - ``m0_axi_*``, ``m1_axi_*``
+     - 1,396
+     - east
+     - M4, M6
+     - y 2.03 to 278.80
+   * - clock, resets, AXI4-Lite and test
+     - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
+       ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 128
+     - south
+     - M5
+     - x 1.07 to 29.77
+
+The reader request and header pins are centred on the middle channel
+between slice columns 1 and 2, and the sector pins lie under the east
+column. The clock, reset and test pins sit together under the west column.
+
+.. list-table:: Clock, reset and test pins on the south edge (run 35)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pin
+     - x (um)
+     - use
+   * - ``test_mode``
+     - 16.14
+     - scan capture, 0 in functional use
+   * - ``scan_en``
+     - 17.10
+     - scan shift enable, 0 in functional use
+   * - ``lite_rst_n``
+     - 17.20
+     - AXI4-Lite slave reset
+   * - ``lite_clk_out``
+     - 17.29
+     - AXI4-Lite clock out
+   * - ``core_rst_n``
+     - 17.39
+     - core reset
+   * - ``core_clk``
+     - 17.48
+     - core clock in
+
+Port timing
+-----------
+
+The block's constraints come in two modes, func and shift, and both are part
+of the hand-off. Every core-clock port delay counts from the ``core_clk``
+edge as it arrives at the block's register nearest the mean clock arrival,
+not from the edge at the ``core_clk`` pin. The block's port registers lie
+within 10.8 ps of that mean (run 35, sign-off clocks check). The
+``cfg_*`` delays count from the edge of ``lite_clk_out`` at its pin.
+
+.. list-table:: Port delays outside the block, mode func
+   :header-rows: 1
+   :widths: 30 14 14 12 30
+
+   * - ports
+     - input, max
+     - output, max
+     - min
+     - counted from
+   * - ``wr0_*``, ``wr1_*``
+     - 450 ps
+     - 450 ps
+     - 0
+     - ``core_clk`` at the reference register
+   * - ``rd0_*``, ``rd1_*``
+     - 380 ps
+     - 380 ps
+     - 0
+     - ``core_clk`` at the reference register
+   * - ``m0_axi_*``, ``m1_axi_*``
+     - 320 ps
+     - 320 ps
+     - 0
+     - ``core_clk`` at the reference register
+   * - ``scan_in*``, ``scan_out*``
+     - 450 ps
+     - not timed
+     - 0
+     - ``core_clk`` at the reference register
+   * - ``cfg_*``
+     - 800 ps
+     - 800 ps
+     - 0
+     - ``lite_clk_out`` at its pin
+
+In mode func ``scan_en`` and ``test_mode`` are held at 0. Nothing samples
+``scan_out`` while ``scan_en`` is low, so its paths are false in mode func.
+``core_rst_n`` and ``lite_rst_n`` are asynchronous. Each must reach its
+synchronizer within one core period (909 ps from the pin, clock latency
+aside), and neither has a hold check.
+
+In mode shift ``core_clk`` runs at 5.0 ns and ``scan_en`` and ``test_mode``
+are held at 1. Every port then gets 2,000 ps outside the block, in and out,
+with a min of 0. That holds for the scan pins, the writer, reader and fabric
+ports, and the reset pins (from the reference register), and for ``cfg_*``
+(from ``lite_clk_out``).
+
+In both modes every input is driven by a ``BUFx4_ASAP7_75t_L``, every output
+drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
+setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
+top constraint files take the reference register from SDC procedures that
+the sign-off command installs. Where you time the block without them, name
+the register yourself as the delays' reference pin.
+
+The reference matters to your budget as follows. Balance your clock so that
+the registers that face these ports see the ``core_clk`` edge when the
+block's port registers do. In run 35's flat timing the mean arrival at the
+block's registers is 458.5 ps after the edge at the ``core_clk`` pin at the
+slow corner, 346.0 ps at the typical corner and 282.7 ps at the fast corner.
+Then your share of the cycle is the delay in the table. If your edge
+arrives later than the block's mean, the difference comes out of your share
+on the block's inputs and adds to it on the block's outputs. For hold, the
+block expects its inputs to change no earlier than the reference edge, and
+its outputs change no earlier than that edge either. Any hold time of your
+capture registers, and any lateness of their clock against the reference,
+must be covered by your own path.
+
+Clock entry and insertion
+-------------------------
+
+``core_clk`` enters at the south edge under the west column, 17.48 um from
+the southwest corner, where the clock controller sits. The block's own tree
+runs from that pin to every register and SRAM of the top and, through each
+slice's clock pin, inside the slices. Treat the block as one clock sink whose
+registers see the edge about the mean arrival above.
+
+.. list-table:: Core clock insertion from the ``core_clk`` pin
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - figure
+     - limit or budget
+     - measured
+     - run
+   * - insertion to the latest register or SRAM, slow corner
+     - 600 ps
+     - 526.6 ps
+     - run 35, flat timing (estimate)
+   * - insertion to the latest register or SRAM, fast corner
+     -
+     - 324.9 ps
+     - run 35, flat timing (estimate)
+   * - skew across the top and all slices
+     - 100 ps
+     - 69.5 ps (slow), 38.0 ps (fast)
+     - run 35, flat timing (estimate)
+   * - top share, from the pin to a slice clock pin
+     - 330 ps
+     - up to 314.7 ps
+     - run 12
+   * - slice share, from its clock pin to a flop or SRAM
+     - 210 ps
+     - 175.1 ps
+     - run 10
+
+The flat figures are estimates because the SRAM clock pins load the tree
+with the SRAMs' typical-only Liberty at every corner. The budget shares come
+from *grenadier-fba plan*, section Insertion and skew, and the budget sheet
+of the hand-off repeats them.
+
+The AXI4-Lite clock at the boundary
+-----------------------------------
+
+The AXI4-Lite port runs on ``lite_clk``, which the block derives from
+``core_clk`` by a clock gate that passes every second pulse. The block drives
+that clock out on ``lite_clk_out``, and you must clock your AXI4-Lite master
+from it. ``lite_clk_out`` runs at 550 MHz with a high phase of one half core
+period (25% duty), so use its rising edges only. It runs at the core rate
+while both resets are asserted and while ``scan_en`` is high, and at 550 MHz
+through a reset of either domain alone.
+
+``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
+delay counts from its edge at the pin. Any insertion of your own tree from
+that pin to your master's registers therefore comes out of your 800 ps on
+the block's inputs and adds to it on the block's outputs.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+synchronizer on ``core_clk``. ``core_clk`` must run while either reset is
+asserted, and each reset must stay low for at least 4 cycles of
+``core_clk``. A reset may be asserted in any cycle. Reset the render
+back-ends, the display engine and the fabric with ``core_rst_n``, and your
+AXI4-Lite master with ``lite_rst_n``. The fabric must drop what it holds of
+the block's requests, since the block expects every B and R response to
+answer a request issued since the last core reset.
+
+.. list-table:: Reset of each domain (*grenadier-fba ports and registers*, section Resets in mid-traffic)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - what you see
+     - what continues
+   * - ``core_rst_n`` alone
+     - the writer, reader and fabric outputs are low from the fourth rising
+       edge of ``core_clk`` after the fall. Every tile and lookup in flight,
+       every header (all become clear) and every register (surfaces
+       disabled) is lost. The ``cfg_*`` readies are low from the third rising
+       edge of ``lite_clk_out``.
+     - the AXI4-Lite slave and ``lite_clk_out`` at 550 MHz. A configuration
+       transfer that the slave holds while the core is in reset gets its OKAY
+       response, but a write is dropped and a read returns the reset value.
+   * - ``lite_rst_n`` alone
+     - the ``cfg_*`` outputs are low from the third rising edge of
+       ``lite_clk_out`` after the fall. The AXI4-Lite transfer in progress is
+       lost, and a register write takes effect only if the slave had both its
+       address and its data before the reset.
+     - every register, all writer, reader and fabric traffic, and
+       ``lite_clk_out`` at 550 MHz
+   * - both at once
+     - as for each alone
+     - ``lite_clk_out`` runs at the core rate while both are asserted
+
+After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
+The writer, reader and ``cfg_*`` readies stay low until the clear has ended
+in every slice, which took 264 cycles for a beat and a lookup and 271 for a
+``STATUS`` read in run 12's bench check. A port then takes a transfer in the
+first cycle in which its ready is high. After ``lite_rst_n`` rises, the
+``cfg_*`` readies return within 4 cycles of ``lite_clk_out``. Either reset
+may be released first, since the readies wait for the end of both.
+
+To start the block, assert both resets with ``core_clk`` running, release
+them, wait for ``STATUS`` bit 0 (the clear has ended), and then write each
+surface's base and enable. A surface write is in use at every slice 6 cycles
+of ``core_clk`` after ``cfg_bvalid`` rises. Only then send tiles or lookups.
+After a core reset alone, write the surface registers again, and issue again
+any configuration write that was in progress during the reset.
+
+Power
+-----
+
+The block is fed from a bump array on M9 (*grenadier-fba plan*, section Power
+and IR drop). Its M9 straps run north to south and its M8 straps east to
+west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. Each supply has
+138 bumps on every second M9 strap of its net, 21.6 um apart across and in
+rows 43.2 um apart, and the VSS rows lie 21.6 um from the VDD rows. Connect
+each supply at every bump. The IR-drop analysis feeds each bump as eleven
+points 1.6 um apart along the strap under it, and the sign-off configuration
+holds their coordinates (``signoff/fba_top.power.toml``). The DEF also names
+supply pins on M8 at the west and east edges, but the grid has been analysed
+only as fed from the bumps.
+
+The static IR-drop limit of 3% per rail is counted from the bumps and shared
+between the levels, since their drops add. Any drop ahead of the bumps is
+yours.
+
+.. list-table:: Static IR drop and power (estimates)
+   :header-rows: 1
+   :widths: 36 16 28 20
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - slice, from its M6 supply pins
+     - 1% (7 mV at 0.7 V)
+     - 0.46% (VSS)
+     - run 35, slice sign-off
+   * - top grid, from the bumps to the slice pins and the top's rows
+     - 2% (14 mV)
+     - 1.49% (VDD), 1.55% (VSS)
+     - run 35, top sign-off
+   * - both levels together
+     - 3%
+     - 2.01% at most (VSS, sum of the two)
+     - run 35
+   * - power at the typical corner with the bench's activity
+     - none
+     - 503.4 mW, of which 455.2 mW in the eight slices
+     - run 35, top sign-off
+
+Every figure in this table takes each SRAM at the specification's 5 mW and
+rests on the SRAMs' typical-only Liberty, so it is an estimate. At 0.7 V the
+block draws about 720 mA.
+
+Scan
+----
+
+The block has full scan in eight chains, with clock gating held open in
+shift. Top chain k runs from ``scan_in[k]`` through the top's segment k and
+then through the four chains of ``u_slice_k`` to ``scan_out[k]``. Each chain
+holds 7,803 or 7,804 flops (run 35, flat scan shift simulation). The flops
+have an inverted output only, so a chain inverts its data along the way.
+Build your patterns from the hand-off netlist. The eight reset synchronizer
+flops are the only flops off the chains.
+
+.. list-table:: Scan hookup
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pin
+     - use
+   * - ``scan_en``
+     - 1 to shift, 0 to capture and in functional use. While it is high,
+       every clock gate is open and ``lite_clk_out`` runs at the core rate.
+   * - ``test_mode``
+     - 1 through the whole scan test, 0 in functional use. It routes both
+       resets from their pins past the synchronizers, so that the tester
+       drives them.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain k in and out, on the south edge under the west column
+
+Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
+simulation passes through every chain at 5.0 ns on the slice and on the flat
+top (run 35). Only the func and shift modes are timed. A capture cycle with
+``test_mode`` at 1 has no constraint mode of its own.
+
+Figures and open items
+======================
+
+Flat timing reads the finished top with each slice's netlist and parasitics,
+at each corner with that corner's Liberty alone.
+
+.. list-table:: Flat timing of the top with every slice (run 35)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - limit
+     - measured (estimate)
+   * - setup, slow corner
+     - 0
+     - WNS +33.8 ps, TNS 0
+   * - hold, slow corner
+     - 0
+     - +21.3 ps
+   * - hold, fast corner
+     - 0
+     - +5.5 ps
+   * - SLVT share of the cells
+     - 32%
+     - top 2.2%, slice 0.7%, flat 1.4%
+
+The timing figures are estimates because every SRAM path takes the SRAMs'
+typical-only Liberty at every corner.
+
+Open items
+----------
+
+The top's whole sign-off of run 35 ends open on the items of the pending
+list (``signoff/pending``). Each stands with its figure.
+
+.. list-table:: Open items (run 35)
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - item
+     - figure
+     - cause and state
+   * - size of the top
+     - 83,250 cells against 51,000
+     - 25,508 flops, nearly each with a synchronous reset and an enable
+       multiplexer, mostly in the fabric crossbar's burst buffers and lane
+       registers and in the reader ports' buffers
+   * - write rate with mixed tile sizes
+     - 96% against 100%
+     - a column stage streams one long burst at a time. One-sector and solid
+       tiles keep 100%.
+   * - routing markers at slice pins
+     - 18 M5 end-of-line markers (the router counts 4)
+     - 14 at the clock pins of seven slices and 4 at ``conf_base[39]`` of the
+       north slices. Trial run 36 routes the slice's clock input without the
+       tree's non-default rule, and its routing check finds none. That trial
+       has had no whole sign-off.
+   * - rule check markers on the SRAM black boxes
+     - 1,740 M4.W.3 markers
+     - the top's rule check reads each slice's GDS without the SRAM black
+       boxes' LEF pins. Every marker lies on a black box, and the slice's own
+       rule check passes.
+
+The GDS holds both SRAMs as empty black boxes under their LEF names, because
+the kit has no layout for them. The hand-off has no LEF abstract and no
+Liberty model of ``fba_top`` itself, since the flow writes those views for
+the slice only.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views under ``build/handoff`` from the
+finished build of both levels, after ``make flat-timing``. It fails on any missing input, on flat timing
+reports older than the netlists and parasitics that they read, and on a
+timing model's constraints that set a driving cell. ``MANIFEST`` lists every
+file with its sha256 and size.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``fba_top/fba_top.gds``
+     - the assembled top with every slice's layout merged in
+   * - ``fba_top/fba_top.v``
+     - the top's netlist, with each slice as an instance of ``fba_slice``
+   * - ``fba_top/fba_top.full.v``
+     - the slice's netlist followed by the top's, which flat timing links
+   * - ``fba_top/fba_top.def``
+     - the finished top, with every pin's shape
+   * - ``fba_top/fba_top.{slow,typical,fast}.spef``
+     - the top's parasitics
+   * - ``fba_top/fba_top.{func,shift}.sdc``
+     - the top's constraints of each mode
+   * - ``fba_slice/fba_slice.{gds,v,def}``
+     - the finished slice
+   * - ``fba_slice/fba_slice.{slow,typical,fast}.spef``
+     - the slice's parasitics, read under each slice instance
+   * - ``fba_slice/fba_slice.{func,shift}.sdc``
+     - the slice's constraints of each mode
+   * - ``fba_slice/abstract/fba_slice.lef``
+     - the slice's LEF abstract
+   * - ``fba_slice/abstract/fba_slice.{slow,typical,fast}.lib``
+     - the slice's timing model at each corner, each written apart from the
+       others with that corner's Liberty alone
+   * - ``fba_slice/abstract/fba_slice.{slow,typical,fast}.sdc``
+     - the func constraints without ``set_driving_cell``, from which each
+       model was written
+   * - ``budget_sheet.rst``
+     - the slice's pin order and sides, its port budgets by mode and the
+       clock insertion budget, generated from the slice's LEF, its
+       constraints and *grenadier-fba plan*
+   * - ``flat/{slow,typical,fast}/{summary,setup,hold}.rpt``
+     - the flat timing summary and the worst setup and hold paths of each
+       path group
+
+Each level's parasitics come from one extraction with the kit's only set of
+RC rules, so the slow, typical and fast SPEF files of a level are copies of
+it. The slice's LEF obstruction on M3 to M6 ends below its pins, and the flow
+fails if it covers a signal pin on its own layer. The slice's timing model
+carries its internal clock latency as the ``max_clock_tree_path`` arc, which
+the top's tree balances against.
 
 Slice partition
 ===============
@@ -37,7 +511,8 @@ the top decodes, so every slice is the same netlist. Its parameters are
 instantiates it with no override. Every port is registered inside the slice,
 beside its pin, and every port has the budget given in *grenadier-fba plan*,
 section Slice port budgets. All pins are on the slice's spine edge, in the
-order given in *grenadier-fba plan*, section Pins.
+order given in *grenadier-fba plan*, section Pins. The budget sheet of the
+hand-off lists every pin in that order with its layer and position.
 
 .. list-table:: fba_slice ports (r is the reader, m the master, s the surface)
    :header-rows: 1
@@ -228,16 +703,3 @@ credit loop is 5 cycles from the column stage's credit flop to the beat at
 ``bo_valid``. The column stage grants its two slices a whole burst at a time
 and inserts a burst into a fabric lane only when it is whole in its buffer or
 fully credited (*grenadier-fba plan*, section Fabric crossbar).
-
-Hand-off views
-==============
-
-The slice is handed to the top as its LEF abstract, its Liberty timing model
-and its GDS, and the top as its GDS, netlist, LEF, Liberty, SPEF and SDC. The
-slice's timing model carries its internal clock latency, which the top's
-clock tree balances against (the ``max_clock_tree_path`` arc). The flow
-writes the slice's LEF and its slow, typical and fast Liberty from the
-routed slice, together with its GDS and SPEF (run 10). The LEF's
-obstruction on M3 to M6 ends below the pins, and the flow fails if it
-covers a signal pin on its own layer (run 12). The top's own hand-off views
-do not exist yet, because the top is not routed.
