@@ -45,3 +45,14 @@ write_spef $build/9_finish.spef
 read_spef $build/9_finish.spef
 read_constraints
 report_corner_timing 9_finish
+
+# Record the register that the core clock's port budgets count from at this level, for flat timing
+set reference [at_mean_arrival core_clk]
+set reference_index [lsearch -exact $reference -reference_pin]
+if {$reference_index < 0} {
+  flow_fail "the core clock's port budgets count from no register: $reference"
+}
+set reference_file [open $build/reports/9_finish.port_reference.txt w]
+puts $reference_file [get_full_name [lindex $reference [expr {$reference_index + 1}]]]
+close $reference_file
+puts "finish: port budgets count from [get_full_name [lindex $reference [expr {$reference_index + 1}]]]"

@@ -1,7 +1,8 @@
 # Flat timing and the top's own layout checks
 
 FLAT := $(BUILD)/flat
-FLAT_INPUTS := $(TOP)/9_finish.v $(TOP)/9_finish.spef $(SLICE)/9_finish.v $(SLICE)/9_finish.spef
+FLAT_INPUTS := $(TOP)/9_finish.v $(TOP)/9_finish.spef $(TOP)/reports/9_finish.port_reference.txt \
+  $(SLICE)/9_finish.v $(SLICE)/9_finish.spef
 FLAT_CHECK := scripts/check_flat_timing
 
 # Time the finished top with each slice's netlist and parasitics, one corner a session with that
@@ -14,6 +15,7 @@ define flat_run
 	FLAT_MACRO_LIBS="$(FLOW_MACRO_LIBS)" FLAT_MACROS="$(FLOW_MACROS)" \
 	FLAT_TOP_NETLIST=$(TOP)/9_finish.v FLAT_TOP_SPEF=$(TOP)/9_finish.spef \
 	FLAT_SLICE_NETLIST=$(SLICE)/9_finish.v FLAT_SLICE_SPEF=$(SLICE)/9_finish.spef FLAT_SDC=$(TOP_SDC) \
+	FLAT_PORT_REFERENCE=$(TOP)/reports/9_finish.port_reference.txt \
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(2)/session.log flow/flat_timing.tcl > $(2)/session.out 2>&1 \
 	  || { tail -20 $(2)/session.out; exit 1; }
 	@grep -E '^flat $(1) (setup|hold|unconstrained|unmatched|clock_late|session|peak)' $(2)/session.out

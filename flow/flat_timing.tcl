@@ -93,11 +93,36 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
+# Count the port budgets from the register that the top's own timing counts them from. Read flat,
+# the constraints would take the register nearest the mean arrival of every register on the die,
+# slices included, whose mean lies about 20 ps before the top's: run 34 met hold at the top and
+# missed it flat by 2.3 ps at a writer input, from wr0_color[3] to u_writer_port_0.main_beat[4].
+set reference_file [open $::env(FLAT_PORT_REFERENCE)]
+set reference_pin [string trim [read $reference_file]]
+close $reference_file
+if {[llength [get_pins -quiet $reference_pin]] != 1} {
+  flow_fail "flat timing: the top's port reference $reference_pin is not one pin of the flat design"
+}
+set source [open $::env(FLAT_SDC)]
+set text [read $source]
+close $source
+set call {[at_mean_arrival core_clk]}
+set replaced [regexp -all -- {\[at_mean_arrival core_clk\]} $text]
+set text [string map [list $call "\[list -clock core_clk -reference_pin \[get_pins {$reference_pin}\]\]"] $text]
+if {$replaced != 1} {
+  flow_fail "flat timing: $replaced calls of at_mean_arrival core_clk in $::env(FLAT_SDC), where one was expected"
+}
+set flat_sdc $out/constraints.sdc
+set sink [open $flat_sdc w]
+puts -nonewline $sink $text
+close $sink
+puts "flat $corner: port budgets count from the top's register $reference_pin"
+
 # Read the functional constraints and note each query that matches nothing flat. The tree is built,
-# so the port reference of the constraints takes the registers' propagated arrivals.
+# so the clock arrivals are the propagated ones.
 set ::clock_tree_built 1
 strict_queries on
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
 strict_queries off
 set_propagated_clock [all_clocks]
 set report [open $out/constraints.rpt w]

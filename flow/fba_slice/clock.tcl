@@ -121,3 +121,30 @@ proc clock_attach_macros {held buffer_cell} {
       [join $pin_names {, }] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }
+
+# Take the tree's non-default rule off the nets of the clock input ports. The builder puts its wide
+# rule on core_clk from the input pin on, so the slice's M5 wire widened 0.168 um inside the pin and
+# the top's routing check of run 35 found two M5 end-of-line keep-out markers at that step in seven
+# of the eight slices. The input net is a few microns of wire to the root buffer.
+proc clock_after_tree {} {
+  set block [ord::get_db_block]
+  set cleared {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} {
+        continue
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+      }
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+  }
+  puts "clock: non-default rule cleared on [llength $cleared] clock input nets: $cleared"
+  if {[llength $cleared] == 0} {
+    flow_fail "no clock input net carries the tree's non-default rule; check the tree's rules"
+  }
+}

@@ -148,14 +148,13 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
 }
 
 # Repair setup where it falls below a margin of 5 ps at a corner on extracted wires, which the
-# sign-off's own extraction may take, and hold below 15 ps, then place and route the repair cells
+# sign-off's own extraction may take, and hold below 5 ps, then place and route the repair cells
 # alone. Run 21 ended its route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the
-# fast one, and run 27 at +0.8 ps of hold at the fast one. The hold margin is wider since flat timing
-# counts the port delays from the register nearest the mean arrival of the whole die, a slice's
-# register 20 ps earlier than the top's: trial run 34 met hold at the top with +10.0 ps (fast) and
-# missed it flat by 2.3 ps, from wr0_color[3] to u_writer_port_0.main_beat[4].
+# fast one, and run 27 at +0.8 ps of hold at the fast one. Run 35 repaired hold to 15 ps, because
+# flat timing then counted the port budgets from a slice's register 20 ps earlier than the top's, and
+# added 9,271 hold buffers, mostly on scan paths; flat timing now counts from the top's own register.
 set eco_setup_margin 5
-set eco_hold_margin 15
+set eco_hold_margin 5
 set missed 0
 foreach corner {slow fast} {
   if {[sta::worst_slack -min -corner $corner] < $eco_hold_margin
