@@ -1,19 +1,21 @@
 name,figure,value
+fba_slice,bench_entry_loop_cycles,173
+fba_slice,bench_lane_wait_cycles,67
 fba_slice,bench_lookup_latency_cycles,9
 fba_slice,bench_lookup_rate_pct,100
-fba_slice,bench_write_rate_pct,96
-fba_slice,cell_area_um2,3414.87
+fba_slice,bench_write_rate_pct,100
+fba_slice,cell_area_um2,3389.91
 fba_slice,core_area_um2,8078.87
 fba_slice,die_area_um2,8078.87
 fba_slice,excepted_endpoints,0
 fba_slice,exceptions,2
-fba_slice,hold_slack_ns,0.008849
+fba_slice,hold_slack_ns,0.00807
 fba_slice,period_ns,0.909
-fba_slice,power_mw,56.9011
-fba_slice,setup_slack_ns,0.06916
-fba_slice,synth_cells,14760
-fba_slice,timed_endpoints,20342
-fba_slice,wire_length_um,140508
+fba_slice,power_mw,57.5193
+fba_slice,setup_slack_ns,0.058519
+fba_slice,synth_cells,14706
+fba_slice,timed_endpoints,20390
+fba_slice,wire_length_um,138728
 fba_top,bench_lookup_latency_cycles,9
 fba_top,bench_lookup_rate_pct,100
 fba_top,bench_write_rate_pct,96
