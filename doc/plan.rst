@@ -514,123 +514,95 @@ each master in a cycle.
 Size
 ----
 
-.. list-table:: Cell counts by level
+.. list-table:: Synthesized cells by level (run 38)
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 22 18 18 42
 
    * - level
-     - plan
+     - requirements' estimate
+     - synthesized
      - basis
    * - ``fba_slice``
-     - 14,780
-     - 14,760 standard cells and 5 macros at ``INFLIGHT_ENTRIES`` 32 with its
-       function complete (run 10), and about 20 cells for the burst queue
-       outputs. This replaces the estimate of 24,000.
+     - about 24,000
+     - 14,706
+     - standard cells at ``INFLIGHT_ENTRIES`` 32 with its function
+       complete, 4,625 flops, and 5 SRAM macros besides (14,711 cells)
    * - ``fba_top`` without the slices
-     - 48,740
-     - the estimate below. The current top synthesizes to 83,858 cells
-       (run 35's sign-off), with 25,508 flops (run 12).
+     - about 17,000
+     - 49,450
+     - standard cells of the flow's flat synthesis, 17,889 flops,
+       8,657 um\ :sup:`2`, and the 8 slice instances besides
 
-The slice is 38% under the requirements' estimate because its tables and
-buffers hold few flops (about 1,700 in the in-flight entries, 1,024 of
-ingress FIFO data and 256 of burst output), and the sector data lives in
-the macros. Its plan figure is the synthesized count and has no margin added.
+These are the sizes of the design, with no margin added. The slice is 39%
+under the requirements' estimate because its tables and buffers hold few
+flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
+256 of burst output), and the sector data lives in the macros. The top is
+2.9 times the requirements' estimate and 45% over the planned 34,000 of the
+sign-off limits. The size check allows 1.5 times the planned figure (51,000)
+and counts the synthesized netlist without buffers and ties, which leaves
+49,098 cells of run 38's netlist (352 buffers and ties), 4% under the
+allowance. The size check itself has not run on this netlist yet.
 
-The current top has 16,361 AO32 cells in run 35's netlist, a synchronous
-reset and a hold multiplexer in front of nearly every flop, and 17,827 inverters behind the
-QN-only scan flops, which keep every register at its written polarity. Per
-flop it has 3.29 cells: the flop, 0.64 AO32, 0.70 inverter and 0.95 other
-cells. The estimate below keeps that ratio for control flops and drops the
-AO32 from data flops, which load through a clock gate, so a data flop counts
-2.65 cells. Where a register also has an input multiplexer, the AO32 may
-carry that multiplexer rather than the hold, and the saving there is
-smaller. The inverters stay, because this revision keeps the written
-polarity. Cells per unit before are the unit's share of 83,858 in proportion
-to its flops, since only the whole top has been synthesized. No figure after
-the change comes from a synthesis.
+The top holds 2.76 cells per flop, where the former top held 3.29. Its data
+registers load through 670 clock gates rather than through a hold
+multiplexer, so the netlist has 5,621 AO32 cells where the former top had
+16,361. The 8,435 inverters stay, because every register keeps its written
+polarity behind the QN-only flops.
 
-.. list-table:: Top cells per unit (estimates from flop counts)
+The table below gives the cells per unit before and after the revision. It
+comes from a synthesis with every unit kept as its own module, so that each
+unit is counted alone, and its totals lie a little above the flat synthesis
+of the flow (84,657 against 83,858 for the former top, and 50,569 against
+run 38's 49,450). The former top is the RTL of run 35.
+
+.. list-table:: Top cells per unit, units kept as modules
    :header-rows: 1
-   :widths: 20 11 11 11 11 36
+   :widths: 52 24 24
 
    * - unit
-     - flops before
-     - cells before
-     - flops after
-     - cells after
-     - after, counted from
-   * - fabric crossbar
-     - 11,864
-     - 39,000
-     - 3,290
-     - 8,850
-     - lane registers 1,806, burst queues 1,280, scheduler and delays 205
-   * - AXI write, each
-     - 651
-     - 2,140
-     - 2,750
-     - 7,320
-     - W 9 x 257, AW 9 x 43, B and credits 50
-   * - reader port, each
-     - 3,403
-     - 11,190
-     - 2,105
-     - 5,680
-     - order and answers 16 x 55, positions 8 x 6 x 4, read-done 86 x 7,
-       AR queue 140, port registers 130, control 160
+     - former top
+     - revised top
+   * - configuration (``fba_config``)
+     - 4,048
+     - 2,422
+   * - writer ports (2)
+     - 1,901 + 1,901
+     - 1,503 + 1,504
    * - write crossbar
-     - 1,256
-     - 4,130
-     - 1,256
-     - 3,360
-     - unchanged, data without reset
-   * - writer port, each
-     - 624
-     - 2,050
-     - 624
-     - 1,670
-     - port register and spare
-   * - AXI read, each
-     - 594
-     - 1,950
-     - 335
-     - 890
-     - AR register and spare, R register
-   * - read return, each
-     - 519
-     - 1,710
-     - 520
-     - 1,380
-     - sector register and spare
-   * - configuration
-     - 783
-     - 2,570
-     - 783
-     - 2,580
-     - control, unchanged
-   * - clock controller
-     - 16
-     - 50
-     - 16
-     - 50
-     - unchanged
+     - 5,189
+     - 4,791
+   * - fabric crossbar (lane scheduler and lane stages)
+     - 36,243
+     - 10,618
+   * - AXI write (2), with the W and AW queues of 8
+     - 1,980 + 1,976
+     - 5,369 + 5,367
+   * - AXI read (2)
+     - 1,818 + 1,819
+     - 268 + 268
+   * - reader ports (2)
+     - 11,983 + 12,393
+     - 7,726 + 7,794
+   * - read returns (2)
+     - 1,580 + 1,581
+     - 1,338 + 1,340
+   * - clock controller, reset synchronizers and distribution registers,
+       scan gates, top glue
+     - about 220
+     - about 235
    * - top
-     - 25,508
-     - 83,858
-     - 18,020
-     - 48,740
-     -
+     - 84,657
+     - 50,569
+   * - flops
+     - 25,504
+     - 17,885
 
-The top's estimate of 48,740 cells is under the size check's 51,000 (1.5
-times the plan figure of 34,000 in the sign-off limits), by 4%, and 43% over
-the plan figure itself. The estimate is coarse, and the first synthesis of
-the new RTL replaces it. The largest new items are the W queues (2 x 2,313
-flops), which the credit loop fixes (see `AXI write queues`_), and the burst
-queues (1,280 flops). A register that only a multiplexer reads could be
-written in its flop's polarity to save its inverter, but this revision does
-not do that.
+The fabric crossbar shrinks most, because a burst now waits in its slice's
+sector buffer and the column stages hold only the lane registers. The AXI
+write units grow by the W and AW queues that the credit loop fixes (see `AXI
+write queues`_).
 
-.. list-table:: Design total against the requirements' 209,000 cells
+.. list-table:: Design total against the requirements' 209,000 cells (run 38)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -638,28 +610,32 @@ not do that.
      - eight slices
      - top
      - design
-   * - synthesized standard cells, plan
-     - 118,240
-     - 48,740
-     - 166,980
-   * - placed cells, today (run 35)
-     - 177,400
-     - 142,995
-     - 320,395
-   * - placed cells, plan
-     - 177,400
-     - about 107,900
-     - about 285,300
+   * - synthesized standard cells
+     - 8 x 14,706 = 117,648
+     - 49,450
+     - 167,098
+   * - placed standard cells after routing
+     - 8 x 21,649 = 173,192
+     - 101,627
+     - 274,819
+   * - of which hold buffers, as inserted
+     - 8 x 4,747 = 37,976
+     - 29,973
+     - 67,949
 
-The synthesized counts hold the logic alone, and the 40 macros come on top.
-The placed counts are the sign-off's figures of run 35, which hold every
-placed instance except fill cells: the logic, the buffers and repeaters, the
-clock tree, hold cells and taps. A slice adds 7,415 cells in layout (22,175
-placed for 14,760 synthesized), and the top added 59,137 (142,995 placed for
-83,858 synthesized). The planned placed top assumes the same 59,137, since
-they follow the spine's wires and the die rather than the logic. By the
-synthesized count the design is 20% under the requirements' 209,000, and by
-the placed count 37% over it.
+The synthesized counts hold the logic alone. The 40 SRAM macros and the 8
+slice instances come on top of them. The placed counts are those of the
+flat timing run on the routed top and slice, and hold every standard cell
+after routing (the logic, buffers and repeaters, the clock tree and hold
+buffers) but no tap, end cap, filler or macro. A slice adds 6,943 cells in
+layout (21,649 placed for 14,706 synthesized), and the top adds 52,177
+(101,627 for 49,450). Hold buffers make up most of the top's share: 18,135
+inserted at the clock tree stage and 8,066 at the route stage, both with a
+hold margin of 10 ps, and 3,772 in the route's ECO with a margin of 5 ps.
+The slice inserts 4,335 at its clock tree stage and 412 at its route stage.
+Hold buffers are thus about a quarter of the placed design. By the synthesized
+count the design is 20% under the requirements' 209,000 cells, and by the
+placed count 31% over it.
 
 Floorplan
 =========
