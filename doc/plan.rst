@@ -733,26 +733,31 @@ beside the reader ports.
      - 1,792
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
-36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
-tracks, so the worst cut used 71% of them, above the 60% that was planned.
-With the lane scheduler the cut holds 1,792 wires, 54% of the 3,290 tracks of
-today's spine.
-M2 is left to the spine's own cells. The first top global route (run 06)
-left no gcell edge over capacity, with the spine as its most crowded region.
-The netlist holds 2.5 times the top's planned cells, nearly all in the spine,
-and on the 70 um spine the detailed route kept 48 markers (run 14) or did
-not converge (runs 17 and 20), with 130 to 140% of the routable tracks asked
-near the crossbar stages. The spine is now 90.18 um (3,290 tracks on M4 and
-M6), and the global route of the finished top asks for no more than the
-detailed route can fill (runs 21 to 27).
+36.5 tracks per um together, and M2 is left to the spine's own cells. The
+spine is 70.2 um, which gives 2,560 tracks, so the worst cut uses 70% of
+them.
+
+The spine had this width in the first top layouts, whose global route (run
+06) left no gcell edge over capacity. The former top then held 2.5 times its
+planned cells, nearly all in the spine, and the detailed route kept 48
+markers (run 14) or did not converge (runs 17 and 20). The spine was widened
+to 90.18 um for runs 21 to 35. The revised top holds 49,450 cells, so the
+spine is back at the width that its track count gives. The global route of
+run 38's route stage converged with no overflow on any layer. Its tightest
+gcell, in the spine above column 1, asks for 118% of what the detailed route
+fills with ease, 4.3% of the die lies above 100%, and the detailed route
+ends with no marker. The flow's separate global route stage, on a placement
+of the same floorplan before run 38's final rebuild, read 119% and 3.8%.
 
 Die and regions
 ---------------
 
 The flow builds the die from the slice outline: a 30 um west column, four
-slice columns with 12 um gaps, a 60 um east column, two slice rows with a
-90 um spine between them, and 5 um margins. The coordinates below are
-those of run 27's floorplan.
+slice columns with 12 um gaps, a 95.4 um east column, two slice rows with a
+70.2 um spine between them, and margins of about 5 um at the north and south
+edges. The east column takes the width that is left in a die of about 2:1
+within the die-area goal of at most 136,100 um\ :sup:`2`, and holds the AXI
+write queues. The coordinates below are those of run 38's floorplan.
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -762,7 +767,8 @@ those of run 27's floorplan.
      - extent
      - contents
    * - die
-     - 484.38 x 280.80 (8,970 sites by 1,040 rows), 1.73:1
+     - 519.37 x 260.82 (9,618 sites by 966 rows), 1.99:1,
+       135,462 um\ :sup:`2`
      -
    * - west column
      - x 0 to 29.81, full height
@@ -772,25 +778,26 @@ those of run 27's floorplan.
      - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 95.58 to 185.76, x 29.81 to 423.95
+     - y 95.58 to 165.78, x 29.81 to 423.95
      - port registers, write crossbar stages, lane scheduler and lane
        registers, reader ports, configuration stages, clock H-tree
    * - north row
-     - y 185.76 to 275.94
+     - y 165.78 to 255.96
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
      - three, 11.934 wide, between the slice columns
      - wires only, no cells (limit 12 um)
    * - east column
-     - x 423.95 to 484.38, full height
+     - x 423.95 to 519.37, full height
      - AXI channel registers, W and AW queues, read return registers
 
 Slice column c starts at x = 29.808 + 101.52 c (29.808, 131.328, 232.848
 and 334.368). The column origins and pitch are snapped down to 0.432 um, the
 common pitch of the sites and the M3 and M5 tracks, so that the slice pins
-lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in column k % 4, in the north row for k < 4
-and in the south row otherwise, so ``u_slice_0`` is the west-most slice of
-the north row and the farthest from the fabric pins. The MX orientation of
+lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in
+column k % 4, in the north row for k < 4 and in the south row otherwise, so
+``u_slice_0`` is the west-most slice of the north row and the farthest from
+the fabric pins. The MX orientation of
 the north row turns its spine edge south, so every slice faces the spine.
 The floorplan removes the rows and taps in the gaps and blocks them, so that
 no cell is placed there.
@@ -798,7 +805,7 @@ no cell is placed there.
 Pins
 ----
 
-.. list-table:: Top pins by edge
+.. list-table:: Top pins by edge (placement of run 38)
    :header-rows: 1
    :widths: 12 30 10 14 34
 
@@ -811,46 +818,48 @@ Pins
      - ``wr0_*``, ``wr1_*``
      - 608
      - M5
-     - x 128.27 to 283.50 um, over columns 1 and 2 and above the writer
-       port registers at the spine centre (run 35)
+     - x 154.57 to 256.14 um, over columns 1 and 2 and above the writer
+       port registers at the spine centre
    * - south
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
-     - M5, M7
-     - 50 um centred on the middle channel, which carries them to the spine
+     - M5
+     - x 201.90 to 251.82 um, about 50 um centred on the middle channel,
+       which carries them to the spine
    * - south
      - ``rd0_sec_*``, ``rd1_sec_*``
      - 520
-     - M5, M7
-     - under the east column
+     - M5
+     - x 461.10 to 517.36 um, under the east column
    * - east
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
      - M4, M6
-     - the full height of the edge
+     - y 2.03 to 258.73 um, the full height of the edge
    * - south
      - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
        ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - 128
-     - M5, M7
-     - under the west column, at the southwest corner
+     - M5
+     - x 1.07 to 29.77 um, under the west column at the southwest corner
 
-Each top pin is kept 0.15 um plus half a pin width clear of every supply
-strap pair that reaches its edge (M5 and M7 on the north and south edges, M6
+The flow places the writer pins within x 74.60 to 379.16 um, between the
+middles of columns 0 and 3, and the pin placer gathers them over columns 1
+and 2. Each top pin is kept 0.15 um plus half a pin width clear of every
+supply strap pair that reaches its edge (M5 on the north and south edges, M6
 on the east edge), and the grid stage fails if any pin is closer. These
 exclusions took about 29% of the north edge while the pins stood on M5 and
 M7 (run 12, 244 gcell edges short in the north edge strip). The north and
-south pins are now on M5 alone, the writer pins span x 128.27 to 283.50 um
-of the north edge (run 35's DEF), and the edge strips between the die edge and
-the slice rows hold no cell, so writer nets drop over the slices on M7 to the
-spine; the first global route after the tree then has no edge short (runs 13
-and 14).
+south pins are therefore on M5 alone, and the edge strips between the die
+edge and the slice rows hold no cell, so writer nets drop over the slices on
+M7 to the spine. The first global route after the tree then had no edge
+short (runs 13 and 14).
 
 The slice's 890 pins (881 before the burst queue outputs and the slice
-number of section `Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
-corner, and each group takes a share of the edge in proportion to its pin
-count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
+number of section `Slice port change`_) sit on its spine edge on M3 and M5,
+2 um clear of each corner, and each group takes a share of the edge in
+proportion to its pin count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
 10). From the local west end the groups are: configuration, the write
 beat with its credit and taken pulses, clock, reset and test, the burst
 output with its credit, burst queue pulse and length and the B responses, lookups with header answers and
