@@ -16,15 +16,16 @@ clocking. What you see at the ports and registers is specified in
 *grenadier-fba integration*.
 
 Figures marked as estimates are derived here, and figures from a run name
-the run in *Runs*. The slice has been routed and signed off (runs 08, 10
-and 15, and its whole sign-off again on the flow of run 27). The top is
-routed and finished on the slice's views (run 27) and has had its whole
-sign-off, whose open items are listed in the layout results below.
-These runs were made on the former top, before the top architecture
-described here (data registers without reset, credits, the lane scheduler
-and the reader queues). No run of the revised RTL is recorded yet: its bench
-check, synthesis, layout and sign-off are still to come, and the sections on
-size and layout keep the former figures until then.
+the run in *Runs*. Runs up to 35 were made on the former top, before the top
+architecture described here (data registers without reset, credits, the lane
+scheduler and the reader queues). On it the slice passed its whole sign-off
+(runs 15, 27 and 35), and the top ended its whole sign-off with open items.
+The revised RTL has passed the sign-off command's bench, coverage and
+mutation checks, and run 38 is its first layout: both levels synthesized,
+placed, routed and finished, with flat timing across the top and all eight
+slices. The whole sign-off of both levels on the revised RTL is still to
+come, so the power and IR-drop figures in this plan are still the former
+top's.
 
 Structure
 =========
@@ -902,9 +903,9 @@ The tree is built from the corner pin, with each slice's clock pin near the
 middle of its spine edge. The slices stay on the tree as sinks, and the tree
 builder balances the top's registers against the slice's internal latency
 (the ``max_clock_tree_path`` arc of its timing view). The longest route, to
-``u_slice_3``, is about 530 um.
+``u_slice_3``, is about 545 um.
 
-.. list-table:: Insertion at the slow corner
+.. list-table:: Insertion at the slow corner (run 38)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -913,23 +914,29 @@ builder balances the top's registers against the slice's internal latency
      - built
    * - top, from the port to a slice clock pin
      - 330
-     - up to 314.7 (run 12)
+     - 280.1 to 295.6
    * - slice, from its clock pin to a flop or SRAM
      - 210
-     - 175.1 (run 10)
-   * - total
+     - 145.4 to 199.8
+   * - total to a slice flop or SRAM, flat
      - 540
-     -
-   * - top registers, from the port
+     - 448.6 to 507.0
+   * - top registers, from the port, flat
      - 600
-     - 506 to 524 (run 12)
+     - 478.9 to 513.2
 
-Skew across the top and all slices must be at most 100 ps. Run 12 estimates
-the flat skew at 79.8 ps (SS) and 48.8 ps (FF) from the slice's timing view,
-on placement wires after the tree. Flat timing has not been run. Inside the
-slice the skew is 26.2 ps and the clock slew 36 ps (run 10). ``lite_clk_out`` is balanced as a sink of the
-same tree, which keeps its edge at the pin within the skew of the
-``lite_clk`` registers that talk to the AXI4-Lite master.
+The first two rows come from the route stage's clock report, which takes the
+slice's internal latency from its timing view. The flat rows come from the
+flat timing run (``make flat-timing``), which reads the routed top with the
+parasitics of each slice. Skew across the top and all slices must be at most
+100 ps. The flat run finds 64.6 ps at the slow corner (448.6 to 513.2 ps over
+all 54,961 clock sinks) and 37.8 ps at the fast corner (290.1 to 327.9 ps),
+so the longest insertion is 513.2 ps against the limit of 600 ps. Inside one
+slice the flat arrivals spread over about 42.5 ps at the slow corner.
+
+``lite_clk_out`` is balanced as a sink of the same tree, which keeps its
+edge at the pin within the skew of the ``lite_clk`` registers that talk to
+the AXI4-Lite master.
 
 Port timing
 -----------
@@ -1003,53 +1010,62 @@ plain input budget.
 Layout results
 ==============
 
-Both levels are routed to GDS by the committed flow and have had their whole
-sign-off (run 35, in the run record *Run 35: the top's grid, scan heads,
-clock rules and hold margin, and its whole sign-off*). The slice passes it.
-The top, built on the routed slice's views, ends SIGNOFF OPEN: every check
-that fails is on the pending list (``signoff/pending``).
+Run 38 is the first layout of the revised top. Both levels are built from
+synthesis to a finished, routed database by the flow, on the RTL of one
+commit, and the flat timing run reads the routed top with each slice's
+parasitics. The whole
+sign-off of both levels on run 38 is still to come, so the sign-off verdicts,
+static IR drop and power below are those of the former top (run 35, in the
+run record *Run 35: the top's grid, scan heads, clock rules and hold margin,
+and its whole sign-off*). There the slice passed, and the top ended SIGNOFF
+OPEN with every failing check on the pending list (``signoff/pending``).
 
-.. list-table:: Slice and top sign-off (flow of run 35) and flat timing
+.. list-table:: Slice and top layout (run 38) and flat timing
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - ``fba_slice``
      - ``fba_top``
-   * - verdict
-     - SIGNOFF PASS (27 checks)
-     - SIGNOFF OPEN (25 checks passed; open: size, routing, drc, goals)
-   * - setup slack, SS
-     - +67.5 ps
-     - +54.4 ps (functional mode)
-   * - hold slack
-     - +8.1 ps (FF)
-     - +30.2 ps (SS), +14.0 ps (FF), in both modes
+   * - cells
+     - 14,706 synthesized, 21,649 placed
+     - 49,450 synthesized, 101,627 placed
+   * - die
+     - 89.586 x 90.180 um, 67.2% utilization after routing
+     - 519.37 x 260.82 um
+   * - SLVT share
+     - 1.0%
+     - 3.5% (1.9% flat, 5,221 of 274,819 cells)
+   * - setup slack, own parasitics
+     - +58.4 ps (SS), +174.5 ps (FF)
+     - +9.0 ps (SS), +203.2 ps (FF)
+   * - hold slack, own parasitics
+     - +25.0 ps (SS), +8.9 ps (FF)
+     - +28.2 ps (SS), +4.6 ps (FF)
    * - flat, top with each slice's parasitics
      - (inside the flat run)
-     - setup +33.8 ps; hold +21.3 ps (SS), +5.5 ps (FF)
-   * - clock insertion and skew, flat (SS)
-     - 175 ps inside, skew 26.2 ps
-     - 526.6 ps, skew 69.5 ps
+     - setup +9.0 ps (SS), +146.3 ps (typical), TNS 0; hold +25.0 ps (SS),
+       +12.7 ps (typical), +4.6 ps (FF), TNS 0
+   * - clock insertion and skew, flat
+     - arrivals within about 42.5 ps (SS)
+     - 513.2 ps, skew 64.6 ps (SS); 327.9 ps, skew 37.8 ps (FF)
    * - router markers
      - 0
-     - 18 in the sign-off's routing check (M5 end-of-line keep-out at slice
-       pins); 4 in the router's own count
-   * - DRC
-     - pass
-     - 1,740 M4.W.3 markers, all on the slices' SRAM black boxes
-   * - static IR drop
+     - 0
+   * - sign-off verdict (run 35)
+     - SIGNOFF PASS (27 checks)
+     - SIGNOFF OPEN (25 checks passed; open: size, routing, drc, goals)
+   * - static IR drop (run 35)
      - 0.46% (limit 1%)
      - 1.49% on VDD, 1.55% on VSS (limit 2%)
-   * - power
+   * - power (run 35)
      - 56.9 mW
      - 503.4 mW, of which 455.2 mW in the eight slices
-   * - cells
-     - 14,760 synthesized, 22,175 placed
-     - 83,858 synthesized, 142,995 placed
-   * - die
-     - 89.586 x 90.180 um
-     - 484.380 x 280.800 um
+
+The port budgets of the flat run count from the mean clock arrival at the
+port registers, 446.0 ps at the slow corner and 289.1 ps at the fast one.
+Run 38 meets setup and hold at every corner, and its smallest margin is the
+fast-corner hold slack of 4.6 ps.
 
 Throughput sizing
 =================
@@ -1486,8 +1502,9 @@ chains.
        the slice number)
    * - ``fba_top``
      - 8
-     - about 6,880 flops each, top segment k (about 2,250 of the planned
-       18,020 top flops) and then the four chains of ``u_slice_k``
+     - 6,860 or 6,861 flops each (run 38), top segment k (2,235 or 2,236
+       of the top's 17,881 scan flops) and then the four chains of
+       ``u_slice_k``
 
 The scan shift simulation passes through every chain at 5.0 ns at both
 levels and fails on a netlist with one broken link. The four-state check
@@ -1541,7 +1558,8 @@ array on M9 that the power plan defines.
 
 The top's grid, from the bumps down:
 
-- Bumps: 138 for each supply, on every second M9 strap of their net, 21.6 um
+- Bumps: 144 for VDD and 120 for VSS on run 38's die (1,584 and 1,320 feed
+  points in its bump array), on every second M9 strap of their net, 21.6 um
   apart across and in rows 43.2 um apart; the VSS rows lie 21.6 um from the
   VDD rows, so the nearest bump of the other supply is about 21.8 um away.
   Each pad is 16 um across and joins the strap under it along its length; the
