@@ -1148,8 +1148,10 @@ round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
 requirement 6 is open: the write rate can fall below 100% at 32 entries. A
 testbench target of their own, ``make bench-mixed-cases``, runs cases A and
-B and reports the write rate, and a rate below 100% is a listed miss. No
-run of it is recorded yet.
+B and reports the write rate, and a rate below 100% is a listed miss. On
+run 38's RTL case A runs at 100% on both writers. In case B writer 1 runs at
+100% and writer 0 at 99%, since it loses 3 cycles once, before tile 1177, so
+the run fails and stays a listed miss.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1179,29 +1181,41 @@ with lookups, and for mixed sizes. The mixed phase draws half of the tiles
 with one sector, a fifth with 32 and the rest with 2 to 31, and both writers
 send the same size sequence, so their long tiles start close together as in
 the C6 case. ``make bench-entries-16`` runs the one-sector and mixed phases
-at 16 entries with 50-cycle responses. No run of either on the RTL of the
-lane scheduler has been recorded yet, and a run record will list the figures
-per column.
+at 16 entries with 50-cycle responses.
 
-.. list-table:: Measured write rate of the former crossbar (``workload``, run 12's bench check)
+.. list-table:: Measured write rate and loop (``workload`` in the sign-off bench check of run 38's RTL)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
    * - traffic, 80-cycle responses
      - writer rate
+     - entry loop, largest
+     - lane wait, largest
    * - one-sector and solid tiles
      - 100%, 100%
+     - 99 cycles
+     - 11 cycles
    * - one-sector tiles with lookups on both readers
      - 100%, 100%
-   * - mixed sizes
-     - 96%, 97%
+     - 99 cycles
+     - 12 cycles
+   * - mixed sizes with lookups
+     - 100%, 100%
+     - 173 cycles
+     - 67 cycles
 
-With the former crossbar the entry loop was 95 to 99 cycles in every slice
-(``workload`` on the RTL of commit ``1093a7e``). Mixed sizes stayed under
-100% because a column streamed one local burst at a time, and the bursts of
-``u_slice_0`` waited up to about 170 cycles for a lane. The lane scheduler
-replaces that crossbar, and these are the last measured figures until the
-bench runs on its RTL.
+The bench's figures are the largest over all phases (``entry_loop_cycles``
+173, ``lane_wait_cycles`` 67), and both come from the mixed phase, whose
+long tiles add 2(n - 1) cycles to the loop. ``make bench-entries-16`` gives
+100% on both writers, with an entry loop of at most 69 cycles for one-sector
+tiles and 151 cycles for mixed sizes. Its mixed phase does not build the C6
+sequence, so it does not show the miss that the count gives for mixed sizes
+at 16 entries. No run record lists the figures per column yet.
+
+With the former crossbar the write rate with mixed sizes was 96% and 97%
+(run 12's bench check), because a column streamed one local burst at a
+time, and the bursts of ``u_slice_0`` waited up to about 170 cycles for a
+lane.
 
 Read list
 ---------
@@ -1243,8 +1257,8 @@ A reader in raster order gives each slice one lookup every 8 cycles, so a
 reader needs 12 entries a slice for one-sector bodies and 16 for 32-sector
 bodies. ``READ_LIST_DEPTH`` is therefore 16. With large bodies the sector
 port, at one beat a cycle, limits a reader before its read lists do. The
-``workload`` run measures ``lookup_rate_pct`` 100 with 80-cycle reads (run
-12's bench check).
+``workload`` run measures ``lookup_rate_pct`` 100 with 80-cycle reads (the
+sign-off bench check of run 38's RTL, and run 12's on the former top).
 
 Header lookup latency
 ---------------------
@@ -1284,10 +1298,11 @@ requirement's limit of 10 cycles without contention. Commits to the same
 slice's header SRAM are contention, and the port's priorities stay as
 stated in `Slice`_. Two double B responses can queue four commits within two
 cycles, and each commit that has waited 2 cycles goes ahead of the lookup, so
-a lookup can wait up to 6 port cycles behind them and take 13 cycles. Run
-12's bench check measures 7 cycles without contention in the ``latency`` run,
-and 9 with commits in the same slices in both the ``latency`` and
-``workload`` runs (``lookup_latency_cycles`` 9).
+a lookup can wait up to 6 port cycles behind them and take 13 cycles. The
+sign-off bench check of run 38's RTL measures 7 cycles without contention in
+the ``latency`` run, and 9 with commits in the same slices in both the
+``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9), as run 12's
+did on the former top.
 
 Port load
 ---------
