@@ -18,21 +18,35 @@ lane wait, and the lookup latency through the reader port. Every fix is now
 part of *grenadier-fba plan* and *grenadier-fba ports and registers*.
 
 A row is closed only when every run that covers it has passed in full. Run
-numbers refer to *Runs*. The runs named in rows R and C were made on the
-former top. Its testbench passed all twelve runs in the sign-off command's
-bench check (run 12), with 100% line coverage (1,435 lines) and 99.8% branch
-coverage (508 of 509). The mutation check caught 28 of 30 mutants overall
-and 17 of 20 in control logic, and the five survivors change nothing that a
-port can observe. The slice is routed and its whole sign-off
-passes (run 15, and again on the flow of run 27, twice, and on run 35). The
-former top is routed and finished on the slice's views (run 35) and has had
-its whole sign-off, which ends SIGNOFF OPEN with its failing items in
-``signoff/pending``.
+numbers refer to *Runs*. The runs named in rows R and C up to run 35 were
+made on the former top. Its testbench passed all twelve runs in the sign-off
+command's bench check (run 12). The slice passed its whole sign-off (runs 15,
+27 and 35), and the former top was routed and finished on the slice's views
+and ended its whole sign-off SIGNOFF OPEN, with its failing items in
+``signoff/pending`` (run 35).
 
-No run of the revised RTL is recorded yet. Its bench check, coverage and
-mutants, the runs of ``make bench-entries-16`` and ``make
-bench-mixed-cases``, its synthesis, and the layout and whole sign-off of
-both levels are still to come, so every row A is open. Both Murphi models
+The revised RTL has had these runs:
+
+- The sign-off command's bench check passes all twelve runs, with
+  ``write_rate_pct`` 100, ``lookup_rate_pct`` 100, ``lookup_latency_cycles``
+  9, an entry loop of at most 173 cycles and a lane wait of at most 67.
+- Coverage reaches 100% of lines (1,277) and 99.8% of branches (426 of 427).
+  The mutation check catches 28 of 30 mutants, and 17 of 20 in control
+  logic. Its five survivors (in the clock controller's ready enable, the
+  in-flight table and the read list) have no better test yet.
+- ``make bench-entries-16`` runs at 100% on both writers.
+- ``make bench-mixed-cases`` fails. Case A runs at 100% on both writers, and
+  in case B writer 0 runs at 99%, so the run is a listed miss (row A1).
+- Run 38 is the first layout of both levels: synthesis, placement, clock
+  tree, routing and finish, and flat timing of the routed top with each
+  slice's parasitics. Flat timing meets setup (+9.0 ps) and hold (+25.0 ps
+  slow, +4.6 ps fast), with an insertion of 513.2 ps and a skew of 64.6 ps at
+  the slow corner.
+
+The whole sign-off of both levels on run 38 is still to come, and with it
+the netlist simulations, the four-state and scan shift checks, equivalence,
+the top's sign-off timing and clocks checks, the static IR drop and power,
+DRC and LVS. A row that rests on any of them stays open. Both Murphi models
 that ``make model`` runs pass, and with the original rules they show the C1
 deadlock and the R4 ownership fault (*Protocol models*, section Results).
 The lane scheduler leaves what they state unchanged (*grenadier-fba plan*,
