@@ -72,12 +72,12 @@ section Ordering models).
      - ``core_reset`` (write and look up the tiles that were in flight, read
        back every register), the four-state check after reset, and the
        netlist simulation of ``core_reset``
-     - closed: ``core_reset`` passes on the RTL, on the synthesized and the
-       routed slice netlists from three random starts and from all ones
-       (run 15), and the four-state check finds every control output known
-       8 cycles after reset. The earlier failure from one random start came
-       from the testbench presenting accesses while a port could still take
-       them, and from a configuration write held across the reset.
+     - open: ``core_reset`` passes on the revised RTL (bench check). Its
+       netlist simulation and the four-state check of run 38's netlists
+       come with the whole sign-off. On the former top the row was closed
+       (run 15: ``core_reset`` on the RTL and the slice netlists from three
+       random starts and from all ones, and every control output known 8
+       cycles after reset).
    * - R2
      - high
      - The entry lifetime loop crosses the top. For ``u_slice_0`` it adds 14
@@ -90,11 +90,10 @@ section Ordering models).
      - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
        responses, writers four slices apart), a run record of the measured
        loop per column
-     - open: ``write_rate_pct`` 96 (run 12, and the sign-off benches of
-       record 25). One-sector phases run at 100%, and the entry loop is 95
-       to 99 cycles in every slice; with mixed sizes slice 0's bursts wait up
-       to about 170 cycles for a lane. No run record of the loop per column
-       is written. The goal stands in ``signoff/pending``.
+     - open: on the revised RTL ``write_rate_pct`` is 100 in every phase,
+       and the entry loop of one-sector tiles is at most 99 cycles (bench
+       check). No run record of the loop per column is written. On the
+       former top the rate was 96 (run 12).
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -103,7 +102,8 @@ section Ordering models).
      - ``READ_LIST_DEPTH`` = 16.
      - ``workload`` (``lookup_rate_pct`` on clear, solid and one-sector
        tiles with 80-cycle reads)
-     - closed: ``lookup_rate_pct`` 100 (run 12)
+     - closed: ``lookup_rate_pct`` 100 on the revised RTL (bench check),
+       as on the former top (run 12)
    * - R4
      - high
      - A lookup of X matches in its cycle 3 with nothing in flight, and a
@@ -116,23 +116,24 @@ section Ordering models).
      - slice pipeline model with the window, ``ordering`` with the write
        0, 1, 2 and 3 cycles after the lookup
      - closed: the model fails on the original rule, and ``ordering``
-       passes (run 12)
+       passes on the revised RTL (bench check) as in run 12
    * - R5
      - high
      - About 1,540 east-west wires cross a 45 um spine between two columns,
        which has 1,640 tracks on M4 and M6. At 93% use it will not route.
-     - The spine is sized from its track count. It was first 70.2 um, where
-       the 1,810 wires of the worst cut use 71% of the M4 and M6 tracks. With
-       the top at 2.5 times its planned cells the detailed route did not
-       converge there (runs 17 and 20), so the spine is now 90.18 um and the
-       die 484.4 x 280.8 um (runs 21 to 27).
+     - The spine is sized from its track count: at 70.2 um the 1,792 wires
+       of the worst cut use 70% of the M4 and M6 tracks. With the former top
+       at 2.5 times its planned cells the detailed route did not converge
+       there (runs 17 and 20), and the spine was 90.18 um in runs 21 to 35.
+       The revised top is back at 70.2 um, in a die of 519.37 x 260.82 um
+       (run 38).
      - top global and detailed routes (overflow, markers and congestion map in
        a run record)
-     - closed for the spine: the global routes of runs 21 to 27 ask for no
-       more than the detailed route can fill, and the detailed route ends
-       with 4 markers, none in the spine (run 27, with the global route's
-       usage by layer in *Runs*, record 17). The 4 markers stand at one pin of each north
-       slice and are open under the routing check.
+     - open: run 38's global route of the 70.2 um spine has no overflow
+       (tightest gcell 118% of what the detailed route fills with ease, 4.3%
+       of the die above 100%), and its detailed route ends with no marker.
+       Its run record with the congestion map is not written yet, and the
+       routing check comes with the whole sign-off.
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -143,12 +144,11 @@ section Ordering models).
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - closed: the top's whole sign-off (record 25) times every port budget
-       from the mean arrival, passes setup (+21.0 ps) and hold (+25.1 ps
-       slow, +10.1 ps fast) in the functional mode, and its clocks check,
-       which judges the port registers' spread around their mean, passes
-       (16 of 16 items). The slice's port registers lie within 12.9 ps of
-       their mean (slice sign-off).
+     - open: run 38's flat timing counts the port budgets from the mean
+       arrival at the port registers (446.0 ps slow, 289.1 ps fast) and
+       meets setup and hold. The sign-off's timing and clocks checks of the
+       revised top come with its whole sign-off. On the former top both
+       passed (record 25).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -162,8 +162,9 @@ section Ordering models).
      - ``core_reset`` and ``lite_reset`` (``lite_clk_out`` keeps toggling,
        an access in the first cycle after), ``resumed_tile``
      - closed: ``core_reset``, ``lite_reset`` and ``resumed_tile`` pass on
-       the RTL and on the slice's netlists from every start (run 15). Row A7
-       replaces the divider's reset with a free-running divider.
+       the revised RTL (bench check), as they did on the former top and its
+       slice netlists (run 15). Row A7 replaces the divider's reset with a
+       free-running divider.
    * - R8
      - medium
      - Master 0 returns SLVERR for a 12-sector tile. Committing the header as
@@ -173,7 +174,7 @@ section Ordering models).
        is flagged from the failing beat to the last, and the body ends with
        its read-done as usual.
      - ``errors``
-     - closed (run 12)
+     - closed: ``errors`` passes on the revised RTL (bench check)
    * - R9
      - medium
      - With commits ahead of lookups, two commits in one slice hold the port
@@ -183,8 +184,9 @@ section Ordering models).
        (10 cycles, the limit).
      - ``latency`` (``lookup_latency_cycles``), the latency check in
        ``workload`` with writes committing
-     - closed: 7 cycles without contention, 9 with commits (run 12). Row A2
-       revises the bound behind commits to 13 cycles.
+     - closed: 7 cycles without contention, 9 with commits on the revised
+       RTL (bench check), as in run 12. Row A2 revises the bound behind
+       commits to 13 cycles.
    * - R10
      - medium
      - A first beat waiting at the slice ingress for an entry is invisible to
@@ -195,7 +197,7 @@ section Ordering models).
        window from the ports is given in cycles.
      - ``ordering`` with a full in-flight table and a lookup of the waiting
        tile
-     - closed (run 12)
+     - closed: ``ordering`` passes on the revised RTL (bench check)
    * - R11
      - medium
      - A reader that stays in one slice (tile stride a multiple of 8) while
@@ -206,8 +208,8 @@ section Ordering models).
        while no write commits in that slice.
      - ``workload`` (``lookup_rate_pct`` in raster order with writes),
        ``same_slice`` without writes
-     - closed (run 12). The reader port's limit of 6 lookups per slice was
-       needed, since 4 gave 66%.
+     - closed: both pass on the revised RTL (bench check). The reader
+       port's limit of 6 lookups per slice was needed, since 4 gave 66%.
    * - R12
      - medium
      - The gap between the slice rows could be taken for a channel and fail
@@ -216,8 +218,9 @@ section Ordering models).
        the plain channels, 11.99 um wide, with no rows and no cells.
      - floorplan check of the top (gap widths and their contents), in
        ``make signoff``; CI runs it on the slice
-     - closed: the check passes since the third top placement, with gaps of
-       11.934 um since run 11 (run 27: six gaps of 11.934 um, no cell)
+     - open: run 38's floorplan has three gaps of 11.934 um with their rows
+       removed and blocked, and the floorplan check of the top on it comes
+       with ``make signoff``. The check passed on the former top (run 27)
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and
@@ -234,7 +237,7 @@ section Ordering models).
      - message model (two slices, two readers, two writers), ``ordering``
        with this case
      - closed: the model deadlocks with the original rule, and ``ordering``
-       passes (run 12)
+       passes on the revised RTL (bench check)
    * - C2
      - high
      - Both masters return a B response for slice 2 in one cycle while its
@@ -246,7 +249,8 @@ section Ordering models).
        sees it.
      - slice pipeline model (two B a cycle, full queue), ``random`` with B
        responses bunched on both masters
-     - closed: the model, and ``random`` with all four seeds (run 12)
+     - closed: the model, and ``random`` with all four seeds on the revised
+       RTL (bench check)
    * - C3
      - medium
      - The synchronizer's output asserts asynchronously but drives
@@ -257,9 +261,9 @@ section Ordering models).
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open: both runs pass on the RTL and on the slice's netlists, and the
-       slice's sign-off passes (run 15). The top's sign-off timing has not
-       run.
+     - open: both runs pass on the revised RTL (bench check), and run 38's
+       flat timing meets setup and hold. The sign-off timing of both levels
+       on run 38 is still to come.
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -271,7 +275,7 @@ section Ordering models).
        sent so far has been taken by its slice.
      - ``ordering`` (lookups while the crossbar is held, and after
        ``STATUS`` shows the writer drained)
-     - closed (run 12)
+     - closed: ``ordering`` passes on the revised RTL (bench check)
    * - C5
      - medium
      - A hardened slice has no activity of its own at the top, so the top's
@@ -281,9 +285,10 @@ section Ordering models).
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - open: the slice's sign-off gives 56.9 mW and a drop of 0.32% (VDD)
-       and 0.46% (VSS) against its 1% (run 10). The top's IR drop has not
-       run, because the top is not routed.
+     - open: the sign-off of run 38's slice and then the top's IR drop are
+       still to come. On the former top the slice gave 56.9 mW, and the
+       top's drop was 1.49% on VDD and 1.55% on VSS against its 2% (run
+       35).
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
@@ -293,9 +298,10 @@ section Ordering models).
        and a size mix in the throughput run.
      - ``workload`` (``write_rate_pct`` with the size mix), a run record of
        the measured loop per column
-     - open: ``write_rate_pct`` 96 (run 12), with mixed sizes at 96% and
-       97% because a column streams one long burst at a time. No run record
-       of the loop per column is written.
+     - open: on the revised RTL the mixed phase runs at 100% on both
+       writers, with an entry loop of at most 173 cycles and a lane wait of
+       at most 67 (bench check). No run record of the loop per column is
+       written.
    * - A1
      - high
      - Case B of the plan's entry-loop section: writer 0 sends tiles of 32,
@@ -312,8 +318,9 @@ section Ordering models).
        32 entries. Requirement 6 stays open for them, as a listed miss.
      - ``make bench-mixed-cases`` (run ``mixed_cases``: cases A and B at
        80-cycle responses, write rate per writer, fails below 100%)
-     - open, a listed miss by the count: no run of the target is recorded
-       yet
+     - open, a listed miss: ``make bench-mixed-cases`` on the revised RTL
+       runs case A at 100% on both writers, and case B at 99% on writer 0,
+       which loses 3 cycles before tile 1177, so the run fails
    * - A2
      - medium
      - Both masters return a B response for slice 2 in each of two
@@ -331,7 +338,8 @@ section Ordering models).
        slices, ``lookup_rate_pct``)
      - open: neither run builds four commits in two cycles ahead of a lookup,
        so the 13-cycle case has no test, and both still fail above 10 cycles
-       with commits, which is stricter than the plan
+       with commits, which is stricter than the plan. Both measure 9 cycles
+       on the revised RTL (bench check).
    * - A3
      - high
      - WREADY of master 0 is low for one cycle while its W output register
@@ -348,8 +356,8 @@ section Ordering models).
      - ``random`` (AW, W, AR, header and sector readies at random, each
        payload checked to hold until it is taken), ``workload`` (rates with
        every ready high)
-     - open: no run measures a rate while a ready toggles, and no run of the
-       revised RTL is recorded
+     - open: ``random`` and ``workload`` pass on the revised RTL (bench
+       check), but no run measures a rate while a ready toggles
    * - A4
      - high
      - A core reset cuts bursts whose B responses are still owed. If the
@@ -366,8 +374,8 @@ section Ordering models).
      - ``core_reset`` (the fabric model resets with the core, and BREADY and
        RREADY are checked low from the fifth cycle after the fall until the
        reset ends; the tiles in flight are read back and written again)
-     - open: no check holds BREADY and RREADY low through the header clear,
-       and no run of the revised RTL is recorded
+     - open: ``core_reset`` passes on the revised RTL (bench check), but no
+       check holds BREADY and RREADY low through the header clear
    * - A5
      - medium
      - A writer offers a beat in the cycle in which ``core_rst_n`` falls.
@@ -384,8 +392,9 @@ section Ordering models).
        not settled.
      - ``core_reset`` (every valid and ready output low from the fifth cycle
        after the fall)
-     - open: the testbench presents its accesses only once the readies are
-       low, so no test takes a transfer in the window
+     - open: ``core_reset`` passes on the revised RTL (bench check), but
+       the testbench presents its accesses only once the readies are low,
+       so no test takes a transfer in the window
    * - A6
      - medium
      - The AXI4-Lite slave registers its readies on ``lite_clk``, so
@@ -403,7 +412,8 @@ section Ordering models).
        OKAY and reads 0 after it; ``lite_write_after_core_reset``: a write
        waiting through the reset is taken in the first cycle of its ready and
        takes effect)
-     - open: no run of the revised RTL is recorded
+     - closed: ``core_reset`` passes on the revised RTL with both cases
+       (bench check)
    * - A7
      - medium
      - Both resets are held at power-up, and the clock controller ran
@@ -416,7 +426,9 @@ section Ordering models).
      - ``core_reset`` (both resets at once: 8 edges of ``lite_clk_out`` in 16
        core cycles), and the testbench's rate check of ``lite_clk_out`` in
        every run outside that case
-     - open: no run of the revised RTL is recorded
+     - closed: all twelve runs pass on the revised RTL (bench check), and
+       ``core_reset`` counts 8 edges of ``lite_clk_out`` in 16 core cycles
+       with both resets held
    * - A8
      - high
      - Both masters hold WREADY low while slice 0 completes 32 bodies, so its
@@ -439,9 +451,9 @@ section Ordering models).
        plan lists 16 entries with mixed sizes as a miss of requirement 6.
      - ``make bench-entries-16`` (``entries_16``: one-sector and mixed phases
        at 16 entries with 50-cycle responses)
-     - open, a listed miss: the run's mixed phase draws random sizes and does
-       not build the C6 sequence, so it need not show the miss, and no run of
-       it on the revised RTL is recorded
+     - open, a listed miss by the count: the run gives 100% on both writers
+       on the revised RTL, but its mixed phase draws random sizes and does
+       not build the C6 sequence, so it need not show the miss
    * - A10
      - low
      - The revised plan counted the read list loop through the header output
@@ -453,7 +465,7 @@ section Ordering models).
        registers: 90 + n cycles, so 16 entries still cover 32-sector bodies
        at one lookup every 8 cycles.
      - ``workload`` (``lookup_rate_pct`` with 80-cycle reads)
-     - open: no run of the revised RTL is recorded
+     - closed: ``lookup_rate_pct`` 100 on the revised RTL (bench check)
    * - A11
      - low
      - The revised plan called the three column gaps channels with wires and
@@ -461,40 +473,42 @@ section Ordering models).
        wire across a gap that is planned with a repeater in it finds no site.
      - The channels hold wires only and no cells.
      - ``make top-check`` (gap widths and their contents)
-     - open: the check passed on run 27's floorplan (row R12), and the
-       revised top has not been placed
+     - open: run 38's floorplan removes the rows and taps of the three gaps
+       and blocks them, and ``make top-check`` has no recorded run on it
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
        columns 1 and 2, while its text put them on M5 alone from column 0 to
        column 3, so a pin check written from either section fails on the
        other.
-     - Both sections give run 35's placement: M5, x 128.27 to 283.50 um of
-       the north edge.
+     - Both sections give the placement of run 38: M5, x 154.57 to 256.14
+       um of the north edge.
      - ``make top-check`` (writer pins on the north edge between the middles
        of columns 0 and 3, no pin above the top's routing layer)
-     - open: the revised top has not been placed
+     - open: ``make top-check`` has no recorded run on run 38
    * - A13
      - low
      - The revised plan gave the slice as 14,744 logic cells in its layout
        results and 14,760 in its size table, and the top as 83,250 and
        83,858, so the cells added in layout and the margin to the
        requirements' 209,000 came out differently in two sections.
-     - Every section takes the synthesized counts of run 35's sign-off (slice
-       14,760, top 83,858) and derives the cells added in layout from them
-       (7,415 and 59,137).
-     - open
-     - open: the first synthesis of the revised RTL replaces these figures
+     - Every section takes the counts of run 38 (slice 14,706 synthesized
+       and 21,649 placed, top 49,450 and 101,627) and derives the cells
+       added in layout from them (6,943 and 52,177).
+     - no check
+     - open: the plan now gives run 38's counts in both sections, and no
+       check compares them
    * - A14
      - low
      - The revised plan adds six flops to the slice for ``bo_queued`` and its
        length but kept its scan chains at 1,154 flops each, and kept the
        top's chains at about 7,640 flops, a figure from the former top's
        25,508 flops. Both lengths contradicted the plan's own flop counts.
-     - The slice's chains are 1,155 or 1,156 flops (4,622 in all, and 4,625
-       with the slice-number input added since), and the
-       top's about 6,880 (a top segment of about 2,250 of the planned 18,020
-       top flops, then the four chains of its slice).
+     - The slice's chains are 1,156 or 1,157 flops (4,625 in all, with the
+       slice-number input), and the top's 6,860 or 6,861 (a top segment of
+       2,235 or 2,236 of its 17,881 scan flops, then the four chains of its
+       slice), as stitched in run 38.
      - ``make scan-shift-sim``, ``make scan-shift-sim-top`` (shift through
        every chain of the stitched netlists)
-     - open: the revised RTL has not been synthesized or stitched
+     - open: ``make scan-shift-sim`` and ``make scan-shift-sim-top`` have no
+       recorded run on run 38's stitched netlists
