@@ -23,9 +23,9 @@ scheduler and the reader queues). On it the slice passed its whole sign-off
 The revised RTL has passed the sign-off command's bench, coverage and
 mutation checks, and run 38 is its first layout: both levels synthesized,
 placed, routed and finished, with flat timing across the top and all eight
-slices. The whole sign-off of both levels on the revised RTL is still to
-come, so the power and IR-drop figures in this plan are still the former
-top's.
+slices. The slice passes its whole sign-off on run 38. The top's whole
+sign-off on the revised RTL is still to come, so the top's power and IR-drop
+figures in this plan are still the former top's (run 35).
 
 Structure
 =========
@@ -945,7 +945,7 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The slice's port registers lie within 12.9 ps of their mean (run 10), and
+The slice's port registers lie within 13.4 ps of their mean (run 38), and
 the top's registers all lie within 18 ps of each other after the tree (run
 12).
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
@@ -1013,12 +1013,12 @@ Layout results
 Run 38 is the first layout of the revised top. Both levels are built from
 synthesis to a finished, routed database by the flow, on the RTL of one
 commit, and the flat timing run reads the routed top with each slice's
-parasitics. The whole
-sign-off of both levels on run 38 is still to come, so the sign-off verdicts,
-static IR drop and power below are those of the former top (run 35, in the
-run record *Run 35: the top's grid, scan heads, clock rules and hold margin,
-and its whole sign-off*). There the slice passed, and the top ended SIGNOFF
-OPEN with every failing check on the pending list (``signoff/pending``).
+parasitics. The slice passes its whole sign-off on run 38. The top's whole
+sign-off on run 38 is still to come, so the top's verdict, static IR drop and
+power below are those of the former top (run 35, in the run record *Run 35:
+the top's grid, scan heads, clock rules and hold margin, and its whole
+sign-off*), which ended SIGNOFF OPEN with every failing check on the pending
+list (``signoff/pending``).
 
 .. list-table:: Slice and top layout (run 38) and flat timing
    :header-rows: 1
@@ -1052,15 +1052,16 @@ OPEN with every failing check on the pending list (``signoff/pending``).
    * - router markers
      - 0
      - 0
-   * - sign-off verdict (run 35)
-     - SIGNOFF PASS (27 checks)
-     - SIGNOFF OPEN (25 checks passed; open: size, routing, drc, goals)
-   * - static IR drop (run 35)
-     - 0.46% (limit 1%)
-     - 1.49% on VDD, 1.55% on VSS (limit 2%)
-   * - power (run 35)
-     - 56.9 mW
-     - 503.4 mW, of which 455.2 mW in the eight slices
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge (run 38)
+     - SIGNOFF OPEN, 25 checks passed; open: size, routing, drc, goals (run
+       35)
+   * - static IR drop
+     - 0.37% on VDD, 0.42% on VSS, limit 1% (run 38)
+     - 1.49% on VDD, 1.55% on VSS, limit 2% (run 35)
+   * - power
+     - 57.5 mW (run 38)
+     - 503.4 mW, of which 455.2 mW in the eight slices (run 35)
 
 The port budgets of the flat run count from the mean clock arrival at the
 port registers, 446.0 ps at the slow corner and 289.1 ps at the fast one.
@@ -1600,12 +1601,12 @@ At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's
 workload.
 
-The slice's sign-off gives 56.9 mW (run 10), against an estimate of about
+The slice's sign-off gives 57.5 mW (run 38), against an estimate of about
 35 mW (25 mW for the five SRAMs at the specification's 5 mW each, and about
 10 mW for cells and clock). The eight slices therefore draw about 650 mA at
 0.7 V through the top's grid.
 
 Each SRAM in the slice has a grid of its own, with M5 straps 0.216 um wide
 in pairs every 1.62 um, and the logic straps are 2.7 um apart. The slice's
-static drop is 0.32% on VDD and 0.46% on VSS (run 10). These figures rest on
+static drop is 0.37% on VDD and 0.42% on VSS (run 38). These figures rest on
 the SRAMs' typical-only Liberty and the 5 mW rule, so they are estimates.
