@@ -42,11 +42,15 @@ The revised RTL has had these runs:
   slice's parasitics. Flat timing meets setup (+9.0 ps) and hold (+25.0 ps
   slow, +4.6 ps fast), with an insertion of 513.2 ps and a skew of 64.6 ps at
   the slow corner.
+- The slice's whole sign-off on run 38 ends SIGNOFF PASS, with its netlist
+  simulations, timing, clocks, static IR drop (0.42% at most) and power
+  (57.5 mW). Its own mutation draw catches 26 of 30 and 14 of 20 in control
+  logic, and those survivors have no better test yet either.
 
-The whole sign-off of both levels on run 38 is still to come, and with it
-the netlist simulations, the four-state and scan shift checks, equivalence,
-the top's sign-off timing and clocks checks, the static IR drop and power,
-DRC and LVS. A row that rests on any of them stays open. Both Murphi models
+The top's whole sign-off on run 38 is still to come, and with it the top's
+netlist simulations, the four-state and scan shift checks, equivalence, the
+sign-off timing and clocks checks, the static IR drop and power, DRC and
+LVS. A row that rests on any of them stays open. Both Murphi models
 that ``make model`` runs pass, and with the original rules they show the C1
 deadlock and the R4 ownership fault (*Protocol models*, section Results).
 The lane scheduler leaves what they state unchanged (*grenadier-fba plan*,
@@ -72,9 +76,10 @@ section Ordering models).
      - ``core_reset`` (write and look up the tiles that were in flight, read
        back every register), the four-state check after reset, and the
        netlist simulation of ``core_reset``
-     - open: ``core_reset`` passes on the revised RTL (bench check). Its
-       netlist simulation and the four-state check of run 38's netlists
-       come with the whole sign-off. On the former top the row was closed
+     - open: ``core_reset`` passes on the revised RTL (bench check) and on
+       run 38's synthesized and routed slice netlists from three random
+       starts and from all ones (slice sign-off). The top's netlist
+       simulation and the four-state check come with its whole sign-off. On the former top the row was closed
        (run 15: ``core_reset`` on the RTL and the slice netlists from three
        random starts and from all ones, and every control output known 8
        cycles after reset).
@@ -146,9 +151,10 @@ section Ordering models).
        both corners
      - open: run 38's flat timing counts the port budgets from the mean
        arrival at the port registers (446.0 ps slow, 289.1 ps fast) and
-       meets setup and hold. The sign-off's timing and clocks checks of the
-       revised top come with its whole sign-off. On the former top both
-       passed (record 25).
+       meets setup and hold. The slice's port registers lie within 13.4 ps
+       of their mean (run 38's slice sign-off). The sign-off's timing and
+       clocks checks of the revised top come with its whole sign-off. On the
+       former top both passed (record 25).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -261,9 +267,9 @@ section Ordering models).
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open: both runs pass on the revised RTL (bench check), and run 38's
-       flat timing meets setup and hold. The sign-off timing of both levels
-       on run 38 is still to come.
+     - open: both runs pass on the revised RTL (bench check), run 38's
+       flat timing meets setup and hold, and the slice's sign-off timing of
+       run 38 passes. The top's sign-off timing is still to come.
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -285,10 +291,10 @@ section Ordering models).
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - open: the sign-off of run 38's slice and then the top's IR drop are
-       still to come. On the former top the slice gave 56.9 mW, and the
-       top's drop was 1.49% on VDD and 1.55% on VSS against its 2% (run
-       35).
+     - open: run 38's slice sign-off gives 57.5 mW and a drop of 0.37%
+       (VDD) and 0.42% (VSS) against its 1%. The top's IR drop on run 38 is
+       still to come. On the former top it was 1.49% on VDD and 1.55% on VSS
+       against its 2% (run 35).
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
