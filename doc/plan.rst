@@ -16,15 +16,16 @@ clocking. What you see at the ports and registers is specified in
 *grenadier-fba integration*.
 
 Figures marked as estimates are derived here, and figures from a run name
-the run in *Runs*. The slice has been routed and signed off (runs 08, 10
-and 15, and its whole sign-off again on the flow of run 27). The top is
-routed and finished on the slice's views (run 27) and has had its whole
-sign-off, whose open items are listed in the layout results below.
-These runs were made on the former top, before the top architecture
-described here (data registers without reset, credits, the lane scheduler
-and the reader queues). No run of the revised RTL is recorded yet: its bench
-check, synthesis, layout and sign-off are still to come, and the sections on
-size and layout keep the former figures until then.
+the run in *Runs*. Runs up to 35 were made on the former top, before the top
+architecture described here (data registers without reset, credits, the lane
+scheduler and the reader queues). On it the slice passed its whole sign-off
+(runs 15, 27 and 35), and the top ended its whole sign-off with open items.
+The revised RTL has passed the sign-off command's bench, coverage and
+mutation checks, and run 38 is its first layout: both levels synthesized,
+placed, routed and finished, with flat timing across the top and all eight
+slices. The slice passes its whole sign-off on run 38. The top's whole
+sign-off on the revised RTL is still to come, so the top's power and IR-drop
+figures in this plan are still the former top's (run 35).
 
 Structure
 =========
@@ -514,123 +515,95 @@ each master in a cycle.
 Size
 ----
 
-.. list-table:: Cell counts by level
+.. list-table:: Synthesized cells by level (run 38)
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 22 18 18 42
 
    * - level
-     - plan
+     - requirements' estimate
+     - synthesized
      - basis
    * - ``fba_slice``
-     - 14,780
-     - 14,760 standard cells and 5 macros at ``INFLIGHT_ENTRIES`` 32 with its
-       function complete (run 10), and about 20 cells for the burst queue
-       outputs. This replaces the estimate of 24,000.
+     - about 24,000
+     - 14,706
+     - standard cells at ``INFLIGHT_ENTRIES`` 32 with its function
+       complete, 4,625 flops, and 5 SRAM macros besides (14,711 cells)
    * - ``fba_top`` without the slices
-     - 48,740
-     - the estimate below. The current top synthesizes to 83,858 cells
-       (run 35's sign-off), with 25,508 flops (run 12).
+     - about 17,000
+     - 49,450
+     - standard cells of the flow's flat synthesis, 17,889 flops,
+       8,657 um\ :sup:`2`, and the 8 slice instances besides
 
-The slice is 38% under the requirements' estimate because its tables and
-buffers hold few flops (about 1,700 in the in-flight entries, 1,024 of
-ingress FIFO data and 256 of burst output), and the sector data lives in
-the macros. Its plan figure is the synthesized count and has no margin added.
+These are the sizes of the design, with no margin added. The slice is 39%
+under the requirements' estimate because its tables and buffers hold few
+flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
+256 of burst output), and the sector data lives in the macros. The top is
+2.9 times the requirements' estimate and 45% over the planned 34,000 of the
+sign-off limits. The size check allows 1.5 times the planned figure (51,000)
+and counts the synthesized netlist without buffers and ties, which leaves
+49,098 cells of run 38's netlist (352 buffers and ties), 4% under the
+allowance. The size check itself has not run on this netlist yet.
 
-The current top has 16,361 AO32 cells in run 35's netlist, a synchronous
-reset and a hold multiplexer in front of nearly every flop, and 17,827 inverters behind the
-QN-only scan flops, which keep every register at its written polarity. Per
-flop it has 3.29 cells: the flop, 0.64 AO32, 0.70 inverter and 0.95 other
-cells. The estimate below keeps that ratio for control flops and drops the
-AO32 from data flops, which load through a clock gate, so a data flop counts
-2.65 cells. Where a register also has an input multiplexer, the AO32 may
-carry that multiplexer rather than the hold, and the saving there is
-smaller. The inverters stay, because this revision keeps the written
-polarity. Cells per unit before are the unit's share of 83,858 in proportion
-to its flops, since only the whole top has been synthesized. No figure after
-the change comes from a synthesis.
+The top holds 2.76 cells per flop, where the former top held 3.29. Its data
+registers load through 670 clock gates rather than through a hold
+multiplexer, so the netlist has 5,621 AO32 cells where the former top had
+16,361. The 8,435 inverters stay, because every register keeps its written
+polarity behind the QN-only flops.
 
-.. list-table:: Top cells per unit (estimates from flop counts)
+The table below gives the cells per unit before and after the revision. It
+comes from a synthesis with every unit kept as its own module, so that each
+unit is counted alone, and its totals lie a little above the flat synthesis
+of the flow (84,657 against 83,858 for the former top, and 50,569 against
+run 38's 49,450). The former top is the RTL of run 35.
+
+.. list-table:: Top cells per unit, units kept as modules
    :header-rows: 1
-   :widths: 20 11 11 11 11 36
+   :widths: 52 24 24
 
    * - unit
-     - flops before
-     - cells before
-     - flops after
-     - cells after
-     - after, counted from
-   * - fabric crossbar
-     - 11,864
-     - 39,000
-     - 3,290
-     - 8,850
-     - lane registers 1,806, burst queues 1,280, scheduler and delays 205
-   * - AXI write, each
-     - 651
-     - 2,140
-     - 2,750
-     - 7,320
-     - W 9 x 257, AW 9 x 43, B and credits 50
-   * - reader port, each
-     - 3,403
-     - 11,190
-     - 2,105
-     - 5,680
-     - order and answers 16 x 55, positions 8 x 6 x 4, read-done 86 x 7,
-       AR queue 140, port registers 130, control 160
+     - former top
+     - revised top
+   * - configuration (``fba_config``)
+     - 4,048
+     - 2,422
+   * - writer ports (2)
+     - 1,901 + 1,901
+     - 1,503 + 1,504
    * - write crossbar
-     - 1,256
-     - 4,130
-     - 1,256
-     - 3,360
-     - unchanged, data without reset
-   * - writer port, each
-     - 624
-     - 2,050
-     - 624
-     - 1,670
-     - port register and spare
-   * - AXI read, each
-     - 594
-     - 1,950
-     - 335
-     - 890
-     - AR register and spare, R register
-   * - read return, each
-     - 519
-     - 1,710
-     - 520
-     - 1,380
-     - sector register and spare
-   * - configuration
-     - 783
-     - 2,570
-     - 783
-     - 2,580
-     - control, unchanged
-   * - clock controller
-     - 16
-     - 50
-     - 16
-     - 50
-     - unchanged
+     - 5,189
+     - 4,791
+   * - fabric crossbar (lane scheduler and lane stages)
+     - 36,243
+     - 10,618
+   * - AXI write (2), with the W and AW queues of 8
+     - 1,980 + 1,976
+     - 5,369 + 5,367
+   * - AXI read (2)
+     - 1,818 + 1,819
+     - 268 + 268
+   * - reader ports (2)
+     - 11,983 + 12,393
+     - 7,726 + 7,794
+   * - read returns (2)
+     - 1,580 + 1,581
+     - 1,338 + 1,340
+   * - clock controller, reset synchronizers and distribution registers,
+       scan gates, top glue
+     - about 220
+     - about 235
    * - top
-     - 25,508
-     - 83,858
-     - 18,020
-     - 48,740
-     -
+     - 84,657
+     - 50,569
+   * - flops
+     - 25,504
+     - 17,885
 
-The top's estimate of 48,740 cells is under the size check's 51,000 (1.5
-times the plan figure of 34,000 in the sign-off limits), by 4%, and 43% over
-the plan figure itself. The estimate is coarse, and the first synthesis of
-the new RTL replaces it. The largest new items are the W queues (2 x 2,313
-flops), which the credit loop fixes (see `AXI write queues`_), and the burst
-queues (1,280 flops). A register that only a multiplexer reads could be
-written in its flop's polarity to save its inverter, but this revision does
-not do that.
+The fabric crossbar shrinks most, because a burst now waits in its slice's
+sector buffer and the column stages hold only the lane registers. The AXI
+write units grow by the W and AW queues that the credit loop fixes (see `AXI
+write queues`_).
 
-.. list-table:: Design total against the requirements' 209,000 cells
+.. list-table:: Design total against the requirements' 209,000 cells (run 38)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -638,28 +611,32 @@ not do that.
      - eight slices
      - top
      - design
-   * - synthesized standard cells, plan
-     - 118,240
-     - 48,740
-     - 166,980
-   * - placed cells, today (run 35)
-     - 177,400
-     - 142,995
-     - 320,395
-   * - placed cells, plan
-     - 177,400
-     - about 107,900
-     - about 285,300
+   * - synthesized standard cells
+     - 8 x 14,706 = 117,648
+     - 49,450
+     - 167,098
+   * - placed standard cells after routing
+     - 8 x 21,649 = 173,192
+     - 101,627
+     - 274,819
+   * - of which hold buffers, as inserted
+     - 8 x 4,747 = 37,976
+     - 29,973
+     - 67,949
 
-The synthesized counts hold the logic alone, and the 40 macros come on top.
-The placed counts are the sign-off's figures of run 35, which hold every
-placed instance except fill cells: the logic, the buffers and repeaters, the
-clock tree, hold cells and taps. A slice adds 7,415 cells in layout (22,175
-placed for 14,760 synthesized), and the top added 59,137 (142,995 placed for
-83,858 synthesized). The planned placed top assumes the same 59,137, since
-they follow the spine's wires and the die rather than the logic. By the
-synthesized count the design is 20% under the requirements' 209,000, and by
-the placed count 37% over it.
+The synthesized counts hold the logic alone. The 40 SRAM macros and the 8
+slice instances come on top of them. The placed counts are those of the
+flat timing run on the routed top and slice, and hold every standard cell
+after routing (the logic, buffers and repeaters, the clock tree and hold
+buffers) but no tap, end cap, filler or macro. A slice adds 6,943 cells in
+layout (21,649 placed for 14,706 synthesized), and the top adds 52,177
+(101,627 for 49,450). Hold buffers make up most of the top's share: 18,135
+inserted at the clock tree stage and 8,066 at the route stage, both with a
+hold margin of 10 ps, and 3,772 in the route's ECO with a margin of 5 ps.
+The slice inserts 4,335 at its clock tree stage and 412 at its route stage.
+Hold buffers are thus about a quarter of the placed design. By the synthesized
+count the design is 20% under the requirements' 209,000 cells, and by the
+placed count 31% over it.
 
 Floorplan
 =========
@@ -757,26 +734,31 @@ beside the reader ports.
      - 1,792
 
 Long wires use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), which give
-36.5 tracks per um together. The spine was first 70.2 um, which gives 2,560
-tracks, so the worst cut used 71% of them, above the 60% that was planned.
-With the lane scheduler the cut holds 1,792 wires, 54% of the 3,290 tracks of
-today's spine.
-M2 is left to the spine's own cells. The first top global route (run 06)
-left no gcell edge over capacity, with the spine as its most crowded region.
-The netlist holds 2.5 times the top's planned cells, nearly all in the spine,
-and on the 70 um spine the detailed route kept 48 markers (run 14) or did
-not converge (runs 17 and 20), with 130 to 140% of the routable tracks asked
-near the crossbar stages. The spine is now 90.18 um (3,290 tracks on M4 and
-M6), and the global route of the finished top asks for no more than the
-detailed route can fill (runs 21 to 27).
+36.5 tracks per um together, and M2 is left to the spine's own cells. The
+spine is 70.2 um, which gives 2,560 tracks, so the worst cut uses 70% of
+them.
+
+The spine had this width in the first top layouts, whose global route (run
+06) left no gcell edge over capacity. The former top then held 2.5 times its
+planned cells, nearly all in the spine, and the detailed route kept 48
+markers (run 14) or did not converge (runs 17 and 20). The spine was widened
+to 90.18 um for runs 21 to 35. The revised top holds 49,450 cells, so the
+spine is back at the width that its track count gives. The global route of
+run 38's route stage converged with no overflow on any layer. Its tightest
+gcell, in the spine above column 1, asks for 118% of what the detailed route
+fills with ease, 4.3% of the die lies above 100%, and the detailed route
+ends with no marker. The flow's separate global route stage, on a placement
+of the same floorplan before run 38's final rebuild, read 119% and 3.8%.
 
 Die and regions
 ---------------
 
 The flow builds the die from the slice outline: a 30 um west column, four
-slice columns with 12 um gaps, a 60 um east column, two slice rows with a
-90 um spine between them, and 5 um margins. The coordinates below are
-those of run 27's floorplan.
+slice columns with 12 um gaps, a 95.4 um east column, two slice rows with a
+70.2 um spine between them, and margins of about 5 um at the north and south
+edges. The east column takes the width that is left in a die of about 2:1
+within the die-area goal of at most 136,100 um\ :sup:`2`, and holds the AXI
+write queues. The coordinates below are those of run 38's floorplan.
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -786,7 +768,8 @@ those of run 27's floorplan.
      - extent
      - contents
    * - die
-     - 484.38 x 280.80 (8,970 sites by 1,040 rows), 1.73:1
+     - 519.37 x 260.82 (9,618 sites by 966 rows), 1.99:1,
+       135,462 um\ :sup:`2`
      -
    * - west column
      - x 0 to 29.81, full height
@@ -796,25 +779,26 @@ those of run 27's floorplan.
      - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 95.58 to 185.76, x 29.81 to 423.95
+     - y 95.58 to 165.78, x 29.81 to 423.95
      - port registers, write crossbar stages, lane scheduler and lane
        registers, reader ports, configuration stages, clock H-tree
    * - north row
-     - y 185.76 to 275.94
+     - y 165.78 to 255.96
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
      - three, 11.934 wide, between the slice columns
      - wires only, no cells (limit 12 um)
    * - east column
-     - x 423.95 to 484.38, full height
+     - x 423.95 to 519.37, full height
      - AXI channel registers, W and AW queues, read return registers
 
 Slice column c starts at x = 29.808 + 101.52 c (29.808, 131.328, 232.848
 and 334.368). The column origins and pitch are snapped down to 0.432 um, the
 common pitch of the sites and the M3 and M5 tracks, so that the slice pins
-lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in column k % 4, in the north row for k < 4
-and in the south row otherwise, so ``u_slice_0`` is the west-most slice of
-the north row and the farthest from the fabric pins. The MX orientation of
+lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in
+column k % 4, in the north row for k < 4 and in the south row otherwise, so
+``u_slice_0`` is the west-most slice of the north row and the farthest from
+the fabric pins. The MX orientation of
 the north row turns its spine edge south, so every slice faces the spine.
 The floorplan removes the rows and taps in the gaps and blocks them, so that
 no cell is placed there.
@@ -822,7 +806,7 @@ no cell is placed there.
 Pins
 ----
 
-.. list-table:: Top pins by edge
+.. list-table:: Top pins by edge (placement of run 38)
    :header-rows: 1
    :widths: 12 30 10 14 34
 
@@ -835,46 +819,48 @@ Pins
      - ``wr0_*``, ``wr1_*``
      - 608
      - M5
-     - x 128.27 to 283.50 um, over columns 1 and 2 and above the writer
-       port registers at the spine centre (run 35)
+     - x 154.57 to 256.14 um, over columns 1 and 2 and above the writer
+       port registers at the spine centre
    * - south
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
-     - M5, M7
-     - 50 um centred on the middle channel, which carries them to the spine
+     - M5
+     - x 201.90 to 251.82 um, about 50 um centred on the middle channel,
+       which carries them to the spine
    * - south
      - ``rd0_sec_*``, ``rd1_sec_*``
      - 520
-     - M5, M7
-     - under the east column
+     - M5
+     - x 461.10 to 517.36 um, under the east column
    * - east
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
      - M4, M6
-     - the full height of the edge
+     - y 2.03 to 258.73 um, the full height of the edge
    * - south
      - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
        ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - 128
-     - M5, M7
-     - under the west column, at the southwest corner
+     - M5
+     - x 1.07 to 29.77 um, under the west column at the southwest corner
 
-Each top pin is kept 0.15 um plus half a pin width clear of every supply
-strap pair that reaches its edge (M5 and M7 on the north and south edges, M6
+The flow places the writer pins within x 74.60 to 379.16 um, between the
+middles of columns 0 and 3, and the pin placer gathers them over columns 1
+and 2. Each top pin is kept 0.15 um plus half a pin width clear of every
+supply strap pair that reaches its edge (M5 on the north and south edges, M6
 on the east edge), and the grid stage fails if any pin is closer. These
 exclusions took about 29% of the north edge while the pins stood on M5 and
 M7 (run 12, 244 gcell edges short in the north edge strip). The north and
-south pins are now on M5 alone, the writer pins span x 128.27 to 283.50 um
-of the north edge (run 35's DEF), and the edge strips between the die edge and
-the slice rows hold no cell, so writer nets drop over the slices on M7 to the
-spine; the first global route after the tree then has no edge short (runs 13
-and 14).
+south pins are therefore on M5 alone, and the edge strips between the die
+edge and the slice rows hold no cell, so writer nets drop over the slices on
+M7 to the spine. The first global route after the tree then had no edge
+short (runs 13 and 14).
 
 The slice's 890 pins (881 before the burst queue outputs and the slice
-number of section `Slice port change`_) sit on its spine edge on M3 and M5, 2 um clear of each
-corner, and each group takes a share of the edge in proportion to its pin
-count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
+number of section `Slice port change`_) sit on its spine edge on M3 and M5,
+2 um clear of each corner, and each group takes a share of the edge in
+proportion to its pin count. Every pin is kept 0.15 um clear of each M5 supply strap pair (run
 10). From the local west end the groups are: configuration, the write
 beat with its credit and taken pulses, clock, reset and test, the burst
 output with its credit, burst queue pulse and length and the B responses, lookups with header answers and
@@ -917,9 +903,9 @@ The tree is built from the corner pin, with each slice's clock pin near the
 middle of its spine edge. The slices stay on the tree as sinks, and the tree
 builder balances the top's registers against the slice's internal latency
 (the ``max_clock_tree_path`` arc of its timing view). The longest route, to
-``u_slice_3``, is about 530 um.
+``u_slice_3``, is about 545 um.
 
-.. list-table:: Insertion at the slow corner
+.. list-table:: Insertion at the slow corner (run 38)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -928,23 +914,29 @@ builder balances the top's registers against the slice's internal latency
      - built
    * - top, from the port to a slice clock pin
      - 330
-     - up to 314.7 (run 12)
+     - 280.1 to 295.6
    * - slice, from its clock pin to a flop or SRAM
      - 210
-     - 175.1 (run 10)
-   * - total
+     - 145.4 to 199.8
+   * - total to a slice flop or SRAM, flat
      - 540
-     -
-   * - top registers, from the port
+     - 448.6 to 507.0
+   * - top registers, from the port, flat
      - 600
-     - 506 to 524 (run 12)
+     - 478.9 to 513.2
 
-Skew across the top and all slices must be at most 100 ps. Run 12 estimates
-the flat skew at 79.8 ps (SS) and 48.8 ps (FF) from the slice's timing view,
-on placement wires after the tree. Flat timing has not been run. Inside the
-slice the skew is 26.2 ps and the clock slew 36 ps (run 10). ``lite_clk_out`` is balanced as a sink of the
-same tree, which keeps its edge at the pin within the skew of the
-``lite_clk`` registers that talk to the AXI4-Lite master.
+The first two rows come from the route stage's clock report, which takes the
+slice's internal latency from its timing view. The flat rows come from the
+flat timing run (``make flat-timing``), which reads the routed top with the
+parasitics of each slice. Skew across the top and all slices must be at most
+100 ps. The flat run finds 64.6 ps at the slow corner (448.6 to 513.2 ps over
+all 54,961 clock sinks) and 37.8 ps at the fast corner (290.1 to 327.9 ps),
+so the longest insertion is 513.2 ps against the limit of 600 ps. Inside one
+slice the flat arrivals spread over about 42.5 ps at the slow corner.
+
+``lite_clk_out`` is balanced as a sink of the same tree, which keeps its
+edge at the pin within the skew of the ``lite_clk`` registers that talk to
+the AXI4-Lite master.
 
 Port timing
 -----------
@@ -953,7 +945,7 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The slice's port registers lie within 12.9 ps of their mean (run 10), and
+The slice's port registers lie within 13.4 ps of their mean (run 38), and
 the top's registers all lie within 18 ps of each other after the tree (run
 12).
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
@@ -1018,53 +1010,63 @@ plain input budget.
 Layout results
 ==============
 
-Both levels are routed to GDS by the committed flow and have had their whole
-sign-off (run 35, in the run record *Run 35: the top's grid, scan heads,
-clock rules and hold margin, and its whole sign-off*). The slice passes it.
-The top, built on the routed slice's views, ends SIGNOFF OPEN: every check
-that fails is on the pending list (``signoff/pending``).
+Run 38 is the first layout of the revised top. Both levels are built from
+synthesis to a finished, routed database by the flow, on the RTL of one
+commit, and the flat timing run reads the routed top with each slice's
+parasitics. The slice passes its whole sign-off on run 38. The top's whole
+sign-off on run 38 is still to come, so the top's verdict, static IR drop and
+power below are those of the former top (run 35, in the run record *Run 35:
+the top's grid, scan heads, clock rules and hold margin, and its whole
+sign-off*), which ended SIGNOFF OPEN with every failing check on the pending
+list (``signoff/pending``).
 
-.. list-table:: Slice and top sign-off (flow of run 35) and flat timing
+.. list-table:: Slice and top layout (run 38) and flat timing
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - ``fba_slice``
      - ``fba_top``
-   * - verdict
-     - SIGNOFF PASS (27 checks)
-     - SIGNOFF OPEN (25 checks passed; open: size, routing, drc, goals)
-   * - setup slack, SS
-     - +67.5 ps
-     - +54.4 ps (functional mode)
-   * - hold slack
-     - +8.1 ps (FF)
-     - +30.2 ps (SS), +14.0 ps (FF), in both modes
+   * - cells
+     - 14,706 synthesized, 21,649 placed
+     - 49,450 synthesized, 101,627 placed
+   * - die
+     - 89.586 x 90.180 um, 67.2% utilization after routing
+     - 519.37 x 260.82 um
+   * - SLVT share
+     - 1.0%
+     - 3.5% (1.9% flat, 5,221 of 274,819 cells)
+   * - setup slack, own parasitics
+     - +58.4 ps (SS), +174.5 ps (FF)
+     - +9.0 ps (SS), +203.2 ps (FF)
+   * - hold slack, own parasitics
+     - +25.0 ps (SS), +8.9 ps (FF)
+     - +28.2 ps (SS), +4.6 ps (FF)
    * - flat, top with each slice's parasitics
      - (inside the flat run)
-     - setup +33.8 ps; hold +21.3 ps (SS), +5.5 ps (FF)
-   * - clock insertion and skew, flat (SS)
-     - 175 ps inside, skew 26.2 ps
-     - 526.6 ps, skew 69.5 ps
+     - setup +9.0 ps (SS), +146.3 ps (typical), TNS 0; hold +25.0 ps (SS),
+       +12.7 ps (typical), +4.6 ps (FF), TNS 0
+   * - clock insertion and skew, flat
+     - arrivals within about 42.5 ps (SS)
+     - 513.2 ps, skew 64.6 ps (SS); 327.9 ps, skew 37.8 ps (FF)
    * - router markers
      - 0
-     - 18 in the sign-off's routing check (M5 end-of-line keep-out at slice
-       pins); 4 in the router's own count
-   * - DRC
-     - pass
-     - 1,740 M4.W.3 markers, all on the slices' SRAM black boxes
+     - 0
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge (run 38)
+     - SIGNOFF OPEN, 25 checks passed; open: size, routing, drc, goals (run
+       35)
    * - static IR drop
-     - 0.46% (limit 1%)
-     - 1.49% on VDD, 1.55% on VSS (limit 2%)
+     - 0.37% on VDD, 0.42% on VSS, limit 1% (run 38)
+     - 1.49% on VDD, 1.55% on VSS, limit 2% (run 35)
    * - power
-     - 56.9 mW
-     - 503.4 mW, of which 455.2 mW in the eight slices
-   * - cells
-     - 14,760 synthesized, 22,175 placed
-     - 83,858 synthesized, 142,995 placed
-   * - die
-     - 89.586 x 90.180 um
-     - 484.380 x 280.800 um
+     - 57.5 mW (run 38)
+     - 503.4 mW, of which 455.2 mW in the eight slices (run 35)
+
+The port budgets of the flat run count from the mean clock arrival at the
+port registers, 446.0 ps at the slow corner and 289.1 ps at the fast one.
+Run 38 meets setup and hold at every corner, and its smallest margin is the
+fast-corner hold slack of 4.6 ps.
 
 Throughput sizing
 =================
@@ -1147,8 +1149,10 @@ round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
 requirement 6 is open: the write rate can fall below 100% at 32 entries. A
 testbench target of their own, ``make bench-mixed-cases``, runs cases A and
-B and reports the write rate, and a rate below 100% is a listed miss. No
-run of it is recorded yet.
+B and reports the write rate, and a rate below 100% is a listed miss. On
+run 38's RTL case A runs at 100% on both writers. In case B writer 1 runs at
+100% and writer 0 at 99%, since it loses 3 cycles once, before tile 1177, so
+the run fails and stays a listed miss.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1178,29 +1182,41 @@ with lookups, and for mixed sizes. The mixed phase draws half of the tiles
 with one sector, a fifth with 32 and the rest with 2 to 31, and both writers
 send the same size sequence, so their long tiles start close together as in
 the C6 case. ``make bench-entries-16`` runs the one-sector and mixed phases
-at 16 entries with 50-cycle responses. No run of either on the RTL of the
-lane scheduler has been recorded yet, and a run record will list the figures
-per column.
+at 16 entries with 50-cycle responses.
 
-.. list-table:: Measured write rate of the former crossbar (``workload``, run 12's bench check)
+.. list-table:: Measured write rate and loop (``workload`` in the sign-off bench check of run 38's RTL)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
    * - traffic, 80-cycle responses
      - writer rate
+     - entry loop, largest
+     - lane wait, largest
    * - one-sector and solid tiles
      - 100%, 100%
+     - 99 cycles
+     - 11 cycles
    * - one-sector tiles with lookups on both readers
      - 100%, 100%
-   * - mixed sizes
-     - 96%, 97%
+     - 99 cycles
+     - 12 cycles
+   * - mixed sizes with lookups
+     - 100%, 100%
+     - 173 cycles
+     - 67 cycles
 
-With the former crossbar the entry loop was 95 to 99 cycles in every slice
-(``workload`` on the RTL of commit ``1093a7e``). Mixed sizes stayed under
-100% because a column streamed one local burst at a time, and the bursts of
-``u_slice_0`` waited up to about 170 cycles for a lane. The lane scheduler
-replaces that crossbar, and these are the last measured figures until the
-bench runs on its RTL.
+The bench's figures are the largest over all phases (``entry_loop_cycles``
+173, ``lane_wait_cycles`` 67), and both come from the mixed phase, whose
+long tiles add 2(n - 1) cycles to the loop. ``make bench-entries-16`` gives
+100% on both writers, with an entry loop of at most 69 cycles for one-sector
+tiles and 151 cycles for mixed sizes. Its mixed phase does not build the C6
+sequence, so it does not show the miss that the count gives for mixed sizes
+at 16 entries. No run record lists the figures per column yet.
+
+With the former crossbar the write rate with mixed sizes was 96% and 97%
+(run 12's bench check), because a column streamed one local burst at a
+time, and the bursts of ``u_slice_0`` waited up to about 170 cycles for a
+lane.
 
 Read list
 ---------
@@ -1242,8 +1258,8 @@ A reader in raster order gives each slice one lookup every 8 cycles, so a
 reader needs 12 entries a slice for one-sector bodies and 16 for 32-sector
 bodies. ``READ_LIST_DEPTH`` is therefore 16. With large bodies the sector
 port, at one beat a cycle, limits a reader before its read lists do. The
-``workload`` run measures ``lookup_rate_pct`` 100 with 80-cycle reads (run
-12's bench check).
+``workload`` run measures ``lookup_rate_pct`` 100 with 80-cycle reads (the
+sign-off bench check of run 38's RTL, and run 12's on the former top).
 
 Header lookup latency
 ---------------------
@@ -1283,10 +1299,11 @@ requirement's limit of 10 cycles without contention. Commits to the same
 slice's header SRAM are contention, and the port's priorities stay as
 stated in `Slice`_. Two double B responses can queue four commits within two
 cycles, and each commit that has waited 2 cycles goes ahead of the lookup, so
-a lookup can wait up to 6 port cycles behind them and take 13 cycles. Run
-12's bench check measures 7 cycles without contention in the ``latency`` run,
-and 9 with commits in the same slices in both the ``latency`` and
-``workload`` runs (``lookup_latency_cycles`` 9).
+a lookup can wait up to 6 port cycles behind them and take 13 cycles. The
+sign-off bench check of run 38's RTL measures 7 cycles without contention in
+the ``latency`` run, and 9 with commits in the same slices in both the
+``latency`` and ``workload`` runs (``lookup_latency_cycles`` 9), as run 12's
+did on the former top.
 
 Port load
 ---------
@@ -1501,8 +1518,9 @@ chains.
        the slice number)
    * - ``fba_top``
      - 8
-     - about 6,880 flops each, top segment k (about 2,250 of the planned
-       18,020 top flops) and then the four chains of ``u_slice_k``
+     - 6,860 or 6,861 flops each (run 38), top segment k (2,235 or 2,236
+       of the top's 17,881 scan flops) and then the four chains of
+       ``u_slice_k``
 
 The scan shift simulation passes through every chain at 5.0 ns at both
 levels and fails on a netlist with one broken link. The four-state check
@@ -1556,7 +1574,8 @@ array on M9 that the power plan defines.
 
 The top's grid, from the bumps down:
 
-- Bumps: 138 for each supply, on every second M9 strap of their net, 21.6 um
+- Bumps: 144 for VDD and 120 for VSS on run 38's die (1,584 and 1,320 feed
+  points in its bump array), on every second M9 strap of their net, 21.6 um
   apart across and in rows 43.2 um apart; the VSS rows lie 21.6 um from the
   VDD rows, so the nearest bump of the other supply is about 21.8 um away.
   Each pad is 16 um across and joins the strap under it along its length; the
@@ -1582,12 +1601,12 @@ At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's
 workload.
 
-The slice's sign-off gives 56.9 mW (run 10), against an estimate of about
+The slice's sign-off gives 57.5 mW (run 38), against an estimate of about
 35 mW (25 mW for the five SRAMs at the specification's 5 mW each, and about
 10 mW for cells and clock). The eight slices therefore draw about 650 mA at
 0.7 V through the top's grid.
 
 Each SRAM in the slice has a grid of its own, with M5 straps 0.216 um wide
 in pairs every 1.62 um, and the logic straps are 2.7 um apart. The slice's
-static drop is 0.32% on VDD and 0.46% on VSS (run 10). These figures rest on
+static drop is 0.37% on VDD and 0.42% on VSS (run 38). These figures rest on
 the SRAMs' typical-only Liberty and the 5 mW rule, so they are estimates.
