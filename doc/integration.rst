@@ -511,10 +511,9 @@ the top decodes, so every slice is the same netlist. Its parameters are
 instantiates it with no override. Every port is registered inside the slice,
 beside its pin, and every port has the budget given in *grenadier-fba plan*,
 section Slice port budgets. All pins are on the slice's spine edge, in the
-order given in *grenadier-fba plan*, section Pins. The budget sheet of the
-hand-off lists every pin in that order with its layer and position.
+order given in *grenadier-fba plan*, section Pins.
 
-.. list-table:: fba_slice ports (r is the reader, m the master, s the surface)
+.. list-table:: fba_slice ports, in the order of the RTL (r is the reader, m the master, s the surface)
    :header-rows: 1
    :widths: 20 7 12 61
 
@@ -531,15 +530,23 @@ hand-off lists every pin in that order with its layer and position.
      - 1
      - synchronous reset from the top's synchronizer, registered again
        inside
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - scan shift enable, the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - read by nothing in the slice
+   * - ``scan_in``
+     - in
      - 4
-     - four scan chains of 1,154 flops, stitched by the flow (``scan_out``
-       is tied low in RTL and false-pathed in mode func)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - four scan chains of 1,156 or 1,157 flops, stitched by the flow (tied
+       low in RTL and false-pathed in mode func)
    * - ``conf_enable``
      - in
      - 4
@@ -547,8 +554,12 @@ hand-off lists every pin in that order with its layer and position.
    * - ``conf_base``
      - in
      - 4 x 30
-     - base[39:10] of surface s plus the slice number k, at [30 s +: 30]
+     - base[39:10] of surface s at [30 s +: 30], the same for every slice
        (static)
+   * - ``conf_slice``
+     - in
+     - 3
+     - slice number k, tied to a constant by the top (static)
    * - ``wb_valid``
      - in
      - 1
@@ -569,10 +580,14 @@ hand-off lists every pin in that order with its layer and position.
      - in
      - 5
      - sector number
-   * - ``wb_solid``, ``wb_last``
+   * - ``wb_solid``
      - in
      - 1
-     - solid tile, last beat
+     - solid tile
+   * - ``wb_last``
+     - in
+     - 1
+     - last beat of the tile
    * - ``wb_writer``
      - in
      - 1
@@ -580,7 +595,8 @@ hand-off lists every pin in that order with its layer and position.
    * - ``wb_color``
      - in
      - 24
-     - solid colour
+     - solid colour, used on a solid first beat (the top connects
+       ``wb_data[23:0]``, where the writer port places the colour)
    * - ``wb_credit``
      - out
      - 1
@@ -631,24 +647,28 @@ hand-off lists every pin in that order with its layer and position.
    * - ``bo_valid``
      - out
      - 1
-     - burst beat to the column stage of the fabric crossbar
+     - burst beat to the lane register of the fabric crossbar
    * - ``bo_credit``
      - in
      - 1
-     - one pulse per credit that the column stage gives (the slice starts
-       with 2 credits)
+     - one pulse per beat that the lane scheduler has placed in a lane slot
+       (the slice starts with no credit)
    * - ``bo_data``
      - out
      - 256
      - sector data
-   * - ``bo_first``, ``bo_last``
+   * - ``bo_first``
      - out
      - 1
-     - first and last beat of a burst
+     - first beat of a burst
+   * - ``bo_last``
+     - out
+     - 1
+     - last beat of a burst
    * - ``bo_addr``
      - out
      - 40
-     - slot address, on the first beat
+     - slot address, on the first beat (bits [9:0] are 0)
    * - ``bo_len``
      - out
      - 5
@@ -656,8 +676,17 @@ hand-off lists every pin in that order with its layer and position.
    * - ``bo_entry``
      - out
      - 5
-     - in-flight entry, on the first beat (the top makes the ID
-       {slice, entry})
+     - in-flight entry, on the first beat (the top makes the ID {slice,
+       entry})
+   * - ``bo_queued``
+     - out
+     - 1
+     - one-cycle pulse for each body whose last sector the slice has
+       accepted, in the order in which its bursts will leave
+   * - ``bo_queued_len``
+     - out
+     - 5
+     - that body's beats - 1, valid with ``bo_queued``
    * - ``b_valid``
      - in
      - 2
@@ -687,19 +716,23 @@ hand-off lists every pin in that order with its layer and position.
      - 1
      - the header clear after reset has ended
 
+The 46 ports have 890 pins in all.
+
 The slice forms a slot address as ``conf_base`` plus 8 times the local tile
-index, in 1 KiB units. The top therefore adds k to every base that it sends
-to slice k, so that the slot is base + 1024 x tile for the full tile index.
+index plus ``conf_slice``, in 1 KiB units, so that the slot is base + 1024 x
+tile for the full tile index. The top ties ``conf_slice`` of ``u_slice_k`` to
+k and sends both slices of a column the same bases.
 
 The reader port keeps at most 6 lookups outstanding per slice, counted from
-issue until the header leaves the reader port's buffer for that slice. The
-slice's 6-deep lookup queue therefore never overflows, and ``hd_valid``
-needs no ready. ``hd_valid`` answers for one reader come in that reader's
+issue until its in-order select takes the header. The slice's 6-deep lookup
+queue therefore never overflows, and ``hd_valid`` needs no ready.
+``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
-``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. The
-credit loop is 5 cycles from the column stage's credit flop to the beat at
-``bo_valid``. The column stage grants its two slices a whole burst at a time
-and inserts a burst into a fabric lane only when it is whole in its buffer or
-fully credited (*grenadier-fba plan*, section Fabric crossbar).
+``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. A
+credit at the pin in cycle t gives the beat at ``bo_valid`` in cycle t + 3,
+and the slice sends no beat without a credit. The lane scheduler gives the
+credits of one burst only after that burst's ``bo_queued`` pulse, and it
+keeps the lengths of the pulses in order, so the slice's bursts leave in the
+order of their pulses (*grenadier-fba plan*, section Fabric crossbar).
