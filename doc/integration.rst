@@ -3,18 +3,15 @@ grenadier-fba integration
 =========================
 
 grenadier-fba is delivered as the top ``fba_top``, a hard block of
-484.38 x 280.80 um in ASAP7 that holds eight placements of one hardened
+519.37 x 260.82 um in ASAP7 that holds eight placements of one hardened
 slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
-behaviour given in *grenadier-fba ports and registers*. This document gives
-what the block expects of its surroundings at its edges, clock, resets,
-supplies and scan chains, and then the slice's own ports, which the top and
-the slice's timing model use.
+behaviour given in *grenadier-fba ports and registers*. The slice's own
+ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. The slice passes its whole sign-off, and the
-top's whole sign-off of run 35 ends open on four items, which are listed
-under `Open items`_. Every figure below names the run that gave it. Figures
-marked as estimates rest on the kit's SRAM models, which have a typical
-Liberty view only and no layout.
+The design is not signed off. The layout figures below come from run 38,
+the first layout of the revised top, and every figure names the run that
+gave it. Figures marked as estimates rest on the kit's SRAM models, which
+have a typical Liberty view only and no layout.
 
 Integrating the top
 ===================
@@ -23,20 +20,22 @@ Outline and layers
 ------------------
 
 The origin is the die's southwest corner. The slices stand in two rows of
-four around a 90 um spine, with a 30 um west column that holds the clock
-controller and the AXI4-Lite slave, and a 60 um east column that holds the
-AXI masters (*grenadier-fba plan*, section Die and regions). The block routes
-its signals on M1 to M7 and carries its power grid on M8 and M9, so it has
-room for no wires of yours across it.
+four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
+29.81 um holds the clock controller and the AXI4-Lite slave, and an east
+column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and the
+read return. The south row spans y 5.40 to 95.58 um and the north row y
+165.78 to 255.96 um. These are the coordinates of run 38's finished DEF.
+The block routes its signals on M1 to M7 and carries its power grid on M8
+and M9, so it has room for no wires of yours across it.
 
 Pins
 ----
 
-Every signal pin lies on the die's edge. The table gives the pins of the
-finished top of run 35, as its DEF places them. The hand-off DEF holds the
-exact shape of each pin.
+Every signal pin lies on the die's edge. The table gives the 2,756 signal
+pins of the finished top of run 38, as its DEF places them. The hand-off DEF
+holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 35)
+.. list-table:: Top pins by interface (run 38)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -51,7 +50,7 @@ exact shape of each pin.
      - 608
      - north
      - M5
-     - x 128.27 to 283.50
+     - x 154.57 to 256.14
    * - reader requests and headers (display engine)
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
@@ -63,27 +62,34 @@ exact shape of each pin.
      - 520
      - south
      - M5
-     - x 425.29 to 482.32
+     - x 461.10 to 517.36
    * - fabric masters
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
      - east
      - M4, M6
-     - y 2.03 to 278.80
-   * - clock, resets, AXI4-Lite and test
-     - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
-       ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - 128
+     - y 2.03 to 258.73
+   * - AXI4-Lite
+     - ``cfg_*``
+     - 106
      - south
      - M5
      - x 1.07 to 29.77
+   * - clock, resets and test
+     - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
+       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 22
+     - south
+     - M5
+     - x 16.14 to 18.83
 
-The reader request and header pins are centred on the middle channel
-between slice columns 1 and 2, and the sector pins lie under the east
-column. The clock, reset and test pins sit together under the west column.
+The writer pins lie over slice columns 1 and 2, above the writer port
+registers at the spine centre. The reader request and header pins are
+centred on the middle channel between slice columns 1 and 2, and the sector
+pins lie under the east column. The clock, reset and test pins sit together
+under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 35)
+.. list-table:: Clock, reset and test pins on the south edge (run 38)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -93,20 +99,23 @@ column. The clock, reset and test pins sit together under the west column.
    * - ``test_mode``
      - 16.14
      - scan capture, 0 in functional use
+   * - ``scan_out[7:0]``, ``scan_in[7:0]``
+     - 16.24 to 18.35
+     - scan chains, ``scan_out[7]`` westmost and ``scan_in[0]`` eastmost
    * - ``scan_en``
-     - 17.10
+     - 18.44
      - scan shift enable, 0 in functional use
    * - ``lite_rst_n``
-     - 17.20
+     - 18.54
      - AXI4-Lite slave reset
    * - ``lite_clk_out``
-     - 17.29
+     - 18.64
      - AXI4-Lite clock out
    * - ``core_rst_n``
-     - 17.39
+     - 18.73
      - core reset
    * - ``core_clk``
-     - 17.48
+     - 18.83
      - core clock in
 
 Port timing
