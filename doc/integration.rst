@@ -124,9 +124,8 @@ Port timing
 The block's constraints come in two modes, func and shift, and both are part
 of the hand-off. Every core-clock port delay counts from the ``core_clk``
 edge as it arrives at the block's register nearest the mean clock arrival,
-not from the edge at the ``core_clk`` pin. The block's port registers lie
-within 10.8 ps of that mean (run 35, sign-off clocks check). The
-``cfg_*`` delays count from the edge of ``lite_clk_out`` at its pin.
+not from the edge at the ``core_clk`` pin. The ``cfg_*`` delays count from
+the edge of ``lite_clk_out`` at its pin.
 
 .. list-table:: Port delays outside the block, mode func
    :header-rows: 1
@@ -180,16 +179,18 @@ drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
 setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, name
-the register yourself as the delays' reference pin.
+the register yourself as the delays' reference pin. For run 38's finished top
+the procedures chose the clock pin of
+``u_reader_port_1.skid_request[3]``.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 35's flat timing the mean arrival at the
-block's registers is 458.5 ps after the edge at the ``core_clk`` pin at the
-slow corner, 346.0 ps at the typical corner and 282.7 ps at the fast corner.
-Then your share of the cycle is the delay in the table. If your edge
-arrives later than the block's mean, the difference comes out of your share
-on the block's inputs and adds to it on the block's outputs. For hold, the
+block's port registers do. In run 38's flat timing the mean arrival at the
+block's registers is 446.0 ps after the edge at the ``core_clk`` pin at the
+slow corner, 345.7 ps at the typical corner and 289.1 ps at the fast corner
+(estimates). Then your share of the cycle is the delay in the table. If your
+edge arrives later than the block's mean, the difference comes out of your
+share on the block's inputs and adds to it on the block's outputs. For hold, the
 block expects its inputs to change no earlier than the reference edge, and
 its outputs change no earlier than that edge either. Any hold time of your
 capture registers, and any lateness of their clock against the reference,
