@@ -199,42 +199,42 @@ must be covered by your own path.
 Clock entry and insertion
 -------------------------
 
-``core_clk`` enters at the south edge under the west column, 17.48 um from
+``core_clk`` enters at the south edge under the west column, 18.83 um from
 the southwest corner, where the clock controller sits. The block's own tree
 runs from that pin to every register and SRAM of the top and, through each
 slice's clock pin, inside the slices. Treat the block as one clock sink whose
 registers see the edge about the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 38, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
    * - figure
      - limit or budget
      - measured
-     - run
+     - source
    * - insertion to the latest register or SRAM, slow corner
      - 600 ps
-     - 526.6 ps
-     - run 35, flat timing (estimate)
+     - 513.2 ps
+     - flat timing
    * - insertion to the latest register or SRAM, fast corner
      -
-     - 324.9 ps
-     - run 35, flat timing (estimate)
+     - 327.9 ps
+     - flat timing
    * - skew across the top and all slices
      - 100 ps
-     - 69.5 ps (slow), 38.0 ps (fast)
-     - run 35, flat timing (estimate)
-   * - top share, from the pin to a slice clock pin
+     - 64.6 ps (slow), 37.8 ps (fast)
+     - flat timing
+   * - top share, from the pin to a slice clock pin, slow corner
      - 330 ps
-     - up to 314.7 ps
-     - run 12
-   * - slice share, from its clock pin to a flop or SRAM
+     - up to 295.6 ps
+     - the top's clock report after detailed route
+   * - slice share, from its clock pin to a flop or SRAM, slow corner
      - 210 ps
-     - 175.1 ps
-     - run 10
+     - 145.4 to 199.8 ps
+     - the slice's slow timing model
 
-The flat figures are estimates because the SRAM clock pins load the tree
+All these figures are estimates because the SRAM clock pins load the tree
 with the SRAMs' typical-only Liberty at every corner. The budget shares come
 from *grenadier-fba plan*, section Insertion and skew, and the budget sheet
 of the hand-off repeats them.
