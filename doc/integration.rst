@@ -243,12 +243,20 @@ The AXI4-Lite clock at the boundary
 -----------------------------------
 
 The AXI4-Lite port runs on ``lite_clk``, which the block derives from
-``core_clk`` by a clock gate that passes every second pulse. The block drives
-that clock out on ``lite_clk_out``, and you must clock your AXI4-Lite master
-from it. ``lite_clk_out`` runs at 550 MHz with a high phase of one half core
-period (25% duty), so use its rising edges only. It runs at the core rate
-while both resets are asserted and while ``scan_en`` is high, and at 550 MHz
-through a reset of either domain alone.
+``core_clk`` by a clock gate whose enable is a toggle flop, so the gate
+passes every second pulse. The block drives that clock out on
+``lite_clk_out``, and you must clock your AXI4-Lite master from it.
+``lite_clk_out`` runs at 550 MHz with a high phase of one half core period
+(25% duty), so use its rising edges only.
+
+The toggle flop has no reset and toggles on every edge of ``core_clk``, so
+``lite_clk_out`` keeps 550 MHz through a reset of either domain and of both
+at once. Which core edges it rises with after power-up is not defined. The
+gate's test enable is ``scan_en``. While ``scan_en`` is high the gate stays
+open and ``lite_clk_out`` follows ``core_clk`` at its full rate (200 MHz in
+scan shift), and with ``scan_en`` low in scan capture it passes every second
+pulse again. In run 38's bench check ``lite_clk_out`` rose 8 times in 16
+cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
 delay counts from its edge at the pin. Any insertion of your own tree from
