@@ -283,14 +283,18 @@ answer a request issued since the last core reset.
      - what you see
      - what continues
    * - ``core_rst_n`` alone
-     - the writer, reader and fabric outputs are low from the fourth rising
-       edge of ``core_clk`` after the fall. Every tile and lookup in flight,
-       every header (all become clear) and every register (surfaces
-       disabled) is lost. The ``cfg_*`` readies are low from the third rising
-       edge of ``lite_clk_out``.
-     - the AXI4-Lite slave and ``lite_clk_out`` at 550 MHz. A configuration
-       transfer that the slave holds while the core is in reset gets its OKAY
-       response, but a write is dropped and a read returns the reset value.
+     - the writer, reader and fabric valid and ready outputs are low from
+       the fourth rising edge of ``core_clk`` after the fall. The ``cfg_*``
+       readies fall on the fourth or fifth edge (the second or third rising
+       edge of ``lite_clk_out``, depending on its phase), and the
+       configuration registers enter reset on the sixth. Every tile and
+       lookup in flight, every AXI burst in progress, every header (all
+       become clear) and every register (surfaces disabled, ``ERROR`` 0) is
+       lost.
+     - the AXI4-Lite slave and ``lite_clk_out`` at 550 MHz. A write that
+       the slave took before its readies fell but has not applied gets its
+       OKAY response and is dropped. A read that it still holds returns the
+       register's value from before the reset.
    * - ``lite_rst_n`` alone
      - the ``cfg_*`` outputs are low from the third rising edge of
        ``lite_clk_out`` after the fall. The AXI4-Lite transfer in progress is
@@ -300,22 +304,39 @@ answer a request issued since the last core reset.
        ``lite_clk_out`` at 550 MHz
    * - both at once
      - as for each alone
-     - ``lite_clk_out`` runs at the core rate while both are asserted
+     - ``lite_clk_out`` at 550 MHz
+
+A ready that was high when ``core_rst_n`` falls stays high until the fourth
+rising edge of ``core_clk``, so a writer, reader or fabric port can complete
+a transfer on each of the first four edges, the fourth included. Every such
+transfer is lost with the reset. A beat or lookup taken then is never
+written or answered, and a B response taken then completes no tile. An R
+beat taken on the first or second edge can still be offered at the sector
+port before the fourth edge, and any later one is dropped. The
+configuration registers enter reset two edges after the rest of the core,
+so a configuration transfer that the slave takes before its readies fall
+never lands in a register that is in reset.
 
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
-The writer, reader and ``cfg_*`` readies stay low until the clear has ended
-in every slice, which took 264 cycles for a beat and a lookup and 271 for a
-``STATUS`` read in run 12's bench check. A port then takes a transfer in the
-first cycle in which its ready is high. After ``lite_rst_n`` rises, the
-``cfg_*`` readies return within 4 cycles of ``lite_clk_out``. Either reset
-may be released first, since the readies wait for the end of both.
+The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
+``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
+the clear has ended in every slice. In run 38's bench check a beat and a
+lookup presented through the reset were taken 264 cycles after it ended, and
+a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
+cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
+readies return within 4 cycles of ``lite_clk_out``, and in run 38's bench
+check a read presented in the first cycle after the reset was taken on the
+fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
+reset may be released first.
 
 To start the block, assert both resets with ``core_clk`` running, release
 them, wait for ``STATUS`` bit 0 (the clear has ended), and then write each
 surface's base and enable. A surface write is in use at every slice 6 cycles
 of ``core_clk`` after ``cfg_bvalid`` rises. Only then send tiles or lookups.
 After a core reset alone, write the surface registers again, and issue again
-any configuration write that was in progress during the reset.
+any configuration write that was in progress during the reset. A writer that
+resumes a tile in mid-body after a core reset has that tile dropped as a
+sector error, because its first beat is not sector 0.
 
 Power
 -----
