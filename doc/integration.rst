@@ -343,47 +343,57 @@ Power
 
 The block is fed from a bump array on M9 (*grenadier-fba plan*, section Power
 and IR drop). Its M9 straps run north to south and its M8 straps east to
-west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. Each supply has
-138 bumps on every second M9 strap of its net, 21.6 um apart across and in
-rows 43.2 um apart, and the VSS rows lie 21.6 um from the VDD rows. Connect
-each supply at every bump. The IR-drop analysis feeds each bump as eleven
-points 1.6 um apart along the strap under it, and the sign-off configuration
-holds their coordinates (``signoff/fba_top.power.toml``). The DEF also names
-supply pins on M8 at the west and east edges, but the grid has been analysed
-only as fed from the bumps.
+west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
+every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
+apart, and the VSS rows lie 21.6 um from the VDD rows.
+
+.. list-table:: Bump array (run 38's grid)
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - supply
+     - bumps
+     - columns (x, um)
+     - rows (y, um)
+   * - VDD
+     - 144
+     - 24, from 7.2 to 504.0
+     - 6, from 21.6 to 237.6
+   * - VSS
+     - 120
+     - 24, from 4.0 to 500.8
+     - 5, from 43.2 to 216.0
+
+Connect each supply at every bump. The IR-drop analysis feeds each bump as
+eleven points 1.6 um apart along the strap under it, 1,584 points on VDD and
+1,320 on VSS. The sign-off configuration holds their coordinates
+(``signoff/fba_top.power.toml``), which ``make power-sources`` generates from
+the grid stage's bump report. The DEF also names supply pins on M8 at the
+west and east edges, but the analysis feeds the grid from the bumps alone.
 
 The static IR-drop limit of 3% per rail is counted from the bumps and shared
-between the levels, since their drops add. Any drop ahead of the bumps is
-yours.
+between the levels, since their drops add: 1% (7 mV at 0.7 V) inside each
+slice from its M6 supply pins and 2% (14 mV) in the top's grid. Any drop
+ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (estimates)
+.. list-table:: Slice IR drop and power (run 38, slice sign-off, estimates)
    :header-rows: 1
-   :widths: 36 16 28 20
+   :widths: 40 20 40
 
    * - figure
      - limit
      - measured
-     - run
-   * - slice, from its M6 supply pins
-     - 1% (7 mV at 0.7 V)
-     - 0.46% (VSS)
-     - run 35, slice sign-off
-   * - top grid, from the bumps to the slice pins and the top's rows
-     - 2% (14 mV)
-     - 1.49% (VDD), 1.55% (VSS)
-     - run 35, top sign-off
-   * - both levels together
-     - 3%
-     - 2.01% at most (VSS, sum of the two)
-     - run 35
-   * - power at the typical corner with the bench's activity
+   * - static IR drop from the slice's M6 supply pins
+     - 1%
+     - 0.37% (VDD), 0.42% (VSS)
+   * - slice power at the typical corner with the bench's activity
      - none
-     - 503.4 mW, of which 455.2 mW in the eight slices
-     - run 35, top sign-off
+     - 57.5 mW
 
-Every figure in this table takes each SRAM at the specification's 5 mW and
-rests on the SRAMs' typical-only Liberty, so it is an estimate. At 0.7 V the
-block draws about 720 mA.
+Both figures take each SRAM at the specification's 5 mW and rest on the
+SRAMs' typical-only Liberty, so they are estimates. The top's grid drop, the
+sum of both levels and the power of the whole block have no figure from run
+38, because only the slice's whole sign-off of that run has reported.
 
 Scan
 ----
