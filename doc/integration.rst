@@ -400,11 +400,30 @@ Scan
 
 The block has full scan in eight chains, with clock gating held open in
 shift. Top chain k runs from ``scan_in[k]`` through the top's segment k and
-then through the four chains of ``u_slice_k`` to ``scan_out[k]``. Each chain
-holds 7,803 or 7,804 flops (run 35, flat scan shift simulation). The flops
-have an inverted output only, so a chain inverts its data along the way.
-Build your patterns from the hand-off netlist. The eight reset synchronizer
-flops are the only flops off the chains.
+then through the four chains of ``u_slice_k``, in the order 0 to 3, to
+``scan_out[k]``. The eight reset synchronizer flops are the only flops off
+the chains. Build your patterns from the hand-off netlist.
+
+.. list-table:: Chain lengths in flops (run 38, scan chain reports of both levels)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - top chain
+     - top segment
+     - slice chains 0 to 3
+     - total
+   * - 0, 1, 2, 4, 5, 6, 7
+     - 2,235
+     - 1,156, 1,156, 1,156, 1,157
+     - 6,860
+   * - 3
+     - 2,236
+     - 1,156, 1,156, 1,156, 1,157
+     - 6,861
+
+The flops have an inverted output only, so each flop inverts the data it
+passes on. Chain 3, with an odd number of flops, delivers its data inverted,
+and the other chains deliver it as sent.
 
 .. list-table:: Scan hookup
    :header-rows: 1
@@ -423,8 +442,9 @@ flops are the only flops off the chains.
      - chain k in and out, on the south edge under the west column
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
-simulation passes through every chain at 5.0 ns on the slice and on the flat
-top (run 35). Only the func and shift modes are timed. A capture cycle with
+simulation passes through every chain at 5.0 ns on the slice and on the top
+with the slices inside (run 38, netlists of both levels after detailed
+placement). Only the func and shift modes are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
