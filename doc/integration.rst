@@ -450,65 +450,82 @@ placement). Only the func and shift modes are timed. A capture cycle with
 Figures and open items
 ======================
 
-Flat timing reads the finished top with each slice's netlist and parasitics,
-at each corner with that corner's Liberty alone.
+Flat timing reads the finished top with each slice's netlist and parasitics
+in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 35)
+.. list-table:: Flat timing of the top with every slice (run 38, estimates)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 26 26
 
    * - figure
      - limit
-     - measured (estimate)
-   * - setup, slow corner
+     - setup
+     - hold
+   * - slow corner
      - 0
-     - WNS +33.8 ps, TNS 0
-   * - hold, slow corner
+     - WNS +9.0 ps, TNS 0
+     - +25.0 ps
+   * - typical corner
      - 0
-     - +21.3 ps
-   * - hold, fast corner
+     - +146.3 ps
+     - +12.7 ps
+   * - fast corner
      - 0
-     - +5.5 ps
-   * - SLVT share of the cells
-     - 32%
-     - top 2.2%, slice 0.7%, flat 1.4%
+     - +203.2 ps
+     - +4.6 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
-typical-only Liberty at every corner.
+typical-only Liberty at every corner. At every corner the only
+unconstrained endpoints are the ``lite_clk_out`` pin and the
+``m0_axi_rid`` and ``m1_axi_rid`` inputs, which the block does not read. Of
+the 274,819 placed standard cells (101,627 in the top and 21,649
+in each slice), 1.9% are SLVT, against the specification's limit of 32%. The
+top alone has 3.5% and the slice 1.0%.
 
 Open items
 ----------
 
-The top's whole sign-off of run 35 ends open on the items of the pending
-list (``signoff/pending``). Each stands with its figure.
+The slice's whole sign-off of run 38 gives SIGNOFF PASS. The top's whole
+sign-off of run 38 has not reported, so the block is not signed off, and the
+pending list (``signoff/pending``) still holds the three items that run 35's
+whole sign-off of the former top left open. Each stands below with its
+figure, together with what run 38 shows of it so far.
 
-.. list-table:: Open items (run 35)
+.. list-table:: Open items
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 24 28 48
 
    * - item
      - figure
      - cause and state
+   * - write rate of the mixed-size case B (``make bench-mixed-cases``)
+     - writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
+     - a listed miss of the RTL of run 38. Writer 0 loses one wait of 3
+       cycles before tile 1177, and the second half of its tiles runs at
+       100%. Case A gives 100% on both writers. The count in *grenadier-fba
+       plan*, section Entry lifetime, gives 35 entries for case B against
+       the 32 built, so requirement 6 stays open for such sequences.
    * - size of the top
-     - 83,250 cells against 51,000
-     - 25,508 flops, nearly each with a synchronous reset and an enable
-       multiplexer, mostly in the fabric crossbar's burst buffers and lane
-       registers and in the reader ports' buffers
+     - 83,250 cells against 51,000 (run 35)
+     - the former top's flops each had a synchronous reset and a hold
+       multiplexer. Run 38's synthesis of the revised top gives 49,450
+       standard cells with 17,889 flops. The size check counts its own
+       figure, and only the top's whole sign-off runs it.
    * - write rate with mixed tile sizes
-     - 96% against 100%
-     - a column stage streams one long burst at a time. One-sector and solid
-       tiles keep 100%.
-   * - routing markers at slice pins
-     - 18 M5 end-of-line markers (the router counts 4)
-     - 14 at the clock pins of seven slices and 4 at ``conf_base[39]`` of the
-       north slices. Trial run 36 routes the slice's clock input without the
-       tree's non-default rule, and its routing check finds none. That trial
-       has had no whole sign-off.
+     - 96% against 100% (run 35)
+     - a column stage of the former crossbar streamed one long burst at a
+       time. The bench check of run 38 measures 100% on the revised RTL,
+       which the top's whole sign-off still has to confirm.
    * - rule check markers on the SRAM black boxes
-     - 1,740 M4.W.3 markers
+     - 1,740 M4.W.3 markers (run 35)
      - the top's rule check reads each slice's GDS without the SRAM black
        boxes' LEF pins. Every marker lies on a black box, and the slice's own
-       rule check passes.
+       rule check passes (run 38). The top's rule check has not run on run
+       38.
+
+The router of run 38 leaves no marker at the top. The top's IR drop, power
+and port-register spread, and the sign-off's own routing, DRC and LVS
+checks of the top, are still to come from its whole sign-off.
 
 The GDS holds both SRAMs as empty black boxes under their LEF names, because
 the kit has no layout for them. The hand-off has no LEF abstract and no
