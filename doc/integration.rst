@@ -179,9 +179,8 @@ drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
 setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, name
-the register yourself as the delays' reference pin. For run 38's finished top
-the procedures chose the clock pin of
-``u_reader_port_1.skid_request[3]``.
+the register yourself as the delays' reference pin. For run 38's finished
+top the procedures chose the clock pin of ``u_reader_port_1.skid_request[3]``.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
@@ -190,9 +189,9 @@ block's registers is 446.0 ps after the edge at the ``core_clk`` pin at the
 slow corner, 345.7 ps at the typical corner and 289.1 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
 edge arrives later than the block's mean, the difference comes out of your
-share on the block's inputs and adds to it on the block's outputs. For hold, the
-block expects its inputs to change no earlier than the reference edge, and
-its outputs change no earlier than that edge either. Any hold time of your
+share on the block's inputs and adds to it on the block's outputs. For hold,
+the block expects its inputs to change no earlier than the reference edge,
+and its outputs change no earlier than that edge either. Any hold time of your
 capture registers, and any lateness of their clock against the reference,
 must be covered by your own path.
 
@@ -372,8 +371,8 @@ the grid stage's bump report. The DEF also names supply pins on M8 at the
 west and east edges, but the analysis feeds the grid from the bumps alone.
 
 The static IR-drop limit of 3% per rail is counted from the bumps and shared
-between the levels, since their drops add: 1% (7 mV at 0.7 V) inside each
-slice from its M6 supply pins and 2% (14 mV) in the top's grid. Any drop
+between the levels, since their drops add. Each slice has 1% (7 mV at
+0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
 .. list-table:: Slice IR drop and power (run 38, slice sign-off, estimates)
@@ -476,11 +475,11 @@ in mode func, at each corner with that corner's Liberty alone.
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner. At every corner the only
-unconstrained endpoints are the ``lite_clk_out`` pin and the
-``m0_axi_rid`` and ``m1_axi_rid`` inputs, which the block does not read. Of
-the 274,819 placed standard cells (101,627 in the top and 21,649
-in each slice), 1.9% are SLVT, against the specification's limit of 32%. The
-top alone has 3.5% and the slice 1.0%.
+unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 274,819
+placed standard cells (101,627 in the top and 21,649 in each slice), 1.9%
+are SLVT, against the specification's limit of 32%. The top alone has 3.5%
+and the slice 1.0%.
 
 Open items
 ----------
@@ -507,8 +506,8 @@ figure, together with what run 38 shows of it so far.
        the 32 built, so requirement 6 stays open for such sequences.
    * - size of the top
      - 83,250 cells against 51,000 (run 35)
-     - the former top's flops each had a synchronous reset and a hold
-       multiplexer. Run 38's synthesis of the revised top gives 49,450
+     - nearly every flop of the former top had a synchronous reset and a
+       hold multiplexer. Run 38's synthesis of the revised top gives 49,450
        standard cells with 17,889 flops. The size check counts its own
        figure, and only the top's whole sign-off runs it.
    * - write rate with mixed tile sizes
@@ -520,8 +519,8 @@ figure, together with what run 38 shows of it so far.
      - 1,740 M4.W.3 markers (run 35)
      - the top's rule check reads each slice's GDS without the SRAM black
        boxes' LEF pins. Every marker lies on a black box, and the slice's own
-       rule check passes (run 38). The top's rule check has not run on run
-       38.
+       rule check passes (run 38). No rule check of run 38's top has
+       reported yet.
 
 The router of run 38 leaves no marker at the top. The top's IR drop, power
 and port-register spread, and the sign-off's own routing, DRC and LVS
@@ -536,10 +535,10 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views under ``build/handoff`` from the
-finished build of both levels, after ``make flat-timing``. It fails on any missing input, on flat timing
-reports older than the netlists and parasitics that they read, and on a
-timing model's constraints that set a driving cell. ``MANIFEST`` lists every
-file with its sha256 and size.
+finished build of both levels, after ``make flat-timing``. It fails on any
+missing input, on flat timing reports older than the netlists and parasitics
+that they read, and on a timing model's constraints that set a driving cell.
+``MANIFEST`` lists every file with its sha256 and size.
 
 .. list-table:: Hand-off files
    :header-rows: 1
