@@ -630,8 +630,9 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops, stitched by the flow (tied
-       low in RTL and false-pathed in mode func)
+     - four scan chains of 1,156 or 1,157 flops in run 38, stitched by the
+       flow (tied low in RTL, and given the plain output budget in mode
+       func)
    * - ``conf_enable``
      - in
      - 4
