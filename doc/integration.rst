@@ -21,12 +21,12 @@ Outline and layers
 
 The origin is the die's southwest corner. The slices stand in two rows of
 four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
-29.81 um holds the clock controller and the AXI4-Lite slave, and an east
-column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and the
-read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 38's finished DEF.
-The block routes its signals on M1 to M7 and carries its power grid on M8
-and M9, so it has room for no wires of yours across it.
+29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
+an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
+the read return. The south row spans y 5.40 to 95.58 um and the north row y
+165.78 to 255.96 um. These are the coordinates of run 38's finished DEF. The
+block routes its signals on M1 to M7 and carries its power grid on M8 and
+M9, so it has room for no wires of yours across it.
 
 Pins
 ----
@@ -199,7 +199,7 @@ Clock entry and insertion
 -------------------------
 
 ``core_clk`` enters at the south edge under the west column, 18.83 um from
-the southwest corner, where the clock controller sits. The block's own tree
+the southwest corner. The block's own tree
 runs from that pin to every register and SRAM of the top and, through each
 slice's clock pin, inside the slices. Treat the block as one clock sink whose
 registers see the edge about the mean arrival above.
