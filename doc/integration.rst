@@ -199,10 +199,10 @@ Clock entry and insertion
 -------------------------
 
 ``core_clk`` enters at the south edge under the west column, 18.83 um from
-the southwest corner. The block's own tree
-runs from that pin to every register and SRAM of the top and, through each
-slice's clock pin, inside the slices. Treat the block as one clock sink whose
-registers see the edge about the mean arrival above.
+the southwest corner. The block's own tree runs from that pin to every
+register and SRAM of the top and, through each slice's clock pin, inside the
+slices. Treat the block as one clock sink whose registers see the edge about
+the mean arrival above.
 
 .. list-table:: Core clock insertion from the ``core_clk`` pin (run 38, estimates)
    :header-rows: 1
@@ -248,7 +248,7 @@ passes every second pulse. The block drives that clock out on
 ``lite_clk_out`` runs at 550 MHz with a high phase of one half core period
 (25% duty), so use its rising edges only.
 
-The toggle flop has no reset and toggles on every edge of ``core_clk``, so
+The toggle flop has no reset and toggles on every rising edge of ``core_clk``, so
 ``lite_clk_out`` keeps 550 MHz through a reset of either domain and of both
 at once. Which core edges it rises with after power-up is not defined. The
 gate's test enable is ``scan_en``. While ``scan_en`` is high the gate stays
