@@ -248,9 +248,9 @@ passes every second pulse. The block drives that clock out on
 ``lite_clk_out`` runs at 550 MHz with a high phase of one half core period
 (25% duty), so use its rising edges only.
 
-The toggle flop has no reset and toggles on every rising edge of ``core_clk``, so
-``lite_clk_out`` keeps 550 MHz through a reset of either domain and of both
-at once. Which core edges it rises with after power-up is not defined. The
+The toggle flop has no reset and toggles on every rising edge of
+``core_clk``, so ``lite_clk_out`` keeps 550 MHz through a reset of either
+domain and of both at once. Which core edges it rises with after power-up is not defined. The
 gate's test enable is ``scan_en``. While ``scan_en`` is high the gate stays
 open and ``lite_clk_out`` follows ``core_clk`` at its full rate (200 MHz in
 scan shift), and with ``scan_en`` low in scan capture it passes every second
