@@ -250,12 +250,12 @@ passes every second pulse. The block drives that clock out on
 
 The toggle flop has no reset and toggles on every rising edge of
 ``core_clk``, so ``lite_clk_out`` keeps 550 MHz through a reset of either
-domain and of both at once. Which core edges it rises with after power-up is not defined. The
-gate's test enable is ``scan_en``. While ``scan_en`` is high the gate stays
-open and ``lite_clk_out`` follows ``core_clk`` at its full rate (200 MHz in
-scan shift), and with ``scan_en`` low in scan capture it passes every second
-pulse again. In run 38's bench check ``lite_clk_out`` rose 8 times in 16
-cycles of ``core_clk`` with both resets held.
+domain and of both at once. Which core edges it rises with after power-up is
+not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
+high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
+full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
+it passes every second pulse again. In run 38's bench check ``lite_clk_out``
+rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
 delay counts from its edge at the pin. Any insertion of your own tree from
