@@ -3,18 +3,15 @@ grenadier-fba integration
 =========================
 
 grenadier-fba is delivered as the top ``fba_top``, a hard block of
-484.38 x 280.80 um in ASAP7 that holds eight placements of one hardened
+519.37 x 260.82 um in ASAP7 that holds eight placements of one hardened
 slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
-behaviour given in *grenadier-fba ports and registers*. This document gives
-what the block expects of its surroundings at its edges, clock, resets,
-supplies and scan chains, and then the slice's own ports, which the top and
-the slice's timing model use.
+behaviour given in *grenadier-fba ports and registers*. The slice's own
+ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. The slice passes its whole sign-off, and the
-top's whole sign-off of run 35 ends open on four items, which are listed
-under `Open items`_. Every figure below names the run that gave it. Figures
-marked as estimates rest on the kit's SRAM models, which have a typical
-Liberty view only and no layout.
+The design is not signed off. The layout figures below come from run 38,
+the first layout of the revised top, and every figure names the run that
+gave it. Figures marked as estimates rest on the kit's SRAM models, which
+have a typical Liberty view only and no layout.
 
 Integrating the top
 ===================
@@ -23,20 +20,22 @@ Outline and layers
 ------------------
 
 The origin is the die's southwest corner. The slices stand in two rows of
-four around a 90 um spine, with a 30 um west column that holds the clock
-controller and the AXI4-Lite slave, and a 60 um east column that holds the
-AXI masters (*grenadier-fba plan*, section Die and regions). The block routes
-its signals on M1 to M7 and carries its power grid on M8 and M9, so it has
-room for no wires of yours across it.
+four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
+29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
+an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
+the read return. The south row spans y 5.40 to 95.58 um and the north row y
+165.78 to 255.96 um. These are the coordinates of run 38's finished DEF. The
+block routes its signals on M1 to M7 and carries its power grid on M8 and
+M9, so it has room for no wires of yours across it.
 
 Pins
 ----
 
-Every signal pin lies on the die's edge. The table gives the pins of the
-finished top of run 35, as its DEF places them. The hand-off DEF holds the
-exact shape of each pin.
+Every signal pin lies on the die's edge. The table gives the 2,756 signal
+pins of the finished top of run 38, as its DEF places them. The hand-off DEF
+holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 35)
+.. list-table:: Top pins by interface (run 38)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -51,7 +50,7 @@ exact shape of each pin.
      - 608
      - north
      - M5
-     - x 128.27 to 283.50
+     - x 154.57 to 256.14
    * - reader requests and headers (display engine)
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
@@ -63,27 +62,34 @@ exact shape of each pin.
      - 520
      - south
      - M5
-     - x 425.29 to 482.32
+     - x 461.10 to 517.36
    * - fabric masters
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
      - east
      - M4, M6
-     - y 2.03 to 278.80
-   * - clock, resets, AXI4-Lite and test
-     - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
-       ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - 128
+     - y 2.03 to 258.73
+   * - AXI4-Lite
+     - ``cfg_*``
+     - 106
      - south
      - M5
      - x 1.07 to 29.77
+   * - clock, resets and test
+     - ``core_clk``, ``core_rst_n``, ``lite_rst_n``, ``lite_clk_out``,
+       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 22
+     - south
+     - M5
+     - x 16.14 to 18.83
 
-The reader request and header pins are centred on the middle channel
-between slice columns 1 and 2, and the sector pins lie under the east
-column. The clock, reset and test pins sit together under the west column.
+The writer pins lie over slice columns 1 and 2, above the writer port
+registers at the spine centre. The reader request and header pins are
+centred on the middle channel between slice columns 1 and 2, and the sector
+pins lie under the east column. The clock, reset and test pins sit together
+under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 35)
+.. list-table:: Clock, reset and test pins on the south edge (run 38)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -93,20 +99,23 @@ column. The clock, reset and test pins sit together under the west column.
    * - ``test_mode``
      - 16.14
      - scan capture, 0 in functional use
+   * - ``scan_out[7:0]``, ``scan_in[7:0]``
+     - 16.24 to 18.35
+     - scan chains, ``scan_out[7]`` westmost and ``scan_in[0]`` eastmost
    * - ``scan_en``
-     - 17.10
+     - 18.44
      - scan shift enable, 0 in functional use
    * - ``lite_rst_n``
-     - 17.20
+     - 18.54
      - AXI4-Lite slave reset
    * - ``lite_clk_out``
-     - 17.29
+     - 18.64
      - AXI4-Lite clock out
    * - ``core_rst_n``
-     - 17.39
+     - 18.73
      - core reset
    * - ``core_clk``
-     - 17.48
+     - 18.83
      - core clock in
 
 Port timing
@@ -115,9 +124,8 @@ Port timing
 The block's constraints come in two modes, func and shift, and both are part
 of the hand-off. Every core-clock port delay counts from the ``core_clk``
 edge as it arrives at the block's register nearest the mean clock arrival,
-not from the edge at the ``core_clk`` pin. The block's port registers lie
-within 10.8 ps of that mean (run 35, sign-off clocks check). The
-``cfg_*`` delays count from the edge of ``lite_clk_out`` at its pin.
+not from the edge at the ``core_clk`` pin. The ``cfg_*`` delays count from
+the edge of ``lite_clk_out`` at its pin.
 
 .. list-table:: Port delays outside the block, mode func
    :header-rows: 1
@@ -171,60 +179,61 @@ drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
 setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, name
-the register yourself as the delays' reference pin.
+the register yourself as the delays' reference pin. For run 38's finished
+top the procedures chose the clock pin of ``u_reader_port_1.skid_request[3]``.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 35's flat timing the mean arrival at the
-block's registers is 458.5 ps after the edge at the ``core_clk`` pin at the
-slow corner, 346.0 ps at the typical corner and 282.7 ps at the fast corner.
-Then your share of the cycle is the delay in the table. If your edge
-arrives later than the block's mean, the difference comes out of your share
-on the block's inputs and adds to it on the block's outputs. For hold, the
-block expects its inputs to change no earlier than the reference edge, and
-its outputs change no earlier than that edge either. Any hold time of your
+block's port registers do. In run 38's flat timing the mean arrival at the
+block's registers is 446.0 ps after the edge at the ``core_clk`` pin at the
+slow corner, 345.7 ps at the typical corner and 289.1 ps at the fast corner
+(estimates). Then your share of the cycle is the delay in the table. If your
+edge arrives later than the block's mean, the difference comes out of your
+share on the block's inputs and adds to it on the block's outputs. For hold,
+the block expects its inputs to change no earlier than the reference edge,
+and its outputs change no earlier than that edge either. Any hold time of your
 capture registers, and any lateness of their clock against the reference,
 must be covered by your own path.
 
 Clock entry and insertion
 -------------------------
 
-``core_clk`` enters at the south edge under the west column, 17.48 um from
-the southwest corner, where the clock controller sits. The block's own tree
-runs from that pin to every register and SRAM of the top and, through each
-slice's clock pin, inside the slices. Treat the block as one clock sink whose
-registers see the edge about the mean arrival above.
+``core_clk`` enters at the south edge under the west column, 18.83 um from
+the southwest corner. The block's own tree runs from that pin to every
+register and SRAM of the top and, through each slice's clock pin, inside the
+slices. Treat the block as one clock sink whose registers see the edge about
+the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 38, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
    * - figure
      - limit or budget
      - measured
-     - run
+     - source
    * - insertion to the latest register or SRAM, slow corner
      - 600 ps
-     - 526.6 ps
-     - run 35, flat timing (estimate)
+     - 513.2 ps
+     - flat timing
    * - insertion to the latest register or SRAM, fast corner
      -
-     - 324.9 ps
-     - run 35, flat timing (estimate)
+     - 327.9 ps
+     - flat timing
    * - skew across the top and all slices
      - 100 ps
-     - 69.5 ps (slow), 38.0 ps (fast)
-     - run 35, flat timing (estimate)
-   * - top share, from the pin to a slice clock pin
+     - 64.6 ps (slow), 37.8 ps (fast)
+     - flat timing
+   * - top share, from the pin to a slice clock pin, slow corner
      - 330 ps
-     - up to 314.7 ps
-     - run 12
-   * - slice share, from its clock pin to a flop or SRAM
+     - up to 295.6 ps
+     - the top's clock report after detailed route
+   * - slice share, from its clock pin to a flop or SRAM, slow corner
      - 210 ps
-     - 175.1 ps
-     - run 10
+     - 145.4 to 199.8 ps
+     - the slice's slow timing model
 
-The flat figures are estimates because the SRAM clock pins load the tree
+All these figures are estimates because the SRAM clock pins load the tree
 with the SRAMs' typical-only Liberty at every corner. The budget shares come
 from *grenadier-fba plan*, section Insertion and skew, and the budget sheet
 of the hand-off repeats them.
@@ -233,12 +242,20 @@ The AXI4-Lite clock at the boundary
 -----------------------------------
 
 The AXI4-Lite port runs on ``lite_clk``, which the block derives from
-``core_clk`` by a clock gate that passes every second pulse. The block drives
-that clock out on ``lite_clk_out``, and you must clock your AXI4-Lite master
-from it. ``lite_clk_out`` runs at 550 MHz with a high phase of one half core
-period (25% duty), so use its rising edges only. It runs at the core rate
-while both resets are asserted and while ``scan_en`` is high, and at 550 MHz
-through a reset of either domain alone.
+``core_clk`` by a clock gate whose enable is a toggle flop, so the gate
+passes every second pulse. The block drives that clock out on
+``lite_clk_out``, and you must clock your AXI4-Lite master from it.
+``lite_clk_out`` runs at 550 MHz with a high phase of one half core period
+(25% duty), so use its rising edges only.
+
+The toggle flop has no reset and toggles on every rising edge of
+``core_clk``, so ``lite_clk_out`` keeps 550 MHz through a reset of either
+domain and of both at once. Which core edges it rises with after power-up is
+not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
+high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
+full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
+it passes every second pulse again. In run 38's bench check ``lite_clk_out``
+rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
 delay counts from its edge at the pin. Any insertion of your own tree from
@@ -265,14 +282,18 @@ answer a request issued since the last core reset.
      - what you see
      - what continues
    * - ``core_rst_n`` alone
-     - the writer, reader and fabric outputs are low from the fourth rising
-       edge of ``core_clk`` after the fall. Every tile and lookup in flight,
-       every header (all become clear) and every register (surfaces
-       disabled) is lost. The ``cfg_*`` readies are low from the third rising
-       edge of ``lite_clk_out``.
-     - the AXI4-Lite slave and ``lite_clk_out`` at 550 MHz. A configuration
-       transfer that the slave holds while the core is in reset gets its OKAY
-       response, but a write is dropped and a read returns the reset value.
+     - the writer, reader and fabric valid and ready outputs are low from
+       the fourth rising edge of ``core_clk`` after the fall. The ``cfg_*``
+       readies fall on the fourth or fifth edge (the second or third rising
+       edge of ``lite_clk_out``, depending on its phase), and the
+       configuration registers enter reset on the sixth. Every tile and
+       lookup in flight, every AXI burst in progress, every header (all
+       become clear) and every register (surfaces disabled, ``ERROR`` 0) is
+       lost.
+     - the AXI4-Lite slave and ``lite_clk_out`` at 550 MHz. A write that
+       the slave took before its readies fell but has not applied gets its
+       OKAY response and is dropped. A read that it still holds returns the
+       register's value from before the reset.
    * - ``lite_rst_n`` alone
      - the ``cfg_*`` outputs are low from the third rising edge of
        ``lite_clk_out`` after the fall. The AXI4-Lite transfer in progress is
@@ -282,80 +303,126 @@ answer a request issued since the last core reset.
        ``lite_clk_out`` at 550 MHz
    * - both at once
      - as for each alone
-     - ``lite_clk_out`` runs at the core rate while both are asserted
+     - ``lite_clk_out`` at 550 MHz
+
+A ready that was high when ``core_rst_n`` falls stays high until the fourth
+rising edge of ``core_clk``, so a writer, reader or fabric port can complete
+a transfer on each of the first four edges, the fourth included. Every such
+transfer is lost with the reset. A beat or lookup taken then is never
+written or answered, and a B response taken then completes no tile. An R
+beat taken on the first or second edge can still be offered at the sector
+port before the fourth edge, and any later one is dropped. The
+configuration registers enter reset two edges after the rest of the core,
+so a configuration transfer that the slave takes before its readies fall
+never lands in a register that is in reset.
 
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
-The writer, reader and ``cfg_*`` readies stay low until the clear has ended
-in every slice, which took 264 cycles for a beat and a lookup and 271 for a
-``STATUS`` read in run 12's bench check. A port then takes a transfer in the
-first cycle in which its ready is high. After ``lite_rst_n`` rises, the
-``cfg_*`` readies return within 4 cycles of ``lite_clk_out``. Either reset
-may be released first, since the readies wait for the end of both.
+The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
+``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
+the clear has ended in every slice. In run 38's bench check a beat and a
+lookup presented through the reset were taken 264 cycles after it ended, and
+a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
+cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
+readies return within 4 cycles of ``lite_clk_out``, and in run 38's bench
+check a read presented in the first cycle after the reset was taken on the
+fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
+reset may be released first.
 
 To start the block, assert both resets with ``core_clk`` running, release
 them, wait for ``STATUS`` bit 0 (the clear has ended), and then write each
 surface's base and enable. A surface write is in use at every slice 6 cycles
 of ``core_clk`` after ``cfg_bvalid`` rises. Only then send tiles or lookups.
 After a core reset alone, write the surface registers again, and issue again
-any configuration write that was in progress during the reset.
+any configuration write that was in progress during the reset. A writer that
+resumes a tile in mid-body after a core reset has that tile dropped as a
+sector error, because its first beat is not sector 0.
 
 Power
 -----
 
 The block is fed from a bump array on M9 (*grenadier-fba plan*, section Power
 and IR drop). Its M9 straps run north to south and its M8 straps east to
-west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. Each supply has
-138 bumps on every second M9 strap of its net, 21.6 um apart across and in
-rows 43.2 um apart, and the VSS rows lie 21.6 um from the VDD rows. Connect
-each supply at every bump. The IR-drop analysis feeds each bump as eleven
-points 1.6 um apart along the strap under it, and the sign-off configuration
-holds their coordinates (``signoff/fba_top.power.toml``). The DEF also names
-supply pins on M8 at the west and east edges, but the grid has been analysed
-only as fed from the bumps.
+west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
+every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
+apart, and the VSS rows lie 21.6 um from the VDD rows.
+
+.. list-table:: Bump array (run 38's grid)
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - supply
+     - bumps
+     - columns (x, um)
+     - rows (y, um)
+   * - VDD
+     - 144
+     - 24, from 7.2 to 504.0
+     - 6, from 21.6 to 237.6
+   * - VSS
+     - 120
+     - 24, from 4.0 to 500.8
+     - 5, from 43.2 to 216.0
+
+Connect each supply at every bump. The IR-drop analysis feeds each bump as
+eleven points 1.6 um apart along the strap under it, 1,584 points on VDD and
+1,320 on VSS. The sign-off configuration holds their coordinates
+(``signoff/fba_top.power.toml``), which ``make power-sources`` generates from
+the grid stage's bump report. The DEF also names supply pins on M8 at the
+west and east edges, but the analysis feeds the grid from the bumps alone.
 
 The static IR-drop limit of 3% per rail is counted from the bumps and shared
-between the levels, since their drops add. Any drop ahead of the bumps is
-yours.
+between the levels, since their drops add. Each slice has 1% (7 mV at
+0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
+ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (estimates)
+.. list-table:: Slice IR drop and power (run 38, slice sign-off, estimates)
    :header-rows: 1
-   :widths: 36 16 28 20
+   :widths: 40 20 40
 
    * - figure
      - limit
      - measured
-     - run
-   * - slice, from its M6 supply pins
-     - 1% (7 mV at 0.7 V)
-     - 0.46% (VSS)
-     - run 35, slice sign-off
-   * - top grid, from the bumps to the slice pins and the top's rows
-     - 2% (14 mV)
-     - 1.49% (VDD), 1.55% (VSS)
-     - run 35, top sign-off
-   * - both levels together
-     - 3%
-     - 2.01% at most (VSS, sum of the two)
-     - run 35
-   * - power at the typical corner with the bench's activity
+   * - static IR drop from the slice's M6 supply pins
+     - 1%
+     - 0.37% (VDD), 0.42% (VSS)
+   * - slice power at the typical corner with the bench's activity
      - none
-     - 503.4 mW, of which 455.2 mW in the eight slices
-     - run 35, top sign-off
+     - 57.5 mW
 
-Every figure in this table takes each SRAM at the specification's 5 mW and
-rests on the SRAMs' typical-only Liberty, so it is an estimate. At 0.7 V the
-block draws about 720 mA.
+Both figures take each SRAM at the specification's 5 mW and rest on the
+SRAMs' typical-only Liberty, so they are estimates. The top's grid drop, the
+sum of both levels and the power of the whole block have no figure from run
+38, because only the slice's whole sign-off of that run has reported.
 
 Scan
 ----
 
 The block has full scan in eight chains, with clock gating held open in
 shift. Top chain k runs from ``scan_in[k]`` through the top's segment k and
-then through the four chains of ``u_slice_k`` to ``scan_out[k]``. Each chain
-holds 7,803 or 7,804 flops (run 35, flat scan shift simulation). The flops
-have an inverted output only, so a chain inverts its data along the way.
-Build your patterns from the hand-off netlist. The eight reset synchronizer
-flops are the only flops off the chains.
+then through the four chains of ``u_slice_k``, in the order 0 to 3, to
+``scan_out[k]``. The eight reset synchronizer flops are the only flops off
+the chains. Build your patterns from the hand-off netlist.
+
+.. list-table:: Chain lengths in flops (run 38, scan chain reports of both levels)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - top chain
+     - top segment
+     - slice chains 0 to 3
+     - total
+   * - 0, 1, 2, 4, 5, 6, 7
+     - 2,235
+     - 1,156, 1,156, 1,156, 1,157
+     - 6,860
+   * - 3
+     - 2,236
+     - 1,156, 1,156, 1,156, 1,157
+     - 6,861
+
+The flops have an inverted output only, so each flop inverts the data it
+passes on. Chain 3, with an odd number of flops, delivers its data inverted,
+and the other chains deliver it as sent.
 
 .. list-table:: Scan hookup
    :header-rows: 1
@@ -374,72 +441,90 @@ flops are the only flops off the chains.
      - chain k in and out, on the south edge under the west column
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
-simulation passes through every chain at 5.0 ns on the slice and on the flat
-top (run 35). Only the func and shift modes are timed. A capture cycle with
+simulation passes through every chain at 5.0 ns on the slice and on the top
+with the slices inside (run 38, netlists of both levels after detailed
+placement). Only the func and shift modes are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
 ======================
 
-Flat timing reads the finished top with each slice's netlist and parasitics,
-at each corner with that corner's Liberty alone.
+Flat timing reads the finished top with each slice's netlist and parasitics
+in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 35)
+.. list-table:: Flat timing of the top with every slice (run 38, estimates)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 26 26
 
    * - figure
      - limit
-     - measured (estimate)
-   * - setup, slow corner
+     - setup
+     - hold
+   * - slow corner
      - 0
-     - WNS +33.8 ps, TNS 0
-   * - hold, slow corner
+     - WNS +9.0 ps, TNS 0
+     - +25.0 ps
+   * - typical corner
      - 0
-     - +21.3 ps
-   * - hold, fast corner
+     - +146.3 ps
+     - +12.7 ps
+   * - fast corner
      - 0
-     - +5.5 ps
-   * - SLVT share of the cells
-     - 32%
-     - top 2.2%, slice 0.7%, flat 1.4%
+     - +203.2 ps
+     - +4.6 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
-typical-only Liberty at every corner.
+typical-only Liberty at every corner. At every corner the only
+unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 274,819
+placed standard cells (101,627 in the top and 21,649 in each slice), 1.9%
+are SLVT, against the specification's limit of 32%. The top alone has 3.5%
+and the slice 1.0%.
 
 Open items
 ----------
 
-The top's whole sign-off of run 35 ends open on the items of the pending
-list (``signoff/pending``). Each stands with its figure.
+The slice's whole sign-off of run 38 gives SIGNOFF PASS. The top's whole
+sign-off of run 38 has not reported, so the block is not signed off, and the
+pending list (``signoff/pending``) still holds the three items that run 35's
+whole sign-off of the former top left open. Each stands below with its
+figure, together with what run 38 shows of it so far.
 
-.. list-table:: Open items (run 35)
+.. list-table:: Open items
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 24 28 48
 
    * - item
      - figure
      - cause and state
+   * - write rate of the mixed-size case B (``make bench-mixed-cases``)
+     - writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
+     - a listed miss of the RTL of run 38. Writer 0 loses one wait of 3
+       cycles before tile 1177, and the second half of its tiles runs at
+       100%. Case A gives 100% on both writers. The count in *grenadier-fba
+       plan*, section Entry lifetime, gives 35 entries for case B against
+       the 32 built, so requirement 6 stays open for such sequences.
    * - size of the top
-     - 83,250 cells against 51,000
-     - 25,508 flops, nearly each with a synchronous reset and an enable
-       multiplexer, mostly in the fabric crossbar's burst buffers and lane
-       registers and in the reader ports' buffers
+     - 83,250 cells against 51,000 (run 35)
+     - nearly every flop of the former top had a synchronous reset and a
+       hold multiplexer. Run 38's synthesis of the revised top gives 49,450
+       standard cells with 17,889 flops. The size check counts its own
+       figure, and only the top's whole sign-off runs it.
    * - write rate with mixed tile sizes
-     - 96% against 100%
-     - a column stage streams one long burst at a time. One-sector and solid
-       tiles keep 100%.
-   * - routing markers at slice pins
-     - 18 M5 end-of-line markers (the router counts 4)
-     - 14 at the clock pins of seven slices and 4 at ``conf_base[39]`` of the
-       north slices. Trial run 36 routes the slice's clock input without the
-       tree's non-default rule, and its routing check finds none. That trial
-       has had no whole sign-off.
+     - 96% against 100% (run 35)
+     - a column stage of the former crossbar streamed one long burst at a
+       time. The bench check of run 38 measures 100% on the revised RTL,
+       which the top's whole sign-off still has to confirm.
    * - rule check markers on the SRAM black boxes
-     - 1,740 M4.W.3 markers
+     - 1,740 M4.W.3 markers (run 35)
      - the top's rule check reads each slice's GDS without the SRAM black
        boxes' LEF pins. Every marker lies on a black box, and the slice's own
-       rule check passes.
+       rule check passes (run 38). No rule check of run 38's top has
+       reported yet.
+
+The router of run 38 leaves no marker at the top. The top's IR drop, power
+and port-register spread, and the sign-off's own routing, DRC and LVS
+checks of the top, are still to come from its whole sign-off.
 
 The GDS holds both SRAMs as empty black boxes under their LEF names, because
 the kit has no layout for them. The hand-off has no LEF abstract and no
@@ -450,10 +535,10 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views under ``build/handoff`` from the
-finished build of both levels, after ``make flat-timing``. It fails on any missing input, on flat timing
-reports older than the netlists and parasitics that they read, and on a
-timing model's constraints that set a driving cell. ``MANIFEST`` lists every
-file with its sha256 and size.
+finished build of both levels, after ``make flat-timing``. It fails on any
+missing input, on flat timing reports older than the netlists and parasitics
+that they read, and on a timing model's constraints that set a driving cell.
+``MANIFEST`` lists every file with its sha256 and size.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -511,10 +596,9 @@ the top decodes, so every slice is the same netlist. Its parameters are
 instantiates it with no override. Every port is registered inside the slice,
 beside its pin, and every port has the budget given in *grenadier-fba plan*,
 section Slice port budgets. All pins are on the slice's spine edge, in the
-order given in *grenadier-fba plan*, section Pins. The budget sheet of the
-hand-off lists every pin in that order with its layer and position.
+order given in *grenadier-fba plan*, section Pins.
 
-.. list-table:: fba_slice ports (r is the reader, m the master, s the surface)
+.. list-table:: fba_slice ports, in the order of the RTL (r is the reader, m the master, s the surface)
    :header-rows: 1
    :widths: 20 7 12 61
 
@@ -531,15 +615,24 @@ hand-off lists every pin in that order with its layer and position.
      - 1
      - synchronous reset from the top's synchronizer, registered again
        inside
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - scan shift enable, the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - read by nothing in the slice
+   * - ``scan_in``
+     - in
      - 4
-     - four scan chains of 1,154 flops, stitched by the flow (``scan_out``
-       is tied low in RTL and false-pathed in mode func)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - four scan chains of 1,156 or 1,157 flops in run 38, stitched by the
+       flow (tied low in RTL, and given the plain output budget in mode
+       func)
    * - ``conf_enable``
      - in
      - 4
@@ -547,8 +640,12 @@ hand-off lists every pin in that order with its layer and position.
    * - ``conf_base``
      - in
      - 4 x 30
-     - base[39:10] of surface s plus the slice number k, at [30 s +: 30]
+     - base[39:10] of surface s at [30 s +: 30], the same for every slice
        (static)
+   * - ``conf_slice``
+     - in
+     - 3
+     - slice number k, tied to a constant by the top (static)
    * - ``wb_valid``
      - in
      - 1
@@ -569,10 +666,14 @@ hand-off lists every pin in that order with its layer and position.
      - in
      - 5
      - sector number
-   * - ``wb_solid``, ``wb_last``
+   * - ``wb_solid``
      - in
      - 1
-     - solid tile, last beat
+     - solid tile
+   * - ``wb_last``
+     - in
+     - 1
+     - last beat of the tile
    * - ``wb_writer``
      - in
      - 1
@@ -580,7 +681,8 @@ hand-off lists every pin in that order with its layer and position.
    * - ``wb_color``
      - in
      - 24
-     - solid colour
+     - solid colour, used on a solid first beat (the top connects
+       ``wb_data[23:0]``, where the writer port places the colour)
    * - ``wb_credit``
      - out
      - 1
@@ -631,24 +733,28 @@ hand-off lists every pin in that order with its layer and position.
    * - ``bo_valid``
      - out
      - 1
-     - burst beat to the column stage of the fabric crossbar
+     - burst beat to the lane register of the fabric crossbar
    * - ``bo_credit``
      - in
      - 1
-     - one pulse per credit that the column stage gives (the slice starts
-       with 2 credits)
+     - one pulse per beat that the lane scheduler has placed in a lane slot
+       (the slice starts with no credit)
    * - ``bo_data``
      - out
      - 256
      - sector data
-   * - ``bo_first``, ``bo_last``
+   * - ``bo_first``
      - out
      - 1
-     - first and last beat of a burst
+     - first beat of a burst
+   * - ``bo_last``
+     - out
+     - 1
+     - last beat of a burst
    * - ``bo_addr``
      - out
      - 40
-     - slot address, on the first beat
+     - slot address, on the first beat (bits [9:0] are 0)
    * - ``bo_len``
      - out
      - 5
@@ -656,8 +762,17 @@ hand-off lists every pin in that order with its layer and position.
    * - ``bo_entry``
      - out
      - 5
-     - in-flight entry, on the first beat (the top makes the ID
-       {slice, entry})
+     - in-flight entry, on the first beat (the top makes the ID {slice,
+       entry})
+   * - ``bo_queued``
+     - out
+     - 1
+     - one-cycle pulse for each body whose last sector the slice has
+       accepted, in the order in which its bursts will leave
+   * - ``bo_queued_len``
+     - out
+     - 5
+     - that body's beats - 1, valid with ``bo_queued``
    * - ``b_valid``
      - in
      - 2
@@ -687,19 +802,23 @@ hand-off lists every pin in that order with its layer and position.
      - 1
      - the header clear after reset has ended
 
+The 46 ports have 890 pins in all.
+
 The slice forms a slot address as ``conf_base`` plus 8 times the local tile
-index, in 1 KiB units. The top therefore adds k to every base that it sends
-to slice k, so that the slot is base + 1024 x tile for the full tile index.
+index plus ``conf_slice``, in 1 KiB units, so that the slot is base + 1024 x
+tile for the full tile index. The top ties ``conf_slice`` of ``u_slice_k`` to
+k and sends both slices of a column the same bases.
 
 The reader port keeps at most 6 lookups outstanding per slice, counted from
-issue until the header leaves the reader port's buffer for that slice. The
-slice's 6-deep lookup queue therefore never overflows, and ``hd_valid``
-needs no ready. ``hd_valid`` answers for one reader come in that reader's
+issue until its in-order select takes the header. The slice's 6-deep lookup
+queue therefore never overflows, and ``hd_valid`` needs no ready.
+``hd_valid`` answers for one reader come in that reader's
 lookup order, while the two readers' answers are independent.
 
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
-``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. The
-credit loop is 5 cycles from the column stage's credit flop to the beat at
-``bo_valid``. The column stage grants its two slices a whole burst at a time
-and inserts a burst into a fabric lane only when it is whole in its buffer or
-fully credited (*grenadier-fba plan*, section Fabric crossbar).
+``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. A
+credit at the pin in cycle t gives the beat at ``bo_valid`` in cycle t + 3,
+and the slice sends no beat without a credit. The lane scheduler gives the
+credits of one burst only after that burst's ``bo_queued`` pulse, and it
+keeps the lengths of the pulses in order, so the slice's bursts leave in the
+order of their pulses (*grenadier-fba plan*, section Fabric crossbar).
