@@ -88,6 +88,11 @@ reason = "every write beat is a whole sector, so all byte strobes are one"
 
 [[allow]]
 what = "constant_output"
+names = ["m0_axi_awaddr[0]", "m0_axi_awaddr[1]", "m0_axi_awaddr[2]", "m0_axi_awaddr[3]", "m0_axi_awaddr[4]", "m0_axi_awaddr[5]", "m0_axi_awaddr[6]", "m0_axi_awaddr[7]", "m0_axi_awaddr[8]", "m0_axi_awaddr[9]", "m1_axi_awaddr[0]", "m1_axi_awaddr[1]", "m1_axi_awaddr[2]", "m1_axi_awaddr[3]", "m1_axi_awaddr[4]", "m1_axi_awaddr[5]", "m1_axi_awaddr[6]", "m1_axi_awaddr[7]", "m1_axi_awaddr[8]", "m1_axi_awaddr[9]"]
+reason = "a write burst fills a tile's slot from its start, which lies on a 1 KiB boundary, so the ten low address bits are zero"
+
+[[allow]]
+what = "constant_output"
 names = ["m0_axi_araddr[0]", "m0_axi_araddr[1]", "m0_axi_araddr[2]", "m0_axi_araddr[3]", "m0_axi_araddr[4]", "m0_axi_araddr[5]", "m0_axi_araddr[6]", "m0_axi_araddr[7]", "m0_axi_araddr[8]", "m0_axi_araddr[9]", "m1_axi_araddr[0]", "m1_axi_araddr[1]", "m1_axi_araddr[2]", "m1_axi_araddr[3]", "m1_axi_araddr[4]", "m1_axi_araddr[5]", "m1_axi_araddr[6]", "m1_axi_araddr[7]", "m1_axi_araddr[8]", "m1_axi_araddr[9]"]
 reason = "a read fetches a tile body from the start of its slot, which lies on a 1 KiB boundary, so the ten low address bits are zero"
 
