@@ -32,9 +32,9 @@ step() {
 step build make BUILD="$build" slice-routed top-finish
 step power-sources make BUILD="$build" power-sources-check
 
-# The sign-off command, whole, on each level
-step slice-signoff "$signoff_command" run signoff/fba_slice.toml -j 8 --out "$build/signoff/fba_slice"
-step top-signoff "$signoff_command" run signoff/fba_top.toml -j 8 --out "$build/signoff/fba_top"
+# The sign-off command, whole, on each level, writing its figures into runs/signoff.csv
+step slice-signoff "$signoff_command" run signoff/fba_slice.toml -j 10 --record --out "$build/signoff/fba_slice"
+step top-signoff "$signoff_command" run signoff/fba_top.toml -j 10 --record --out "$build/signoff/fba_top"
 step black-box-markers make BUILD="$build" black-box-markers
 step black-box-markers-bad make BUILD="$build" black-box-markers-bad
 
