@@ -1891,7 +1891,9 @@ module fba_tb;
     quiet_cycles = 300;
   endtask
 
-  // Every slice's in-flight table full of two-sector bodies, bursts on master 0, then all responses at once
+  // Every slice's in-flight table full of bodies of two to four sectors, bursts on master 0, then all responses
+  // at once. Neighbouring entries and entries 16 apart hold different counts, so a count kept in the wrong
+  // entry shows in a burst length or a header.
   task automatic case_full_tables();
     int serials[8][$];
     int tiles[$];
@@ -1910,7 +1912,7 @@ module fba_tb;
         int tile;
         tile = 6144 + 8 * k + s;
         b_hold_tile[tile] = 1'b1;
-        serials[s].push_back(plan_write(s % 2, tile, 2, 1'b0));
+        serials[s].push_back(plan_write(s % 2, tile, 2 + k % 3, 1'b0));
         all_serials.push_back(serials[s][k]);
         tiles.push_back(tile);
       end
