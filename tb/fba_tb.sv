@@ -2032,6 +2032,121 @@ module fba_tb;
     quiet_cycles = 300;
   endtask
 
+  // Tile of a body read in the writes-behind-reads case: set 0 holds one tile per slice, set 1 holds 17
+  function automatic int behind_read_tile(int reader, int set, int body, int slice);
+    if (set == 0) begin
+      return 3072 + 512 * reader + slice;
+    end
+    return 3072 + 512 * reader + 8 * (1 + body) + slice;
+  endfunction
+
+  // Read bodies of one reader in some slices, then write three-sector bodies to some of those tiles from the
+  // same side. The writes start once the first 16 lookups of each slice are taken, while the reads still wait
+  // for their data.
+  task automatic read_then_write(int reader, int set, int slices[$], int bodies, int targets[$]);
+    int listed[$];
+    int serials[$];
+    longint start;
+    longint waited;
+    string line;
+    for (int j = 0; j < bodies; j++) begin
+      foreach (slices[i]) begin
+        int id;
+        id = plan_lookup(reader, behind_read_tile(reader, set, j, slices[i]));
+        if (j < 16) begin
+          listed.push_back(id);
+        end
+      end
+    end
+
+    // Wait for the lookups that hold read list entries
+    start = cycle;
+    foreach (listed[i]) begin
+      while (!model.lookups.exists(listed[i]) || model.lookups[listed[i]].accept_cycle < 0) begin
+        @(posedge core_clk);
+        if (cycle > start + 2000) begin
+          fail("reader_stalled", $sformatf("reader %0d: lookups before the writes not taken after 2000 cycles", reader));
+          return;
+        end
+      end
+    end
+    wait_cycles(10);
+    foreach (targets[t]) begin
+      foreach (slices[i]) begin
+        serials.push_back(plan_write(reader, behind_read_tile(reader, set, targets[t], slices[i]), 3, 1'b0));
+      end
+    end
+
+    // Wait for every body, then for the writes
+    start = cycle;
+    while (model.lookups_open > 0) begin
+      @(posedge core_clk);
+      if (cycle > start + 4000) begin
+        fail("reader_stalled", $sformatf("reader %0d: %0d lookups without their bodies after 4000 cycles", reader, model.lookups_open));
+        break;
+      end
+    end
+    wait_quiet("writes behind reads", 20000);
+
+    // Report how long the writes waited between their last beat and their bursts
+    waited = 0;
+    foreach (serials[i]) begin
+      if (model.writes.exists(serials[i]) && model.writes[serials[i]].burst_seen
+          && model.writes[serials[i]].aw_cycle - model.writes[serials[i]].last_cycle > waited) begin
+        waited = model.writes[serials[i]].aw_cycle - model.writes[serials[i]].last_cycle;
+      end
+    end
+    line = "";
+    foreach (targets[t]) begin
+      line = {line, $sformatf(" %0d", targets[t] + 1)};
+    end
+    note($sformatf("reader %0d, %0d bodies in each of slices %0d to %0d, writes to bodies%s: the longest wait for a burst was %0d cycles",
+                   reader, bodies, slices[0], slices[slices.size() - 1], line, waited));
+  endtask
+
+  // Writes to tiles whose bodies are being read: one read per slice, then read lists filled to 16 with a
+  // 17th lookup waiting. Reads take 300 cycles, so a write that does not wait for its read changes the body
+  // before the read returns it. The reader port keeps fewer than 128 bodies in flight, so the lists are
+  // filled in four slices at a time. Each round writes two bodies 8 apart in every slice, so that the second
+  // write is free to go once the first read ends, long before its own read returns. The rounds cover all 16
+  // entries of each list.
+  task automatic case_writes_behind_reads();
+    int tiles[$];
+    int all_slices[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    set_latencies(10, 20, 300, 300);
+    quiet_cycles = 120;
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        void'(plan_write(r, behind_read_tile(r, 0, 0, s), 2, 1'b0));
+        tiles.push_back(behind_read_tile(r, 0, 0, s));
+      end
+      for (int j = 0; j < 17; j++) begin
+        for (int s = 0; s < 8; s++) begin
+          void'(plan_write(r, behind_read_tile(r, 1, j, s), 2, 1'b0));
+          tiles.push_back(behind_read_tile(r, 1, j, s));
+        end
+      end
+    end
+    wait_quiet("writes behind reads set-up");
+
+    // One reader at a time, so that the other reader's list holds nothing that the writes wait for
+    for (int r = 0; r < 2; r++) begin
+      read_then_write(r, 0, all_slices, 1, {0});
+      for (int group = 0; group < 2; group++) begin
+        int slices[$];
+        for (int s = 4 * group; s < 4 * group + 4; s++) begin
+          slices.push_back(s);
+        end
+        for (int q = 0; q < 8; q++) begin
+          read_then_write(r, 1, slices, 17, {q, q + 8});
+        end
+      end
+    end
+    set_latencies(10, 20, 20, 40);
+    check_tiles(tiles, "tiles written behind their reads");
+    quiet_cycles = 300;
+  endtask
+
   task automatic test_ordering();
     cycle_limit = 200000;
     start_up(4'b1111);
@@ -2053,6 +2168,8 @@ module fba_tb;
     case_full_tables();
     note("case: eight writes on one slice with their responses released together");
     case_two_responses();
+    note("case: writes to tiles whose bodies are being read, with one read per slice and with full read lists");
+    case_writes_behind_reads();
     check_registers("ordering end", 1'b1);
   endtask
 
