@@ -2931,6 +2931,81 @@ module fba_tb;
     quiet_cycles = 300;
   endtask
 
+  // Lookups queued six deep per reader in every slice behind a lookup that waits for a write, with the fifth
+  // on disabled surface 3 and the others on enabled surface 2
+  task automatic case_disabled_in_queue();
+    int colours[2][8][6];
+    set_latencies(10, 20, 10, 30);
+    quiet_cycles = 120;
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int j = 1; j < 6; j++) begin
+          colours[r][s][j] = plan_write(r, 6400 + 64 * r + 8 * j + s, 1, 1'b1);
+        end
+      end
+    end
+    wait_quiet("disabled lookup queue set-up");
+    set_enable(3, 1'b0);
+
+    // Two slices per reader at a time, as in the ordering run's lookup queues
+    for (int group = 0; group < 4; group++) begin
+      int slices[2][2];
+      int serial[2][2];
+      int ids[2][2][6];
+      slices[0] = '{2 * group, 2 * group + 1};
+      slices[1] = '{(2 * group + 4) % 8, (2 * group + 5) % 8};
+
+      // Writes in flight hold the first lookup of each slice
+      for (int r = 0; r < 2; r++) begin
+        for (int p = 0; p < 2; p++) begin
+          b_hold_tile[6400 + 64 * r + slices[r][p]] = 1'b1;
+          serial[r][p] = plan_write(r, 6400 + 64 * r + slices[r][p], 1, 1'b0);
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int p = 0; p < 2; p++) begin
+          wait_burst(serial[r][p], "disabled lookup queue hold");
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int j = 0; j < 6; j++) begin
+            lookup_t l;
+            l = make_lookup(r, 6400 + 64 * r + 8 * j + slices[r][p], (j == 4) ? 3 : 2);
+            lookup_plan[r].push_back(l);
+            ids[r][p][j] = l.id;
+          end
+        end
+      end
+      wait_lookups_taken("disabled lookup queue fill");
+      wait_cycles(24);
+      for (int r = 0; r < 2; r++) begin
+        for (int p = 0; p < 2; p++) begin
+          b_hold_tile[6400 + 64 * r + slices[r][p]] = 1'b0;
+        end
+      end
+      wait_quiet("disabled lookup in a full queue");
+      for (int r = 0; r < 2; r++) begin
+        for (int p = 0; p < 2; p++) begin
+          expect_result(ids[r][p][0], serial[r][p], $sformatf("reader %0d slice %0d, lookup behind a write", r, slices[r][p]));
+          for (int j = 1; j < 6; j++) begin
+            if (j == 4) begin
+              if (!model.lookups.exists(ids[r][p][j]) || model.lookups[ids[r][p][j]].hdr_error !== 1'b1) begin
+                fail("reader_disabled", $sformatf("reader %0d slice %0d: lookup of disabled surface 3 in place 5 of the queue answered without the error flag", r, slices[r][p]));
+              end
+            end else begin
+              expect_result(ids[r][p][j], colours[r][slices[r][p]][j], $sformatf("reader %0d slice %0d, lookup %0d of a full queue", r, slices[r][p], j + 1));
+            end
+          end
+        end
+      end
+    end
+    note("disabled lookup queued: surface 3 lookups in place 5 of full queues answered with the error flag in every slice");
+    set_enable(3, 1'b1);
+    lite_write(REG_ERROR, 32'h3F);
+    quiet_cycles = 300;
+  endtask
+
   // Disabled surfaces, fabric error responses, sector sequence errors and register fields
   task automatic test_errors();
     int tile;
@@ -3047,6 +3122,10 @@ module fba_tb;
     expect_register(REG_ERROR, {26'd0, model.expected_error}, "ERROR after a clear raced by new disabled-surface lookups");
     set_enable(2, 1'b1);
     lite_write(REG_ERROR, 32'h3F);
+
+    // Disabled-surface lookup deep in a queue that waits
+    note("case: a disabled-surface lookup in place 5 of a lookup queue held by a write");
+    case_disabled_in_queue();
 
     // Abandoned tiles beside live entries in every slice
     note("case: a tile abandoned in every slice while other entries are in flight");
