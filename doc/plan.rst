@@ -905,7 +905,7 @@ builder balances the top's registers against the slice's internal latency
 (the ``max_clock_tree_path`` arc of its timing view). The longest route, to
 ``u_slice_3``, is about 545 um.
 
-.. list-table:: Insertion at the slow corner (run 38)
+.. list-table:: Insertion at the slow corner
    :header-rows: 1
    :widths: 46 18 36
 
@@ -918,14 +918,14 @@ builder balances the top's registers against the slice's internal latency
    * - slice, from its clock pin to a flop or SRAM
      - 210
      - 145.4 to 199.8
-   * - total to a slice flop or SRAM, flat
+   * - total, to a slice flop or SRAM, flat
      - 540
      - 448.6 to 507.0
    * - top registers, from the port, flat
      - 600
      - 478.9 to 513.2
 
-The first two rows come from the route stage's clock report, which takes the
+The built figures are those of run 38. The first two rows come from the route stage's clock report, which takes the
 slice's internal latency from its timing view. The flat rows come from the
 flat timing run (``make flat-timing``), which reads the routed top with the
 parasitics of each slice. Skew across the top and all slices must be at most

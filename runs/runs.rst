@@ -89,6 +89,11 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 33   top    finish, run 31 again, 16 um bump pads       -27.3       -35.8      +10.4      1 edge     4           20,526.2         086b8fe, cd4c86b80a08
 34   top    finish, trial: M7 pairs, scan heads         0 (+38.3)   0          +8.3       10 edges   4           20,366.2         f159936 + 2 files, cd4c86b80a08
 35   top    finish, M7 pairs, scan heads, hold 15 ps    0 (+42.7)   0          +15.0      7 edges    4           20,877.0         086b8fe, cd4c86b80a08
+37   top    finish, slice clock rule, top's reference   0 (+18.4)   0          +8.1       1 edge     0           20,662.8         cd4c82f, cd4c86b80a08
+38   top    global route, first pass, 70 um spine       0 (+43.6)   0          -10.3      0 edges    not routed  12,266.9         e79090c, 769cbf28c3c8
+38   slice  finish, conf_slice pins                     0 (+58.4)   0          +8.9       0 edges    0           3,433.2          e79090c, 50c0c6b6eebd
+38   top    finish, revised top                         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
+39   both   finish, clean build of make signoff         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -100,8 +105,10 @@ its detailed route trials read a copy of the slice LEF and are no flow runs), ``
 ``16_top_finish.rst``, ``17_top_route_convergence.rst`` (runs 17 to 27, each in a build folder of its own),
 ``25_top_signoff.rst`` (the whole sign-off of both levels), ``28_top_ports_resets_grid.rst`` (runs 28 to
 32; runs 31 and 32 give their second attempt), ``29_top_signoff_run32.rst`` (the top's whole sign-off
-on run 32, and trial run 34 on the branch ``flow-run34``) and ``35_top_signoff_run35.rst`` (run 35, whose
-flow takes in run 34's changes, and the whole sign-off of both levels on it). Run 33 repeats run 31 with the bump pads of
+on run 32, and trial run 34) and ``35_top_signoff_run35.rst`` (run 35, whose
+flow takes in run 34's changes, and the whole sign-off of both levels on it, and trial run 36),
+``37_top_run37.rst`` (the last run on the former top), ``38_revised_top.rst`` (the revised top's
+size, floorplan and first layout) and ``39_release.rst`` (``make signoff`` from a clean checkout). Run 33 repeats run 31 with the bump pads of
 run 32, which leave the database as it was: its figures equal run 31's.
 Runs 07 and 09 read a copy of the top's functional constraints, as
 the record of run 07 explains. Runs 08, 10 to 14 and 16 to 35 are timed on the built clock tree, with setup at the
@@ -159,4 +166,8 @@ Run  Level  Standard cells  SLVT share  Utilization  Note
 32   top    135,937         4.9%        34.0%        finish
 34   top    135,535         2.1%        34.1%        finish, trial
 35   top    142,995         2.2%        35.0%        finish
+37   top    138,975         4.3%        34.6%        finish
+38   top    65,252          1.3%        20.3%        detailed placement, revised top
+38   top    101,627         3.5%        25.4%        finish, revised top
+38   slice  21,649          1.0%        67.2%        finish, conf_slice pins
 ===  =====  ==============  ==========  ===========  ================
