@@ -31,9 +31,6 @@ The revised RTL has had these runs:
   ``write_rate_pct`` 100, ``lookup_rate_pct`` 100, ``lookup_latency_cycles``
   9, an entry loop of at most 173 cycles and a lane wait of at most 67.
 - Coverage reaches 100% of lines (1,277) and 99.8% of branches (426 of 427).
-  The mutation check catches 28 of 30 mutants, and 17 of 20 in control
-  logic. Its five survivors (in the clock controller's ready enable, the
-  in-flight table and the read list) have no better test yet.
 - ``make bench-entries-16`` runs at 100% on both writers.
 - ``make bench-mixed-cases`` fails. Case A runs at 100% on both writers, and
   in case B writer 0 runs at 99%, so the run is a listed miss (row A1).
@@ -42,19 +39,60 @@ The revised RTL has had these runs:
   slice's parasitics. Flat timing meets setup (+9.0 ps) and hold (+25.0 ps
   slow, +4.6 ps fast), with an insertion of 513.2 ps and a skew of 64.6 ps at
   the slow corner.
-- The slice's whole sign-off on run 38 ends SIGNOFF PASS, with its netlist
-  simulations, timing, clocks, static IR drop (0.42% at most) and power
-  (57.5 mW). Its own mutation draw catches 26 of 30 and 14 of 20 in control
-  logic, and those survivors have no better test yet either.
+- Run 39 is ``make signoff`` from a clean checkout of the RTL and flow of
+  run 38, and its finished layouts of both levels are identical to run 38's.
+  The slice's whole sign-off ends SIGNOFF PASS, with 28 checks passed and 6
+  with nothing to judge. The top's whole sign-off ends SIGNOFF OPEN, with 28
+  checks passed, 5 with nothing to judge and drc open on its one pending
+  row, the 2,546 M4.W.3 markers that the pending list (``signoff/pending``)
+  gives as a fault of the rule check on the slices' SRAM black boxes. The
+  top's netlist simulations, equivalence, timing at every corner, clocks,
+  static IR drop, power, routing and LVS all pass. The four-state check,
+  the scan shift simulation of both levels, the floorplan checks of both
+  levels and flat timing pass in the same run.
+- The mutation check with the testbench of run 39 catches 28 of 30 mutants
+  on the top and 17 of 20 in control logic, and 26 of 30 and 14 of 20 on the
+  slice. The testbench then gained three tests in its ordering and errors
+  runs. With them the check catches 28 of 30 on the top (93.3%) and 18 of 20
+  in control logic (90%), and 29 of 30 on the slice (96.7%) and 16 of 20 in
+  control logic (80%). The nine survivors of that draw cannot be seen at the
+  ports, for the reasons below.
 
-The top's whole sign-off on run 38 is still to come, and with it the top's
-netlist simulations, the four-state and scan shift checks, equivalence, the
-sign-off timing and clocks checks, the static IR drop and power, DRC and
-LVS. A row that rests on any of them stays open. Both Murphi models
-that ``make model`` runs pass, and with the original rules they show the C1
-deadlock and the R4 ownership fault (*Protocol models*, section Results).
-The lane scheduler leaves what they state unchanged (*grenadier-fba plan*,
-section Ordering models).
+.. list-table:: Surviving mutants with the testbench after run 39
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mutants
+     - change
+     - why no port shows it
+   * - top 23
+     - the clock controller's wait of 4 cycles before it enables the
+       readies is bypassed
+     - a reset must last at least 4 cycles, and every slice drops its
+       clear-done 2 cycles after the synchronized reset falls, so the
+       readies stay low without the wait
+   * - top 27, top 91, slice 107
+     - an entry's fields or count load into a free in-flight entry in a
+       cycle without a first beat
+     - the entry is not in use, and its allocation overwrites both before
+       they are read
+   * - top 101
+     - the commit pick takes the lowest entry first instead of round robin
+     - only the commit order of different tiles changes, and the interface
+       leaves that order free
+   * - slice 4, 92, 104
+     - the reset of a data slot is lost
+     - each slot is written before it is read, and is read only under a
+       valid bit that is reset
+   * - slice 110
+     - ``bo_addr``, ``bo_len`` and ``bo_entry`` change in cycles without a
+       beat
+     - the top takes them only with ``bo_valid`` on the first beat
+
+Both Murphi models that ``make model`` runs pass, and with the original
+rules they show the C1 deadlock and the R4 ownership fault (*Protocol
+models*, section Results). The lane scheduler leaves what they state
+unchanged (*grenadier-fba plan*, section Ordering models).
 
 .. list-table::
    :header-rows: 1
