@@ -114,13 +114,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - ``core_reset`` (write and look up the tiles that were in flight, read
        back every register), the four-state check after reset, and the
        netlist simulation of ``core_reset``
-     - open: ``core_reset`` passes on the revised RTL (bench check) and on
-       run 38's synthesized and routed slice netlists from three random
-       starts and from all ones (slice sign-off). The top's netlist
-       simulation and the four-state check come with its whole sign-off. On the former top the row was closed
-       (run 15: ``core_reset`` on the RTL and the slice netlists from three
-       random starts and from all ones, and every control output known 8
-       cycles after reset).
+     - closed: ``core_reset`` passes on the revised RTL (bench check) and
+       on the synthesized and routed netlists of both levels from three
+       random starts and from all ones, and the four-state check finds all
+       24 control outputs known for 600 cycles from cycle 8 after reset
+       (run 39)
    * - R2
      - high
      - The entry lifetime loop crosses the top. For ``u_slice_0`` it adds 14
@@ -133,10 +131,10 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
        responses, writers four slices apart), a run record of the measured
        loop per column
-     - open: on the revised RTL ``write_rate_pct`` is 100 in every phase,
-       and the entry loop of one-sector tiles is at most 99 cycles (bench
-       check). No run record of the loop per column is written. On the
-       former top the rate was 96 (run 12).
+     - open: on the revised RTL ``write_rate_pct`` is 100 in every phase
+       (bench check, and the top's whole sign-off of run 39), and the entry
+       loop of one-sector tiles is at most 99 cycles (bench check). No run
+       record of the loop per column is written.
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -172,11 +170,12 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        (run 38).
      - top global and detailed routes (overflow, markers and congestion map in
        a run record)
-     - open: run 38's global route of the 70.2 um spine has no overflow
+     - closed: run 38's global route of the 70.2 um spine has no overflow
        (tightest gcell 118% of what the detailed route fills with ease, 4.3%
-       of the die above 100%), and its detailed route ends with no marker.
-       Its run record with the congestion map is not written yet, and the
-       routing check comes with the whole sign-off.
+       of the die above 100%), its detailed route ends with no marker, and
+       its run record describes the congestion map. The routing check of the
+       top's whole sign-off finds no open, short or rule violation on any of
+       106,243 signal nets (run 39).
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -187,12 +186,12 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - open: run 38's flat timing counts the port budgets from the mean
-       arrival at the port registers (446.0 ps slow, 289.1 ps fast) and
-       meets setup and hold. The slice's port registers lie within 13.4 ps
-       of their mean (run 38's slice sign-off). The sign-off's timing and
-       clocks checks of the revised top come with its whole sign-off. On the
-       former top both passed (record 25).
+     - closed: the top's sign-off timing meets setup and hold at the slow,
+       typical and fast corners in both modes, and its 3,652 core-clock port
+       registers lie within 11.3 ps (slow), 7.2 ps (typical) and 7.9 ps
+       (fast) of their mean arrival, the 95 ``lite_clk`` port registers
+       within 8.8 ps (run 39). The slice's port registers lie within 13.4 ps
+       of their mean (run 39's slice sign-off).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -259,12 +258,12 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - The gap between the slice rows could be taken for a channel and fail
        the 12 um limit at the first floorplan check.
      - The spine is a placement region of the top. The three column gaps are
-       the plain channels, 11.99 um wide, with no rows and no cells.
+       the plain channels, 11.934 um wide, with no rows and no cells.
      - floorplan check of the top (gap widths and their contents), in
        ``make signoff``; CI runs it on the slice
-     - open: run 38's floorplan has three gaps of 11.934 um with their rows
-       removed and blocked, and the floorplan check of the top on it comes
-       with ``make signoff``. The check passed on the former top (run 27)
+     - closed: the floorplan check of the top measures only the three
+       column gaps of each row as channels and finds each 11.934 um wide
+       (run 39). What the gaps may hold stays open in row A11.
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and
@@ -305,9 +304,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        every synchronous reset.
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
-     - open: both runs pass on the revised RTL (bench check), run 38's
-       flat timing meets setup and hold, and the slice's sign-off timing of
-       run 38 passes. The top's sign-off timing is still to come.
+     - closed: both runs pass on the revised RTL (bench check) and on the
+       netlists of both levels, and the sign-off timing of both levels passes
+       at every corner in both modes (run 39)
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -329,10 +328,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - open: run 38's slice sign-off gives 57.5 mW and a drop of 0.37%
-       (VDD) and 0.42% (VSS) against its 1%. The top's IR drop on run 38 is
-       still to come. On the former top it was 1.49% on VDD and 1.55% on VSS
-       against its 2% (run 35).
+     - closed: the top's IR drop counts each slice with the 57.52 mW of the
+       slice's own run and reads 1.29% on VDD and 1.62% on VSS against its
+       2%, and the slice reads 0.37% and 0.42% against its 1% (run 39, both
+       estimates, since they take each SRAM at 5 mW with its typical-only
+       Liberty)
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
@@ -517,8 +517,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        wire across a gap that is planned with a repeater in it finds no site.
      - The channels hold wires only and no cells.
      - ``make top-check`` (gap widths and their contents)
-     - open: run 38's floorplan removes the rows and taps of the three gaps
-       and blocks them, and ``make top-check`` has no recorded run on it
+     - open: ``make top-check`` passes on run 39, but it reads the placed
+       DEF and lets buffers, inverters and taps stand in a gap, so it does
+       not show that the gaps hold no cell
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
@@ -529,7 +530,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        um of the north edge.
      - ``make top-check`` (writer pins on the north edge between the middles
        of columns 0 and 3, no pin above the top's routing layer)
-     - open: ``make top-check`` has no recorded run on run 38
+     - closed: ``make top-check`` finds the 608 writer pins on the north
+       edge within x 74.601 to 379.161 um and no signal layer above M7 (run
+       39)
    * - A13
      - low
      - The revised plan gave the slice as 14,744 logic cells in its layout
@@ -554,5 +557,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        slice), as stitched in run 38.
      - ``make scan-shift-sim``, ``make scan-shift-sim-top`` (shift through
        every chain of the stitched netlists)
-     - open: ``make scan-shift-sim`` and ``make scan-shift-sim-top`` have no
-       recorded run on run 38's stitched netlists
+     - closed: both shift 200 bits through every chain at 5.0 ns, four
+       slice chains of 1,156, 1,156, 1,156 and 1,157 flops and eight top
+       chains of 6,860 flops (6,861 in chain 3), on the stitched netlists of
+       run 39
