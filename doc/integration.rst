@@ -8,10 +8,14 @@ slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. The layout figures below come from run 38,
-the first layout of the revised top, and every figure names the run that
-gave it. Figures marked as estimates rest on the kit's SRAM models, which
-have a typical Liberty view only and no layout.
+The design is not signed off. In run 39, ``make signoff`` from a clean
+checkout, the slice's whole sign-off ends SIGNOFF PASS and the top's SIGNOFF
+OPEN, with one rule-check item open (see `Open items`_). Run 39 rebuilt the
+finished layouts of run 38, the first layout of the revised top, without a
+change, so the layout figures below come from run 38 and the sign-off
+figures from run 39. Every figure names the run that gave it. Figures marked
+as estimates rest on the kit's SRAM models, which have a typical Liberty view
+only and no layout, or on the specification's 5 mW for each SRAM.
 
 Integrating the top
 ===================
@@ -194,6 +198,36 @@ the block expects its inputs to change no earlier than the reference edge,
 and its outputs change no earlier than that edge either. Any hold time of your
 capture registers, and any lateness of their clock against the reference,
 must be covered by your own path.
+
+The sign-off's clocks check measures how far each port register's clock
+arrival lies from the mean arrival of its clock's port registers.
+
+.. list-table:: Port-register spread about the mean arrival (run 39, top's whole sign-off, estimates)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock
+     - port registers
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 3,652
+     - 11.3 ps
+     - 7.2 ps
+     - 7.9 ps
+   * - ``lite_clk``
+     - 95
+     - 8.8 ps
+     - 8.0 ps
+     - 6.6 ps
+
+The check allows 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk``
+(5% of each period), and the plan balances the port registers within 30 ps
+of the mean. The mean arrival of ``core_clk`` that the check takes is 464.3
+ps at the slow corner, 360.4 ps at the typical corner and 300.9 ps at the
+fast corner. Note that the check times the slices by their timing models,
+while the flat run above reads them with their own parasitics.
 
 Clock entry and insertion
 -------------------------
