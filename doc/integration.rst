@@ -409,24 +409,39 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Slice IR drop and power (run 38, slice sign-off, estimates)
+.. list-table:: Static IR drop and power (run 39, whole sign-off of both levels, estimates)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 46 14 40
 
    * - figure
      - limit
      - measured
-   * - static IR drop from the slice's M6 supply pins
+   * - IR drop of the top's grid, from the bumps to each slice's supply pins
+       and the top's own cells
+     - 2%
+     - 1.29% on VDD (9.06 mV at ``u_slice_7``), 1.62% on VSS (11.3 mV at
+       ``u_slice_0``)
+   * - IR drop inside the slice, from its M6 supply pins
      - 1%
-     - 0.37% (VDD), 0.42% (VSS)
-   * - slice power at the typical corner with the bench's activity
+     - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
+   * - both levels together, the worst drop of each added
+     - 3%
+     - 1.66% on VDD (11.6 mV), 2.04% on VSS (14.3 mV)
+   * - power of the block at the typical corner with the bench's activity
+     - none
+     - 498.5 mW, of which 460.2 mW in the eight slices and 8.5 mW in the
+       top's clock tree
+   * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
 
-Both figures take each SRAM at the specification's 5 mW and rest on the
-SRAMs' typical-only Liberty, so they are estimates. The top's grid drop, the
-sum of both levels and the power of the whole block have no figure from run
-38, because only the slice's whole sign-off of that run has reported.
+The top's analysis counts each slice instance with the 57.52 mW of the
+slice's own run. The sum of both levels adds the top's worst drop to the
+slice's worst, although they need not lie in the same slice, so it bounds
+the drop that any cell sees. Every figure in the table takes each SRAM at the
+specification's 5 mW and rests on the SRAMs' typical-only Liberty, so all are
+estimates. The activity comes from a simulation without cell delays, which
+leaves glitch power out.
 
 Scan
 ----
@@ -476,8 +491,8 @@ and the other chains deliver it as sent.
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
 simulation passes through every chain at 5.0 ns on the slice and on the top
-with the slices inside (run 38, netlists of both levels after detailed
-placement). Only the func and shift modes are timed. A capture cycle with
+with the slices inside (runs 38 and 39, netlists of both levels after
+detailed placement). Only the func and shift modes are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
