@@ -530,14 +530,45 @@ placed standard cells (101,627 in the top and 21,649 in each slice), 1.9%
 are SLVT, against the specification's limit of 32%. The top alone has 3.5%
 and the slice 1.0%.
 
+Sign-off
+--------
+
+.. list-table:: Whole sign-off of both levels (run 39)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - ``fba_slice``
+     - ``fba_top``
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
+     - SIGNOFF OPEN, 28 checks passed, 5 with nothing to judge, drc open
+   * - size
+     - pass, 14,690 cells without buffers and ties
+     - pass, 49,098 cells without buffers and ties, against 51,000
+   * - routing
+     - pass, no open of 22,531 signal nets, no short, no rule violation
+     - pass, no open of 106,243 signal nets, no short, no rule violation,
+       no signal net above M7
+   * - DRC
+     - pass
+     - open, 2,546 M4.W.3 markers
+   * - LVS
+     - pass
+     - pass
+
+The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
+cells' pins and extracts no device, and at the top it traces each slice to
+its pins only. The rule deck runs on a sample of windows, 281 of the top's
+1,404 and 36 of the slice's 90, and it does not judge the markers of rules
+that stock blocks also break (359,371 at the top and 24,391 in the slice).
+
 Open items
 ----------
 
-The slice's whole sign-off of run 38 gives SIGNOFF PASS. The top's whole
-sign-off of run 38 has not reported, so the block is not signed off, and the
-pending list (``signoff/pending``) still holds the three items that run 35's
-whole sign-off of the former top left open. Each stands below with its
-figure, together with what run 38 shows of it so far.
+The block is not signed off while the top's rule check stays open. The
+pending list (``signoff/pending``) holds that item alone, and the mixed-size
+case B is a listed miss of the testbench.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -546,34 +577,22 @@ figure, together with what run 38 shows of it so far.
    * - item
      - figure
      - cause and state
+   * - rule check markers on the SRAM black boxes
+     - 2,546 M4.W.3 markers (run 39)
+     - the top's rule check reads each slice's GDS without the LEF pins of
+       the slice's SRAM black boxes, so the via pads of the slice's SRAM
+       grid on those pins read as faults. ``make black-box-markers`` finds
+       every marker on 13 of the 40 SRAM black boxes, and the slice's own
+       rule check passes (run 39). The item stands in the pending list as
+       a fault of the check.
    * - write rate of the mixed-size case B (``make bench-mixed-cases``)
      - writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-     - a listed miss of the RTL of run 38. Writer 0 loses one wait of 3
-       cycles before tile 1177, and the second half of its tiles runs at
-       100%. Case A gives 100% on both writers. The count in *grenadier-fba
-       plan*, section Entry lifetime, gives 35 entries for case B against
-       the 32 built, so requirement 6 stays open for such sequences.
-   * - size of the top
-     - 83,250 cells against 51,000 (run 35)
-     - nearly every flop of the former top had a synchronous reset and a
-       hold multiplexer. Run 38's synthesis of the revised top gives 49,450
-       standard cells with 17,889 flops. The size check counts its own
-       figure, and only the top's whole sign-off runs it.
-   * - write rate with mixed tile sizes
-     - 96% against 100% (run 35)
-     - a column stage of the former crossbar streamed one long burst at a
-       time. The bench check of run 38 measures 100% on the revised RTL,
-       which the top's whole sign-off still has to confirm.
-   * - rule check markers on the SRAM black boxes
-     - 1,740 M4.W.3 markers (run 35)
-     - the top's rule check reads each slice's GDS without the SRAM black
-       boxes' LEF pins. Every marker lies on a black box, and the slice's own
-       rule check passes (run 38). No rule check of run 38's top has
-       reported yet.
-
-The router of run 38 leaves no marker at the top. The top's IR drop, power
-and port-register spread, and the sign-off's own routing, DRC and LVS
-checks of the top, are still to come from its whole sign-off.
+     - a listed miss of the RTL of runs 38 and 39. Writer 0 loses one wait
+       of 3 cycles before tile 1177, and the second half of its tiles runs
+       at 100%. Case A gives 100% on both writers. The count in
+       *grenadier-fba plan*, section Entry lifetime, gives 35 entries for
+       case B against the 32 built, so requirement 6 stays open for such
+       sequences.
 
 The GDS holds both SRAMs as empty black boxes under their LEF names, because
 the kit has no layout for them. The hand-off has no LEF abstract and no
