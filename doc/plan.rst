@@ -23,9 +23,10 @@ scheduler and the reader queues). On it the slice passed its whole sign-off
 The revised RTL has passed the sign-off command's bench, coverage and
 mutation checks, and run 38 is its first layout: both levels synthesized,
 placed, routed and finished, with flat timing across the top and all eight
-slices. The slice passes its whole sign-off on run 38. The top's whole
-sign-off on the revised RTL is still to come, so the top's power and IR-drop
-figures in this plan are still the former top's (run 35).
+slices. Run 39 rebuilt both levels from a clean checkout with the same
+layouts and ran the whole sign-off of each. The slice passes, and the top
+ends SIGNOFF OPEN on one rule-check item alone, so the top's power, IR-drop
+and sign-off figures in this plan are run 39's.
 
 Structure
 =========
@@ -945,9 +946,9 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The slice's port registers lie within 13.4 ps of their mean (run 38), and
-the top's registers all lie within 18 ps of each other after the tree (run
-12).
+The slice's port registers lie within 13.4 ps of their mean, and the
+top's within 11.3 ps at the slow corner (run 39, whole sign-off of each
+level).
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
 shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
 out.
@@ -1013,14 +1014,13 @@ Layout results
 Run 38 is the first layout of the revised top. Both levels are built from
 synthesis to a finished, routed database by the flow, on the RTL of one
 commit, and the flat timing run reads the routed top with each slice's
-parasitics. The slice passes its whole sign-off on run 38. The top's whole
-sign-off on run 38 is still to come, so the top's verdict, static IR drop and
-power below are those of the former top (run 35, in the run record *Run 35:
-the top's grid, scan heads, clock rules and hold margin, and its whole
-sign-off*), which ended SIGNOFF OPEN with every failing check on the pending
+parasitics. Run 39 rebuilt the same layouts from a clean checkout and ran
+the whole sign-off of both levels, which gives the verdicts, sign-off timing,
+static IR drop and power below. The top ends SIGNOFF OPEN with its one open
+item, the M4.W.3 markers on the slices' SRAM black boxes, on the pending
 list (``signoff/pending``).
 
-.. list-table:: Slice and top layout (run 38) and flat timing
+.. list-table:: Slice and top layout (run 38), flat timing and sign-off (run 39)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1052,21 +1052,28 @@ list (``signoff/pending``).
    * - router markers
      - 0
      - 0
+   * - sign-off timing
+     - setup +58.5 ps (SS), hold +8.1 ps (FF) (run 39)
+     - setup +31.2 ps (SS), hold +7.4 ps (FF) (run 39)
    * - sign-off verdict
-     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge (run 38)
-     - SIGNOFF OPEN, 25 checks passed; open: size, routing, drc, goals (run
-       35)
+     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge (run 39)
+     - SIGNOFF OPEN, 28 checks passed and 5 with nothing to judge; open:
+       drc, 2,546 M4.W.3 markers on SRAM black boxes (run 39)
    * - static IR drop
-     - 0.37% on VDD, 0.42% on VSS, limit 1% (run 38)
-     - 1.49% on VDD, 1.55% on VSS, limit 2% (run 35)
+     - 0.37% on VDD, 0.42% on VSS, limit 1% (run 39, estimate)
+     - 1.29% on VDD, 1.62% on VSS, limit 2% (run 39, estimate)
    * - power
-     - 57.5 mW (run 38)
-     - 503.4 mW, of which 455.2 mW in the eight slices (run 35)
+     - 57.5 mW (run 39, estimate)
+     - 498.5 mW, of which 460.2 mW in the eight slices (run 39, estimate)
 
 The port budgets of the flat run count from the mean clock arrival at the
 port registers, 446.0 ps at the slow corner and 289.1 ps at the fast one.
 Run 38 meets setup and hold at every corner, and its smallest margin is the
-fast-corner hold slack of 4.6 ps.
+fast-corner hold slack of 4.6 ps. The sign-off timing of run 39 times the top
+with each slice's timing model in place of its parasitics, so its slacks
+differ from the flat run's. The IR drop and power rest on the SRAMs'
+typical-only Liberty and the specification's 5 mW for each SRAM, so they are
+estimates.
 
 Throughput sizing
 =================
@@ -1593,8 +1600,10 @@ The top's grid, from the bumps down:
 The whole sign-off of run 27 read 3.17% at ``u_slice_2``, with M8 and M9 pairs
 every 21.6 um, M7 pairs every 10.8 um and each bump taken as one strap-wide
 point. The run record *Top: port buffers, reset delay and the grid over the slices*
-lists the variants and their estimated drops. The grid above (run 35) reads
-1.49% on VDD and 1.55% on VSS in its whole sign-off. M7 straps wider than
+lists the variants and their estimated drops. The grid above reads 1.29% on
+VDD and 1.62% on VSS in the top's whole sign-off of run 39, and with the
+slice's 0.37% and 0.42% added the two levels together reach 1.66% and 2.04%
+against 3% (estimates). M7 straps wider than
 0.544 um break the deck's width limit on M7 (run 32).
 
 At the top, each slice instance counts with the power of the slice's own
