@@ -55,8 +55,9 @@ The revised RTL has had these runs:
   slice. The testbench then gained three tests in its ordering and errors
   runs. With them the check catches 28 of 30 on the top (93.3%) and 18 of 20
   in control logic (90%), and 29 of 30 on the slice (96.7%) and 16 of 20 in
-  control logic (80%). The nine survivors of that draw cannot be seen at the
-  ports, for the reasons below.
+  control logic (80%), in both whole sign-offs of run 40 on the release
+  commit. The nine survivors of that draw cannot be seen at the ports, for
+  the reasons below.
 
 .. list-table:: Surviving mutants with the testbench after run 39
    :header-rows: 1

@@ -94,6 +94,7 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 38   slice  finish, conf_slice pins                     0 (+58.4)   0          +8.9       0 edges    0           3,433.2          e79090c, 50c0c6b6eebd
 38   top    finish, revised top                         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
 39   both   finish, clean build of make signoff         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
+40   both   finish, make signoff of the release         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         4eabb47, 769cbf28c3c8
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
