@@ -77,7 +77,7 @@ Open, each with its figure and cause:
   which the slice's own run adds, so the via pads of the slice's SRAM grid read as width faults.
   Declaring both SRAMs at the top with their LEF and Liberty, as the command's help asks, did not
   change this (runs 37, 39 and 40). The project's own check `make black-box-markers` stands in: it finds
-  every one of run 39's 2,546 markers on an SRAM black box, and the slice's own rule check passes.
+  every one of the 2,546 markers of runs 39 and 40 on an SRAM black box, and the slice's own rule check passes.
 - The write rate of the mixed-size case B (`make bench-mixed-cases`): writer 0 reaches 99%, with a
   single 3-cycle wait before tile 1177, against 100%. Case A runs at 100%. The plan's count gives
   35 entries for case B against the built 32, so requirement 6 is not met for every sequence of
@@ -100,7 +100,7 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-routed`, `make top-finish` | the slice to GDS and views, the top to GDS |
 | `make flat-timing` | flat timing of the finished top with each slice's parasitics, and the insertion, skew and SLVT checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with its figures recorded, and the project's own checks (outside CI); run 39 used `THREADS=8` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with its figures recorded, and the project's own checks (outside CI); runs 39 and 40 used `THREADS=8` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels, the budget sheet and flat timing reports under `build/handoff` |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 
