@@ -1103,50 +1103,39 @@ module fba_tb;
     $display("FIGURE lane_wait_cycles %0d", lane_wait_worst);
   endtask
 
-  // Short run at 16 in-flight entries with 50-cycle write responses, built with FBA_ENTRIES_16
-  task automatic test_entries_16();
-    int write_rate;
-    int rate;
-    int lookups;
+  // Entries built into every slice of this run
+`ifdef FBA_ENTRIES_16
+  localparam int RATE_RUN_ENTRIES = 16;
+`else
+  localparam int RATE_RUN_ENTRIES = 32;
+`endif
+
+  // Count the entries of slice 2 from the bursts that it issues while its write responses are held
+  task automatic count_entries();
     int held[$];
     int seen;
-    int serials_a[$];
-    int serials_c[$];
-    cycle_limit = 60000;
-    start_up(4'b1111);
-    set_latencies(50, 50, 80, 80);
-
-    // Slice 2 with its write responses held issues one burst per entry, which shows the override
-    for (int k = 0; k < 24; k++) begin
-      b_hold_tile[6144 + 8 * k + 2] = 1'b1;
-      held.push_back(plan_write(0, 6144 + 8 * k + 2, 1, 1'b0));
+    for (int k = 0; k < RATE_RUN_ENTRIES + 8; k++) begin
+      b_hold_tile[7680 + 8 * k + 2] = 1'b1;
+      held.push_back(plan_write(0, 7680 + 8 * k + 2, 1, 1'b0));
     end
     wait_bursts_settled(held, 200, seen);
     note($sformatf("slice 2 issued %0d bursts with their write responses held", seen));
-    if (seen != 16) begin
-      fail("inflight_entries", $sformatf("slice 2 held %0d writes in flight, expected 16; the run must be built with FBA_ENTRIES_16", seen));
+    $display("FIGURE inflight_entries %0d", seen);
+    if (seen != RATE_RUN_ENTRIES) begin
+      fail("inflight_entries", $sformatf("slice 2 held %0d writes in flight, the run is built for %0d", seen, RATE_RUN_ENTRIES));
     end
-    for (int k = 0; k < 24; k++) begin
-      b_hold_tile[6144 + 8 * k + 2] = 1'b0;
+    for (int k = 0; k < RATE_RUN_ENTRIES + 8; k++) begin
+      b_hold_tile[7680 + 8 * k + 2] = 1'b0;
     end
-    wait_quiet("entries set-up");
-
-    // Phases A and C of the workload
-    phase_one_sector(50, serials_a, write_rate);
-    phase_mixed(serials_c, rate, lookups);
-    write_rate = min_int(write_rate, rate);
-    wait_quiet("entries_16 end");
-    check_mixed_sample("entries_16 read-back");
-    check_registers("entries_16 end", 1'b1);
-    report_loops("phase A", serials_a);
-    report_loops("phase C", serials_c);
-    note($sformatf("16 entries, 50-cycle write responses: write rate %0d%% of one sector a cycle per writer", write_rate));
-    $display("FIGURE write_rate_entries_16_pct %0d", write_rate);
-    if (write_rate < 100) begin
-      fail("write_rate", $sformatf("write rate %0d%% at 16 entries with 50-cycle write responses; requirement 6 asks for one sector a cycle per writer (100%%)",
-                                   write_rate));
-    end
+    wait_quiet("entry count");
   endtask
+
+  // Write rate of each writer over the phase just ended
+  function automatic void writer_rates(output int rate[2]);
+    for (int n = 0; n < 2; n++) begin
+      rate[n] = rate_pct(writer_beats[n], writer_first_accept[n], writer_last_accept[n]);
+    end
+  endfunction
 
   // Tiles of one writer in one mixed case: the listed sizes, then one-sector tiles
   function automatic void plan_case_writer(int writer, int first_tile, int sizes[$], int tiles, int start, ref int serials[$]);
@@ -1175,8 +1164,10 @@ module fba_tb;
   function automatic string lost_cycles(int serials[$]);
     string text;
     int listed;
+    int lost;
     text = "";
     listed = 0;
+    lost = 0;
     foreach (serials[i]) begin
       write_t w;
       longint waited;
@@ -1184,12 +1175,13 @@ module fba_tb;
       w = model.writes[serials[i]];
       waited = (i == 0) ? 0 : w.first_cycle - model.writes[serials[i - 1]].last_cycle - 1;
       held = w.last_cycle - w.first_cycle + 1 - w.count;
+      lost += int'(waited + held);
       if ((waited > 0 || held > 0) && listed < 8) begin
         text = {text, $sformatf(" tile %0d (size %0d, cycle %0d): %0d before, %0d held;", w.tile, w.count, w.first_cycle, waited, held)};
         listed++;
       end
     end
-    return (listed == 0) ? " none" : text;
+    return (listed == 0) ? " none" : $sformatf("%s %0d cycles in all", text, lost);
   endfunction
 
   // Tile sizes as text
@@ -1233,14 +1225,10 @@ module fba_tb;
     end
 
     // Measure each writer over the whole case and over its second half
+    writer_rates(rate);
     for (int n = 0; n < 2; n++) begin
       int tail;
-      rate[n] = rate_pct(writer_beats[n], writer_first_accept[n], writer_last_accept[n]);
-      if (n == 0) begin
-        tail = tail_rate(serials_0, tiles / 2);
-      end else begin
-        tail = tail_rate(serials_1, tiles / 2);
-      end
+      tail = (n == 0) ? tail_rate(serials_0, tiles / 2) : tail_rate(serials_1, tiles / 2);
       note($sformatf("%s: writer %0d took %0d beats of %0d tiles in %0d cycles (%0d%%), second half of its tiles at %0d%%",
                      label, n, writer_beats[n], writer_tiles[n], writer_last_accept[n] - writer_first_accept[n] + 1, rate[n], tail));
     end
@@ -1265,13 +1253,15 @@ module fba_tb;
     report_loops(label, all);
   endtask
 
-  // Figures of one mixed case
-  function automatic void print_case_figures(string key, int rate[2]);
+  // Figures of one sequence: write rate per writer, then entry loop and lane wait per slice and per column.
+  // Slice s stands in column s % 4, in the north row for s < 4.
+  function automatic void print_rate_figures(string key, int rate[2]);
     $display("FIGURE write_rate_%s_writer_0_pct %0d", key, rate[0]);
     $display("FIGURE write_rate_%s_writer_1_pct %0d", key, rate[1]);
     $display("FIGURE write_rate_%s_pct %0d", key, min_int(rate[0], rate[1]));
     for (int s = 0; s < 8; s++) begin
       if (slice_bursts[s] == 0) begin
+        fail("loop_measure", $sformatf("%s: slice %0d issued no burst to measure", key, s));
         continue;
       end
       $display("FIGURE entry_loop_%s_slice_%0d_max_cycles %0d", key, s, slice_entry_max[s]);
@@ -1279,45 +1269,125 @@ module fba_tb;
       $display("FIGURE lane_wait_%s_slice_%0d_max_cycles %0d", key, s, slice_lane_max[s]);
       $display("FIGURE lane_wait_%s_slice_%0d_mean_cycles %0.1f", key, s, slice_lane_mean[s]);
     end
+    for (int c = 0; c < 4; c++) begin
+      int bursts;
+      int entry_max;
+      int lane_max;
+      real entry_mean;
+      real lane_mean;
+      bursts = slice_bursts[c] + slice_bursts[c + 4];
+      if (bursts == 0) begin
+        continue;
+      end
+      entry_max = (slice_entry_max[c] > slice_entry_max[c + 4]) ? slice_entry_max[c] : slice_entry_max[c + 4];
+      lane_max = (slice_lane_max[c] > slice_lane_max[c + 4]) ? slice_lane_max[c] : slice_lane_max[c + 4];
+      entry_mean = (slice_entry_mean[c] * slice_bursts[c] + slice_entry_mean[c + 4] * slice_bursts[c + 4]) / bursts;
+      lane_mean = (slice_lane_mean[c] * slice_bursts[c] + slice_lane_mean[c + 4] * slice_bursts[c + 4]) / bursts;
+      note($sformatf("%s: column %0d (slices %0d and %0d), %0d bursts: entry loop worst %0d mean %0.1f cycles, lane wait worst %0d mean %0.1f cycles",
+                     key, c, c, c + 4, bursts, entry_max, entry_mean, lane_max, lane_mean));
+      $display("FIGURE entry_loop_%s_column_%0d_max_cycles %0d", key, c, entry_max);
+      $display("FIGURE entry_loop_%s_column_%0d_mean_cycles %0.1f", key, c, entry_mean);
+      $display("FIGURE lane_wait_%s_column_%0d_max_cycles %0d", key, c, lane_max);
+      $display("FIGURE lane_wait_%s_column_%0d_mean_cycles %0.1f", key, c, lane_mean);
+    end
   endfunction
 
-  // Cases A and B of mixed sizes at 80-cycle write responses, with the built number of entries.
-  // Writer 1 takes the listed tile numbers plus 4096, which keeps their slices and gives it tiles
-  // of its own, so that no first beat waits for the other writer's write of the same tile.
-  task automatic test_mixed_cases();
+  // A writer below one sector a cycle is a miss of requirement 6
+  function automatic void judge_rate(string label, int rate[2], int b_latency);
+    if (rate[0] < 100 || rate[1] < 100) begin
+      fail("write_rate", $sformatf("%s at %0d entries with %0d-cycle write responses: writer rates %0d%% and %0d%%; requirement 6 asks for one sector a cycle per writer (100%%)",
+                                   label, RATE_RUN_ENTRIES, b_latency, rate[0], rate[1]));
+    end
+  endfunction
+
+  // The C6 sequence and cases A and B of mixed sizes. Writer 1 takes the listed tile numbers plus 4096,
+  // which keeps their slices and gives it tiles of its own, so that no first beat waits for the other
+  // writer's write of the same tile.
+  task automatic run_rate_cases(int b_latency, ref int low);
     int first_tile[2];
-    int rate_a[2];
-    int rate_b[2];
+    int rate[2];
     int sizes_0[$];
     int sizes_1[$];
-    cycle_limit = 60000;
-    start_up(4'b1111);
-    set_latencies(80, 80, 80, 80);
+
+    // Run the C6 sequence: both lanes start a 32-beat burst in one cycle, slices 1 and 5, then one-sector tiles
+    first_tile = '{2048 + 1, 6144 + 5};
+    sizes_0 = {32};
+    sizes_1 = {32};
+    run_mixed_case("C6", first_tile, sizes_0, sizes_1, 0, 800, rate);
+    print_rate_figures("c6", rate);
+    judge_rate("C6", rate, b_latency);
+    low = min_int(low, min_int(rate[0], rate[1]));
 
     // Run case A
     first_tile = '{0, 4096 + 7};
     sizes_0 = {32, 32};
     sizes_1 = {32, 32};
-    run_mixed_case("case A", first_tile, sizes_0, sizes_1, 6, 800, rate_a);
-    print_case_figures("case_a", rate_a);
+    run_mixed_case("case A", first_tile, sizes_0, sizes_1, 6, 800, rate);
+    print_rate_figures("case_a", rate);
+    judge_rate("case A", rate, b_latency);
+    low = min_int(low, min_int(rate[0], rate[1]));
 
     // Run case B
     first_tile = '{1024, 5120 + 7};
     sizes_0 = {32, 32, 1, 1, 1, 1, 1, 32};
     sizes_1 = {32, 32, 1, 16};
-    run_mixed_case("case B", first_tile, sizes_0, sizes_1, 20, 800, rate_b);
-    print_case_figures("case_b", rate_b);
-    check_registers("mixed cases end", 1'b1);
+    run_mixed_case("case B", first_tile, sizes_0, sizes_1, 20, 800, rate);
+    print_rate_figures("case_b", rate);
+    judge_rate("case B", rate, b_latency);
+    low = min_int(low, min_int(rate[0], rate[1]));
+  endtask
 
-    // Judge the rates
-    if (rate_a[0] < 100 || rate_a[1] < 100) begin
-      fail("write_rate", $sformatf("case A: writer rates %0d%% and %0d%%; requirement 6 asks for one sector a cycle per writer (100%%)",
-                                   rate_a[0], rate_a[1]));
-    end
-    if (rate_b[0] < 100 || rate_b[1] < 100) begin
-      fail("write_rate", $sformatf("case B: writer rates %0d%% and %0d%%; requirement 6 asks for one sector a cycle per writer (100%%)",
-                                   rate_b[0], rate_b[1]));
-    end
+  // Short case of the write rate: 16 entries, built with FBA_ENTRIES_16, and 50-cycle write responses
+  task automatic test_entries_16();
+    int rate[2];
+    int low;
+    int lookups;
+    int serials_a[$];
+    int serials_c[$];
+    cycle_limit = 80000;
+    start_up(4'b1111);
+    set_latencies(50, 50, 80, 80);
+    $display("FIGURE write_response_cycles 50");
+    count_entries();
+    low = 100;
+
+    // Run phase A of the workload: one-sector and solid tiles
+    phase_one_sector(50, serials_a, rate[0]);
+    writer_rates(rate);
+    wait_quiet("one-sector end");
+    report_loops("one-sector", serials_a);
+    print_rate_figures("one_sector", rate);
+    judge_rate("one-sector tiles", rate, 50);
+    low = min_int(low, min_int(rate[0], rate[1]));
+
+    // Run phase C of the workload: random mixed sizes with lookups
+    phase_mixed(serials_c, rate[0], lookups);
+    writer_rates(rate);
+    wait_quiet("mixed end");
+    check_mixed_sample("mixed read-back");
+    report_loops("mixed", serials_c);
+    print_rate_figures("mixed", rate);
+    judge_rate("random mixed sizes", rate, 50);
+    low = min_int(low, min_int(rate[0], rate[1]));
+
+    run_rate_cases(50, low);
+    check_registers("entries_16 end", 1'b1);
+    note($sformatf("16 entries, 50-cycle write responses: lowest write rate %0d%% of one sector a cycle per writer", low));
+    $display("FIGURE write_rate_entries_16_pct %0d", low);
+  endtask
+
+  // Mixed sizes with the built entries and 80-cycle write responses
+  task automatic test_mixed_cases();
+    int low;
+    cycle_limit = 60000;
+    start_up(4'b1111);
+    set_latencies(80, 80, 80, 80);
+    $display("FIGURE write_response_cycles 80");
+    count_entries();
+    low = 100;
+    run_rate_cases(80, low);
+    check_registers("mixed cases end", 1'b1);
+    note($sformatf("%0d entries, 80-cycle write responses: lowest write rate %0d%% of one sector a cycle per writer", RATE_RUN_ENTRIES, low));
   endtask
 
   function automatic int min_int(int a, int b);
