@@ -1300,14 +1300,37 @@ module fba_tb;
     end
   endfunction
 
-  // The C6 sequence and cases A and B of mixed sizes. Writer 1 takes the listed tile numbers plus 4096,
-  // which keeps their slices and gives it tiles of its own, so that no first beat waits for the other
-  // writer's write of the same tile.
-  task automatic run_rate_cases(int b_latency, ref int low);
+  // Every sequence of the write rate: one-sector and random mixed phases of the workload, then the
+  // C6 sequence and cases A and B. In the last three, writer 1 takes the listed tile numbers plus
+  // 4096, which keeps their slices and gives it tiles of its own, so that no first beat waits for
+  // the other writer's write of the same tile.
+  task automatic run_rate_sequences(int b_latency, ref int low);
     int first_tile[2];
     int rate[2];
+    int lookups;
     int sizes_0[$];
     int sizes_1[$];
+    int serials_a[$];
+    int serials_c[$];
+
+    // Run phase A of the workload: one-sector and solid tiles
+    phase_one_sector(b_latency, serials_a, rate[0]);
+    writer_rates(rate);
+    wait_quiet("one-sector end");
+    report_loops("one-sector", serials_a);
+    print_rate_figures("one_sector", rate);
+    judge_rate("one-sector tiles", rate, b_latency);
+    low = min_int(low, min_int(rate[0], rate[1]));
+
+    // Run phase C of the workload: random mixed sizes with lookups
+    phase_mixed(serials_c, rate[0], lookups);
+    writer_rates(rate);
+    wait_quiet("mixed end");
+    check_mixed_sample("mixed read-back");
+    report_loops("mixed", serials_c);
+    print_rate_figures("mixed", rate);
+    judge_rate("random mixed sizes", rate, b_latency);
+    low = min_int(low, min_int(rate[0], rate[1]));
 
     // Run the C6 sequence: both lanes start a 32-beat burst in one cycle, slices 1 and 5, then one-sector tiles
     first_tile = '{2048 + 1, 6144 + 5};
@@ -1339,53 +1362,29 @@ module fba_tb;
 
   // Short case of the write rate: 16 entries, built with FBA_ENTRIES_16, and 50-cycle write responses
   task automatic test_entries_16();
-    int rate[2];
     int low;
-    int lookups;
-    int serials_a[$];
-    int serials_c[$];
     cycle_limit = 80000;
     start_up(4'b1111);
     set_latencies(50, 50, 80, 80);
     $display("FIGURE write_response_cycles 50");
     count_entries();
     low = 100;
-
-    // Run phase A of the workload: one-sector and solid tiles
-    phase_one_sector(50, serials_a, rate[0]);
-    writer_rates(rate);
-    wait_quiet("one-sector end");
-    report_loops("one-sector", serials_a);
-    print_rate_figures("one_sector", rate);
-    judge_rate("one-sector tiles", rate, 50);
-    low = min_int(low, min_int(rate[0], rate[1]));
-
-    // Run phase C of the workload: random mixed sizes with lookups
-    phase_mixed(serials_c, rate[0], lookups);
-    writer_rates(rate);
-    wait_quiet("mixed end");
-    check_mixed_sample("mixed read-back");
-    report_loops("mixed", serials_c);
-    print_rate_figures("mixed", rate);
-    judge_rate("random mixed sizes", rate, 50);
-    low = min_int(low, min_int(rate[0], rate[1]));
-
-    run_rate_cases(50, low);
+    run_rate_sequences(50, low);
     check_registers("entries_16 end", 1'b1);
     note($sformatf("16 entries, 50-cycle write responses: lowest write rate %0d%% of one sector a cycle per writer", low));
     $display("FIGURE write_rate_entries_16_pct %0d", low);
   endtask
 
-  // Mixed sizes with the built entries and 80-cycle write responses
+  // Write rate with the built entries and 80-cycle write responses
   task automatic test_mixed_cases();
     int low;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     start_up(4'b1111);
     set_latencies(80, 80, 80, 80);
     $display("FIGURE write_response_cycles 80");
     count_entries();
     low = 100;
-    run_rate_cases(80, low);
+    run_rate_sequences(80, low);
     check_registers("mixed cases end", 1'b1);
     note($sformatf("%0d entries, 80-cycle write responses: lowest write rate %0d%% of one sector a cycle per writer", RATE_RUN_ENTRIES, low));
   endtask
