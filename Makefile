@@ -12,7 +12,7 @@ help:
 	@echo "make ci          what CI runs (bench, slice flow to global placement, equivalence, early sign-off, floorplan check)"
 	@echo "make bench       testbench on the RTL through the sign-off command"
 	@echo "make mutants     bench, coverage and mutants through the sign-off command"
-	@echo "make bench-mixed-cases  write rate of the C6 sequence and cases A and B, 32 entries, 80-cycle responses (outside CI)"
+	@echo "make bench-mixed-cases  write rate of one-sector, random mixed, C6, A and B, 32 entries, 80-cycle responses (outside CI)"
 	@echo "make bench-entries-16   write rate of one-sector, random mixed, C6, A and B, 16 entries, 50-cycle responses (outside CI)"
 	@echo "make signoff     both levels to GDS, the sign-off command on each, and the project's own checks (hours)"
 	@echo "make handoff     the hand-off views of both levels under build/handoff"
@@ -33,7 +33,7 @@ bench-entries-16:
 	SIM_TIMESCALE_OPTIONS="$(SIM_TIMESCALE_OPTIONS)" SIM_DEFINE_OPTION="$(SIM_DEFINE_OPTION)" \
 	scripts/bench_write_rate --entries 16 --out $(BUILD)/entries_16 --seed 0
 
-# Run the C6 sequence and cases A and B at the built 32 entries and 80-cycle write responses (outside CI)
+# Run the same sequences at the built 32 entries and 80-cycle write responses (outside CI)
 bench-mixed-cases:
 	SIM_RUN="$(SIM_RUN)" SIM_FILES_OPTION="$(SIM_FILES_OPTION)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
 	SIM_TIMESCALE_OPTIONS="$(SIM_TIMESCALE_OPTIONS)" SIM_DEFINE_OPTION="$(SIM_DEFINE_OPTION)" \
