@@ -95,6 +95,7 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 38   top    finish, revised top                         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
 39   both   finish, clean build of make signoff         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         e79090c, 769cbf28c3c8
 40   both   finish, make signoff of the release         0 (+9.0)    0          +4.6       0 edges    0           15,000.9         4eabb47, 769cbf28c3c8
+41   top    RTL simulation of the write rate            n.r.        n.r.       n.r.       n.r.       not routed  n.r.             189ad85, 769cbf28c3c8
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -109,7 +110,8 @@ its detailed route trials read a copy of the slice LEF and are no flow runs), ``
 on run 32, and trial run 34) and ``35_top_signoff_run35.rst`` (run 35, whose
 flow takes in run 34's changes, and the whole sign-off of both levels on it, and trial run 36),
 ``37_top_run37.rst`` (the last run on the former top), ``38_revised_top.rst`` (the revised top's
-size, floorplan and first layout) and ``39_release.rst`` (``make signoff`` from a clean checkout). Run 33 repeats run 31 with the bump pads of
+size, floorplan and first layout), ``39_release.rst`` (``make signoff`` from a clean checkout) and
+``41_write_rate_per_column.rst`` (the write-rate targets on the RTL, no layout). Run 33 repeats run 31 with the bump pads of
 run 32, which leave the database as it was: its figures equal run 31's.
 Runs 07 and 09 read a copy of the top's functional constraints, as
 the record of run 07 explains. Runs 08, 10 to 14 and 16 to 35 are timed on the built clock tree, with setup at the
