@@ -70,6 +70,7 @@ module fba_fabric
   read_t reads[$];
   int read_beat = 0;
   response_t shown;
+  bit stray_shown = 1'b0;
 
   // Channel payloads of the previous cycle, for the hold checks
   logic         held_awvalid = 1'b0;
@@ -216,7 +217,7 @@ module fba_fabric
       match_bursts();
 
       // Write response, in any order, once due and not held
-      if (bvalid && bready) begin
+      if (bvalid && bready && !stray_shown) begin
         aw_id_busy[shown.id] = 1'b0;
         if (shown.serial > 0) begin
           model.write_response(shown.serial, shown.error);
@@ -266,7 +267,7 @@ module fba_fabric
       end
 
       // Read data in order, from the memory as it is when the beat is shown
-      if (rvalid && rready) begin
+      if (rvalid && rready && !stray_shown) begin
         if (read_beat == reads[0].len) begin
           void'(reads.pop_front());
           read_beat = 0;
@@ -297,6 +298,22 @@ module fba_fabric
       wready <= chance(w_ready_pct[master]);
       arready <= chance(ar_ready_pct[master]);
     end
+
+    // Offer a stray B response (ID 0x45) and R beat on every edge while the run asks, also in reset
+    if (stray_response[master]) begin
+      bvalid <= 1'b1;
+      bid <= 8'h45;
+      bresp <= 2'b00;
+      rvalid <= 1'b1;
+      rdata <= '0;
+      rresp <= 2'b00;
+      rlast <= 1'b1;
+      rid <= '0;
+    end else if (stray_shown) begin
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+    end
+    stray_shown = stray_response[master];
   end
 
 endmodule

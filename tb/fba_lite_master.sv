@@ -64,7 +64,7 @@ module fba_lite_master
       fail("lite_ready_in_reset", $sformatf("cfg awready %b wready %b arready %b while the core is in reset or clearing", awready, wready, arready));
     end
 
-    if (!rst_n) begin
+    if (!rst_n && !lite_hold_in_reset) begin
       // Master resets with the AXI4-Lite domain
       if (busy) begin
         respond('0, '0, 1'b1);

@@ -187,6 +187,15 @@ package fba_tb_pkg;
   // Writer kept from presenting beats
   bit writer_pause[2] = '{1'b0, 1'b0};
 
+  // Responses that answer no request, offered by the fabric on every edge while set, and an
+  // AXI4-Lite master kept running through its own reset
+  bit stray_response[2] = '{1'b0, 1'b0};
+  bit lite_hold_in_reset = 1'b0;
+
+  // Stray responses through every core reset and its clear, or from a chosen edge of a reset
+  bit stray_in_clear = 1'b0;
+  bit stray_sweep = 1'b0;
+
   // Driver activity, for the quiet checks
   bit writer_active[2] = '{1'b0, 1'b0};
   int reader_outstanding[2] = '{0, 0};
