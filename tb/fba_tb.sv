@@ -2321,6 +2321,7 @@ module fba_tb;
     start_up(4'b1111);
     set_latencies(100, 200, 40, 80);
     make_pools(96);
+    stray_in_clear = 1'b1;
 
     // Slice 7 holds 24 entries when the reset comes, and the same entries are taken again afterwards
     for (int k = 0; k < 24; k++) begin
@@ -2425,6 +2426,8 @@ module fba_tb;
     case_lite_write_after_core_reset();
     note("case: configuration writes in flight across a core reset");
     case_lite_write_across_core_reset();
+    note("case: every port offered a transfer on each edge around each reset");
+    case_reset_edges();
   endtask
 
   // Register write queued once the configuration readies are low in a core reset, so that its
@@ -2561,6 +2564,337 @@ module fba_tb;
     wait_quiet("traffic after both resets");
     check_pools("after both resets");
     check_registers("both resets end", 1'b1);
+  endtask
+
+  // BREADY and RREADY low from the fifth edge after core_rst_n falls until the header clear has
+  // ended in every slice. The clear takes 256 cycles once the slices leave reset, so from the ports
+  // it cannot end before 256 cycles after core_rst_n rises, and the window is taken to end there.
+  bit response_window = 1'b0;
+  bit [1:0] window_reported;
+  int window_offered[2] = '{0, 0};
+  int window_taken[2] = '{0, 0};
+
+  // Judge the readies at every edge of the window, and count the stray responses offered and taken
+  always @(posedge core_clk) begin
+    if (core_port_blocked() && !response_window) begin
+      response_window = 1'b1;
+      window_reported = '0;
+      window_offered = '{0, 0};
+      window_taken = '{0, 0};
+    end
+    if (response_window && core_port_blocked()) begin
+      for (int m = 0; m < 2; m++) begin
+        // Report the first edge of each master once per reset
+        if ((bready[m] !== 1'b0 || rready[m] !== 1'b0) && !window_reported[m]) begin
+          fail("response_ready_in_clear", $sformatf("m%0d_axi_bready %b rready %b in cycle %0d, %0d cycles after core_rst_n fell, before the header clear can have ended",
+                                                    m, bready[m], rready[m], cycle, cycle - core_reset_fall));
+          window_reported[m] = 1'b1;
+        end
+        window_offered[m] += (bvalid[m] === 1'b1 && rvalid[m] === 1'b1);
+        window_taken[m] += (bvalid[m] === 1'b1 && bready[m] === 1'b1) + (rvalid[m] === 1'b1 && rready[m] === 1'b1);
+      end
+    end else if (response_window) begin
+      response_window = 1'b0;
+      if (stray_in_clear) begin
+        note($sformatf("stray B and R responses offered on %0d and %0d edges from the fifth edge of the core reset to the end of the clear, %0d and %0d taken",
+                       window_offered[0], window_offered[1], window_taken[0], window_taken[1]));
+        if (window_offered[0] == 0 || window_offered[1] == 0 || window_taken[0] != 0 || window_taken[1] != 0) begin
+          fail("stray_response", $sformatf("stray responses offered on %0d and %0d edges of the window, %0d and %0d taken",
+                                           window_offered[0], window_offered[1], window_taken[0], window_taken[1]));
+        end
+      end
+    end
+  end
+
+  // Offer stray responses through the window. The fabric drives on one edge what the next samples.
+  // The flag is set a quarter cycle after the falling edge, after the tasks that wait for that edge.
+  always begin
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    for (int m = 0; m < 2; m++) begin
+      if (core_in_reset) begin
+        stray_response[m] = stray_sweep || (stray_in_clear && cycle + 1 >= core_reset_fall + RESET_REACH_CYCLES);
+      end else begin
+        stray_response[m] = stray_sweep || (stray_in_clear && cycle + 1 < core_reset_rise + CLEAR_CYCLES);
+      end
+    end
+  end
+
+  // Wait in the low half of the cycle until the next rising edge has the given cycle number
+  task automatic wait_before_edge(longint edge_cycle);
+    while (cycle < edge_cycle) begin
+      @(negedge core_clk);
+      #(period_ns / 8.0);
+    end
+  endtask
+
+  // Ports offered a transfer on each edge around a reset: writers, reader lookups, B and R of both
+  // masters, then cfg AW, W and AR. Edges count from the fall of the reset (edge 1 is the first
+  // rising edge of core_clk after it). The logic behind a core port takes the reset on edge 4, the
+  // configuration registers on edge 6 and the AXI4-Lite slave on the third edge of lite_clk_out.
+  localparam int EDGE_PORTS = 11;
+  localparam int EDGE_CFG = 8;
+  localparam int EDGE_OFFSETS = 8;
+  localparam int EDGE_WINDOW = 12;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_LITE = 1;
+  localparam int CORE_TAKES_RESET = 4;
+  localparam int REGISTERS_TAKE_RESET = 6;
+  localparam int SLAVE_TAKES_RESET_LITE_EDGE = 3;
+  string edge_port_names[EDGE_PORTS] = '{"wr0", "wr1", "rd0_req", "rd1_req", "m0_b", "m1_b", "m0_r", "m1_r", "cfg_aw", "cfg_w", "cfg_ar"};
+  string reset_names[3] = '{"core_rst_n alone", "lite_rst_n alone", "both resets"};
+
+  bit probe_armed = 1'b0;
+  longint probe_fall = 0;
+  int probe_taken[EDGE_PORTS];
+  int probe_ready[EDGE_PORTS];
+  int probe_taken_lite[EDGE_PORTS];
+  int probe_ready_lite[EDGE_PORTS];
+  int probe_lite_edges[$];
+
+  // Latest edge of a transfer and of a high ready, per port
+  function automatic void note_probe_edge(int port, int edge_number, logic valid, logic ready);
+    if (ready === 1'b1) begin
+      probe_ready[port] = edge_number;
+      probe_ready_lite[port] = probe_lite_edges.size();
+    end
+    if (valid === 1'b1 && ready === 1'b1) begin
+      probe_taken[port] = edge_number;
+      probe_taken_lite[port] = probe_lite_edges.size();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (probe_armed && cycle > probe_fall && cycle <= probe_fall + EDGE_WINDOW) begin
+      int edge_number;
+      edge_number = int'(cycle - probe_fall);
+      for (int n = 0; n < 2; n++) begin
+        note_probe_edge(n, edge_number, wr_valid[n], wr_ready[n]);
+        note_probe_edge(2 + n, edge_number, rd_req_valid[n], rd_req_ready[n]);
+        note_probe_edge(4 + n, edge_number, bvalid[n], bready[n]);
+        note_probe_edge(6 + n, edge_number, rvalid[n], rready[n]);
+      end
+    end
+  end
+
+  always @(posedge lite_clk_out) begin
+    if (probe_armed && cycle > probe_fall && cycle <= probe_fall + EDGE_WINDOW) begin
+      int edge_number;
+      edge_number = int'(cycle - probe_fall);
+      probe_lite_edges.push_back(edge_number);
+      note_probe_edge(EDGE_CFG, edge_number, cfg_awvalid, cfg_awready);
+      note_probe_edge(EDGE_CFG + 1, edge_number, cfg_wvalid, cfg_wready);
+      note_probe_edge(EDGE_CFG + 2, edge_number, cfg_arvalid, cfg_arready);
+    end
+  end
+
+  // Core edge, and for the cfg ports the lite_clk_out edge after the fall as well
+  function automatic string edge_text(int port, int edge_number, int lite_edge_number);
+    if (edge_number < 0) begin
+      return "-";
+    end
+    if (port >= EDGE_CFG) begin
+      return $sformatf("%0d/L%0d", edge_number, lite_edge_number);
+    end
+    return $sformatf("%0d", edge_number);
+  endfunction
+
+  // Results over every probe of one reset kind
+  int worst_taken[3][EDGE_PORTS];
+  int worst_ready[3][EDGE_PORTS];
+  int worst_taken_lite[3][EDGE_PORTS];
+  int worst_ready_lite[3][EDGE_PORTS];
+  int limit_low[3][EDGE_PORTS];
+  int limit_high[3][EDGE_PORTS];
+  int probe_count[3][EDGE_PORTS];
+  int late_count[3][EDGE_PORTS];
+  int late_edge[3][EDGE_PORTS];
+
+  // Wait until every port of the domains just reset is open again and the AXI4-Lite master is idle
+  task automatic wait_ports_open(string where);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge core_clk);
+      if (wr_ready[0] === 1'b1 && wr_ready[1] === 1'b1 && rd_req_ready[0] === 1'b1 && rd_req_ready[1] === 1'b1
+          && bready[0] === 1'b1 && bready[1] === 1'b1 && rready[0] === 1'b1 && rready[1] === 1'b1
+          && cfg_awready === 1'b1 && cfg_wready === 1'b1 && cfg_arready === 1'b1 && lite_requests.size() == 0 && !lite.busy) begin
+        break;
+      end
+      if (cycle > start + 2000) begin
+        fail("ports_open", $sformatf("%s: ports not open 2000 cycles after the reset", where));
+        break;
+      end
+    end
+    lite_responses.delete();
+  endtask
+
+  // One reset with every port of its domains offered a transfer from the given edge on. The reset
+  // falls a quarter cycle after edge 0, so a transfer offered from edge 1 has its valid high
+  // across the fall. Phase 0 puts a lite_clk_out edge on edge 0, phase 1 on edge 1.
+  task automatic reset_edge_probe(int kind, int phase, int offset, bit lite_write, ref string line);
+    bit core_side;
+    bit lite_side;
+    longint fall;
+    int lite_offer;
+    lite_request_t request;
+    core_side = (kind != RESET_LITE);
+    lite_side = (kind != RESET_CORE);
+
+    // Find the lite phase, then place the fall four edges later
+    forever begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      if ((lite_clk_out === 1'b1) == (phase == 0)) begin
+        break;
+      end
+    end
+    fall = cycle + 4;
+    lite_offer = (((offset + phase) % 2) == 0) ? offset : offset + 1;
+    for (int p = 0; p < EDGE_PORTS; p++) begin
+      probe_taken[p] = -1;
+      probe_ready[p] = -1;
+      probe_taken_lite[p] = -1;
+      probe_ready_lite[p] = -1;
+    end
+    probe_lite_edges.delete();
+    for (int n = 0; n < 2; n++) begin
+      writer_hold_in_reset[n] = core_side;
+      reader_hold_in_reset[n] = core_side;
+    end
+    lite_hold_in_reset = lite_side;
+    request.write = lite_write;
+    request.addr = lite_write ? 12'h00C : REG_ID;
+    request.data = 32'h0000_0001;
+    request.strobe = 4'hF;
+    request.fixed_skew = 1'b1;
+    request.skew = 0;
+
+    // Step edge by edge: the drivers and the fabric present on the edge before the one that samples
+    for (longint c = fall - 3; c <= fall + EDGE_WINDOW; c++) begin
+      wait_before_edge(c);
+      if (core_side && c == fall + offset - 1) begin
+        for (int n = 0; n < 2; n++) begin
+          void'(plan_write(n, 8 * (offset + 1) + 4 * n, 1, 1'b0));
+          void'(plan_lookup(n, 8 * (offset + 1) + 4 * n + 1));
+        end
+        stray_sweep = 1'b1;
+      end
+      if (c == fall + lite_offer - 2) begin
+        lite_requests.push_back(request);
+      end
+      if (c == fall + EDGE_WINDOW - 1) begin
+        for (int n = 0; n < 2; n++) begin
+          writer_hold_in_reset[n] = 0;
+          reader_hold_in_reset[n] = 0;
+          write_plan[n].delete();
+          lookup_plan[n].delete();
+        end
+        lite_hold_in_reset = 1'b0;
+        stray_sweep = 1'b0;
+      end
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      if (c == fall) begin
+        probe_fall = fall;
+        probe_armed = 1'b1;
+        if (core_side) begin
+          core_rst_n <= 1'b0;
+        end
+        if (lite_side) begin
+          lite_rst_n <= 1'b0;
+        end
+      end
+    end
+    probe_armed = 1'b0;
+    core_rst_n <= 1'b1;
+    lite_rst_n <= 1'b1;
+
+    // Compare with the edge at which the logic behind each port takes its reset
+    line = "";
+    for (int p = 0; p < EDGE_PORTS; p++) begin
+      int limit;
+      if (p < EDGE_CFG && !core_side) begin
+        continue;
+      end
+      // Take the earlier of the configuration registers and the AXI4-Lite slave for the cfg ports
+      limit = CORE_TAKES_RESET;
+      if (p >= EDGE_CFG) begin
+        limit = core_side ? REGISTERS_TAKE_RESET : EDGE_WINDOW + 1;
+        if (lite_side && probe_lite_edges.size() >= SLAVE_TAKES_RESET_LITE_EDGE && probe_lite_edges[SLAVE_TAKES_RESET_LITE_EDGE - 1] < limit) begin
+          limit = probe_lite_edges[SLAVE_TAKES_RESET_LITE_EDGE - 1];
+        end
+      end
+      line = {line, $sformatf(" %s %s", edge_port_names[p], edge_text(p, probe_taken[p], probe_taken_lite[p]))};
+      worst_taken[kind][p] = (probe_taken[p] > worst_taken[kind][p]) ? probe_taken[p] : worst_taken[kind][p];
+      worst_ready[kind][p] = (probe_ready[p] > worst_ready[kind][p]) ? probe_ready[p] : worst_ready[kind][p];
+      worst_taken_lite[kind][p] = (probe_taken_lite[p] > worst_taken_lite[kind][p]) ? probe_taken_lite[p] : worst_taken_lite[kind][p];
+      worst_ready_lite[kind][p] = (probe_ready_lite[p] > worst_ready_lite[kind][p]) ? probe_ready_lite[p] : worst_ready_lite[kind][p];
+      limit_low[kind][p] = (limit < limit_low[kind][p]) ? limit : limit_low[kind][p];
+      limit_high[kind][p] = (limit > limit_high[kind][p]) ? limit : limit_high[kind][p];
+      probe_count[kind][p]++;
+      if (probe_taken[p] >= limit) begin
+        late_count[kind][p]++;
+        late_edge[kind][p] = (probe_taken[p] > late_edge[kind][p]) ? probe_taken[p] : late_edge[kind][p];
+      end
+    end
+
+    wait_ports_open($sformatf("%s, phase %0d, offset %0d", reset_names[kind], phase, offset));
+  endtask
+
+  // Every port of a domain offered a transfer on each edge from the fall of its reset to the edge
+  // after its logic has taken the reset, for each reset alone and both together
+  task automatic case_reset_edges();
+    stray_in_clear = 1'b0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        probe_count[kind][p] = 0;
+        late_count[kind][p] = 0;
+        late_edge[kind][p] = -1;
+        worst_taken[kind][p] = -1;
+        worst_ready[kind][p] = -1;
+        worst_taken_lite[kind][p] = -1;
+        worst_ready_lite[kind][p] = -1;
+        limit_low[kind][p] = 1000;
+        limit_high[kind][p] = -1;
+      end
+    end
+
+    // Sweep the offer over the edges, both lite phases, a register write and a register read
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("case: %s, transfers offered from edge 1 to %0d", reset_names[kind], EDGE_OFFSETS));
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int offset = 1; offset <= EDGE_OFFSETS; offset++) begin
+            string line;
+            reset_edge_probe(kind, phase, offset, pass == 0, line);
+            note($sformatf("%s, phase %0d, %s, offered from edge %0d: taken on%s", reset_names[kind], phase, (pass == 0) ? "cfg write" : "cfg read", offset, line));
+          end
+        end
+      end
+    end
+
+    // Last accepting edge against the edge at which the logic behind each port takes its reset
+    for (int kind = 0; kind < 3; kind++) begin
+      string late;
+      late = "";
+      for (int p = 0; p < EDGE_PORTS; p++) begin
+        if (limit_high[kind][p] < 0) begin
+          continue;
+        end
+        note($sformatf("%s, %s: last taken on edge %s, ready last high on edge %s, logic behind it takes its reset on edge %0d to %0d, taken on or after that edge in %0d of %0d probes",
+                       reset_names[kind], edge_port_names[p], edge_text(p, worst_taken[kind][p], worst_taken_lite[kind][p]),
+                       edge_text(p, worst_ready[kind][p], worst_ready_lite[kind][p]),
+                       limit_low[kind][p], limit_high[kind][p], late_count[kind][p], probe_count[kind][p]));
+        if (late_count[kind][p] > 0) begin
+          late = {late, $sformatf(" %s (edge %0d, %0d of %0d probes)", edge_port_names[p], late_edge[kind][p], late_count[kind][p], probe_count[kind][p])};
+        end
+      end
+      if (late != "") begin
+        fail("reset_edge_accept", $sformatf("%s: transfers taken on or after the edge at which the logic behind the port takes its reset:%s",
+                                            reset_names[kind], late));
+      end
+    end
   endtask
 
   // AXI4-Lite reset alone in mid-traffic
