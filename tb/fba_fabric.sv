@@ -99,6 +99,11 @@ module fba_fabric
     held_arvalid = 1'b0;
   end
 
+  // Write addresses, whole W bursts and W beats not yet paired
+  function automatic int open_writes();
+    return write_addresses.size() + bursts.size() + write_beats.size();
+  endfunction
+
   // Pair completed W bursts with their AW, in order
   function automatic void match_bursts();
     while (write_addresses.size() > 0 && bursts.size() > 0) begin
@@ -110,6 +115,9 @@ module fba_fabric
       aw = write_addresses.pop_front();
       beats = bursts.pop_front();
       w_cycle = burst_w_cycles.pop_front();
+      if (beats.size() != aw.len + 1) begin
+        fail("fabric_w_length", $sformatf("master %0d AWID 0x%02h AWLEN %0d paired with a W burst of %0d beats", master, aw.id, aw.len, beats.size()));
+      end
       foreach (beats[i]) begin
         memory[longint'(aw.addr >> 5) + i] = beats[i];
       end
@@ -293,9 +301,9 @@ module fba_fabric
         end
       end
 
-      awready <= chance(aw_ready_pct[master]);
-      wready <= chance(w_ready_pct[master]);
-      arready <= chance(ar_ready_pct[master]);
+      awready <= draw_ready(aw_ready_pct[master], aw_ready_every[master]);
+      wready <= draw_ready(w_ready_pct[master], w_ready_every[master]);
+      arready <= draw_ready(ar_ready_pct[master], ar_ready_every[master]);
     end
   end
 

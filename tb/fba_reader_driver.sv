@@ -182,8 +182,8 @@ module fba_reader_driver
       held_sec_data = sec_data;
       held_sec_last = sec_last;
       held_sec_error = sec_error;
-      hdr_ready <= chance(reader_hdr_ready_pct[reader]);
-      sec_ready <= chance(reader_sec_ready_pct[reader]);
+      hdr_ready <= draw_ready(reader_hdr_ready_pct[reader], reader_hdr_ready_every[reader]);
+      sec_ready <= draw_ready(reader_sec_ready_pct[reader], reader_sec_ready_every[reader]);
     end else begin
       hdr_ready <= 1'b0;
       sec_ready <= 1'b0;

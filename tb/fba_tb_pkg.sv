@@ -138,6 +138,13 @@ package fba_tb_pkg;
   int r_latency_max[2] = '{80, 80};
   int b_error_pct = 0;
   int r_error_pct = 0;
+
+  // Readies dropped for one cycle in every N, in place of the percentages (0 keeps the percentage)
+  int aw_ready_every[2] = '{0, 0};
+  int w_ready_every[2] = '{0, 0};
+  int ar_ready_every[2] = '{0, 0};
+  int reader_hdr_ready_every[2] = '{0, 0};
+  int reader_sec_ready_every[2] = '{0, 0};
   bit b_hold_tile[TILES] = '{default: 1'b0};
   bit b_error_tile[TILES] = '{default: 1'b0};
 
@@ -235,6 +242,14 @@ package fba_tb_pkg;
       return 1'b0;
     end
     return ($urandom_range(99) < pct);
+  endfunction
+
+  // Ready for the next cycle: low in every cycle whose number is a multiple of N, else drawn
+  function automatic bit draw_ready(int pct, int every);
+    if (every > 0) begin
+      return ((cycle + 1) % every) != 0;
+    end
+    return chance(pct);
   endfunction
 
   // Sector data: serial in [31:0] and sector in [36:32] identify the write
