@@ -2178,6 +2178,305 @@ module fba_tb;
   int spare_tiles[$];
   int disabled_tiles[$];
 
+  // AW requests taken at either master, by the slice that the ID names
+  int burst_aw_count[8] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (awvalid[m] === 1'b1 && awready[m] === 1'b1) begin
+        burst_aw_count[awid[m][7:5]]++;
+      end
+    end
+  end
+
+  // The probes read the lane scheduler inside the top, so they build only with FBA_RTL_PROBES and never
+  // on a netlist.
+`ifdef FBA_RTL_PROBES
+  // Record the deepest burst queue of each slice
+  int burst_queue_peak[8] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (int'(dut.u_fabric_xbar.u_scheduler.queue_count[k]) > burst_queue_peak[k]) begin
+        burst_queue_peak[k] = int'(dut.u_fabric_xbar.u_scheduler.queue_count[k]);
+      end
+    end
+  end
+
+  // Check that a full burst queue never loads the entry at its write pointer, which is its head. Each
+  // stretch of a full queue reports once, so that the checks at the masters still get their turn.
+  bit burst_queue_load_seen[8] = '{default: 1'b0};
+
+  for (genvar k = 0; k < 8; k++) begin : burst_queue_check
+    always @(posedge core_clk) begin
+      if (dut.u_fabric_xbar.u_scheduler.queue_count[k] != 6'd32) begin
+        burst_queue_load_seen[k] = 1'b0;
+      end
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : entry
+      always @(posedge core_clk) begin
+        if (dut.u_fabric_xbar.u_scheduler.queue_count[k] == 6'd32 && dut.u_fabric_xbar.u_scheduler.write_pointer[k] == 5'(i)
+            && dut.u_fabric_xbar.u_scheduler.g_queue[k].g_entry[i].u_gate.enable !== 1'b0 && !burst_queue_load_seen[k]) begin
+          burst_queue_load_seen[k] = 1'b1;
+          fail("burst_queue_full_load", $sformatf("slice %0d burst queue holds 32 lengths and loads entry %0d at its write pointer (head length %0d, offered %0d)",
+                                                  k, i, dut.u_fabric_xbar.u_scheduler.head_len[k] + 1, dut.u_fabric_xbar.u_scheduler.bo_queued_len[k] + 1));
+        end
+      end
+    end
+  end
+`endif
+
+  // Fill slice 0's burst queue to 32 lengths while WREADY is low on both masters, then drain it
+  task automatic test_burst_queue_full();
+    int serials[$];
+    int tiles[$];
+    int on_master[2];
+    int open[2];
+    longint start;
+    cycle_limit = 20000;
+    start_up(4'b1111);
+    set_latencies(20, 40, 20, 40);
+    for (int k = 0; k < 8; k++) begin
+      burst_aw_count[k] = 0;
+    end
+
+    // Hold both lanes with 32-sector bursts of slices 1 and 2, which stop once their W credits are spent
+    note("WREADY low on both masters, 32-sector tiles 1 and 2 take both lanes");
+    w_ready_pct[0] = 0;
+    w_ready_pct[1] = 0;
+    void'(plan_write(1, 1, 32, 1'b0));
+    void'(plan_write(1, 2, 32, 1'b0));
+    start = cycle;
+    while (burst_aw_count[1] == 0 || burst_aw_count[2] == 0) begin
+      @(posedge core_clk);
+      if (cycle > start + 400) begin
+        fail("burst_queue_fill", $sformatf("no AW of slices 1 and 2 within 400 cycles (%0d and %0d)", burst_aw_count[1], burst_aw_count[2]));
+        return;
+      end
+    end
+
+    // Complete 32 bodies in slice 0. Sizes 1, 2, 3 repeat (63 sectors in its 64-sector buffer), so the
+    // head's length differs from the last body's.
+    note("32 bodies of 1, 2 and 3 sectors to slice 0 while both lanes are held");
+    for (int k = 0; k < 32; k++) begin
+      serials.push_back(plan_write(0, 8 * k, 1 + k % 3, 1'b0));
+    end
+    wait_writers("slice 0 bodies", 2000);
+    wait_cycles(40);
+
+    // Check at the ports that every body waits with no burst started
+    foreach (serials[i]) begin
+      if (!model.writes.exists(serials[i]) || model.writes[serials[i]].last_cycle < 0) begin
+        fail("burst_queue_fill", $sformatf("write %0d to slice 0 did not have its last beat taken", serials[i]));
+      end
+    end
+    if (burst_aw_count[0] != 0) begin
+      fail("burst_queue_fill", $sformatf("slice 0 started %0d bursts while both lanes were held", burst_aw_count[0]));
+    end
+`ifdef FBA_RTL_PROBES
+    if (burst_queue_peak[0] != 32) begin
+      fail("burst_queue_fill", $sformatf("slice 0 burst queue reached %0d lengths, not 32", burst_queue_peak[0]));
+    end else begin
+      note("slice 0 burst queue holds 32 lengths");
+    end
+    $display("FIGURE burst_queue_peak_slice_0 %0d", burst_queue_peak[0]);
+`else
+    note("burst queue depth not read in this build (no FBA_RTL_PROBES), so the fill rests on the port counts");
+`endif
+
+    // Keep the queue full for a while, then release WREADY. Master 1 goes first, so lane 1 starts slice 0's
+    // head alone and later bursts of slice 0 spread over both masters.
+    wait_cycles(32);
+    note("WREADY released on master 1, and 8 cycles later on master 0");
+    w_ready_pct[1] = 100;
+    wait_cycles(8);
+    w_ready_pct[0] = 100;
+    wait_quiet("burst queue drained", 10000);
+
+    // Check one burst per body, started in body order, and nothing left unpaired at the fabric
+    if (burst_aw_count[0] != 32) begin
+      fail("burst_queue_bursts", $sformatf("slice 0 sent %0d AW requests for 32 bodies", burst_aw_count[0]));
+    end
+    on_master = '{0, 0};
+    foreach (serials[i]) begin
+      write_t w;
+      w = model.writes[serials[i]];
+      if (!w.burst_seen) begin
+        fail("burst_queue_bursts", $sformatf("write %0d (tile %0d, %0d sectors) has no whole burst", w.serial, w.tile, w.count));
+        continue;
+      end
+      on_master[w.burst_master]++;
+      if (i > 0 && model.writes[serials[i - 1]].burst_seen && w.aw_cycle <= model.writes[serials[i - 1]].aw_cycle) begin
+        fail("burst_queue_order", $sformatf("write %0d AW at %0d, not after the AW of the body before it at %0d", w.serial, w.aw_cycle, model.writes[serials[i - 1]].aw_cycle));
+      end
+    end
+    open[0] = port[0].fabric.open_writes();
+    open[1] = port[1].fabric.open_writes();
+    for (int m = 0; m < 2; m++) begin
+      if (open[m] != 0) begin
+        fail("burst_queue_bursts", $sformatf("master %0d holds %0d unpaired AW requests, W bursts or W beats", m, open[m]));
+      end
+    end
+    note($sformatf("slice 0 bodies carried as 32 bursts, %0d on master 0 and %0d on master 1", on_master[0], on_master[1]));
+
+    // Read every tile back
+    for (int k = 0; k < 32; k++) begin
+      tiles.push_back(8 * k);
+    end
+    tiles.push_back(1);
+    tiles.push_back(2);
+    check_tiles(tiles, "burst queue read-back");
+    check_registers("burst queue end", 1'b1);
+  endtask
+
+  // Readies of the duty test: AW, W and AR of masters 0 and 1, header and sector of readers 0 and 1
+  localparam int DUTY_PORTS = 10;
+  localparam int DUTY_SETTLE_CYCLES = 40;
+  localparam int DUTY_WINDOW_CYCLES = 240;
+  string duty_names[DUTY_PORTS] = '{"m0_axi_awready", "m1_axi_awready", "m0_axi_wready", "m1_axi_wready", "m0_axi_arready", "m1_axi_arready",
+                                    "rd0_hdr_ready", "rd1_hdr_ready", "rd0_sec_ready", "rd1_sec_ready"};
+  int duty_remaining = 0;
+  int duty_cycles = 0;
+  int duty_ready_cycles[DUTY_PORTS];
+  int duty_transfers[DUTY_PORTS];
+  longint duty_lost[DUTY_PORTS][$];
+  int duty_lost_total = 0;
+
+  function automatic void duty_sample(int index, logic valid, logic ready);
+    if (ready !== 1'b1) begin
+      return;
+    end
+    duty_ready_cycles[index]++;
+    if (valid === 1'b1) begin
+      duty_transfers[index]++;
+    end else begin
+      duty_lost[index].push_back(cycle);
+    end
+  endfunction
+
+  // Count ready cycles and transfers of every port over a window
+  always @(posedge core_clk) begin
+    if (duty_remaining > 0) begin
+      duty_remaining--;
+      duty_cycles++;
+      for (int m = 0; m < 2; m++) begin
+        duty_sample(m, awvalid[m], awready[m]);
+        duty_sample(2 + m, wvalid[m], wready[m]);
+        duty_sample(4 + m, arvalid[m], arready[m]);
+        duty_sample(6 + m, rd_hdr_valid[m], rd_hdr_ready[m]);
+        duty_sample(8 + m, rd_sec_valid[m], rd_sec_ready[m]);
+      end
+    end
+  end
+
+  // Drop one ready for a cycle in every N (0 keeps it high)
+  function automatic void set_duty(int index, int every);
+    case (index / 2)
+      0: aw_ready_every[index % 2] = every;
+      1: w_ready_every[index % 2] = every;
+      2: ar_ready_every[index % 2] = every;
+      3: reader_hdr_ready_every[index % 2] = every;
+      default: reader_sec_ready_every[index % 2] = every;
+    endcase
+  endfunction
+
+  task automatic duty_window();
+    for (int p = 0; p < DUTY_PORTS; p++) begin
+      duty_ready_cycles[p] = 0;
+      duty_transfers[p] = 0;
+      duty_lost[p].delete();
+    end
+    duty_cycles = 0;
+    duty_remaining = DUTY_WINDOW_CYCLES;
+    while (duty_remaining > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A port must move a transfer in every cycle of the window in which its ready is high
+  function automatic void duty_judge(string phase, int index, int every);
+    int expected_ready;
+    int lost;
+    real rate;
+    real duty;
+    string pattern;
+    string where;
+    expected_ready = (every == 0) ? duty_cycles : duty_cycles - duty_cycles / every;
+    if (duty_ready_cycles[index] != expected_ready) begin
+      fail("ready_duty_pattern", $sformatf("%s: %s high in %0d of %0d cycles, expected %0d", phase, duty_names[index], duty_ready_cycles[index], duty_cycles, expected_ready));
+    end
+    rate = 100.0 * real'(duty_transfers[index]) / real'(duty_cycles);
+    duty = 100.0 * real'(duty_ready_cycles[index]) / real'(duty_cycles);
+    lost = duty_ready_cycles[index] - duty_transfers[index];
+    duty_lost_total += lost;
+    pattern = (every == 0) ? "always high" : $sformatf("low 1 cycle in %0d", every);
+    note($sformatf("%s: %s %s: %0d transfers in %0d cycles, rate %0.1f%%, duty %0.1f%%, %0d cycles lost",
+                   phase, duty_names[index], pattern, duty_transfers[index], duty_cycles, rate, duty, lost));
+    if (every == 0) begin
+      $display("FIGURE ready_duty_%s_high_pct %0.1f", duty_names[index], rate);
+    end else begin
+      $display("FIGURE ready_duty_%s_1_in_%0d_pct %0.1f", duty_names[index], every, rate);
+    end
+    if (lost != 0) begin
+      where = "";
+      for (int i = 0; i < duty_lost[index].size() && i < 8; i++) begin
+        where = {where, $sformatf(" %0d", duty_lost[index][i])};
+      end
+      fail("ready_duty_rate", $sformatf("%s: %s %s moved %0d transfers in %0d cycles (%0.1f%%) against a duty of %0.1f%%, valid low with ready high in cycles%s%s",
+                                        phase, duty_names[index], pattern, duty_transfers[index], duty_cycles, rate, duty, where, (lost > 8) ? " ..." : ""));
+    end
+  endfunction
+
+  // Every port of a phase at full rate, then each ready dropped in turn
+  task automatic duty_phase(string phase, int first, int last);
+    int periods[4] = '{2, 3, 5, 8};
+    wait_cycles(2 * DUTY_SETTLE_CYCLES);
+    duty_window();
+    for (int p = first; p <= last; p++) begin
+      duty_judge($sformatf("%s, every ready high", phase), p, 0);
+    end
+    for (int p = first; p <= last; p++) begin
+      foreach (periods[i]) begin
+        set_duty(p, periods[i]);
+        wait_cycles(DUTY_SETTLE_CYCLES);
+        duty_window();
+        set_duty(p, 0);
+        duty_judge(phase, p, periods[i]);
+      end
+    end
+  endtask
+
+  // Transfer rate of every port while one of its readies is dropped for one cycle in every N
+  task automatic test_ready_duty();
+    cycle_limit = 40000;
+    start_up(4'b1111);
+    set_latencies(24, 24, 24, 24);
+
+    // One-sector tiles on both writers, four slices apart, give each master one AW and one W beat a cycle
+    note("write phase: one-sector tiles on both writers");
+    for (int i = 0; i < 5200; i++) begin
+      void'(plan_write(0, i % 4096, 1, 1'b0));
+      void'(plan_write(1, 4100 + i % 4088, 1, 1'b0));
+    end
+    duty_phase("write phase", 0, 3);
+    write_plan[0].delete();
+    write_plan[1].delete();
+    wait_quiet("write phase end");
+
+    // Raster lookups of one-sector tiles give each reader one AR, header and sector a cycle
+    note("read phase: raster lookups of one-sector tiles on both readers");
+    for (int i = 0; i < 7600; i++) begin
+      void'(plan_lookup(0, i % 512));
+      void'(plan_lookup(1, 4100 + i % 512));
+    end
+    duty_phase("read phase", 4, 9);
+    lookup_plan[0].delete();
+    lookup_plan[1].delete();
+    wait_quiet("read phase end");
+    $display("FIGURE ready_duty_lost_cycles %0d", duty_lost_total);
+  endtask
+
   task automatic make_pools(int size = 24, bit shared = 1'b0);
     for (int w = 0; w < 2; w++) begin
       pool[w].delete();
@@ -3200,6 +3499,8 @@ module fba_tb;
       "resumed_tile": test_resumed_tile();
       "errors": test_errors();
       "same_slice": test_same_slice();
+      "burst_queue_full": test_burst_queue_full();
+      "ready_duty": test_ready_duty();
       default: fail("test_name", $sformatf("unknown test %s", name));
     endcase
     if (failures == 0) begin
