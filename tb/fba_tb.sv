@@ -2340,7 +2340,7 @@ module fba_tb;
   int duty_cycles = 0;
   int duty_ready_cycles[DUTY_PORTS];
   int duty_transfers[DUTY_PORTS];
-  longint duty_lost[DUTY_PORTS][$];
+  longint duty_lost_at[DUTY_PORTS][8];
   int duty_lost_total = 0;
 
   function automatic void duty_sample(int index, logic valid, logic ready);
@@ -2350,8 +2350,8 @@ module fba_tb;
     duty_ready_cycles[index]++;
     if (valid === 1'b1) begin
       duty_transfers[index]++;
-    end else begin
-      duty_lost[index].push_back(cycle);
+    end else if (duty_ready_cycles[index] - duty_transfers[index] <= 8) begin
+      duty_lost_at[index][duty_ready_cycles[index] - duty_transfers[index] - 1] = cycle;
     end
   endfunction
 
@@ -2385,7 +2385,6 @@ module fba_tb;
     for (int p = 0; p < DUTY_PORTS; p++) begin
       duty_ready_cycles[p] = 0;
       duty_transfers[p] = 0;
-      duty_lost[p].delete();
     end
     duty_cycles = 0;
     duty_remaining = DUTY_WINDOW_CYCLES;
@@ -2420,8 +2419,8 @@ module fba_tb;
     end
     if (lost != 0) begin
       where = "";
-      for (int i = 0; i < duty_lost[index].size() && i < 8; i++) begin
-        where = {where, $sformatf(" %0d", duty_lost[index][i])};
+      for (int i = 0; i < lost && i < 8; i++) begin
+        where = {where, $sformatf(" %0d", duty_lost_at[index][i])};
       end
       fail("ready_duty_rate", $sformatf("%s: %s %s moved %0d transfers in %0d cycles (%0.1f%%) against a duty of %0.1f%%, valid low with ready high in cycles%s%s",
                                         phase, duty_names[index], pattern, duty_transfers[index], duty_cycles, rate, duty, where, (lost > 8) ? " ..." : ""));
