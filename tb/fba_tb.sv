@@ -1324,6 +1324,423 @@ module fba_tb;
     return (a < b) ? a : b;
   endfunction
 
+  // Lookups behind commits in one slice
+  localparam int COMMIT_SLICE = 2;
+  localparam int RASTER_TILES = 512;
+  localparam int PROBE_TILE = 1024 + 8 * 5 + COMMIT_SLICE;
+  localparam int COMMIT_TILE_BASE = 2048 + COMMIT_SLICE;
+  localparam int OCCUPIER_TILE = 3072 + 6;
+  localparam int LATENCY_BEHIND_COMMITS = 13;
+  localparam int LATENCY_WITHOUT_CONTENTION = 10;
+  localparam int ORDER_PLACES = 16;
+
+  // Raster-order lookups kept queued on a reader while its flag is set
+  bit raster_on[2] = '{1'b0, 1'b0};
+  int raster_next[2] = '{0, 0};
+  int raster_ids[2][$];
+
+  always @(negedge core_clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (raster_on[r] && lookup_plan[r].size() < 4) begin
+        raster_ids[r].push_back(plan_lookup(r, raster_next[r] % RASTER_TILES));
+        raster_next[r]++;
+      end
+    end
+  end
+
+  // Write responses of the commit slice, by master and cycle
+  bit commit_trace = 1'b0;
+  longint commit_b_cycles[2][$];
+
+  always @(posedge core_clk) begin
+    if (commit_trace) begin
+      for (int m = 0; m < 2; m++) begin
+        if (bvalid[m] === 1'b1 && bready[m] === 1'b1 && bid[m][7:5] == 3'(COMMIT_SLICE)) begin
+          commit_b_cycles[m].push_back(cycle);
+        end
+      end
+    end
+  end
+
+  // Cycles from acceptance at the request port to the header at the header port
+  function automatic int lookup_latency(int id);
+    if (!model.lookups.exists(id) || model.lookups[id].valid_cycle < 0) begin
+      return -1;
+    end
+    return int'(model.lookups[id].valid_cycle - model.lookups[id].accept_cycle);
+  endfunction
+
+  function automatic int worst_latency(int ids[$]);
+    int worst;
+    worst = 0;
+    foreach (ids[i]) begin
+      if (lookup_latency(ids[i]) > worst) begin
+        worst = lookup_latency(ids[i]);
+      end
+    end
+    return worst;
+  endfunction
+
+  // Order places held at once, as the ports show them. A place is held from the issue in the cycle
+  // after acceptance to the in-order select in the cycle before the header. While the reader port
+  // stalls a request, this also counts the request register and its spare.
+  function automatic int order_places_held(int ids[$]);
+    int change[longint];
+    int held;
+    int most;
+    foreach (ids[i]) begin
+      longint first;
+      longint after;
+      if (lookup_latency(ids[i]) < 0) begin
+        continue;
+      end
+      first = model.lookups[ids[i]].accept_cycle + 1;
+      after = model.lookups[ids[i]].valid_cycle;
+      change[first] = change.exists(first) ? change[first] + 1 : 1;
+      change[after] = change.exists(after) ? change[after] - 1 : -1;
+    end
+    held = 0;
+    most = 0;
+    foreach (change[t]) begin
+      held += change[t];
+      if (held > most) begin
+        most = held;
+      end
+    end
+    return most;
+  endfunction
+
+  function automatic int larger(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Every raster lookup returned the newest header of its settled tile
+  task automatic expect_raster_results(string where);
+    for (int r = 0; r < 2; r++) begin
+      foreach (raster_ids[r][i]) begin
+        int id;
+        id = raster_ids[r][i];
+        if (!model.lookups.exists(id) || model.lookups[id].header_cycle < 0) begin
+          fail("lookup_lost", $sformatf("%s: reader %0d raster lookup %0d never got its header", where, r, id));
+          continue;
+        end
+        expect_result(id, model.newest_serial(model.lookups[id].tile), $sformatf("%s reader %0d tile %0d", where, r, model.lookups[id].tile));
+      end
+    end
+  endtask
+
+  // Start raster order on the readers from the given tiles
+  task automatic raster_start(int first_0, int first_1, bit both);
+    raster_ids[0].delete();
+    raster_ids[1].delete();
+    raster_next = '{first_0, first_1};
+    raster_on = '{1'b1, both};
+  endtask
+
+  // Stop the raster readers and wait for every header
+  task automatic raster_stop(string where);
+    raster_on = '{1'b0, 1'b0};
+    wait_readers(where);
+    wait_quiet(where);
+  endtask
+
+  // Four one-sector writes in the commit slice with their responses held, two bursts on each master.
+  // The first two take master 0's free lane while a 32-sector body of slice 6 comes in. That body
+  // then holds master 0's lane, so that the other two take master 1.
+  task automatic hold_four_commits(string where, output int serials[4], output bit ready);
+    int per_master[2];
+    int occupier;
+    logic [39:0] occupier_slot;
+    longint start;
+    ready = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      b_hold_tile[COMMIT_TILE_BASE + 8 * k] = 1'b1;
+    end
+
+    // Plan the first pair and the long body
+    for (int k = 0; k < 2; k++) begin
+      serials[k] = plan_write(0, COMMIT_TILE_BASE + 8 * k, 1, 1'b0);
+    end
+    occupier = plan_write(1, OCCUPIER_TILE, 32, 1'b0);
+    occupier_slot = model.slot_address(surface_of(OCCUPIER_TILE), OCCUPIER_TILE);
+
+    // Plan the second pair once the long body holds its lane
+    start = cycle;
+    while (!(awvalid[0] === 1'b1 && awaddr[0] === occupier_slot) && !(awvalid[1] === 1'b1 && awaddr[1] === occupier_slot)) begin
+      @(posedge core_clk);
+      if (cycle > start + 500) begin
+        fail("commit_setup", $sformatf("%s: no AW for the 32-sector body of tile %0d", where, OCCUPIER_TILE));
+        return;
+      end
+    end
+    for (int k = 2; k < 4; k++) begin
+      serials[k] = plan_write(0, COMMIT_TILE_BASE + 8 * k, 1, 1'b0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_burst(serials[k], where);
+    end
+    wait_burst(occupier, where);
+
+    // Check the masters of the four bursts
+    per_master = '{0, 0};
+    for (int k = 0; k < 4; k++) begin
+      if (model.writes.exists(serials[k]) && model.writes[serials[k]].burst_seen) begin
+        per_master[model.writes[serials[k]].burst_master]++;
+      end
+    end
+    if (per_master[0] != 2 || per_master[1] != 2) begin
+      fail("commit_setup", $sformatf("%s: the four bursts of slice %0d went %0d on master 0 and %0d on master 1, expected two on each",
+                                     where, COMMIT_SLICE, per_master[0], per_master[1]));
+      return;
+    end
+
+    // Let the long body's response pass and the held ones fall due
+    start = cycle;
+    while (!model.writes[occupier].b_seen) begin
+      @(posedge core_clk);
+      if (cycle > start + 500) begin
+        fail("commit_setup", $sformatf("%s: no write response for the 32-sector body of tile %0d", where, OCCUPIER_TILE));
+        return;
+      end
+    end
+    wait_cycles(b_latency_max[0] + 4);
+    ready = 1'b1;
+  endtask
+
+  // Release the four held responses together, in a cycle in which reader 0's raster stands at the given
+  // phase, with a lookup of the probe tile on reader 1 taken offset cycles after the first response
+  task automatic release_commits(int offset, int phase, bit probe, bit drain, output int probe_id);
+    int low;
+    int high;
+    probe_id = -1;
+    low = (offset < 0) ? offset : 0;
+    high = (offset > 0) ? offset : 0;
+    commit_b_cycles[0].delete();
+    commit_b_cycles[1].delete();
+    commit_trace = 1'b1;
+
+    // Drain reader 0's raster first, so that its lookups meet the commits with no earlier wait behind them
+    if (drain && raster_on[0]) begin
+      raster_on[0] = 1'b0;
+      wait_cycles(24);
+      raster_on[0] = 1'b1;
+      wait_cycles(12);
+    end
+
+    // Change the flags between edges, so that both fabric models see them in the same cycle
+    @(negedge core_clk);
+    while (raster_on[0] && (raster_next[0] % 8) != phase) begin
+      @(negedge core_clk);
+    end
+    for (int k = low; k <= high; k++) begin
+      if (k > low) begin
+        @(negedge core_clk);
+      end
+      if (k == 0) begin
+        for (int t = 0; t < 4; t++) begin
+          b_hold_tile[COMMIT_TILE_BASE + 8 * t] = 1'b0;
+        end
+      end
+      if (probe && k == offset) begin
+        probe_id = plan_lookup(1, PROBE_TILE);
+      end
+    end
+    wait_cycles(16);
+    commit_trace = 1'b0;
+  endtask
+
+  // Both masters hand over a response of the commit slice in each of two consecutive cycles
+  function automatic longint double_responses(string where);
+    if (commit_b_cycles[0].size() != 2 || commit_b_cycles[1].size() != 2) begin
+      fail("double_response", $sformatf("%s: %0d responses of slice %0d on master 0 and %0d on master 1, expected two on each",
+                                        where, commit_b_cycles[0].size(), COMMIT_SLICE, commit_b_cycles[1].size()));
+      return -1;
+    end
+    if (commit_b_cycles[0][0] != commit_b_cycles[1][0] || commit_b_cycles[0][1] != commit_b_cycles[0][0] + 1
+        || commit_b_cycles[1][1] != commit_b_cycles[1][0] + 1) begin
+      fail("double_response", $sformatf("%s: responses of slice %0d in cycles %0d, %0d on master 0 and %0d, %0d on master 1, expected both masters in two consecutive cycles",
+                                        where, COMMIT_SLICE, commit_b_cycles[0][0], commit_b_cycles[0][1], commit_b_cycles[1][0], commit_b_cycles[1][1]));
+      return -1;
+    end
+    return commit_b_cycles[0][0];
+  endfunction
+
+  // Four commits in one slice in two cycles ahead of lookups of other tiles in that slice
+  task automatic test_lookup_behind_commits();
+    int probe_serial;
+    int serials[4];
+    int single_ids[$];
+    int probe_ids[$];
+    int ids[$];
+    int free_worst;
+    int free_places;
+    int free_rate;
+    int probe_worst;
+    int probe_worst_offset;
+    int raster_worst;
+    int behind_places;
+    int rate;
+    int rate_worst;
+    int rate_places;
+    int doubles;
+    bit ready;
+    cycle_limit = 40000;
+    start_up(4'b1111);
+    set_latencies(4, 8, 20, 40);
+
+    // Settle the raster tiles and the probe tile: solid colours, with a compressed body in every fourth
+    for (int i = 0; i < RASTER_TILES; i++) begin
+      void'(plan_write(i % 2, i, 1 + (i / 4) % 3, (i % 4) != 3));
+    end
+    probe_serial = plan_write(1, PROBE_TILE, 1, 1'b1);
+    wait_quiet("behind commits set-up");
+
+    // Single lookups in every slice, the two readers four slices apart
+    note("without contention: single lookups, then raster order on both readers");
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        single_ids.push_back(plan_lookup(r, 8 * (4 + r) + (s + 4 * r) % 8, 30));
+      end
+    end
+    wait_quiet("single lookups");
+
+    // Raster order on both readers, on different slices, without writes
+    clear_statistics();
+    raster_start(0, 4, 1'b1);
+    wait_cycles(600);
+    raster_stop("raster without writes");
+    free_rate = phase_lookup_rate("raster without writes");
+    expect_raster_results("raster without writes");
+    foreach (single_ids[i]) begin
+      expect_result(single_ids[i], model.newest_serial(model.lookups[single_ids[i]].tile), "single lookup");
+    end
+    ids = single_ids;
+    for (int r = 0; r < 2; r++) begin
+      foreach (raster_ids[r][i]) begin
+        ids.push_back(raster_ids[r][i]);
+      end
+    end
+    free_worst = worst_latency(ids);
+    free_places = larger(order_places_held(raster_ids[0]), order_places_held(raster_ids[1]));
+    note($sformatf("without contention: latency worst %0d cycles over %0d lookups, %0d order places held, raster rate %0d%%",
+                   free_worst, ids.size(), free_places, free_rate));
+    if (free_worst > LATENCY_WITHOUT_CONTENTION) begin
+      fail("lookup_latency_free", $sformatf("lookup latency %0d cycles without contention, limit %0d", free_worst, LATENCY_WITHOUT_CONTENTION));
+    end
+    if (free_rate < 100) begin
+      fail("lookup_rate_free", $sformatf("raster readers on different slices got %0d%% of one lookup a cycle without writes", free_rate));
+    end
+
+    // Sweep the probe on reader 1 and the phase of reader 0's raster across the four commits
+    note($sformatf("behind commits: four commits in slice %0d in two cycles, probe tile %0d on reader 1, raster order on reader 0", COMMIT_SLICE, PROBE_TILE));
+    raster_start(0, 0, 1'b0);
+    probe_worst = -1;
+    probe_worst_offset = 0;
+    doubles = 0;
+    for (int offset = -2; offset <= 10; offset++) begin
+      string latencies;
+      latencies = "";
+      for (int phase = 0; phase < 8; phase++) begin
+        int probe_id;
+        longint first_b;
+        int latency;
+        int raster_mark;
+        int round_ids[$];
+        string where;
+        where = $sformatf("offset %0d phase %0d", offset, phase);
+        hold_four_commits(where, serials, ready);
+        if (!ready) begin
+          break;
+        end
+        raster_mark = raster_ids[0].size();
+        release_commits(offset, phase, 1'b1, 1'b1, probe_id);
+        first_b = double_responses(where);
+        doubles += (first_b >= 0) ? 1 : 0;
+        while (lookup_latency(probe_id) < 0 && cycle < first_b + 200) begin
+          @(posedge core_clk);
+        end
+        latency = lookup_latency(probe_id);
+        probe_ids.push_back(probe_id);
+        wait_cycles(LATENCY_BEHIND_COMMITS);
+        round_ids = raster_ids[0][raster_mark:$];
+        latencies = {latencies, $sformatf(" %0d/%0d", latency, worst_latency(round_ids))};
+        if (latency < 0) begin
+          fail("lookup_lost", $sformatf("%s: probe lookup %0d got no header", where, probe_id));
+          continue;
+        end
+        if (model.lookups[probe_id].accept_cycle - first_b != offset) begin
+          fail("probe_offset", $sformatf("%s: probe taken %0d cycles after the first response", where, model.lookups[probe_id].accept_cycle - first_b));
+        end
+        if (latency > probe_worst) begin
+          probe_worst = latency;
+          probe_worst_offset = offset;
+        end
+      end
+      note($sformatf("offset %0d: probe/raster latency over the 8 raster phases:%s cycles", offset, latencies));
+      if (!ready) begin
+        break;
+      end
+    end
+    raster_stop("behind commits");
+    foreach (probe_ids[i]) begin
+      expect_result(probe_ids[i], probe_serial, "probe lookup behind commits");
+    end
+    expect_raster_results("raster behind commits");
+    raster_worst = worst_latency(raster_ids[0]);
+    behind_places = order_places_held(raster_ids[0]);
+    note($sformatf("behind commits: %0d releases with both masters in two consecutive cycles, probe latency worst %0d cycles (offset %0d), raster latency worst %0d cycles over %0d lookups, %0d order places held",
+                   doubles, probe_worst, probe_worst_offset, raster_worst, raster_ids[0].size(), behind_places));
+    if (larger(probe_worst, raster_worst) <= free_worst) begin
+      fail("behind_vacuous", $sformatf("no lookup waited for the commits: worst %0d cycles, %0d without contention", larger(probe_worst, raster_worst), free_worst));
+    end
+    if (larger(probe_worst, raster_worst) > LATENCY_BEHIND_COMMITS) begin
+      fail("lookup_latency_behind", $sformatf("lookup latency %0d cycles (probe) and %0d (raster) behind four commits, limit %0d",
+                                              probe_worst, raster_worst, LATENCY_BEHIND_COMMITS));
+    end
+
+    // Raster order on both readers at the full rate, one slice apart, while the four commits land
+    note("lookup rate: raster order on both readers, one slice apart, while four commits land in two cycles");
+    clear_statistics();
+    raster_start(0, 1, 1'b1);
+    for (int round = 0; round < 16; round++) begin
+      int unused;
+      string where;
+      where = $sformatf("rate round %0d", round);
+      hold_four_commits(where, serials, ready);
+      if (!ready) begin
+        break;
+      end
+      release_commits(0, round % 8, 1'b0, 1'b0, unused);
+      void'(double_responses(where));
+    end
+    raster_stop("lookup rate behind commits");
+    rate = phase_lookup_rate("lookup rate behind commits");
+    expect_raster_results("lookup rate behind commits");
+    rate_worst = larger(worst_latency(raster_ids[0]), worst_latency(raster_ids[1]));
+    rate_places = larger(order_places_held(raster_ids[0]), order_places_held(raster_ids[1]));
+    note($sformatf("lookup rate: %0d%%, latency worst %0d cycles, %0d order places held", rate, rate_worst, rate_places));
+    if (rate < 100) begin
+      fail("lookup_rate_behind", $sformatf("raster readers on different slices got %0d%% of one lookup a cycle while commits landed", rate));
+    end
+    if (rate_worst > LATENCY_BEHIND_COMMITS) begin
+      fail("lookup_latency_behind", $sformatf("raster lookup latency %0d cycles while commits landed, limit %0d", rate_worst, LATENCY_BEHIND_COMMITS));
+    end
+    if (larger(behind_places, rate_places) > ORDER_PLACES) begin
+      fail("order_places", $sformatf("%0d order places held at once, the reader port has %0d", larger(behind_places, rate_places), ORDER_PLACES));
+    end
+
+    // Read back the commit tiles
+    ids.delete();
+    for (int k = 0; k < 4; k++) begin
+      ids.push_back(COMMIT_TILE_BASE + 8 * k);
+    end
+    check_tiles(ids, "commit tiles read-back");
+    $display("FIGURE lookup_latency_free_cycles %0d", free_worst);
+    $display("FIGURE lookup_latency_behind_commits_cycles %0d", larger(larger(probe_worst, raster_worst), rate_worst));
+    $display("FIGURE order_places_max %0d", larger(behind_places, rate_places));
+    $display("FIGURE lookup_rate_behind_commits_pct %0d", rate);
+  endtask
+
   // Lookup latency without contention, then with commits in the same slices
   task automatic test_latency();
     int quiet_max;
@@ -3193,6 +3610,7 @@ module fba_tb;
       "entries_16": test_entries_16();
       "mixed_cases": test_mixed_cases();
       "latency": test_latency();
+      "lookup_behind_commits": test_lookup_behind_commits();
       "ordering": test_ordering();
       "random": test_random(seed);
       "core_reset": test_core_reset();
