@@ -78,7 +78,8 @@
    "+test=lite_reset",
    "+test=resumed_tile",
    "+test=errors",
-   "+test=same_slice"
+   "+test=same_slice",
+   "+test=lookup_behind_commits"
   ]
  },
  "spec": "doc/interface.rst",
