@@ -11,6 +11,7 @@ module fba_clock_ctrl (
   output logic       lite_clk_out,
   output logic       lite_reset_n,
   output logic       lite_edge,
+  output logic       lite_ready_enable,
   output logic       ready_enable
 );
 
@@ -19,6 +20,7 @@ module fba_clock_ctrl (
   logic lite_reset_q;
   logic [3:0] clear_wait;
   logic clear_done_all;
+  logic ready_enable_q;
 
   // Synchronize both resets on the core clock
   fba_reset_sync u_core_reset_sync (
@@ -66,18 +68,29 @@ module fba_clock_ctrl (
 
   assign lite_reset_n = test_mode ? lite_rst_n : lite_reset_q;
 
+  // Drop the AXI4-Lite readies one lite edge ahead of the slave's reset
+  // The slave takes its reset from lite_reset_q, one lite edge behind the synchronizer, so a ready
+  // that follows the synchronizer is low on the edge at which the slave enters reset.
+  assign lite_ready_enable = lite_reset_core_n;
+
   // Hold the port readies low until every slice has cleared its headers
   // The wait covers the slice's own reset register and output register, so a stale clear_done from before the reset is never taken.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       clear_wait <= 4'b0000;
       clear_done_all <= 1'b0;
-      ready_enable <= 1'b0;
+      ready_enable_q <= 1'b0;
     end else begin
       clear_wait <= {clear_wait[2:0], 1'b1};
       clear_done_all <= &clear_done;
-      ready_enable <= clear_wait[3] && clear_done_all;
+      ready_enable_q <= clear_wait[3] && clear_done_all;
     end
   end
+
+  // Drop the port readies one edge ahead of the units behind them
+  // The units take the synchronized reset through their distribution registers, one edge after this
+  // controller, so a ready that follows the synchronizer itself is low on the edge at which its unit
+  // enters reset, and no port takes a transfer into logic in reset.
+  assign ready_enable = ready_enable_q && core_reset_n;
 
 endmodule

@@ -5,6 +5,7 @@ module fba_config (
   input  logic                  lite_clk,
   input  logic                  lite_reset_n,
   input  logic                  lite_edge,
+  input  logic                  lite_ready_enable,
   input  logic                  ready_enable,
   input  logic                  scan_en,
 
@@ -53,6 +54,7 @@ module fba_config (
   fba_lite_slave u_lite_slave (
     .lite_clk(lite_clk),
     .lite_reset_n(lite_reset_n),
+    .lite_ready_enable(lite_ready_enable),
     .scan_en(scan_en),
     .core_open(core_open),
     .core_discard(core_discard),

@@ -2,6 +2,7 @@
 module fba_lite_slave (
   input  logic        lite_clk,
   input  logic        lite_reset_n,
+  input  logic        lite_ready_enable,
   input  logic        scan_en,
   input  logic        core_open,
   input  logic        core_discard,
@@ -97,9 +98,9 @@ module fba_lite_slave (
       ar_full <= ar_full_next;
       cfg_bvalid <= bvalid_next;
       cfg_rvalid <= rvalid_next;
-      cfg_awready <= core_open && !aw_full_next;
-      cfg_wready <= core_open && !w_full_next;
-      cfg_arready <= core_open && !ar_full_next && !rvalid_next;
+      cfg_awready <= lite_ready_enable && core_open && !aw_full_next;
+      cfg_wready <= lite_ready_enable && core_open && !w_full_next;
+      cfg_arready <= lite_ready_enable && core_open && !ar_full_next && !rvalid_next;
     end
   end
 

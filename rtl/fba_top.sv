@@ -150,6 +150,7 @@ module fba_top (
   logic lite_reset_n;
   logic lite_edge;
   logic ready_enable;
+  logic lite_ready_enable;
 
   // Slice ports
   logic [7:0][3:0] slice_scan_in;
@@ -253,6 +254,7 @@ module fba_top (
     .lite_clk_out(lite_clk_out),
     .lite_reset_n(lite_reset_n),
     .lite_edge(lite_edge),
+    .lite_ready_enable(lite_ready_enable),
     .ready_enable(ready_enable)
   );
 
@@ -342,6 +344,7 @@ module fba_top (
     .lite_clk(lite_clk),
     .lite_reset_n(lite_reset_n),
     .lite_edge(lite_edge),
+    .lite_ready_enable(lite_ready_enable),
     .ready_enable(ready_enable),
     .scan_en(scan_en),
     .cfg_awvalid(cfg_awvalid),
