@@ -43,15 +43,25 @@ module fba_lane_scheduler
   // head, so loading it then would overwrite a waiting length.
   for (genvar k = 0; k < 8; k++) begin : g_queue
     for (genvar i = 0; i < BURST_QUEUE_DEPTH; i++) begin : g_entry
+      logic       entry_load;
       logic       entry_clk;
       logic [4:0] entry_len;
 
+      assign entry_load = !queue_count[k][POINTER_BITS] && write_pointer[k] == POINTER_BITS'(i);
+
       fba_clock_gate u_gate (
         .clk(core_clk),
-        .enable(!queue_count[k][POINTER_BITS] && write_pointer[k] == POINTER_BITS'(i)),
+        .enable(entry_load),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
+
+      // Check that a full queue never loads the entry at its write pointer, which is its head
+      always @(posedge core_clk) begin
+        if (core_rst_n) begin
+          assert (!(queue_count[k][POINTER_BITS] && entry_load));
+        end
+      end
 
       always_ff @(posedge entry_clk) begin
         entry_len <= bo_queued_len[k];
@@ -192,6 +202,15 @@ module fba_lane_scheduler
       credit_next[k] = started[k]
                      || (go[0] && lane_owner[0] == 3'(k))
                      || (go[1] && lane_owner[1] == 3'(k));
+    end
+  end
+
+  // Check that no body is queued into a full queue
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        assert (!(bo_queued[k] && queue_count[k][POINTER_BITS] && !started[k]));
+      end
     end
   end
 
