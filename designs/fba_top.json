@@ -67,9 +67,9 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=latency",
-   "+test=ordering",
+   "+test=workload +then=ready_duty",
+   "+test=latency +then=lookup_behind_commits",
+   "+test=ordering +then=burst_queue_full",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3",
@@ -78,8 +78,7 @@
    "+test=lite_reset",
    "+test=resumed_tile",
    "+test=errors",
-   "+test=same_slice",
-   "+test=lookup_behind_commits"
+   "+test=same_slice"
   ]
  },
  "spec": "doc/interface.rst",
