@@ -120,3 +120,28 @@ reason = "the configuration registers are 32-bit words, so the byte offset withi
 what = "unread_input"
 names = ["cfg_wdata[8]", "cfg_wdata[9]"]
 reason = "no register has a field at bits 9 and 8: the slot base holds address bits 31 to 10 from bit 10 up, and the other registers use bits 7 to 0"
+
+# Faults that the bench must catch: each one takes out the fix of a design-review row
+[[fault]]
+patch = "tests/faults/burst_queue_full_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/w_register_every_other_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bready_in_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_on_reset_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lite_ready_on_reset_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_places_nine.patch"
+fails = "bench"
