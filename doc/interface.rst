@@ -770,21 +770,27 @@ Resets in mid-traffic
 Every writer, reader and configuration ready output, ``mM_axi_bready`` and
 ``mM_axi_rready`` stay low from a core reset until the header clear has
 ended in every slice, and the configuration readies also stay low during a
-lite reset. The valid and ready outputs on ``core_clk`` are low from the
-fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, since the
-synchronized reset passes one distribution register beside each unit. The
-``cfg_*`` outputs are low from the third rising edge of ``lite_clk_out`` after
-``lite_rst_n`` falls, and the ``cfg_*`` readies are low from the second or
-third rising edge of ``lite_clk_out`` after ``core_rst_n`` falls (the fourth
-or fifth of ``core_clk``), depending on the phase of ``lite_clk_out``.
+lite reset. The ready outputs on ``core_clk`` (``wrN_ready``,
+``rdN_req_ready``, ``mM_axi_bready`` and ``mM_axi_rready``) are low from the
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, one edge before
+the logic behind them takes its reset on the fourth. The valid outputs on
+``core_clk`` are low from the fourth edge, since the synchronized reset
+passes one distribution register beside each unit. The ``cfg_*`` readies are
+low from the second rising edge of ``lite_clk_out`` after ``lite_rst_n``
+falls, one ``lite_clk_out`` edge before the AXI4-Lite slave takes its reset,
+and the other ``cfg_*`` outputs from the third. After ``core_rst_n`` falls,
+the ``cfg_*`` readies are low from the first ``lite_clk_out`` edge after the
+second rising edge of ``core_clk`` (the third or fourth of ``core_clk``,
+depending on the phase of ``lite_clk_out``).
 
-A ready that was high when ``core_rst_n`` falls stays high until the fourth
-rising edge of ``core_clk``, so a writer, reader or fabric port can complete
-a transfer on each of the first four edges, the fourth included. Every such
-transfer is lost with the reset: a beat or lookup taken then is never
-written or answered, and a B response taken then completes no tile. An R
-beat taken on the first or second edge can still be offered at the sector
-port before the fourth edge, and any later one is dropped.
+No port takes a transfer on an edge at which the logic behind it takes its
+reset. A ready that was high when ``core_rst_n`` falls stays high until the
+third rising edge of ``core_clk``, so a writer, reader or fabric port can
+complete a transfer on each of the first three edges. Every such transfer is
+lost with the reset: a beat or lookup taken then is never written or
+answered, and a B response taken then completes no tile. An R beat taken on
+the first or second edge can still be offered at the sector port before the
+fourth edge, and any later one is dropped.
 
 The configuration registers enter reset on the sixth rising edge of
 ``core_clk`` after ``core_rst_n`` falls, two edges after the other core

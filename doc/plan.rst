@@ -1450,15 +1450,20 @@ synchronous reset.
 
 The distribution registers stand beside their units. The synchronized reset
 had reached about 24,000 flops from the southwest corner in one cycle, which
-made it the top's worst path on global routes (-100.2 ps, run 09). Port
-outputs therefore fall on the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls, and the registers behind the ports and in the slices
-take their reset on that same edge. A ready that was high before the reset
-stays high until that edge, so a port can complete a transfer on each of the
-first four edges, the fourth included. Every such transfer is discarded: the
-first three land in logic that the fourth edge clears, and the fourth meets
-logic that takes its reset on that edge. Every party of the port is reset
-with ``core_rst_n``, so no party waits for it.
+made it the top's worst path on global routes (-100.2 ps, run 09). The
+registers behind the ports and in the slices therefore take their reset on
+the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, and the
+port valid outputs fall on that edge too. The port readies must fall one
+edge earlier, because a transfer taken on the fourth edge would meet logic
+that takes its reset on that same edge. The clock controller therefore
+clears its ready enable with the synchronizer's output as well as with its
+own register, so every ready on ``core_clk`` is low from the third edge, and
+a port can complete a transfer only on the first three edges. Every such
+transfer lands in logic that the fourth edge clears and is discarded. Every
+party of the port is reset with ``core_rst_n``, so no party waits for it.
+The ``core_reset`` run offers a transfer on every port at each edge from the
+fall of each reset (core, AXI4-Lite and both) and fails where a port takes
+one on or after the edge at which the logic behind it takes its reset.
 
 The configuration registers take their reset two edges later, on the sixth
 edge, behind two more registers. The AXI4-Lite slave registers its readies
@@ -1469,13 +1474,16 @@ registers that are in reset.
 The AXI4-Lite slave keeps ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` low while the core domain is in reset and until the header
 clear has ended, because the configuration registers behind it are then in
-reset. The core reset reaches the lite side through the synchronizer and
-the configuration's distribution register, so the readies fall on the fourth
-or fifth rising edge of ``core_clk`` after ``core_rst_n`` falls, which is
-the second or third rising edge of ``lite_clk_out`` depending on its phase,
-and always before the configuration registers' reset. A write that the slave
-has taken but not applied when the core reset reaches it is answered with
-OKAY and dropped.
+reset. The core reset reaches the slave through the clock controller's ready
+enable, so the readies fall on the first ``lite_clk_out`` edge after the
+second rising edge of ``core_clk`` after ``core_rst_n`` falls (the third or
+fourth of ``core_clk``, depending on its phase), always before the
+configuration registers' reset. A write that the slave has taken but not
+applied when the core reset reaches it is answered with OKAY and dropped.
+The slave itself takes a lite reset on the third ``lite_clk_out`` edge after
+``lite_rst_n`` falls, one ``lite_clk_out`` edge behind the reset's
+synchronizer. Its readies also follow that synchronizer, so they fall on the
+second edge, one edge ahead of the slave's reset.
 
 The fabric's AXI interconnect must be reset with ``core_rst_n``. A core reset
 cuts every burst in progress, and the interconnect must drop them together
