@@ -129,13 +129,14 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        header enters the commit queue, lane insertion without a request and
        grant round trip, and ``INFLIGHT_ENTRIES`` sized from the loop (32,
        see C6).
-     - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle
-       responses, writers four slices apart), a run record of the measured
-       loop per column
-     - open: on the revised RTL ``write_rate_pct`` is 100 in every phase
-       (bench check, and the top's whole sign-off of run 39), and the entry
-       loop of one-sector tiles is at most 99 cycles (bench check). No run
-       record of the loop per column is written.
+     - ``workload`` (``write_rate_pct``, one-sector tiles, 80-cycle responses,
+       writers four slices apart), ``make bench-mixed-cases`` and ``make
+       bench-entries-16`` (write rate per writer, entry loop and lane wait per
+       slice and per column), run record 41
+     - closed: one-sector tiles run at 100% on both writers at 32 entries with
+       80-cycle responses and at 16 entries with 50-cycle responses, with an
+       entry loop of 97 to 99 cycles (67 to 69 at 16 entries) in every column
+       (run 41, both targets; the same figures on the release RTL in run 42)
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -341,12 +342,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        which needs 31 entries, and 24 entries give 77% of the write rate.
      - ``INFLIGHT_ENTRIES`` = 32, a lane wait of 32 cycles in the loop table,
        and a size mix in the throughput run.
-     - ``workload`` (``write_rate_pct`` with the size mix), a run record of
-       the measured loop per column
-     - open: on the revised RTL the mixed phase runs at 100% on both
-       writers, with an entry loop of at most 173 cycles and a lane wait of
-       at most 67 (bench check). No run record of the loop per column is
-       written.
+     - ``workload`` (``write_rate_pct`` with the size mix), ``make bench-
+       mixed-cases`` (the C6 sequence at 32 entries), run record 41
+     - closed at 32 entries: the C6 sequence runs at 100% on both writers with
+       an entry loop of at most 159 cycles and a lane wait of at most 43 (run
+       41); at 16 entries it stays a listed miss under row A9
    * - A1
      - high
      - Case B of the plan's entry-loop section: writer 0 sends tiles of 32,
@@ -379,12 +379,17 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        without contention, within the limit of 10 that applies without
        contention. The port priorities stay. The order FIFO has 16 places,
        each with its answer, for a place that is held up to 12 cycles.
-     - ``latency`` and ``workload`` (lookup latency with commits in the same
-       slices, ``lookup_rate_pct``)
-     - open: neither run builds four commits in two cycles ahead of a lookup,
-       so the 13-cycle case has no test, and both still fail above 10 cycles
-       with commits, which is stricter than the plan. Both measure 9 cycles
-       on the revised RTL (bench check).
+     - ``latency`` run, second test ``lookup_behind_commits``: both masters
+       return a B response for slice 2 in each of two consecutive cycles ahead
+       of lookups at every offset from -2 to +10 cycles, with a raster reader
+       alongside; bound 13 cycles behind commits, 10 without contention,
+       order, newest header and rate checked; fault ``order_places_nine`` must
+       fail it
+     - closed: 13 cycles behind the four commits, 7 without contention, at
+       most 12 order places held counted at the ports, lookup rate 100%, every
+       lookup answered in order (bench check of run 42); with 9 order places
+       the run fails at 99% (sign-off faults check). The bound of 13 has no
+       margin
    * - A3
      - high
      - WREADY of master 0 is low for one cycle while its W output register
@@ -398,11 +403,15 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        register), and their next value is chosen from registers. Every other
        data register has no reset and loads through a clock gate, or in every
        cycle.
-     - ``random`` (AW, W, AR, header and sector readies at random, each
-       payload checked to hold until it is taken), ``workload`` (rates with
-       every ready high)
-     - open: ``random`` and ``workload`` pass on the revised RTL (bench
-       check), but no run measures a rate while a ready toggles
+     - ``workload`` run, second test ``ready_duty``: AWREADY, WREADY and
+       ARREADY of each master and the header and sector readies of each reader
+       dropped for one cycle in every 2, 3, 5 and 8, each alone, with every
+       payload held until taken; fault ``w_register_every_other_cycle`` must
+       fail it
+     - closed: every port moves exactly the ready's duty (50.0%, 66.7%, 80.0%,
+       87.5%, and 100% with every ready high), with no cycle lost (bench check
+       of run 42); a W output register that cannot reload on the taking edge
+       fails the run (sign-off faults check)
    * - A4
      - high
      - A core reset cuts bursts whose B responses are still owed. If the
@@ -416,11 +425,16 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        every burst and owed response. BREADY and RREADY come from flops that
        are set only once every slice has left reset and ended its header
        clear.
-     - ``core_reset`` (the fabric model resets with the core, and BREADY and
-       RREADY are checked low from the fifth cycle after the fall until the
-       reset ends; the tiles in flight are read back and written again)
-     - open: ``core_reset`` passes on the revised RTL (bench check), but no
-       check holds BREADY and RREADY low through the header clear
+     - ``core_reset`` (BREADY and RREADY checked low from the fifth edge after
+       the fall until 256 cycles after the reset ends, in every run; stray B
+       and R responses offered on every edge of that window in each core
+       reset); fault ``bready_in_clear`` must fail it
+     - closed: in all 11 core resets of the run the stray responses were
+       offered on 259 to 277 edges each and none was taken (bench check of run
+       42); a BREADY that rises straight after the reset fails the run (sign-
+       off faults check). The window's last 6 or 7 cycles, between 256 cycles
+       after the reset and the end of the clear, are not checked from the
+       ports
    * - A5
      - medium
      - A writer offers a beat in the cycle in which ``core_rst_n`` falls.
@@ -428,18 +442,23 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        high until the fourth edge, so beats are taken on each of the first
        four edges, and they go into logic that the fourth edge clears. The
        plan did not say what becomes of them.
-     - The specification states that a transfer completed on the first four
-       edges after the fall, the fourth included, is discarded, and that
-       every party of a port is reset with ``core_rst_n``, so none waits for
-       it. A transfer on the fourth edge meets registers that take their
-       reset on that same edge, and whether that meets the requirement that
-       no port accepts a transfer while the logic behind it is in reset is
-       not settled.
-     - ``core_reset`` (every valid and ready output low from the fifth cycle
-       after the fall)
-     - open: ``core_reset`` passes on the revised RTL (bench check), but
-       the testbench presents its accesses only once the readies are low,
-       so no test takes a transfer in the window
+     - The readies fall one edge before the logic behind them: the clock
+       controller clears the ready enable with the synchronizer's output, and
+       the AXI4-Lite readies follow the lite reset's synchronizer. A transfer
+       completed on the first three edges is discarded, as *grenadier-fba
+       ports and registers* states.
+     - ``core_reset`` (``reset_edges``: every port offered a transfer from
+       each edge 1 to 8 after the fall of the core reset, the lite reset and
+       both, at both phases of ``lite_clk_out``, failing on a transfer taken
+       on or after the edge at which the logic behind the port takes its
+       reset); faults ``ready_on_reset_edge`` and ``lite_ready_on_reset_edge``
+       must fail it
+     - closed by an RTL change: the check failed on the RTL of release 1.0
+       (writer, reader, B and R transfers taken on the fourth edge, and
+       AXI4-Lite transfers on the third ``lite_clk_out`` edge of a lite reset,
+       each the edge of the logic's reset). The readies now fall on the third
+       edge and on the second ``lite_clk_out`` edge, and the run passes (bench
+       check of run 42)
    * - A6
      - medium
      - The AXI4-Lite slave registers its readies on ``lite_clk``, so
@@ -483,9 +502,16 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        next takes a lane gets the wrong number of slots, which mixes the
        beats of two bursts on one master.
      - The entry at the write pointer loads only while the queue is not full.
-     - open
-     - open: no test fills a burst queue to 32 lengths, and no assertion
-       watches the queue
+     - ``ordering`` run, second test ``burst_queue_full`` (WREADY held low on
+       both masters while slice 0 completes 32 bodies of 1 to 3 sectors, then
+       released one master at a time; length, beats and data of every burst
+       checked), the fabric model's check of AWLEN against the beats of each W
+       burst in every run, and two assertions in the lane scheduler (a full
+       queue never loads the entry at its write pointer and is never pushed);
+       fault ``burst_queue_full_load`` must fail it
+     - closed: the run passes with 32 complete bodies waiting and no burst
+       started (bench check of run 42); with the fix taken out, the assertion
+       and the burst length check fail (sign-off faults check)
    * - A9
      - medium
      - With 16 entries and 50-cycle write responses, the C6 sequence needs 25
@@ -494,11 +520,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        tiles need exactly 16.
      - None in hardware at 16 entries. The design is built with 32, and the
        plan lists 16 entries with mixed sizes as a miss of requirement 6.
-     - ``make bench-entries-16`` (``entries_16``: one-sector and mixed phases
-       at 16 entries with 50-cycle responses)
-     - open, a listed miss by the count: the run gives 100% on both writers
-       on the revised RTL, but its mixed phase draws random sizes and does
-       not build the C6 sequence, so it need not show the miss
+     - ``make bench-entries-16`` (one-sector, random mixed, the C6 sequence
+       and cases A and B at 16 entries with 50-cycle responses), run record 41
+     - open, a listed miss (``signoff/pending``): one-sector and random mixed
+       tiles run at 100%, the C6 sequence at 94% on both writers, case A at
+       95% and case B at 93% and 94% (run 41)
    * - A10
      - low
      - The revised plan counted the read list loop through the header output
@@ -517,10 +543,12 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        repeaters, while the floorplan removes their rows and blocks them. A
        wire across a gap that is planned with a repeater in it finds no site.
      - The channels hold wires only and no cells.
-     - ``make top-check`` (gap widths and their contents)
-     - open: ``make top-check`` passes on run 39, but it reads the placed
-       DEF and lets buffers, inverters and taps stand in a gap, so it does
-       not show that the gaps hold no cell
+     - ``make top-check`` (reads the finished DEF and fails on any standard
+       cell, taps and fillers included, that reaches into a column gap),
+       ``make top-check-bad`` (a copy with one buffer moved into a gap must
+       fail)
+     - closed: no standard cell in any of the six column gaps of the finished
+       top (run 42), and the bad copy fails
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
@@ -543,9 +571,10 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - Every section takes the counts of run 38 (slice 14,706 synthesized
        and 21,649 placed, top 49,450 and 101,627) and derives the cells
        added in layout from them (6,943 and 52,177).
-     - no check
-     - open: the plan now gives run 38's counts in both sections, and no
-       check compares them
+     - *grenadier-fba plan*, section Size: one table of cell counts that the
+       other sections cite
+     - closed: every cell count of the plan stands once, in the table of
+       section Size, from run 42
    * - A14
      - low
      - The revised plan adds six flops to the slice for ``bo_queued`` and its
