@@ -320,3 +320,4 @@ FORCE:
 include flow/scan.mk
 include flow/backend.mk
 include flow/flat.mk
+include flow/handoff.mk
