@@ -234,7 +234,8 @@ slice-check: $(SLICE)/6_detail_place.def
 	FLOW_LEVEL=fba_slice FLOW_BUILD=$(SLICE) FLOW_DEF=$< \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-top-check: $(TOP)/6_detail_place.def
+# The top is checked on its finished DEF, so that the column gaps are seen with the tree, repair, taps and fill
+top-check: $(TOP)/9_finish.def
 	FLOW_LEVEL=fba_top FLOW_BUILD=$(TOP) FLOW_DEF=$< \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
@@ -284,6 +285,23 @@ flow-ci-good: $(SLICE)/6_detail_place.def
 flow-ci-faults: flow-ci-good $(addprefix fault-,$(FAULT_CASES)) check-floorplan-bad merge-gds-bad
 	@echo "flow-ci-faults: every bad input failed for its own reason"
 
+# The top's check on a copy of its finished DEF with one buffer moved into a column gap must fail
+top-check-bad: $(TOP)/9_finish.def
+	@echo "== top floorplan check on a finished DEF with a buffer in a column gap: expect failure"
+	@mkdir -p $(FAULTS)/top_check_gap
+	@GOOD_DEF=$< BAD_DEF=$(FAULTS)/top_check_gap/9_finish.def SLICE_LEF=$(SLICE)/views/fba_slice.lef \
+	$(OPENROAD) -exit -no_init -no_splash tests/cases/top_check_gap/move_cell.tcl > $(FAULTS)/top_check_gap/move.log 2>&1 \
+	  || { tail -20 $(FAULTS)/top_check_gap/move.log; exit 1; }
+	@grep '^moved' $(FAULTS)/top_check_gap/move.log
+	@status=0; \
+	FLOW_LEVEL=fba_top FLOW_BUILD=$(TOP) FLOW_DEF=$(FAULTS)/top_check_gap/9_finish.def \
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FAULTS)/top_check_gap/check.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|     .* column gap)' $(FAULTS)/top_check_gap/check.log || true; \
+	if [ $$status -eq 0 ]; then echo "FAIL the top floorplan check passed a buffer in a column gap"; exit 1; fi; \
+	if ! grep -q '^FAIL 1 cells in the south column gap 2' $(FAULTS)/top_check_gap/check.log; then \
+	  echo "FAIL the top floorplan check failed for another reason"; tail -20 $(FAULTS)/top_check_gap/check.log; exit 1; fi; \
+	echo "ok   the top floorplan check failed the buffer in a column gap (exit $$status)"
+
 # The floorplan check on a bad placement must fail
 check-floorplan-bad:
 	@echo "== floorplan check on tests/cases/floorplan_bad: expect failure"
@@ -315,7 +333,7 @@ merge-gds-bad: $(SLICE)/6_detail_place.def
 	  echo "FAIL the GDS merge stopped for another reason"; tail -20 $(FAULTS)/merge_gds_bad/merge.log; exit 1; fi; \
 	echo "ok   the GDS merge stopped on the macro without its LEF (exit $$status)"
 
-.PHONY: slice-early top-early early check-floorplan check-floorplan-bad flow-ci-faults flow-ci-good merge-gds-bad
+.PHONY: slice-early top-early early check-floorplan check-floorplan-bad top-check-bad flow-ci-faults flow-ci-good merge-gds-bad
 FORCE:
 include flow/scan.mk
 include flow/backend.mk

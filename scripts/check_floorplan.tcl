@@ -228,10 +228,12 @@ if {$level eq "fba_slice"} {
   }
   pass "slice orientations checked: [llength $north] north (MX), [llength $south] south (R0)"
 
-  # Column gaps: at most 12 um wide, holding only buffers and inverters
+  # Column gaps: at most 12 um wide and free of cells. Any standard cell whose box reaches into a gap
+  # within the row's height counts, buffers, taps and fill included, since the channels carry wires only.
   foreach row [list $north $south] name {north south} {
     set row [lsort -integer -index 0 $row]
-    set row_box [[lindex $row 0 2] getBBox]
+    set row_low [tcl::mathfunc::min {*}[lmap entry $row {[[lindex $entry 2] getBBox] yMin}]]
+    set row_high [tcl::mathfunc::max {*}[lmap entry $row {[[lindex $entry 2] getBBox] yMax}]]
     for {set i 1} {$i < [llength $row]} {incr i} {
       set gap_low [lindex $row [expr {$i - 1}] 1]
       set gap_high [lindex $row $i 0]
@@ -241,15 +243,23 @@ if {$level eq "fba_slice"} {
       } else {
         pass "$name column gap $i is $width um"
       }
+      set inside {}
       foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set master [[$inst getMaster] getName]
-        if {[$box xMin] >= $gap_low && [$box xMax] <= $gap_high
-            && [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax]
-            && ![regexp {^(BUF|INV|HB|TAPCELL)} $master]} {
-          fault "logic cell [$inst getName] ($master) in the $name column gap $i"
-          break
+        if {[[$inst getMaster] isBlock]} {
+          continue
         }
+        set box [$inst getBBox]
+        if {[$box xMin] < $gap_high && [$box xMax] > $gap_low && [$box yMin] < $row_high && [$box yMax] > $row_low} {
+          lappend inside "[$inst getName] ([[$inst getMaster] getName])"
+        }
+      }
+      if {[llength $inside] > 0} {
+        foreach cell $inside {
+          puts "     $cell in the $name column gap $i"
+        }
+        fault "[llength $inside] cells in the $name column gap $i, x [um $gap_low] to [um $gap_high] um"
+      } else {
+        pass "$name column gap $i holds no cell"
       }
     }
   }
