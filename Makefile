@@ -15,6 +15,7 @@ help:
 	@echo "make bench-mixed-cases  write rate of the mixed-size cases A and B at 80-cycle responses (outside CI)"
 	@echo "make signoff     both levels to GDS, the sign-off command on each, and the project's own checks (hours)"
 	@echo "make handoff     the hand-off views of both levels under build/handoff"
+	@echo "make handoff-sdc-check  each level's constraints per mode and corner, resolved and timed alone against the sign-off's slacks"
 	@echo "make early       early sign-off of both levels"
 	@echo "make model       protocol model checks (outside CI)"
 
@@ -67,7 +68,7 @@ HANDOFF_INPUTS = $(foreach suffix,gds v def spef,$(SLICE_FINAL).$(suffix) $(TOP_
   $(SLICE_VIEW_FILES) $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_VIEWS)/fba_slice.$(corner).sdc) \
   $(wildcard constraints/fba_slice.*.sdc constraints/fba_top.*.sdc) doc/plan.rst
 HANDOFF_FLAT_REPORTS = $(foreach corner,$(ABSTRACT_CORNERS),$(foreach report,summary setup hold,$(FLAT)/$(corner)/$(report).rpt))
-handoff: slice-routed top-finish
+handoff: slice-routed top-finish handoff-sdc-check
 	@echo "== hand-off views in $(HANDOFF)"
 	@for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "FAIL hand-off: $$file is missing or empty"; exit 1; }; \
@@ -111,6 +112,15 @@ handoff: slice-routed top-finish
 	@cp constraints/fba_slice.*.sdc $(HANDOFF)/fba_slice/
 	@cp constraints/fba_top.*.sdc $(HANDOFF)/fba_top/
 
+	@# Add each level's constraints of every mode and corner with the port reference resolved, which
+	@# stand without the sign-off's helper and passed handoff-sdc-check above
+	@for level in $(HANDOFF_LEVELS); do \
+	  cp $(HANDOFF_SDC_DIR)/$$level.*.*.sdc $(HANDOFF)/$$level/; \
+	  test $$(ls $(HANDOFF)/$$level/$$level.*.*.sdc | wc -l) -eq 6 \
+	    || { echo "FAIL hand-off: $(HANDOFF)/$$level lacks one of its six resolved constraint files"; exit 1; }; \
+	done
+	@cp $(HANDOFF_SDC_DIR)/check/compare.txt $(HANDOFF)/constraints_check.txt
+
 	@# Write the netlist that flat timing links: the slice's module, then the top that instantiates it
 	@cat $(SLICE_FINAL).v $(TOP_FINAL).v > $(HANDOFF)/fba_top/fba_top.full.v
 	@test $$(grep -c '^module ' $(HANDOFF)/fba_top/fba_top.full.v) -eq 2 \
@@ -129,6 +139,7 @@ handoff: slice-routed top-finish
 	  echo "# Each level's SPEF comes from one extraction with the kit's only set of RC rules. Its slow, typical and fast files are copies of that extraction."; \
 	  echo "# fba_top.full.v is the slice's netlist followed by the top's, which instantiates the slice eight times. It keeps the hierarchy, and flat timing links it."; \
 	  echo "# The SDC files beside the slice's abstract are its func constraints without set_driving_cell, from which each corner's timing model was written."; \
+	  echo "# LEVEL.MODE.CORNER.sdc holds the constraints with the core clock's port reference resolved to numbers at that corner, and needs no other file. LEVEL.MODE.sdc sources the sign-off's helper."; \
 	  cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | while read -r file; do \
 	    echo "$$(sha256sum $$file | cut -d' ' -f1)  $$(stat -c %s $$file)  $${file#./}"; \
 	  done; } > $(HANDOFF)/MANIFEST.new

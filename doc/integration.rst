@@ -182,9 +182,11 @@ In both modes every input is driven by a ``BUFx4_ASAP7_75t_L``, every output
 drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
 setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
-the sign-off command installs. Where you time the block without them, name
-the register yourself as the delays' reference pin. For run 38's finished
-top the procedures chose the clock pin of ``u_reader_port_1.skid_request[3]``.
+the sign-off command installs. Where you time the block without them, use
+the hand-off's constraints of each corner, in which every such delay is a
+number (see `Constraints by corner`_). For run 38's finished top the
+procedures chose the clock pin of ``u_reader_port_1.skid_request[3]`` in the
+flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
@@ -624,14 +626,22 @@ that they read, and on a timing model's constraints that set a driving cell.
      - the finished top, with every pin's shape
    * - ``fba_top/fba_top.{slow,typical,fast}.spef``
      - the top's parasitics
+   * - ``fba_top/fba_top.{func,shift}.{slow,typical,fast}.sdc``
+     - the top's constraints of each mode and corner, with the port
+       reference resolved to numbers
    * - ``fba_top/fba_top.{func,shift}.sdc``
-     - the top's constraints of each mode
+     - the top's constraints of each mode as the sign-off reads them, which
+       need the sign-off command's SDC helper
    * - ``fba_slice/fba_slice.{gds,v,def}``
      - the finished slice
    * - ``fba_slice/fba_slice.{slow,typical,fast}.spef``
      - the slice's parasitics, read under each slice instance
+   * - ``fba_slice/fba_slice.{func,shift}.{slow,typical,fast}.sdc``
+     - the slice's constraints of each mode and corner, with the port
+       reference resolved to numbers
    * - ``fba_slice/fba_slice.{func,shift}.sdc``
-     - the slice's constraints of each mode
+     - the slice's constraints of each mode as the sign-off reads them,
+       which need the sign-off command's SDC helper
    * - ``fba_slice/abstract/fba_slice.lef``
      - the slice's LEF abstract
    * - ``fba_slice/abstract/fba_slice.{slow,typical,fast}.lib``
@@ -640,6 +650,9 @@ that they read, and on a timing model's constraints that set a driving cell.
    * - ``fba_slice/abstract/fba_slice.{slow,typical,fast}.sdc``
      - the func constraints without ``set_driving_cell``, from which each
        model was written
+   * - ``constraints_check.txt``
+     - the worst slacks of each resolved constraint file against the
+       sign-off's (see `Constraints by corner`_)
    * - ``budget_sheet.rst``
      - the slice's pin order and sides, its port budgets by mode and the
        clock insertion budget, generated from the slice's LEF, its
@@ -654,6 +667,177 @@ it. The slice's LEF obstruction on M3 to M6 ends below its pins, and the flow
 fails if it covers a signal pin on its own layer. The slice's timing model
 carries its internal clock latency as the ``max_clock_tree_path`` arc, which
 the top's tree balances against.
+
+Constraints by corner
+---------------------
+
+Each level comes with its constraints in two forms. ``LEVEL.MODE.sdc`` is
+the project's own file of mode func or shift, as the sign-off reads it. It
+sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which
+picks the register nearest the mean arrival of ``core_clk`` as the reference
+of every core-clock port delay, so it runs only where that command is
+installed. ``LEVEL.MODE.CORNER.sdc`` holds what the timer holds after reading
+that file on the finished level at one corner, with the reference resolved
+to numbers. It sources no file and names no reference pin, so use it in your
+own tools.
+
+.. list-table:: Which file to use
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - corner
+     - kit Liberty
+     - files
+   * - slow
+     - SS
+     - ``fba_top.func.slow.sdc``, ``fba_top.shift.slow.sdc``
+   * - typical
+     - TT
+     - ``fba_top.func.typical.sdc``, ``fba_top.shift.typical.sdc``
+   * - fast
+     - FF
+     - ``fba_top.func.fast.sdc``, ``fba_top.shift.fast.sdc``
+
+The slice's files follow the same pattern. ``make handoff-sdc`` writes each
+file in its own session of the open timer, which reads the finished DEF, the
+corner's Liberty with the SRAMs' typical view (at the top also the slice's
+LEF and its timing model of that corner) and the parasitics that the
+sign-off's slack run extracted at that corner. The session then reads the
+mode's constraints with the helper on the built tree, propagates every clock
+and writes the constraints out. Every core-clock ``-max`` delay is then the
+budget plus the late clock arrival at the reference register, and every
+``-min`` delay the budget plus the early arrival, at that corner. The
+helper picks the register at each corner anew, and the file's header names
+it with both arrivals. At the slow corner of the top this is
+``u_writer_port_1.skid_beat[150]``, reached 430.2 ps (early) and 498.3 ps
+(late) after the ``core_clk`` edge at the pin. The numbers hold for this
+layout only, so a rebuilt level needs the files written again.
+
+Time with propagated clocks, on-chip variation, and recovery and removal
+checks enabled, as the sign-off does. In mode shift, also time the kit's
+integrated clock gates without the ``when`` condition of their CLK to GCLK
+arcs. With the condition the timer passes no clock edge through a gate whose
+test enable is held at 1, and the registers behind it go untimed. With the
+kit's unchanged Liberty the slice's output hold in mode shift at the slow
+corner read 96.0 ps, against 89.5 ps with the condition removed and in the
+sign-off. ``make handoff-sdc`` makes such copies under
+``build/handoff_sdc/liberty``.
+
+``make handoff-sdc-check`` reads each file alone into a fresh session,
+without the helper, and compares the worst slack of every check (setup,
+hold, output setup and hold, recovery and removal) with the sign-off's slack
+run of the same level, mode and corner
+(``signoff run signoff/LEVEL.toml --only slack``). It fails on a difference
+of more than 1 ps, on a missing or unreadable figure, and on a sign-off run
+that read another DEF or other constraints than the worktree holds.
+``make handoff`` runs it and copies its table to ``constraints_check.txt``.
+On the build of commit ``aea3584``, all 57
+comparisons agreed within 0.05 ps, which is the rounding of the sign-off's
+figures. ``make handoff-sdc-bad`` gives the slice's slow func file an input
+delay of ``wb_valid`` 5 ps later, and the check then fails on its setup.
+
+.. list-table:: Worst setup and hold of the resolved files against the sign-off (build of commit aea3584)
+   :header-rows: 1
+   :widths: 14 10 12 16 16 16 16
+
+   * - level
+     - mode
+     - corner
+     - setup, file
+     - setup, sign-off
+     - hold, file
+     - hold, sign-off
+   * - ``fba_slice``
+     - func
+     - slow
+     - 58.52 ps
+     - 58.52 ps
+     - 24.49 ps
+     - 24.49 ps
+   * - ``fba_slice``
+     - func
+     - typical
+     - 134.05 ps
+     - 134.05 ps
+     - 14.78 ps
+     - 14.78 ps
+   * - ``fba_slice``
+     - func
+     - fast
+     - 174.09 ps
+     - 174.09 ps
+     - 8.07 ps
+     - 8.07 ps
+   * - ``fba_slice``
+     - shift
+     - slow
+     - 1695.52 ps
+     - 1695.50 ps
+     - 24.49 ps
+     - 24.49 ps
+   * - ``fba_slice``
+     - shift
+     - typical
+     - 1771.05 ps
+     - 1771.00 ps
+     - 14.78 ps
+     - 14.78 ps
+   * - ``fba_slice``
+     - shift
+     - fast
+     - 1811.09 ps
+     - 1811.10 ps
+     - 8.07 ps
+     - 8.07 ps
+   * - ``fba_top``
+     - func
+     - slow
+     - 31.18 ps
+     - 31.18 ps
+     - 27.81 ps
+     - 27.81 ps
+   * - ``fba_top``
+     - func
+     - typical
+     - 145.90 ps
+     - 145.90 ps
+     - 15.82 ps
+     - 15.82 ps
+   * - ``fba_top``
+     - func
+     - fast
+     - 201.71 ps
+     - 201.71 ps
+     - 7.37 ps
+     - 7.37 ps
+   * - ``fba_top``
+     - shift
+     - slow
+     - 2069.43 ps
+     - 2069.40 ps
+     - 27.81 ps
+     - 27.81 ps
+   * - ``fba_top``
+     - shift
+     - typical
+     - 2294.80 ps
+     - 2294.80 ps
+     - 15.82 ps
+     - 15.82 ps
+   * - ``fba_top``
+     - shift
+     - fast
+     - 2422.13 ps
+     - 2422.10 ps
+     - 7.37 ps
+     - 7.37 ps
+
+Note that both sides read the sign-off's own extraction, while the hand-off's
+SPEF files come from the flow's extraction. With the flow's parasitics and
+the helper, the slice in mode func at the slow corner read a setup slack of
+56.0 ps against 58.5 ps and a hold slack of 25.0 ps against 24.5 ps, and the
+helper chose another reference register. Expect such differences of a few
+picoseconds when you time with the hand-off's SPEF.
 
 Slice partition
 ===============

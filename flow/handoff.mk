@@ -86,7 +86,10 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # Each file alone against the sign-off's slacks of its level, mode and corner, within 1 ps
 handoff-sdc-check: $(HANDOFF_SDC_RESULTS)
 	@echo "== hand-off constraints against the sign-off's slacks"
-	$(call handoff_sdc_compare,$(HANDOFF_SDC_DIR)/check)
+	@$(call handoff_sdc_compare,$(HANDOFF_SDC_DIR)/check) > $(HANDOFF_SDC_DIR)/check/compare.new \
+	  || { cat $(HANDOFF_SDC_DIR)/check/compare.new; exit 1; }
+	@mv $(HANDOFF_SDC_DIR)/check/compare.new $(HANDOFF_SDC_DIR)/check/compare.txt
+	@cat $(HANDOFF_SDC_DIR)/check/compare.txt
 
 # The slice's slow func file with the input delay of wb_valid, which starts its worst setup path, 5 ps
 # later must fail the check
