@@ -517,10 +517,13 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        repeaters, while the floorplan removes their rows and blocks them. A
        wire across a gap that is planned with a repeater in it finds no site.
      - The channels hold wires only and no cells.
-     - ``make top-check`` (gap widths and their contents)
-     - open: ``make top-check`` passes on run 39, but it reads the placed
-       DEF and lets buffers, inverters and taps stand in a gap, so it does
-       not show that the gaps hold no cell
+     - ``make top-check`` (gap widths and their contents),
+       ``make top-check-bad``
+     - closed: ``make top-check`` reads the finished DEF and fails on any
+       standard cell, fill and taps included, whose box reaches into a gap
+       within its row. On the build of commit ``aea3584`` it finds each of
+       the six gaps 11.934 um wide and empty, and a copy of that DEF with one
+       buffer moved into the south row's gap 2 fails
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
