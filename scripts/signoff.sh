@@ -45,6 +45,7 @@ step flat-timing make BUILD="$build" flat-timing
 step flat-timing-bad make BUILD="$build" flat-timing-bad
 step slice-check make BUILD="$build" slice-check
 step top-check make BUILD="$build" top-check
+step top-check-bad make BUILD="$build" top-check-bad
 step scan-shift-slice make BUILD="$build" scan-shift-sim
 step scan-shift-top make BUILD="$build" scan-shift-sim-top
 step four-state make BUILD="$build" four-state-check
