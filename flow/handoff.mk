@@ -6,8 +6,9 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC_CHECK := scripts/check_handoff_sdc
 HANDOFF_SDC_SCRIPTS := flow/write_handoff_sdc.tcl flow/handoff_timing.tcl flow/checks.tcl
 
-# Sign-off slack runs, whose figures the check compares with and whose parasitics the sessions read
-SLACK_OUT = $(BUILD)/signoff/slack_$(1)
+# Sign-off runs, whose slacks the check compares with and whose parasitics the sessions read. make
+# signoff leaves each level's whole run there; where none is found, a slack run is made in its place.
+SLACK_OUT = $(BUILD)/signoff/$(1)
 handoff_def_fba_slice := $(SLICE_FINAL).def
 handoff_def_fba_top := $(TOP_FINAL).def
 slack_inputs_fba_slice := $(SLICE_FINAL).def constraints/fba_slice.func.sdc constraints/fba_slice.shift.sdc signoff/fba_slice.toml

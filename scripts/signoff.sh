@@ -50,6 +50,11 @@ step scan-shift-slice make BUILD="$build" scan-shift-sim
 step scan-shift-top make BUILD="$build" scan-shift-sim-top
 step four-state make BUILD="$build" four-state-check
 
+# The hand-off views, with each level's constraints per mode and corner timed alone against the
+# whole sign-off runs above
+step handoff make BUILD="$build" handoff
+step handoff-sdc-bad make BUILD="$build" handoff-sdc-bad
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
