@@ -26,7 +26,7 @@ bench:
 
 # Run the testbench with coverage and mutants
 mutants:
-	$(SIGNOFF) run signoff/fba_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/fba_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mutants
 
 # Run one-sector tiles, random mixed sizes, the C6 sequence and cases A and B at 16 entries and 50-cycle write responses (outside CI)
 bench-entries-16:

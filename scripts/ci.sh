@@ -21,9 +21,8 @@ step() {
   fi
 }
 
-# The bench and its mutants through the sign-off command, 6 jobs
+# The bench, coverage and mutants in one run of the sign-off command, 8 jobs
 bench_steps() {
-  step bench make bench
   step mutants make mutants
 }
 
@@ -52,7 +51,7 @@ cat build/ci/bench_steps.out build/ci/flow_steps.out
 passed=0
 failed=0
 failures=()
-for name in bench mutants flow flow-faults scan-shift scan-shift-bad four-state four-state-bad slice-early top-early; do
+for name in mutants flow flow-faults scan-shift scan-shift-bad four-state four-state-bad slice-early top-early; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo "missing")
   echo "=== $name: $status"
   grep -E "^(PASS|FAIL|OPEN|NOTE|SIGNOFF)" "build/ci/$name.log" 2>/dev/null | head -n 40 || true
