@@ -147,6 +147,66 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
+# List the nets of ports whose own pin, or whose first cell's input, is over its slew limit
+proc slew_port_nets {} {
+  set block [ord::get_db_block]
+  set report_file $::build/reports/8_route.port_slew.rpt
+  report_check_types -max_slew -violators > $report_file
+  set stream [open $report_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {[llength [$net getBTerms]] > 0 && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Route again, from new guides and on wires of double width, the port nets still over the slew limit,
+# ahead of the hold repair, which then sees their final wires. A writer pin's net crosses a north
+# slice from the die's edge to its buffer at the spine, about 97 um. Where its first route detoured
+# through the crowded band over the writer pins, the slew reached 303 ps against 200 (wr0_sector[0]
+# on 212 um of M4 to M7, first build of run 42).
+set port_nets [slew_port_nets]
+puts "eco: [llength $port_nets] port nets over the slew limit: [lmap net [lrange $port_nets 0 9] {$net getName}]"
+if {[llength $port_nets]} {
+  create_ndr -name port_double_width -width *2
+  global_route -start_incremental
+  foreach net $port_nets {
+    assign_ndr -ndr port_double_width -net [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  file delete -force $build/reports/8_route.drc.rpt
+  detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+  set markers 0
+  if {[file exists $build/reports/8_route.drc.rpt]} {
+    set report [open $build/reports/8_route.drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "eco: port nets routed again, $markers router violations left"
+  report_cell_counts 8_route
+  save_stage 8_route
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_constraints
+  report_corner_timing 8_route
+  puts "eco: [electrical_faults] pins or nets over their electrical limits after the port nets' second route"
+}
+
 # Repair setup where it falls below a margin of 5 ps at a corner on extracted wires, which the
 # sign-off's own extraction may take, and hold below 5 ps, then place and route the repair cells
 # alone. Run 21 ended its route at -1.6 ps of setup at the slow corner and -0.1 ps of hold at the
@@ -224,3 +284,4 @@ if {[llength $unbuffered] > 0} {
   flow_fail "[llength $unbuffered] signal ports without a buffer of their own after the ECO: [lrange $unbuffered 0 9]"
 }
 puts "eco: every signal port has a buffer of its own"
+puts "eco: [electrical_faults] pins or nets over their electrical limits at the end"
