@@ -52,7 +52,7 @@ step four-state make BUILD="$build" four-state-check
 
 # The hand-off views, with each level's constraints per mode and corner timed alone against the
 # whole sign-off runs above
-step handoff make BUILD="$build" handoff
+step handoff make -j 4 BUILD="$build" handoff
 step handoff-sdc-bad make BUILD="$build" handoff-sdc-bad
 
 echo "${passed} passed, ${failed} failed"
