@@ -839,11 +839,8 @@ Design targets
 ==============
 
 The bench prints each figure on a FIGURE line. The measured column gives
-the sign-off command's bench check of run 12, in which all twelve runs
-passed. Run 12 was made on the former top, before the lane scheduler, the
-credits and the revised reader queues. No run of the revised RTL is
-recorded yet, so its figures are still to come. Rows that run 12 could not
-measure say so.
+the sign-off command's bench check in the top's whole sign-off of run 42,
+in which all twelve runs passed, and the write-rate targets of run 41.
 
 .. list-table::
    :header-rows: 1
@@ -854,31 +851,43 @@ measure say so.
      - run
      - measured
    * - lookup latency, request port to header port, no contention
+     - at most 10 cycles
+     - ``latency`` (``lookup_latency_free_cycles``)
      - 7 cycles
-     - ``latency``
-     - 7 cycles
-   * - lookup latency with commits holding the port
-     - at most 13 cycles (the limit of 10 holds without contention)
-     - ``latency``, and ``workload`` with writes committing; both fail
-       above 10 cycles
-     - 9 cycles in both (``lookup_latency_cycles`` 9)
+   * - lookup latency with four commits built into the slice in two cycles
+     - at most 13 cycles
+     - ``latency``, second test ``lookup_behind_commits``
+       (``lookup_latency_behind_commits_cycles``)
+     - 13 cycles
+   * - lookup latency with commits in the workload
+     - at most 13 cycles; ``latency`` and ``workload`` fail above 10
+     - ``latency``, ``workload`` (``lookup_latency_cycles``)
+     - 9 cycles
+   * - order places held by a reader port
+     - at most 16, counted at the ports
+     - ``latency`` (``order_places_max``)
+     - 12
    * - write rate, one sector a cycle per writer
      - 100% (``write_rate_pct``)
      - ``workload``
-     - 96% (100% for one-sector and solid tiles, 96% and 97% for mixed
-       sizes)
-   * - write rate of the mixed-size cases A and B of the plan
+     - 100% for one-sector, solid and mixed tiles
+   * - transfer rate while one ready is low one cycle in N
+     - the ready's duty, no cycle lost (``ready_duty_lost_cycles``)
+     - ``workload``, second test ``ready_duty``
+     - exactly the duty for N = 2, 3, 5 and 8 at every ready, 0 cycles lost
+   * - write rate of the C6 sequence and cases A and B, 32 entries, 80 cycles
      - 100%, a listed miss below it
      - ``make bench-mixed-cases``
-     - not in run 12, and no run of it is recorded yet
+     - C6 and case A 100%; case B 99% and 100% (listed miss, run 41)
    * - write rate at 16 entries with 50-cycle write responses
-     - 100%, a listed miss below it (``write_rate_entries_16_pct``)
+     - 100%, a listed miss below it
      - ``make bench-entries-16``
-     - not in run 12
+     - one-sector and random mixed 100%; C6 94%, case A 95%, case B 93% and
+       94% (listed misses, run 41)
    * - entry loop and lane wait, worst over the slices
      - reported (``entry_loop_cycles``, ``lane_wait_cycles``)
      - ``workload``
-     - not in run 12
+     - 173 and 67 cycles
    * - lookup rate, one a cycle per reader
      - 100% (``lookup_rate_pct``)
      - ``workload``
@@ -892,13 +901,24 @@ measure say so.
      - ``ordering``
      - at most 2 in slice 5, at most 3 in slices 0, 3 and 7
    * - outputs low after a reset falls
-     - fourth rising edge of ``core_clk``, third of ``lite_clk_out``
+     - readies from the third rising edge of ``core_clk`` and the second of
+       ``lite_clk_out``, valids from the fourth and third
      - ``core_reset``, ``lite_reset``
      - passed
+   * - last edge on which a port takes a transfer after a reset falls
+     - before the edge of the logic's reset (fourth of ``core_clk``, third
+       of ``lite_clk_out``)
+     - ``core_reset`` (every port, each reset alone and both)
+     - third of ``core_clk``, second of ``lite_clk_out``
+   * - B and R responses offered from the fifth edge of a core reset to
+       the end of the clear
+     - none taken
+     - ``core_reset``
+     - none taken in 11 resets
    * - ready after ``core_rst_n`` rises
      - about 270 cycles (256 of them the clear)
      - ``core_reset``
-     - 264 cycles for a beat and a lookup, 271 for a ``STATUS`` read
+     - 265 cycles for a beat and a lookup, 271 for a ``STATUS`` read
    * - configuration ready after ``lite_rst_n`` rises
      - within 4 cycles of ``lite_clk_out``
      - ``lite_reset``
@@ -910,7 +930,7 @@ measure say so.
    * - ``lite_clk_out`` while both resets are held
      - 550 MHz (8 rising edges in 16 cycles of ``core_clk``)
      - ``core_reset`` (both resets at once)
-     - not in run 12, whose top ran the pin at the core rate then
+     - passed
    * - a resumed tile on a disabled surface sets only the sector error bit
      - ``ERROR`` = 0x4
      - ``resumed_tile``

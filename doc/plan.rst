@@ -1155,11 +1155,13 @@ case A, with none to spare, and 43 cycles and 35 entries for case B. A plain
 round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
 choice of order alone keeps such sequences within 32 entries. For them
 requirement 6 is open: the write rate can fall below 100% at 32 entries. A
-testbench target of their own, ``make bench-mixed-cases``, runs cases A and
-B and reports the write rate, and a rate below 100% is a listed miss. On
-run 38's RTL case A runs at 100% on both writers. In case B writer 1 runs at
-100% and writer 0 at 99%, since it loses 3 cycles once, before tile 1177, so
-the run fails and stays a listed miss.
+testbench target of their own, ``make bench-mixed-cases``, runs the C6
+sequence and cases A and B at 32 entries with 80-cycle responses and
+reports the write rate of each writer, and a rate below 100% is a listed
+miss. In run 41 the C6 sequence and case A run at 100% on both writers. In
+case B writer 1 runs at 100% and writer 0 at 99%, since it loses 3 cycles
+once, before tile 1177, so the target fails and case B stays a listed miss
+of requirement 6 on the pending list.
 
 For an n-sector tile the loop grows by 2(n - 1) cycles, for the beats in and
 out, while the slice allocates only every 4n cycles, so one-sector tiles are
@@ -1172,9 +1174,12 @@ every cycle, and the two lanes start both in that cycle, so the lane wait is
 0 and 16 entries cover the loop exactly (64 / 4). This holds for tiles of one
 size at a time. With mixed sizes at 50 cycles the count gives 25 entries for
 the C6 case and 26 to 29 for other sequences, so with 16 entries mixed sizes
-run below 100%. The testbench's 16-entry run with 50-cycle responses
-(``make bench-entries-16``) reports its write rate, and a rate below 100% is
-a listed miss. The design is built with 32 entries.
+run below 100%. ``make bench-entries-16`` builds every slice with 16
+entries and runs the one-sector and mixed phases, the C6 sequence and cases
+A and B with 50-cycle responses. In run 41 one-sector tiles and the random
+size mix run at 100%, the C6 sequence at 94% on both writers, case A at 95%
+and case B at 93% and 94%. These are listed misses of requirement 6 on the
+pending list. The design is built with 32 entries.
 
 The testbench measures both from the ports, for each slice, largest and
 mean. Its entry loop runs from the first beat taken at the writer port to the
@@ -1214,11 +1219,13 @@ at 16 entries with 50-cycle responses.
 
 The bench's figures are the largest over all phases (``entry_loop_cycles``
 173, ``lane_wait_cycles`` 67), and both come from the mixed phase, whose
-long tiles add 2(n - 1) cycles to the loop. ``make bench-entries-16`` gives
-100% on both writers, with an entry loop of at most 69 cycles for one-sector
-tiles and 151 cycles for mixed sizes. Its mixed phase does not build the C6
-sequence, so it does not show the miss that the count gives for mixed sizes
-at 16 entries. No run record lists the figures per column yet.
+long tiles add 2(n - 1) cycles to the loop. Run record 41 gives the
+entry loop and lane wait of every sequence per slice and per column (column
+c holds slices c and c + 4) at both entry counts. One-sector tiles loop in
+97 to 99 cycles in every column at 32 entries, and in 67 to 69 at 16, so no
+column is slower than the count. Without its 10 fixed cycles the largest
+lane wait at 32 entries is 33 cycles for the C6 sequence, 35 for case A and
+43 for case B, against the count's 33, 34 and 43.
 
 With the former crossbar the write rate with mixed sizes was 96% and 97%
 (run 12's bench check), because a column streamed one local burst at a
