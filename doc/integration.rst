@@ -341,25 +341,28 @@ answer a request issued since the last core reset.
      - as for each alone
      - ``lite_clk_out`` at 550 MHz
 
-A ready that was high when ``core_rst_n`` falls stays high until the fourth
-rising edge of ``core_clk``, so a writer, reader or fabric port can complete
-a transfer on each of the first four edges, the fourth included. Every such
-transfer is lost with the reset. A beat or lookup taken then is never
-written or answered, and a B response taken then completes no tile. An R
-beat taken on the first or second edge can still be offered at the sector
-port before the fourth edge, and any later one is dropped. The
-configuration registers enter reset two edges after the rest of the core,
-so a configuration transfer that the slave takes before its readies fall
-never lands in a register that is in reset.
+A ready that was high when ``core_rst_n`` falls stays high until the third
+rising edge of ``core_clk``, one edge before the logic behind the port takes
+its reset on the fourth, so a writer, reader or fabric port can complete a
+transfer on each of the first three edges. Every such transfer is lost with
+the reset. A beat or lookup taken then is never written or answered, and a
+B response taken then completes no tile. An R beat taken on the first or
+second edge can still be offered at the sector port before the fourth edge,
+and any later one is dropped. The ``cfg_*`` readies fall on the second
+rising edge of ``lite_clk_out`` after ``lite_rst_n`` falls, one edge before
+the AXI4-Lite slave takes its reset. The configuration registers enter reset
+two edges after the rest of the core, so a configuration transfer that the
+slave takes before its readies fall never lands in a register that is in
+reset.
 
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
-the clear has ended in every slice. In run 38's bench check a beat and a
-lookup presented through the reset were taken 264 cycles after it ended, and
+the clear has ended in every slice. In run 42's bench check a beat and a
+lookup presented through the reset were taken 265 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
-readies return within 4 cycles of ``lite_clk_out``, and in run 38's bench
+readies return within 4 cycles of ``lite_clk_out``, and in run 42's bench
 check a read presented in the first cycle after the reset was taken on the
 fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
 reset may be released first.
