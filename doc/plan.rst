@@ -516,24 +516,69 @@ each master in a cycle.
 Size
 ----
 
-.. list-table:: Synthesized cells by level (run 38)
-   :header-rows: 1
-   :widths: 22 18 18 42
+Every cell count of the design stands in this table, and the other sections
+cite it. The synthesized counts come from the flow's synthesis of the
+release RTL, and the placed counts from the flat timing run on the routed
+top and slice (run 42).
 
-   * - level
-     - requirements' estimate
-     - synthesized
-     - basis
-   * - ``fba_slice``
+.. list-table:: Cell counts (run 42)
+   :name: Cell counts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - count
+     - ``fba_slice``
+     - ``fba_top`` without the slices
+     - design (8 slices and top)
+   * - requirements' estimate
      - about 24,000
-     - 14,706
-     - standard cells at ``INFLIGHT_ENTRIES`` 32 with its function
-       complete, 4,625 flops, and 5 SRAM macros besides (14,711 cells)
-   * - ``fba_top`` without the slices
      - about 17,000
-     - 49,450
-     - standard cells of the flow's flat synthesis, 17,889 flops,
-       8,657 um\ :sup:`2`, and the 8 slice instances besides
+     - about 209,000
+   * - synthesized standard cells
+     - 14,706
+     - 49,377
+     - 167,025
+   * - of which flops
+     - 4,625
+     - 17,889
+     - 54,889
+   * - synthesized, without buffers and ties (the size check)
+     - @SLICE_NB@
+     - @TOP_NB@
+     - 
+   * - macros
+     - 5 SRAMs
+     - 8 slices
+     - 40 SRAMs
+   * - placed standard cells after routing
+     - 21,649
+     - 98,569
+     - 271,761
+   * - added in layout
+     - 6,943
+     - 49,192
+     - 104,736
+   * - hold buffers inserted at the clock tree stage
+     - 4,335
+     - 17,918
+     - 52,598
+   * - hold buffers inserted at the route stage
+     - 412
+     - 6,705
+     - 10,001
+   * - hold buffers inserted in the route's ECO
+     - 0
+     - 2,220
+     - 2,220
+   * - SLVT cells, placed
+     - 213
+     - 3,614
+     - 5,318
+
+The placed counts hold every standard cell after routing (the logic,
+buffers and repeaters, the clock tree and hold buffers) but no tap, end cap,
+filler or macro. The clock tree and route stages repair hold with a margin
+of 10 ps, and the route's ECO with 5 ps.
 
 These are the sizes of the design, with no margin added. The slice is 39%
 under the requirements' estimate because its tables and buffers hold few
@@ -541,21 +586,20 @@ flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
 256 of burst output), and the sector data lives in the macros. The top is
 2.9 times the requirements' estimate and 45% over the planned 34,000 of the
 sign-off limits. The size check allows 1.5 times the planned figure (51,000)
-and counts the synthesized netlist without buffers and ties, which leaves
-49,098 cells of run 38's netlist (352 buffers and ties), 4% under the
-allowance. The size check itself has not run on this netlist yet.
+and counts the synthesized netlist without buffers and ties, under which the
+top stays @TOP_MARGIN@ (table `Cell counts`_).
 
-The top holds 2.76 cells per flop, where the former top held 3.29. Its data
-registers load through 670 clock gates rather than through a hold
-multiplexer, so the netlist has 5,621 AO32 cells where the former top had
-16,361. The 8,435 inverters stay, because every register keeps its written
-polarity behind the QN-only flops.
+In run 38's netlist the top held 2.76 cells per flop, where the former top
+held 3.29. Its data registers load through 670 clock gates rather than
+through a hold multiplexer, so that netlist has 5,621 AO32 cells where the
+former top had 16,361. The 8,435 inverters stay, because every register
+keeps its written polarity behind the QN-only flops.
 
 The table below gives the cells per unit before and after the revision. It
 comes from a synthesis with every unit kept as its own module, so that each
-unit is counted alone, and its totals lie a little above the flat synthesis
-of the flow (84,657 against 83,858 for the former top, and 50,569 against
-run 38's 49,450). The former top is the RTL of run 35.
+unit is counted alone, and its totals lie 1% to 2% above the flow's flat
+synthesis. The former top is the RTL of run 35, and the revised top the RTL
+of run 38.
 
 .. list-table:: Top cells per unit, units kept as modules
    :header-rows: 1
@@ -604,40 +648,10 @@ sector buffer and the column stages hold only the lane registers. The AXI
 write units grow by the W and AW queues that the credit loop fixes (see `AXI
 write queues`_).
 
-.. list-table:: Design total against the requirements' 209,000 cells (run 38)
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - count
-     - eight slices
-     - top
-     - design
-   * - synthesized standard cells
-     - 8 x 14,706 = 117,648
-     - 49,450
-     - 167,098
-   * - placed standard cells after routing
-     - 8 x 21,649 = 173,192
-     - 101,627
-     - 274,819
-   * - of which hold buffers, as inserted
-     - 8 x 4,747 = 37,976
-     - 29,973
-     - 67,949
-
-The synthesized counts hold the logic alone. The 40 SRAM macros and the 8
-slice instances come on top of them. The placed counts are those of the
-flat timing run on the routed top and slice, and hold every standard cell
-after routing (the logic, buffers and repeaters, the clock tree and hold
-buffers) but no tap, end cap, filler or macro. A slice adds 6,943 cells in
-layout (21,649 placed for 14,706 synthesized), and the top adds 52,177
-(101,627 for 49,450). Hold buffers make up most of the top's share: 18,135
-inserted at the clock tree stage and 8,066 at the route stage, both with a
-hold margin of 10 ps, and 3,772 in the route's ECO with a margin of 5 ps.
-The slice inserts 4,335 at its clock tree stage and 412 at its route stage.
-Hold buffers are thus about a quarter of the placed design. By the synthesized
-count the design is 20% under the requirements' 209,000 cells, and by the
-placed count 31% over it.
+Hold buffers make up more than half of what the top adds in layout, and
+about a quarter of the placed design. By the synthesized count the design is
+20% under the requirements' 209,000 cells, and by the placed count 30% over
+it (table `Cell counts`_).
 
 Floorplan
 =========
@@ -743,8 +757,9 @@ The spine had this width in the first top layouts, whose global route (run
 06) left no gcell edge over capacity. The former top then held 2.5 times its
 planned cells, nearly all in the spine, and the detailed route kept 48
 markers (run 14) or did not converge (runs 17 and 20). The spine was widened
-to 90.18 um for runs 21 to 35. The revised top holds 49,450 cells, so the
-spine is back at the width that its track count gives. The global route of
+to 90.18 um for runs 21 to 35. The revised top holds about 40% fewer cells
+(table `Cell counts`_), so the spine is back at the width that its track
+count gives. The global route of
 run 38's route stage converged with no overflow on any layer. Its tightest
 gcell, in the spine above column 1, asks for 118% of what the detailed route
 fills with ease, 4.3% of the die lies above 100%, and the detailed route

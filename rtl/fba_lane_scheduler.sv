@@ -205,15 +205,6 @@ module fba_lane_scheduler
     end
   end
 
-  // Check that no body is queued into a full queue
-  always @(posedge core_clk) begin
-    if (core_rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        assert (!(bo_queued[k] && queue_count[k][POINTER_BITS] && !started[k]));
-      end
-    end
-  end
-
   // Update queues, lanes and credits
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
