@@ -506,9 +506,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        both masters while slice 0 completes 32 bodies of 1 to 3 sectors, then
        released one master at a time; length, beats and data of every burst
        checked), the fabric model's check of AWLEN against the beats of each W
-       burst in every run, and two assertions in the lane scheduler (a full
-       queue never loads the entry at its write pointer and is never pushed);
-       fault ``burst_queue_full_load`` must fail it
+       burst in every run, and an assertion in the lane scheduler that a full
+       queue never loads the entry at its write pointer; fault
+       ``burst_queue_full_load`` must fail it
      - closed: the run passes with 32 complete bodies waiting and no burst
        started (bench check of run 42); with the fix taken out, the assertion
        and the burst length check fail (sign-off faults check)
