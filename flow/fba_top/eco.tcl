@@ -147,11 +147,15 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
-# List the nets of ports whose own pin, or whose first cell's input, is over its slew limit
-proc slew_port_nets {} {
+# List the nets of ports whose own pin, or whose first cell's input, comes within a margin of the slew
+# limit. The sign-off's extraction read 203.2 ps at wr0_data[2]'s buffer where the flow's read under
+# 200 (run 42), so the nets are chosen against a limit 10 ps tighter.
+proc slew_port_nets {margin} {
   set block [ord::get_db_block]
   set report_file $::build/reports/8_route.port_slew.rpt
+  set_max_transition [expr {200 - $margin}] [current_design]
   report_check_types -max_slew -violators > $report_file
+  read_constraints
   set stream [open $report_file]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -174,13 +178,13 @@ proc slew_port_nets {} {
   return $nets
 }
 
-# Route again, from new guides and on wires of double width, the port nets still over the slew limit,
+# Route again, from new guides and on wires of double width, the port nets near the slew limit,
 # ahead of the hold repair, which then sees their final wires. A writer pin's net crosses a north
 # slice from the die's edge to its buffer at the spine, about 97 um. Where its first route detoured
 # through the crowded band over the writer pins, the slew reached 303 ps against 200 (wr0_sector[0]
 # on 212 um of M4 to M7, first build of run 42).
-set port_nets [slew_port_nets]
-puts "eco: [llength $port_nets] port nets over the slew limit: [lmap net [lrange $port_nets 0 9] {$net getName}]"
+set port_nets [slew_port_nets 10]
+puts "eco: [llength $port_nets] port nets within 10 ps of the slew limit: [lmap net [lrange $port_nets 0 9] {$net getName}]"
 if {[llength $port_nets]} {
   create_ndr -name port_double_width -width *2
   global_route -start_incremental
