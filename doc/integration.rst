@@ -28,18 +28,26 @@ four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
 29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
 an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
 the read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 38's finished DEF. The
+165.78 to 255.96 um. These are the coordinates of run 42's finished DEF. The
 block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it has room for no wires of yours across it.
+
+Port nets that are still over the 200 ps transition limit after the
+electrical repair are routed again on wires of double width by the top's
+ECO, ahead of the hold repair. In run 42 these were ten writer nets
+(``wr0_ready``, ``wr0_sector[0]`` and eight bits of ``wr0_data`` and
+``wr1_data``), which cross a north slice from the pin to their buffer at the
+spine, and the route then ended with no pin or net over its electrical
+limits.
 
 Pins
 ----
 
 Every signal pin lies on the die's edge. The table gives the 2,756 signal
-pins of the finished top of run 38, as its DEF places them. The hand-off DEF
+pins of the finished top of run 42, as its DEF places them. The hand-off DEF
 holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 38)
+.. list-table:: Top pins by interface (run 42)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -54,7 +62,7 @@ holds the exact shape of each pin.
      - 608
      - north
      - M5
-     - x 154.57 to 256.14
+     - x 145.74 to 237.61
    * - reader requests and headers (display engine)
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
@@ -93,7 +101,7 @@ centred on the middle channel between slice columns 1 and 2, and the sector
 pins lie under the east column. The clock, reset and test pins sit together
 under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 38)
+.. list-table:: Clock, reset and test pins on the south edge (run 42)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -184,15 +192,15 @@ setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
-number (see `Constraints by corner`_). For run 38's finished top the
-procedures chose the clock pin of ``u_reader_port_1.skid_request[3]`` in the
-flow's own timing.
+number (see `Constraints by corner`_). For run 42's finished top the
+procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[0]``
+in the flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 38's flat timing the mean arrival at the
-block's registers is 446.0 ps after the edge at the ``core_clk`` pin at the
-slow corner, 345.7 ps at the typical corner and 289.1 ps at the fast corner
+block's port registers do. In run 42's flat timing the mean arrival at the
+block's registers is 459.0 ps after the edge at the ``core_clk`` pin at the
+slow corner, 350.6 ps at the typical corner and 289.1 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
 edge arrives later than the block's mean, the difference comes out of your
 share on the block's inputs and adds to it on the block's outputs. For hold,
@@ -240,7 +248,7 @@ register and SRAM of the top and, through each slice's clock pin, inside the
 slices. Treat the block as one clock sink whose registers see the edge about
 the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin (run 38, estimates)
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 42, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -250,19 +258,19 @@ the mean arrival above.
      - source
    * - insertion to the latest register or SRAM, slow corner
      - 600 ps
-     - 513.2 ps
+     - 534.1 ps
      - flat timing
    * - insertion to the latest register or SRAM, fast corner
      -
-     - 327.9 ps
+     - 333.4 ps
      - flat timing
    * - skew across the top and all slices
      - 100 ps
-     - 64.6 ps (slow), 37.8 ps (fast)
+     - 80.0 ps (slow), 48.6 ps (fast)
      - flat timing
    * - top share, from the pin to a slice clock pin, slow corner
      - 330 ps
-     - up to 295.6 ps
+     - 287.0 to 314.1 ps
      - the top's clock report after detailed route
    * - slice share, from its clock pin to a flop or SRAM, slow corner
      - 210 ps
@@ -290,7 +298,7 @@ domain and of both at once. Which core edges it rises with after power-up is
 not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
 high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
 full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
-it passes every second pulse again. In run 38's bench check ``lite_clk_out``
+it passes every second pulse again. In run 42's bench check ``lite_clk_out``
 rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
@@ -318,11 +326,12 @@ answer a request issued since the last core reset.
      - what you see
      - what continues
    * - ``core_rst_n`` alone
-     - the writer, reader and fabric valid and ready outputs are low from
-       the fourth rising edge of ``core_clk`` after the fall. The ``cfg_*``
-       readies fall on the fourth or fifth edge (the second or third rising
-       edge of ``lite_clk_out``, depending on its phase), and the
-       configuration registers enter reset on the sixth. Every tile and
+     - the writer, reader and fabric readies are low from the third rising
+       edge of ``core_clk`` after the fall, and the valid outputs from the
+       fourth. The ``cfg_*`` readies are low from the first rising edge of
+       ``lite_clk_out`` after the second edge of ``core_clk`` (the third or
+       fourth, depending on its phase), and the configuration registers
+       enter reset on the sixth. Every tile and
        lookup in flight, every AXI burst in progress, every header (all
        become clear) and every register (surfaces disabled, ``ERROR`` 0) is
        lost.
@@ -331,8 +340,9 @@ answer a request issued since the last core reset.
        OKAY response and is dropped. A read that it still holds returns the
        register's value from before the reset.
    * - ``lite_rst_n`` alone
-     - the ``cfg_*`` outputs are low from the third rising edge of
-       ``lite_clk_out`` after the fall. The AXI4-Lite transfer in progress is
+     - the ``cfg_*`` readies are low from the second rising edge of
+       ``lite_clk_out`` after the fall, and the other ``cfg_*`` outputs from
+       the third. The AXI4-Lite transfer in progress is
        lost, and a register write takes effect only if the slave had both its
        address and its data before the reset.
      - every register, all writer, reader and fabric traffic, and
@@ -348,18 +358,17 @@ transfer on each of the first three edges. Every such transfer is lost with
 the reset. A beat or lookup taken then is never written or answered, and a
 B response taken then completes no tile. An R beat taken on the first or
 second edge can still be offered at the sector port before the fourth edge,
-and any later one is dropped. The ``cfg_*`` readies fall on the second
-rising edge of ``lite_clk_out`` after ``lite_rst_n`` falls, one edge before
-the AXI4-Lite slave takes its reset. The configuration registers enter reset
-two edges after the rest of the core, so a configuration transfer that the
-slave takes before its readies fall never lands in a register that is in
-reset.
+and any later one is dropped. In a reset of ``lite_rst_n`` the ``cfg_*``
+readies likewise fall one ``lite_clk_out`` edge before the AXI4-Lite slave
+takes its reset. The configuration registers enter reset two edges after the
+rest of the core, so a configuration transfer that the slave takes before
+its readies fall never lands in a register that is in reset.
 
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
 the clear has ended in every slice. In run 42's bench check a beat and a
-lookup presented through the reset were taken 265 cycles after it ended, and
+lookup presented through the reset were taken 264 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
 readies return within 4 cycles of ``lite_clk_out``, and in run 42's bench
@@ -385,7 +394,7 @@ west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
 every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
 apart, and the VSS rows lie 21.6 um from the VDD rows.
 
-.. list-table:: Bump array (run 38's grid)
+.. list-table:: Bump array (run 42's grid)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -457,7 +466,7 @@ then through the four chains of ``u_slice_k``, in the order 0 to 3, to
 ``scan_out[k]``. The eight reset synchronizer flops are the only flops off
 the chains. Build your patterns from the hand-off netlist.
 
-.. list-table:: Chain lengths in flops (run 38, scan chain reports of both levels)
+.. list-table:: Chain lengths in flops (run 42, scan chain reports of both levels)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -506,7 +515,7 @@ Figures and open items
 Flat timing reads the finished top with each slice's netlist and parasitics
 in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 38, estimates)
+.. list-table:: Flat timing of the top with every slice (run 42, estimates)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -516,23 +525,23 @@ in mode func, at each corner with that corner's Liberty alone.
      - hold
    * - slow corner
      - 0
-     - WNS +9.0 ps, TNS 0
-     - +25.0 ps
+     - WNS +13.3 ps, TNS 0
+     - +21.0 ps
    * - typical corner
      - 0
-     - +146.3 ps
-     - +12.7 ps
+     - +135.4 ps
+     - +14.3 ps
    * - fast corner
      - 0
-     - +203.2 ps
-     - +4.6 ps
+     - +197.1 ps
+     - +6.6 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
-and ``m1_axi_rid`` inputs, which the block does not read. Of the 274,819
-placed standard cells (101,627 in the top and 21,649 in each slice), 1.9%
-are SLVT, against the specification's limit of 32%. The top alone has 3.5%
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,761
+placed standard cells (98,569 in the top and 21,649 in each slice), 2.0%
+are SLVT, against the specification's limit of 32%. The top alone has 3.7%
 and the slice 1.0%.
 
 Sign-off
@@ -572,8 +581,11 @@ Open items
 ----------
 
 The block is not signed off while the top's rule check stays open. The
-pending list (``signoff/pending``) holds that item alone, and the mixed-size
-case B is a listed miss of the testbench.
+pending list (``signoff/pending``) holds that item and the two write-rate
+misses of requirement 6, each under the key of its own testbench target.
+Run 41 measured the write rates on the RTL of release 1.0, and they were not
+measured again on release 1.1, whose logic differs only in the readies in a
+reset.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -590,14 +602,25 @@ case B is a listed miss of the testbench.
        every marker on 13 of the 40 SRAM black boxes, and the slice's own
        rule check passes (run 39). The item stands in the pending list as
        a fault of the check.
-   * - write rate of the mixed-size case B (``make bench-mixed-cases``)
-     - writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-     - a listed miss of the RTL of runs 38 and 39. Writer 0 loses one wait
-       of 3 cycles before tile 1177, and the second half of its tiles runs
-       at 100%. Case A gives 100% on both writers. The count in
-       *grenadier-fba plan*, section Entry lifetime, gives 35 entries for
-       case B against the 32 built, so requirement 6 stays open for such
-       sequences.
+   * - write rate of mixed sizes at 32 entries with 80-cycle write
+       responses (``make bench-mixed-cases``)
+     - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
+       (run 41)
+     - a listed miss of requirement 6. Writer 0 loses one wait of 3 cycles
+       before tile 1177, and the second half of its tiles runs at 100%. The
+       C6 sequence, case A, one-sector and solid tiles and the random size
+       mix run at 100% on both writers. The count in *grenadier-fba plan*,
+       section Entry lifetime, gives 35 entries for case B against the 32
+       built.
+   * - write rate of mixed sizes at 16 entries with 50-cycle write
+       responses (``make bench-entries-16``)
+     - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
+       writer 0 and 94% on writer 1 (run 41)
+     - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
+       near the start of a case and then about 2 cycles in every 66 while
+       one-sector tiles follow. One-sector tiles and the random size mix run
+       at 100%. The same count gives these sequences 25 to 29 entries
+       against 16.
 
 The GDS holds both SRAMs as empty black boxes under their LEF names, because
 the kit has no layout for them. The hand-off has no LEF abstract and no
@@ -705,7 +728,9 @@ The slice's files follow the same pattern. ``make handoff-sdc`` writes each
 file in its own session of the open timer, which reads the finished DEF, the
 corner's Liberty with the SRAMs' typical view (at the top also the slice's
 LEF and its timing model of that corner) and the parasitics that the
-sign-off's slack run extracted at that corner. The session then reads the
+sign-off run of that level extracted at that corner. This is the whole
+sign-off run that ``make signoff`` leaves, or else a run of the slack check
+alone (``signoff run signoff/LEVEL.toml --only slack``). The session then reads the
 mode's constraints with the helper on the built tree, propagates every clock
 and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
@@ -720,17 +745,14 @@ Time with propagated clocks, on-chip variation, and recovery and removal
 checks enabled, as the sign-off does. In mode shift, also time the kit's
 integrated clock gates without the ``when`` condition of their CLK to GCLK
 arcs. With the condition the timer passes no clock edge through a gate whose
-test enable is held at 1, and the registers behind it go untimed. With the
-kit's unchanged Liberty the slice's output hold in mode shift at the slow
-corner read 96.0 ps, against 89.5 ps with the condition removed and in the
-sign-off. ``make handoff-sdc`` makes such copies under
-``build/handoff_sdc/liberty``.
+test enable is held at 1, and the registers behind it go untimed, so the
+slacks of mode shift then differ from the sign-off's. ``make handoff-sdc``
+makes such copies under ``build/handoff_sdc/liberty``.
 
 ``make handoff-sdc-check`` reads each file alone into a fresh session,
 without the helper, and compares the worst slack of every check (setup,
-hold, output setup and hold, recovery and removal) with the sign-off's slack
-run of the same level, mode and corner
-(``signoff run signoff/LEVEL.toml --only slack``). It fails on a difference
+hold, output setup and hold, recovery and removal) with that sign-off run
+of the same level, mode and corner. It fails on a difference
 of more than 1 ps, on a missing or unreadable figure, and on a sign-off run
 that read another DEF or other constraints than the worktree holds.
 ``make handoff`` runs it and copies its table to ``constraints_check.txt``.
@@ -836,11 +858,13 @@ delay of ``wb_valid`` 5 ps later, and the check then fails on its setup.
      - 7.37 ps
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
-SPEF files come from the flow's extraction. With the flow's parasitics and
-the helper, the slice in mode func at the slow corner read a setup slack of
-56.0 ps against 58.5 ps and a hold slack of 25.0 ps against 24.5 ps, and the
-helper chose another reference register. Expect such differences of a few
-picoseconds when you time with the hand-off's SPEF.
+SPEF files come from the flow's extraction. The flow's own timing of run
+42's finished slice, on that extraction and with its own reference register
+(``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
+and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
+and 24.5 ps in run 42's sign-off, and a hold slack of 8.9 ps at the fast
+corner against 8.1 ps. Expect differences of this order when you time with
+the hand-off's SPEF.
 
 Slice partition
 ===============
@@ -885,7 +909,7 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops in run 38, stitched by the
+     - four scan chains of 1,156 or 1,157 flops in run 42, stitched by the
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
