@@ -8,14 +8,21 @@ slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. In run 39, ``make signoff`` from a clean
-checkout, the slice's whole sign-off ends SIGNOFF PASS and the top's SIGNOFF
-OPEN, with one rule-check item open (see `Open items`_). Run 39 rebuilt the
-finished layouts of run 38, the first layout of the revised top, without a
-change, so the layout figures below come from run 38 and the sign-off
-figures from run 39. Every figure names the run that gave it. Figures marked
-as estimates rest on the kit's SRAM models, which have a typical Liberty view
-only and no layout, or on the specification's 5 mW for each SRAM.
+The design is not signed off. Run 42 is ``make signoff THREADS=8`` from a
+clean checkout of commit ``392835a``, the candidate for release 1.1. In it
+the slice's whole sign-off ends SIGNOFF PASS. The top's whole sign-off ended
+after 4,047 s with no verdict and without writing its report. By then 18 of
+its checks had passed, drc was open on its pending row and electrical had
+failed on one pin (see `Open items`_), and it had not yet judged routing,
+power, IR drop, clocks, the constraint checks (sdc, constrained,
+exceptions), levels, goals, faults or record. The run ended before flat
+timing, the project's own checks and ``make handoff``. Its layout figures
+below are read from run 42's finished DEF and the flow's reports, and its
+flat timing from ``make flat-timing`` on a build whose finished layouts of
+both levels are byte for byte those of run 42. The write rates come from
+run 41. Every figure names the run that gave it. Figures marked as estimates
+rest on the kit's SRAM models, which have a typical Liberty view only and no
+layout, or on the specification's 5 mW for each SRAM.
 
 Integrating the top
 ===================
@@ -37,8 +44,9 @@ electrical repair are routed again on wires of double width by the top's
 ECO, ahead of the hold repair. In run 42 these were ten writer nets
 (``wr0_ready``, ``wr0_sector[0]`` and eight bits of ``wr0_data`` and
 ``wr1_data``), which cross a north slice from the pin to their buffer at the
-spine, and the route then ended with no pin or net over its electrical
-limits.
+spine, and the flow's own extraction then found no pin or net over its
+electrical limits. The sign-off's extraction still found one (see
+`Open items`_).
 
 Pins
 ----
@@ -210,34 +218,16 @@ capture registers, and any lateness of their clock against the reference,
 must be covered by your own path.
 
 The sign-off's clocks check measures how far each port register's clock
-arrival lies from the mean arrival of its clock's port registers.
-
-.. list-table:: Port-register spread about the mean arrival (run 39, top's whole sign-off, estimates)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - clock
-     - port registers
-     - slow
-     - typical
-     - fast
-   * - ``core_clk``
-     - 3,652
-     - 11.3 ps
-     - 7.2 ps
-     - 7.9 ps
-   * - ``lite_clk``
-     - 95
-     - 8.8 ps
-     - 8.0 ps
-     - 6.6 ps
-
-The check allows 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk``
-(5% of each period), and the plan balances the port registers within 30 ps
-of the mean. The mean arrival of ``core_clk`` that the check takes is 464.3
-ps at the slow corner, 360.4 ps at the typical corner and 300.9 ps at the
-fast corner. Note that the check times the slices by their timing models,
-while the flat run above reads them with their own parasitics.
+arrival lies from the mean arrival of its clock's port registers. It allows
+45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
+and the plan balances the port registers within 30 ps of the mean. Run 42's
+top sign-off ended before this check, so the spread of the top's port
+registers was not measured on this layout. In the slice's own sign-off of
+run 42 its 1,774 port registers lie within 13.4 ps of their mean arrival of
+``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
+and 10.8 ps at the fast corner (estimates). Note that the top's check times
+the slices by their timing models, while the flat run above reads them with
+their own parasitics.
 
 Clock entry and insertion
 -------------------------
@@ -423,7 +413,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 39, whole sign-off of both levels, estimates)
+.. list-table:: Static IR drop and power (run 42, whole sign-off of the slice, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -433,26 +423,25 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - 1.29% on VDD (9.06 mV at ``u_slice_7``), 1.62% on VSS (11.3 mV at
-       ``u_slice_0``)
+     - not measured, since run 42's top sign-off ended before its IR check
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - 1.66% on VDD (11.6 mV), 2.04% on VSS (14.3 mV)
+     - not measured, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - 498.5 mW, of which 460.2 mW in the eight slices and 8.5 mW in the
-       top's clock tree
+     - not measured, since run 42's top sign-off ended before its power
+       check
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
 
-The top's analysis counts each slice instance with the 57.52 mW of the
-slice's own run. The sum of both levels adds the top's worst drop to the
-slice's worst, although they need not lie in the same slice, so it bounds
-the drop that any cell sees. Every figure in the table takes each SRAM at the
+The top's analysis counts each slice instance with the power of the slice's
+own run. The sum of both levels adds the top's worst drop to the slice's
+worst, although they need not lie in the same slice, so it bounds the drop
+that any cell sees. Every figure in the table takes each SRAM at the
 specification's 5 mW and rests on the SRAMs' typical-only Liberty, so all are
 estimates. The activity comes from a simulation without cell delays, which
 leaves glitch power out.
@@ -504,9 +493,10 @@ and the other chains deliver it as sent.
      - chain k in and out, on the south edge under the west column
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
-simulation passes through every chain at 5.0 ns on the slice and on the top
-with the slices inside (runs 38 and 39, netlists of both levels after
-detailed placement). Only the func and shift modes are timed. A capture cycle with
+simulation runs every chain at 5.0 ns on the slice and on the top with the
+slices inside, on the netlists of both levels after detailed placement.
+Run 42 ended before it, so it has not been run on the netlists of release
+1.1. Only the func and shift modes are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
@@ -547,7 +537,7 @@ and the slice 1.0%.
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (run 39)
+.. list-table:: Whole sign-off of both levels (run 42)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -556,17 +546,25 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - SIGNOFF OPEN, 28 checks passed, 5 with nothing to judge, drc open
+     - none, the run ended after 4,047 s without its report. 18 checks
+       passed, drc was open, electrical failed, 3 had nothing to judge
+       and 11 were not judged.
    * - size
      - pass, 14,690 cells without buffers and ties
-     - pass, 49,098 cells without buffers and ties, against 51,000
+     - pass
+   * - slack
+     - pass, setup +58.5 ps (slow), +134.0 ps (typical), +174.1 ps (fast),
+       hold +8.1 ps (fast)
+     - pass, 45 of 45 items, figures not reported
+   * - electrical
+     - pass
+     - fail, 1 pin over the slew limit (see `Open items`_)
    * - routing
      - pass, no open of 22,531 signal nets, no short, no rule violation
-     - pass, no open of 106,243 signal nets, no short, no rule violation,
-       no signal net above M7
+     - not judged
    * - DRC
      - pass
-     - open, 2,546 M4.W.3 markers
+     - open, 2,558 M4.W.3 markers
    * - LVS
      - pass
      - pass
@@ -575,17 +573,21 @@ The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
 its pins only. The rule deck runs on a sample of windows, 281 of the top's
 1,404 and 36 of the slice's 90, and it does not judge the markers of rules
-that stock blocks also break (359,371 at the top and 24,391 in the slice).
+that stock blocks also break (365,357 at the top and 24,391 in the slice in
+run 42). The top's line of the slack check gives no figures and the run
+wrote no report, so the top's slacks in this document come from flat
+timing.
 
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open. The
-pending list (``signoff/pending``) holds that item and the two write-rate
-misses of requirement 6, each under the key of its own testbench target.
-Run 41 measured the write rates on the RTL of release 1.0, and they were not
-measured again on release 1.1, whose logic differs only in the readies in a
-reset.
+The block is not signed off while the top's rule check stays open and its
+electrical check fails, and until the top's whole sign-off ends with a
+verdict. The pending list (``signoff/pending``) holds the rule-check item
+and the two write-rate misses of requirement 6, each under the key of its
+own testbench target. Run 41 measured the write rates on the RTL of release
+1.0, and they were not measured again on release 1.1, whose logic differs
+only in the readies in a reset.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -594,14 +596,26 @@ reset.
    * - item
      - figure
      - cause and state
+   * - slew at the top's ports
+     - 1 pin over the limit, the input of ``rebuffer38567``, the buffer of
+       ``wr0_data[2]``, at 203.2 ps against 200 ps at the slow corner in
+       both modes (run 42)
+     - a failing check, not on the pending list. The flow's own extraction
+       read this net under the limit, so the ECO did not route it again on
+       double-width wires.
    * - rule check markers on the SRAM black boxes
-     - 2,546 M4.W.3 markers (run 39)
+     - 2,558 M4.W.3 markers (run 42)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
        every marker on 13 of the 40 SRAM black boxes, and the slice's own
-       rule check passes (run 39). The item stands in the pending list as
-       a fault of the check.
+       rule check passes (run 42). A fourth attempt, a trial in run 42, drew
+       each black box's LEF pins into the slice's GDS. It took the top's
+       M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
+       the slice, where the header SRAM's own LEF puts signal pins 24 nm
+       from the end of a supply stripe against the rule's 40 nm. The black
+       boxes therefore stay empty, and the item stands in the pending list
+       as a fault of the check.
    * - write rate of mixed sizes at 32 entries with 80-cycle write
        responses (``make bench-mixed-cases``)
      - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
@@ -736,10 +750,11 @@ and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
 ``-min`` delay the budget plus the early arrival, at that corner. The
 helper picks the register at each corner anew, and the file's header names
-it with both arrivals. At the slow corner of the top this is
-``u_writer_port_1.skid_beat[150]``, reached 430.2 ps (early) and 498.3 ps
-(late) after the ``core_clk`` edge at the pin. The numbers hold for this
-layout only, so a rebuilt level needs the files written again.
+it with both arrivals. On the build of commit ``aea3584`` this was
+``u_writer_port_1.skid_beat[150]`` at the slow corner of the top, reached
+430.2 ps (early) and 498.3 ps (late) after the ``core_clk`` edge at the pin.
+The numbers hold for one layout only, so a rebuilt level needs the files
+written again.
 
 Time with propagated clocks, on-chip variation, and recovery and removal
 checks enabled, as the sign-off does. In mode shift, also time the kit's
@@ -751,15 +766,18 @@ makes such copies under ``build/handoff_sdc/liberty``.
 
 ``make handoff-sdc-check`` reads each file alone into a fresh session,
 without the helper, and compares the worst slack of every check (setup,
-hold, output setup and hold, recovery and removal) with that sign-off run
-of the same level, mode and corner. It fails on a difference
-of more than 1 ps, on a missing or unreadable figure, and on a sign-off run
-that read another DEF or other constraints than the worktree holds.
-``make handoff`` runs it and copies its table to ``constraints_check.txt``.
-On the build of commit ``aea3584``, all 57
-comparisons agreed within 0.05 ps, which is the rounding of the sign-off's
-figures. ``make handoff-sdc-bad`` gives the slice's slow func file an input
-delay of ``wb_valid`` 5 ps later, and the check then fails on its setup.
+hold, output setup and hold, recovery and removal) with that sign-off run of
+the same level, mode and corner. It fails on a difference of more than 1 ps,
+on a missing or unreadable figure, and on a sign-off run that read another
+DEF or other constraints than the worktree holds. ``make handoff`` runs it
+and copies its table to ``constraints_check.txt``. On the build of commit
+``aea3584``, all 57 comparisons agreed within 0.05 ps, which is the rounding
+of the sign-off's figures. Run 42 ended before ``make handoff``, so the
+resolved files and this check have not been made for its layouts, and the
+top's layout of that build is not run 42's. The slice's sign-off slacks in
+the table equal those of run 42's slice sign-off to the rounding.
+``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
+``wb_valid`` 5 ps later, and the check then fails on its setup.
 
 .. list-table:: Worst setup and hold of the resolved files against the sign-off (build of commit aea3584)
    :header-rows: 1
