@@ -8,14 +8,21 @@ slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. In run 39, ``make signoff`` from a clean
-checkout, the slice's whole sign-off ends SIGNOFF PASS and the top's SIGNOFF
-OPEN, with one rule-check item open (see `Open items`_). Run 39 rebuilt the
-finished layouts of run 38, the first layout of the revised top, without a
-change, so the layout figures below come from run 38 and the sign-off
-figures from run 39. Every figure names the run that gave it. Figures marked
-as estimates rest on the kit's SRAM models, which have a typical Liberty view
-only and no layout, or on the specification's 5 mW for each SRAM.
+The design is not signed off. Run 42 is ``make signoff THREADS=8`` from a
+clean checkout of commit ``392835a``, the candidate for release 1.1. In it
+the slice's whole sign-off ends SIGNOFF PASS. The top's whole sign-off ended
+after 4,047 s with no verdict and without writing its report. By then 18 of
+its checks had passed, drc was open on its pending row and electrical had
+failed on one pin (see `Open items`_), and it had not yet judged routing,
+power, IR drop, clocks, the constraint checks (sdc, constrained,
+exceptions), levels, goals, faults or record. The run ended before flat
+timing, the project's own checks and ``make handoff``. Its layout figures
+below are read from run 42's finished DEF and the flow's reports, and its
+flat timing from ``make flat-timing`` on a build whose finished layouts of
+both levels are byte for byte those of run 42. The write rates come from
+run 41. Every figure names the run that gave it. Figures marked as estimates
+rest on the kit's SRAM models, which have a typical Liberty view only and no
+layout, or on the specification's 5 mW for each SRAM.
 
 Integrating the top
 ===================
@@ -28,18 +35,27 @@ four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
 29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
 an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
 the read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 38's finished DEF. The
+165.78 to 255.96 um. These are the coordinates of run 42's finished DEF. The
 block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it has room for no wires of yours across it.
+
+Port nets that are still over the 200 ps transition limit after the
+electrical repair are routed again on wires of double width by the top's
+ECO, ahead of the hold repair. In run 42 these were ten writer nets
+(``wr0_ready``, ``wr0_sector[0]`` and eight bits of ``wr0_data`` and
+``wr1_data``), which cross a north slice from the pin to their buffer at the
+spine, and the flow's own extraction then found no pin or net over its
+electrical limits. The sign-off's extraction still found one (see
+`Open items`_).
 
 Pins
 ----
 
 Every signal pin lies on the die's edge. The table gives the 2,756 signal
-pins of the finished top of run 38, as its DEF places them. The hand-off DEF
+pins of the finished top of run 42, as its DEF places them. The hand-off DEF
 holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 38)
+.. list-table:: Top pins by interface (run 42)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -54,7 +70,7 @@ holds the exact shape of each pin.
      - 608
      - north
      - M5
-     - x 154.57 to 256.14
+     - x 145.74 to 237.61
    * - reader requests and headers (display engine)
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
@@ -93,7 +109,7 @@ centred on the middle channel between slice columns 1 and 2, and the sector
 pins lie under the east column. The clock, reset and test pins sit together
 under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 38)
+.. list-table:: Clock, reset and test pins on the south edge (run 42)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -184,15 +200,15 @@ setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
-number (see `Constraints by corner`_). For run 38's finished top the
-procedures chose the clock pin of ``u_reader_port_1.skid_request[3]`` in the
-flow's own timing.
+number (see `Constraints by corner`_). For run 42's finished top the
+procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[0]``
+in the flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 38's flat timing the mean arrival at the
-block's registers is 446.0 ps after the edge at the ``core_clk`` pin at the
-slow corner, 345.7 ps at the typical corner and 289.1 ps at the fast corner
+block's port registers do. In run 42's flat timing the mean arrival at the
+block's registers is 459.0 ps after the edge at the ``core_clk`` pin at the
+slow corner, 350.6 ps at the typical corner and 289.1 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
 edge arrives later than the block's mean, the difference comes out of your
 share on the block's inputs and adds to it on the block's outputs. For hold,
@@ -202,34 +218,16 @@ capture registers, and any lateness of their clock against the reference,
 must be covered by your own path.
 
 The sign-off's clocks check measures how far each port register's clock
-arrival lies from the mean arrival of its clock's port registers.
-
-.. list-table:: Port-register spread about the mean arrival (run 39, top's whole sign-off, estimates)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - clock
-     - port registers
-     - slow
-     - typical
-     - fast
-   * - ``core_clk``
-     - 3,652
-     - 11.3 ps
-     - 7.2 ps
-     - 7.9 ps
-   * - ``lite_clk``
-     - 95
-     - 8.8 ps
-     - 8.0 ps
-     - 6.6 ps
-
-The check allows 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk``
-(5% of each period), and the plan balances the port registers within 30 ps
-of the mean. The mean arrival of ``core_clk`` that the check takes is 464.3
-ps at the slow corner, 360.4 ps at the typical corner and 300.9 ps at the
-fast corner. Note that the check times the slices by their timing models,
-while the flat run above reads them with their own parasitics.
+arrival lies from the mean arrival of its clock's port registers. It allows
+45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
+and the plan balances the port registers within 30 ps of the mean. Run 42's
+top sign-off ended before this check, so the spread of the top's port
+registers was not measured on this layout. In the slice's own sign-off of
+run 42 its 1,774 port registers lie within 13.4 ps of their mean arrival of
+``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
+and 10.8 ps at the fast corner (estimates). Note that the top's check times
+the slices by their timing models, while the flat run above reads them with
+their own parasitics.
 
 Clock entry and insertion
 -------------------------
@@ -240,7 +238,7 @@ register and SRAM of the top and, through each slice's clock pin, inside the
 slices. Treat the block as one clock sink whose registers see the edge about
 the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin (run 38, estimates)
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 42, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -250,19 +248,19 @@ the mean arrival above.
      - source
    * - insertion to the latest register or SRAM, slow corner
      - 600 ps
-     - 513.2 ps
+     - 534.1 ps
      - flat timing
    * - insertion to the latest register or SRAM, fast corner
      -
-     - 327.9 ps
+     - 333.4 ps
      - flat timing
    * - skew across the top and all slices
      - 100 ps
-     - 64.6 ps (slow), 37.8 ps (fast)
+     - 80.0 ps (slow), 48.6 ps (fast)
      - flat timing
    * - top share, from the pin to a slice clock pin, slow corner
      - 330 ps
-     - up to 295.6 ps
+     - 287.0 to 314.1 ps
      - the top's clock report after detailed route
    * - slice share, from its clock pin to a flop or SRAM, slow corner
      - 210 ps
@@ -290,7 +288,7 @@ domain and of both at once. Which core edges it rises with after power-up is
 not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
 high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
 full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
-it passes every second pulse again. In run 38's bench check ``lite_clk_out``
+it passes every second pulse again. In run 42's bench check ``lite_clk_out``
 rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
@@ -318,11 +316,12 @@ answer a request issued since the last core reset.
      - what you see
      - what continues
    * - ``core_rst_n`` alone
-     - the writer, reader and fabric valid and ready outputs are low from
-       the fourth rising edge of ``core_clk`` after the fall. The ``cfg_*``
-       readies fall on the fourth or fifth edge (the second or third rising
-       edge of ``lite_clk_out``, depending on its phase), and the
-       configuration registers enter reset on the sixth. Every tile and
+     - the writer, reader and fabric readies are low from the third rising
+       edge of ``core_clk`` after the fall, and the valid outputs from the
+       fourth. The ``cfg_*`` readies are low from the first rising edge of
+       ``lite_clk_out`` after the second edge of ``core_clk`` (the third or
+       fourth, depending on its phase), and the configuration registers
+       enter reset on the sixth. Every tile and
        lookup in flight, every AXI burst in progress, every header (all
        become clear) and every register (surfaces disabled, ``ERROR`` 0) is
        lost.
@@ -331,8 +330,9 @@ answer a request issued since the last core reset.
        OKAY response and is dropped. A read that it still holds returns the
        register's value from before the reset.
    * - ``lite_rst_n`` alone
-     - the ``cfg_*`` outputs are low from the third rising edge of
-       ``lite_clk_out`` after the fall. The AXI4-Lite transfer in progress is
+     - the ``cfg_*`` readies are low from the second rising edge of
+       ``lite_clk_out`` after the fall, and the other ``cfg_*`` outputs from
+       the third. The AXI4-Lite transfer in progress is
        lost, and a register write takes effect only if the slave had both its
        address and its data before the reset.
      - every register, all writer, reader and fabric traffic, and
@@ -348,18 +348,17 @@ transfer on each of the first three edges. Every such transfer is lost with
 the reset. A beat or lookup taken then is never written or answered, and a
 B response taken then completes no tile. An R beat taken on the first or
 second edge can still be offered at the sector port before the fourth edge,
-and any later one is dropped. The ``cfg_*`` readies fall on the second
-rising edge of ``lite_clk_out`` after ``lite_rst_n`` falls, one edge before
-the AXI4-Lite slave takes its reset. The configuration registers enter reset
-two edges after the rest of the core, so a configuration transfer that the
-slave takes before its readies fall never lands in a register that is in
-reset.
+and any later one is dropped. In a reset of ``lite_rst_n`` the ``cfg_*``
+readies likewise fall one ``lite_clk_out`` edge before the AXI4-Lite slave
+takes its reset. The configuration registers enter reset two edges after the
+rest of the core, so a configuration transfer that the slave takes before
+its readies fall never lands in a register that is in reset.
 
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
 the clear has ended in every slice. In run 42's bench check a beat and a
-lookup presented through the reset were taken 265 cycles after it ended, and
+lookup presented through the reset were taken 264 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
 readies return within 4 cycles of ``lite_clk_out``, and in run 42's bench
@@ -385,7 +384,7 @@ west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
 every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
 apart, and the VSS rows lie 21.6 um from the VDD rows.
 
-.. list-table:: Bump array (run 38's grid)
+.. list-table:: Bump array (run 42's grid)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -414,7 +413,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 39, whole sign-off of both levels, estimates)
+.. list-table:: Static IR drop and power (run 42, whole sign-off of the slice, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -424,26 +423,25 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - 1.29% on VDD (9.06 mV at ``u_slice_7``), 1.62% on VSS (11.3 mV at
-       ``u_slice_0``)
+     - not measured, since run 42's top sign-off ended before its IR check
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - 1.66% on VDD (11.6 mV), 2.04% on VSS (14.3 mV)
+     - not measured, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - 498.5 mW, of which 460.2 mW in the eight slices and 8.5 mW in the
-       top's clock tree
+     - not measured, since run 42's top sign-off ended before its power
+       check
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
 
-The top's analysis counts each slice instance with the 57.52 mW of the
-slice's own run. The sum of both levels adds the top's worst drop to the
-slice's worst, although they need not lie in the same slice, so it bounds
-the drop that any cell sees. Every figure in the table takes each SRAM at the
+The top's analysis counts each slice instance with the power of the slice's
+own run. The sum of both levels adds the top's worst drop to the slice's
+worst, although they need not lie in the same slice, so it bounds the drop
+that any cell sees. Every figure in the table takes each SRAM at the
 specification's 5 mW and rests on the SRAMs' typical-only Liberty, so all are
 estimates. The activity comes from a simulation without cell delays, which
 leaves glitch power out.
@@ -457,7 +455,7 @@ then through the four chains of ``u_slice_k``, in the order 0 to 3, to
 ``scan_out[k]``. The eight reset synchronizer flops are the only flops off
 the chains. Build your patterns from the hand-off netlist.
 
-.. list-table:: Chain lengths in flops (run 38, scan chain reports of both levels)
+.. list-table:: Chain lengths in flops (run 42, scan chain reports of both levels)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -495,9 +493,10 @@ and the other chains deliver it as sent.
      - chain k in and out, on the south edge under the west column
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
-simulation passes through every chain at 5.0 ns on the slice and on the top
-with the slices inside (runs 38 and 39, netlists of both levels after
-detailed placement). Only the func and shift modes are timed. A capture cycle with
+simulation runs every chain at 5.0 ns on the slice and on the top with the
+slices inside, on the netlists of both levels after detailed placement.
+Run 42 ended before it, so it has not been run on the netlists of release
+1.1. Only the func and shift modes are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
@@ -506,7 +505,7 @@ Figures and open items
 Flat timing reads the finished top with each slice's netlist and parasitics
 in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 38, estimates)
+.. list-table:: Flat timing of the top with every slice (run 42, estimates)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -516,29 +515,29 @@ in mode func, at each corner with that corner's Liberty alone.
      - hold
    * - slow corner
      - 0
-     - WNS +9.0 ps, TNS 0
-     - +25.0 ps
+     - WNS +13.3 ps, TNS 0
+     - +21.0 ps
    * - typical corner
      - 0
-     - +146.3 ps
-     - +12.7 ps
+     - +135.4 ps
+     - +14.3 ps
    * - fast corner
      - 0
-     - +203.2 ps
-     - +4.6 ps
+     - +197.1 ps
+     - +6.6 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
-and ``m1_axi_rid`` inputs, which the block does not read. Of the 274,819
-placed standard cells (101,627 in the top and 21,649 in each slice), 1.9%
-are SLVT, against the specification's limit of 32%. The top alone has 3.5%
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,761
+placed standard cells (98,569 in the top and 21,649 in each slice), 2.0%
+are SLVT, against the specification's limit of 32%. The top alone has 3.7%
 and the slice 1.0%.
 
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (run 39)
+.. list-table:: Whole sign-off of both levels (run 42)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -547,17 +546,25 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - SIGNOFF OPEN, 28 checks passed, 5 with nothing to judge, drc open
+     - none, the run ended after 4,047 s without its report. 18 checks
+       passed, drc was open, electrical failed, 3 had nothing to judge
+       and 11 were not judged.
    * - size
      - pass, 14,690 cells without buffers and ties
-     - pass, 49,098 cells without buffers and ties, against 51,000
+     - pass
+   * - slack
+     - pass, setup +58.5 ps (slow), +134.0 ps (typical), +174.1 ps (fast),
+       hold +8.1 ps (fast)
+     - pass, 45 of 45 items, figures not reported
+   * - electrical
+     - pass
+     - fail, 1 pin over the slew limit (see `Open items`_)
    * - routing
      - pass, no open of 22,531 signal nets, no short, no rule violation
-     - pass, no open of 106,243 signal nets, no short, no rule violation,
-       no signal net above M7
+     - not judged
    * - DRC
      - pass
-     - open, 2,546 M4.W.3 markers
+     - open, 2,558 M4.W.3 markers
    * - LVS
      - pass
      - pass
@@ -566,14 +573,21 @@ The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
 its pins only. The rule deck runs on a sample of windows, 281 of the top's
 1,404 and 36 of the slice's 90, and it does not judge the markers of rules
-that stock blocks also break (359,371 at the top and 24,391 in the slice).
+that stock blocks also break (365,357 at the top and 24,391 in the slice in
+run 42). The top's line of the slack check gives no figures and the run
+wrote no report, so the top's slacks in this document come from flat
+timing.
 
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open. The
-pending list (``signoff/pending``) holds that item alone, and the mixed-size
-case B is a listed miss of the testbench.
+The block is not signed off while the top's rule check stays open and its
+electrical check fails, and until the top's whole sign-off ends with a
+verdict. The pending list (``signoff/pending``) holds the rule-check item
+and the two write-rate misses of requirement 6, each under the key of its
+own testbench target. Run 41 measured the write rates on the RTL of release
+1.0, and they were not measured again on release 1.1, whose logic differs
+only in the readies in a reset.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -582,22 +596,45 @@ case B is a listed miss of the testbench.
    * - item
      - figure
      - cause and state
+   * - slew at the top's ports
+     - 1 pin over the limit, the input of ``rebuffer38567``, the buffer of
+       ``wr0_data[2]``, at 203.2 ps against 200 ps at the slow corner in
+       both modes (run 42)
+     - a failing check, not on the pending list. The flow's own extraction
+       read this net under the limit, so the ECO did not route it again on
+       double-width wires.
    * - rule check markers on the SRAM black boxes
-     - 2,546 M4.W.3 markers (run 39)
+     - 2,558 M4.W.3 markers (run 42)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
        every marker on 13 of the 40 SRAM black boxes, and the slice's own
-       rule check passes (run 39). The item stands in the pending list as
-       a fault of the check.
-   * - write rate of the mixed-size case B (``make bench-mixed-cases``)
-     - writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-     - a listed miss of the RTL of runs 38 and 39. Writer 0 loses one wait
-       of 3 cycles before tile 1177, and the second half of its tiles runs
-       at 100%. Case A gives 100% on both writers. The count in
-       *grenadier-fba plan*, section Entry lifetime, gives 35 entries for
-       case B against the 32 built, so requirement 6 stays open for such
-       sequences.
+       rule check passes (run 42). A fourth attempt, a trial in run 42, drew
+       each black box's LEF pins into the slice's GDS. It took the top's
+       M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
+       the slice, where the header SRAM's own LEF puts signal pins 24 nm
+       from the end of a supply stripe against the rule's 40 nm. The black
+       boxes therefore stay empty, and the item stands in the pending list
+       as a fault of the check.
+   * - write rate of mixed sizes at 32 entries with 80-cycle write
+       responses (``make bench-mixed-cases``)
+     - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
+       (run 41)
+     - a listed miss of requirement 6. Writer 0 loses one wait of 3 cycles
+       before tile 1177, and the second half of its tiles runs at 100%. The
+       C6 sequence, case A, one-sector and solid tiles and the random size
+       mix run at 100% on both writers. The count in *grenadier-fba plan*,
+       section Entry lifetime, gives 35 entries for case B against the 32
+       built.
+   * - write rate of mixed sizes at 16 entries with 50-cycle write
+       responses (``make bench-entries-16``)
+     - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
+       writer 0 and 94% on writer 1 (run 41)
+     - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
+       near the start of a case and then about 2 cycles in every 66 while
+       one-sector tiles follow. One-sector tiles and the random size mix run
+       at 100%. The same count gives these sequences 25 to 29 entries
+       against 16.
 
 The GDS holds both SRAMs as empty black boxes under their LEF names, because
 the kit has no layout for them. The hand-off has no LEF abstract and no
@@ -705,39 +742,42 @@ The slice's files follow the same pattern. ``make handoff-sdc`` writes each
 file in its own session of the open timer, which reads the finished DEF, the
 corner's Liberty with the SRAMs' typical view (at the top also the slice's
 LEF and its timing model of that corner) and the parasitics that the
-sign-off's slack run extracted at that corner. The session then reads the
+sign-off run of that level extracted at that corner. This is the whole
+sign-off run that ``make signoff`` leaves, or else a run of the slack check
+alone (``signoff run signoff/LEVEL.toml --only slack``). The session then reads the
 mode's constraints with the helper on the built tree, propagates every clock
 and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
 ``-min`` delay the budget plus the early arrival, at that corner. The
 helper picks the register at each corner anew, and the file's header names
-it with both arrivals. At the slow corner of the top this is
-``u_writer_port_1.skid_beat[150]``, reached 430.2 ps (early) and 498.3 ps
-(late) after the ``core_clk`` edge at the pin. The numbers hold for this
-layout only, so a rebuilt level needs the files written again.
+it with both arrivals. On the build of commit ``aea3584`` this was
+``u_writer_port_1.skid_beat[150]`` at the slow corner of the top, reached
+430.2 ps (early) and 498.3 ps (late) after the ``core_clk`` edge at the pin.
+The numbers hold for one layout only, so a rebuilt level needs the files
+written again.
 
 Time with propagated clocks, on-chip variation, and recovery and removal
 checks enabled, as the sign-off does. In mode shift, also time the kit's
 integrated clock gates without the ``when`` condition of their CLK to GCLK
 arcs. With the condition the timer passes no clock edge through a gate whose
-test enable is held at 1, and the registers behind it go untimed. With the
-kit's unchanged Liberty the slice's output hold in mode shift at the slow
-corner read 96.0 ps, against 89.5 ps with the condition removed and in the
-sign-off. ``make handoff-sdc`` makes such copies under
-``build/handoff_sdc/liberty``.
+test enable is held at 1, and the registers behind it go untimed, so the
+slacks of mode shift then differ from the sign-off's. ``make handoff-sdc``
+makes such copies under ``build/handoff_sdc/liberty``.
 
 ``make handoff-sdc-check`` reads each file alone into a fresh session,
 without the helper, and compares the worst slack of every check (setup,
-hold, output setup and hold, recovery and removal) with the sign-off's slack
-run of the same level, mode and corner
-(``signoff run signoff/LEVEL.toml --only slack``). It fails on a difference
-of more than 1 ps, on a missing or unreadable figure, and on a sign-off run
-that read another DEF or other constraints than the worktree holds.
-``make handoff`` runs it and copies its table to ``constraints_check.txt``.
-On the build of commit ``aea3584``, all 57
-comparisons agreed within 0.05 ps, which is the rounding of the sign-off's
-figures. ``make handoff-sdc-bad`` gives the slice's slow func file an input
-delay of ``wb_valid`` 5 ps later, and the check then fails on its setup.
+hold, output setup and hold, recovery and removal) with that sign-off run of
+the same level, mode and corner. It fails on a difference of more than 1 ps,
+on a missing or unreadable figure, and on a sign-off run that read another
+DEF or other constraints than the worktree holds. ``make handoff`` runs it
+and copies its table to ``constraints_check.txt``. On the build of commit
+``aea3584``, all 57 comparisons agreed within 0.05 ps, which is the rounding
+of the sign-off's figures. Run 42 ended before ``make handoff``, so the
+resolved files and this check have not been made for its layouts, and the
+top's layout of that build is not run 42's. The slice's sign-off slacks in
+the table equal those of run 42's slice sign-off to the rounding.
+``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
+``wb_valid`` 5 ps later, and the check then fails on its setup.
 
 .. list-table:: Worst setup and hold of the resolved files against the sign-off (build of commit aea3584)
    :header-rows: 1
@@ -836,11 +876,13 @@ delay of ``wb_valid`` 5 ps later, and the check then fails on its setup.
      - 7.37 ps
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
-SPEF files come from the flow's extraction. With the flow's parasitics and
-the helper, the slice in mode func at the slow corner read a setup slack of
-56.0 ps against 58.5 ps and a hold slack of 25.0 ps against 24.5 ps, and the
-helper chose another reference register. Expect such differences of a few
-picoseconds when you time with the hand-off's SPEF.
+SPEF files come from the flow's extraction. The flow's own timing of run
+42's finished slice, on that extraction and with its own reference register
+(``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
+and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
+and 24.5 ps in run 42's sign-off, and a hold slack of 8.9 ps at the fast
+corner against 8.1 ps. Expect differences of this order when you time with
+the hand-off's SPEF.
 
 Slice partition
 ===============
@@ -885,7 +927,7 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops in run 38, stitched by the
+     - four scan chains of 1,156 or 1,157 flops in run 42, stitched by the
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
