@@ -30,48 +30,44 @@ The revised RTL has had these runs:
 - The sign-off command's bench check passes all twelve runs, with
   ``write_rate_pct`` 100, ``lookup_rate_pct`` 100, ``lookup_latency_cycles``
   9, an entry loop of at most 173 cycles and a lane wait of at most 67.
-- Coverage reaches 100% of lines (1,277) and 99.8% of branches (426 of 427).
-- ``make bench-entries-16`` runs at 100% on both writers.
-- ``make bench-mixed-cases`` fails. Case A runs at 100% on both writers, and
-  in case B writer 0 runs at 99%, so the run is a listed miss (row A1).
-- Run 38 is the first layout of both levels: synthesis, placement, clock
-  tree, routing and finish, and flat timing of the routed top with each
-  slice's parasitics. Flat timing meets setup (+9.0 ps) and hold (+25.0 ps
-  slow, +4.6 ps fast), with an insertion of 513.2 ps and a skew of 64.6 ps at
-  the slow corner.
-- Run 39 is ``make signoff`` from a clean checkout of the RTL and flow of
-  run 38, and its finished layouts of both levels are identical to run 38's.
-  The slice's whole sign-off ends SIGNOFF PASS, with 28 checks passed and 6
-  with nothing to judge. The top's whole sign-off ends SIGNOFF OPEN, with 28
-  checks passed, 5 with nothing to judge and drc open on its one pending
-  row, the 2,546 M4.W.3 markers that the pending list (``signoff/pending``)
-  gives as a fault of the rule check on the slices' SRAM black boxes. The
-  top's netlist simulations, equivalence, timing at every corner, clocks,
-  static IR drop, power, routing and LVS all pass. The four-state check,
-  the scan shift simulation of both levels, the floorplan checks of both
-  levels and flat timing pass in the same run.
-- The mutation check with the testbench of run 39 catches 28 of 30 mutants
-  on the top and 17 of 20 in control logic, and 26 of 30 and 14 of 20 on the
-  slice. The testbench then gained three tests in its ordering and errors
-  runs. With them the check catches 28 of 30 on the top (93.3%) and 18 of 20
-  in control logic (90%), and 29 of 30 on the slice (96.7%) and 16 of 20 in
-  control logic (80%), in both whole sign-offs of run 40 on the release
-  commit. The nine survivors of that draw cannot be seen at the ports, for
+  Three runs chain a second test after a fresh power-up reset
+  (``workload`` then ``ready_duty``, ``latency`` then
+  ``lookup_behind_commits``, ``ordering`` then ``burst_queue_full``),
+  because the design check allows twelve runs.
+- Coverage reaches 100% of lines and 99.8% of branches in the top's whole
+  sign-off of run 43.
+- ``make bench-mixed-cases`` and ``make bench-entries-16`` run one-sector
+  tiles, the random size mix, the C6 sequence and cases A and B at 32
+  entries with 80-cycle responses and at 16 entries with 50-cycle
+  responses, and both fail as listed misses (run 41, rows A1 and A9).
+- Release 1.0 (runs 38 to 40) was the first layout of both levels and the
+  first ``make signoff`` from a clean checkout: the slice ended SIGNOFF PASS
+  and the top SIGNOFF OPEN on its one pending row.
+- The reset-edge check of ``core_reset`` failed on the RTL of release 1.0
+  (row A5), and the readies now fall one edge earlier. Run 43 is ``make
+  signoff`` from a clean checkout of release 1.1's RTL and flow; run 42, the
+  same on the commit before its last route ECO, failed the top's electrical
+  check on one pin. The slice's whole sign-off ends SIGNOFF PASS with 28
+  checks passed. In the top's, bench, coverage, mutants, gate-level
+  simulation, equivalence, slack, electrical and 11 more checks had passed
+  when this record was written, with drc open on its one pending row, 2,558
+  M4.W.3 markers on the slices' SRAM black boxes, and the faults check and
+  ten others were still running. The faults check plants six faults, each
+  taking out the fix of a row (A2, A3, A4, A5 twice and A8); in a run of
+  that check alone on the bench of this release (``--only faults``, before
+  the scheduler's second assertion was dropped) the bench caught all six.
+- The mutation check of run 43 catches 29 of 30 mutants on the top (18 of
+  20 in control logic) and 29 of 30 on the slice (16 of 20 in control
+  logic). The survivors of that draw cannot be seen at the ports, for
   the reasons below.
 
-.. list-table:: Surviving mutants with the testbench after run 39
+.. list-table:: Surviving mutants of run 43
    :header-rows: 1
    :widths: 14 40 46
 
    * - mutants
      - change
      - why no port shows it
-   * - top 23
-     - the clock controller's wait of 4 cycles before it enables the
-       readies is bypassed
-     - a reset must last at least 4 cycles, and every slice drops its
-       clear-done 2 cycles after the synchronized reset falls, so the
-       readies stay low without the wait
    * - top 27, top 91, slice 107
      - an entry's fields or count load into a free in-flight entry in a
        cycle without a first beat
@@ -136,7 +132,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - closed: one-sector tiles run at 100% on both writers at 32 entries with
        80-cycle responses and at 16 entries with 50-cycle responses, with an
        entry loop of 97 to 99 cycles (67 to 69 at 16 entries) in every column
-       (run 41, both targets; the same figures on the release RTL in run 42)
+       (run 41, both targets; the same figures on the release RTL in run 43)
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -387,7 +383,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        fail it
      - closed: 13 cycles behind the four commits, 7 without contention, at
        most 12 order places held counted at the ports, lookup rate 100%, every
-       lookup answered in order (bench check of run 42); with 9 order places
+       lookup answered in order (bench check of run 43); with 9 order places
        the run fails at 99% (sign-off faults check). The bound of 13 has no
        margin
    * - A3
@@ -410,7 +406,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        fail it
      - closed: every port moves exactly the ready's duty (50.0%, 66.7%, 80.0%,
        87.5%, and 100% with every ready high), with no cycle lost (bench check
-       of run 42); a W output register that cannot reload on the taking edge
+       of run 43); a W output register that cannot reload on the taking edge
        fails the run (sign-off faults check)
    * - A4
      - high
@@ -458,7 +454,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        AXI4-Lite transfers on the third ``lite_clk_out`` edge of a lite reset,
        each the edge of the logic's reset). The readies now fall on the third
        edge and on the second ``lite_clk_out`` edge, and the run passes (bench
-       check of run 42)
+       check of run 43)
    * - A6
      - medium
      - The AXI4-Lite slave registers its readies on ``lite_clk``, so
@@ -510,7 +506,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        queue never loads the entry at its write pointer; fault
        ``burst_queue_full_load`` must fail it
      - closed: the run passes with 32 complete bodies waiting and no burst
-       started (bench check of run 42); with the fix taken out, the assertion
+       started (bench check of run 43); with the fix taken out, the assertion
        and the burst length check fail (sign-off faults check)
    * - A9
      - medium
@@ -548,7 +544,8 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        ``make top-check-bad`` (a copy with one buffer moved into a gap must
        fail)
      - closed: no standard cell in any of the six column gaps of the finished
-       top (run 42), and the bad copy fails
+       top of release 1.1, whose DEF is byte for byte run 43's, and the bad
+       copy fails
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
@@ -574,7 +571,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - *grenadier-fba plan*, section Size: one table of cell counts that the
        other sections cite
      - closed: every cell count of the plan stands once, in the table of
-       section Size, from run 42
+       section Size, from run 43
    * - A14
      - low
      - The revised plan adds six flops to the slice for ``bo_queued`` and its

@@ -839,7 +839,7 @@ Design targets
 ==============
 
 The bench prints each figure on a FIGURE line. The measured column gives
-the sign-off command's bench check in the top's whole sign-off of run 42,
+the sign-off command's bench check in the top's whole sign-off of run 43,
 in which all twelve runs passed, and the write-rate targets of run 41.
 
 .. list-table::
@@ -918,7 +918,7 @@ in which all twelve runs passed, and the write-rate targets of run 41.
    * - ready after ``core_rst_n`` rises
      - about 270 cycles (256 of them the clear)
      - ``core_reset``
-     - 265 cycles for a beat and a lookup, 271 for a ``STATUS`` read
+     - 264 cycles for a beat and a lookup, 271 for a ``STATUS`` read
    * - configuration ready after ``lite_rst_n`` rises
      - within 4 cycles of ``lite_clk_out``
      - ``lite_reset``

@@ -519,9 +519,9 @@ Size
 Every cell count of the design stands in this table, and the other sections
 cite it. The synthesized counts come from the flow's synthesis of the
 release RTL, and the placed counts from the flat timing run on the routed
-top and slice (run 42).
+top and slice (run 43).
 
-.. list-table:: Cell counts (run 42)
+.. list-table:: Cell counts (run 43)
    :name: Cell counts
    :header-rows: 1
    :widths: 40 20 20 20
@@ -543,8 +543,8 @@ top and slice (run 42).
      - 17,889
      - 54,889
    * - synthesized, without buffers and ties (the size check)
-     - @SLICE_NB@
-     - @TOP_NB@
+     - 14,690
+     - 49,054
      - 
    * - macros
      - 5 SRAMs
@@ -552,12 +552,12 @@ top and slice (run 42).
      - 40 SRAMs
    * - placed standard cells after routing
      - 21,649
-     - 98,569
-     - 271,761
+     - 98,584
+     - 271,776
    * - added in layout
      - 6,943
-     - 49,192
-     - 104,736
+     - 49,207
+     - 104,751
    * - hold buffers inserted at the clock tree stage
      - 4,335
      - 17,918
@@ -568,8 +568,8 @@ top and slice (run 42).
      - 10,001
    * - hold buffers inserted in the route's ECO
      - 0
-     - 2,220
-     - 2,220
+     - 2,235
+     - 2,235
    * - SLVT cells, placed
      - 213
      - 3,614
@@ -587,7 +587,7 @@ flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
 2.9 times the requirements' estimate and 45% over the planned 34,000 of the
 sign-off limits. The size check allows 1.5 times the planned figure (51,000)
 and counts the synthesized netlist without buffers and ties, under which the
-top stays @TOP_MARGIN@ (table `Cell counts`_).
+top stays 4% under that allowance (table `Cell counts`_).
 
 In run 38's netlist the top held 2.76 cells per flop, where the former top
 held 3.29. Its data registers load through 670 clock gates rather than
@@ -1026,69 +1026,59 @@ plain input budget.
 Layout results
 ==============
 
-Run 38 is the first layout of the revised top. Both levels are built from
-synthesis to a finished, routed database by the flow, on the RTL of one
-commit, and the flat timing run reads the routed top with each slice's
-parasitics. Run 39 rebuilt the same layouts from a clean checkout and ran
-the whole sign-off of both levels, which gives the verdicts, sign-off timing,
-static IR drop and power below. The top ends SIGNOFF OPEN with its one open
-item, the M4.W.3 markers on the slices' SRAM black boxes, on the pending
-list (``signoff/pending``).
+Run 43 is ``make signoff`` of release 1.1 from a clean checkout: both levels
+from synthesis to a finished, routed database by the flow, flat timing of
+the routed top with each slice's parasitics, and the whole sign-off of both
+levels, which gives the verdicts, sign-off timing, static IR drop and power
+below. The top ends SIGNOFF OPEN with its one open item, the M4.W.3 markers
+on the slices' SRAM black boxes, on the pending list
+(``signoff/pending``). The cell counts are in table `Cell counts`_.
 
-.. list-table:: Slice and top layout (run 38), flat timing and sign-off (run 39)
+.. list-table:: Slice and top layout, flat timing and sign-off (run 43)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - ``fba_slice``
      - ``fba_top``
-   * - cells
-     - 14,706 synthesized, 21,649 placed
-     - 49,450 synthesized, 101,627 placed
    * - die
      - 89.586 x 90.180 um, 67.2% utilization after routing
      - 519.37 x 260.82 um
    * - SLVT share
      - 1.0%
-     - 3.5% (1.9% flat, 5,221 of 274,819 cells)
-   * - setup slack, own parasitics
-     - +58.4 ps (SS), +174.5 ps (FF)
-     - +9.0 ps (SS), +203.2 ps (FF)
-   * - hold slack, own parasitics
-     - +25.0 ps (SS), +8.9 ps (FF)
-     - +28.2 ps (SS), +4.6 ps (FF)
+     - 3.7% (2.0% flat)
    * - flat, top with each slice's parasitics
      - (inside the flat run)
-     - setup +9.0 ps (SS), +146.3 ps (typical), TNS 0; hold +25.0 ps (SS),
-       +12.7 ps (typical), +4.6 ps (FF), TNS 0
+     - setup +13.4 ps (SS), +197.1 ps (FF), TNS 0; hold +15.3 ps (SS),
+       +5.4 ps (FF), TNS 0
    * - clock insertion and skew, flat
-     - arrivals within about 42.5 ps (SS)
-     - 513.2 ps, skew 64.6 ps (SS); 327.9 ps, skew 37.8 ps (FF)
+     - (inside the flat run)
+     - 534.1 ps, skew 80.0 ps (SS); 333.4 ps, skew 41.9 ps (FF)
    * - router markers
      - 0
      - 0
    * - sign-off timing
-     - setup +58.5 ps (SS), hold +8.1 ps (FF) (run 39)
-     - setup +31.2 ps (SS), hold +7.4 ps (FF) (run 39)
+     - setup +58.5 ps (SS), hold +8.1 ps (FF)
+     - setup +20.0 ps (SS), hold +9.5 ps (FF)
    * - sign-off verdict
-     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge (run 39)
-     - SIGNOFF OPEN, 28 checks passed and 5 with nothing to judge; open:
-       drc, 2,546 M4.W.3 markers on SRAM black boxes (run 39)
+     - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
+     - not ended at this record: 19 checks passed, drc open on its pending
+       row (2,558 M4.W.3 markers), 11 checks still running
    * - static IR drop
-     - 0.37% on VDD, 0.42% on VSS, limit 1% (run 39, estimate)
-     - 1.29% on VDD, 1.62% on VSS, limit 2% (run 39, estimate)
+     - 0.37% on VDD, 0.42% on VSS, limit 1% (estimate)
+     - not measured in run 43 at this record; 1.29% on VDD, 1.62% on VSS
+       on release 1.0's layout (run 40, estimate)
    * - power
-     - 57.5 mW (run 39, estimate)
-     - 498.5 mW, of which 460.2 mW in the eight slices (run 39, estimate)
+     - 57.5 mW (estimate)
+     - about 492 mW, of which 8 x 57.52 mW in the slices (estimate)
 
 The port budgets of the flat run count from the mean clock arrival at the
-port registers, 446.0 ps at the slow corner and 289.1 ps at the fast one.
-Run 38 meets setup and hold at every corner, and its smallest margin is the
-fast-corner hold slack of 4.6 ps. The sign-off timing of run 39 times the top
-with each slice's timing model in place of its parasitics, so its slacks
-differ from the flat run's. The IR drop and power rest on the SRAMs'
-typical-only Liberty and the specification's 5 mW for each SRAM, so they are
-estimates.
+port registers, 459.0 ps at the slow corner. Run 43 meets setup and hold at
+every corner, and its smallest margin is the fast-corner hold slack of
+5.4 ps. The sign-off timing times the top with each slice's timing model in
+place of its parasitics, so its slacks differ from the flat run's. The IR
+drop and power rest on the SRAMs' typical-only Liberty and the
+specification's 5 mW for each SRAM, so they are estimates.
 
 Throughput sizing
 =================
