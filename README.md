@@ -92,11 +92,17 @@ in the sign-off command's bench check, all passing); coverage and mutants in CI;
 models; the constraints by level and mode, and their resolved copies for each corner; scan
 stitching with a shift simulation through every chain at both levels and flat; the four-state
 check; both levels routed to GDS with their views; flat timing with each slice's parasitics; the
-slice's whole sign-off; every item of the top's whole sign-off but one; every row of the design
-review but the listed misses below; `make signoff`, `make handoff` and CI.
+slice's whole sign-off; every item of the top's whole sign-off that run 43 had ended, but the
+drc row; every row of the design review but the listed misses below; `make signoff`, `make handoff`
+and CI.
 
 Open, each with its figure and cause:
 
+- The end of run 43: the top's checks macros, ir, routing, clocks, sdc, constrained, exceptions,
+  levels, goals, faults and record, the project's own checks and `make handoff` had not ended when
+  this record was written, so the top's whole verdict of release 1.1 is not yet recorded. Run 40
+  passed all of these on release 1.0's layout, and the project's own checks passed on a build of
+  release 1.1 with the same finished DEFs.
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
   the top's rule check reads each slice's GDS without the LEF pins of the slice's SRAM black boxes,
   which the slice's own run adds, so the via pads of the slice's SRAM grid read as width faults.
