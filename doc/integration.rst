@@ -8,19 +8,20 @@ slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. Run 42 is ``make signoff THREADS=8`` from a
-clean checkout of commit ``392835a``, the candidate for release 1.1. In it
-the slice's whole sign-off ends SIGNOFF PASS. The top's whole sign-off ended
-after 4,047 s with no verdict and without writing its report. By then 18 of
-its checks had passed, drc was open on its pending row and electrical had
-failed on one pin (see `Open items`_), and it had not yet judged routing,
-power, IR drop, clocks, the constraint checks (sdc, constrained,
-exceptions), levels, goals, faults or record. The run ended before flat
-timing, the project's own checks and ``make handoff``. Its layout figures
-below are read from run 42's finished DEF and the flow's reports, and its
-flat timing from ``make flat-timing`` on a build whose finished layouts of
-both levels are byte for byte those of run 42. The write rates come from
-run 41. Every figure names the run that gave it. Figures marked as estimates
+The design is not signed off. Run 43 is ``THREADS=8 make signoff`` from a
+clean checkout of commit ``f659b59``, release 1.1. It differs from run 42, of
+commit ``392835a``, only in the top's route ECO (see `Outline and layers`_),
+which changed the top's port nets, hold buffers and flat timing a little
+and left the slice as it was. In run 43 the slice's whole sign-off ends
+SIGNOFF PASS. The top's whole sign-off of run 43 has not ended, so the top's
+sign-off figures below are still those of run 42, whose top sign-off ended
+after 4,047 s with no verdict and without writing its report, and each of
+them names that run. Run 43's layout figures below are read from its
+finished DEF and the flow's reports, and its flat timing from
+``make flat-timing`` on a build whose finished layouts of both levels are
+byte for byte those of run 43. The write rates come from run 41 and were
+measured again with the same figures on the RTL of release 1.1. Every
+figure names the run that gave it. Figures marked as estimates
 rest on the kit's SRAM models, which have a typical Liberty view only and no
 layout, or on the specification's 5 mW for each SRAM.
 
@@ -35,27 +36,31 @@ four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
 29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
 an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
 the read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 42's finished DEF. The
+165.78 to 255.96 um. These are the coordinates of run 43's finished DEF. The
 block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it has room for no wires of yours across it.
 
-Port nets that are still over the 200 ps transition limit after the
-electrical repair are routed again on wires of double width by the top's
-ECO, ahead of the hold repair. In run 42 these were ten writer nets
-(``wr0_ready``, ``wr0_sector[0]`` and eight bits of ``wr0_data`` and
-``wr1_data``), which cross a north slice from the pin to their buffer at the
-spine, and the flow's own extraction then found no pin or net over its
-electrical limits. The sign-off's extraction still found one (see
-`Open items`_).
+Port nets that come within 10 ps of the 200 ps transition limit after the
+electrical repair, at the pin or at the input of their first cell, are
+routed again on wires of double width by the top's ECO, ahead of the hold
+repair. In run 43 these were 14 writer nets (``wr0_ready``,
+``wr0_sector[0]`` and twelve bits of ``wr0_data`` and ``wr1_data``), which
+cross a north slice from the pin to their buffer at the spine, and the
+flow's own extraction then found no pin or net over its electrical limits.
+The margin covers the difference between the flow's extraction and the
+sign-off's. Run 42 routed again only the ten nets that were over the limit,
+and its sign-off then found the input of the buffer of ``wr0_data[2]`` at
+203.2 ps, on a net that the flow's extraction had read under the limit.
+
 
 Pins
 ----
 
 Every signal pin lies on the die's edge. The table gives the 2,756 signal
-pins of the finished top of run 42, as its DEF places them. The hand-off DEF
+pins of the finished top of run 43, as its DEF places them. The hand-off DEF
 holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 42)
+.. list-table:: Top pins by interface (run 43)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -109,7 +114,7 @@ centred on the middle channel between slice columns 1 and 2, and the sector
 pins lie under the east column. The clock, reset and test pins sit together
 under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 42)
+.. list-table:: Clock, reset and test pins on the south edge (run 43)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -200,13 +205,13 @@ setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
-number (see `Constraints by corner`_). For run 42's finished top the
-procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[0]``
+number (see `Constraints by corner`_). For run 43's finished top the
+procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[1]``
 in the flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 42's flat timing the mean arrival at the
+block's port registers do. In run 43's flat timing the mean arrival at the
 block's registers is 459.0 ps after the edge at the ``core_clk`` pin at the
 slow corner, 350.6 ps at the typical corner and 289.1 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
@@ -220,10 +225,10 @@ must be covered by your own path.
 The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
-and the plan balances the port registers within 30 ps of the mean. Run 42's
-top sign-off ended before this check, so the spread of the top's port
-registers was not measured on this layout. In the slice's own sign-off of
-run 42 its 1,774 port registers lie within 13.4 ps of their mean arrival of
+and the plan balances the port registers within 30 ps of the mean. The
+spread of the top's port registers was not measured in run 42, whose top
+sign-off ended before this check. In the slice's own sign-off of
+run 43 its 1,774 port registers lie within 13.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
 and 10.8 ps at the fast corner (estimates). Note that the top's check times
 the slices by their timing models, while the flat run above reads them with
@@ -238,7 +243,7 @@ register and SRAM of the top and, through each slice's clock pin, inside the
 slices. Treat the block as one clock sink whose registers see the edge about
 the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin (run 42, estimates)
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 43, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -384,7 +389,7 @@ west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
 every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
 apart, and the VSS rows lie 21.6 um from the VDD rows.
 
-.. list-table:: Bump array (run 42's grid)
+.. list-table:: Bump array (run 43's grid)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -413,7 +418,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 42, whole sign-off of the slice, estimates)
+.. list-table:: Static IR drop and power (run 43, whole sign-off of the slice, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -423,7 +428,7 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - not measured, since run 42's top sign-off ended before its IR check
+     - not measured in run 43, whose top sign-off has not ended
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
@@ -432,8 +437,7 @@ ahead of the bumps is yours.
      - not measured, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - not measured, since run 42's top sign-off ended before its power
-       check
+     - not measured in run 43, whose top sign-off has not ended
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
@@ -455,7 +459,7 @@ then through the four chains of ``u_slice_k``, in the order 0 to 3, to
 ``scan_out[k]``. The eight reset synchronizer flops are the only flops off
 the chains. Build your patterns from the hand-off netlist.
 
-.. list-table:: Chain lengths in flops (run 42, scan chain reports of both levels)
+.. list-table:: Chain lengths in flops (run 43, scan chain reports of both levels)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -505,7 +509,7 @@ Figures and open items
 Flat timing reads the finished top with each slice's netlist and parasitics
 in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 42, estimates)
+.. list-table:: Flat timing of the top with every slice (run 43, estimates)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -515,35 +519,36 @@ in mode func, at each corner with that corner's Liberty alone.
      - hold
    * - slow corner
      - 0
-     - WNS +13.3 ps, TNS 0
-     - +21.0 ps
+     - WNS +13.4 ps, TNS 0
+     - +15.3 ps
    * - typical corner
      - 0
      - +135.4 ps
-     - +14.3 ps
+     - +8.1 ps
    * - fast corner
      - 0
      - +197.1 ps
-     - +6.6 ps
+     - +5.4 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
-and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,761
-placed standard cells (98,569 in the top and 21,649 in each slice), 2.0%
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,776
+placed standard cells (98,584 in the top and 21,649 in each slice), 2.0%
 are SLVT, against the specification's limit of 32%. The top alone has 3.7%
 and the slice 1.0%.
 
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (run 42)
+.. list-table:: Whole sign-off of both levels (slice in run 43, top in run 42)
    :header-rows: 1
    :widths: 20 40 40
 
    * - check
      - ``fba_slice``
      - ``fba_top``
+
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
      - none, the run ended after 4,047 s without its report. 18 checks
@@ -927,7 +932,8 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops in run 42, stitched by the
+     - four scan chains of 1,156 or 1,157 flops in run 43, stitched by the
+
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
