@@ -293,7 +293,7 @@ domain and of both at once. Which core edges it rises with after power-up is
 not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
 high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
 full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
-it passes every second pulse again. In run 42's bench check ``lite_clk_out``
+it passes every second pulse again. In run 43's bench check ``lite_clk_out``
 rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
@@ -362,11 +362,11 @@ its readies fall never lands in a register that is in reset.
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
-the clear has ended in every slice. In run 42's bench check a beat and a
+the clear has ended in every slice. In run 43's bench check a beat and a
 lookup presented through the reset were taken 264 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
-readies return within 4 cycles of ``lite_clk_out``, and in run 42's bench
+readies return within 4 cycles of ``lite_clk_out``, and in run 43's bench
 check a read presented in the first cycle after the reset was taken on the
 fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
 reset may be released first.
@@ -882,10 +882,11 @@ the table equal those of run 42's slice sign-off to the rounding.
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run
-42's finished slice, on that extraction and with its own reference register
+43's finished slice, on that extraction and with its own reference register
 (``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
 and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
-and 24.5 ps in run 42's sign-off, and a hold slack of 8.9 ps at the fast
+and 24.5 ps in run 43's sign-off, and a hold slack of 8.9 ps at the fast
+
 corner against 8.1 ps. Expect differences of this order when you time with
 the hand-off's SPEF.
 
