@@ -586,13 +586,19 @@ timing.
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open and its
-electrical check fails, and until the top's whole sign-off ends with a
-verdict. The pending list (``signoff/pending``) holds the rule-check item
-and the two write-rate misses of requirement 6, each under the key of its
-own testbench target. Run 41 measured the write rates on the RTL of release
-1.0, and they were not measured again on release 1.1, whose logic differs
-only in the readies in a reset.
+The block is not signed off while the top's rule check stays open. The
+pending list (``signoff/pending``) holds the rule-check item and the two
+write-rate misses of requirement 6, each under the key of its own testbench
+target. Run 41 measured the write rates on the RTL of release 1.0, and the
+same two targets gave the same figures on the RTL of release 1.1, whose
+logic differs only in the readies in a reset.
+
+Run 42's top failed its electrical check on one pin, the input of
+``rebuffer38567``, the buffer of ``wr0_data[2]``, at 203.2 ps against
+200 ps at the slow corner in both modes. The flow's extraction had read that
+net under the limit, so the ECO had not routed it again. With the ECO's
+margin of 10 ps it was among the 14 double-width nets of run 43, and run
+43's top passes its electrical check.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -601,15 +607,8 @@ only in the readies in a reset.
    * - item
      - figure
      - cause and state
-   * - slew at the top's ports
-     - 1 pin over the limit, the input of ``rebuffer38567``, the buffer of
-       ``wr0_data[2]``, at 203.2 ps against 200 ps at the slow corner in
-       both modes (run 42)
-     - a failing check, not on the pending list. The flow's own extraction
-       read this net under the limit, so the ECO did not route it again on
-       double-width wires.
    * - rule check markers on the SRAM black boxes
-     - 2,558 M4.W.3 markers (run 42)
+     - 2,558 M4.W.3 markers (run 43)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
@@ -624,7 +623,7 @@ only in the readies in a reset.
    * - write rate of mixed sizes at 32 entries with 80-cycle write
        responses (``make bench-mixed-cases``)
      - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-       (run 41)
+       (run 41, and the same on the RTL of release 1.1)
      - a listed miss of requirement 6. Writer 0 loses one wait of 3 cycles
        before tile 1177, and the second half of its tiles runs at 100%. The
        C6 sequence, case A, one-sector and solid tiles and the random size
@@ -634,7 +633,9 @@ only in the readies in a reset.
    * - write rate of mixed sizes at 16 entries with 50-cycle write
        responses (``make bench-entries-16``)
      - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
-       writer 0 and 94% on writer 1 (run 41)
+       writer 0 and 94% on writer 1 (run 41, and the same on the RTL of
+       release 1.1)
+
      - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
        near the start of a case and then about 2 cycles in every 66 while
        one-sector tiles follow. One-sector tiles and the random size mix run
