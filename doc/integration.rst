@@ -13,10 +13,14 @@ clean checkout of commit ``f659b59``, release 1.1. It differs from run 42, of
 commit ``392835a``, only in the top's route ECO (see `Outline and layers`_),
 which changed the top's port nets, hold buffers and flat timing a little
 and left the slice as it was. In run 43 the slice's whole sign-off ends
-SIGNOFF PASS. The top's whole sign-off of run 43 has not ended, so the top's
-sign-off figures below are still those of run 42, whose top sign-off ended
-after 4,047 s with no verdict and without writing its report, and each of
-them names that run. Run 43's layout figures below are read from its
+SIGNOFF PASS. The top's whole sign-off of run 43 had not ended when this
+document was last revised. By then 19 of its checks had passed, among them
+electrical, slack and power, drc was open on its pending row (see
+`Open items`_), 3 had nothing to judge, and macros, routing, IR drop,
+clocks, the constraint checks (sdc, constrained, exceptions), levels, goals,
+faults and record were not yet judged. Its report, flat timing of its own
+build, the project's own checks and ``make handoff`` of run 43 are
+therefore not in this document. Run 43's layout figures below are read from its
 finished DEF and the flow's reports, and its flat timing from
 ``make flat-timing`` on a build whose finished layouts of both levels are
 byte for byte those of run 43. The write rates come from run 41 and were
@@ -226,8 +230,9 @@ The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
 and the plan balances the port registers within 30 ps of the mean. The
-spread of the top's port registers was not measured in run 42, whose top
-sign-off ended before this check. In the slice's own sign-off of
+spread of the top's port registers is not measured in run 43, whose top
+sign-off had not judged its clocks when this document was last revised. In
+the slice's own sign-off of
 run 43 its 1,774 port registers lie within 13.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
 and 10.8 ps at the fast corner (estimates). Note that the top's check times
@@ -428,7 +433,7 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - not measured in run 43, whose top sign-off has not ended
+     - not measured in run 43
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
@@ -437,7 +442,8 @@ ahead of the bumps is yours.
      - not measured, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - not measured in run 43, whose top sign-off has not ended
+     - not measured in run 43 (the top's power check passes, but its
+       figure comes with the report, which was not written yet)
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
@@ -499,8 +505,9 @@ and the other chains deliver it as sent.
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
 simulation runs every chain at 5.0 ns on the slice and on the top with the
 slices inside, on the netlists of both levels after detailed placement.
-Run 42 ended before it, so it has not been run on the netlists of release
-1.1. Only the func and shift modes are timed. A capture cycle with
+Run 43 had not reached it when this document was last revised, so it is not
+reported here for the netlists of release 1.1. Only the func and shift modes
+are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
@@ -541,7 +548,7 @@ and the slice 1.0%.
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (slice in run 43, top in run 42)
+.. list-table:: Whole sign-off of both levels (run 43)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -551,9 +558,8 @@ Sign-off
 
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - none, the run ended after 4,047 s without its report. 18 checks
-       passed, drc was open, electrical failed, 3 had nothing to judge
-       and 11 were not judged.
+     - none yet, the run had not ended. 19 checks passed, drc was open,
+       3 had nothing to judge and 11 were not yet judged.
    * - size
      - pass, 14,690 cells without buffers and ties
      - pass
@@ -563,10 +569,10 @@ Sign-off
      - pass, 45 of 45 items, figures not reported
    * - electrical
      - pass
-     - fail, 1 pin over the slew limit (see `Open items`_)
+     - pass
    * - routing
      - pass, no open of 22,531 signal nets, no short, no rule violation
-     - not judged
+     - not measured in run 43
    * - DRC
      - pass
      - open, 2,558 M4.W.3 markers
@@ -578,10 +584,11 @@ The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
 its pins only. The rule deck runs on a sample of windows, 281 of the top's
 1,404 and 36 of the slice's 90, and it does not judge the markers of rules
-that stock blocks also break (365,357 at the top and 24,391 in the slice in
-run 42). The top's line of the slack check gives no figures and the run
-wrote no report, so the top's slacks in this document come from flat
+that stock blocks also break (365,346 at the top and 24,391 in the slice in
+run 43). The top's line of the slack check gives no figures and its report
+was not written yet, so the top's slacks in this document come from flat
 timing.
+
 
 Open items
 ----------
@@ -612,8 +619,10 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
-       every marker on 13 of the 40 SRAM black boxes, and the slice's own
-       rule check passes (run 42). A fourth attempt, a trial in run 42, drew
+       every marker on 13 of the 40 SRAM black boxes (run 42, not measured
+       in run 43), and the slice's own rule check passes (run 43). A fourth
+       attempt, a trial in run 42, drew
+
        each black box's LEF pins into the slice's GDS. It took the top's
        M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
        the slice, where the header SRAM's own LEF puts signal pins 24 nm
@@ -756,10 +765,9 @@ and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
 ``-min`` delay the budget plus the early arrival, at that corner. The
 helper picks the register at each corner anew, and the file's header names
-it with both arrivals. On the build of commit ``aea3584`` this was
-``u_writer_port_1.skid_beat[150]`` at the slow corner of the top, reached
-430.2 ps (early) and 498.3 ps (late) after the ``core_clk`` edge at the pin.
-The numbers hold for one layout only, so a rebuilt level needs the files
+it with both arrivals. Run 43's resolved files were not yet written when
+this document was last revised, so their reference registers are not given
+here. The numbers hold for one layout only, so a rebuilt level needs the files
 written again.
 
 Time with propagated clocks, on-chip variation, and recovery and removal
@@ -776,16 +784,15 @@ hold, output setup and hold, recovery and removal) with that sign-off run of
 the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
-and copies its table to ``constraints_check.txt``. On the build of commit
-``aea3584``, all 57 comparisons agreed within 0.05 ps, which is the rounding
-of the sign-off's figures. Run 42 ended before ``make handoff``, so the
-resolved files and this check have not been made for its layouts, and the
-top's layout of that build is not run 42's. The slice's sign-off slacks in
-the table equal those of run 42's slice sign-off to the rounding.
+and copies its table to ``constraints_check.txt``. Run 43 had not reached
+``make handoff`` when this document was last revised, so the resolved
+files' figures in the table are not measured in run 43, and neither are the
+top's sign-off slacks, which come with its report. The slice's sign-off
+slacks in the table are those of run 43's slice sign-off.
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
-.. list-table:: Worst setup and hold of the resolved files against the sign-off (build of commit aea3584)
+.. list-table:: Worst setup and hold of the resolved files against the sign-off (run 43)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -799,87 +806,87 @@ the table equal those of run 42's slice sign-off to the rounding.
    * - ``fba_slice``
      - func
      - slow
+     - not measured
      - 58.52 ps
-     - 58.52 ps
-     - 24.49 ps
+     - not measured
      - 24.49 ps
    * - ``fba_slice``
      - func
      - typical
+     - not measured
      - 134.05 ps
-     - 134.05 ps
-     - 14.78 ps
+     - not measured
      - 14.78 ps
    * - ``fba_slice``
      - func
      - fast
+     - not measured
      - 174.09 ps
-     - 174.09 ps
-     - 8.07 ps
+     - not measured
      - 8.07 ps
    * - ``fba_slice``
      - shift
      - slow
+     - not measured
      - 1695.52 ps
-     - 1695.50 ps
-     - 24.49 ps
+     - not measured
      - 24.49 ps
    * - ``fba_slice``
      - shift
      - typical
+     - not measured
      - 1771.05 ps
-     - 1771.00 ps
-     - 14.78 ps
+     - not measured
      - 14.78 ps
    * - ``fba_slice``
      - shift
      - fast
+     - not measured
      - 1811.09 ps
-     - 1811.10 ps
-     - 8.07 ps
+     - not measured
      - 8.07 ps
    * - ``fba_top``
      - func
      - slow
-     - 31.18 ps
-     - 31.18 ps
-     - 27.81 ps
-     - 27.81 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - func
      - typical
-     - 145.90 ps
-     - 145.90 ps
-     - 15.82 ps
-     - 15.82 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - func
      - fast
-     - 201.71 ps
-     - 201.71 ps
-     - 7.37 ps
-     - 7.37 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - slow
-     - 2069.43 ps
-     - 2069.40 ps
-     - 27.81 ps
-     - 27.81 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - typical
-     - 2294.80 ps
-     - 2294.80 ps
-     - 15.82 ps
-     - 15.82 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - fast
-     - 2422.13 ps
-     - 2422.10 ps
-     - 7.37 ps
-     - 7.37 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run
