@@ -56,7 +56,6 @@ sign-off's. Run 42 routed again only the ten nets that were over the limit,
 and its sign-off then found the input of the buffer of ``wr0_data[2]`` at
 203.2 ps, on a net that the flow's extraction had read under the limit.
 
-
 Pins
 ----
 
@@ -589,11 +588,12 @@ run 43). The top's line of the slack check gives no figures and its report
 was not written yet, so the top's slacks in this document come from flat
 timing.
 
-
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open. The
+The block is not signed off while the top's rule check stays open, and
+until the top's whole sign-off of run 43 ends with a verdict. The
+
 pending list (``signoff/pending``) holds the rule-check item and the two
 write-rate misses of requirement 6, each under the key of its own testbench
 target. Run 41 measured the write rates on the RTL of release 1.0, and the
