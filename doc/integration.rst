@@ -8,19 +8,24 @@ slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. Run 42 is ``make signoff THREADS=8`` from a
-clean checkout of commit ``392835a``, the candidate for release 1.1. In it
-the slice's whole sign-off ends SIGNOFF PASS. The top's whole sign-off ended
-after 4,047 s with no verdict and without writing its report. By then 18 of
-its checks had passed, drc was open on its pending row and electrical had
-failed on one pin (see `Open items`_), and it had not yet judged routing,
-power, IR drop, clocks, the constraint checks (sdc, constrained,
-exceptions), levels, goals, faults or record. The run ended before flat
-timing, the project's own checks and ``make handoff``. Its layout figures
-below are read from run 42's finished DEF and the flow's reports, and its
-flat timing from ``make flat-timing`` on a build whose finished layouts of
-both levels are byte for byte those of run 42. The write rates come from
-run 41. Every figure names the run that gave it. Figures marked as estimates
+The design is not signed off. Run 43 is ``THREADS=8 make signoff`` from a
+clean checkout of commit ``f659b59``, release 1.1. It differs from run 42, of
+commit ``392835a``, only in the top's route ECO (see `Outline and layers`_),
+which changed the top's port nets, hold buffers and flat timing a little
+and left the slice as it was. In run 43 the slice's whole sign-off ends
+SIGNOFF PASS. The top's whole sign-off of run 43 had not ended when this
+document was last revised. By then 19 of its checks had passed, among them
+electrical, slack and power, drc was open on its pending row (see
+`Open items`_), 3 had nothing to judge, and macros, routing, IR drop,
+clocks, the constraint checks (sdc, constrained, exceptions), levels, goals,
+faults and record were not yet judged. Its report, flat timing of its own
+build, the project's own checks and ``make handoff`` of run 43 are
+therefore not in this document. Run 43's layout figures below are read from its
+finished DEF and the flow's reports, and its flat timing from
+``make flat-timing`` on a build whose finished layouts of both levels are
+byte for byte those of run 43. The write rates come from run 41 and were
+measured again with the same figures on the RTL of release 1.1. Every
+figure names the run that gave it. Figures marked as estimates
 rest on the kit's SRAM models, which have a typical Liberty view only and no
 layout, or on the specification's 5 mW for each SRAM.
 
@@ -35,27 +40,30 @@ four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
 29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
 an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
 the read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 42's finished DEF. The
+165.78 to 255.96 um. These are the coordinates of run 43's finished DEF. The
 block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it has room for no wires of yours across it.
 
-Port nets that are still over the 200 ps transition limit after the
-electrical repair are routed again on wires of double width by the top's
-ECO, ahead of the hold repair. In run 42 these were ten writer nets
-(``wr0_ready``, ``wr0_sector[0]`` and eight bits of ``wr0_data`` and
-``wr1_data``), which cross a north slice from the pin to their buffer at the
-spine, and the flow's own extraction then found no pin or net over its
-electrical limits. The sign-off's extraction still found one (see
-`Open items`_).
+Port nets that come within 10 ps of the 200 ps transition limit after the
+electrical repair, at the pin or at the input of their first cell, are
+routed again on wires of double width by the top's ECO, ahead of the hold
+repair. In run 43 these were 14 writer nets (``wr0_ready``,
+``wr0_sector[0]`` and twelve bits of ``wr0_data`` and ``wr1_data``), which
+cross a north slice from the pin to their buffer at the spine, and the
+flow's own extraction then found no pin or net over its electrical limits.
+The margin covers the difference between the flow's extraction and the
+sign-off's. Run 42 routed again only the ten nets that were over the limit,
+and its sign-off then found the input of the buffer of ``wr0_data[2]`` at
+203.2 ps, on a net that the flow's extraction had read under the limit.
 
 Pins
 ----
 
 Every signal pin lies on the die's edge. The table gives the 2,756 signal
-pins of the finished top of run 42, as its DEF places them. The hand-off DEF
+pins of the finished top of run 43, as its DEF places them. The hand-off DEF
 holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 42)
+.. list-table:: Top pins by interface (run 43)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -109,7 +117,7 @@ centred on the middle channel between slice columns 1 and 2, and the sector
 pins lie under the east column. The clock, reset and test pins sit together
 under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 42)
+.. list-table:: Clock, reset and test pins on the south edge (run 43)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -200,13 +208,13 @@ setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
-number (see `Constraints by corner`_). For run 42's finished top the
-procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[0]``
+number (see `Constraints by corner`_). For run 43's finished top the
+procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[1]``
 in the flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 42's flat timing the mean arrival at the
+block's port registers do. In run 43's flat timing the mean arrival at the
 block's registers is 459.0 ps after the edge at the ``core_clk`` pin at the
 slow corner, 350.6 ps at the typical corner and 289.1 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
@@ -220,10 +228,11 @@ must be covered by your own path.
 The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
-and the plan balances the port registers within 30 ps of the mean. Run 42's
-top sign-off ended before this check, so the spread of the top's port
-registers was not measured on this layout. In the slice's own sign-off of
-run 42 its 1,774 port registers lie within 13.4 ps of their mean arrival of
+and the plan balances the port registers within 30 ps of the mean. The
+spread of the top's port registers is not measured in run 43, whose top
+sign-off had not judged its clocks when this document was last revised. In
+the slice's own sign-off of
+run 43 its 1,774 port registers lie within 13.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
 and 10.8 ps at the fast corner (estimates). Note that the top's check times
 the slices by their timing models, while the flat run above reads them with
@@ -238,7 +247,7 @@ register and SRAM of the top and, through each slice's clock pin, inside the
 slices. Treat the block as one clock sink whose registers see the edge about
 the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin (run 42, estimates)
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 43, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -288,7 +297,7 @@ domain and of both at once. Which core edges it rises with after power-up is
 not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
 high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
 full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
-it passes every second pulse again. In run 42's bench check ``lite_clk_out``
+it passes every second pulse again. In run 43's bench check ``lite_clk_out``
 rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
@@ -357,11 +366,11 @@ its readies fall never lands in a register that is in reset.
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
-the clear has ended in every slice. In run 42's bench check a beat and a
+the clear has ended in every slice. In run 43's bench check a beat and a
 lookup presented through the reset were taken 264 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
-readies return within 4 cycles of ``lite_clk_out``, and in run 42's bench
+readies return within 4 cycles of ``lite_clk_out``, and in run 43's bench
 check a read presented in the first cycle after the reset was taken on the
 fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
 reset may be released first.
@@ -384,7 +393,7 @@ west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
 every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
 apart, and the VSS rows lie 21.6 um from the VDD rows.
 
-.. list-table:: Bump array (run 42's grid)
+.. list-table:: Bump array (run 43's grid)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -413,7 +422,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 42, whole sign-off of the slice, estimates)
+.. list-table:: Static IR drop and power (run 43, whole sign-off of the slice, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -423,7 +432,7 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - not measured, since run 42's top sign-off ended before its IR check
+     - not measured in run 43
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
@@ -432,8 +441,8 @@ ahead of the bumps is yours.
      - not measured, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - not measured, since run 42's top sign-off ended before its power
-       check
+     - not measured in run 43 (the top's power check passes, but its
+       figure comes with the report, which was not written yet)
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
@@ -455,7 +464,7 @@ then through the four chains of ``u_slice_k``, in the order 0 to 3, to
 ``scan_out[k]``. The eight reset synchronizer flops are the only flops off
 the chains. Build your patterns from the hand-off netlist.
 
-.. list-table:: Chain lengths in flops (run 42, scan chain reports of both levels)
+.. list-table:: Chain lengths in flops (run 43, scan chain reports of both levels)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -495,8 +504,9 @@ and the other chains deliver it as sent.
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
 simulation runs every chain at 5.0 ns on the slice and on the top with the
 slices inside, on the netlists of both levels after detailed placement.
-Run 42 ended before it, so it has not been run on the netlists of release
-1.1. Only the func and shift modes are timed. A capture cycle with
+Run 43 had not reached it when this document was last revised, so it is not
+reported here for the netlists of release 1.1. Only the func and shift modes
+are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
 Figures and open items
@@ -505,7 +515,7 @@ Figures and open items
 Flat timing reads the finished top with each slice's netlist and parasitics
 in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 42, estimates)
+.. list-table:: Flat timing of the top with every slice (run 43, estimates)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -515,40 +525,40 @@ in mode func, at each corner with that corner's Liberty alone.
      - hold
    * - slow corner
      - 0
-     - WNS +13.3 ps, TNS 0
-     - +21.0 ps
+     - WNS +13.4 ps, TNS 0
+     - +15.3 ps
    * - typical corner
      - 0
      - +135.4 ps
-     - +14.3 ps
+     - +8.1 ps
    * - fast corner
      - 0
      - +197.1 ps
-     - +6.6 ps
+     - +5.4 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
-and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,761
-placed standard cells (98,569 in the top and 21,649 in each slice), 2.0%
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,776
+placed standard cells (98,584 in the top and 21,649 in each slice), 2.0%
 are SLVT, against the specification's limit of 32%. The top alone has 3.7%
 and the slice 1.0%.
 
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (run 42)
+.. list-table:: Whole sign-off of both levels (run 43)
    :header-rows: 1
    :widths: 20 40 40
 
    * - check
      - ``fba_slice``
      - ``fba_top``
+
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - none, the run ended after 4,047 s without its report. 18 checks
-       passed, drc was open, electrical failed, 3 had nothing to judge
-       and 11 were not judged.
+     - none yet, the run had not ended. 19 checks passed, drc was open,
+       3 had nothing to judge and 11 were not yet judged.
    * - size
      - pass, 14,690 cells without buffers and ties
      - pass
@@ -558,10 +568,10 @@ Sign-off
      - pass, 45 of 45 items, figures not reported
    * - electrical
      - pass
-     - fail, 1 pin over the slew limit (see `Open items`_)
+     - pass
    * - routing
      - pass, no open of 22,531 signal nets, no short, no rule violation
-     - not judged
+     - not measured in run 43
    * - DRC
      - pass
      - open, 2,558 M4.W.3 markers
@@ -573,21 +583,29 @@ The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
 its pins only. The rule deck runs on a sample of windows, 281 of the top's
 1,404 and 36 of the slice's 90, and it does not judge the markers of rules
-that stock blocks also break (365,357 at the top and 24,391 in the slice in
-run 42). The top's line of the slack check gives no figures and the run
-wrote no report, so the top's slacks in this document come from flat
+that stock blocks also break (365,346 at the top and 24,391 in the slice in
+run 43). The top's line of the slack check gives no figures and its report
+was not written yet, so the top's slacks in this document come from flat
 timing.
 
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open and its
-electrical check fails, and until the top's whole sign-off ends with a
-verdict. The pending list (``signoff/pending``) holds the rule-check item
-and the two write-rate misses of requirement 6, each under the key of its
-own testbench target. Run 41 measured the write rates on the RTL of release
-1.0, and they were not measured again on release 1.1, whose logic differs
-only in the readies in a reset.
+The block is not signed off while the top's rule check stays open, and
+until the top's whole sign-off of run 43 ends with a verdict. The
+
+pending list (``signoff/pending``) holds the rule-check item and the two
+write-rate misses of requirement 6, each under the key of its own testbench
+target. Run 41 measured the write rates on the RTL of release 1.0, and the
+same two targets gave the same figures on the RTL of release 1.1, whose
+logic differs only in the readies in a reset.
+
+Run 42's top failed its electrical check on one pin, the input of
+``rebuffer38567``, the buffer of ``wr0_data[2]``, at 203.2 ps against
+200 ps at the slow corner in both modes. The flow's extraction had read that
+net under the limit, so the ECO had not routed it again. With the ECO's
+margin of 10 ps it was among the 14 double-width nets of run 43, and run
+43's top passes its electrical check.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -596,20 +614,15 @@ only in the readies in a reset.
    * - item
      - figure
      - cause and state
-   * - slew at the top's ports
-     - 1 pin over the limit, the input of ``rebuffer38567``, the buffer of
-       ``wr0_data[2]``, at 203.2 ps against 200 ps at the slow corner in
-       both modes (run 42)
-     - a failing check, not on the pending list. The flow's own extraction
-       read this net under the limit, so the ECO did not route it again on
-       double-width wires.
    * - rule check markers on the SRAM black boxes
-     - 2,558 M4.W.3 markers (run 42)
+     - 2,558 M4.W.3 markers (run 43)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
-       every marker on 13 of the 40 SRAM black boxes, and the slice's own
-       rule check passes (run 42). A fourth attempt, a trial in run 42, drew
+       every marker on 13 of the 40 SRAM black boxes (run 42, not measured
+       in run 43), and the slice's own rule check passes (run 43). A fourth
+       attempt, a trial in run 42, drew
+
        each black box's LEF pins into the slice's GDS. It took the top's
        M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
        the slice, where the header SRAM's own LEF puts signal pins 24 nm
@@ -619,7 +632,7 @@ only in the readies in a reset.
    * - write rate of mixed sizes at 32 entries with 80-cycle write
        responses (``make bench-mixed-cases``)
      - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-       (run 41)
+       (run 41, and the same on the RTL of release 1.1)
      - a listed miss of requirement 6. Writer 0 loses one wait of 3 cycles
        before tile 1177, and the second half of its tiles runs at 100%. The
        C6 sequence, case A, one-sector and solid tiles and the random size
@@ -629,7 +642,9 @@ only in the readies in a reset.
    * - write rate of mixed sizes at 16 entries with 50-cycle write
        responses (``make bench-entries-16``)
      - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
-       writer 0 and 94% on writer 1 (run 41)
+       writer 0 and 94% on writer 1 (run 41, and the same on the RTL of
+       release 1.1)
+
      - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
        near the start of a case and then about 2 cycles in every 66 while
        one-sector tiles follow. One-sector tiles and the random size mix run
@@ -750,10 +765,9 @@ and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
 ``-min`` delay the budget plus the early arrival, at that corner. The
 helper picks the register at each corner anew, and the file's header names
-it with both arrivals. On the build of commit ``aea3584`` this was
-``u_writer_port_1.skid_beat[150]`` at the slow corner of the top, reached
-430.2 ps (early) and 498.3 ps (late) after the ``core_clk`` edge at the pin.
-The numbers hold for one layout only, so a rebuilt level needs the files
+it with both arrivals. Run 43's resolved files were not yet written when
+this document was last revised, so their reference registers are not given
+here. The numbers hold for one layout only, so a rebuilt level needs the files
 written again.
 
 Time with propagated clocks, on-chip variation, and recovery and removal
@@ -770,16 +784,15 @@ hold, output setup and hold, recovery and removal) with that sign-off run of
 the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
-and copies its table to ``constraints_check.txt``. On the build of commit
-``aea3584``, all 57 comparisons agreed within 0.05 ps, which is the rounding
-of the sign-off's figures. Run 42 ended before ``make handoff``, so the
-resolved files and this check have not been made for its layouts, and the
-top's layout of that build is not run 42's. The slice's sign-off slacks in
-the table equal those of run 42's slice sign-off to the rounding.
+and copies its table to ``constraints_check.txt``. Run 43 had not reached
+``make handoff`` when this document was last revised, so the resolved
+files' figures in the table are not measured in run 43, and neither are the
+top's sign-off slacks, which come with its report. The slice's sign-off
+slacks in the table are those of run 43's slice sign-off.
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
-.. list-table:: Worst setup and hold of the resolved files against the sign-off (build of commit aea3584)
+.. list-table:: Worst setup and hold of the resolved files against the sign-off (run 43)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -793,94 +806,95 @@ the table equal those of run 42's slice sign-off to the rounding.
    * - ``fba_slice``
      - func
      - slow
+     - not measured
      - 58.52 ps
-     - 58.52 ps
-     - 24.49 ps
+     - not measured
      - 24.49 ps
    * - ``fba_slice``
      - func
      - typical
+     - not measured
      - 134.05 ps
-     - 134.05 ps
-     - 14.78 ps
+     - not measured
      - 14.78 ps
    * - ``fba_slice``
      - func
      - fast
+     - not measured
      - 174.09 ps
-     - 174.09 ps
-     - 8.07 ps
+     - not measured
      - 8.07 ps
    * - ``fba_slice``
      - shift
      - slow
+     - not measured
      - 1695.52 ps
-     - 1695.50 ps
-     - 24.49 ps
+     - not measured
      - 24.49 ps
    * - ``fba_slice``
      - shift
      - typical
+     - not measured
      - 1771.05 ps
-     - 1771.00 ps
-     - 14.78 ps
+     - not measured
      - 14.78 ps
    * - ``fba_slice``
      - shift
      - fast
+     - not measured
      - 1811.09 ps
-     - 1811.10 ps
-     - 8.07 ps
+     - not measured
      - 8.07 ps
    * - ``fba_top``
      - func
      - slow
-     - 31.18 ps
-     - 31.18 ps
-     - 27.81 ps
-     - 27.81 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - func
      - typical
-     - 145.90 ps
-     - 145.90 ps
-     - 15.82 ps
-     - 15.82 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - func
      - fast
-     - 201.71 ps
-     - 201.71 ps
-     - 7.37 ps
-     - 7.37 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - slow
-     - 2069.43 ps
-     - 2069.40 ps
-     - 27.81 ps
-     - 27.81 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - typical
-     - 2294.80 ps
-     - 2294.80 ps
-     - 15.82 ps
-     - 15.82 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``fba_top``
      - shift
      - fast
-     - 2422.13 ps
-     - 2422.10 ps
-     - 7.37 ps
-     - 7.37 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run
-42's finished slice, on that extraction and with its own reference register
+43's finished slice, on that extraction and with its own reference register
 (``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
 and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
-and 24.5 ps in run 42's sign-off, and a hold slack of 8.9 ps at the fast
+and 24.5 ps in run 43's sign-off, and a hold slack of 8.9 ps at the fast
+
 corner against 8.1 ps. Expect differences of this order when you time with
 the hand-off's SPEF.
 
@@ -927,7 +941,8 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops in run 42, stitched by the
+     - four scan chains of 1,156 or 1,157 flops in run 43, stitched by the
+
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
