@@ -619,11 +619,10 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
-       every marker on 13 of the 40 SRAM black boxes (run 42, not measured
-       in run 43), and the slice's own rule check passes (run 43). A fourth
-       attempt, a trial in run 42, drew
-
-       each black box's LEF pins into the slice's GDS. It took the top's
+       all 2,558 markers of run 43's rule check on 13 of the 40 SRAM black
+       boxes, and the slice's own rule check passes (run 43). A fourth
+       attempt, trial run 44 on release 1.0's layout, drew each black box's
+       LEF pins into the slice's GDS. It took the top's
        M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
        the slice, where the header SRAM's own LEF puts signal pins 24 nm
        from the end of a supply stripe against the rule's 40 nm. The black
