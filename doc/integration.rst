@@ -554,7 +554,6 @@ Sign-off
    * - check
      - ``fba_slice``
      - ``fba_top``
-
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
      - none yet, the run had not ended. 19 checks passed, drc was open,
@@ -593,7 +592,6 @@ Open items
 
 The block is not signed off while the top's rule check stays open, and
 until the top's whole sign-off of run 43 ends with a verdict. The
-
 pending list (``signoff/pending``) holds the rule-check item and the two
 write-rate misses of requirement 6, each under the key of its own testbench
 target. Run 41 measured the write rates on the RTL of release 1.0, and the
@@ -622,7 +620,6 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
        every marker on 13 of the 40 SRAM black boxes (run 42, not measured
        in run 43), and the slice's own rule check passes (run 43). A fourth
        attempt, a trial in run 42, drew
-
        each black box's LEF pins into the slice's GDS. It took the top's
        M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
        the slice, where the header SRAM's own LEF puts signal pins 24 nm
@@ -644,7 +641,6 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
      - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
        writer 0 and 94% on writer 1 (run 41, and the same on the RTL of
        release 1.1)
-
      - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
        near the start of a case and then about 2 cycles in every 66 while
        one-sector tiles follow. One-sector tiles and the random size mix run
@@ -894,7 +890,6 @@ SPEF files come from the flow's extraction. The flow's own timing of run
 (``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
 and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
 and 24.5 ps in run 43's sign-off, and a hold slack of 8.9 ps at the fast
-
 corner against 8.1 ps. Expect differences of this order when you time with
 the hand-off's SPEF.
 
@@ -942,7 +937,6 @@ order given in *grenadier-fba plan*, section Pins.
      - out
      - 4
      - four scan chains of 1,156 or 1,157 flops in run 43, stitched by the
-
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
