@@ -554,7 +554,6 @@ Sign-off
    * - check
      - ``fba_slice``
      - ``fba_top``
-
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
      - none yet, the run had not ended. 19 checks passed, drc was open,
@@ -593,7 +592,6 @@ Open items
 
 The block is not signed off while the top's rule check stays open, and
 until the top's whole sign-off of run 43 ends with a verdict. The
-
 pending list (``signoff/pending``) holds the rule-check item and the two
 write-rate misses of requirement 6, each under the key of its own testbench
 target. Run 41 measured the write rates on the RTL of release 1.0, and the
@@ -643,7 +641,6 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
      - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
        writer 0 and 94% on writer 1 (run 41, and the same on the RTL of
        release 1.1)
-
      - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
        near the start of a case and then about 2 cycles in every 66 while
        one-sector tiles follow. One-sector tiles and the random size mix run
@@ -893,7 +890,6 @@ SPEF files come from the flow's extraction. The flow's own timing of run
 (``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
 and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
 and 24.5 ps in run 43's sign-off, and a hold slack of 8.9 ps at the fast
-
 corner against 8.1 ps. Expect differences of this order when you time with
 the hand-off's SPEF.
 
@@ -941,7 +937,6 @@ order given in *grenadier-fba plan*, section Pins.
      - out
      - 4
      - four scan chains of 1,156 or 1,157 flops in run 43, stitched by the
-
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``
