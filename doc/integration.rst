@@ -761,9 +761,7 @@ and writes the constraints out. Every core-clock ``-max`` delay is then the
 budget plus the late clock arrival at the reference register, and every
 ``-min`` delay the budget plus the early arrival, at that corner. The
 helper picks the register at each corner anew, and the file's header names
-it with both arrivals. Run 43's resolved files were not yet written when
-this document was last revised, so their reference registers are not given
-here. The numbers hold for one layout only, so a rebuilt level needs the files
+it with both arrivals. The numbers hold for one layout only, so a rebuilt level needs the files
 written again.
 
 Time with propagated clocks, on-chip variation, and recovery and removal
@@ -781,14 +779,15 @@ the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
 and copies its table to ``constraints_check.txt``. Run 43 had not reached
-``make handoff`` when this document was last revised, so the resolved
-files' figures in the table are not measured in run 43, and neither are the
-top's sign-off slacks, which come with its report. The slice's sign-off
-slacks in the table are those of run 43's slice sign-off.
+``make handoff`` when this document was last revised. On a build of commit
+``f659b59`` whose finished DEFs equal run 43's, ``make handoff-sdc-check``
+passed all 57 comparisons of both levels against a slack run of the
+sign-off on that build, the largest difference 0.047 ps, which is the
+rounding of the sign-off's figures (table below).
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
-.. list-table:: Worst setup and hold of the resolved files against the sign-off (run 43)
+.. list-table:: Worst setup and hold of the resolved files against the sign-off (build of release 1.1 with run 43's finished DEFs)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -802,87 +801,87 @@ slacks in the table are those of run 43's slice sign-off.
    * - ``fba_slice``
      - func
      - slow
-     - not measured
      - 58.52 ps
-     - not measured
+     - 58.52 ps
+     - 24.49 ps
      - 24.49 ps
    * - ``fba_slice``
      - func
      - typical
-     - not measured
      - 134.05 ps
-     - not measured
+     - 134.05 ps
+     - 14.78 ps
      - 14.78 ps
    * - ``fba_slice``
      - func
      - fast
-     - not measured
      - 174.09 ps
-     - not measured
+     - 174.09 ps
+     - 8.07 ps
      - 8.07 ps
    * - ``fba_slice``
      - shift
      - slow
-     - not measured
-     - 1695.52 ps
-     - not measured
+     - 1,695.52 ps
+     - 1,695.50 ps
+     - 24.49 ps
      - 24.49 ps
    * - ``fba_slice``
      - shift
      - typical
-     - not measured
-     - 1771.05 ps
-     - not measured
+     - 1,771.05 ps
+     - 1,771.00 ps
+     - 14.78 ps
      - 14.78 ps
    * - ``fba_slice``
      - shift
      - fast
-     - not measured
-     - 1811.09 ps
-     - not measured
+     - 1,811.09 ps
+     - 1,811.10 ps
+     - 8.07 ps
      - 8.07 ps
    * - ``fba_top``
      - func
      - slow
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 19.96 ps
+     - 19.96 ps
+     - 24.13 ps
+     - 24.13 ps
    * - ``fba_top``
      - func
      - typical
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 128.04 ps
+     - 128.04 ps
+     - 16.30 ps
+     - 16.30 ps
    * - ``fba_top``
      - func
      - fast
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 189.20 ps
+     - 189.20 ps
+     - 9.48 ps
+     - 9.48 ps
    * - ``fba_top``
      - shift
      - slow
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 2,078.79 ps
+     - 2,078.80 ps
+     - 24.13 ps
+     - 24.13 ps
    * - ``fba_top``
      - shift
      - typical
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 2,310.85 ps
+     - 2,310.80 ps
+     - 16.30 ps
+     - 16.30 ps
    * - ``fba_top``
      - shift
      - fast
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 2,440.95 ps
+     - 2,440.90 ps
+     - 9.48 ps
+     - 9.48 ps
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run

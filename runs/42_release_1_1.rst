@@ -147,8 +147,14 @@ passed::
   ok   all 2558 markers of M4.W.3 lie on 13 of the black boxes
 
 Flat timing of that build is given above. On the same build, ``make handoff-sdc-check`` wrote the
-slice's resolved constraints of both modes and three corners and timed each alone against a
-``--only slack`` run of the sign-off command; the top's were still being written at this record.
+resolved constraints of both levels, modes and corners, timed each file alone, and compared it
+with a ``--only slack`` run of the sign-off command on that build (2,442 s in all)::
+
+  fba_top    func   slow     setup               19.962       19.963    -0.001 ok
+  fba_top    func   fast     hold                 9.485        9.485    +0.000 ok
+  57 passed: every slack of the written constraints is within 1.0 ps of the sign-off's
+
+The largest difference is 0.047 ps, the rounding of the sign-off's figures.
 
 Before and after
 ----------------

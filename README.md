@@ -75,7 +75,7 @@ release 1.0 took 16,250 s, 12,623 s of it in the top's whole sign-off. Plan for 
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches (one branch: `rtl/fba_slice_commit.sv:90`) | sign-off coverage check |
 | mutants caught | 85% overall, 70% in control logic | top 29 of 30 (97%), 18 of 20 in control logic (90%); slice 29 of 30 (97%), 16 of 20 (80%); every survivor is argued in the design review | sign-off mutants check |
 | faults planted in the RTL | each caught | 6 of 6: the fixes of design review rows A2, A3, A4, A5 (two) and A8 taken out | sign-off faults check |
-| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | slice, release 1.1: the worst setup and hold of each of its six files equal the sign-off slack run's within 0.001 ps; top: all comparisons of both levels within 0.05 ps on release 1.0's layout (the build of commit `aea3584`), release 1.1's top files still being written at this record | `make handoff-sdc-check` |
+| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | all 57 worst slacks of the 12 files (both levels, modes and corners) within 0.047 ps of the sign-off's slack runs, on a build of release 1.1 with run 43's finished DEFs | `make handoff-sdc-check` |
 
 The die is 519.37 x 260.82 um (1.99:1), and the slice 89.586 x 90.180 um.
 
