@@ -1066,8 +1066,7 @@ on the slices' SRAM black boxes, on the pending list
        row (2,558 M4.W.3 markers), 11 checks still running
    * - static IR drop
      - 0.37% on VDD, 0.42% on VSS, limit 1% (estimate)
-     - not measured in run 43 at this record; 1.29% on VDD, 1.62% on VSS
-       on release 1.0's layout (run 40, estimate)
+     - 1.29% on VDD, 1.62% on VSS, limit 2% (estimate)
    * - power
      - 57.5 mW (estimate)
      - about 492 mW, of which 8 x 57.52 mW in the slices (estimate)

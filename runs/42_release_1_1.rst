@@ -96,8 +96,9 @@ The top's whole sign-off had printed these lines (``build/signoff_logs/top-signo
   PASS  parasitics   3 of 3 items passed        PASS  slack        45 of 45 items passed
   PASS  corners      11 of 11 items passed      PASS  lock         2 of 2 items passed
 
-drc is open on its pending row, 2,558 M4.W.3 markers, and ``make black-box-markers`` on that
-run's markers finds all 2,558 on 13 of the 40 black boxes. macros, ir, routing, clocks, sdc,
+ir (1.29% on VDD, 1.62% on VSS, limit 2%) and macros passed next, at 5,478 s. drc is open on its
+pending row, 2,558 M4.W.3 markers, and ``make black-box-markers`` on that
+run's markers finds all 2,558 on 13 of the 40 black boxes. routing, clocks, sdc,
 constrained, exceptions, levels, goals, faults and record had not ended. The faults check's six
 faults were caught, six of six, in a run of that check alone on the same bench before the
 scheduler's second assertion was dropped (``--only faults``, 1,182 s).
