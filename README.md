@@ -135,7 +135,7 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-routed`, `make top-finish` | the slice to GDS and views, the top to GDS |
 | `make flat-timing` | flat timing of the finished top with each slice's parasitics, and the insertion, skew and SLVT checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with its figures recorded, the project's own checks and `make handoff` (outside CI); runs 40 and 43 used `THREADS=8` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with its figures recorded, the project's own checks and `make handoff` (outside CI); steps that read different inputs run side by side (the top's layout beside the slice's sign-off, the own checks beside the top's sign-off); runs 40, 43 and 45 used `THREADS=8`, with the steps one after another |
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels, the SDC of each level, mode and corner with the port reference resolved to numbers and timed alone against the sign-off, the budget sheet and flat timing reports under `build/handoff`; it reads the whole sign-off runs that `make signoff` leaves |
 | `make top-check` | the top's floorplan check on its finished DEF: column gap widths, no cell in a gap, pins |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
