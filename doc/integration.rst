@@ -29,6 +29,15 @@ figure names the run that gave it. Figures marked as estimates
 rest on the kit's SRAM models, which have a typical Liberty view only and no
 layout, or on the specification's 5 mW for each SRAM.
 
+Run 45 repeated ``make signoff`` on a new machine of the same kind, from a
+clean checkout of commit ``5dfe384``, which differs from release 1.1 only in
+documents and records. Its slice sign-off ends SIGNOFF PASS with run 43's
+figures; in its top's whole sign-off, which had not ended when this document
+was last revised, every check that had ended passed with run 43's figures,
+and routing and levels passed in a run of those checks alone on the same
+build. Its flat timing and the project's own checks gave run 43's figures.
+The figures below therefore hold for both runs.
+
 Integrating the top
 ===================
 

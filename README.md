@@ -21,7 +21,7 @@ A release is named by its commit; the repository holds no tags.
 
 | release | commit | figures from |
 | --- | --- | --- |
-| 1.1 | `f659b59` | run 43, `make signoff THREADS=8` from a clean checkout of that commit with an empty `build/` (`runs/42_release_1_1.rst`) |
+| 1.1 | `f659b59` | run 43, `make signoff THREADS=8` from a clean checkout of that commit with an empty `build/` (`runs/42_release_1_1.rst`), repeated in run 45 on commit `5dfe384` (`runs/45_release_1_1_rebuild.rst`) |
 | 1.0 | `4eabb47` | run 40, the same on commit `4eabb47` (`runs/39_release.rst`) |
 
 Release 1.1 adds a test for every open row of the design review, the RTL fix that one of them
@@ -30,20 +30,29 @@ ECO for port nets over their slew limit, and hand-off constraints that stand alo
 commits after `f659b59` on the main branch add documents and run records only. Every figure below
 comes from run 43 unless the table names another run.
 
-The slice is signed off: its whole sign-off in run 43 gives SIGNOFF PASS. The top is not signed off.
-Run 43 had not ended when this record was written: in the top's whole sign-off, 19 checks had
-passed (among them slack at every corner and mode, electrical, equivalence, gate-level simulation,
-LVS, coverage, mutants, crossings, power and, shortly after, ir and macros), drc was open on its pending row, 2,558 M4.W.3 markers
-that the command's rule check reports on the slices' SRAM black boxes (below), and
-routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record were still running,
-as were the project's own checks and `make handoff` of run 43. Run 42, on the commit before the
+The slice is signed off: its whole sign-off gives SIGNOFF PASS in runs 43 and 45. The top is not
+signed off: no clean `make signoff` of release 1.1 has yet run to its end. Run 43 (`f659b59`) and
+run 45 (`5dfe384`, which differs from the release only in documents and records; on a new machine,
+`runs/45_release_1_1_rebuild.rst`) were both still in the top's whole sign-off when their records
+were written. Between them, every check of the top's whole sign-off that has ended has passed:
+lock, size, structure, design, equivalence, crossings, rtl, bench, coverage, gate-level
+simulation, mutants, placement, power, LVS, electrical, parasitics, slack at every corner and mode,
+corners, and in run 43 also ir and macros; routing and levels passed in a run of those checks alone
+on run 45's build. drc is open on its pending row, 2,558 M4.W.3 markers that the command's rule
+check reports on the slices' SRAM black boxes (below). clocks, sdc, constrained, exceptions,
+goals, faults and record had not ended in either run; the faults check alone caught 6 of 6. Run 45
+gave run 43's figures wherever both have one, and its project's own checks (flat timing, floorplan
+checks, shift simulation, four-state check) passed on its build. Run 42, on the commit before the
 last route ECO, failed the top's electrical check on one pin (203.2 ps against 200 ps), which the
 ECO of release 1.1 mends. Rows below that name another run say so.
 
-`make signoff` of release 1.0 took 4,422 s on this machine (15 cores, 48 GB), and run 43 had run
-about 5800 s, about 4400 s of them in the top's whole sign-off, when this record was written. The wall time
-depends on the machine and its load: on another machine of the same kind, the same target on
-release 1.0 took 16,250 s, 12,623 s of it in the top's whole sign-off. Plan for about five hours.
+The wall time is one machine's figure and varies. `make signoff` of release 1.0 took 4,422 s
+on the machine of runs 40 and 43 (15 cores, 48 GB); on another machine of the same kind it took
+16,250 s, 12,623 s of it in the top's whole sign-off. Run 45's machine (15 cores at 2.0 GHz, 48 GB)
+took 1,191 s for the build and 1,637 s for the slice's sign-off, against run 43's 563 s and 802 s,
+and the top's whole sign-off had run 7,900 s without ending. Plan for five hours or more.
+`make signoff` now runs the top's layout beside the slice's sign-off and the project's own checks
+beside the top's sign-off, which takes the build of the top and the own checks off that time.
 
 ## Targets and results
 
@@ -56,7 +65,7 @@ release 1.0 took 16,250 s, 12,623 s of it in the top's whole sign-off. Plan for 
 | flat setup and hold, top with each slice's parasitics | 0.909 ns, 0 | setup +13.4 ps (slow, TNS 0); hold +15.3 ps slow, +5.4 ps fast | `make flat-timing` |
 | clock insertion, flat | at most 600 ps | 534.1 ps (slow) | `make flat-timing` |
 | clock skew across top and slices, flat | at most 100 ps | 80.0 ps (slow), 41.9 ps (fast) | `make flat-timing` |
-| port registers around their mean arrival | within 30 ps | slice 13.4 ps (run 43); top 11.3 ps on release 1.0's layout (run 40), the top's clocks check of run 43 still running at this record | sign-off clocks check |
+| port registers around their mean arrival | within 30 ps | slice 13.4 ps (run 43); top 11.3 ps on release 1.0's layout (run 40), the top's clocks check not ended in runs 43 and 45 | sign-off clocks check |
 | slice cells | about 24,000 (estimate) | 14,706 synthesized, 21,649 placed | slice sign-off, flat timing |
 | top cells | about 17,000 (estimate); size check 51,000 | 49,054 synthesized without buffers and ties (49,377 in all), 98,584 placed | top sign-off size check, flat timing |
 | design cells | about 209,000 placed (estimate) | 271,776 placed, of which 64,834 hold buffers as inserted | `make flat-timing`, plan |
@@ -92,17 +101,18 @@ in the sign-off command's bench check, all passing); coverage and mutants in CI;
 models; the constraints by level and mode, and their resolved copies for each corner; scan
 stitching with a shift simulation through every chain at both levels and flat; the four-state
 check; both levels routed to GDS with their views; flat timing with each slice's parasitics; the
-slice's whole sign-off; every item of the top's whole sign-off that run 43 had ended, but the
-drc row; every row of the design review but the listed misses below; `make signoff`, `make handoff`
-and CI.
+slice's whole sign-off; every item of the top's whole sign-off that runs 43 and 45 had ended, but the
+drc row; every row of the design review but the listed misses below; `make handoff` and CI.
+`make signoff` ran to its end on release 1.0 (run 40), not yet on release 1.1.
 
 Open, each with its figure and cause:
 
-- The end of run 43: the top's checks routing, clocks, sdc, constrained, exceptions,
-  levels, goals, faults and record, the project's own checks and `make handoff` had not ended when
-  this record was written, so the top's whole verdict of release 1.1 is not yet recorded. Run 40
-  passed all of these on release 1.0's layout, and the project's own checks passed on a build of
-  release 1.1 with the same finished DEFs.
+- The end of a clean `make signoff` of release 1.1: in runs 43 and 45 the top's checks clocks,
+  sdc, constrained, exceptions, goals, faults and record, the black-box marker check and `make
+  handoff` had not ended when the records were written, so the top's whole verdict of release 1.1
+  is not yet recorded. Run 40 passed all of these on release 1.0's layout; the faults check alone
+  caught 6 of 6, and the own checks and the hand-off constraint check passed on release 1.1's
+  layout.
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
   the top's rule check reads each slice's GDS without the LEF pins of the slice's SRAM black boxes,
   which the slice's own run adds, so the via pads of the slice's SRAM grid read as width faults.
