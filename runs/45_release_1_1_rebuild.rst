@@ -65,6 +65,12 @@ later. The first ``--only`` run (faults, goals, levels, routing, 8 jobs) had pri
 
   PASS  routing      6 of 6 items passed, 2294 s
   PASS  levels       1 of 1 items passed, 0 s
+  PASS  faults       6 of 6 items passed, 1785 s
+  ERROR goals        0 of 4 items passed, 0 s
+
+goals could not be judged in that run: it takes its figures (write and lookup rates, die area)
+from the bench and layout checks, which the run left out, so it ends in an error and is left to
+the whole run.
 
 The second (clocks, sdc, constrained, exceptions, 2 jobs) was stopped after an hour, when the
 machine's memory in use had reached 47 GB of 48 beside the top's whole run; those four checks are
