@@ -43,6 +43,8 @@ lines when this record was written::
   PASS  parasitics   3 of 3 items passed, 6938 s
   PASS  slack        45 of 45 items passed, 6947 s
   PASS  corners      11 of 11 items passed, 6948 s
+  PASS  grid         7 of 7 items passed, 7790 s
+  OPEN  drc          3 of 4 items passed, 10478 s
 
 The worst slacks in the slack check's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``)
 equal run 43's: setup +20.0 ps (SS), +128.0 ps (TT), +189.2 ps (FF) in mode func and +2,078.8 ps
@@ -51,8 +53,8 @@ check leaves the three survivors of run 43 (``rtl/fba_slice_inflight.sv`` lines 
 which the design review argues.
 
 Much of the top's sign-off is single-threaded: at about 2,400 s and again at 4,000 s into it, the
-machine ran one timing session alone (load 1.0, one core busy of 15). The command's drc check (the pending 'tool:' row,
-tried again here with version 1.6d), ir, macros, grid, clocks, sdc, constrained, exceptions,
+machine ran one timing session alone (load 1.0, one core busy of 15). The command's drc check, the pending 'tool:' row tried again here
+with version 1.6d, stays open on 2,558 M4.W.3 markers, as in run 43. ir, macros, clocks, sdc, constrained, exceptions,
 goals, faults and record had not ended.
 
 Checks run beside it
