@@ -74,6 +74,7 @@ module fba_slice
   logic [29:0]                base [SURFACES];
 
   logic                       head_start;
+  logic                       head_load;
   logic [9:0]                 head_tile;
   logic                       head_solid;
   logic [29:0]                head_value;
@@ -184,6 +185,7 @@ module fba_slice
     .free_entry(free_entry),
     .read_pointer(read_pointer),
     .head_start(head_start),
+    .head_load(head_load),
     .head_tile(head_tile),
     .head_solid(head_solid),
     .head_value(head_value),
@@ -213,7 +215,7 @@ module fba_slice
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .head_start(head_start),
+    .head_start(head_load),
     .head_tile(head_tile),
     .head_solid(head_solid),
     .head_value(head_value),

@@ -36,6 +36,7 @@ module fba_slice_ingress
 
   // First beat at the head
   output logic                  head_start,
+  output logic                  head_load,
   output logic [9:0]            head_tile,
   output logic                  head_solid,
   output logic [29:0]           head_value,
@@ -116,6 +117,7 @@ module fba_slice_ingress
   logic                  order_ok;
 
   logic                  head_first;
+  logic                  head_solid_open;
   logic                  start_disabled;
   logic                  start_bad;
   logic                  body_beat;
@@ -260,9 +262,11 @@ module fba_slice_ingress
 
   // Classify the head beat, checking the sector before the surface
   assign head_first = head_valid && state == TILE_IDLE;
-  assign head_start = head_first && head_enabled && head_sector == 5'd0;
-  assign start_disabled = head_first && !head_enabled && head_sector == 5'd0;
-  assign start_bad = head_first && head_sector != 5'd0;
+  assign head_solid_open = head_solid && !head_last;
+  assign head_load = head_first && head_enabled && head_sector == 5'd0;
+  assign head_start = head_load && !head_solid_open;
+  assign start_disabled = head_first && !head_enabled && head_sector == 5'd0 && !head_solid_open;
+  assign start_bad = head_first && (head_sector != 5'd0 || head_solid_open);
   assign body_beat = head_valid && state == TILE_OPEN;
   assign body_good = body_beat && {1'b0, head_sector} == beat_count;
   assign body_bad = body_beat && {1'b0, head_sector} != beat_count;
@@ -287,7 +291,7 @@ module fba_slice_ingress
   always_comb begin
     state_next = state;
     if (allocate) begin
-      if (head_solid || head_last) begin
+      if (head_last) begin
         state_next = TILE_IDLE;
       end else begin
         state_next = TILE_OPEN;
@@ -328,7 +332,9 @@ module fba_slice_ingress
   end
 
   // Write the entry count ahead of acceptance, since only the accepted last beat leaves it final
-  assign count_enable = (head_start && free_valid) || state == TILE_OPEN;
+  // The free entry is loaded for any sector-0 first beat, which keeps the solid check off the clock
+  // gate enables.
+  assign count_enable = (head_load && free_valid) || state == TILE_OPEN;
   assign count_entry = state == TILE_OPEN ? open_entry : free_entry;
   assign count_value = state == TILE_OPEN ? beat_count + 6'd1 : 6'd1;
 
