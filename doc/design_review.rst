@@ -273,8 +273,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        read list entry can be freed before its reader's first header. Nothing
        moves.
      - A first beat that waits only for a read list entry of its tile does
-       not hold lookups, which return the old header and body. A beat that
-       waits for an entry or an earlier write of its tile still does.
+       not hold the lookups queued before it, which return the old header
+       and body. Lookups of its tile that enter the queue while it waits are
+       held for the write, so they cannot hold it without bound. A beat that
+       waits for an entry or an earlier write of its tile holds every lookup
+       of its tile.
      - message model (two slices, two readers, two writers), ``ordering``
        with this case
      - closed: the model deadlocks with the original rule, and ``ordering``

@@ -613,8 +613,11 @@ These rules hold between the ports.
    response, or at once for a solid tile, and always after the earlier
    writes to that tile.
 3. A body is never overwritten while a reader fetches it. The first beat of
-   a write waits at its slice until every body read of that tile has ended,
-   and a lookup that is matched meanwhile returns the old header and body.
+   a write waits at its slice until every body read of that tile has ended.
+   A lookup that was already in the slice's lookup queue when the beat began
+   to wait, and is matched meanwhile, returns the old header and body. A
+   lookup of that tile that enters the queue later is held for the write and
+   returns its header (or a later one), so the wait is bounded.
 4. Each reader receives headers and bodies in its own request order.
 5. A lookup of a tile whose write has been taken by the slice waits for that
    write's header and returns it (or a later one). No lookup of any other
@@ -631,8 +634,10 @@ Stale-lookup window
 Whether a lookup sees a write is decided in the slice. A lookup returns the
 new header if, in its match cycle, the slice has taken the write's first beat
 or holds that beat at its ingress waiting for an entry or for an earlier
-write of the tile. It returns the old header if the first beat has not yet
-reached the slice, or waits there only for a body read of the tile (rule 3).
+write of the tile, or if the lookup entered the slice's lookup queue while
+that beat waited at the ingress. It returns the old header if the first beat
+has not yet reached the slice, or if the lookup was queued before the beat
+began to wait and the beat waits only for a body read of the tile (rule 3).
 
 From the ports, count cycles from the cycle in which the first beat is taken
 at ``wrN`` (cycle 0). Let S be that beat's cycle of acceptance by its slice.

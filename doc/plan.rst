@@ -152,8 +152,9 @@ commit write (it cannot be postponed once merged), a commit that has waited
 A lookup of tile T waits in its queue while T has an accepted write whose
 header is not yet in the SRAM, or while a first beat of T at the ingress head
 waits for an entry or for an earlier write of T. A first beat that waits
-only for a read list entry of T does not hold the lookup. A lookup also waits
-while its reader's read list in that slice is full. Every entry then belongs
+only for a read list entry of T holds only the lookups of T that entered the
+lookup queue while it waited, and those queued earlier pass it. A lookup
+also waits while its reader's read list in that slice is full. Every entry then belongs
 to an earlier request of the same reader, so that wait always ends.
 
 The lookup pipeline has four slice cycles: the input register, then the tile

@@ -5,6 +5,11 @@ const
   -- ingress head, which is the rule that deadlocks in the C1 case.
   HEAD_RULE_ANY : false;
 
+  -- Set to false to let a lookup that entered its queue while a first beat of
+  -- its tile waited at the ingress head pass that beat, which lets a stream of
+  -- lookups hold the write for good.
+  BEHIND_WAITS : true;
+
   -- 0 runs every workload, 1 only the C1 case.
   WORKLOAD : 0;
 
@@ -70,6 +75,7 @@ type
     valid : boolean;
     tile : tile_t;
     answered : boolean;
+    behind : boolean;
     floor : version_t;
     header : header_t;
     index : index_t;
@@ -198,9 +204,10 @@ begin
 end;
 
 -- Ordering rule 3: a lookup waits in its queue
-function lookup_waits(s : slice_t; t : tile_t) : boolean;
+function lookup_waits(s : slice_t; t : tile_t; behind : boolean) : boolean;
 begin
   if write_pending(s, t) then return true; end;
+  if BEHIND_WAITS & behind then return true; end;
   if slice[s].ingress[0].valid then
     if slice[s].ingress[0].tile = t then
       if HEAD_RULE_ANY then return true; end;
@@ -463,6 +470,15 @@ begin
     fabric[f].tile := t;
     fabric[f].version := accepted[t];
   end;
+
+  -- The tile match holds the lookups queued behind the beat from now on
+  for r : reader_t do
+    for i := 0 to LOOKUP_DEPTH-1 do
+      if slice[s].lookup[r][i].valid & !slice[s].lookup[r][i].answered then
+        slice[s].lookup[r][i].behind := false;
+      end;
+    end;
+  end;
   pop_ingress(s);
 end;
 
@@ -483,7 +499,8 @@ end;
 ruleset r : reader_t do
 rule "lookup matches"
   next_lookup(s, r) < LOOKUP_DEPTH &
-  !lookup_waits(s, slice[s].lookup[r][next_lookup(s, r)].tile) &
+  !lookup_waits(s, slice[s].lookup[r][next_lookup(s, r)].tile,
+                slice[s].lookup[r][next_lookup(s, r)].behind) &
   free_index(s, r)
 ==>
 var n : 0..LOOKUP_DEPTH-1; t : tile_t; x : index_t; found : boolean;
@@ -497,8 +514,10 @@ begin
       found := true;
     end;
   end;
+  assert !slice[s].lookup[r][n].behind "lookup passes a write waiting at the ingress";
   assert store[t].version >= slice[s].lookup[r][n].floor "lookup misses a write accepted before it";
   slice[s].lookup[r][n].answered := true;
+  slice[s].lookup[r][n].behind := false;
   slice[s].lookup[r][n].header := store[t];
   if store[t].mode = MODE_COMPRESSED then
     slice[s].read_list[r][x].valid := true;
@@ -567,6 +586,15 @@ begin
   slice[s].lookup[r][n].tile := t;
   slice[s].lookup[r][n].answered := false;
   slice[s].lookup[r][n].floor := accepted[t];
+
+  -- Queue it behind a first beat of its tile that waits at the ingress head
+  slice[s].lookup[r][n].behind := false;
+  if slice[s].ingress[0].valid then
+    if slice[s].ingress[0].tile = t then
+      slice[s].lookup[r][n].behind := true;
+      slice[s].lookup[r][n].floor := accepted[t] + 1;
+    end;
+  end;
   reader[r].issued := reader[r].issued + 1;
 end;
 

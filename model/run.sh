@@ -74,6 +74,9 @@ check pipeline pass
 build messages_c1_head_rule "$source_dir/fba_messages.m" stuck \
   HEAD_RULE_ANY=true WORKLOAD=1 || exit 1
 check messages_c1_head_rule deadlock
+build messages_lookup_passes "$source_dir/fba_messages.m" stuck \
+  BEHIND_WAITS=false || exit 1
+check messages_lookup_passes "lookup passes a write waiting at the ingress"
 build pipeline_no_bypass "$source_dir/fba_slice_pipeline.m" stuttering \
   BYPASS=false || exit 1
 check pipeline_no_bypass "header of a neighbouring tile lost"

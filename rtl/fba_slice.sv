@@ -80,6 +80,7 @@ module fba_slice
   logic [29:0]                head_value;
   logic                       head_holds_lookup;
   logic                       allocate;
+  logic                       head_taken;
   logic                       table_head_hit;
   logic                       commit_head_hit;
   logic [1:0]                 read_list_head_hit;
@@ -107,6 +108,7 @@ module fba_slice
   logic [1:0]                 lookup_valid;
   logic [1:0][9:0]            lookup_tile;
   logic [1:0][1:0]            lookup_surface;
+  logic [1:0]                 lookup_behind;
   logic [1:0]                 lookup_pop;
   logic [1:0]                 table_lookup_hit;
   logic [1:0]                 commit_lookup_hit;
@@ -191,6 +193,7 @@ module fba_slice
     .head_value(head_value),
     .head_holds_lookup(head_holds_lookup),
     .allocate(allocate),
+    .head_taken(head_taken),
     .count_enable(count_enable),
     .count_entry(count_entry),
     .count_value(count_value),
@@ -313,9 +316,13 @@ module fba_slice
       .lk_valid(lk_valid[r]),
       .lk_tile(lk_tile[10*r +: 10]),
       .lk_surface(lk_surface[2*r +: 2]),
+      .ingress_start(head_start),
+      .ingress_tile(head_tile),
+      .ingress_taken(head_taken),
       .head_valid(lookup_valid[r]),
       .head_tile(lookup_tile[r]),
       .head_surface(lookup_surface[r]),
+      .head_behind(lookup_behind[r]),
       .pop(lookup_pop[r])
     );
 
@@ -355,6 +362,7 @@ module fba_slice
     .lookup_valid(lookup_valid),
     .lookup_tile(lookup_tile),
     .lookup_surface(lookup_surface),
+    .lookup_behind(lookup_behind),
     .lookup_pop(lookup_pop),
     .table_hit(table_lookup_hit),
     .commit_hit(commit_lookup_hit),

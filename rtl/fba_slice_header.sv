@@ -14,6 +14,7 @@ module fba_slice_header
   input  logic [1:0]                 lookup_valid,
   input  logic [1:0][9:0]            lookup_tile,
   input  logic [1:0][1:0]            lookup_surface,
+  input  logic [1:0]                 lookup_behind,
   output logic [1:0]                 lookup_pop,
 
   // Writes that hold a lookup
@@ -107,7 +108,7 @@ module fba_slice_header
       lookup_enabled[r] = conf_enable[lookup_surface[r]];
       head_match[r] = head_holds_lookup && head_tile == lookup_tile[r];
       merge_match[r] = merge_valid && merge_tile == lookup_tile[r];
-      held[r] = table_hit[r] || commit_hit[r] || merge_match[r] || head_match[r];
+      held[r] = table_hit[r] || commit_hit[r] || merge_match[r] || head_match[r] || lookup_behind[r];
       lookup_ready[r] = lookup_valid[r] && (!lookup_enabled[r] || (!held[r] && read_list_free[r]));
     end
   end

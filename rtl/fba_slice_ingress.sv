@@ -42,6 +42,7 @@ module fba_slice_ingress
   output logic [29:0]           head_value,
   output logic                  head_holds_lookup,
   output logic                  allocate,
+  output logic                  head_taken,
 
   // Body progress
   output logic                  count_enable,
@@ -283,6 +284,7 @@ module fba_slice_ingress
   assign drop_any = start_disabled || start_bad || body_bad || drop_beat;
   assign pop = allocate || accept_body || drop_any;
   assign taken = allocate || start_disabled || start_bad;
+  assign head_taken = taken;
 
   // Hold a matching lookup unless the first beat waits only for a read list entry
   assign head_holds_lookup = head_start && !(read_list_hit && !table_hit && !commit_hit && resource_ok);
