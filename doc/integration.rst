@@ -431,7 +431,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 43, whole sign-off of the slice, estimates)
+.. list-table:: Static IR drop and power (run 43, whole sign-off of each level, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -441,17 +441,17 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - not measured in run 43
+     - 1.29% on VDD, 1.62% on VSS
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - not measured, since the top's drop is missing
+     - 1.66% on VDD, 2.04% on VSS
    * - power of the block at the typical corner with the bench's activity
      - none
-     - not measured in run 43 (the top's power check passes, but its
-       figure comes with the report, which was not written yet)
+     - about 492 mW, 31.9 mW in the top's own cells and 8 x 57.52 mW in the
+       slices
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
@@ -1132,7 +1132,14 @@ lookup order, while the two readers' answers are independent.
 A burst leaves the slice as ``bo_len`` + 1 beats, one per credit, with
 ``bo_addr``, ``bo_len`` and ``bo_entry`` valid on the first beat only. A
 credit at the pin in cycle t gives the beat at ``bo_valid`` in cycle t + 3,
-and the slice sends no beat without a credit. The lane scheduler gives the
+and the slice sends no beat without a credit. A body whose last beat is at
+``wb_valid`` in cycle t gives its ``bo_queued`` pulse in cycle t + 2 (later
+only while the ingress waits), and a write response at ``b_valid`` in cycle
+t frees its entry for a first beat at ``wb_valid`` in cycle t + 2. The
+slice's part of the entry loop is therefore 4 cycles, and the top's share,
+from ``bo_queued`` to ``b_valid`` with the fabric's response time, is what
+remains of 4 x ``INFLIGHT_ENTRIES`` cycles (124 at 32 entries, 60 at 16).
+The lane scheduler gives the
 credits of one burst only after that burst's ``bo_queued`` pulse, and it
 keeps the lengths of the pulses in order, so the slice's bursts leave in the
 order of their pulses (*grenadier-fba plan*, section Fabric crossbar).

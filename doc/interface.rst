@@ -110,6 +110,8 @@ Writer ports
 
 The two writer ports are alike (N = 0, 1). A transfer takes place on a rising
 edge of ``core_clk`` when ``wrN_valid`` and ``wrN_ready`` are both high.
+The valid may fall before the beat is taken. Only what is offered on an edge
+with the ready high is taken.
 
 .. list-table:: Writer port N
    :header-rows: 1
@@ -190,7 +192,8 @@ Reader ports
 ============
 
 The two reader ports are alike (N = 0, 1). Each has three valid/ready
-channels on ``core_clk``.
+channels on ``core_clk``. The valid may fall before the lookup is taken. Only
+what is offered on an edge with the ready high is taken.
 
 .. list-table:: Reader port N
    :header-rows: 1
@@ -405,7 +408,8 @@ outstanding, the depth of the reader's read-done queue. Master M carries
 ``mM_axi_bready`` and ``mM_axi_rready`` are low from a core reset until the
 header clear has ended in every slice (see `Resets in mid-traffic`_). After
 that ``mM_axi_bready`` stays high, and ``mM_axi_rready`` falls only while the
-sector port stalls.
+sector port stalls, and it is high again in the cycle after the sector port
+takes a sector.
 
 The allocator expects every B and R response to answer a request that it
 issued since the last core reset, with ``rid`` 0 and ``rlast`` on the beat
@@ -797,8 +801,9 @@ The configuration registers enter reset on the sixth rising edge of
 registers. The ``cfg_*`` readies fall on a rising edge of ``lite_clk_out``
 at or before that edge, so the slave never takes a transfer while the
 registers behind it are in reset. A write that the slave took before its
-readies fell but has not yet applied is answered with OKAY and dropped. A
-read that it still holds returns the register's value from before the
+readies fell but has not yet applied is answered with OKAY and dropped. This
+holds also when the slave took only the address or only the data before its
+readies fell. A read that it still holds returns the register's value from before the
 reset.
 
 .. list-table::
@@ -818,7 +823,8 @@ reset.
        550 MHz.
    * - ``lite_rst_n`` alone
      - the AXI4-Lite transfer in progress. A register write takes effect if
-       the slave had both its address and data before the reset, and is lost
+       the slave has taken both its address and data by the second rising
+       edge of ``lite_clk_out`` after ``lite_rst_n`` falls, and is lost
        otherwise.
      - every register, and all writer, reader and fabric traffic.
        ``lite_clk_out`` keeps running at 550 MHz.

@@ -1149,11 +1149,13 @@ the loop, or a lane wait above 34 cycles, takes the write rate below 100% in
 this case. A cycle count of the scheduler rules above, with the loop of the
 table, gives a lane wait of 33 cycles and 32 entries for the C6 case.
 
-Other legal sequences of mixed sizes need more. In case A, writer 0 sends
-tiles 0 and 1 of 32 sectors from cycle 0 and then one-sector tiles, and
-writer 1 sends tiles 7 and 8 of 32 sectors from cycle 6 and then one-sector
-tiles. In case B, writer 0 sends sizes 32, 32, 1, 1, 1, 1, 1, 32 and then
-ones, and writer 1 sends from tile 7 at cycle 20 the sizes 32, 32, 1, 16 and
+Other legal sequences of mixed sizes need more. Each writer sends
+consecutive tiles from its first tile, and writer 1 starts 4096 tiles higher
+in the same slice, so the writers never meet on a tile. In case A, writer 0 sends tiles 0 and 1 of 32 sectors from cycle
+0 and then one-sector tiles, and writer 1 sends tiles 4096 + 7 and 4096 + 8
+of 32 sectors from cycle 6 and then one-sector tiles. In case B, writer 0
+sends from tile 1024 the sizes 32, 32, 1, 1, 1, 1, 1, 32 and then ones, and
+writer 1 sends from tile 5120 + 7 at cycle 20 the sizes 32, 32, 1, 16 and
 then ones. The same count gives a lane wait of 34 cycles and 32 entries for
 case A, with none to spare, and 43 cycles and 35 entries for case B. A plain
 round robin needed 34 and 37 entries, and oldest first 34 and 35, so no
@@ -1619,10 +1621,9 @@ The top's grid, from the bumps down:
 The whole sign-off of run 27 read 3.17% at ``u_slice_2``, with M8 and M9 pairs
 every 21.6 um, M7 pairs every 10.8 um and each bump taken as one strap-wide
 point. The run record *Top: port buffers, reset delay and the grid over the slices*
-lists the variants and their estimated drops. The grid above reads 1.29% on
-VDD and 1.62% on VSS in the top's whole sign-off of run 39, and with the
-slice's 0.37% and 0.42% added the two levels together reach 1.66% and 2.04%
-against 3% (estimates). M7 straps wider than
+lists the variants and their estimated drops. The IR drop of the grid above,
+alone and with the slice's added, is given in *grenadier-fba integration*,
+section Static IR drop and power. M7 straps wider than
 0.544 um break the deck's width limit on M7 (run 32).
 
 At the top, each slice instance counts with the power of the slice's own
