@@ -117,6 +117,7 @@ module fba_reader_port (
   logic out_skid_clk;
   logic [HEADER_BITS-1:0] out_skid_header;
   logic [HEADER_BITS-1:0] out_header;
+  logic read_held;
 
   // Answer register for a compressed body
   logic answer_valid;
@@ -139,6 +140,8 @@ module fba_reader_port (
   logic ar_any;
   logic ar_fire;
   logic ar_pop;
+  logic ar_single;
+  logic ar_head_held;
   logic spine_load;
   logic [READ_BITS-1:0] spine_read;
 
@@ -434,6 +437,17 @@ module fba_reader_port (
 
   assign {hdr, hdr_error} = out_header;
 
+  // Mark a compressed header that waits in the spare
+  // Its read is queued as usual but stays in the sector read queue until the header moves to the
+  // pins, so that no sector of its body can come before its header.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= read_held ? !out_fire : (out_skid_load && select_compressed);
+    end
+  end
+
   // Hold a compressed answer for one cycle while its address is formed
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -463,10 +477,13 @@ module fba_reader_port (
   assign answer_address = answer_base + {17'd0, answer_tile};
 
   // Queue sector reads for the master in answer order
-  // The queue keeps room for the answer register, so a select never overruns it.
+  // The queue keeps room for the answer register, so a select never overruns it. No select follows
+  // a held read until its header leaves the spare, so the held read is the queue's last entry, and
+  // it heads the queue once it is pushed and the only entry.
   assign ar_fire = ar_valid && ar_ready;
   assign spine_load = !ar_valid || ar_fire;
-  assign ar_pop = spine_load && ar_any;
+  assign ar_head_held = read_held && ar_single && !answer_valid;
+  assign ar_pop = spine_load && ar_any && !ar_head_held;
   assign ar_count_next = ar_count + {2'd0, answer_valid} - {2'd0, ar_pop};
 
   always_ff @(posedge core_clk) begin
@@ -476,6 +493,7 @@ module fba_reader_port (
       ar_count <= 3'd0;
       ar_room <= 1'b1;
       ar_any <= 1'b0;
+      ar_single <= 1'b0;
       ar_valid <= 1'b0;
     end else begin
       if (answer_valid) begin
@@ -487,8 +505,9 @@ module fba_reader_port (
       ar_count <= ar_count_next;
       ar_room <= (ar_count_next + {2'd0, select}) < 3'(AR_DEPTH);
       ar_any <= ar_count_next != 3'd0;
+      ar_single <= ar_count_next == 3'd1;
       if (spine_load) begin
-        ar_valid <= ar_any;
+        ar_valid <= ar_any && !ar_head_held;
       end
     end
   end
