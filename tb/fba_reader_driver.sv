@@ -26,7 +26,9 @@ module fba_reader_driver
   int gap = 0;
   int pending[$];
   body_t building;
-  int offered_compressed = 0;
+  longint header_offered[$];
+  bit first_sector_seen = 1'b0;
+  int headers_owed = 0;
   int bodies_done = 0;
 
   // Outputs of the previous cycle, for the hold checks
@@ -39,6 +41,14 @@ module fba_reader_driver
   logic [255:0] held_sec_data = '0;
   logic         held_sec_last = 1'b0;
   logic         held_sec_error = 1'b0;
+
+  // Tile whose write left this sector data, for messages
+  function automatic string data_source(logic [255:0] data);
+    if (!model.writes.exists(int'(data[31:0]))) begin
+      return "";
+    end
+    return $sformatf(" (data of tile %0d)", model.writes[int'(data[31:0])].tile);
+  endfunction
 
   initial begin
     req_valid = 1'b0;
@@ -64,7 +74,9 @@ module fba_reader_driver
         busy = 1'b0;
       end
       pending.delete();
-      offered_compressed = 0;
+      header_offered.delete();
+      first_sector_seen = 1'b0;
+      headers_owed = 0;
       bodies_done = 0;
       building.data.delete();
       building.error.delete();
@@ -127,7 +139,11 @@ module fba_reader_driver
           fail("reader_header_unrequested", $sformatf("reader %0d header 0x%08h with no lookup outstanding", reader, hdr));
         end else begin
           if (model.lookups.exists(pending[0]) && model.lookups[pending[0]].valid_cycle < 0 && hdr[31:30] == MODE_COMPRESSED && hdr_error !== 1'b1) begin
-            offered_compressed++;
+            if (headers_owed > 0) begin
+              headers_owed--;
+            end else begin
+              header_offered.push_back(cycle);
+            end
           end
           model.lookup_valid(pending[0]);
           if (hdr_ready) begin
@@ -154,10 +170,14 @@ module fba_reader_driver
         end
       end
 
-      // Header of a body offered before its first sector
-      if (sec_valid === 1'b1 && building.data.size() == 0 && offered_compressed <= bodies_done) begin
-        fail("reader_sector_before_header", $sformatf("reader %0d sector offered before the compressed header of its body (%0d headers offered, %0d bodies done)", reader, offered_compressed, bodies_done));
-        offered_compressed = bodies_done + 1;
+      // First sector of a body only after the cycle in which its header was first offered
+      if (sec_valid === 1'b1 && !first_sector_seen) begin
+        if (header_offered.size() == 0) begin
+          fail("header_before_body", $sformatf("reader %0d first sector of body %0d%s offered before its compressed header", reader, bodies_done + 1, data_source(sec_data)));
+        end else if (header_offered[0] >= cycle) begin
+          fail("header_before_body", $sformatf("reader %0d first sector of body %0d%s offered in the cycle in which its header was first offered", reader, bodies_done + 1, data_source(sec_data)));
+        end
+        first_sector_seen = 1'b1;
       end
 
       // Sector taken
@@ -169,6 +189,12 @@ module fba_reader_driver
           building.cycle = cycle;
           model.body(reader, building);
           bodies_done++;
+          first_sector_seen = 1'b0;
+          if (header_offered.size() > 0) begin
+            void'(header_offered.pop_front());
+          end else begin
+            headers_owed++;
+          end
           building.data.delete();
           building.error.delete();
         end

@@ -656,18 +656,18 @@ module fba_tb;
     return (tile >> 10) & 3;
   endfunction
 
-  // Queue work for the drivers
-  function automatic int plan_write(int writer, int tile, int count, bit solid, int gap = 0);
+  // Queue work for the drivers, on the tile's own surface unless one is given
+  function automatic int plan_write(int writer, int tile, int count, bit solid, int gap = 0, int surface = -1);
     write_t w;
-    w = make_write(writer, tile, surface_of(tile), count, solid);
+    w = make_write(writer, tile, (surface < 0) ? surface_of(tile) : surface, count, solid);
     w.gap_before = gap;
     write_plan[writer].push_back(w);
     return w.serial;
   endfunction
 
-  function automatic int plan_lookup(int reader, int tile, int gap = 0);
+  function automatic int plan_lookup(int reader, int tile, int gap = 0, int surface = -1);
     lookup_t l;
-    l = make_lookup(reader, tile, surface_of(tile));
+    l = make_lookup(reader, tile, (surface < 0) ? surface_of(tile) : surface);
     l.gap_before = gap;
     lookup_plan[reader].push_back(l);
     return l.id;
@@ -1811,10 +1811,49 @@ module fba_tb;
     $display("FIGURE lookup_rate_behind_commits_pct %0d", rate);
   endtask
 
+  // Lookups that a reader port takes while its header port is held, at most
+  localparam int HELD_HEADER_LOOKUPS = 20;
+
+  // Lookups of tiles 0 to 63 on surface 2, one a cycle, while the header port is held and every sector is taken
+  task automatic case_header_held(int reader, output int taken);
+    int ids[$];
+    int bodies;
+    bodies = model.body_count[reader];
+    reader_hdr_ready_pct[reader] = 0;
+    for (int t = 0; t < 64; t++) begin
+      ids.push_back(plan_lookup(reader, t, 0, 2));
+    end
+    wait_cycles(300);
+
+    // Count the lookups taken, none of whose headers has been taken
+    taken = 0;
+    foreach (ids[i]) begin
+      if (model.lookups.exists(ids[i])) begin
+        taken++;
+        if (model.lookups[ids[i]].header_cycle >= 0) begin
+          fail("lookups_header_held", $sformatf("reader %0d header of lookup %0d taken while the header port was held", reader, ids[i]));
+        end
+      end
+    end
+    note($sformatf("header port of reader %0d held for 300 cycles: %0d lookups taken, %0d bodies taken, request ready %b",
+                   reader, taken, model.body_count[reader] - bodies, rd_req_ready[reader]));
+    if (taken > HELD_HEADER_LOOKUPS) begin
+      fail("lookups_header_held", $sformatf("reader %0d took %0d lookups while its header port was held, limit %0d", reader, taken, HELD_HEADER_LOOKUPS));
+    end
+
+    // Release the header port and read every tile back
+    reader_hdr_ready_pct[reader] = 100;
+    wait_quiet($sformatf("header port of reader %0d released", reader));
+    foreach (ids[i]) begin
+      expect_result(ids[i], model.newest_serial(i), $sformatf("held header port, reader %0d tile %0d", reader, i));
+    end
+  endtask
+
   // Lookup latency without contention, then with commits in the same slices
   task automatic test_latency();
     int quiet_max;
     int busy_max;
+    int held_most;
     cycle_limit = 40000;
     start_up(4'b1111);
     for (int s = 0; s < 8; s++) begin
@@ -1855,6 +1894,21 @@ module fba_tb;
       fail("lookup_latency", $sformatf("lookup latency %0d cycles without contention and %0d with commits, limit 10", quiet_max, busy_max));
     end
     $display("FIGURE lookup_latency_cycles %0d", (quiet_max > busy_max) ? quiet_max : busy_max);
+
+    // Bodies on surface 2 read while the header port is held
+    note("case: header port held while lookups of bodies of one to four sectors go on, one a cycle");
+    set_latencies(20, 40, 4, 4);
+    for (int t = 0; t < 64; t++) begin
+      void'(plan_write(t % 2, t, (t < 2) ? 4 : 1 + t % 4, 1'b0, 0, 2));
+    end
+    wait_quiet("held header set-up");
+    held_most = 0;
+    for (int r = 0; r < 2; r++) begin
+      int taken;
+      case_header_held(r, taken);
+      held_most = larger(held_most, taken);
+    end
+    $display("FIGURE lookups_taken_header_held %0d", held_most);
   endtask
 
   // Wait until a write's burst has been seen at the fabric
@@ -2184,6 +2238,94 @@ module fba_tb;
     if (model.newest_serial(a_tile) != a_new || model.newest_serial(b_tile) != b_new) begin
       fail("model", "deadlock case: writes to A and B not recorded");
     end
+  endtask
+
+  // Cycles from the first beat of a write to its burst while lookups of its tile go on, at most. No
+  // rule bounds the wait of a first beat for body reads, so this bound is a generous fixed one. A
+  // write that holds the lookups matched after its first beat starts about 350 cycles after it here.
+  localparam int WRITE_BEHIND_LOOKUPS_CYCLES = 1000;
+
+  // A 16-sector tile looked up one a cycle, with a write of it and of the next 8 tiles among the lookups
+  task automatic case_write_behind_lookups();
+    int tile;
+    int new_serial;
+    int ids[$];
+    int tiles[$];
+    int open_lookups;
+    int later;
+    int stale;
+    longint first_stale;
+    longint first_beat;
+    longint start;
+    set_latencies(10, 20, 40, 40);
+    tile = 2816 + 1;
+    void'(plan_write(0, tile, 16, 1'b0));
+    wait_quiet("write behind lookups set-up");
+
+    // Lookups first, then the write 100 cycles later
+    for (int i = 0; i < 400; i++) begin
+      ids.push_back(plan_lookup(0, tile));
+    end
+    wait_cycles(100);
+    new_serial = plan_write(0, tile, 5, 1'b0);
+    tiles.push_back(tile);
+    for (int k = 1; k <= 8; k++) begin
+      void'(plan_write(0, tile + k, 1, 1'b0));
+      tiles.push_back(tile + k);
+    end
+
+    // Wait for the first beat, then for the burst
+    start = cycle;
+    while (!model.writes.exists(new_serial)) begin
+      @(posedge core_clk);
+      if (cycle > start + 2000) begin
+        fail("write_behind_lookups", $sformatf("first beat of tile %0d not taken at wr0 in 2000 cycles", tile));
+        break;
+      end
+    end
+    first_beat = model.writes.exists(new_serial) ? model.writes[new_serial].first_cycle : cycle;
+    while (model.writes.exists(new_serial) && !model.writes[new_serial].burst_seen && cycle <= first_beat + WRITE_BEHIND_LOOKUPS_CYCLES) begin
+      @(posedge core_clk);
+    end
+    open_lookups = lookup_plan[0].size() + reader_outstanding[0];
+    if (!model.writes.exists(new_serial) || !model.writes[new_serial].burst_seen) begin
+      fail("write_behind_lookups", $sformatf("write of tile %0d not started %0d cycles after its first beat at wr0 while lookups of the tile went on (%0d lookups still open)",
+                                             tile, cycle - first_beat, open_lookups));
+    end else begin
+      note($sformatf("write of tile %0d started %0d cycles after its first beat, %0d lookups of the tile still open",
+                     tile, model.writes[new_serial].aw_cycle - first_beat, open_lookups));
+      if (open_lookups == 0) begin
+        fail("write_behind_lookups", $sformatf("lookups of tile %0d ended before its write started, so the case shows nothing", tile));
+      end
+    end
+    wait_quiet("write behind lookups", 20000);
+
+    // Lookups taken after the first beat return the new header
+    later = 0;
+    stale = 0;
+    first_stale = -1;
+    foreach (ids[i]) begin
+      if (!model.lookups.exists(ids[i]) || model.lookups[ids[i]].accept_cycle <= first_beat) begin
+        continue;
+      end
+      later++;
+      if (model.version_index(tile, result_of(ids[i])) < model.version_index(tile, new_serial)) begin
+        if (stale == 0) begin
+          first_stale = model.lookups[ids[i]].accept_cycle;
+        end
+        stale++;
+      end
+    end
+    note($sformatf("%0d of %0d lookups of tile %0d taken after the first beat of its write, %0d of them returned an older header",
+                   later, ids.size(), tile, stale));
+    if (stale > 0) begin
+      fail("write_behind_lookups_stale", $sformatf("%0d lookups of tile %0d taken after the first beat of its write (cycle %0d) returned an older header, the first taken in cycle %0d",
+                                                   stale, tile, first_beat, first_stale));
+    end
+    if (later == 0) begin
+      fail("write_behind_lookups", $sformatf("no lookup of tile %0d was taken after the first beat of its write", tile));
+    end
+    check_tiles(tiles, "write behind lookups end");
   endtask
 
   // Wait until every listed lookup has been taken at its reader port
@@ -2647,6 +2789,8 @@ module fba_tb;
     case_header_word();
     note("case: two readers and two writers across two slices");
     case_two_reader_deadlock();
+    note("case: 400 lookups of a 16-sector tile, one a cycle, with a write of that tile among them");
+    case_write_behind_lookups();
     note("case: read lists filled to 16 with drops among them, then writes to the tiles being read");
     case_read_lists();
     note("case: six lookups queued per reader and slice behind a waiting lookup");
