@@ -874,10 +874,11 @@ in which all twelve runs passed, and the write-rate targets of run 41.
      - at most 13 cycles; ``latency`` and ``workload`` fail above 10
      - ``latency``, ``workload`` (``lookup_latency_cycles``)
      - 9 cycles
-   * - order places held by a reader port
-     - at most 16, counted at the ports
-     - ``latency`` (``order_places_max``)
-     - 12
+   * - lookups taken at ``rdN_req`` whose header has not yet been taken at
+       ``rdN_hdr``, with ``rdN_hdr_ready`` held low
+     - at most 20
+     - ``latency`` (``lookups_taken_header_held``)
+     - 20
    * - write rate, one sector a cycle per writer
      - 100% (``write_rate_pct``)
      - ``workload``
