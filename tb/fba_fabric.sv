@@ -294,7 +294,11 @@ module fba_fabric
           end else begin
             rdata <= {8{32'hDEAD_BEEF}};
           end
-          rresp <= (reads[0].error && read_beat >= reads[0].error_beat) ? 2'b10 : 2'b00;
+          if (reads[0].error && (r_error_one_beat ? read_beat == reads[0].error_beat : read_beat >= reads[0].error_beat)) begin
+            rresp <= r_error_resp;
+          end else begin
+            rresp <= 2'b00;
+          end
           rlast <= (read_beat == reads[0].len);
           rid <= reads[0].id;
         end else begin

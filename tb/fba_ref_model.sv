@@ -97,7 +97,7 @@ package fba_ref_model_pkg;
       w.accepted = 1'b1;
       w.header = 'x;
       // The sector check comes first, and a tile dropped for its surface is not checked further
-      if (w.plan == PLAN_FIRST_NOT_ZERO || w.plan == PLAN_RESUMED) begin
+      if (w.plan == PLAN_FIRST_NOT_ZERO || w.plan == PLAN_RESUMED || w.plan == PLAN_SOLID_NOT_LAST) begin
         w.dropped = 1'b1;
         expected_error[ERR_SECTOR_0 + w.writer] = 1'b1;
       end else if (!enable[w.surface]) begin
@@ -462,7 +462,7 @@ package fba_ref_model_pkg;
           bit expected;
           expected = ar.error && i >= ar.error_beat;
           if (b.error[i] !== expected) begin
-            fail("reader_sector_error", $sformatf("reader %0d tile %0d beat %0d: sec_error %0d, the fabric answered SLVERR from beat %0d", reader, l.tile, i, b.error[i], ar.error ? ar.error_beat : -1));
+            fail("reader_sector_error", $sformatf("reader %0d tile %0d beat %0d: sec_error %0d, the fabric answered an error from beat %0d", reader, l.tile, i, b.error[i], ar.error ? ar.error_beat : -1));
             break;
           end
         end

@@ -429,6 +429,20 @@ module fba_tb;
     end
   end
 
+  // Error and last flags of the sectors taken at each reader port while a case records them
+  bit record_sectors = 1'b0;
+  bit sector_errors[2][$];
+  bit sector_lasts[2][$];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (record_sectors && rd_sec_valid[n] === 1'b1 && rd_sec_ready[n] === 1'b1) begin
+        sector_errors[n].push_back(rd_sec_error[n]);
+        sector_lasts[n].push_back(rd_sec_last[n]);
+      end
+    end
+  end
+
   // First cycle after a reset in which each ready is high, and the cycle of the first transfer:
   // writers 0 and 1, reader requests 0 and 1, then AXI4-Lite AW, W and AR
   localparam int PORT_WRITER = 0;
@@ -4073,6 +4087,209 @@ module fba_tb;
     quiet_cycles = 300;
   endtask
 
+  // Lookup result against an expected write, with the header seen
+  task automatic expect_write_header(string check, int id, int serial, string what);
+    logic [31:0] header;
+    logic [31:0] expected;
+    if (result_of(id) == serial) begin
+      return;
+    end
+    header = model.lookups.exists(id) ? model.lookups[id].header : 32'hFFFF_FFFF;
+    expected = 32'd0;
+    if (serial > 0) begin
+      expected = model.writes[serial].solid ? solid_header(model.writes[serial].color) : compressed_header(model.writes[serial].count);
+    end
+    fail(check, $sformatf("%s: header 0x%08h, expected 0x%08h (write %0d)", what, header, expected, serial));
+  endtask
+
+  // A write has had its write response at the fabric
+  function automatic bit written(int serial);
+    return model.writes.exists(serial) && model.writes[serial].b_seen;
+  endfunction
+
+  // Read ERROR and compare it with one value
+  task automatic expect_error_bits(string check, logic [31:0] expected, string what);
+    logic [31:0] error;
+    lite_read(REG_ERROR, error);
+    if (error !== expected) begin
+      fail(check, $sformatf("%s: ERROR 0x%08h, expected 0x%08h", what, error, expected));
+    end
+  endtask
+
+  // Fabric error on beat 5 of an 8-sector body only, followed by a clean body, at each reader
+  // Reader 1 takes its sectors in about half the cycles, so the flag must also hold through stalls.
+  task automatic case_sec_error_to_last();
+    int tiles[2][2];
+    string expected;
+    set_latencies(10, 30, 10, 30);
+    tiles[0] = '{40, 48};
+    tiles[1] = '{41, 49};
+    for (int r = 0; r < 2; r++) begin
+      void'(plan_write(r, tiles[r][0], 8, 1'b0));
+      void'(plan_write(r, tiles[r][1], 4, 1'b0));
+    end
+    wait_quiet("read error to last set-up");
+    lite_write(REG_ERROR, 32'h3F);
+
+    // Send DECERR on beat 5 alone and OKAY on every other beat
+    r_error_one_beat = 1'b1;
+    r_error_resp = 2'b11;
+    r_error_first_beat = 5;
+    for (int r = 0; r < 2; r++) begin
+      r_error_slot[longint'(model.slot_address(surface_of(tiles[r][0]), tiles[r][0]) >> 10)] = 1'b1;
+      sector_errors[r].delete();
+      sector_lasts[r].delete();
+    end
+    reader_sec_ready_pct[1] = 50;
+    record_sectors = 1'b1;
+    for (int r = 0; r < 2; r++) begin
+      void'(plan_lookup(r, tiles[r][0]));
+      void'(plan_lookup(r, tiles[r][1]));
+    end
+    wait_quiet("read error to last");
+    record_sectors = 1'b0;
+    reader_sec_ready_pct[1] = 100;
+    r_error_slot.delete();
+    r_error_one_beat = 1'b0;
+    r_error_resp = 2'b10;
+    r_error_first_beat = 0;
+
+    // Expect the flag from beat 5 to sec_last of that body, and none on the next body
+    expected = "00000111 0000";
+    for (int r = 0; r < 2; r++) begin
+      string seen;
+      seen = "";
+      for (int i = 0; i < sector_errors[r].size(); i++) begin
+        seen = {seen, sector_errors[r][i] ? "1" : "0"};
+        if (sector_lasts[r][i] && i + 1 < sector_errors[r].size()) begin
+          seen = {seen, " "};
+        end
+      end
+      note($sformatf("reader %0d: rd%0d_sec_error per sector %s for DECERR on beat 5 of tile %0d", r, r, seen, tiles[r][0]));
+      if (seen != expected) begin
+        fail("sec_error_to_last", $sformatf("reader %0d: rd%0d_sec_error per sector %s, expected %s (8-sector body of tile %0d with DECERR on beat 5 only, then 4 clean sectors of tile %0d)",
+                                            r, r, seen, expected, tiles[r][0], tiles[r][1]));
+      end
+    end
+    expect_error_bits("sec_error_to_last", 32'h20, "after DECERR on one beat");
+    lite_write(REG_ERROR, 32'h3F);
+  endtask
+
+  // Solid first beat with wrN_last 0 over a solid tile, on an enabled and then a disabled surface, at each writer
+  task automatic case_solid_first_not_last();
+    set_latencies(10, 30, 10, 30);
+    for (int w = 0; w < 2; w++) begin
+      for (int disabled = 0; disabled < 2; disabled++) begin
+        int tile;
+        int next_tile;
+        int old_serial;
+        int next_serial;
+        int ids[2];
+        string what;
+        write_t record;
+        tile = (disabled ? 3072 : 0) + 100 + w;
+        next_tile = 116 + w + 8 * disabled;
+        what = $sformatf("writer %0d, tile %0d on %s surface %0d", w, tile, disabled ? "disabled" : "enabled", surface_of(tile));
+        old_serial = plan_write(w, tile, 1, 1'b1);
+        wait_quiet("solid first beat set-up");
+        lite_write(REG_ERROR, 32'h3F);
+        if (disabled) begin
+          set_enable(surface_of(tile), 1'b0);
+        end
+
+        // Send solid sector 0 without wrN_last, then sector 1 with it, then a normal tile
+        record = make_write(w, tile, surface_of(tile), 1, 1'b1);
+        record.count = 2;
+        record.plan = PLAN_SOLID_NOT_LAST;
+        write_plan[w].push_back(record);
+        next_serial = plan_write(w, next_tile, 2, 1'b0);
+        wait_quiet("solid first beat without last");
+        expect_error_bits("solid_first_not_last", 32'd1 << (ERR_SECTOR_0 + w), what);
+        if (disabled) begin
+          set_enable(surface_of(tile), 1'b1);
+        end
+        lite_write(REG_ERROR, 32'h3F);
+
+        // Expect the old solid header and the next tile committed
+        ids[0] = plan_lookup(w, tile);
+        ids[1] = plan_lookup(w, next_tile);
+        wait_quiet("solid first beat lookups");
+        expect_write_header("solid_first_not_last", ids[0], old_serial, what);
+        expect_write_header("solid_first_not_last", ids[1], next_serial, $sformatf("writer %0d, tile %0d after the dropped tile", w, next_tile));
+        note($sformatf("%s: header 0x%08h after a solid first beat without wr%0d_last", what, model.lookups[ids[0]].header, w));
+      end
+    end
+  endtask
+
+  // Later beats that carry another tile's descriptor, at each writer
+  // A port that routes such a beat by its own tile can hold its writer for good, so the case
+  // waits a bounded time and then resets the core to leave a clean state for the rest of the run.
+  task automatic case_later_beat_tile();
+    int tiles[2];
+    int foreign[2];
+    int next_tiles[2];
+    int counts[2];
+    int from[2];
+    set_latencies(10, 30, 10, 30);
+    tiles = '{148, 1024 + 149};
+    foreign = '{2048 + 322, 2048 + 323};
+    next_tiles = '{148 + 8, 1024 + 149 + 8};
+    counts = '{3, 4};
+    from = '{2, 1};
+    for (int w = 0; w < 2; w++) begin
+      int old_serial;
+      int serial;
+      int next_serial;
+      int ids[3];
+      longint start;
+      longint beats;
+      string what;
+      write_t record;
+      what = $sformatf("writer %0d, %0d-sector tile %0d (slice %0d) with beats from %0d carrying tile %0d (slice %0d)",
+                       w, counts[w], tiles[w], tiles[w] % 8, from[w], foreign[w], foreign[w] % 8);
+      old_serial = plan_write(w, foreign[w], 1, 1'b1);
+      wait_quiet("later beat tile set-up");
+      lite_write(REG_ERROR, 32'h3F);
+
+      // Send the tile, then a normal tile on the same writer
+      record = make_write(w, tiles[w], surface_of(tiles[w]), counts[w], 1'b0);
+      record.later_tile = foreign[w];
+      record.later_surface = surface_of(foreign[w]);
+      record.later_from = from[w];
+      serial = record.serial;
+      write_plan[w].push_back(record);
+      next_serial = plan_write(w, next_tiles[w], 8, 1'b0);
+      beats = writer_beats[w];
+      start = cycle;
+      while (!(written(serial) && written(next_serial)) && cycle < start + 2000) begin
+        @(posedge core_clk);
+      end
+      expect_error_bits("later_beat_tile", 32'd0, what);
+      if (!(written(serial) && written(next_serial))) begin
+        fail("later_beat_tile", $sformatf("%s: after 2000 cycles the tile has %s, the next tile has %s, and the writer took %0d of %0d beats",
+                                          what, written(serial) ? "its write response" : "no write response",
+                                          written(next_serial) ? "its write response" : "none", writer_beats[w] - beats, counts[w] + 8));
+        note("later beat tile: core reset to release the stalled tiles");
+        write_plan[w].delete();
+        pulse_core_reset(12);
+        wait_clear_done();
+        configure(4'b1111);
+        continue;
+      end
+      wait_quiet("later beat tile");
+
+      // Expect the tile committed, the foreign tile untouched and the writer going on
+      ids[0] = plan_lookup(w, tiles[w]);
+      ids[1] = plan_lookup(w, foreign[w]);
+      ids[2] = plan_lookup(w, next_tiles[w]);
+      wait_quiet("later beat tile lookups");
+      expect_write_header("later_beat_tile", ids[0], serial, what);
+      expect_write_header("later_beat_tile", ids[1], old_serial, $sformatf("%s, tile %0d", what, foreign[w]));
+      expect_write_header("later_beat_tile", ids[2], next_serial, $sformatf("%s, next tile %0d", what, next_tiles[w]));
+      note($sformatf("%s: header 0x%08h, tile %0d header 0x%08h", what, model.lookups[ids[0]].header, foreign[w], model.lookups[ids[1]].header));
+    end
+  endtask
+
   // Disabled surfaces, fabric error responses, sector sequence errors and register fields
   task automatic test_errors();
     int tile;
@@ -4199,6 +4416,14 @@ module fba_tb;
     case_abandon_live();
     check_registers("abandoned tiles", 1'b1);
     lite_write(REG_ERROR, 32'h3F);
+
+    // Port rules of the first beat and of a read error
+    note("case: a read error on one beat, flagged to the end of its body at each reader");
+    case_sec_error_to_last();
+    note("case: a solid first beat without wrN_last at each writer, on an enabled and a disabled surface");
+    case_solid_first_not_last();
+    note("case: later beats carrying another tile's descriptor at each writer");
+    case_later_beat_tile();
     check_registers("errors end", 1'b1);
   endtask
 

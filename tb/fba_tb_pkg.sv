@@ -40,7 +40,8 @@ package fba_tb_pkg;
     PLAN_FIRST_NOT_ZERO,
     PLAN_SECTOR_GAP,
     PLAN_TOO_LONG,
-    PLAN_RESUMED
+    PLAN_RESUMED,
+    PLAN_SOLID_NOT_LAST
   } write_plan_t;
 
   // One tile from a writer, as planned and as seen
@@ -56,6 +57,10 @@ package fba_tb_pkg;
     int fault_beat;
     int start_beat;
     int gap_before;
+    // Descriptor carried by the beats from later_from on, when later_tile is not -1
+    int later_tile;
+    int later_surface;
+    int later_from;
     int epoch = 0;
     longint first_cycle;
     longint last_cycle;
@@ -213,6 +218,10 @@ package fba_tb_pkg;
   bit r_error_slot[longint];
   int r_error_first_beat = 0;
 
+  // Error response code of a faulty read, and whether it marks only its first beat
+  logic [1:0] r_error_resp = 2'b10;
+  bit r_error_one_beat = 1'b0;
+
   // Lookup latency measurement
   bit measure_latency = 1'b0;
 
@@ -300,6 +309,7 @@ package fba_tb_pkg;
     w.color = w.serial[23:0];
     w.plan = PLAN_NORMAL;
     w.fault_beat = -1;
+    w.later_tile = -1;
     w.first_cycle = -1;
     w.last_cycle = -1;
     w.aw_cycle = -1;

@@ -46,14 +46,22 @@ module fba_writer_driver
   endfunction
 
   // Drive one beat of the current tile
+  // A later beat may carry another tile's descriptor with solid and colour inverted, which the
+  // port must ignore. A solid tile planned without wrN_last shows solid on its first beat only.
   task automatic show_beat();
+    bit foreign;
+    foreign = (current.later_tile >= 0 && beat > 0 && beat >= current.later_from);
     valid <= 1'b1;
     data <= sector_data(current.serial, beat);
-    tile <= current.tile[12:0];
-    surface <= current.surface[1:0];
+    tile <= foreign ? current.later_tile[12:0] : current.tile[12:0];
+    surface <= foreign ? current.later_surface[1:0] : current.surface[1:0];
     sector <= sector_field(current, beat);
-    solid <= current.solid;
-    color <= current.color;
+    if (foreign) begin
+      solid <= !current.solid;
+    end else begin
+      solid <= current.solid && (beat == 0 || current.plan != PLAN_SOLID_NOT_LAST);
+    end
+    color <= foreign ? ~current.color : current.color;
     last <= (beat == current.count - 1);
   endtask
 
