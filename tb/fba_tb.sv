@@ -4185,11 +4185,16 @@ module fba_tb;
         int old_serial;
         int next_serial;
         int ids[2];
+        string state;
         string what;
         write_t record;
         tile = (disabled ? 3072 : 0) + 100 + w;
         next_tile = 116 + w + 8 * disabled;
-        what = $sformatf("writer %0d, tile %0d on %s surface %0d", w, tile, disabled ? "disabled" : "enabled", surface_of(tile));
+        state = "enabled";
+        if (disabled) begin
+          state = "disabled";
+        end
+        what = $sformatf("writer %0d, tile %0d on %s surface %0d", w, tile, state, surface_of(tile));
         old_serial = plan_write(w, tile, 1, 1'b1);
         wait_quiet("solid first beat set-up");
         lite_write(REG_ERROR, 32'h3F);
@@ -4266,9 +4271,16 @@ module fba_tb;
       end
       expect_error_bits("later_beat_tile", 32'd0, what);
       if (!(written(serial) && written(next_serial))) begin
-        fail("later_beat_tile", $sformatf("%s: after 2000 cycles the tile has %s, the next tile has %s, and the writer took %0d of %0d beats",
-                                          what, written(serial) ? "its write response" : "no write response",
-                                          written(next_serial) ? "its write response" : "none", writer_beats[w] - beats, counts[w] + 8));
+        string missing;
+        missing = "";
+        if (!written(serial)) begin
+          missing = $sformatf(" %0d", tiles[w]);
+        end
+        if (!written(next_serial)) begin
+          missing = {missing, $sformatf(" %0d", next_tiles[w])};
+        end
+        fail("later_beat_tile", $sformatf("%s: no write response in 2000 cycles for tiles%s, and the writer took %0d of %0d beats",
+                                          what, missing, writer_beats[w] - beats, counts[w] + 8));
         note("later beat tile: core reset to release the stalled tiles");
         write_plan[w].delete();
         pulse_core_reset(12);
