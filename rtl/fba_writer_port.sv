@@ -47,6 +47,8 @@ module fba_writer_port #(
   logic                 skid_clk;
   logic [12:0]          main_tile;
   logic                 tile_open;
+  logic [12:0]          open_tile;
+  logic [12:0]          pin_tile;
 
   // Pack the pins
   // Carry a solid tile's colour in the low data bits, since a solid tile has no body and a later
@@ -54,7 +56,17 @@ module fba_writer_port #(
   logic [255:0] pin_data;
 
   assign pin_data = {wr_data[255:24], (wr_solid && !tile_open) ? wr_color : wr_data[23:0]};
-  assign pin_beat = {pin_data, wr_tile, wr_surface, wr_sector, wr_solid, wr_last};
+  assign pin_beat = {pin_data, pin_tile, wr_surface, wr_sector, wr_solid, wr_last};
+
+  // Route every later beat by the first beat's tile
+  // The register follows the pins until a first beat is taken, so its enable comes from a flop alone.
+  always_ff @(posedge core_clk) begin
+    if (!tile_open) begin
+      open_tile <= wr_tile;
+    end
+  end
+
+  assign pin_tile = tile_open ? open_tile : wr_tile;
 
   // Skid buffer below the pins
   assign accept = wr_valid & wr_ready;
