@@ -35,6 +35,10 @@ module fba_read_return (
   logic                      read_slot;
   logic                      read_slot_next;
   logic [1:0][BEAT_BITS-1:0] slot_beat;
+  logic                      r_beat_last;
+  logic                      r_beat_error;
+  logic                      body_error;
+  logic [BEAT_BITS-1:0]      move_beat;
 
   // R register at the fabric port
   // RREADY is high only while at most two of the R register and the two sector slots hold a beat
@@ -83,6 +87,20 @@ module fba_read_return (
     end
   end
 
+  // Mark the rest of a body after an error beat
+  assign r_beat_last = r_beat[1];
+  assign r_beat_error = r_beat[0];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      body_error <= 1'b0;
+    end else if (r_move) begin
+      body_error <= (body_error || r_beat_error) && !r_beat_last;
+    end
+  end
+
+  assign move_beat = {r_beat[BEAT_BITS-1:1], r_beat_error || body_error};
+
   // Sector slots, each clocked while it is empty and next to be written
   // sec_ready reaches only the control flops, and the pins take the slot at the read pointer.
   for (genvar i = 0; i < 2; i++) begin : g_slot
@@ -97,7 +115,7 @@ module fba_read_return (
     );
 
     always_ff @(posedge slot_clk) begin
-      beat <= r_beat;
+      beat <= move_beat;
     end
 
     assign slot_beat[i] = beat;
