@@ -502,12 +502,15 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        both masters while slice 0 completes 32 bodies of 1 to 3 sectors, then
        released one master at a time; length, beats and data of every burst
        checked), the fabric model's check of AWLEN against the beats of each W
-       burst in every run, and an assertion in the lane scheduler that a full
-       queue never loads the entry at its write pointer; fault
-       ``burst_queue_full_load`` must fail it
+       burst in every run, and an assertion in the lane scheduler that no
+       body is queued into a full queue unless that slice starts a burst in
+       the same cycle, armed once the scheduler's reset has been seen; fault
+       ``burst_queue_full_load`` must fail the test
      - closed: the run passes with 32 complete bodies waiting and no burst
-       started (bench check of run 43); with the fix taken out, the assertion
-       and the burst length check fail (sign-off faults check)
+       started (bench check of run 43). With the fix taken out, the burst
+       length check fails in ``burst_queue_full``. With the queue built 16
+       lengths deep (``BURST_QUEUE_DEPTH`` 16), the assertion fires in that
+       test at the 17th body
    * - A9
      - medium
      - With 16 entries and 50-cycle write responses, the C6 sequence needs 25

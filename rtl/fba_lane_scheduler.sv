@@ -56,13 +56,6 @@ module fba_lane_scheduler
         .gated_clk(entry_clk)
       );
 
-      // Check that a full queue never loads the entry at its write pointer, which is its head
-      always @(posedge core_clk) begin
-        if (core_rst_n) begin
-          assert (!(queue_count[k][POINTER_BITS] && entry_load));
-        end
-      end
-
       always_ff @(posedge entry_clk) begin
         entry_len <= bo_queued_len[k];
       end
@@ -204,6 +197,24 @@ module fba_lane_scheduler
                      || (go[1] && lane_owner[1] == 3'(k));
     end
   end
+
+  // Check that no body is queued into a full queue that starts nothing
+  // The check is armed by the scheduler's own reset, because a gate-level start holds arbitrary counts
+  // and pulses until that reset has arrived.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      for (int k = 0; k < 8; k++) begin
+        assert (!(bo_queued[k] && queue_count[k][POINTER_BITS] && !started[k]))
+          else $error("slice %0d queued a body into its full burst queue", k);
+      end
+    end
+  end
+`endif
 
   // Update queues, lanes and credits
   always_ff @(posedge core_clk) begin
