@@ -2342,6 +2342,167 @@ module fba_tb;
     check_tiles(tiles, "write behind lookups end");
   endtask
 
+  // Lookup queue places in the mark cases: a lookup that waits for a write in flight, then one lookup of
+  // the tile taken before the first beat, then solid tiles, then lookups of the tile taken after it
+  localparam int LOOKUP_PLACES = 6;
+  localparam int MARK_TILE_BASE = 7936;
+  localparam int MARK_READ_LATENCY = 300;
+
+  function automatic int mark_tile(int reader, int role, int slice);
+    return MARK_TILE_BASE + 8 * (8 * reader + role) + slice;
+  endfunction
+
+  // Wait until every listed lookup has its header offered
+  task automatic wait_headers(int ids[$], string where, int limit = 500);
+    longint start;
+    start = cycle;
+    foreach (ids[i]) begin
+      while (!model.lookups.exists(ids[i]) || model.lookups[ids[i]].valid_cycle < 0) begin
+        @(posedge core_clk);
+        if (cycle > start + limit) begin
+          fail("lookup_missing", $sformatf("%s: lookup %0d has no header after %0d cycles", where, ids[i], limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // One round per reader, with the first lookup taken after the first beat at queue index marked_index
+  task automatic mark_depth_round(int slices[2], int marked_index);
+    int tile[2];
+    int held_tile[2];
+    int held_serial[2];
+    int new_serial[2];
+    int read_id[2];
+    int early_id[2];
+    int front_ids[$];
+    int late_ids[2][$];
+    longint start;
+
+    // Hold a write of another tile in flight, so its lookup stays at the queue head
+    for (int r = 0; r < 2; r++) begin
+      tile[r] = mark_tile(r, 0, slices[r]);
+      held_tile[r] = mark_tile(r, 1, slices[r]);
+      b_hold_tile[held_tile[r]] = 1'b1;
+      held_serial[r] = plan_write(r, held_tile[r], 1, 1'b0);
+    end
+    for (int r = 0; r < 2; r++) begin
+      wait_burst(held_serial[r], "mark depth hold");
+    end
+
+    // Start a body read of the tile, which the write's first beat will wait for
+    for (int r = 0; r < 2; r++) begin
+      read_id[r] = plan_lookup(r, tile[r]);
+    end
+    wait_headers('{read_id[0], read_id[1]}, "mark depth body read");
+
+    // Queue the held lookup and one lookup of the tile before the write
+    for (int r = 0; r < 2; r++) begin
+      early_id[r] = -1;
+      front_ids.push_back(plan_lookup(r, held_tile[r]));
+      if (marked_index >= 2) begin
+        early_id[r] = plan_lookup(r, tile[r]);
+        front_ids.push_back(early_id[r]);
+      end
+    end
+    wait_lookups_taken("mark depth front");
+
+    // Send the write and let its first beat reach the slice ingress
+    for (int r = 0; r < 2; r++) begin
+      new_serial[r] = plan_write(r, tile[r], 3, 1'b0);
+    end
+    start = cycle;
+    while (!model.writes.exists(new_serial[0]) || !model.writes.exists(new_serial[1])) begin
+      @(posedge core_clk);
+      if (cycle > start + 500) begin
+        fail("mark_depth_setup", "first beats of the mark depth writes not taken in 500 cycles");
+        return;
+      end
+    end
+    wait_cycles(10);
+
+    // Fill the places before the marked index with solid tiles, and the rest with lookups of the tile
+    for (int r = 0; r < 2; r++) begin
+      for (int place = 2; place < marked_index; place++) begin
+        front_ids.push_back(plan_lookup(r, mark_tile(r, place, slices[r])));
+      end
+      for (int place = marked_index; place < LOOKUP_PLACES; place++) begin
+        late_ids[r].push_back(plan_lookup(r, tile[r]));
+      end
+    end
+    wait_lookups_taken("mark depth queue");
+    wait_cycles(20);
+
+    // Release the held writes, so the queue shifts while the first beats wait
+    for (int r = 0; r < 2; r++) begin
+      b_hold_tile[held_tile[r]] = 1'b0;
+    end
+    wait_headers(front_ids, "mark depth shift");
+    for (int r = 0; r < 2; r++) begin
+      if (model.writes[new_serial[r]].burst_seen) begin
+        fail("mark_depth_setup", $sformatf("reader %0d slice %0d: write of tile %0d started before the lookups ahead of the marked lookups were answered, so the case shows nothing",
+                                           r, slices[r], tile[r]));
+      end
+    end
+    wait_quiet("mark depth round", 20000);
+
+    // Check lookups taken after the first beat for the new header
+    for (int r = 0; r < 2; r++) begin
+      int later;
+      int stale;
+      string early;
+      later = 0;
+      stale = 0;
+      foreach (late_ids[r][i]) begin
+        if (model.lookups[late_ids[r][i]].accept_cycle <= model.writes[new_serial[r]].first_cycle) begin
+          fail("mark_depth_setup", $sformatf("reader %0d slice %0d: lookup %0d of tile %0d taken before the first beat of its write", r, slices[r], late_ids[r][i], tile[r]));
+          continue;
+        end
+        later++;
+        if (model.version_index(tile[r], result_of(late_ids[r][i])) < model.version_index(tile[r], new_serial[r])) begin
+          fail("lookup_mark_depth", $sformatf("reader %0d slice %0d: lookup %0d of tile %0d entered the lookup queue at index %0d while the first beat waited, taken %0d cycles after that beat, returned write %0d instead of write %0d or later",
+                                              r, slices[r], late_ids[r][i], tile[r], marked_index + i,
+                                              model.lookups[late_ids[r][i]].accept_cycle - model.writes[new_serial[r]].first_cycle,
+                                              result_of(late_ids[r][i]), new_serial[r]));
+          stale++;
+        end
+      end
+      early = "none";
+      if (early_id[r] >= 0) begin
+        early = (model.version_index(tile[r], result_of(early_id[r])) < model.version_index(tile[r], new_serial[r])) ? "old" : "new";
+      end
+      note($sformatf("reader %0d slice %0d, first marked lookup at queue index %0d: %0d of %0d later lookups returned the new header, lookup queued before the beat returned %s",
+                     r, slices[r], marked_index, later - stale, later, early));
+    end
+  endtask
+
+  // Lookups of a tile marked behind its waiting first beat at every queue index of both readers
+  task automatic case_lookup_mark_depth();
+    int pairs[8][2] = '{'{1, 6}, '{6, 1}, '{0, 2}, '{2, 0}, '{3, 4}, '{4, 3}, '{5, 7}, '{7, 5}};
+    set_latencies(10, 20, MARK_READ_LATENCY, MARK_READ_LATENCY);
+    quiet_cycles = MARK_READ_LATENCY + 100;
+
+    // Write old bodies of the tiles and solid tiles for the middle places
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        void'(plan_write(r, mark_tile(r, 0, s), 2, 1'b0));
+        for (int role = 2; role < LOOKUP_PLACES - 1; role++) begin
+          void'(plan_write(r, mark_tile(r, role, s), 1, 1'b1));
+        end
+      end
+    end
+    wait_quiet("mark depth set-up");
+
+    // Take every index in slices 1 and 6, and the deepest one in the others
+    for (int p = 0; p < 8; p++) begin
+      for (int marked_index = (p < 2) ? 1 : LOOKUP_PLACES - 1; marked_index < LOOKUP_PLACES; marked_index++) begin
+        mark_depth_round(pairs[p], marked_index);
+      end
+    end
+    set_latencies(10, 20, 20, 40);
+    quiet_cycles = 300;
+  endtask
+
   // Wait until every listed lookup has been taken at its reader port
   task automatic wait_lookups_taken(string where, int limit = 2000);
     longint start;
@@ -2805,6 +2966,8 @@ module fba_tb;
     case_two_reader_deadlock();
     note("case: 400 lookups of a 16-sector tile, one a cycle, with a write of that tile among them");
     case_write_behind_lookups();
+    note("case: lookups of a tile marked behind its waiting first beat at each lookup queue index, then shifted to the head");
+    case_lookup_mark_depth();
     note("case: read lists filled to 16 with drops among them, then writes to the tiles being read");
     case_read_lists();
     note("case: six lookups queued per reader and slice behind a waiting lookup");
