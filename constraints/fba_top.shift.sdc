@@ -22,6 +22,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Slice SRAMs
+# Derate the slices' SRAMs twice as much, as the slice's own constraints do, since the kit gives them a
+# typical view only. The top holds no SRAM, so this changes nothing at the top alone and binds where the
+# top is timed with the slices' netlists.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
 # Test inputs
 # Hold scan shift on: every scan flop takes its chain input and every clock gate stays open.
 set_case_analysis 1 [get_ports scan_en]
