@@ -28,6 +28,13 @@ if {![info exists route_repair_design] || $route_repair_design} {
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+# Repair setup once more where it still misses. A setup repair that costs hold slack while hold
+# still misses is taken back, and after the hold repair that cost is gone.
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
