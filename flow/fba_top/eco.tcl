@@ -147,6 +147,61 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
+# List the buffers that drive a pin over its slew limit, once the repair above has run. Release 1.2's
+# first build ended with one net from a BUFx2 over 45 um to three gates in the spine at 209 ps against
+# 200, which the repair left as it was.
+proc slew_buffers {} {
+  set block [ord::get_db_block]
+  set report_file $::build/reports/8_route.slew_drivers.rpt
+  report_check_types -max_slew -violators > $report_file
+  set stream [open $report_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set buffers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match BUFx* [[$inst getMaster] getName]] && $inst ni $buffers} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Give each such buffer the six-fold drive, then place it legally and route its nets again
+set slew_buffers [slew_buffers]
+puts "eco: [llength $slew_buffers] buffers drive pins over the slew limit: [lmap inst [lrange $slew_buffers 0 9] {$inst getName}]"
+if {[llength $slew_buffers]} {
+  global_route -start_incremental
+  foreach inst $slew_buffers {
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_L
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  file delete -force $build/reports/8_route.drc.rpt
+  detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+  report_cell_counts 8_route
+  save_stage 8_route
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_constraints
+  report_corner_timing 8_route
+  puts "eco: [electrical_faults] pins or nets over their electrical limits after the buffers were sized up"
+}
+
 # List the nets of ports whose own pin, or whose first cell's input, comes within a margin of the slew
 # limit. The sign-off's extraction read 203.2 ps at wr0_data[2]'s buffer where the flow's read under
 # 200 (run 42), so the nets are chosen against a limit 10 ps tighter.
