@@ -213,7 +213,11 @@ ports, and the reset pins (from the reference register), and for ``cfg_*``
 
 In both modes every input is driven by a ``BUFx4_ASAP7_75t_L``, every output
 drives 10 fF, and no transition may exceed 200 ps. The margins are 30 ps for
-setup and 8 ps for hold, with 5% on-chip variation on cells and wires. Both
+setup and 8 ps for hold, with 5% on-chip variation on cells and wires. The
+constraints of both levels derate the slices' SRAMs (``fakeram_256x128``,
+``fakeregfile_64x64``) by 10%, early and late, because the kit gives them a
+typical view only. The top holds no SRAM, so these lines act only where you
+time the top with the slices' netlists. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
@@ -546,7 +550,8 @@ in mode func, at each corner with that corner's Liberty alone.
      - +5.4 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
-typical-only Liberty at every corner. At every corner the only
+typical-only Liberty at every corner, derated by 10% as in the slice's own
+sign-off. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
 and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,776
 placed standard cells (98,584 in the top and 21,649 in each slice), 2.0%
