@@ -124,3 +124,36 @@ proc report_cell_counts {name {slvt_limit_pct 32.0}} {
     flow_fail [format "SLVT share %.1f%% over %.0f%%" $share $slvt_limit_pct]
   }
 }
+
+# List the buffers that drive a pin over its slew limit, with the test inputs free of their case
+# analysis, as mode shift times them
+proc slew_buffers {} {
+  set block [ord::get_db_block]
+  set report_file $::build/reports/8_route.slew_drivers.rpt
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_check_types -max_slew -violators > $report_file
+  read_constraints
+  set stream [open $report_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set buffers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match BUFx* [[$inst getMaster] getName]] && $inst ni $buffers} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}

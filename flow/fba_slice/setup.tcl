@@ -5,8 +5,9 @@ set extra_lefs {}
 set extra_libs {}
 set keep_use ICGx1_ASAP7_75t_L
 
-# Floorplan
-set utilization 0.54
+# Floorplan. The outline must stay within the goal of 8,100 um2: release 1.2's cells took it to
+# 8,117.8 um2 at 54% utilization.
+set utilization 0.545
 set macro_halo 2.0
 set pin_band 8.1
 set pin_layers {M3 M5}

@@ -147,35 +147,9 @@ if {$faults > 0 || [llength $unbuffered] > 0} {
   puts "eco: [electrical_faults] pins or nets over their electrical limits after the repair"
 }
 
-# List the buffers that drive a pin over its slew limit, once the repair above has run. Release 1.2's
-# first build ended with one net from a BUFx2 over 45 um to three gates in the spine at 209 ps against
-# 200, which the repair left as it was.
-proc slew_buffers {} {
-  set block [ord::get_db_block]
-  set report_file $::build/reports/8_route.slew_drivers.rpt
-  report_check_types -max_slew -violators > $report_file
-  set stream [open $report_file]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set buffers {}
-  foreach line $lines {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-      continue
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[string match BUFx* [[$inst getMaster] getName]] && $inst ni $buffers} {
-      lappend buffers $inst
-    }
-  }
-  return $buffers
-}
-
-# Give each such buffer the six-fold drive, then place it legally and route its nets again
+# Give each buffer that still drives a pin over its slew limit the six-fold drive, then place it
+# legally and route its nets again. Release 1.2's first build ended with one net from a BUFx2 over
+# 45 um to three gates in the spine at 209 ps against 200, which the repair above left as it was.
 set slew_buffers [slew_buffers]
 puts "eco: [llength $slew_buffers] buffers drive pins over the slew limit: [lmap inst [lrange $slew_buffers 0 9] {$inst getName}]"
 if {[llength $slew_buffers]} {
