@@ -668,21 +668,21 @@ Slice outline
 -------------
 
 The flow sizes the slice from its synthesized cell area with scan flops and
-taps at 54% utilization, plus the macros with their 2 um halos. The height
+taps at 54.5% utilization, plus the macros with their 2 um halos. The height
 is an even number of rows, so that a mirrored slice keeps its supply rails
 in line with the top's rows, and at least the header SRAM with its halo and
 4 um.
 
-.. list-table:: Slice area (run 10)
+.. list-table:: Slice area (run 48)
    :header-rows: 1
    :widths: 55 25 20
 
    * - item
      - basis
      - um\ :sup:`2`
-   * - outline 89.586 x 90.18 um
-     - 1,659 sites by 334 rows
-     - 8,079
+   * - outline 89.478 x 90.18 um
+     - 1,657 sites by 334 rows
+     - 8,069
    * - ``fakeram_256x128`` with halo (in a corner, halo on two sides)
      - 18.72 x 86.00
      - 1,610
@@ -691,11 +691,11 @@ in line with the top's rows, and at least the header SRAM with its halo and
      - 1,326
    * - left for standard cells
      -
-     - about 5,140
+     - about 5,130
 
-The flow reports 54.35% utilization of the rows at the floorplan, and
-67.7% after routing (run 10). The flow
-sizes the outline again in every run, so a change of RTL moves it.
+The flow sizes the outline again in every run, so a change of RTL moves it.
+At 54% the cells of release 1.2 gave 8,118 um\ :sup:`2`, over the goal of
+8,100 um\ :sup:`2`, so the flow now sizes the slice at 54.5%.
 
 All slice pins are on the slice's spine edge (its local north edge). The
 four buffer SRAMs stand in two pairs under an 8.1 um pin band, at 30% and

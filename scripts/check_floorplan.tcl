@@ -136,14 +136,14 @@ proc check_pins {name patterns edge low high} {
 
 if {$level eq "fba_slice"} {
   # Utilization of the rows, which lie outside the macros and their halos. The placed figure may
-  # exceed the floorplan's 54% by what placement repair adds, up to 6 points.
+  # exceed the floorplan's 54.5% by what placement repair adds, up to 6 points.
   set used [expr {100.0 * $cell_area / $row_area}]
-  if {abs($utilization - 0.54) > 1e-6} {
-    fault "flow utilization setting $utilization, not 0.54"
-  } elseif {$used < 53.0 || $used > 60.0} {
-    fault [format "placed utilization %.1f%% outside 53 to 60%%" $used]
+  if {abs($utilization - 0.545) > 1e-6} {
+    fault "flow utilization setting $utilization, not 0.545"
+  } elseif {$used < 53.5 || $used > 60.5} {
+    fault [format "placed utilization %.1f%% outside 53.5 to 60.5%%" $used]
   } else {
-    pass [format "utilization setting 54%%, placed %.1f%% of the rows" $used]
+    pass [format "utilization setting 54.5%%, placed %.1f%% of the rows" $used]
   }
 
   check_pins all {*} north 0 [um [$die xMax]]

@@ -273,12 +273,14 @@ if {$missed} {
   puts "eco: setup and hold met at both corners on extracted wires, nothing to repair"
 }
 
-# Route again the nets at the router's markers, in up to two rounds: their wires are destroyed and
+# Route again the nets at the router's markers, in up to four rounds: their wires are destroyed and
 # routed from new guides, while every other wire stays. The top's detailed route left 48 markers in
-# run 14, in clusters of repair and hold buffers in the spine and at the north slices' pins.
+# run 14, in clusters of repair and hold buffers in the spine and at the north slices' pins. Each
+# round takes the nets of a wider box around each marker, since release 1.2's first clean build left
+# two M5 markers after two rounds of 0.3 um.
 set drc_report $build/reports/8_route.drc.rpt
-for {set round 1} {$round <= 2} {incr round} {
-  set boxes [marker_boxes $drc_report 0.3]
+for {set round 1} {$round <= 4} {incr round} {
+  set boxes [marker_boxes $drc_report [expr {0.3 * $round}]]
   if {[llength $boxes] == 0} {
     puts "eco: no router markers left"
     break
