@@ -273,6 +273,53 @@ if {$missed} {
   puts "eco: setup and hold met at both corners on extracted wires, nothing to repair"
 }
 
+# Split the nets at router markers that reach two or more pins of one slice, by a buffer before each
+# further pin. Such pins lie side by side on M5, and the router's jog between them can break M5's
+# rectangle rule, which no reroute mends: release 1.2's second clean build kept two Rect Only markers
+# through four rounds, on nets that drive both wb_data[i] and wb_color[i] of u_slice_7, which the
+# top drives alike.
+set split 0
+set boxes [marker_boxes $build/reports/8_route.drc.rpt 0.3]
+if {[llength $boxes]} {
+  global_route -start_incremental
+  foreach net [nets_at_markers $boxes] {
+    set slices {}
+    set further {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      if {[$inst getName] in $slices} {
+        lappend further "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        lappend slices [$inst getName]
+      }
+    }
+    foreach pin $further {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        -buffer_name split_buffer -net_name split_buffer
+      incr split
+    }
+    if {[llength $further] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $split slice pins split from a shared net at the router's markers"
+  detailed_placement
+  global_route -end_incremental
+  if {$split > 0} {
+    file delete -force $build/reports/8_route.drc.rpt
+    detailed_route -output_drc $build/reports/8_route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
+    report_cell_counts 8_route
+    save_stage 8_route
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_constraints
+    report_corner_timing 8_route
+  }
+}
+
 # Route again the nets at the router's markers, in up to four rounds: their wires are destroyed and
 # routed from new guides, while every other wire stays. The top's detailed route left 48 markers in
 # run 14, in clusters of repair and hold buffers in the spine and at the north slices' pins. Each
