@@ -34,53 +34,61 @@ The revised RTL has had these runs:
   (``workload`` then ``ready_duty``, ``latency`` then
   ``lookup_behind_commits``, ``ordering`` then ``burst_queue_full``),
   because the design check allows twelve runs.
-- Coverage reaches 100% of lines and 99.8% of branches in the top's whole
-  sign-off of run 43.
+- Coverage reaches @@TOP:coverage-lines@@ of lines and
+  @@TOP:coverage-branches@@ of branches in the top's whole sign-off of run
+  50, and 100% of lines and 99.4% of branches in the slice's.
 - ``make bench-mixed-cases`` and ``make bench-entries-16`` run one-sector
   tiles, the random size mix, the C6 sequence and cases A and B at 32
   entries with 80-cycle responses and at 16 entries with 50-cycle
-  responses, and both fail as listed misses (run 41, rows A1 and A9).
+  responses, and both fail as listed misses (run 41, rows A1 and A9), with
+  the same figures on the RTL of release 1.2.
 - Release 1.0 (runs 38 to 40) was the first layout of both levels and the
   first ``make signoff`` from a clean checkout: the slice ended SIGNOFF PASS
   and the top SIGNOFF OPEN on its one pending row.
 - The reset-edge check of ``core_reset`` failed on the RTL of release 1.0
-  (row A5), and the readies now fall one edge earlier. Run 43 is ``make
-  signoff`` from a clean checkout of release 1.1's RTL and flow; run 42, the
-  same on the commit before its last route ECO, failed the top's electrical
-  check on one pin. The slice's whole sign-off ends SIGNOFF PASS with 28
-  checks passed. In the top's, bench, coverage, mutants, gate-level
-  simulation, equivalence, slack, electrical and 11 more checks had passed
-  when this record was written, with drc open on its one pending row, 2,558
-  M4.W.3 markers on the slices' SRAM black boxes, and the faults check and
-  ten others were still running. The faults check plants six faults, each
-  taking out the fix of a row (A2, A3, A4, A5 twice and A8); in a run of
-  that check alone on the bench of this release (``--only faults``, before
-  the scheduler's second assertion was dropped) the bench caught all six.
-- The mutation check of run 43 catches 29 of 30 mutants on the top (18 of
-  20 in control logic) and 29 of 30 on the slice (16 of 20 in control
-  logic). The survivors of that draw cannot be seen at the ports, for
-  the reasons below.
+  (row A5), and the readies now fall one edge earlier (release 1.1).
+- Release 1.2 holds lookups that enter the queue behind a waiting first
+  beat of their tile, drops a solid first beat without its last flag as a
+  sector error, holds a body's read until its header has reached the
+  header pins, routes every later beat of a tile by its first beat, and
+  holds ``rdN_sec_error`` to the body's last beat. Its layout flow repairs
+  setup again after the hold repair, and the top's ECO reroutes at router
+  markers. Run 50 is ``make signoff`` from a clean checkout of release 1.2
+  (commit ``7489d96``). The slice's whole sign-off ends SIGNOFF PASS with 28 checks
+  passed, and the top's ends @@TOP:verdict@@. The faults check plants six
+  faults, each taking out the fix of a row (A2, A3, A4, A5 twice and A8),
+  and in the top's whole sign-off of run 50 the bench caught
+  @@TOP:faults-caught@@ of them.
+- The mutation check of run 50 catches @@TOP:mutants-caught@@ mutants on the
+  top (@@TOP:control-mutants-caught@@ in control logic) and 28 of 30 on the
+  slice (16 of 20 in control logic). The survivors of that draw cannot be
+  seen at the ports, for the reasons below.
 
-.. list-table:: Surviving mutants of run 43
+.. list-table:: Surviving mutants of run 50
    :header-rows: 1
    :widths: 14 40 46
 
    * - mutants
      - change
      - why no port shows it
-   * - top 27, top 91, slice 107
+   * - @@TOP:survivors-field-load@@ slice 107
      - an entry's fields or count load into a free in-flight entry in a
        cycle without a first beat
      - the entry is not in use, and its allocation overwrites both before
        they are read
-   * - top 101
+   * - @@TOP:survivors-commit-pick@@
      - the commit pick takes the lowest entry first instead of round robin
      - only the commit order of different tiles changes, and the interface
        leaves that order free
-   * - slice 4, 92, 104
-     - the reset of a data slot is lost
+   * - slice 4, 22, 92, 104
+     - the reset of a data slot is lost (a lookup queue slot's tile, an
+       ingress slot's solid flag, a commit queue slot's tile, an entry number
+       in the burst order queue)
      - each slot is written before it is read, and is read only under a
        valid bit that is reset
+   * - @@TOP:survivors-other@@
+     - @@TOP:survivors-other-change@@
+     - @@TOP:survivors-other-reason@@
    * - slice 110
      - ``bo_addr``, ``bo_len`` and ``bo_entry`` change in cycles without a
        beat
@@ -132,7 +140,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - closed: one-sector tiles run at 100% on both writers at 32 entries with
        80-cycle responses and at 16 entries with 50-cycle responses, with an
        entry loop of 97 to 99 cycles (67 to 69 at 16 entries) in every column
-       (run 41, both targets; the same figures on the release RTL in run 43)
+       (run 41, both targets, and the same figures on the RTL of release 1.2)
    * - R3
      - high
      - Each slice gets a lookup every 8 cycles per reader. An 8-deep read
@@ -164,16 +172,15 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        of the worst cut use 70% of the M4 and M6 tracks. With the former top
        at 2.5 times its planned cells the detailed route did not converge
        there (runs 17 and 20), and the spine was 90.18 um in runs 21 to 35.
-       The revised top is back at 70.2 um, in a die of 519.37 x 260.82 um
-       (run 38).
+       The revised top is back at 70.2 um, in a die of 518.94 x 260.82 um
+       (run 50).
      - top global and detailed routes (overflow, markers and congestion map in
        a run record)
      - closed: run 38's global route of the 70.2 um spine has no overflow
        (tightest gcell 118% of what the detailed route fills with ease, 4.3%
        of the die above 100%), its detailed route ends with no marker, and
        its run record describes the congestion map. The routing check of the
-       top's whole sign-off finds no open, short or rule violation on any of
-       106,243 signal nets (run 39).
+       top's whole sign-off of run 50 finds @@TOP:routing-result@@.
    * - R6
      - medium
      - With 540 ps of insertion, ``wr0_ready`` launched at 540 ps misses its
@@ -184,12 +191,14 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        within reach of their pins.
      - sign-off timing of the top (port budgets, skew at port registers) at
        both corners
-     - closed: the top's sign-off timing meets setup and hold at the slow,
-       typical and fast corners in both modes, and its 3,652 core-clock port
-       registers lie within 11.3 ps (slow), 7.2 ps (typical) and 7.9 ps
-       (fast) of their mean arrival, the 95 ``lite_clk`` port registers
-       within 8.8 ps (run 39). The slice's port registers lie within 13.4 ps
-       of their mean (run 39's slice sign-off).
+     - closed: the top's sign-off timing @@TOP:slack-result@@ at the slow,
+       typical and fast corners in both modes, and its
+       @@TOP:port-registers@@ core-clock port registers lie within
+       @@TOP:port-skew-ss@@ (slow), @@TOP:port-skew-tt@@ (typical) and
+       @@TOP:port-skew-ff@@ (fast) of their mean arrival, the
+       @@TOP:lite-port-registers@@ ``lite_clk`` port registers within
+       @@TOP:port-skew-lite@@ (run 50). The slice's 1,774 port registers lie
+       within 15.4 ps of their mean (run 50's slice sign-off).
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -256,12 +265,12 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - The gap between the slice rows could be taken for a channel and fail
        the 12 um limit at the first floorplan check.
      - The spine is a placement region of the top. The three column gaps are
-       the plain channels, 11.934 um wide, with no rows and no cells.
+       the plain channels, 11.61 um wide, with no rows and no cells.
      - floorplan check of the top (gap widths and their contents), in
        ``make signoff``; CI runs it on the slice
      - closed: the floorplan check of the top measures only the three
-       column gaps of each row as channels and finds each 11.934 um wide
-       (run 39). What the gaps may hold stays open in row A11.
+       column gaps of each row as channels and finds each 11.61 um wide
+       (run 50). What the gaps may hold stays open in row A11.
    * - C1
      - high
      - Reader 0 asks for tile B in slice 1 and then tile A in slice 0, and
@@ -279,9 +288,10 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        waits for an entry or an earlier write of its tile holds every lookup
        of its tile.
      - message model (two slices, two readers, two writers), ``ordering``
-       with this case
+       with this case and the cases ``case_write_behind_lookups`` and
+       ``case_lookup_mark_depth``
      - closed: the model deadlocks with the original rule, and ``ordering``
-       passes on the revised RTL (bench check)
+       passes on the revised RTL (bench check of run 50)
    * - C2
      - high
      - Both masters return a B response for slice 2 in one cycle while its
@@ -306,8 +316,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
      - ``core_reset`` and ``lite_reset`` with the reset falling at several
        points of a cycle, sign-off timing of the reset nets
      - closed: both runs pass on the revised RTL (bench check) and on the
-       netlists of both levels, and the sign-off timing of both levels passes
-       at every corner in both modes (run 39)
+       netlists of both levels, and the sign-off timing of the slice passes
+       at every corner in both modes, and the top's @@TOP:slack-result@@
+       (run 50)
    * - C4
      - medium
      - The other writer's tile takes all credits of a slice, and a first beat
@@ -329,11 +340,11 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - closed: the top's IR drop counts each slice with the 57.52 mW of the
-       slice's own run and reads 1.29% on VDD and 1.62% on VSS against its
-       2%, and the slice reads 0.37% and 0.42% against its 1% (run 39, both
-       estimates, since they take each SRAM at 5 mW with its typical-only
-       Liberty)
+     - closed: the top's IR drop counts each slice with the 57.47 mW of the
+       slice's own run and reads @@TOP:ir-vdd@@ on VDD and @@TOP:ir-vss@@ on
+       VSS against its 2%, and the slice reads 0.29% and 0.42% against its 1%
+       (run 50, both estimates, since they take each SRAM at 5 mW with its
+       typical-only Liberty)
    * - C6
      - high
      - One-sector tiles of ``u_slice_0`` wait up to 32 cycles for a lane
@@ -386,7 +397,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        fail it
      - closed: 13 cycles behind the four commits, 7 without contention, at
        most 12 order places held counted at the ports, lookup rate 100%, every
-       lookup answered in order (bench check of run 43); with 9 order places
+       lookup answered in order (bench check of run 50); with 9 order places
        the run fails at 99% (sign-off faults check). The bound of 13 has no
        margin
    * - A3
@@ -409,7 +420,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        fail it
      - closed: every port moves exactly the ready's duty (50.0%, 66.7%, 80.0%,
        87.5%, and 100% with every ready high), with no cycle lost (bench check
-       of run 43); a W output register that cannot reload on the taking edge
+       of run 50); a W output register that cannot reload on the taking edge
        fails the run (sign-off faults check)
    * - A4
      - high
@@ -457,7 +468,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        AXI4-Lite transfers on the third ``lite_clk_out`` edge of a lite reset,
        each the edge of the logic's reset). The readies now fall on the third
        edge and on the second ``lite_clk_out`` edge, and the run passes (bench
-       check of run 43)
+       check of run 50)
    * - A6
      - medium
      - The AXI4-Lite slave registers its readies on ``lite_clk``, so
@@ -510,7 +521,7 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        the same cycle, armed once the scheduler's reset has been seen; fault
        ``burst_queue_full_load`` must fail the test
      - closed: the run passes with 32 complete bodies waiting and no burst
-       started (bench check of run 43). With the fix taken out, the burst
+       started (bench check of run 50). With the fix taken out, the burst
        length check fails in ``burst_queue_full``. With the queue built 16
        lengths deep (``BURST_QUEUE_DEPTH`` 16), the assertion fires in that
        test at the 17th body
@@ -550,47 +561,46 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        ``make top-check-bad`` (a copy with one buffer moved into a gap must
        fail)
      - closed: no standard cell in any of the six column gaps of the finished
-       top of release 1.1, whose DEF is byte for byte run 43's, and the bad
-       copy fails
+       top of run 50, and the bad copy fails
    * - A12
      - low
      - The revised plan's pin table put the writer pins on M5 and M7 over
        columns 1 and 2, while its text put them on M5 alone from column 0 to
        column 3, so a pin check written from either section fails on the
        other.
-     - Both sections give the placement of run 38: M5, x 154.57 to 256.14
+     - Both sections give the placement of run 50: M5, x 152.36 to 255.08
        um of the north edge.
      - ``make top-check`` (writer pins on the north edge between the middles
        of columns 0 and 3, no pin above the top's routing layer)
      - closed: ``make top-check`` finds the 608 writer pins on the north
-       edge within x 74.601 to 379.161 um and no signal layer above M7 (run
-       39)
+       edge within x 74.547 to 377.811 um and no signal layer above M7 (run
+       50)
    * - A13
      - low
      - The revised plan gave the slice as 14,744 logic cells in its layout
        results and 14,760 in its size table, and the top as 83,250 and
        83,858, so the cells added in layout and the margin to the
        requirements' 209,000 came out differently in two sections.
-     - Every section takes the counts of run 38 (slice 14,706 synthesized
-       and 21,649 placed, top 49,450 and 101,627) and derives the cells
-       added in layout from them (6,943 and 52,177).
+     - Every section takes the counts of run 50 (slice 14,934 synthesized
+       and 22,053 placed, top 49,472 and 100,433) and derives the cells
+       added in layout from them (7,119 and 50,961).
      - *grenadier-fba plan*, section Size: one table of cell counts that the
        other sections cite
      - closed: every cell count of the plan stands once, in the table of
-       section Size, from run 43
+       section Size, from run 50
    * - A14
      - low
      - The revised plan adds six flops to the slice for ``bo_queued`` and its
        length but kept its scan chains at 1,154 flops each, and kept the
        top's chains at about 7,640 flops, a figure from the former top's
        25,508 flops. Both lengths contradicted the plan's own flop counts.
-     - The slice's chains are 1,156 or 1,157 flops (4,625 in all, with the
-       slice-number input), and the top's 6,860 or 6,861 (a top segment of
-       2,235 or 2,236 of its 17,881 scan flops, then the four chains of its
-       slice), as stitched in run 38.
+     - The slice's chains are 1,159 or 1,160 flops (4,637 in all, with the
+       slice-number input), and the top's 6,876 or 6,877 (a top segment of
+       2,239 or 2,240 of its 17,913 scan flops, then the four chains of its
+       slice), as stitched in run 50.
      - ``make scan-shift-sim``, ``make scan-shift-sim-top`` (shift through
        every chain of the stitched netlists)
      - closed: both shift 200 bits through every chain at 5.0 ns, four
-       slice chains of 1,156, 1,156, 1,156 and 1,157 flops and eight top
-       chains of 6,860 flops (6,861 in chain 3), on the stitched netlists of
-       run 39
+       slice chains of 1,159, 1,159, 1,159 and 1,160 flops and eight top
+       chains of 6,876 flops (6,877 in chain 3), on the stitched netlists of
+       run 50

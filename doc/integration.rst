@@ -3,40 +3,23 @@ grenadier-fba integration
 =========================
 
 grenadier-fba is delivered as the top ``fba_top``, a hard block of
-519.37 x 260.82 um in ASAP7 that holds eight placements of one hardened
+518.94 x 260.82 um in ASAP7 that holds eight placements of one hardened
 slice, ``fba_slice``. You place ``fba_top`` as a block, with the ports and
 behaviour given in *grenadier-fba ports and registers*. The slice's own
 ports, which the top and the slice's timing model use, are given at the end.
 
-The design is not signed off. Run 43 is ``THREADS=8 make signoff`` from a
-clean checkout of commit ``f659b59``, release 1.1. It differs from run 42, of
-commit ``392835a``, only in the top's route ECO (see `Outline and layers`_),
-which changed the top's port nets, hold buffers and flat timing a little
-and left the slice as it was. In run 43 the slice's whole sign-off ends
-SIGNOFF PASS. The top's whole sign-off of run 43 had not ended when this
-document was last revised. By then 19 of its checks had passed, among them
-electrical, slack and power, drc was open on its pending row (see
-`Open items`_), 3 had nothing to judge, and macros, routing, IR drop,
-clocks, the constraint checks (sdc, constrained, exceptions), levels, goals,
-faults and record were not yet judged. Its report, flat timing of its own
-build, the project's own checks and ``make handoff`` of run 43 are
-therefore not in this document. Run 43's layout figures below are read from its
-finished DEF and the flow's reports, and its flat timing from
-``make flat-timing`` on a build whose finished layouts of both levels are
-byte for byte those of run 43. The write rates come from run 41 and were
-measured again with the same figures on the RTL of release 1.1. Every
-figure names the run that gave it. Figures marked as estimates
-rest on the kit's SRAM models, which have a typical Liberty view only and no
-layout, or on the specification's 5 mW for each SRAM.
-
-Run 45 repeated ``make signoff`` on a new machine of the same kind, from a
-clean checkout of commit ``5dfe384``, which differs from release 1.1 only in
-documents and records. Its slice sign-off ends SIGNOFF PASS with run 43's
-figures; in its top's whole sign-off, which had not ended when this document
-was last revised, every check that had ended passed with run 43's figures,
-and routing and levels passed in a run of those checks alone on the same
-build. Its flat timing and the project's own checks gave run 43's figures.
-The figures below therefore hold for both runs.
+The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
+clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
+whole sign-off ends SIGNOFF PASS with 28 checks passed, and the top's ends
+@@TOP:verdict@@. Run 50's layout figures below are read from its finished
+DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
+the same build. The project's own checks of run 50 (the floorplan check of
+the top, the scan shift simulation and the four-state simulation) passed.
+The write rates come from run 41 and were measured again with the same
+figures on the RTL of release 1.2. Every figure names the run that gave it.
+Figures marked as estimates rest on the kit's SRAM models, which have a
+typical Liberty view only and no layout, or on the specification's 5 mW for
+each SRAM.
 
 Integrating the top
 ===================
@@ -47,19 +30,19 @@ Outline and layers
 The origin is the die's southwest corner. The slices stand in two rows of
 four around a spine of 70.2 um (y 95.58 to 165.78 um). A west column of
 29.81 um holds the AXI4-Lite slave and the clock gate of ``lite_clk``, and
-an east column of 95.42 um (x 423.95 to 519.37 um) holds the AXI masters and
+an east column of 96.39 um (x 422.55 to 518.94 um) holds the AXI masters and
 the read return. The south row spans y 5.40 to 95.58 um and the north row y
-165.78 to 255.96 um. These are the coordinates of run 43's finished DEF. The
+165.78 to 255.96 um. These are the coordinates of run 50's finished DEF. The
 block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it has room for no wires of yours across it.
 
 Port nets that come within 10 ps of the 200 ps transition limit after the
 electrical repair, at the pin or at the input of their first cell, are
 routed again on wires of double width by the top's ECO, ahead of the hold
-repair. In run 43 these were 14 writer nets (``wr0_ready``,
-``wr0_sector[0]`` and twelve bits of ``wr0_data`` and ``wr1_data``), which
-cross a north slice from the pin to their buffer at the spine, and the
-flow's own extraction then found no pin or net over its electrical limits.
+repair. In run 50 these were two writer nets (``wr0_data[107]`` and
+``wr0_color[11]``), which cross a north slice from the pin to their buffer
+at the spine, and the flow's own extraction then found no pin or net over
+its electrical limits.
 The margin covers the difference between the flow's extraction and the
 sign-off's. Run 42 routed again only the ten nets that were over the limit,
 and its sign-off then found the input of the buffer of ``wr0_data[2]`` at
@@ -69,10 +52,10 @@ Pins
 ----
 
 Every signal pin lies on the die's edge. The table gives the 2,756 signal
-pins of the finished top of run 43, as its DEF places them. The hand-off DEF
+pins of the finished top of run 50, as its DEF places them. The hand-off DEF
 holds the exact shape of each pin.
 
-.. list-table:: Top pins by interface (run 43)
+.. list-table:: Top pins by interface (run 50)
    :header-rows: 1
    :widths: 22 34 8 10 8 18
 
@@ -87,19 +70,19 @@ holds the exact shape of each pin.
      - 608
      - north
      - M5
-     - x 145.74 to 237.61
+     - x 152.36 to 255.08
    * - reader requests and headers (display engine)
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
      - south
      - M5
-     - x 201.90 to 251.82
+     - x 201.04 to 250.96
    * - reader sectors (display engine)
      - ``rd0_sec_*``, ``rd1_sec_*``
      - 520
      - south
      - M5
-     - x 461.10 to 517.36
+     - x 460.62 to 516.88
    * - fabric masters
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
@@ -126,7 +109,7 @@ centred on the middle channel between slice columns 1 and 2, and the sector
 pins lie under the east column. The clock, reset and test pins sit together
 under the west column, among the ``cfg_*`` pins.
 
-.. list-table:: Clock, reset and test pins on the south edge (run 43)
+.. list-table:: Clock, reset and test pins on the south edge (run 50)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -221,15 +204,16 @@ time the top with the slices' netlists. Both
 top constraint files take the reference register from SDC procedures that
 the sign-off command installs. Where you time the block without them, use
 the hand-off's constraints of each corner, in which every such delay is a
-number (see `Constraints by corner`_). For run 43's finished top the
-procedures chose the clock pin of ``u_reader_port_0.g_done_entry[30].entry[1]``
-in the flow's own timing.
+number (see `Constraints by corner`_). For run 50's finished top the
+procedures chose the clock pin of
+``u_fabric_xbar.u_scheduler.g_queue[6].g_entry[15].entry_len[4]`` in the
+flow's own timing.
 
 The reference matters to your budget as follows. Balance your clock so that
 the registers that face these ports see the ``core_clk`` edge when the
-block's port registers do. In run 43's flat timing the mean arrival at the
-block's registers is 459.0 ps after the edge at the ``core_clk`` pin at the
-slow corner, 350.6 ps at the typical corner and 289.1 ps at the fast corner
+block's port registers do. In run 50's flat timing the mean arrival at the
+block's registers is 413.2 ps after the edge at the ``core_clk`` pin at the
+slow corner, 320.0 ps at the typical corner and 267.3 ps at the fast corner
 (estimates). Then your share of the cycle is the delay in the table. If your
 edge arrives later than the block's mean, the difference comes out of your
 share on the block's inputs and adds to it on the block's outputs. For hold,
@@ -241,15 +225,17 @@ must be covered by your own path.
 The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
-and the plan balances the port registers within 30 ps of the mean. The
-spread of the top's port registers is not measured in run 43, whose top
-sign-off had not judged its clocks when this document was last revised. In
-the slice's own sign-off of
-run 43 its 1,774 port registers lie within 13.4 ps of their mean arrival of
-``core_clk`` at the slow corner (182.7 ps), 11.4 ps at the typical corner
-and 10.8 ps at the fast corner (estimates). Note that the top's check times
-the slices by their timing models, while the flat run above reads them with
-their own parasitics.
+and the plan balances the port registers within 30 ps of the mean. In the
+top's whole sign-off of run 50 its core-clock port registers lie within
+@@TOP:port-skew-ss@@ of their mean arrival at the slow corner,
+@@TOP:port-skew-tt@@ at the typical corner and @@TOP:port-skew-ff@@ at the
+fast corner, and its ``lite_clk`` port registers within
+@@TOP:port-skew-lite@@ (estimates). In the slice's own sign-off of run 50
+its 1,774 port registers lie within 15.4 ps of their mean arrival of
+``core_clk`` at the slow corner (177.4 ps), 14.9 ps at the typical corner
+(131.4 ps) and 14.5 ps at the fast corner (105.5 ps), all estimates. Note
+that the top's check times the slices by their timing models, while the flat
+run above reads them with their own parasitics.
 
 Clock entry and insertion
 -------------------------
@@ -260,7 +246,7 @@ register and SRAM of the top and, through each slice's clock pin, inside the
 slices. Treat the block as one clock sink whose registers see the edge about
 the mean arrival above.
 
-.. list-table:: Core clock insertion from the ``core_clk`` pin (run 43, estimates)
+.. list-table:: Core clock insertion from the ``core_clk`` pin (run 50, estimates)
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -270,23 +256,23 @@ the mean arrival above.
      - source
    * - insertion to the latest register or SRAM, slow corner
      - 600 ps
-     - 534.1 ps
+     - 480.3 ps
      - flat timing
    * - insertion to the latest register or SRAM, fast corner
      -
-     - 333.4 ps
+     - 309.3 ps
      - flat timing
    * - skew across the top and all slices
      - 100 ps
-     - 80.0 ps (slow), 48.6 ps (fast)
+     - 71.9 ps (slow), 46.9 ps (fast)
      - flat timing
    * - top share, from the pin to a slice clock pin, slow corner
      - 330 ps
-     - 287.0 to 314.1 ps
+     - 243.9 to 262.4 ps
      - the top's clock report after detailed route
    * - slice share, from its clock pin to a flop or SRAM, slow corner
      - 210 ps
-     - 145.4 to 199.8 ps
+     - 148.8 to 203.9 ps
      - the slice's slow timing model
 
 All these figures are estimates because the SRAM clock pins load the tree
@@ -310,7 +296,7 @@ domain and of both at once. Which core edges it rises with after power-up is
 not defined. The gate's test enable is ``scan_en``. While ``scan_en`` is
 high the gate stays open and ``lite_clk_out`` follows ``core_clk`` at its
 full rate (200 MHz in scan shift), and with ``scan_en`` low in scan capture
-it passes every second pulse again. In run 43's bench check ``lite_clk_out``
+it passes every second pulse again. In run 50's bench check ``lite_clk_out``
 rose 8 times in 16 cycles of ``core_clk`` with both resets held.
 
 ``lite_clk_out`` is a sink of the block's balanced tree, and every ``cfg_*``
@@ -379,11 +365,11 @@ its readies fall never lands in a register that is in reset.
 After ``core_rst_n`` rises, every slice clears its headers for 256 cycles.
 The writer, reader and ``cfg_*`` readies, ``m0_axi_bready``,
 ``m1_axi_bready``, ``m0_axi_rready`` and ``m1_axi_rready`` stay low until
-the clear has ended in every slice. In run 43's bench check a beat and a
+the clear has ended in every slice. In run 50's bench check a beat and a
 lookup presented through the reset were taken 264 cycles after it ended, and
 a ``STATUS`` read 271 cycles after. A port takes a transfer in the first
 cycle in which its ready is high. After ``lite_rst_n`` rises, the ``cfg_*``
-readies return within 4 cycles of ``lite_clk_out``, and in run 43's bench
+readies return within 4 cycles of ``lite_clk_out``, and in run 50's bench
 check a read presented in the first cycle after the reset was taken on the
 fifth edge. The ``cfg_*`` readies wait for the end of both resets, so either
 reset may be released first.
@@ -406,7 +392,7 @@ west, each 1.6 um wide in a VSS and VDD pair every 10.8 um. The bumps stand on
 every second M9 strap of their net, 21.6 um apart across, in rows 43.2 um
 apart, and the VSS rows lie 21.6 um from the VDD rows.
 
-.. list-table:: Bump array (run 43's grid)
+.. list-table:: Bump array (run 50's grid)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -435,7 +421,7 @@ between the levels, since their drops add. Each slice has 1% (7 mV at
 0.7 V) from its M6 supply pins, and the top's grid has 2% (14 mV). Any drop
 ahead of the bumps is yours.
 
-.. list-table:: Static IR drop and power (run 43, whole sign-off of each level, estimates)
+.. list-table:: Static IR drop and power (run 50, whole sign-off of each level, estimates)
    :header-rows: 1
    :widths: 46 14 40
 
@@ -445,17 +431,17 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - 1.29% on VDD, 1.62% on VSS
+     - @@TOP:ir-vdd@@ on VDD, @@TOP:ir-vss@@ on VSS
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
-     - 0.37% on VDD (2.56 mV), 0.42% on VSS (2.96 mV)
+     - 0.29% on VDD (2.02 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - 1.66% on VDD, 2.04% on VSS
+     - @@TOP:ir-sum-vdd@@ on VDD, @@TOP:ir-sum-vss@@ on VSS
    * - power of the block at the typical corner with the bench's activity
      - none
-     - about 492 mW, 31.9 mW in the top's own cells and 8 x 57.52 mW in the
-       slices
+     - about @@TOP:power-block@@, @@TOP:power-top-cells@@ in the top's own
+       cells and 8 x 57.47 mW in the slices
    * - power of one slice, from the slice's own sign-off
      - none
      - 57.5 mW
@@ -477,7 +463,7 @@ then through the four chains of ``u_slice_k``, in the order 0 to 3, to
 ``scan_out[k]``. The eight reset synchronizer flops are the only flops off
 the chains. Build your patterns from the hand-off netlist.
 
-.. list-table:: Chain lengths in flops (run 43, scan chain reports of both levels)
+.. list-table:: Chain lengths in flops (run 50, scan chain reports of both levels)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -486,13 +472,13 @@ the chains. Build your patterns from the hand-off netlist.
      - slice chains 0 to 3
      - total
    * - 0, 1, 2, 4, 5, 6, 7
-     - 2,235
-     - 1,156, 1,156, 1,156, 1,157
-     - 6,860
+     - 2,239
+     - 1,159, 1,159, 1,159, 1,160
+     - 6,876
    * - 3
-     - 2,236
-     - 1,156, 1,156, 1,156, 1,157
-     - 6,861
+     - 2,240
+     - 1,159, 1,159, 1,159, 1,160
+     - 6,877
 
 The flops have an inverted output only, so each flop inverts the data it
 passes on. Chain 3, with an odd number of flops, delivers its data inverted,
@@ -516,9 +502,8 @@ and the other chains deliver it as sent.
 
 Shift at 200 MHz (5.0 ns), as the shift mode times it. The scan shift
 simulation runs every chain at 5.0 ns on the slice and on the top with the
-slices inside, on the netlists of both levels after detailed placement.
-Run 43 had not reached it when this document was last revised, so it is not
-reported here for the netlists of release 1.1. Only the func and shift modes
+slices inside, on the netlists of both levels after detailed placement,
+and it passes on both levels in run 50. Only the func and shift modes
 are timed. A capture cycle with
 ``test_mode`` at 1 has no constraint mode of its own.
 
@@ -528,7 +513,7 @@ Figures and open items
 Flat timing reads the finished top with each slice's netlist and parasitics
 in mode func, at each corner with that corner's Liberty alone.
 
-.. list-table:: Flat timing of the top with every slice (run 43, estimates)
+.. list-table:: Flat timing of the top with every slice (run 50, estimates)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -538,30 +523,30 @@ in mode func, at each corner with that corner's Liberty alone.
      - hold
    * - slow corner
      - 0
-     - WNS +13.4 ps, TNS 0
-     - +15.3 ps
+     - WNS +11.9 ps, TNS 0
+     - +21.3 ps
    * - typical corner
      - 0
-     - +135.4 ps
-     - +8.1 ps
+     - +136.2 ps
+     - +15.7 ps
    * - fast corner
      - 0
-     - +197.1 ps
-     - +5.4 ps
+     - +201.6 ps
+     - +8.6 ps
 
 The timing figures are estimates because every SRAM path takes the SRAMs'
 typical-only Liberty at every corner, derated by 10% as in the slice's own
 sign-off. At every corner the only
 unconstrained endpoints are the ``lite_clk_out`` pin and the ``m0_axi_rid``
-and ``m1_axi_rid`` inputs, which the block does not read. Of the 271,776
-placed standard cells (98,584 in the top and 21,649 in each slice), 2.0%
-are SLVT, against the specification's limit of 32%. The top alone has 3.7%
-and the slice 1.0%.
+and ``m1_axi_rid`` inputs, which the block does not read. Of the 276,857
+placed standard cells (100,433 in the top and 22,053 in each slice), 3.4%
+are SLVT, against the specification's limit of 32%. The top alone and the
+slice alone also have 3.4% each.
 
 Sign-off
 --------
 
-.. list-table:: Whole sign-off of both levels (run 43)
+.. list-table:: Whole sign-off of both levels (run 50)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -570,54 +555,45 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - none yet, the run had not ended. 19 checks passed, drc was open,
-       3 had nothing to judge and 11 were not yet judged.
+     - @@TOP:verdict-line@@
    * - size
-     - pass, 14,690 cells without buffers and ties
-     - pass
+     - pass, 14,918 cells without buffers and ties
+     - pass, @@TOP:size-cells@@ cells without buffers and ties
    * - slack
-     - pass, setup +58.5 ps (slow), +134.0 ps (typical), +174.1 ps (fast),
-       hold +8.1 ps (fast)
-     - pass, 45 of 45 items, figures not reported
+     - pass, setup +65.7 ps (slow), +139.7 ps (typical), +178.2 ps (fast),
+       hold +8.9 ps (fast)
+     - @@TOP:slack-verdict@@, setup @@TOP:setup-ss@@ (slow),
+       @@TOP:setup-tt@@ (typical), @@TOP:setup-ff@@ (fast), hold
+       @@TOP:hold-ff@@ (fast)
    * - electrical
      - pass
-     - pass
+     - @@TOP:electrical@@
    * - routing
-     - pass, no open of 22,531 signal nets, no short, no rule violation
-     - not measured in run 43
+     - pass, no open of 22,935 signal nets, no short, no rule violation
+     - @@TOP:routing@@
    * - DRC
      - pass
-     - open, 2,558 M4.W.3 markers
+     - @@TOP:drc@@
    * - LVS
      - pass
-     - pass
+     - @@TOP:lvs@@
 
 The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
-its pins only. The rule deck runs on a sample of windows, 281 of the top's
-1,404 and 36 of the slice's 90, and it does not judge the markers of rules
-that stock blocks also break (365,346 at the top and 24,391 in the slice in
-run 43). The top's line of the slack check gives no figures and its report
-was not written yet, so the top's slacks in this document come from flat
-timing.
+its pins only. The rule deck runs on a sample of windows,
+@@TOP:drc-windows@@ of the top's and 36 of the slice's 90, and it does not
+judge the markers of rules
+that stock blocks also break (@@TOP:drc-stock-markers@@ at the top and
+25,183 in the slice in run 50).
 
 Open items
 ----------
 
-The block is not signed off while the top's rule check stays open, and
-until the top's whole sign-off of run 43 ends with a verdict. The
+The block is not signed off while the top's rule check stays open. The
 pending list (``signoff/pending``) holds the rule-check item and the two
 write-rate misses of requirement 6, each under the key of its own testbench
 target. Run 41 measured the write rates on the RTL of release 1.0, and the
-same two targets gave the same figures on the RTL of release 1.1, whose
-logic differs only in the readies in a reset.
-
-Run 42's top failed its electrical check on one pin, the input of
-``rebuffer38567``, the buffer of ``wr0_data[2]``, at 203.2 ps against
-200 ps at the slow corner in both modes. The flow's extraction had read that
-net under the limit, so the ECO had not routed it again. With the ECO's
-margin of 10 ps it was among the 14 double-width nets of run 43, and run
-43's top passes its electrical check.
+same two targets gave the same figures on the RTL of release 1.2.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -627,12 +603,13 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
      - figure
      - cause and state
    * - rule check markers on the SRAM black boxes
-     - 2,558 M4.W.3 markers (run 43)
+     - @@TOP:drc-markers@@ M4.W.3 markers (run 50)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
-       all 2,558 markers of run 43's rule check on 13 of the 40 SRAM black
-       boxes, and the slice's own rule check passes (run 43). A fourth
+       @@TOP:black-box-markers@@ of run 50's rule check on
+       @@TOP:black-boxes@@ of the 40 SRAM black boxes, and the slice's own
+       rule check passes (run 50). A fourth
        attempt, trial run 44 on release 1.0's layout, drew each black box's
        LEF pins into the slice's GDS. It took the top's
        M4.W.3 markers to 0 but brought 30 M4.S.2 markers at the top and 2 in
@@ -643,7 +620,7 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
    * - write rate of mixed sizes at 32 entries with 80-cycle write
        responses (``make bench-mixed-cases``)
      - case B: writer 0 at 99% (893 beats in 896 cycles), writer 1 at 100%
-       (run 41, and the same on the RTL of release 1.1)
+       (run 41, and the same on the RTL of release 1.2)
      - a listed miss of requirement 6. Writer 0 loses one wait of 3 cycles
        before tile 1177, and the second half of its tiles runs at 100%. The
        C6 sequence, case A, one-sector and solid tiles and the random size
@@ -654,7 +631,7 @@ margin of 10 ps it was among the 14 double-width nets of run 43, and run
        responses (``make bench-entries-16``)
      - C6 sequence 94% on both writers, case A 95% on both, case B 93% on
        writer 0 and 94% on writer 1 (run 41, and the same on the RTL of
-       release 1.1)
+       release 1.2)
      - a listed miss of requirement 6. Each writer loses 20 to 37 cycles
        near the start of a case and then about 2 cycles in every 66 while
        one-sector tiles follow. One-sector tiles and the random size mix run
@@ -792,16 +769,14 @@ hold, output setup and hold, recovery and removal) with that sign-off run of
 the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
-and copies its table to ``constraints_check.txt``. Run 43 had not reached
-``make handoff`` when this document was last revised. On a build of commit
-``f659b59`` whose finished DEFs equal run 43's, ``make handoff-sdc-check``
-passed all 57 comparisons of both levels against a slack run of the
-sign-off on that build, the largest difference 0.047 ps, which is the
-rounding of the sign-off's figures (table below).
+and copies its table to ``constraints_check.txt``. In run 50
+``make handoff-sdc-check`` passed @@HANDOFF:passed-count@@ of the 57
+comparisons of both levels against the whole sign-off runs, the largest
+difference @@HANDOFF:largest-difference@@ (table below).
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
-.. list-table:: Worst setup and hold of the resolved files against the sign-off (build of release 1.1 with run 43's finished DEFs)
+.. list-table:: Worst setup and hold of the resolved files against the sign-off (run 50)
    :header-rows: 1
    :widths: 14 10 12 16 16 16 16
 
@@ -815,95 +790,95 @@ rounding of the sign-off's figures (table below).
    * - ``fba_slice``
      - func
      - slow
-     - 58.52 ps
-     - 58.52 ps
-     - 24.49 ps
-     - 24.49 ps
+     - @@HANDOFF:slice-func-slow-setup@@
+     - 65.73 ps
+     - @@HANDOFF:slice-func-slow-hold@@
+     - 21.38 ps
    * - ``fba_slice``
      - func
      - typical
-     - 134.05 ps
-     - 134.05 ps
-     - 14.78 ps
-     - 14.78 ps
+     - @@HANDOFF:slice-func-typical-setup@@
+     - 139.68 ps
+     - @@HANDOFF:slice-func-typical-hold@@
+     - 15.30 ps
    * - ``fba_slice``
      - func
      - fast
-     - 174.09 ps
-     - 174.09 ps
-     - 8.07 ps
-     - 8.07 ps
+     - @@HANDOFF:slice-func-fast-setup@@
+     - 178.22 ps
+     - @@HANDOFF:slice-func-fast-hold@@
+     - 8.93 ps
    * - ``fba_slice``
      - shift
      - slow
-     - 1,695.52 ps
-     - 1,695.50 ps
-     - 24.49 ps
-     - 24.49 ps
+     - @@HANDOFF:slice-shift-slow-setup@@
+     - 1,702.73 ps
+     - @@HANDOFF:slice-shift-slow-hold@@
+     - 21.38 ps
    * - ``fba_slice``
      - shift
      - typical
-     - 1,771.05 ps
-     - 1,771.00 ps
-     - 14.78 ps
-     - 14.78 ps
+     - @@HANDOFF:slice-shift-typical-setup@@
+     - 1,776.68 ps
+     - @@HANDOFF:slice-shift-typical-hold@@
+     - 15.30 ps
    * - ``fba_slice``
      - shift
      - fast
-     - 1,811.09 ps
-     - 1,811.10 ps
-     - 8.07 ps
-     - 8.07 ps
+     - @@HANDOFF:slice-shift-fast-setup@@
+     - 1,815.22 ps
+     - @@HANDOFF:slice-shift-fast-hold@@
+     - 8.93 ps
    * - ``fba_top``
      - func
      - slow
-     - 19.96 ps
-     - 19.96 ps
-     - 24.13 ps
-     - 24.13 ps
+     - @@HANDOFF:top-func-slow-setup@@
+     - @@TOP:setup-func-ss@@
+     - @@HANDOFF:top-func-slow-hold@@
+     - @@TOP:hold-func-ss@@
    * - ``fba_top``
      - func
      - typical
-     - 128.04 ps
-     - 128.04 ps
-     - 16.30 ps
-     - 16.30 ps
+     - @@HANDOFF:top-func-typical-setup@@
+     - @@TOP:setup-func-tt@@
+     - @@HANDOFF:top-func-typical-hold@@
+     - @@TOP:hold-func-tt@@
    * - ``fba_top``
      - func
      - fast
-     - 189.20 ps
-     - 189.20 ps
-     - 9.48 ps
-     - 9.48 ps
+     - @@HANDOFF:top-func-fast-setup@@
+     - @@TOP:setup-func-ff@@
+     - @@HANDOFF:top-func-fast-hold@@
+     - @@TOP:hold-func-ff@@
    * - ``fba_top``
      - shift
      - slow
-     - 2,078.79 ps
-     - 2,078.80 ps
-     - 24.13 ps
-     - 24.13 ps
+     - @@HANDOFF:top-shift-slow-setup@@
+     - @@TOP:setup-shift-ss@@
+     - @@HANDOFF:top-shift-slow-hold@@
+     - @@TOP:hold-shift-ss@@
    * - ``fba_top``
      - shift
      - typical
-     - 2,310.85 ps
-     - 2,310.80 ps
-     - 16.30 ps
-     - 16.30 ps
+     - @@HANDOFF:top-shift-typical-setup@@
+     - @@TOP:setup-shift-tt@@
+     - @@HANDOFF:top-shift-typical-hold@@
+     - @@TOP:hold-shift-tt@@
    * - ``fba_top``
      - shift
      - fast
-     - 2,440.95 ps
-     - 2,440.90 ps
-     - 9.48 ps
-     - 9.48 ps
+     - @@HANDOFF:top-shift-fast-setup@@
+     - @@TOP:setup-shift-ff@@
+     - @@HANDOFF:top-shift-fast-hold@@
+     - @@TOP:hold-shift-ff@@
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run
-43's finished slice, on that extraction and with its own reference register
-(``g_reader[0].u_lookup.request_surface[0]``), read a setup slack of 58.4 ps
-and a hold slack of 25.0 ps in mode func at the slow corner, against 58.5 ps
-and 24.5 ps in run 43's sign-off, and a hold slack of 8.9 ps at the fast
-corner against 8.1 ps. Expect differences of this order when you time with
+50's finished slice, on that extraction and with its own reference register
+(``u_inflight.g_entry[2].tile[3]``), read a setup slack of 64.8 ps and a
+hold slack of 21.3 ps in mode func at the slow corner, against 65.7 ps and
+21.4 ps in run 50's sign-off, and a hold slack of 9.2 ps at the fast corner
+against 8.9 ps. Expect differences of this order when you time with
 the hand-off's SPEF.
 
 Slice partition
@@ -949,7 +924,7 @@ order given in *grenadier-fba plan*, section Pins.
    * - ``scan_out``
      - out
      - 4
-     - four scan chains of 1,156 or 1,157 flops in run 43, stitched by the
+     - four scan chains of 1,159 or 1,160 flops in run 50, stitched by the
        flow (tied low in RTL, and given the plain output budget in mode
        func)
    * - ``conf_enable``

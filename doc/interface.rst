@@ -850,8 +850,9 @@ Design targets
 ==============
 
 The bench prints each figure on a FIGURE line. The measured column gives
-the sign-off command's bench check in the top's whole sign-off of run 43,
-in which all twelve runs passed, and the write-rate targets of run 41.
+the sign-off command's bench check in the top's whole sign-off of run 50,
+in which all twelve runs passed, and the write-rate targets of run 41, which
+gave the same figures on the RTL of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -23,10 +23,10 @@ scheduler and the reader queues). On it the slice passed its whole sign-off
 The revised RTL has passed the sign-off command's bench, coverage and
 mutation checks, and run 38 is its first layout: both levels synthesized,
 placed, routed and finished, with flat timing across the top and all eight
-slices. Run 39 rebuilt both levels from a clean checkout with the same
-layouts and ran the whole sign-off of each. The slice passes, and the top
-ends SIGNOFF OPEN on one rule-check item alone, so the top's power, IR-drop
-and sign-off figures in this plan are run 39's.
+slices. Run 50 is ``make signoff`` of release 1.2 from a clean checkout,
+and the figures of the finished layouts in this plan, their power, IR drop
+and sign-off among them, are run 50's. Its slice passes its whole sign-off,
+and the top's ends @@TOP:verdict@@.
 
 Structure
 =========
@@ -520,9 +520,9 @@ Size
 Every cell count of the design stands in this table, and the other sections
 cite it. The synthesized counts come from the flow's synthesis of the
 release RTL, and the placed counts from the flat timing run on the routed
-top and slice (run 43).
+top and slice (run 50).
 
-.. list-table:: Cell counts (run 43)
+.. list-table:: Cell counts (run 50)
    :name: Cell counts
    :header-rows: 1
    :widths: 40 20 20 20
@@ -536,59 +536,64 @@ top and slice (run 43).
      - about 17,000
      - about 209,000
    * - synthesized standard cells
-     - 14,706
-     - 49,377
-     - 167,025
+     - 14,934
+     - 49,472
+     - 168,944
    * - of which flops
-     - 4,625
-     - 17,889
-     - 54,889
+     - 4,637
+     - 17,921
+     - 55,017
    * - synthesized, without buffers and ties (the size check)
-     - 14,690
-     - 49,054
+     - 14,918
+     - @@TOP:size-cells@@
      - 
    * - macros
      - 5 SRAMs
      - 8 slices
      - 40 SRAMs
    * - placed standard cells after routing
-     - 21,649
-     - 98,584
-     - 271,776
+     - 22,053
+     - 100,433
+     - 276,857
    * - added in layout
-     - 6,943
-     - 49,207
-     - 104,751
+     - 7,119
+     - 50,961
+     - 107,913
+   * - hold buffers inserted at the placement stages
+     - 0
+     - 47
+     - 47
    * - hold buffers inserted at the clock tree stage
-     - 4,335
-     - 17,918
-     - 52,598
+     - 4,325
+     - 17,324
+     - 51,924
    * - hold buffers inserted at the route stage
-     - 412
-     - 6,705
-     - 10,001
+     - 555
+     - 9,170
+     - 13,610
    * - hold buffers inserted in the route's ECO
      - 0
-     - 2,235
-     - 2,235
+     - 1,797
+     - 1,797
    * - SLVT cells, placed
-     - 213
-     - 3,614
-     - 5,318
+     - 743
+     - 3,389
+     - 9,333
 
 The placed counts hold every standard cell after routing (the logic,
 buffers and repeaters, the clock tree and hold buffers) but no tap, end cap,
-filler or macro. The clock tree and route stages repair hold with a margin
-of 10 ps, and the route's ECO with 5 ps.
+filler or macro. The hold buffers are counted in the finished netlists. The
+clock tree and route stages repair hold with a margin of 10 ps, and the
+route's ECO with 5 ps.
 
-These are the sizes of the design, with no margin added. The slice is 39%
+These are the sizes of the design, with no margin added. The slice is 38%
 under the requirements' estimate because its tables and buffers hold few
 flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
 256 of burst output), and the sector data lives in the macros. The top is
-2.9 times the requirements' estimate and 45% over the planned 34,000 of the
+2.9 times the requirements' estimate and 46% over the planned 34,000 of the
 sign-off limits. The size check allows 1.5 times the planned figure (51,000)
 and counts the synthesized netlist without buffers and ties, under which the
-top stays 4% under that allowance (table `Cell counts`_).
+top stays @@TOP:size-margin@@ under that allowance (table `Cell counts`_).
 
 In run 38's netlist the top held 2.76 cells per flop, where the former top
 held 3.29. Its data registers load through 670 clock gates rather than
@@ -651,7 +656,7 @@ write queues`_).
 
 Hold buffers make up more than half of what the top adds in layout, and
 about a quarter of the placed design. By the synthesized count the design is
-20% under the requirements' 209,000 cells, and by the placed count 30% over
+19% under the requirements' 209,000 cells, and by the placed count 32% over
 it (table `Cell counts`_).
 
 Floorplan
@@ -673,7 +678,7 @@ is an even number of rows, so that a mirrored slice keeps its supply rails
 in line with the top's rows, and at least the header SRAM with its halo and
 4 um.
 
-.. list-table:: Slice area (run 48)
+.. list-table:: Slice area (run 50)
    :header-rows: 1
    :widths: 55 25 20
 
@@ -771,11 +776,11 @@ Die and regions
 ---------------
 
 The flow builds the die from the slice outline: a 30 um west column, four
-slice columns with 12 um gaps, a 95.4 um east column, two slice rows with a
+slice columns with 12 um gaps, a 96.4 um east column, two slice rows with a
 70.2 um spine between them, and margins of about 5 um at the north and south
 edges. The east column takes the width that is left in a die of about 2:1
 within the die-area goal of at most 136,100 um\ :sup:`2`, and holds the AXI
-write queues. The coordinates below are those of run 38's floorplan.
+write queues. The coordinates below are those of run 50's floorplan.
 
 .. list-table:: Regions (core coordinates in um, origin at the southwest corner)
    :header-rows: 1
@@ -785,8 +790,8 @@ write queues. The coordinates below are those of run 38's floorplan.
      - extent
      - contents
    * - die
-     - 519.37 x 260.82 (9,618 sites by 966 rows), 1.99:1,
-       135,462 um\ :sup:`2`
+     - 518.94 x 260.82 (9,610 sites by 966 rows), 1.99:1,
+       135,350 um\ :sup:`2`
      -
    * - west column
      - x 0 to 29.81, full height
@@ -796,21 +801,21 @@ write queues. The coordinates below are those of run 38's floorplan.
      - y 5.40 to 95.58
      - ``u_slice_4`` to ``u_slice_7``, R0
    * - spine
-     - y 95.58 to 165.78, x 29.81 to 423.95
+     - y 95.58 to 165.78, x 29.81 to 422.55
      - port registers, write crossbar stages, lane scheduler and lane
        registers, reader ports, configuration stages, clock H-tree
    * - north row
      - y 165.78 to 255.96
      - ``u_slice_0`` to ``u_slice_3``, MX
    * - channels
-     - three, 11.934 wide, between the slice columns
+     - three, 11.61 wide, between the slice columns
      - wires only, no cells (limit 12 um)
    * - east column
-     - x 423.95 to 519.37, full height
+     - x 422.55 to 518.94, full height
      - AXI channel registers, W and AW queues, read return registers
 
-Slice column c starts at x = 29.808 + 101.52 c (29.808, 131.328, 232.848
-and 334.368). The column origins and pitch are snapped down to 0.432 um, the
+Slice column c starts at x = 29.808 + 101.088 c (29.808, 130.896, 231.984
+and 333.072). The column origins and pitch are snapped down to 0.432 um, the
 common pitch of the sites and the M3 and M5 tracks, so that the slice pins
 lie on the top's tracks and no gap exceeds 12 um (run 11). Slice k sits in
 column k % 4, in the north row for k < 4 and in the south row otherwise, so
@@ -823,7 +828,7 @@ no cell is placed there.
 Pins
 ----
 
-.. list-table:: Top pins by edge (placement of run 38)
+.. list-table:: Top pins by edge (placement of run 50)
    :header-rows: 1
    :widths: 12 30 10 14 34
 
@@ -836,19 +841,19 @@ Pins
      - ``wr0_*``, ``wr1_*``
      - 608
      - M5
-     - x 154.57 to 256.14 um, over columns 1 and 2 and above the writer
+     - x 152.36 to 255.08 um, over columns 1 and 2 and above the writer
        port registers at the spine centre
    * - south
      - ``rd0_req_*``, ``rd0_hdr_*``, ``rd1_req_*``, ``rd1_hdr_*``
      - 104
      - M5
-     - x 201.90 to 251.82 um, about 50 um centred on the middle channel,
+     - x 201.04 to 250.96 um, about 50 um centred on the middle channel,
        which carries them to the spine
    * - south
      - ``rd0_sec_*``, ``rd1_sec_*``
      - 520
      - M5
-     - x 461.10 to 517.36 um, under the east column
+     - x 460.62 to 516.88 um, under the east column
    * - east
      - ``m0_axi_*``, ``m1_axi_*``
      - 1,396
@@ -862,7 +867,7 @@ Pins
      - M5
      - x 1.07 to 29.77 um, under the west column at the southwest corner
 
-The flow places the writer pins within x 74.60 to 379.16 um, between the
+The flow places the writer pins within x 74.55 to 377.81 um, between the
 middles of columns 0 and 3, and the pin placer gathers them over columns 1
 and 2. Each top pin is kept 0.15 um plus half a pin width clear of every
 supply strap pair that reaches its edge (M5 on the north and south edges, M6
@@ -931,25 +936,25 @@ builder balances the top's registers against the slice's internal latency
      - built
    * - top, from the port to a slice clock pin
      - 330
-     - 280.1 to 295.6
+     - 243.9 to 262.4
    * - slice, from its clock pin to a flop or SRAM
      - 210
-     - 145.4 to 199.8
+     - 148.8 to 203.9
    * - total, to a slice flop or SRAM, flat
      - 540
-     - 448.6 to 507.0
+     - 408.4 to 474.8
    * - top registers, from the port, flat
      - 600
-     - 478.9 to 513.2
+     - 441.8 to 480.3
 
-The built figures are those of run 38. The first two rows come from the route stage's clock report, which takes the
+The built figures are those of run 50. The first two rows come from the route stage's clock report, which takes the
 slice's internal latency from its timing view. The flat rows come from the
 flat timing run (``make flat-timing``), which reads the routed top with the
 parasitics of each slice. Skew across the top and all slices must be at most
-100 ps. The flat run finds 64.6 ps at the slow corner (448.6 to 513.2 ps over
-all 54,961 clock sinks) and 37.8 ps at the fast corner (290.1 to 327.9 ps),
-so the longest insertion is 513.2 ps against the limit of 600 ps. Inside one
-slice the flat arrivals spread over about 42.5 ps at the slow corner.
+100 ps. The flat run finds 71.9 ps at the slow corner (408.4 to 480.3 ps over
+all 55,089 clock sinks) and 46.9 ps at the fast corner (262.4 to 309.3 ps),
+so the longest insertion is 480.3 ps against the limit of 600 ps. Inside one
+slice the flat arrivals spread over about 45.8 ps at the slow corner.
 
 ``lite_clk_out`` is balanced as a sink of the same tree, which keeps its
 edge at the pin within the skew of the ``lite_clk`` registers that talk to
@@ -962,9 +967,9 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The slice's port registers lie within 13.4 ps of their mean, and the
-top's within 11.3 ps at the slow corner (run 39, whole sign-off of each
-level).
+The slice's port registers lie within 15.4 ps of their mean, and the
+top's within @@TOP:port-skew-ss@@ at the slow corner (run 50, whole sign-off
+of each level).
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
 shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
 out.
@@ -1027,15 +1032,13 @@ plain input budget.
 Layout results
 ==============
 
-Run 43 is ``make signoff`` of release 1.1 from a clean checkout: both levels
+Run 50 is ``make signoff`` of release 1.2 from a clean checkout: both levels
 from synthesis to a finished, routed database by the flow, flat timing of
 the routed top with each slice's parasitics, and the whole sign-off of both
 levels, which gives the verdicts, sign-off timing, static IR drop and power
-below. The top ends SIGNOFF OPEN with its one open item, the M4.W.3 markers
-on the slices' SRAM black boxes, on the pending list
-(``signoff/pending``). The cell counts are in table `Cell counts`_.
+below. The cell counts are in table `Cell counts`_.
 
-.. list-table:: Slice and top layout, flat timing and sign-off (run 43)
+.. list-table:: Slice and top layout, flat timing and sign-off (run 50)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1043,39 +1046,39 @@ on the slices' SRAM black boxes, on the pending list
      - ``fba_slice``
      - ``fba_top``
    * - die
-     - 89.586 x 90.180 um, 67.2% utilization after routing
-     - 519.37 x 260.82 um
+     - 89.478 x 90.180 um, 68.2% utilization after routing
+     - 518.94 x 260.82 um
    * - SLVT share
-     - 1.0%
-     - 3.7% (2.0% flat)
+     - 3.4%
+     - 3.4% (3.4% flat)
    * - flat, top with each slice's parasitics
      - (inside the flat run)
-     - setup +13.4 ps (SS), +197.1 ps (FF), TNS 0; hold +15.3 ps (SS),
-       +5.4 ps (FF), TNS 0
+     - setup +11.9 ps (SS), +201.6 ps (FF), TNS 0; hold +21.3 ps (SS),
+       +8.6 ps (FF), TNS 0
    * - clock insertion and skew, flat
      - (inside the flat run)
-     - 534.1 ps, skew 80.0 ps (SS); 333.4 ps, skew 41.9 ps (FF)
+     - 480.3 ps, skew 71.9 ps (SS); 309.3 ps, skew 41.2 ps (FF)
    * - router markers
      - 0
      - 0
    * - sign-off timing
-     - setup +58.5 ps (SS), hold +8.1 ps (FF)
-     - setup +20.0 ps (SS), hold +9.5 ps (FF)
+     - setup +65.7 ps (SS), hold +8.9 ps (FF)
+     - setup @@TOP:setup-ss@@ (SS), hold @@TOP:hold-ff@@ (FF)
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended at this record: 19 checks passed, drc open on its pending
-       row (2,558 M4.W.3 markers), 11 checks still running
+     - @@TOP:verdict-line@@
    * - static IR drop
-     - 0.37% on VDD, 0.42% on VSS, limit 1% (estimate)
-     - 1.29% on VDD, 1.62% on VSS, limit 2% (estimate)
+     - 0.29% on VDD, 0.42% on VSS, limit 1% (estimate)
+     - @@TOP:ir-vdd@@ on VDD, @@TOP:ir-vss@@ on VSS, limit 2% (estimate)
    * - power
      - 57.5 mW (estimate)
-     - about 492 mW, of which 8 x 57.52 mW in the slices (estimate)
+     - about @@TOP:power-block@@, of which 8 x 57.47 mW in the slices
+       (estimate)
 
 The port budgets of the flat run count from the mean clock arrival at the
-port registers, 459.0 ps at the slow corner. Run 43 meets setup and hold at
+port registers, 413.2 ps at the slow corner. Run 50 meets setup and hold at
 every corner, and its smallest margin is the fast-corner hold slack of
-5.4 ps. The sign-off timing times the top with each slice's timing model in
+8.6 ps. The sign-off timing times the top with each slice's timing model in
 place of its parasitics, so its slacks differ from the flat run's. The IR
 drop and power rest on the SRAMs' typical-only Liberty and the
 specification's 5 mW for each SRAM, so they are estimates.
@@ -1543,12 +1546,12 @@ chains.
      - length
    * - ``fba_slice``
      - 4
-     - 1,156 or 1,157 flops each (4,625 with the burst queue outputs and
-       the slice number)
+     - 1,159 or 1,160 flops each (4,637 with the burst queue outputs and
+       the slice number, run 50)
    * - ``fba_top``
      - 8
-     - 6,860 or 6,861 flops each (run 38), top segment k (2,235 or 2,236
-       of the top's 17,881 scan flops) and then the four chains of
+     - 6,876 or 6,877 flops each (run 50), top segment k (2,239 or 2,240
+       of the top's 17,913 scan flops) and then the four chains of
        ``u_slice_k``
 
 The scan shift simulation passes through every chain at 5.0 ns at both
@@ -1603,7 +1606,7 @@ array on M9 that the power plan defines.
 
 The top's grid, from the bumps down:
 
-- Bumps: 144 for VDD and 120 for VSS on run 38's die (1,584 and 1,320 feed
+- Bumps: 144 for VDD and 120 for VSS on run 50's die (1,584 and 1,320 feed
   points in its bump array), on every second M9 strap of their net, 21.6 um
   apart across and in rows 43.2 um apart; the VSS rows lie 21.6 um from the
   VDD rows, so the nearest bump of the other supply is about 21.8 um away.
@@ -1631,12 +1634,12 @@ At the top, each slice instance counts with the power of the slice's own
 sign-off run, which takes the activity of the named slice in the top's
 workload.
 
-The slice's sign-off gives 57.5 mW (run 38), against an estimate of about
+The slice's sign-off gives 57.5 mW (run 50), against an estimate of about
 35 mW (25 mW for the five SRAMs at the specification's 5 mW each, and about
 10 mW for cells and clock). The eight slices therefore draw about 650 mA at
 0.7 V through the top's grid.
 
 Each SRAM in the slice has a grid of its own, with M5 straps 0.216 um wide
 in pairs every 1.62 um, and the logic straps are 2.7 um apart. The slice's
-static drop is 0.37% on VDD and 0.42% on VSS (run 38). These figures rest on
+static drop is 0.29% on VDD and 0.42% on VSS (run 50). These figures rest on
 the SRAMs' typical-only Liberty and the 5 mW rule, so they are estimates.
