@@ -10,8 +10,9 @@ ports, which the top and the slice's timing model use, are given at the end.
 
 The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
 clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
-whole sign-off ends SIGNOFF PASS with 28 checks passed, and the top's ends
-@@TOP:verdict@@. Run 50's layout figures below are read from its finished
+whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off had
+passed 18 checks and left drc open on its pending row when this document
+was written, and 11 checks (grid, ir, routing, macros, clocks, sdc, constrained, exceptions, goals, faults and record) had not ended. Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.
@@ -225,12 +226,9 @@ must be covered by your own path.
 The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
-and the plan balances the port registers within 30 ps of the mean. In the
-top's whole sign-off of run 50 its core-clock port registers lie within
-@@TOP:port-skew-ss@@ of their mean arrival at the slow corner,
-@@TOP:port-skew-tt@@ at the typical corner and @@TOP:port-skew-ff@@ at the
-fast corner, and its ``lite_clk`` port registers within
-@@TOP:port-skew-lite@@ (estimates). In the slice's own sign-off of run 50
+and the plan balances the port registers within 30 ps of the mean. The top's
+clocks check of run 50 had not ended when this document was written, so the
+spread of the top's port registers is not given here. In the slice's own sign-off of run 50
 its 1,774 port registers lie within 15.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (177.4 ps), 14.9 ps at the typical corner
 (131.4 ps) and 14.5 ps at the fast corner (105.5 ps), all estimates. Note
@@ -431,16 +429,16 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - @@TOP:ir-vdd@@ on VDD, @@TOP:ir-vss@@ on VSS
+     - not ended in run 50 when this was written
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.29% on VDD (2.02 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - @@TOP:ir-sum-vdd@@ on VDD, @@TOP:ir-sum-vss@@ on VSS
+     - not given, since the top's drop is missing
    * - power of the block at the typical corner with the bench's activity
      - none
-     - about @@TOP:power-block@@, @@TOP:power-top-cells@@ in the top's own
+     - about 492 mW, 32.2 mW in the top's own
        cells and 8 x 57.47 mW in the slices
    * - power of one slice, from the slice's own sign-off
      - none
@@ -555,35 +553,35 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - @@TOP:verdict-line@@
+     - not ended: 18 checks passed, drc open on its pending row, 11 not
+       ended when this was written
    * - size
      - pass, 14,918 cells without buffers and ties
-     - pass, @@TOP:size-cells@@ cells without buffers and ties
+     - pass, 49,147 cells without buffers and ties
    * - slack
      - pass, setup +65.7 ps (slow), +139.7 ps (typical), +178.2 ps (fast),
        hold +8.9 ps (fast)
-     - @@TOP:slack-verdict@@, setup @@TOP:setup-ss@@ (slow),
-       @@TOP:setup-tt@@ (typical), @@TOP:setup-ff@@ (fast), hold
-       @@TOP:hold-ff@@ (fast)
+     - pass, 45 of 45 items, setup +7.8 ps (slow),
+       +133.6 ps (typical), +200.6 ps (fast), hold
+       +9.8 ps (fast)
    * - electrical
      - pass
-     - @@TOP:electrical@@
+     - pass
    * - routing
      - pass, no open of 22,935 signal nets, no short, no rule violation
-     - @@TOP:routing@@
+     - not ended when this was written
    * - DRC
      - pass
-     - @@TOP:drc@@
+     - open on its pending row, 2,789 M4.W.3 markers
    * - LVS
      - pass
-     - @@TOP:lvs@@
+     - pass
 
 The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and at the top it traces each slice to
-its pins only. The rule deck runs on a sample of windows,
-@@TOP:drc-windows@@ of the top's and 36 of the slice's 90, and it does not
-judge the markers of rules
-that stock blocks also break (@@TOP:drc-stock-markers@@ at the top and
+its pins only. The rule deck runs on a sample of windows, 281 of the
+top's 1,404 and 36 of the slice's 90, and it does not judge the markers of
+rules that stock blocks also break (368,481 at the top and
 25,183 in the slice in run 50).
 
 Open items
@@ -603,12 +601,12 @@ same two targets gave the same figures on the RTL of release 1.2.
      - figure
      - cause and state
    * - rule check markers on the SRAM black boxes
-     - @@TOP:drc-markers@@ M4.W.3 markers (run 50)
+     - 2,789 M4.W.3 markers (run 50)
      - the top's rule check reads each slice's GDS without the LEF pins of
        the slice's SRAM black boxes, so the via pads of the slice's SRAM
        grid on those pins read as faults. ``make black-box-markers`` finds
-       @@TOP:black-box-markers@@ of run 50's rule check on
-       @@TOP:black-boxes@@ of the 40 SRAM black boxes, and the slice's own
+       all 2,789 M4.W.3 markers of run 50's rule check on
+       13 of the 40 SRAM black boxes, and the slice's own
        rule check passes (run 50). A fourth
        attempt, trial run 44 on release 1.0's layout, drew each black box's
        LEF pins into the slice's GDS. It took the top's
@@ -769,10 +767,11 @@ hold, output setup and hold, recovery and removal) with that sign-off run of
 the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
-and copies its table to ``constraints_check.txt``. In run 50
-``make handoff-sdc-check`` passed @@HANDOFF:passed-count@@ of the 57
-comparisons of both levels against the whole sign-off runs, the largest
-difference @@HANDOFF:largest-difference@@ (table below).
+and copies its table to ``constraints_check.txt``. In run 50 ``make
+handoff`` had not run when this was written, since it reads the top's whole
+sign-off, so the table below gives the sign-off's slacks alone. On release
+1.1's layout the check passed all 57 comparisons, the largest difference
+0.047 ps.
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
@@ -790,87 +789,87 @@ difference @@HANDOFF:largest-difference@@ (table below).
    * - ``fba_slice``
      - func
      - slow
-     - @@HANDOFF:slice-func-slow-setup@@
+     - not run
      - 65.73 ps
-     - @@HANDOFF:slice-func-slow-hold@@
+     - not run
      - 21.38 ps
    * - ``fba_slice``
      - func
      - typical
-     - @@HANDOFF:slice-func-typical-setup@@
+     - not run
      - 139.68 ps
-     - @@HANDOFF:slice-func-typical-hold@@
+     - not run
      - 15.30 ps
    * - ``fba_slice``
      - func
      - fast
-     - @@HANDOFF:slice-func-fast-setup@@
+     - not run
      - 178.22 ps
-     - @@HANDOFF:slice-func-fast-hold@@
+     - not run
      - 8.93 ps
    * - ``fba_slice``
      - shift
      - slow
-     - @@HANDOFF:slice-shift-slow-setup@@
+     - not run
      - 1,702.73 ps
-     - @@HANDOFF:slice-shift-slow-hold@@
+     - not run
      - 21.38 ps
    * - ``fba_slice``
      - shift
      - typical
-     - @@HANDOFF:slice-shift-typical-setup@@
+     - not run
      - 1,776.68 ps
-     - @@HANDOFF:slice-shift-typical-hold@@
+     - not run
      - 15.30 ps
    * - ``fba_slice``
      - shift
      - fast
-     - @@HANDOFF:slice-shift-fast-setup@@
+     - not run
      - 1,815.22 ps
-     - @@HANDOFF:slice-shift-fast-hold@@
+     - not run
      - 8.93 ps
    * - ``fba_top``
      - func
      - slow
-     - @@HANDOFF:top-func-slow-setup@@
-     - @@TOP:setup-func-ss@@
-     - @@HANDOFF:top-func-slow-hold@@
-     - @@TOP:hold-func-ss@@
+     - not run
+     - 7.78 ps
+     - not run
+     - 24.01 ps
    * - ``fba_top``
      - func
      - typical
-     - @@HANDOFF:top-func-typical-setup@@
-     - @@TOP:setup-func-tt@@
-     - @@HANDOFF:top-func-typical-hold@@
-     - @@TOP:hold-func-tt@@
+     - not run
+     - 133.60 ps
+     - not run
+     - 16.29 ps
    * - ``fba_top``
      - func
      - fast
-     - @@HANDOFF:top-func-fast-setup@@
-     - @@TOP:setup-func-ff@@
-     - @@HANDOFF:top-func-fast-hold@@
-     - @@TOP:hold-func-ff@@
+     - not run
+     - 200.58 ps
+     - not run
+     - 9.79 ps
    * - ``fba_top``
      - shift
      - slow
-     - @@HANDOFF:top-shift-slow-setup@@
-     - @@TOP:setup-shift-ss@@
-     - @@HANDOFF:top-shift-slow-hold@@
-     - @@TOP:hold-shift-ss@@
+     - not run
+     - 1,910.60 ps
+     - not run
+     - 24.01 ps
    * - ``fba_top``
      - shift
      - typical
-     - @@HANDOFF:top-shift-typical-setup@@
-     - @@TOP:setup-shift-tt@@
-     - @@HANDOFF:top-shift-typical-hold@@
-     - @@TOP:hold-shift-tt@@
+     - not run
+     - 2,212.69 ps
+     - not run
+     - 16.29 ps
    * - ``fba_top``
      - shift
      - fast
-     - @@HANDOFF:top-shift-fast-setup@@
-     - @@TOP:setup-shift-ff@@
-     - @@HANDOFF:top-shift-fast-hold@@
-     - @@TOP:hold-shift-ff@@
+     - not run
+     - 2,385.27 ps
+     - not run
+     - 9.79 ps
 
 Note that both sides read the sign-off's own extraction, while the hand-off's
 SPEF files come from the flow's extraction. The flow's own timing of run

@@ -26,7 +26,8 @@ placed, routed and finished, with flat timing across the top and all eight
 slices. Run 50 is ``make signoff`` of release 1.2 from a clean checkout,
 and the figures of the finished layouts in this plan, their power, IR drop
 and sign-off among them, are run 50's. Its slice passes its whole sign-off,
-and the top's ends @@TOP:verdict@@.
+and the top's had passed 18 checks, with drc open on its pending row, when
+this plan was written, and 11 checks had not ended.
 
 Structure
 =========
@@ -545,7 +546,7 @@ top and slice (run 50).
      - 55,017
    * - synthesized, without buffers and ties (the size check)
      - 14,918
-     - @@TOP:size-cells@@
+     - 49,147
      - 
    * - macros
      - 5 SRAMs
@@ -593,7 +594,7 @@ flops (about 1,700 in the in-flight entries, 1,024 of ingress FIFO data and
 2.9 times the requirements' estimate and 46% over the planned 34,000 of the
 sign-off limits. The size check allows 1.5 times the planned figure (51,000)
 and counts the synthesized netlist without buffers and ties, under which the
-top stays @@TOP:size-margin@@ under that allowance (table `Cell counts`_).
+top stays 1,853 cells under that allowance (table `Cell counts`_).
 
 In run 38's netlist the top held 2.76 cells per flop, where the former top
 held 3.29. Its data registers load through 670 clock gates rather than
@@ -967,9 +968,9 @@ Core-clock port delays count from the mean clock arrival at the port
 registers, because the neighbouring blocks share the balanced tree. Every
 port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
-The slice's port registers lie within 15.4 ps of their mean, and the
-top's within @@TOP:port-skew-ss@@ at the slow corner (run 50, whole sign-off
-of each level).
+The slice's port registers lie within 15.4 ps of their mean at the slow
+corner (run 50, the slice's whole sign-off); the top's clocks check of run
+50 had not ended when this plan was written.
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
 shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
 out.
@@ -1063,16 +1064,17 @@ below. The cell counts are in table `Cell counts`_.
      - 0
    * - sign-off timing
      - setup +65.7 ps (SS), hold +8.9 ps (FF)
-     - setup @@TOP:setup-ss@@ (SS), hold @@TOP:hold-ff@@ (FF)
+     - setup +7.8 ps (SS), hold +9.8 ps (FF)
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - @@TOP:verdict-line@@
+     - not ended: 18 checks passed, drc open on its pending row, 11 not
+       ended
    * - static IR drop
      - 0.29% on VDD, 0.42% on VSS, limit 1% (estimate)
-     - @@TOP:ir-vdd@@ on VDD, @@TOP:ir-vss@@ on VSS, limit 2% (estimate)
+     - not ended in run 50, limit 2%
    * - power
      - 57.5 mW (estimate)
-     - about @@TOP:power-block@@, of which 8 x 57.47 mW in the slices
+     - about 492 mW, of which 8 x 57.47 mW in the slices
        (estimate)
 
 The port budgets of the flat run count from the mean clock arrival at the
