@@ -55,8 +55,8 @@ The revised RTL has had these runs:
   setup again after the hold repair, and the top's ECO reroutes at router
   markers. Run 50 is ``make signoff`` from a clean checkout of release 1.2
   (commit ``7489d96``). The slice's whole sign-off ends SIGNOFF PASS with 28 checks
-  passed, and the top's had passed 18 checks, with drc open on its pending row,
-  when this was written, while 11 had not ended. The faults check plants six
+  passed, and the top's had passed 25 checks, with drc open on its pending row,
+  when this was written, while 4 had not ended. The faults check plants six
   faults, each taking out the fix of a row (A2, A3, A4, A5 twice and A8),
   and the faults check of run 50 had not ended when this was written.
 - The mutation check of run 50 catches 29 of 30 mutants on the
@@ -193,8 +193,8 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        typical and fast corners in both modes (run 50). The slice's 1,774
        port registers lie within 15.4 ps of their mean (run 50's slice
        sign-off). The top's port registers lay within 11.3 ps of their mean
-       on release 1.0's layout (run 40); the top's clocks check of run 50 had
-       not ended when this was written.
+       on release 1.0's layout (run 40); the top's clocks check of run 50
+       passed, with every port register within its 45.45 ps allowance.
    * - R7
      - medium
      - The ``lite_clk`` divider was an ordinary core-domain flop, so a core
@@ -336,10 +336,9 @@ unchanged (*grenadier-fba plan*, section Ordering models).
        own sign-off run, and the plan states the expected slice power (about
        35 mW).
      - sign-off IR drop of the top after the slice's own sign-off run
-     - closed on release 1.1's layout: the top read 1.29% on VDD and 1.62%
-       on VSS against its 2% (run 43). On release 1.2's layout the slice reads
-       0.29% and 0.42% against its 1% (run 50), and the top's IR check had not
-       ended when this was written. All are estimates, since they take each
+     - closed: on release 1.2's layout the slice reads
+       0.29% and 0.42% against its 1% and the top 1.24% and 1.62% against its
+       2% (run 50). All are estimates, since they take each
        SRAM at 5 mW with its typical-only Liberty
    * - C6
      - high

@@ -11,8 +11,8 @@ ports, which the top and the slice's timing model use, are given at the end.
 The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
 clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
 whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off had
-passed 18 checks and left drc open on its pending row when this document
-was written, and 11 checks (grid, ir, routing, macros, clocks, sdc, constrained, exceptions, goals, faults and record) had not ended. Run 50's layout figures below are read from its finished
+passed 25 checks and left drc open on its pending row when this document
+was written, and 4 checks (routing, goals, faults and record) had not ended. Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.
@@ -227,8 +227,8 @@ The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
 and the plan balances the port registers within 30 ps of the mean. The top's
-clocks check of run 50 had not ended when this document was written, so the
-spread of the top's port registers is not given here. In the slice's own sign-off of run 50
+clocks check of run 50 passed, which holds every port register within that
+allowance; its spread was not read before this document was written. In the slice's own sign-off of run 50
 its 1,774 port registers lie within 15.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (177.4 ps), 14.9 ps at the typical corner
 (131.4 ps) and 14.5 ps at the fast corner (105.5 ps), all estimates. Note
@@ -429,13 +429,13 @@ ahead of the bumps is yours.
    * - IR drop of the top's grid, from the bumps to each slice's supply pins
        and the top's own cells
      - 2%
-     - not ended in run 50 when this was written
+     - 1.24% on VDD (8.66 mV), 1.62% on VSS (11.3 mV)
    * - IR drop inside the slice, from its M6 supply pins
      - 1%
      - 0.29% on VDD (2.02 mV), 0.42% on VSS (2.96 mV)
    * - both levels together, the worst drop of each added
      - 3%
-     - not given, since the top's drop is missing
+     - 1.53% on VDD, 2.04% on VSS
    * - power of the block at the typical corner with the bench's activity
      - none
      - about 492 mW, 32.2 mW in the top's own
@@ -553,7 +553,7 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended: 18 checks passed, drc open on its pending row, 11 not
+     - not ended: 25 checks passed, drc open on its pending row, 4 not
        ended when this was written
    * - size
      - pass, 14,918 cells without buffers and ties

@@ -26,8 +26,8 @@ placed, routed and finished, with flat timing across the top and all eight
 slices. Run 50 is ``make signoff`` of release 1.2 from a clean checkout,
 and the figures of the finished layouts in this plan, their power, IR drop
 and sign-off among them, are run 50's. Its slice passes its whole sign-off,
-and the top's had passed 18 checks, with drc open on its pending row, when
-this plan was written, and 11 checks had not ended.
+and the top's had passed 25 checks, with drc open on its pending row, when
+this plan was written, and 4 checks had not ended.
 
 Structure
 =========
@@ -970,7 +970,7 @@ port register is balanced within 30 ps of that mean and is placed within
 reach of its pin, so the wire gets what the I/O delay leaves of the cycle.
 The slice's port registers lie within 15.4 ps of their mean at the slow
 corner (run 50, the slice's whole sign-off); the top's clocks check of run
-50 had not ended when this plan was written.
+50 passed, with every port register within its 45.45 ps allowance.
 The AXI4-Lite port is timed against ``lite_clk_out`` at its pin. In mode
 shift every top port gets 2,000 ps (40% of 5.0 ns) outside the block, in and
 out.
@@ -1067,11 +1067,11 @@ below. The cell counts are in table `Cell counts`_.
      - setup +7.8 ps (SS), hold +9.8 ps (FF)
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended: 18 checks passed, drc open on its pending row, 11 not
+     - not ended: 25 checks passed, drc open on its pending row, 4 not
        ended
    * - static IR drop
      - 0.29% on VDD, 0.42% on VSS, limit 1% (estimate)
-     - not ended in run 50, limit 2%
+     - 1.24% on VDD, 1.62% on VSS, limit 2% (estimate)
    * - power
      - 57.5 mW (estimate)
      - about 492 mW, of which 8 x 57.47 mW in the slices

@@ -94,7 +94,7 @@ The slice's whole sign-off (``build/signoff_logs/slice-signoff.log``)::
   figures: ... synth_cells=14934 die_area_um2=8069.1 ... power_mw=57.471 ... setup_slack_ns=0.065726
            hold_slack_ns=0.008925
 
-The top's whole sign-off had printed these lines when this record was written, about 5,600 s
+The top's whole sign-off had printed these lines when this record was written, about 6,900 s
 after it started, much of the later part on one core::
 
   PASS  lock         2 of 2 items passed, 0 s
@@ -118,12 +118,20 @@ after it started, much of the later part on one core::
   PASS  corners      11 of 11 items passed, 3046 s
   PASS  slack        45 of 45 items passed, 3047 s
   PASS  lvs          7 of 7 items passed, 3248 s
+  PASS  exceptions   3 of 3 items passed, 5899 s
+  PASS  clocks       16 of 16 items passed, 5900 s
+  PASS  constrained  19 of 19 items passed, 5900 s
+  PASS  sdc          20 of 20 items passed, 5903 s
+  PASS  grid         7 of 7 items passed, 6286 s
+  PASS  ir           2 of 2 items passed, 6569 s
+  PASS  macros       7 of 7 items passed, 6613 s
 
-grid, ir, routing, macros, clocks, sdc, constrained, exceptions, goals, faults and record had not
+routing, goals, faults and record had not
 ended, so the top's verdict and ``make handoff`` are not in this record. ``make
 black-box-markers``, run by hand on the drc report, found all 2,789 M4.W.3 markers on 13 of the 40
 SRAM black boxes. The mutation check's survivors are top 27, 91 and 103 and slice 4, 22, 92, 104,
-107 and 110; the design review argues each.
+107 and 110; the design review argues each. The top's IR drop reads 1.24% on VDD (8.66 mV)
+and 1.62% on VSS (11.3 mV) in the ir check's logs.
 
 =====================================  ======================  ======================
 figure                                 run 43 (release 1.1)    run 50 (release 1.2)

@@ -42,15 +42,15 @@ comes from run 50 unless the table names another run.
 The slice is signed off: its whole sign-off gives SIGNOFF PASS with 28 checks passed in run 50.
 The top is not signed off. When this was written, run 50's top sign-off had passed lock, size,
 structure, design, equivalence, rtl, bench (15 of 15), crossings, coverage, gate-level simulation
-(24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45) and LVS,
+(24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45), LVS, grid, ir, macros, clocks, sdc, constrained and exceptions,
 left drc open on its pending 'tool:' row (2,789 M4.W.3 markers, all on the slices' SRAM black
-boxes), and had not ended grid, ir, routing, macros, clocks, sdc, constrained, exceptions, goals, faults and record; the black-box marker check, run by hand on its drc report, passed.
+boxes), and had not ended routing, goals, faults and record; the black-box marker check, run by hand on its drc report, passed.
 `make handoff`, which reads that sign-off, had not run. The project's own checks of run 50 (flat
 timing, floorplan checks of both levels with their bad inputs, shift simulations at both levels,
 the four-state check) passed.
 
-The wall time is one machine's figure and varies. Run 50 took more than 6,900 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off had run 5,600 s without ending when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+The wall time is one machine's figure and varies. Run 50 had taken more than 8,000 s on a 15-core machine
+with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off had run 6,900 s without ending when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
@@ -69,14 +69,14 @@ every corner with a 10% derate on their cell delays, so all are estimates.
 | flat setup and hold, top with each slice's parasitics and the slices' SRAM derate | 0.909 ns, 0 | met: setup +11.9 ps (slow, TNS 0), +136.2 ps (typical), +201.6 ps (fast); hold +21.3 ps (slow), +15.7 ps (typical), +8.6 ps (fast) (estimates) | `make flat-timing` |
 | clock insertion, flat | at most 600 ps | 480.3 ps (slow) (estimate) | `make flat-timing` |
 | clock skew across top and slices, flat | at most 100 ps | 71.9 ps (slow), 41.2 ps (fast) (estimates) | `make flat-timing` |
-| port registers around their mean arrival | within 30 ps | slice 15.4 ps; top not ended in run 50; 11.3 ps on release 1.0's layout (run 40) (estimates) | sign-off clocks check |
+| port registers around their mean arrival | within 30 ps | slice 15.4 ps; top within the clocks check's 45.45 ps (16 of 16 items passed; the figure was not read before this was written); 11.3 ps on release 1.0's layout (run 40) (estimates) | sign-off clocks check |
 | slice cells | about 24,000 (estimate) | 14,918 synthesized without buffers and ties, 22,053 placed | slice sign-off, flat timing |
 | top cells | about 17,000 (estimate); size check 51,000 | 49,147 synthesized without buffers and ties (49,480 in all), 100,433 placed | top sign-off size check, flat timing |
 | design cells | about 209,000 placed (estimate) | 276,857 placed, of which 67,378 hold buffers (28,338 in the top and 4,880 in each slice) | `make flat-timing`, finished DEFs |
 | die and slice outline | about 2:1; goals at most 136,100 and 8,100 um2 | 518.94 x 260.82 um (1.99:1), 135,350 um2; slice 89.478 x 90.180 um, 8,069.1 um2 | top and slice sign-off goals |
 | column gaps | at most 12 um, wires only | 11.61 um, no cell in any gap of the finished top | `make top-check` |
 | SLVT share | at most 32% | slice 3.4%, top 3.4%, flat 3.4% | `make flat-timing` |
-| static IR drop | 3% (slice 1%, top 2%) | slice 0.29% (VDD), 0.42% (VSS); top not ended in run 50; 1.29% (VDD), 1.62% (VSS) on release 1.1's layout (run 43) (estimates) | sign-off ir check |
+| static IR drop | 3% (slice 1%, top 2%) | slice 0.29% (VDD), 0.42% (VSS); top 1.24% (VDD), 1.62% (VSS) (estimates) | sign-off ir check |
 | router markers | 0 | 0 at both levels | sign-off routing check |
 | rule check (DRC) | no marker | slice passes; top 2,789 M4.W.3 markers, all on SRAM black boxes (`make black-box-markers`) | sign-off drc check |
 | write rate, one sector a cycle per writer | 100% | 100% in the workload (one-sector, solid and mixed sizes, 80-cycle responses); at 32 entries the C6 sequence and case A 100%, case B 99%; at 16 entries with 50-cycle responses one-sector tiles 100%, C6 94%, case A 95%, case B 93% (listed misses) | bench `workload`, `make bench-mixed-cases`, `make bench-entries-16` (release 1.2's RTL) |
@@ -108,7 +108,7 @@ but the listed misses below; `make handoff` and CI.
 
 Open, each with its figure and cause:
 
-- The end of run 50's top sign-off and `make handoff`: grid, ir, routing, macros, clocks, sdc, constrained, exceptions, goals, faults and record of the top had not ended when
+- The end of run 50's top sign-off and `make handoff`: routing, goals, faults and record of the top had not ended when
   this was written, so the top's whole verdict of release 1.2 and its hand-off constraint check
   are not recorded. Release 1.0's layout passed all of these (run 40).
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
