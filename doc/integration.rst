@@ -11,8 +11,8 @@ ports, which the top and the slice's timing model use, are given at the end.
 The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
 clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
 whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off had
-passed 25 checks and left drc open on its pending row when this document
-was written, and 4 checks (routing, goals, faults and record) had not ended. Run 50's layout figures below are read from its finished
+passed 28 checks and left drc open on its pending row when this document
+was written, and 2 checks (faults and record) had not ended. Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.
@@ -553,7 +553,7 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended: 25 checks passed, drc open on its pending row, 4 not
+     - not ended: 28 checks passed, drc open on its pending row, 2 not
        ended when this was written
    * - size
      - pass, 14,918 cells without buffers and ties
@@ -569,7 +569,7 @@ Sign-off
      - pass
    * - routing
      - pass, no open of 22,935 signal nets, no short, no rule violation
-     - not ended when this was written
+     - pass, no open, no short, no rule violation
    * - DRC
      - pass
      - open on its pending row, 2,789 M4.W.3 markers

@@ -94,7 +94,7 @@ The slice's whole sign-off (``build/signoff_logs/slice-signoff.log``)::
   figures: ... synth_cells=14934 die_area_um2=8069.1 ... power_mw=57.471 ... setup_slack_ns=0.065726
            hold_slack_ns=0.008925
 
-The top's whole sign-off had printed these lines when this record was written, about 6,900 s
+The top's whole sign-off had printed these lines when this record was written, about 7,200 s
 after it started, much of the later part on one core::
 
   PASS  lock         2 of 2 items passed, 0 s
@@ -125,8 +125,11 @@ after it started, much of the later part on one core::
   PASS  grid         7 of 7 items passed, 6286 s
   PASS  ir           2 of 2 items passed, 6569 s
   PASS  macros       7 of 7 items passed, 6613 s
+  PASS  routing      6 of 6 items passed, 7113 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
 
-routing, goals, faults and record had not
+faults and record had not
 ended, so the top's verdict and ``make handoff`` are not in this record. ``make
 black-box-markers``, run by hand on the drc report, found all 2,789 M4.W.3 markers on 13 of the 40
 SRAM black boxes. The mutation check's survivors are top 27, 91 and 103 and slice 4, 22, 92, 104,

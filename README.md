@@ -42,15 +42,15 @@ comes from run 50 unless the table names another run.
 The slice is signed off: its whole sign-off gives SIGNOFF PASS with 28 checks passed in run 50.
 The top is not signed off. When this was written, run 50's top sign-off had passed lock, size,
 structure, design, equivalence, rtl, bench (15 of 15), crossings, coverage, gate-level simulation
-(24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45), LVS, grid, ir, macros, clocks, sdc, constrained and exceptions,
+(24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45), LVS, grid, ir, macros, clocks, sdc, constrained, exceptions, routing, levels and goals,
 left drc open on its pending 'tool:' row (2,789 M4.W.3 markers, all on the slices' SRAM black
-boxes), and had not ended routing, goals, faults and record; the black-box marker check, run by hand on its drc report, passed.
+boxes), and had not ended faults and record; the black-box marker check, run by hand on its drc report, passed.
 `make handoff`, which reads that sign-off, had not run. The project's own checks of run 50 (flat
 timing, floorplan checks of both levels with their bad inputs, shift simulations at both levels,
 the four-state check) passed.
 
-The wall time is one machine's figure and varies. Run 50 had taken more than 8,000 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off had run 6,900 s without ending when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+The wall time is one machine's figure and varies. Run 50 had taken more than 8,400 s on a 15-core machine
+with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off had run 7,200 s without ending when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
@@ -108,7 +108,7 @@ but the listed misses below; `make handoff` and CI.
 
 Open, each with its figure and cause:
 
-- The end of run 50's top sign-off and `make handoff`: routing, goals, faults and record of the top had not ended when
+- The end of run 50's top sign-off and `make handoff`: faults and record of the top had not ended when
   this was written, so the top's whole verdict of release 1.2 and its hand-off constraint check
   are not recorded. Release 1.0's layout passed all of these (run 40).
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
