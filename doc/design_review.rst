@@ -55,10 +55,10 @@ The revised RTL has had these runs:
   setup again after the hold repair, and the top's ECO reroutes at router
   markers. Run 50 is ``make signoff`` from a clean checkout of release 1.2
   (commit ``7489d96``). The slice's whole sign-off ends SIGNOFF PASS with 28 checks
-  passed, and the top's had passed 28 checks, with drc open on its pending row,
-  when this was written, while 2 had not ended. The faults check plants six
+  passed, and the top's ends SIGNOFF OPEN with 29 checks passed and drc open on
+  its pending row alone. The faults check plants six
   faults, each taking out the fix of a row (A2, A3, A4, A5 twice and A8),
-  and the faults check of run 50 had not ended when this was written.
+  and in the top's whole sign-off of run 50 the bench caught all six.
 - The mutation check of run 50 catches 29 of 30 mutants on the
   top (18 of 20 in control logic) and 28 of 30 on the
   slice (16 of 20 in control logic). The survivors of that draw cannot be

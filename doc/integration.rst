@@ -12,7 +12,8 @@ The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
 clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
 whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off had
 passed 28 checks and left drc open on its pending row when this document
-was written, and 2 checks (faults and record) had not ended. Run 50's layout figures below are read from its finished
+was written, and then ended SIGNOFF OPEN with 29 checks passed and drc
+open on that row alone (faults 6 of 6). Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.
@@ -553,8 +554,7 @@ Sign-off
      - ``fba_top``
    * - verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended: 28 checks passed, drc open on its pending row, 2 not
-       ended when this was written
+     - SIGNOFF OPEN, 29 checks passed, drc open on its pending row
    * - size
      - pass, 14,918 cells without buffers and ties
      - pass, 49,147 cells without buffers and ties
@@ -768,8 +768,8 @@ the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
 and copies its table to ``constraints_check.txt``. In run 50 ``make
-handoff`` had not run when this was written, since it reads the top's whole
-sign-off, so the table below gives the sign-off's slacks alone. On release
+handoff``, which reads the top's whole sign-off, had not ended when this was
+written, so the table below gives the sign-off's slacks alone. On release
 1.1's layout the check passed all 57 comparisons, the largest difference
 0.047 ps.
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of

@@ -26,8 +26,8 @@ placed, routed and finished, with flat timing across the top and all eight
 slices. Run 50 is ``make signoff`` of release 1.2 from a clean checkout,
 and the figures of the finished layouts in this plan, their power, IR drop
 and sign-off among them, are run 50's. Its slice passes its whole sign-off,
-and the top's had passed 28 checks, with drc open on its pending row, when
-this plan was written, and 2 checks had not ended.
+and the top's ends SIGNOFF OPEN with 29 checks passed and drc open on its
+pending row alone.
 
 Structure
 =========
@@ -1067,8 +1067,7 @@ below. The cell counts are in table `Cell counts`_.
      - setup +7.8 ps (SS), hold +9.8 ps (FF)
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed and 6 with nothing to judge
-     - not ended: 28 checks passed, drc open on its pending row, 2 not
-       ended
+     - SIGNOFF OPEN, 29 checks passed, drc open on its pending row
    * - static IR drop
      - 0.29% on VDD, 0.42% on VSS, limit 1% (estimate)
      - 1.24% on VDD, 1.62% on VSS, limit 2% (estimate)

@@ -129,8 +129,11 @@ after it started, much of the later part on one core::
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        4 of 4 items passed, 0 s
 
-faults and record had not
-ended, so the top's verdict and ``make handoff`` are not in this record. ``make
+faults then passed 6 of 6, and the top's whole sign-off ended::
+
+  SIGNOFF OPEN fba_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, record
+
+``make handoff`` had not ended when this record was written. ``make
 black-box-markers``, run by hand on the drc report, found all 2,789 M4.W.3 markers on 13 of the 40
 SRAM black boxes. The mutation check's survivors are top 27, 91 and 103 and slice 4, 22, 92, 104,
 107 and 110; the design review argues each. The top's IR drop reads 1.24% on VDD (8.66 mV)

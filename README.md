@@ -40,17 +40,17 @@ the slice is sized at 54.5% utilization to keep its outline within its goal. Eve
 comes from run 50 unless the table names another run.
 
 The slice is signed off: its whole sign-off gives SIGNOFF PASS with 28 checks passed in run 50.
-The top is not signed off. When this was written, run 50's top sign-off had passed lock, size,
+The top is not signed off: run 50's top sign-off passed lock, size,
 structure, design, equivalence, rtl, bench (15 of 15), crossings, coverage, gate-level simulation
 (24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45), LVS, grid, ir, macros, clocks, sdc, constrained, exceptions, routing, levels and goals,
 left drc open on its pending 'tool:' row (2,789 M4.W.3 markers, all on the slices' SRAM black
-boxes), and had not ended faults and record; the black-box marker check, run by hand on its drc report, passed.
-`make handoff`, which reads that sign-off, had not run. The project's own checks of run 50 (flat
+boxes), and passed faults (6 of 6) and ended SIGNOFF OPEN with 29 checks passed and drc open, its one open item; the black-box marker check, run by hand on its drc report, passed.
+`make handoff`, which reads that sign-off, had not ended when this was written. The project's own checks of run 50 (flat
 timing, floorplan checks of both levels with their bad inputs, shift simulations at both levels,
 the four-state check) passed.
 
 The wall time is one machine's figure and varies. Run 50 had taken more than 8,400 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off had run 7,200 s without ending when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
@@ -87,8 +87,8 @@ every corner with a 10% derate on their cell delays, so all are estimates.
 | power, typical corner, bench activity | no limit; each SRAM taken at 5 mW | slice 57.5 mW; top about 492 mW, 32.2 mW in the top's own cells (the power check's instance list) and 8 x 57.47 mW in the slices (estimates) | sign-off power check |
 | coverage | 90% of lines and branches | top 100% lines, 99.5% branches (two branches: the burst-queue assertion's arming at `rtl/fba_lane_scheduler.sv:210` and `rtl/fba_slice_commit.sv:90`); slice 100% and 99.4% | sign-off coverage check |
 | mutants caught | 85% overall, 70% in control logic | top 29 of 30 (97%), 18 of 20 in control logic (90%); slice 28 of 30 (93%), 16 of 20 (80%); every survivor is argued in the design review | sign-off mutants check |
-| faults planted in the RTL | each caught | not ended in run 50; 6 of 6 on release 1.1's RTL (run 45): the fixes of design review rows A2, A3, A4, A5 (two) and A8 taken out | sign-off faults check |
-| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | not run on release 1.2's layout (`make handoff` reads the top's whole sign-off, which had not ended); on release 1.1's layout all 57 worst slacks of the 12 files within 0.047 ps | `make handoff-sdc-check` |
+| faults planted in the RTL | each caught | 6 of 6: the fixes of design review rows A2, A3, A4, A5 (two) and A8 taken out | sign-off faults check |
+| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | not ended on release 1.2's layout when this was written; on release 1.1's layout all 57 worst slacks of the 12 files within 0.047 ps | `make handoff-sdc-check` |
 
 ## Status
 
@@ -103,14 +103,13 @@ in the sign-off command's bench check, all passing); coverage and mutants in CI;
 models; the constraints by level and mode, and their resolved copies for each corner; scan
 stitching with a shift simulation through every chain at both levels and flat; the four-state
 check; both levels routed to GDS with their views; flat timing with each slice's parasitics and
-the slices' SRAM derate; the slice's whole sign-off; every check of the top's whole sign-off of run 50 that has ended but the drc row; every row of the design review
+the slices' SRAM derate; the slice's whole sign-off; every check of the top's whole sign-off of run 50 but the drc row; every row of the design review
 but the listed misses below; `make handoff` and CI.
 
 Open, each with its figure and cause:
 
-- The end of run 50's top sign-off and `make handoff`: faults and record of the top had not ended when
-  this was written, so the top's whole verdict of release 1.2 and its hand-off constraint check
-  are not recorded. Release 1.0's layout passed all of these (run 40).
+- `make handoff` of run 50, with its hand-off constraint check, had not ended when this was
+  written, so that check is not recorded on release 1.2's layout; it passed on release 1.1's.
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
   the top's rule check reads each slice's GDS without the LEF pins of the slice's SRAM black boxes,
   which the slice's own run adds, so the via pads of the slice's SRAM grid read as width faults.
