@@ -50,7 +50,7 @@ timing, floorplan checks of both levels with their bad inputs, shift simulations
 the four-state check) passed.
 
 The wall time is one machine's figure and varies. Run 50 had taken more than 8,400 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core when this was written, much of it on one core. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core; `make handoff` was still running when this was written. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
