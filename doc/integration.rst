@@ -10,10 +10,10 @@ ports, which the top and the slice's timing model use, are given at the end.
 
 The design is not signed off. Run 50 is ``THREADS=8 make signoff`` from a
 clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
-whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off had
-passed 28 checks and left drc open on its pending row when this document
-was written, and then ended SIGNOFF OPEN with 29 checks passed and drc
-open on that row alone (faults 6 of 6). Run 50's layout figures below are read from its finished
+whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off ended
+SIGNOFF OPEN with 29 checks passed and drc open on its pending row alone
+(faults 6 of 6), and ``make handoff`` on that build passed its hand-off
+constraint check (57 of 57). Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.
@@ -228,8 +228,12 @@ The sign-off's clocks check measures how far each port register's clock
 arrival lies from the mean arrival of its clock's port registers. It allows
 45.45 ps for ``core_clk`` and 90.9 ps for ``lite_clk`` (5% of each period),
 and the plan balances the port registers within 30 ps of the mean. The top's
-clocks check of run 50 passed, which holds every port register within that
-allowance; its spread was not read before this document was written. In the slice's own sign-off of run 50
+clocks check of run 50 passed: in mode func its 3,680 ``core_clk`` port
+registers lie within 14.4 ps of their mean arrival at the slow corner
+(436.6 ps), 12.7 ps at the typical corner (338.7 ps) and 13.8 ps at the fast
+corner (283.1 ps), and its 95 ``lite_clk`` port registers within 4.9, 7.8
+and 8.7 ps; in mode shift the 3,841 ``core_clk`` port registers lie within
+16.3 ps at the slow corner (estimates). In the slice's own sign-off of run 50
 its 1,774 port registers lie within 15.4 ps of their mean arrival of
 ``core_clk`` at the slow corner (177.4 ps), 14.9 ps at the typical corner
 (131.4 ps) and 14.5 ps at the fast corner (105.5 ps), all estimates. Note
@@ -767,11 +771,10 @@ hold, output setup and hold, recovery and removal) with that sign-off run of
 the same level, mode and corner. It fails on a difference of more than 1 ps,
 on a missing or unreadable figure, and on a sign-off run that read another
 DEF or other constraints than the worktree holds. ``make handoff`` runs it
-and copies its table to ``constraints_check.txt``. In run 50 ``make
-handoff``, which reads the top's whole sign-off, had not ended when this was
-written, so the table below gives the sign-off's slacks alone. On release
-1.1's layout the check passed all 57 comparisons, the largest difference
-0.047 ps.
+and copies its table to ``constraints_check.txt``. On run 50's layout
+(release 1.2) the check passed all 57 comparisons of both levels, the
+largest difference 0.041 ps (the top's shift recovery at the fast corner);
+on release 1.1's layout, also 57, the largest 0.047 ps.
 ``make handoff-sdc-bad`` gives the slice's slow func file an input delay of
 ``wb_valid`` 5 ps later, and the check then fails on its setup.
 
@@ -789,86 +792,86 @@ written, so the table below gives the sign-off's slacks alone. On release
    * - ``fba_slice``
      - func
      - slow
-     - not run
      - 65.73 ps
-     - not run
+     - 65.73 ps
+     - 21.38 ps
      - 21.38 ps
    * - ``fba_slice``
      - func
      - typical
-     - not run
      - 139.68 ps
-     - not run
+     - 139.68 ps
+     - 15.30 ps
      - 15.30 ps
    * - ``fba_slice``
      - func
      - fast
-     - not run
      - 178.22 ps
-     - not run
+     - 178.22 ps
+     - 8.93 ps
      - 8.93 ps
    * - ``fba_slice``
      - shift
      - slow
-     - not run
      - 1,702.73 ps
-     - not run
+     - 1,702.73 ps
+     - 21.38 ps
      - 21.38 ps
    * - ``fba_slice``
      - shift
      - typical
-     - not run
      - 1,776.68 ps
-     - not run
+     - 1,776.68 ps
+     - 15.30 ps
      - 15.30 ps
    * - ``fba_slice``
      - shift
      - fast
-     - not run
+     - 1,815.21 ps
      - 1,815.22 ps
-     - not run
+     - 8.93 ps
      - 8.93 ps
    * - ``fba_top``
      - func
      - slow
-     - not run
      - 7.78 ps
-     - not run
+     - 7.78 ps
+     - 24.01 ps
      - 24.01 ps
    * - ``fba_top``
      - func
      - typical
-     - not run
      - 133.60 ps
-     - not run
+     - 133.60 ps
+     - 16.29 ps
      - 16.29 ps
    * - ``fba_top``
      - func
      - fast
-     - not run
      - 200.58 ps
-     - not run
+     - 200.58 ps
+     - 9.79 ps
      - 9.79 ps
    * - ``fba_top``
      - shift
      - slow
-     - not run
      - 1,910.60 ps
-     - not run
+     - 1,910.60 ps
+     - 24.01 ps
      - 24.01 ps
    * - ``fba_top``
      - shift
      - typical
-     - not run
      - 2,212.69 ps
-     - not run
+     - 2,212.69 ps
+     - 16.29 ps
      - 16.29 ps
    * - ``fba_top``
      - shift
      - fast
-     - not run
      - 2,385.27 ps
-     - not run
+     - 2,385.27 ps
+     - 9.79 ps
      - 9.79 ps
 
 Note that both sides read the sign-off's own extraction, while the hand-off's

@@ -133,7 +133,20 @@ faults then passed 6 of 6, and the top's whole sign-off ended::
 
   SIGNOFF OPEN fba_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, record
 
-``make handoff`` had not ended when this record was written. ``make
+``make handoff``, the last step of ``make signoff``, was stopped with the session that ran it
+while it wrote the top's six resolved constraint files; the slice's six had been written and
+timed alone by then. Run again in the same clone and build (``make handoff THREADS=8 -j4``, about
+nine minutes), it wrote and timed the top's six and compared all twelve with the whole sign-off
+runs of both levels::
+
+  fba_top    func   slow     setup                7.781        7.781    +0.000 ok
+  fba_top    func   fast     hold                 9.790        9.790    +0.000 ok
+  fba_top    shift  fast     recovery          2795.259     2795.300    -0.041 ok
+  57 passed: every slack of the written constraints is within 1.0 ps of the sign-off's
+
+The largest difference of the 57 is the one shown, 0.041 ps; the slice's largest is 0.031 ps
+(shift, slow, output setup). ``make handoff`` then collected the views and the budget sheet
+under ``build/handoff`` without error. ``make
 black-box-markers``, run by hand on the drc report, found all 2,789 M4.W.3 markers on 13 of the 40
 SRAM black boxes. The mutation check's survivors are top 27, 91 and 103 and slice 4, 22, 92, 104,
 107 and 110; the design review argues each. The top's IR drop reads 1.24% on VDD (8.66 mV)
@@ -152,6 +165,8 @@ placed cells (top, slice, flat)        98,584; 21,649;         100,433; 22,053;
                                        271,776                 276,857
 SLVT (top, slice, flat)                3.7%, 1.0%, 2.0%        3.4%, 3.4%, 3.4%
 slice outline                          89.586 x 90.180 um      89.478 x 90.180 um
+hand-off check, largest of 57 diffs    0.047 ps (run 43 DEFs)  0.041 ps
+top port registers from mean (SS)      not read                14.4 ps
 M4.W.3 markers (pending 'tool:' row)   2,558                   2,789
 =====================================  ======================  ======================
 
@@ -165,6 +180,7 @@ writer 0 99%, all else 100%; 16 entries: C6 94%, case A 95%, case B 93% and 94%)
 What this record does not cover
 -------------------------------
 
-The end of the top's whole sign-off and ``make handoff`` of run 50. The slice ECO's new slew
+A ``make signoff`` that ran through ``make handoff`` in one go: its last step was run again on
+run 50's build, as above. The slice ECO's new slew
 repair found run 48's 16 pins in the flow's own timing, but it was not run on that layout, since
 run 50's slice had no such pin.

@@ -43,14 +43,15 @@ The slice is signed off: its whole sign-off gives SIGNOFF PASS with 28 checks pa
 The top is not signed off: run 50's top sign-off passed lock, size,
 structure, design, equivalence, rtl, bench (15 of 15), crossings, coverage, gate-level simulation
 (24 of 24), placement, mutants, power, parasitics, electrical, corners, slack (45 of 45), LVS, grid, ir, macros, clocks, sdc, constrained, exceptions, routing, levels and goals,
-left drc open on its pending 'tool:' row (2,789 M4.W.3 markers, all on the slices' SRAM black
-boxes), and passed faults (6 of 6) and ended SIGNOFF OPEN with 29 checks passed and drc open, its one open item; the black-box marker check, run by hand on its drc report, passed.
-`make handoff`, which reads that sign-off, had not ended when this was written. The project's own checks of run 50 (flat
+faults (6 of 6), and ended SIGNOFF OPEN with 29 checks passed and drc open on its pending 'tool:'
+row alone (2,789 M4.W.3 markers, all on the slices' SRAM black boxes); the black-box marker check,
+run by hand on its drc report, passed. `make handoff` on that build passed its hand-off constraint
+check: all 57 worst slacks of the 12 resolved files within 0.041 ps of the sign-off's. The project's own checks of run 50 (flat
 timing, floorplan checks of both levels with their bad inputs, shift simulations at both levels,
 the four-state check) passed.
 
 The wall time is one machine's figure and varies. Run 50 had taken more than 8,400 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core; `make handoff` was still running when this was written. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core. `make handoff` was stopped with the session that ran it, while it wrote the top's files; run again on the same build, it took about nine minutes at `-j4` for the top's six files, their timing alone and the comparison (the slice's six had been written and timed before the stop). Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
@@ -69,7 +70,7 @@ every corner with a 10% derate on their cell delays, so all are estimates.
 | flat setup and hold, top with each slice's parasitics and the slices' SRAM derate | 0.909 ns, 0 | met: setup +11.9 ps (slow, TNS 0), +136.2 ps (typical), +201.6 ps (fast); hold +21.3 ps (slow), +15.7 ps (typical), +8.6 ps (fast) (estimates) | `make flat-timing` |
 | clock insertion, flat | at most 600 ps | 480.3 ps (slow) (estimate) | `make flat-timing` |
 | clock skew across top and slices, flat | at most 100 ps | 71.9 ps (slow), 41.2 ps (fast) (estimates) | `make flat-timing` |
-| port registers around their mean arrival | within 30 ps | slice 15.4 ps; top within the clocks check's 45.45 ps (16 of 16 items passed; the figure was not read before this was written); 11.3 ps on release 1.0's layout (run 40) (estimates) | sign-off clocks check |
+| port registers around their mean arrival | within 30 ps | slice 15.4 ps; top 14.4 ps (func, slow; 12.7 ps typical, 13.8 ps fast), 16.3 ps in shift (estimates) | sign-off clocks check |
 | slice cells | about 24,000 (estimate) | 14,918 synthesized without buffers and ties, 22,053 placed | slice sign-off, flat timing |
 | top cells | about 17,000 (estimate); size check 51,000 | 49,147 synthesized without buffers and ties (49,480 in all), 100,433 placed | top sign-off size check, flat timing |
 | design cells | about 209,000 placed (estimate) | 276,857 placed, of which 67,378 hold buffers (28,338 in the top and 4,880 in each slice) | `make flat-timing`, finished DEFs |
@@ -88,7 +89,7 @@ every corner with a 10% derate on their cell delays, so all are estimates.
 | coverage | 90% of lines and branches | top 100% lines, 99.5% branches (two branches: the burst-queue assertion's arming at `rtl/fba_lane_scheduler.sv:210` and `rtl/fba_slice_commit.sv:90`); slice 100% and 99.4% | sign-off coverage check |
 | mutants caught | 85% overall, 70% in control logic | top 29 of 30 (97%), 18 of 20 in control logic (90%); slice 28 of 30 (93%), 16 of 20 (80%); every survivor is argued in the design review | sign-off mutants check |
 | faults planted in the RTL | each caught | 6 of 6: the fixes of design review rows A2, A3, A4, A5 (two) and A8 taken out | sign-off faults check |
-| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | not ended on release 1.2's layout when this was written; on release 1.1's layout all 57 worst slacks of the 12 files within 0.047 ps | `make handoff-sdc-check` |
+| hand-off constraints, timed alone | within 1 ps of the sign-off's slacks | all 57 worst slacks of the 12 files within 0.041 ps | `make handoff-sdc-check` (in `make handoff`) |
 
 ## Status
 
@@ -108,8 +109,6 @@ but the listed misses below; `make handoff` and CI.
 
 Open, each with its figure and cause:
 
-- `make handoff` of run 50, with its hand-off constraint check, had not ended when this was
-  written, so that check is not recorded on release 1.2's layout; it passed on release 1.1's.
 - M4.W.3 markers on the slices' SRAM black boxes (`signoff/pending`, a row starting with 'tool:'):
   the top's rule check reads each slice's GDS without the LEF pins of the slice's SRAM black boxes,
   which the slice's own run adds, so the via pads of the slice's SRAM grid read as width faults.
