@@ -13,7 +13,10 @@ clean checkout of commit ``7489d96``, release 1.2. In run 50 the slice's
 whole sign-off ends SIGNOFF PASS with 28 checks passed. The top's whole sign-off ended
 SIGNOFF OPEN with 29 checks passed and drc open on its pending row alone
 (faults 6 of 6), and ``make handoff`` on that build passed its hand-off
-constraint check (57 of 57). Run 50's layout figures below are read from its finished
+constraint check (57 of 57). Run 51 repeated ``make signoff`` in one go on a
+later commit that changes documents only; its finished DEFs are
+byte-identical to run 50's, and so are its sign-off figures and hand-off
+comparisons. Run 50's layout figures below are read from its finished
 DEF and the flow's reports, and its flat timing from ``make flat-timing`` on
 the same build. The project's own checks of run 50 (the floorplan check of
 the top, the scan shift simulation and the four-state simulation) passed.

@@ -1,4 +1,4 @@
-Runs 47 to 50: release 1.2
+Runs 47 to 51: release 1.2
 ===========================
 
 Release 1.2 mends five defects at the ports (a later beat steered by its own tile index, a solid
@@ -8,7 +8,7 @@ SRAMs in the top's constraints as the slice does (run 46), and puts back a burst
 that can fail. Each RTL change came with a bench case that fails on release 1.1's RTL. Runs 47
 to 50 are ``THREADS=8 make signoff`` in fresh clones with an empty ``build/``, on a 15-core
 machine with 48 GB. Each of the first three stopped on a fault of the layout flow, which the
-next commit mends; run 50 is the release.
+next commit mends; run 50 is the release, and run 51 repeats it in one go.
 
 Run 47: the top stops at its global-route bound
 -----------------------------------------------
@@ -177,10 +177,33 @@ top chains of 6,876 and 6,877) and the four-state check. On release 1.2's RTL ``
 bench-mixed-cases`` and ``make bench-entries-16`` give run 41's write rates (32 entries: case B
 writer 0 99%, all else 100%; 16 entries: C6 94%, case A 95%, case B 93% and 94%).
 
+Run 51: make signoff of release 1.2 in one go
+---------------------------------------------
+
+Run 50's last step had to be run again after a stop, so run 51 repeats ``THREADS=8 make
+signoff`` in a fresh clone of ``05367bf`` with an empty ``build/``, on the same machine.
+Between ``7489d96`` and ``05367bf`` only documents and run records changed. The finished DEFs
+of both levels are byte-identical to run 50's (sha256 ``d945fb7819b2`` slice, ``d42e4a9528d9``
+top), and so is every figure of both levels' sign-off reports but the bench's simulation time.
+The script's own summary::
+
+  SIGNOFF PASS fba_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN fba_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, record
+  --- black-box-markers passed in 4 s
+  ok   all 2789 markers of M4.W.3 lie on 13 of the black boxes
+  --- handoff passed in 499 s
+  57 passed: every slack of the written constraints is within 1.0 ps of the sign-off's
+  17 passed, 0 failed
+  wall 8073 s
+
+The 17 steps are the two builds, the power sources, both sign-offs, the project's own checks and
+their bad inputs, ``make handoff`` and ``make handoff-sdc-bad``. The top's whole sign-off took
+about 6,400 s (drc at 3,530 s, routing at 6,133 s, then faults in 329 s); the hand-off
+comparisons equal run 50's to the last digit.
+
 What this record does not cover
 -------------------------------
 
-A ``make signoff`` that ran through ``make handoff`` in one go: its last step was run again on
-run 50's build, as above. The slice ECO's new slew
+The slice ECO's new slew
 repair found run 48's 16 pins in the flow's own timing, but it was not run on that layout, since
 run 50's slice had no such pin.

@@ -105,6 +105,7 @@ Run  Level  Stage reached                               WNS (ps)    TNS (ps)   H
 48   both   finish, slice goals and electrical fail     0 (+7.6)    0          +6.8       0 edges    0           n.r.             de85625, 6ef162f3b967
 49   both   finish, two router markers at the top       0 (+11.9)   0          +8.6       0 edges    2           n.r.             dd9e8f7, 6ef162f3b967
 50   both   finish, make signoff of release 1.2         0 (+11.9)   0          +8.6       0 edges    0           n.r.             7489d96, 6ef162f3b967
+51   both   finish, make signoff repeated in one go     0 (+11.9)   0          +8.6       0 edges    0           n.r.             05367bf, 6ef162f3b967
 ===  =====  ==========================================  ==========  =========  =========  =========  ==========  ===============  ==============================
 
 Records: ``01_first_placement.rst``, ``02_placement_repair.rst``, ``03_column_channels.rst``,
@@ -121,7 +122,7 @@ flow takes in run 34's changes, and the whole sign-off of both levels on it, and
 ``37_top_run37.rst`` (the last run on the former top), ``38_revised_top.rst`` (the revised top's
 size, floorplan and first layout), ``39_release.rst`` (``make signoff`` from a clean checkout) and
 ``41_write_rate_per_column.rst`` (the write-rate targets on the RTL, no layout) and
-``42_release_1_1.rst`` (runs 42 and 43, ``make signoff`` of release 1.1, and trial run 44), ``45_release_1_1_rebuild.rst`` (run 45, ``make signoff`` of release 1.1 on a new machine), ``46_flat_sram_derate.rst`` (run 46, flat timing of run 43's layout with the slices' SRAM derate) and ``47_release_1_2.rst`` (runs 47 to 50, ``make signoff`` of release 1.2). Run 33 repeats run 31 with the bump pads of
+``42_release_1_1.rst`` (runs 42 and 43, ``make signoff`` of release 1.1, and trial run 44), ``45_release_1_1_rebuild.rst`` (run 45, ``make signoff`` of release 1.1 on a new machine), ``46_flat_sram_derate.rst`` (run 46, flat timing of run 43's layout with the slices' SRAM derate) and ``47_release_1_2.rst`` (runs 47 to 51, ``make signoff`` of release 1.2, and its repetition in run 51). Run 33 repeats run 31 with the bump pads of
 run 32, which leave the database as it was: its figures equal run 31's.
 Runs 07 and 09 read a copy of the top's functional constraints, as
 the record of run 07 explains. Runs 08, 10 to 14 and 16 to 35 are timed on the built clock tree, with setup at the

@@ -21,7 +21,7 @@ A release is named by its commit; the repository holds no tags.
 
 | release | commit | figures from |
 | --- | --- | --- |
-| 1.2 | `7489d96` | run 50, `make signoff THREADS=8` from a clean checkout of that commit with an empty `build/` (`runs/47_release_1_2.rst`) |
+| 1.2 | `7489d96` | run 50, `make signoff THREADS=8` from a clean checkout of that commit with an empty `build/` (`runs/47_release_1_2.rst`), repeated in one go in run 51 on commit `05367bf` (documents only since), with byte-identical finished DEFs and figures |
 | 1.1 | `f659b59` | run 43, the same on commit `f659b59` (`runs/42_release_1_1.rst`), repeated in run 45 (`runs/45_release_1_1_rebuild.rst`) |
 | 1.0 | `4eabb47` | run 40, the same on commit `4eabb47` (`runs/39_release.rst`) |
 
@@ -50,8 +50,8 @@ check: all 57 worst slacks of the 12 resolved files within 0.041 ps of the sign-
 timing, floorplan checks of both levels with their bad inputs, shift simulations at both levels,
 the four-state check) passed.
 
-The wall time is one machine's figure and varies. Run 50 had taken more than 8,400 s on a 15-core machine
-with 48 GB: the slice build 45 s, the top's build beside the slice's sign-off about 1,000 s, and the top's whole sign-off ended SIGNOFF OPEN after about 7,700 s, much of it on one core. `make handoff` was stopped with the session that ran it, while it wrote the top's files; run again on the same build, it took about nine minutes at `-j4` for the top's six files, their timing alone and the comparison (the slice's six had been written and timed before the stop). Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
+The wall time is one machine's figure and varies. Run 51, the whole `make signoff` in one go on a 15-core machine
+with 48 GB, took 8,073 s: the top's whole sign-off about 6,400 s of it, much of that on one core, and `make handoff` 499 s. In run 50 `make handoff` was stopped with the session that ran it and was run again on the same build. Release 1.0 took 4,422 s on the machine of runs 40 and 43 and 16,250 s on
 another of the same kind, and run 45's machine took twice run 43's time for the build and the
 slice's sign-off. Plan for several hours. `make signoff` runs the top's layout beside the slice's
 sign-off and the project's own checks beside the top's sign-off.
