@@ -347,8 +347,9 @@ answer a request issued since the last core reset.
      - the ``cfg_*`` readies are low from the second rising edge of
        ``lite_clk_out`` after the fall, and the other ``cfg_*`` outputs from
        the third. The AXI4-Lite transfer in progress is
-       lost, and a register write takes effect only if the slave had both its
-       address and its data before the reset.
+       lost, and a register write takes effect only if the slave has taken
+       both its address and its data by the first rising edge of
+       ``lite_clk_out`` after the fall.
      - every register, all writer, reader and fabric traffic, and
        ``lite_clk_out`` at 550 MHz
    * - both at once

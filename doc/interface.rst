@@ -828,7 +828,7 @@ reset.
        550 MHz.
    * - ``lite_rst_n`` alone
      - the AXI4-Lite transfer in progress. A register write takes effect if
-       the slave has taken both its address and data by the second rising
+       the slave has taken both its address and data by the first rising
        edge of ``lite_clk_out`` after ``lite_rst_n`` falls, and is lost
        otherwise.
      - every register, and all writer, reader and fabric traffic.
