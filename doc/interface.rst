@@ -276,7 +276,10 @@ lookup. ``rdN_sec_ready`` may go low, but it must never depend on a header
 that has not been offered yet. A write to a tile waits while a body of that
 tile is being read, and a later lookup can wait for that write, so a reader
 that holds its sectors until a later header arrives can stop both ports for
-good. Holding ``rdN_hdr_ready`` low is allowed and stalls only that reader.
+good. Holding ``rdN_hdr_ready`` low is allowed. It stalls that reader, and a
+write of a tile that the reader looked up after the header it holds also
+waits at its slice until that tile's body has been read (rule 3), with the
+tiles queued behind it at that slice.
 
 AXI4 masters
 ============

@@ -125,10 +125,9 @@ Open, each with its figure and cause:
 - Hold buffers are about a quarter of the placed design (67,378 of 276,857), mostly on scan inputs
   between neighbouring flops; the placed design holds 276,857 cells against the requirements'
   estimate of about 209,000.
-- A reader that holds `rdN_hdr_ready` low keeps the read list entries of its waiting lookups, so a
-  write of one of those tiles waits at its slice's ingress, and the other writer's tiles for that
-  slice wait behind it, as in release 1.1. The interface specification says that the hold stalls
-  only that reader. This was found by reading the RTL; no bench case runs it.
+- A reader that holds `rdN_hdr_ready` low also holds, at their slices, writes of the tiles that it
+  looked up after the header it holds, as *grenadier-fba ports and registers* specifies in section
+  Reader condition; no bench case runs it.
 
 ## Building and testing
 
